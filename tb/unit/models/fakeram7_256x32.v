@@ -1,0 +1,23 @@
+// Simulation model of the kit's 256x32 macro: a write replaces the word, and a
+// read gives the word before the write of the same cycle
+module fakeram7_256x32 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [7:0]  addr_in,
+    input  wire [31:0] wd_in,
+    output reg  [31:0] rd_out
+);
+
+    reg [31:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= mem[addr_in];
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule
