@@ -1,0 +1,21 @@
+// Integrated clock gate, held open during reset so gated registers still reset
+module mseg_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire force_open,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    wire open_request;
+
+    assign open_request = enable | force_open;
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (open_request),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
