@@ -1,0 +1,87 @@
+// East stream output. Beats come from the west bay by credit into an 8-beat
+// FIFO, so out_ready can fall at any time without losing a beat that is still
+// on the long wires. One credit goes back for every beat that leaves the FIFO.
+module mseg_stream_out (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        test_enable,
+
+    // beats from the west bay
+    input  wire        beat_valid,
+    input  wire        beat_last,
+    input  wire [63:0] beat_data,
+
+    // back to the west bay
+    output reg         credit_return,
+    output reg         output_done,
+
+    output reg         out_valid,
+    output reg  [63:0] out_data,
+    input  wire        out_ready
+);
+
+    localparam DEPTH = 8;
+
+    // FIFO state, on the free-running clock
+    reg [2:0] write_pointer;
+    reg [2:0] read_pointer;
+    reg [3:0] fill;
+    reg out_last;
+    wire fifo_empty;
+    wire pop;
+
+    assign fifo_empty = fill == 4'd0;
+    assign pop = ~fifo_empty & (~out_valid | out_ready);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            fill <= 4'd0;
+            out_valid <= 1'b0;
+            credit_return <= 1'b0;
+            output_done <= 1'b0;
+        end else begin
+            if (beat_valid) begin
+                write_pointer <= write_pointer + 3'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 3'd1;
+            end
+            fill <= fill + {3'd0, beat_valid} - {3'd0, pop};
+            if (pop) begin
+                out_valid <= 1'b1;
+            end else if (out_ready) begin
+                out_valid <= 1'b0;
+            end
+            credit_return <= pop;
+            output_done <= out_valid & out_ready & out_last;
+        end
+    end
+
+    // storage, on a clock that stops while no beat is held or arriving
+    wire storage_clk;
+
+    mseg_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (beat_valid | ~fifo_empty),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (storage_clk)
+    );
+
+    reg [64:0] storage [0:DEPTH-1];
+
+    always @(posedge storage_clk) begin
+        if (beat_valid) begin
+            storage[write_pointer] <= {beat_last, beat_data};
+        end
+    end
+
+    always @(posedge storage_clk) begin
+        if (pop) begin
+            {out_last, out_data} <= storage[read_pointer];
+        end
+    end
+
+endmodule
