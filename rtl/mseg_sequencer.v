@@ -1,0 +1,847 @@
+// Sequencer of the frame. After the last point is stored it runs the object
+// loop: rounds of eight sampled and solved hypotheses, each scored by one pass
+// through the chain, then a refit pass with the best hypothesis, the SVD, and a
+// label pass with the refit motion. Two banks hold the round being scored and
+// the round being solved, so passes follow each other with no gap; a bank is
+// refilled only once the best of its pass has come back. When the loop ends
+// it sends the output beats to the east bay by credit.
+module mseg_sequencer #(
+    parameter REFIT_LANES = 3
+) (
+    input  wire          clk,
+    input  wire          reset,
+
+    // frame settings
+    input  wire [11:0]   point_count,
+    input  wire [31:0]   threshold,
+    input  wire [7:0]    rounds,
+    input  wire [3:0]    objects,
+    input  wire [11:0]   minimum_count,
+    input  wire          frame_loaded,
+    output reg           frame_done,
+
+    // sampler and triad solver
+    output reg           round_start,
+    input  wire          round_done,
+    input  wire          solver_start,
+    input  wire [2:0]    solve_hypothesis,
+    input  wire          solver_done,
+    input  wire          solver_enable,
+    input  wire [107:0]  solver_rotation,
+    input  wire [47:0]   solver_translation,
+
+    // pass issue reads
+    output reg           issue_valid,
+    output reg  [10:0]   issue_index,
+    input  wire          issue_result_excluded,
+    input  wire [95:0]   read_point,
+    input  wire          sample_point_request,
+    input  wire          sample_point_grant,
+
+    // label writes
+    output wire [3:0]    label_value,
+    input  wire          label_done,
+
+    // chain, into tile 0
+    output reg           chain_valid,
+    output reg  [1:0]    chain_kind,
+    output reg  [95:0]   chain_payload,
+
+    // pass kinds, to the collector
+    output reg           forward_valid,
+    output reg  [1:0]    forward_kind,
+
+    // return bus
+    input  wire          return_valid,
+    input  wire [1:0]    return_type,
+    input  wire [3:0]    return_index,
+    input  wire [63:0]   return_data,
+
+    // SVD unit
+    output reg           svd_start,
+    input  wire          svd_ready,
+    input  wire          svd_done,
+    input  wire [107:0]  svd_rotation,
+    input  wire [47:0]   svd_translation,
+    output wire [11:0]   sum_count,
+    output wire [83:0]   sum_p,
+    output wire [83:0]   sum_q,
+    output wire [395:0]  sum_pq,
+
+    // output beats, to the east bay
+    output reg           beat_valid,
+    output reg           beat_last,
+    output reg  [63:0]   beat_data,
+    input  wire          credit_return,
+    input  wire          output_done,
+    output wire          output_label_request,
+    output wire [7:0]    output_label_word,
+    input  wire          output_label_grant,
+    input  wire          output_label_valid,
+    input  wire [31:0]   output_label_data,
+
+    // status counts
+    input  wire [15:0]   packet_errors,
+    input  wire [15:0]   detected_count,
+    input  wire [15:0]   corrected_count,
+    output reg           count_clear
+);
+
+    localparam [3:0] REFIT_SPACING = (9 + REFIT_LANES - 1) / REFIT_LANES;
+
+    // A scoring report leaves tile 7 this many cycles before its message is
+    // at the return bus output: chain register and two compare levels in the
+    // collector, then two return stages.
+    localparam [15:0] REPORT_LATENCY = 16'd5;
+
+    localparam [1:0] PASS_SCORE = 2'd0;
+    localparam [1:0] PASS_REFIT = 2'd1;
+    localparam [1:0] PASS_LABEL = 2'd2;
+
+    localparam [1:0] BEAT_POINT = 2'd0;
+    localparam [1:0] BEAT_EXCLUDED = 2'd1;
+    localparam [1:0] BEAT_LOAD = 2'd2;
+    localparam [1:0] BEAT_REPORT = 2'd3;
+
+    localparam [1:0] RETURN_SCORE = 2'd0;
+    localparam [1:0] RETURN_LABEL_END = 2'd2;
+    localparam [1:0] RETURN_SUMS = 2'd3;
+
+    localparam [1:0] SOURCE_BEST = 2'd2;
+    localparam [1:0] SOURCE_MOTION = 2'd3;
+
+    localparam [1:0] BANK_FREE = 2'd0;
+    localparam [1:0] BANK_FILLING = 2'd1;
+    localparam [1:0] BANK_READY = 2'd2;
+    localparam [1:0] BANK_SCORING = 2'd3;
+
+    localparam [3:0] PHASE_IDLE = 4'd0;
+    localparam [3:0] PHASE_OBJECT = 4'd1;
+    localparam [3:0] PHASE_ROUNDS = 4'd2;
+    localparam [3:0] PHASE_REFIT = 4'd3;
+    localparam [3:0] PHASE_SVD = 4'd4;
+    localparam [3:0] PHASE_LABEL = 4'd5;
+    localparam [3:0] PHASE_ALIGN = 4'd6;
+    localparam [3:0] PHASE_HEADER = 4'd7;
+    localparam [3:0] PHASE_RECORD = 4'd8;
+    localparam [3:0] PHASE_LABEL_LOW = 4'd9;
+    localparam [3:0] PHASE_LABEL_HIGH = 4'd10;
+    localparam [3:0] PHASE_LABEL_WAIT = 4'd11;
+    localparam [3:0] PHASE_STATUS0 = 4'd12;
+    localparam [3:0] PHASE_STATUS1 = 4'd13;
+    localparam [3:0] PHASE_FINISH = 4'd14;
+
+    localparam [1:0] ISSUE_IDLE = 2'd0;
+    localparam [1:0] ISSUE_LOAD = 2'd1;
+    localparam [1:0] ISSUE_POINTS = 2'd2;
+
+    reg [3:0] phase;
+    reg svd_launched;
+
+    // return bus messages
+    wire score_message;
+    wire sums_message;
+    wire label_end_message;
+
+    assign score_message = return_valid & (return_type == RETURN_SCORE);
+    assign sums_message = return_valid & (return_type == RETURN_SUMS);
+    assign label_end_message = return_valid & (return_type == RETURN_LABEL_END);
+
+    // cycle count
+    reg [15:0] cycle;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            cycle <= 16'd0;
+        end else begin
+            cycle <= cycle + 16'd1;
+        end
+    end
+
+    // object loop state
+    reg [3:0] object;
+    reg [3:0] found;
+    reg [11:0] unassigned;
+    reg [11:0] object_count;
+    reg [7:0] rounds_started;
+    reg [7:0] rounds_returned;
+    reg [11:0] best_count;
+
+    assign label_value = object;
+
+    // banks: state of each, and which bank the sampler, the issue and the
+    // return bus are working on
+    reg [1:0] bank_state [0:1];
+    reg [1:0] sampled;
+    reg sampling;
+    reg fill_bank;
+    reg next_fill;
+    reg next_score;
+    reg return_bank;
+    reg solving;
+    reg solve_bank;
+    reg [2:0] solve_index;
+
+    // pending best of a returned scoring pass
+    reg score_pending;
+    reg [11:0] score_count;
+    reg [2:0] score_tile;
+
+    // issue state
+    reg [1:0] issue_state;
+    wire issue_free;
+    wire start_round;
+    wire start_score;
+    wire start_refit;
+    wire start_label;
+    wire start_pass;
+    reg refit_pending;
+    reg label_pending;
+    wire capture_ready;
+    wire score_resolve;
+    wire rounds_finished;
+
+    assign issue_free = issue_state == ISSUE_IDLE;
+    assign start_round = (phase == PHASE_ROUNDS) & ~sampling & (rounds_started != rounds) & (bank_state[next_fill] == BANK_FREE);
+    assign start_score = issue_free & (phase == PHASE_ROUNDS) & (bank_state[next_score] == BANK_READY);
+    assign start_refit = issue_free & refit_pending;
+    assign start_label = issue_free & label_pending;
+    assign start_pass = start_score | start_refit | start_label;
+    assign score_resolve = score_pending & capture_ready;
+    assign rounds_finished = (rounds_returned == rounds) & ~score_pending;
+
+    // bank state
+    integer bank;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            bank_state[0] <= BANK_FREE;
+            bank_state[1] <= BANK_FREE;
+            sampled <= 2'b00;
+        end else if (phase == PHASE_OBJECT) begin
+            bank_state[0] <= BANK_FREE;
+            bank_state[1] <= BANK_FREE;
+            sampled <= 2'b00;
+        end else begin
+            for (bank = 0; bank < 2; bank = bank + 1) begin
+                case (bank_state[bank])
+                    BANK_FREE: begin
+                        if (start_round & (next_fill == bank[0])) begin
+                            bank_state[bank] <= BANK_FILLING;
+                            sampled[bank] <= 1'b0;
+                        end
+                    end
+                    BANK_FILLING: begin
+                        if (round_done & (fill_bank == bank[0])) begin
+                            sampled[bank] <= 1'b1;
+                        end
+                        if (sampled[bank] & ~(solving & (solve_bank == bank[0]))) begin
+                            bank_state[bank] <= BANK_READY;
+                        end
+                    end
+                    BANK_READY: begin
+                        if (start_score & (next_score == bank[0])) begin
+                            bank_state[bank] <= BANK_SCORING;
+                        end
+                    end
+                    default: begin
+                        if (score_resolve & (return_bank == bank[0])) begin
+                            bank_state[bank] <= BANK_FREE;
+                        end
+                    end
+                endcase
+            end
+        end
+    end
+
+    // sampler, solver and return order
+    always @(posedge clk) begin
+        if (reset) begin
+            sampling <= 1'b0;
+            solving <= 1'b0;
+            round_start <= 1'b0;
+            fill_bank <= 1'b0;
+            next_fill <= 1'b0;
+            next_score <= 1'b0;
+            return_bank <= 1'b0;
+            rounds_started <= 8'd0;
+            rounds_returned <= 8'd0;
+            score_pending <= 1'b0;
+            best_count <= 12'd0;
+        end else begin
+            round_start <= start_round;
+            if (phase == PHASE_OBJECT) begin
+                next_fill <= 1'b0;
+                next_score <= 1'b0;
+                return_bank <= 1'b0;
+                rounds_started <= 8'd0;
+                rounds_returned <= 8'd0;
+                best_count <= 12'd0;
+            end else begin
+                if (start_round) begin
+                    fill_bank <= next_fill;
+                    next_fill <= ~next_fill;
+                    rounds_started <= rounds_started + 8'd1;
+                end
+                if (start_score) begin
+                    next_score <= ~next_score;
+                end
+                if (score_resolve) begin
+                    return_bank <= ~return_bank;
+                    rounds_returned <= rounds_returned + 8'd1;
+                    if (score_count > best_count) begin
+                        best_count <= score_count;
+                    end
+                end
+            end
+            if (start_round) begin
+                sampling <= 1'b1;
+            end else if (round_done) begin
+                sampling <= 1'b0;
+            end
+            if (solver_start) begin
+                solving <= 1'b1;
+            end else if (solver_done) begin
+                solving <= 1'b0;
+            end
+            if (score_message) begin
+                score_pending <= 1'b1;
+            end else if (score_resolve) begin
+                score_pending <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (solver_start) begin
+            solve_bank <= fill_bank;
+            solve_index <= solve_hypothesis;
+        end
+        if (score_message) begin
+            score_count <= return_data[11:0];
+            score_tile <= return_data[14:12];
+        end
+    end
+
+    // hypothesis banks
+    // Enables live apart from the data so that a bank can be cleared in one
+    // cycle when its round starts; a hypothesis that is never solved stays
+    // disabled.
+    reg [155:0] hypothesis [0:15];
+    reg [15:0] hypothesis_enable;
+    wire [3:0] write_slot;
+
+    assign write_slot = {solve_bank, solve_index};
+
+    always @(posedge clk) begin
+        if (solver_done) begin
+            hypothesis[write_slot] <= {solver_translation, solver_rotation};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            hypothesis_enable <= 16'd0;
+        end else begin
+            if (start_round & next_fill) begin
+                hypothesis_enable[15:8] <= 8'd0;
+            end
+            if (start_round & ~next_fill) begin
+                hypothesis_enable[7:0] <= 8'd0;
+            end
+            // The solver writes only into the bank that is not being cleared.
+            if (solver_done) begin
+                hypothesis_enable[write_slot] <= solver_enable;
+            end
+        end
+    end
+
+    // pass issue
+    // A command is one beat into the chain: a load beat, a point read or the
+    // report. Point reads go to the memory controller at once; the other
+    // commands wait four cycles so that all beats reach tile 0 in order.
+    reg [3:0] load_count;
+    reg [11:0] point_index;
+    reg [3:0] spacing;
+    reg [1:0] pass_kind;
+    reg [1:0] pass_source;
+    reg command_valid;
+    reg [1:0] command_type;
+    reg command_half;
+    reg [2:0] command_hypothesis;
+    reg [1:0] command_source;
+    wire sampler_bubble;
+    wire points_issued;
+
+    assign sampler_bubble = (pass_kind == PASS_SCORE) & sample_point_request & ~sample_point_grant;
+    assign points_issued = point_index == point_count;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            issue_state <= ISSUE_IDLE;
+            command_valid <= 1'b0;
+            issue_valid <= 1'b0;
+            refit_pending <= 1'b0;
+            label_pending <= 1'b0;
+            forward_valid <= 1'b0;
+        end else begin
+            command_valid <= 1'b0;
+            issue_valid <= 1'b0;
+            forward_valid <= 1'b0;
+            if (phase == PHASE_ROUNDS & rounds_finished & (best_count >= minimum_count)) begin
+                refit_pending <= 1'b1;
+            end else if (start_refit) begin
+                refit_pending <= 1'b0;
+            end
+            if ((phase == PHASE_SVD) & svd_done & svd_launched) begin
+                label_pending <= 1'b1;
+            end else if (start_label) begin
+                label_pending <= 1'b0;
+            end
+            case (issue_state)
+                ISSUE_IDLE: begin
+                    if (start_pass) begin
+                        issue_state <= ISSUE_LOAD;
+                        command_valid <= 1'b1;
+                        forward_valid <= 1'b1;
+                    end
+                end
+                ISSUE_LOAD: begin
+                    command_valid <= 1'b1;
+                    if (load_count == 4'd15) begin
+                        issue_state <= ISSUE_POINTS;
+                    end
+                end
+                default: begin
+                    if (spacing != 4'd0) begin
+                        command_valid <= 1'b0;
+                    end else if (points_issued) begin
+                        command_valid <= 1'b1;
+                        issue_state <= ISSUE_IDLE;
+                    end else if (~sampler_bubble) begin
+                        command_valid <= 1'b1;
+                        issue_valid <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        case (issue_state)
+            ISSUE_IDLE: begin
+                load_count <= 4'd1;
+                point_index <= 12'd0;
+                spacing <= 4'd0;
+                command_type <= BEAT_LOAD;
+                command_half <= 1'b0;
+                command_hypothesis <= 3'd7;
+                if (start_pass) begin
+                    if (start_score) begin
+                        pass_kind <= PASS_SCORE;
+                        pass_source <= {1'b0, next_score};
+                        command_source <= {1'b0, next_score};
+                        forward_kind <= PASS_SCORE;
+                    end else if (start_refit) begin
+                        pass_kind <= PASS_REFIT;
+                        pass_source <= SOURCE_BEST;
+                        command_source <= SOURCE_BEST;
+                        forward_kind <= PASS_REFIT;
+                    end else begin
+                        pass_kind <= PASS_LABEL;
+                        pass_source <= SOURCE_MOTION;
+                        command_source <= SOURCE_MOTION;
+                        forward_kind <= PASS_LABEL;
+                    end
+                end
+            end
+            ISSUE_LOAD: begin
+                load_count <= load_count + 4'd1;
+                command_type <= BEAT_LOAD;
+                command_half <= load_count[0];
+                command_hypothesis <= ~load_count[3:1];
+                command_source <= pass_source;
+            end
+            default: begin
+                if (spacing != 4'd0) begin
+                    spacing <= spacing - 4'd1;
+                end else if (points_issued) begin
+                    command_type <= BEAT_REPORT;
+                end else if (~sampler_bubble) begin
+                    command_type <= BEAT_POINT;
+                    issue_index <= point_index[10:0];
+                    point_index <= point_index + 12'd1;
+                    if (pass_kind == PASS_REFIT) begin
+                        spacing <= REFIT_SPACING - 4'd1;
+                    end
+                end
+            end
+        endcase
+    end
+
+    // command delay, matching the read path of the memory controller
+    reg [4:1] delay_valid;
+    reg [1:0] delay_type [1:4];
+    reg delay_half [1:4];
+    reg [2:0] delay_hypothesis [1:4];
+    reg [1:0] delay_source [1:4];
+    integer stage;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            delay_valid <= 4'd0;
+        end else begin
+            delay_valid <= {delay_valid[3:1], command_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        delay_type[1] <= command_type;
+        delay_half[1] <= command_half;
+        delay_hypothesis[1] <= command_hypothesis;
+        delay_source[1] <= command_source;
+        for (stage = 2; stage <= 4; stage = stage + 1) begin
+            delay_type[stage] <= delay_type[stage-1];
+            delay_half[stage] <= delay_half[stage-1];
+            delay_hypothesis[stage] <= delay_hypothesis[stage-1];
+            delay_source[stage] <= delay_source[stage-1];
+        end
+    end
+
+    // hypothesis read
+    // One read port serves the load beats and, in the cycles they leave
+    // free, the capture of a returned best hypothesis.
+    reg [156:0] best;
+    reg [155:0] motion;
+    wire bank_load;
+    wire [3:0] read_slot;
+    wire [155:0] bank_hypothesis;
+    wire read_enable;
+    reg [156:0] load_hypothesis;
+    wire [188:0] load_value;
+
+    assign bank_load = delay_valid[4] & (delay_type[4] == BEAT_LOAD) & ~delay_source[4][1];
+    assign capture_ready = ~bank_load;
+    assign read_slot = bank_load ? {delay_source[4][0], delay_hypothesis[4]} : {return_bank, score_tile};
+    assign bank_hypothesis = hypothesis[read_slot];
+    assign read_enable = hypothesis_enable[read_slot];
+
+    always @(*) begin
+        case (delay_source[4])
+            SOURCE_BEST: load_hypothesis = best;
+            SOURCE_MOTION: load_hypothesis = {1'b1, motion};
+            default: load_hypothesis = {read_enable, bank_hypothesis};
+        endcase
+    end
+
+    // A disabled hypothesis is sent as all zeros, its threshold too.
+    assign load_value = {load_hypothesis[156], threshold, load_hypothesis[155:0]} & {189{load_hypothesis[156]}};
+
+    always @(posedge clk) begin
+        if (score_resolve & (score_count > best_count)) begin
+            best <= {read_enable, bank_hypothesis};
+        end
+        if ((phase == PHASE_SVD) & svd_done) begin
+            motion <= {svd_translation, svd_rotation};
+        end
+    end
+
+    // beat into tile 0
+    always @(posedge clk) begin
+        if (reset) begin
+            chain_valid <= 1'b0;
+        end else begin
+            chain_valid <= delay_valid[4];
+        end
+    end
+
+    always @(posedge clk) begin
+        case (delay_type[4])
+            BEAT_LOAD: begin
+                chain_kind <= BEAT_LOAD;
+                chain_payload <= delay_half[4] ? load_value[95:0] : {3'b000, load_value[188:96]};
+            end
+            BEAT_REPORT: begin
+                chain_kind <= BEAT_REPORT;
+                chain_payload <= 96'd0;
+            end
+            default: begin
+                chain_kind <= issue_result_excluded ? BEAT_EXCLUDED : BEAT_POINT;
+                chain_payload <= read_point;
+            end
+        endcase
+    end
+
+    // scoring pass figures
+    // Start cycle and point count of each scoring pass in flight, read back
+    // when its report returns.
+    reg [15:0] pass_start [0:1];
+    reg [11:0] pass_points [0:1];
+    reg start_pointer;
+    reg end_pointer;
+    reg [15:0] scoring_passes;
+    reg [15:0] longest_cycles;
+    reg [11:0] longest_points;
+    wire [15:0] pass_cycles;
+
+    assign pass_cycles = cycle - REPORT_LATENCY - pass_start[end_pointer];
+
+    always @(posedge clk) begin
+        if (issue_free & start_score) begin
+            pass_start[start_pointer] <= cycle + 16'd1;
+        end
+        if ((issue_state == ISSUE_POINTS) & (pass_kind == PASS_SCORE) & (spacing == 4'd0) & points_issued) begin
+            pass_points[start_pointer] <= point_index;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset | (phase == PHASE_IDLE)) begin
+            start_pointer <= 1'b0;
+            end_pointer <= 1'b0;
+            scoring_passes <= 16'd0;
+            longest_cycles <= 16'd0;
+            longest_points <= 12'd0;
+        end else begin
+            if ((issue_state == ISSUE_POINTS) & (pass_kind == PASS_SCORE) & (spacing == 4'd0) & points_issued) begin
+                start_pointer <= ~start_pointer;
+            end
+            if (score_message) begin
+                end_pointer <= ~end_pointer;
+                scoring_passes <= scoring_passes + 16'd1;
+                if (pass_cycles > longest_cycles) begin
+                    longest_cycles <= pass_cycles;
+                    longest_points <= pass_points[end_pointer];
+                end
+            end
+        end
+    end
+
+    // refit sums, nine beats of the return bus
+    reg [575:0] sums;
+
+    always @(posedge clk) begin
+        if (sums_message) begin
+            sums[64*return_index +: 64] <= return_data;
+        end
+    end
+
+    assign sum_count = sums[11:0];
+    assign sum_p = sums[95:12];
+    assign sum_q = sums[179:96];
+    assign sum_pq = sums[575:180];
+
+    // object records, {count, t, R}
+    // New records enter at the top and move down one place each; the output
+    // moves them down until object 1 is at the bottom and then sends from there.
+    reg [167:0] record [0:7];
+    wire record_append;
+    wire record_shift;
+    integer slot;
+
+    assign record_append = (phase == PHASE_LABEL) & label_done;
+
+    always @(posedge clk) begin
+        if (record_append | record_shift) begin
+            for (slot = 0; slot < 7; slot = slot + 1) begin
+                record[slot] <= record[slot+1];
+            end
+            record[7] <= {object_count, motion};
+        end
+    end
+
+    // output beats
+    reg [3:0] credits;
+    reg [3:0] align_count;
+    reg [1:0] record_beat;
+    reg [3:0] records_left;
+    reg [7:0] label_beat;
+    reg [1:0] words_received;
+    reg [31:0] low_word;
+    reg [31:0] high_word;
+    wire credit_available;
+    wire beat_send;
+    wire [7:0] label_beats;
+    wire [11:0] label_span;
+    wire [191:0] record_value;
+    wire high_word_used;
+
+    assign credit_available = credits != 4'd0;
+    assign label_span = point_count + 12'd15;
+    assign beat_send = (credit_available & ((phase == PHASE_HEADER) | (phase == PHASE_RECORD) | (phase == PHASE_STATUS0) | (phase == PHASE_STATUS1))) | ((phase == PHASE_LABEL_WAIT) & (words_received == 2'd2));
+    assign label_beats = label_span[11:4];
+    assign record_value = {24'd0, record[0]};
+    assign record_shift = ((phase == PHASE_ALIGN) & (align_count != 4'd0)) | ((phase == PHASE_RECORD) & credit_available & (record_beat == 2'd2));
+    // A label beat takes its credit before its first read, and nothing else
+    // is sent until it has gone.
+    assign output_label_request = ((phase == PHASE_LABEL_LOW) & credit_available) | (phase == PHASE_LABEL_HIGH);
+    assign output_label_word = {label_beat[6:0], phase == PHASE_LABEL_HIGH};
+    assign high_word_used = {label_beat, 4'd8} < point_count;
+
+    always @(posedge clk) begin
+        if (output_label_valid) begin
+            if (words_received == 2'd0) begin
+                low_word <= output_label_data;
+            end else begin
+                high_word <= output_label_data;
+            end
+        end
+    end
+
+    // phases
+    always @(posedge clk) begin
+        if (reset) begin
+            phase <= PHASE_IDLE;
+            frame_done <= 1'b0;
+            svd_start <= 1'b0;
+            svd_launched <= 1'b0;
+            count_clear <= 1'b0;
+            beat_valid <= 1'b0;
+            credits <= 4'd8;
+            words_received <= 2'd0;
+            object <= 4'd1;
+            found <= 4'd0;
+        end else begin
+            frame_done <= 1'b0;
+            svd_start <= 1'b0;
+            count_clear <= 1'b0;
+            beat_valid <= 1'b0;
+            credits <= credits - {3'd0, beat_send} + {3'd0, credit_return};
+            if (output_label_valid) begin
+                words_received <= words_received + 2'd1;
+            end
+            case (phase)
+                PHASE_IDLE: begin
+                    object <= 4'd1;
+                    found <= 4'd0;
+                    unassigned <= point_count;
+                    if (frame_loaded) begin
+                        phase <= PHASE_OBJECT;
+                    end
+                end
+                PHASE_OBJECT: begin
+                    if ((object > objects) | (unassigned < 12'd3)) begin
+                        align_count <= 4'd8 - found;
+                        phase <= PHASE_ALIGN;
+                    end else begin
+                        phase <= PHASE_ROUNDS;
+                    end
+                end
+                PHASE_ROUNDS: begin
+                    if (rounds_finished) begin
+                        if (best_count >= minimum_count) begin
+                            phase <= PHASE_REFIT;
+                        end else begin
+                            align_count <= 4'd8 - found;
+                            phase <= PHASE_ALIGN;
+                        end
+                    end
+                end
+                PHASE_REFIT: begin
+                    svd_launched <= 1'b0;
+                    if (sums_message & (return_index == 4'd8)) begin
+                        phase <= PHASE_SVD;
+                    end
+                end
+                PHASE_SVD: begin
+                    if (svd_ready & ~svd_launched) begin
+                        svd_start <= 1'b1;
+                        svd_launched <= 1'b1;
+                    end
+                    if (svd_done & svd_launched) begin
+                        phase <= PHASE_LABEL;
+                    end
+                end
+                PHASE_LABEL: begin
+                    if (label_end_message) begin
+                        object_count <= return_data[27:16];
+                    end
+                    if (label_done) begin
+                        unassigned <= unassigned - object_count;
+                        object <= object + 4'd1;
+                        found <= found + 4'd1;
+                        phase <= PHASE_OBJECT;
+                    end
+                end
+                PHASE_ALIGN: begin
+                    align_count <= align_count - 4'd1;
+                    if (align_count == 4'd0) begin
+                        phase <= PHASE_HEADER;
+                    end
+                end
+                PHASE_HEADER: begin
+                    record_beat <= 2'd0;
+                    records_left <= found;
+                    label_beat <= 8'd0;
+                    if (credit_available) begin
+                        beat_valid <= 1'b1;
+                        beat_last <= 1'b0;
+                        beat_data <= {8'hA5, 12'd0, point_count, 28'd0, found};
+                        phase <= (found == 4'd0) ? PHASE_LABEL_LOW : PHASE_RECORD;
+                    end
+                end
+                PHASE_RECORD: begin
+                    if (credit_available) begin
+                        beat_valid <= 1'b1;
+                        beat_last <= 1'b0;
+                        beat_data <= record_value[64*record_beat +: 64];
+                        if (record_beat == 2'd2) begin
+                            record_beat <= 2'd0;
+                            records_left <= records_left - 4'd1;
+                            if (records_left == 4'd1) begin
+                                phase <= PHASE_LABEL_LOW;
+                            end
+                        end else begin
+                            record_beat <= record_beat + 2'd1;
+                        end
+                    end
+                end
+                PHASE_LABEL_LOW: begin
+                    words_received <= 2'd0;
+                    if (output_label_grant) begin
+                        phase <= PHASE_LABEL_HIGH;
+                    end
+                end
+                PHASE_LABEL_HIGH: begin
+                    if (output_label_grant) begin
+                        phase <= PHASE_LABEL_WAIT;
+                    end
+                end
+                PHASE_LABEL_WAIT: begin
+                    if (words_received == 2'd2) begin
+                        beat_valid <= 1'b1;
+                        beat_last <= 1'b0;
+                        beat_data <= {high_word_used ? high_word : 32'd0, low_word};
+                        label_beat <= label_beat + 8'd1;
+                        phase <= (label_beat + 8'd1 == label_beats) ? PHASE_STATUS0 : PHASE_LABEL_LOW;
+                    end
+                end
+                PHASE_STATUS0: begin
+                    if (credit_available) begin
+                        beat_valid <= 1'b1;
+                        beat_last <= 1'b0;
+                        beat_data <= {8'h5A, 8'd0, packet_errors, detected_count, corrected_count};
+                        count_clear <= 1'b1;
+                        phase <= PHASE_STATUS1;
+                    end
+                end
+                PHASE_STATUS1: begin
+                    if (credit_available) begin
+                        beat_valid <= 1'b1;
+                        beat_last <= 1'b1;
+                        beat_data <= {8'hC3, 8'd0, scoring_passes, 4'd0, longest_points, longest_cycles};
+                        phase <= PHASE_FINISH;
+                    end
+                end
+                default: begin
+                    if (output_done) begin
+                        frame_done <= 1'b1;
+                        phase <= PHASE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+
+endmodule
