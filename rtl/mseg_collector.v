@@ -48,25 +48,17 @@ module mseg_collector (
     localparam [1:0] RETURN_LABEL_END = 2'd2;
     localparam [1:0] RETURN_SUMS = 2'd3;
 
-    // chain register
-    reg beat_valid;
-    reg [1:0] beat_kind;
-    reg [95:0] beat_payload;
-    reg beat_hit;
+    // The tile's east pins come straight from its output registers, and the
+    // collector sits beside them, so beats are used as they arrive.
+    wire beat_valid;
+    wire [1:0] beat_kind;
+    wire [95:0] beat_payload;
+    wire beat_hit;
 
-    always @(posedge clk) begin
-        if (reset) begin
-            beat_valid <= 1'b0;
-        end else begin
-            beat_valid <= chain_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        beat_kind <= chain_kind;
-        beat_payload <= chain_payload;
-        beat_hit <= chain_inlier[7];
-    end
+    assign beat_valid = chain_valid;
+    assign beat_kind = chain_kind;
+    assign beat_payload = chain_payload;
+    assign beat_hit = chain_inlier[7];
 
     wire beat_is_point;
     wire beat_is_report;

@@ -37,7 +37,7 @@ module mseg_point_store (
     output wire        sample_label_assigned,
 
     // decoded point of an issue or sampler read
-    output reg  [95:0] read_point,
+    output wire [95:0] read_point,
 
     // label writes from the return bus
     input  wire        return_valid,
@@ -407,44 +407,35 @@ module mseg_point_store (
     assign sample_label_valid = tag_sample_label[3];
     assign sample_label_assigned = sampled_label != 4'd0;
 
-    // decoded results
-    reg issue_done;
-    reg sample_done;
-    reg excluded;
-    reg double_error;
+    // decoded results, straight from the read registers
+    assign read_point = decoded_point;
+    assign issue_result_excluded = (word_detected != 3'd0) | (current_label != 4'd0);
+    assign sample_point_valid = tag_sample_point[3];
+    assign sample_point_double = word_detected != 3'd0;
+
+    // error counts
+    reg decoded;
     reg [2:0] corrected_words;
     reg [2:0] detected_words;
 
     always @(posedge clk) begin
         if (reset) begin
-            issue_done <= 1'b0;
-            sample_done <= 1'b0;
+            decoded <= 1'b0;
         end else begin
-            issue_done <= tag_issue[3];
-            sample_done <= tag_sample_point[3];
+            decoded <= tag_issue[3] | tag_sample_point[3];
         end
     end
 
     always @(posedge clk) begin
-        read_point <= decoded_point;
-        double_error <= word_detected != 3'd0;
-        excluded <= (word_detected != 3'd0) | (current_label != 4'd0);
         corrected_words <= word_corrected;
         detected_words <= word_detected;
     end
 
-    assign issue_result_excluded = excluded;
-    assign sample_point_valid = sample_done;
-    assign sample_point_double = double_error;
-
-    // error counts
-    wire decoded;
     wire [1:0] corrected_increment;
     wire [1:0] detected_increment;
     wire [16:0] corrected_sum;
     wire [16:0] detected_sum;
 
-    assign decoded = issue_done | sample_done;
     assign corrected_increment = decoded ? ({1'b0, corrected_words[0]} + {1'b0, corrected_words[1]} + {1'b0, corrected_words[2]}) : 2'd0;
     assign detected_increment = decoded ? ({1'b0, detected_words[0]} + {1'b0, detected_words[1]} + {1'b0, detected_words[2]}) : 2'd0;
     assign corrected_sum = {1'b0, corrected_count} + {15'd0, corrected_increment};

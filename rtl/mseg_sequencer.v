@@ -90,9 +90,9 @@ module mseg_sequencer #(
     localparam [3:0] REFIT_SPACING = (9 + REFIT_LANES - 1) / REFIT_LANES;
 
     // A scoring report leaves tile 7 this many cycles before its message is
-    // at the return bus output: chain register and two compare levels in the
-    // collector, then two return stages.
-    localparam [15:0] REPORT_LATENCY = 16'd5;
+    // at the return bus output: two compare levels in the collector, then
+    // two return stages.
+    localparam [15:0] REPORT_LATENCY = 16'd4;
 
     localparam [1:0] PASS_SCORE = 2'd0;
     localparam [1:0] PASS_REFIT = 2'd1;
@@ -359,7 +359,7 @@ module mseg_sequencer #(
     // pass issue
     // A command is one beat into the chain: a load beat, a point read or the
     // report. Point reads go to the memory controller at once; the other
-    // commands wait four cycles so that all beats reach tile 0 in order.
+    // commands wait three cycles so that all beats reach tile 0 in order.
     reg [3:0] load_count;
     reg [11:0] point_index;
     reg [3:0] spacing;
@@ -480,18 +480,18 @@ module mseg_sequencer #(
     end
 
     // command delay, matching the read path of the memory controller
-    reg [4:1] delay_valid;
-    reg [1:0] delay_type [1:4];
-    reg delay_half [1:4];
-    reg [2:0] delay_hypothesis [1:4];
-    reg [1:0] delay_source [1:4];
+    reg [3:1] delay_valid;
+    reg [1:0] delay_type [1:3];
+    reg delay_half [1:3];
+    reg [2:0] delay_hypothesis [1:3];
+    reg [1:0] delay_source [1:3];
     integer stage;
 
     always @(posedge clk) begin
         if (reset) begin
-            delay_valid <= 4'd0;
+            delay_valid <= 3'd0;
         end else begin
-            delay_valid <= {delay_valid[3:1], command_valid};
+            delay_valid <= {delay_valid[2:1], command_valid};
         end
     end
 
@@ -500,7 +500,7 @@ module mseg_sequencer #(
         delay_half[1] <= command_half;
         delay_hypothesis[1] <= command_hypothesis;
         delay_source[1] <= command_source;
-        for (stage = 2; stage <= 4; stage = stage + 1) begin
+        for (stage = 2; stage <= 3; stage = stage + 1) begin
             delay_type[stage] <= delay_type[stage-1];
             delay_half[stage] <= delay_half[stage-1];
             delay_hypothesis[stage] <= delay_hypothesis[stage-1];
@@ -520,14 +520,14 @@ module mseg_sequencer #(
     reg [156:0] load_hypothesis;
     wire [188:0] load_value;
 
-    assign bank_load = delay_valid[4] & (delay_type[4] == BEAT_LOAD) & ~delay_source[4][1];
+    assign bank_load = delay_valid[3] & (delay_type[3] == BEAT_LOAD) & ~delay_source[3][1];
     assign capture_ready = ~bank_load;
-    assign read_slot = bank_load ? {delay_source[4][0], delay_hypothesis[4]} : {return_bank, score_tile};
+    assign read_slot = bank_load ? {delay_source[3][0], delay_hypothesis[3]} : {return_bank, score_tile};
     assign bank_hypothesis = hypothesis[read_slot];
     assign read_enable = hypothesis_enable[read_slot];
 
     always @(*) begin
-        case (delay_source[4])
+        case (delay_source[3])
             SOURCE_BEST: load_hypothesis = best;
             SOURCE_MOTION: load_hypothesis = {1'b1, motion};
             default: load_hypothesis = {read_enable, bank_hypothesis};
@@ -551,15 +551,15 @@ module mseg_sequencer #(
         if (reset) begin
             chain_valid <= 1'b0;
         end else begin
-            chain_valid <= delay_valid[4];
+            chain_valid <= delay_valid[3];
         end
     end
 
     always @(posedge clk) begin
-        case (delay_type[4])
+        case (delay_type[3])
             BEAT_LOAD: begin
                 chain_kind <= BEAT_LOAD;
-                chain_payload <= delay_half[4] ? load_value[95:0] : {3'b000, load_value[188:96]};
+                chain_payload <= delay_half[3] ? load_value[95:0] : {3'b000, load_value[188:96]};
             end
             BEAT_REPORT: begin
                 chain_kind <= BEAT_REPORT;
@@ -657,8 +657,6 @@ module mseg_sequencer #(
     reg [3:0] records_left;
     reg [7:0] label_beat;
     reg [1:0] words_received;
-    reg [31:0] low_word;
-    reg [31:0] high_word;
     wire credit_available;
     wire beat_send;
     wire [7:0] label_beats;
@@ -678,15 +676,6 @@ module mseg_sequencer #(
     assign output_label_word = {label_beat[6:0], phase == PHASE_LABEL_HIGH};
     assign high_word_used = {label_beat, 4'd8} < point_count;
 
-    always @(posedge clk) begin
-        if (output_label_valid) begin
-            if (words_received == 2'd0) begin
-                low_word <= output_label_data;
-            end else begin
-                high_word <= output_label_data;
-            end
-        end
-    end
 
     // phases
     always @(posedge clk) begin
@@ -709,6 +698,14 @@ module mseg_sequencer #(
             credits <= credits - {3'd0, beat_send} + {3'd0, credit_return};
             if (output_label_valid) begin
                 words_received <= words_received + 2'd1;
+            end
+            // The two label words of a beat are gathered in the beat register,
+            // which is idle while they are read.
+            if (output_label_valid & (words_received == 2'd0)) begin
+                beat_data[31:0] <= output_label_data;
+            end
+            if (output_label_valid & (words_received == 2'd1)) begin
+                beat_data[63:32] <= high_word_used ? output_label_data : 32'd0;
             end
             case (phase)
                 PHASE_IDLE: begin
@@ -811,7 +808,6 @@ module mseg_sequencer #(
                     if (words_received == 2'd2) begin
                         beat_valid <= 1'b1;
                         beat_last <= 1'b0;
-                        beat_data <= {high_word_used ? high_word : 32'd0, low_word};
                         label_beat <= label_beat + 8'd1;
                         phase <= (label_beat + 8'd1 == label_beats) ? PHASE_STATUS0 : PHASE_LABEL_LOW;
                     end

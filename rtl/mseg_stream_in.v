@@ -28,9 +28,9 @@ module mseg_stream_in (
     output reg  [3:0]   flip_step,
 
     // point writes
-    output reg          write_valid,
+    output wire         write_valid,
     output reg  [10:0]  write_index,
-    output reg  [95:0]  write_point,
+    output wire [95:0]  write_point,
     output reg          frame_loaded,
 
     // packet errors
@@ -156,29 +156,28 @@ module mseg_stream_in (
     end
 
     // point writes
-    reg [10:0] point_index;
-
+    // The accepted beat goes to the memory controller as it is, with the
+    // index of the point.
     always @(posedge clk) begin
         if (reset) begin
             seed_load <= 1'b0;
-            write_valid <= 1'b0;
             frame_loaded <= 1'b0;
         end else begin
             seed_load <= beat_start;
-            write_valid <= beat_point;
             frame_loaded <= beat_point & beat_last;
         end
     end
 
     always @(posedge clk) begin
         if (beat_start) begin
-            point_index <= 11'd0;
+            write_index <= 11'd0;
         end else if (beat_point) begin
-            point_index <= point_index + 11'd1;
+            write_index <= write_index + 11'd1;
         end
-        write_index <= point_index;
-        write_point <= beat_data[95:0];
     end
+
+    assign write_valid = beat_point;
+    assign write_point = beat_data[95:0];
 
     // packet errors
     wire packet_error;

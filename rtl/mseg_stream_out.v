@@ -30,6 +30,12 @@ module mseg_stream_out (
     wire fifo_empty;
     wire pop;
 
+    // Both next fills are ready before out_ready arrives, which only selects.
+    wire [3:0] fill_after_write;
+    wire [3:0] fill_after_pop;
+
+    assign fill_after_write = fill + {3'd0, beat_valid};
+    assign fill_after_pop = fill_after_write - 4'd1;
     assign fifo_empty = fill == 4'd0;
     assign pop = ~fifo_empty & (~out_valid | out_ready);
 
@@ -48,7 +54,7 @@ module mseg_stream_out (
             if (pop) begin
                 read_pointer <= read_pointer + 3'd1;
             end
-            fill <= fill + {3'd0, beat_valid} - {3'd0, pop};
+            fill <= pop ? fill_after_pop : fill_after_write;
             if (pop) begin
                 out_valid <= 1'b1;
             end else if (out_ready) begin
