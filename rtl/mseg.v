@@ -58,6 +58,7 @@ module mseg #(
     mseg_stream_in u_stream_in (
         .clk           (clk),
         .reset         (reset),
+        .test_enable   (scan_en),
         .in_valid      (in_valid),
         .in_data       (in_data),
         .in_ready      (in_ready),
@@ -246,6 +247,7 @@ module mseg #(
     mseg_sampler u_sampler (
         .clk              (clk),
         .reset            (reset),
+        .test_enable      (scan_en),
         .seed_load        (seed_load),
         .seed             (seed),
         .point_count      (point_count),
@@ -311,6 +313,7 @@ module mseg #(
     ) u_sequencer (
         .clk                   (clk),
         .reset                 (reset),
+        .test_enable           (scan_en),
         .point_count           (point_count),
         .threshold             (threshold),
         .rounds                (rounds),

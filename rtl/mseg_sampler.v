@@ -8,6 +8,7 @@
 module mseg_sampler (
     input  wire        clk,
     input  wire        reset,
+    input  wire        test_enable,
 
     input  wire        seed_load,
     input  wire [31:0] seed,
@@ -110,22 +111,47 @@ module mseg_sampler (
     assign repeat_index = ((accepted != 2'd0) & (index == accepted_index0)) | ((accepted == 2'd2) & (index == accepted_index1));
     assign point_accept = (state == STATE_POINT_WAIT) & point_valid & ~point_double;
 
-    always @(posedge clk) begin
-        if (point_accept) begin
-            case (accepted)
-                2'd0: begin
-                    point1 <= read_point;
-                    accepted_index0 <= index;
-                end
-                2'd1: begin
-                    point2 <= read_point;
-                    accepted_index1 <= index;
-                end
-                default: begin
-                    point3 <= read_point;
-                end
-            endcase
-        end
+    // Each slot is written through its own clock gate.
+    wire slot1_clk;
+    wire slot2_clk;
+    wire slot3_clk;
+
+    mseg_clock_gate u_slot1_gate (
+        .clk         (clk),
+        .enable      (point_accept & (accepted == 2'd0)),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (slot1_clk)
+    );
+
+    mseg_clock_gate u_slot2_gate (
+        .clk         (clk),
+        .enable      (point_accept & (accepted == 2'd1)),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (slot2_clk)
+    );
+
+    mseg_clock_gate u_slot3_gate (
+        .clk         (clk),
+        .enable      (point_accept & (accepted == 2'd2)),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (slot3_clk)
+    );
+
+    always @(posedge slot1_clk) begin
+        point1 <= read_point;
+        accepted_index0 <= index;
+    end
+
+    always @(posedge slot2_clk) begin
+        point2 <= read_point;
+        accepted_index1 <= index;
+    end
+
+    always @(posedge slot3_clk) begin
+        point3 <= read_point;
     end
 
     // The solver takes point1 to point3 in with its start, so the next

@@ -10,6 +10,7 @@ module mseg_sequencer #(
 ) (
     input  wire          clk,
     input  wire          reset,
+    input  wire          test_enable,
 
     // frame settings
     input  wire [11:0]   point_count,
@@ -326,18 +327,35 @@ module mseg_sequencer #(
     // hypothesis banks
     // Enables live apart from the data so that a bank can be cleared in one
     // cycle when its round starts; a hypothesis that is never solved stays
-    // disabled.
-    reg [155:0] hypothesis [0:15];
+    // disabled. The storage registers of the sequencer are written through
+    // clock gates, which take the place of an enable multiplexer on each bit.
+    wire [155:0] hypothesis [0:15];
     reg [15:0] hypothesis_enable;
     wire [3:0] write_slot;
+    genvar entry;
 
     assign write_slot = {solve_bank, solve_index};
 
-    always @(posedge clk) begin
-        if (solver_done) begin
-            hypothesis[write_slot] <= {solver_translation, solver_rotation};
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_hypothesis
+            wire entry_clk;
+            reg [155:0] value;
+
+            mseg_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (solver_done & (write_slot == entry)),
+                .force_open  (reset),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                value <= {solver_translation, solver_rotation};
+            end
+
+            assign hypothesis[entry] = value;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset) begin
@@ -537,13 +555,31 @@ module mseg_sequencer #(
     // A disabled hypothesis is sent as all zeros, its threshold too.
     assign load_value = {load_hypothesis[156], threshold, load_hypothesis[155:0]} & {189{load_hypothesis[156]}};
 
-    always @(posedge clk) begin
-        if (score_resolve & (score_count > best_count)) begin
-            best <= {read_enable, bank_hypothesis};
-        end
-        if ((phase == PHASE_SVD) & svd_done) begin
-            motion <= {svd_translation, svd_rotation};
-        end
+    wire best_clk;
+    wire motion_clk;
+
+    mseg_clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (score_resolve & (score_count > best_count)),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (best_clk)
+    );
+
+    always @(posedge best_clk) begin
+        best <= {read_enable, bank_hypothesis};
+    end
+
+    mseg_clock_gate u_motion_gate (
+        .clk         (clk),
+        .enable      ((phase == PHASE_SVD) & svd_done),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (motion_clk)
+    );
+
+    always @(posedge motion_clk) begin
+        motion <= {svd_translation, svd_rotation};
     end
 
     // beat into tile 0
@@ -618,13 +654,29 @@ module mseg_sequencer #(
     end
 
     // refit sums, nine beats of the return bus
-    reg [575:0] sums;
+    wire [575:0] sums;
+    genvar chunk;
 
-    always @(posedge clk) begin
-        if (sums_message) begin
-            sums[64*return_index +: 64] <= return_data;
+    generate
+        for (chunk = 0; chunk < 9; chunk = chunk + 1) begin : g_sums
+            wire chunk_clk;
+            reg [63:0] value;
+
+            mseg_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (sums_message & (return_index == chunk)),
+                .force_open  (reset),
+                .test_enable (test_enable),
+                .gated_clk   (chunk_clk)
+            );
+
+            always @(posedge chunk_clk) begin
+                value <= return_data;
+            end
+
+            assign sums[64*chunk +: 64] = value;
         end
-    end
+    endgenerate
 
     assign sum_count = sums[11:0];
     assign sum_p = sums[95:12];
@@ -637,17 +689,24 @@ module mseg_sequencer #(
     reg [167:0] record [0:7];
     wire record_append;
     wire record_shift;
+    wire record_clk;
     integer slot;
 
     assign record_append = (phase == PHASE_LABEL) & label_done;
 
-    always @(posedge clk) begin
-        if (record_append | record_shift) begin
-            for (slot = 0; slot < 7; slot = slot + 1) begin
-                record[slot] <= record[slot+1];
-            end
-            record[7] <= {object_count, motion};
+    mseg_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_append | record_shift),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (record_clk)
+    );
+
+    always @(posedge record_clk) begin
+        for (slot = 0; slot < 7; slot = slot + 1) begin
+            record[slot] <= record[slot+1];
         end
+        record[7] <= {object_count, motion};
     end
 
     // output beats

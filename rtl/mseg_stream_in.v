@@ -5,6 +5,7 @@
 module mseg_stream_in (
     input  wire         clk,
     input  wire         reset,
+    input  wire         test_enable,
 
     input  wire         in_valid,
     input  wire [127:0] in_data,
@@ -139,20 +140,28 @@ module mseg_stream_in (
     assign beat_minimum = beat_data[67:56];
     assign beat_seed = beat_data[99:68];
 
-    always @(posedge clk) begin
-        if (beat_start) begin
-            point_count <= beat_data[11:0];
-            threshold <= beat_data[43:12];
-            rounds <= (beat_rounds == 8'd0) ? 8'd1 : beat_rounds;
-            objects <= beat_objects[3] ? 4'd8 : beat_objects;
-            minimum_count <= (beat_minimum < 12'd3) ? 12'd3 : beat_minimum;
-            seed <= (beat_seed == 32'd0) ? 32'h6A09E667 : beat_seed;
-            flip_a <= beat_data[105:100];
-            flip_b <= beat_data[111:106];
-            flip_mem <= beat_data[113:112];
-            flip_step <= beat_data[117:114];
-            flip_on <= beat_data[118];
-        end
+    wire settings_clk;
+
+    mseg_clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (beat_start),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (settings_clk)
+    );
+
+    always @(posedge settings_clk) begin
+        point_count <= beat_data[11:0];
+        threshold <= beat_data[43:12];
+        rounds <= (beat_rounds == 8'd0) ? 8'd1 : beat_rounds;
+        objects <= beat_objects[3] ? 4'd8 : beat_objects;
+        minimum_count <= (beat_minimum < 12'd3) ? 12'd3 : beat_minimum;
+        seed <= (beat_seed == 32'd0) ? 32'h6A09E667 : beat_seed;
+        flip_a <= beat_data[105:100];
+        flip_b <= beat_data[111:106];
+        flip_mem <= beat_data[113:112];
+        flip_step <= beat_data[117:114];
+        flip_on <= beat_data[118];
     end
 
     // point writes

@@ -65,29 +65,45 @@ module mseg_stream_out (
         end
     end
 
-    // storage, on a clock that stops while no beat is held or arriving
-    wire storage_clk;
+    // storage
+    // Each FIFO entry and the output register are written through their own
+    // clock gates, so nothing toggles while the formatter is idle.
+    wire [64:0] storage [0:DEPTH-1];
+    genvar entry;
 
-    mseg_clock_gate u_clock_gate (
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_storage
+            wire entry_clk;
+            reg [64:0] value;
+
+            mseg_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (beat_valid & (write_pointer == entry)),
+                .force_open  (reset),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                value <= {beat_last, beat_data};
+            end
+
+            assign storage[entry] = value;
+        end
+    endgenerate
+
+    wire output_clk;
+
+    mseg_clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (beat_valid | ~fifo_empty),
+        .enable      (pop),
         .force_open  (reset),
         .test_enable (test_enable),
-        .gated_clk   (storage_clk)
+        .gated_clk   (output_clk)
     );
 
-    reg [64:0] storage [0:DEPTH-1];
-
-    always @(posedge storage_clk) begin
-        if (beat_valid) begin
-            storage[write_pointer] <= {beat_last, beat_data};
-        end
-    end
-
-    always @(posedge storage_clk) begin
-        if (pop) begin
-            {out_last, out_data} <= storage[read_pointer];
-        end
+    always @(posedge output_clk) begin
+        {out_last, out_data} <= storage[read_pointer];
     end
 
 endmodule
