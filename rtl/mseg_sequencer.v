@@ -530,7 +530,7 @@ module mseg_sequencer #(
     // One read port serves the load beats and, in the cycles they leave
     // free, the capture of a returned best hypothesis.
     reg [156:0] best;
-    reg [155:0] motion;
+    wire [155:0] motion;
     wire bank_load;
     wire [3:0] read_slot;
     wire [155:0] bank_hypothesis;
@@ -556,7 +556,6 @@ module mseg_sequencer #(
     assign load_value = {load_hypothesis[156], threshold, load_hypothesis[155:0]} & {189{load_hypothesis[156]}};
 
     wire best_clk;
-    wire motion_clk;
 
     mseg_clock_gate u_best_gate (
         .clk         (clk),
@@ -570,17 +569,9 @@ module mseg_sequencer #(
         best <= {read_enable, bank_hypothesis};
     end
 
-    mseg_clock_gate u_motion_gate (
-        .clk         (clk),
-        .enable      ((phase == PHASE_SVD) & svd_done),
-        .force_open  (reset),
-        .test_enable (test_enable),
-        .gated_clk   (motion_clk)
-    );
-
-    always @(posedge motion_clk) begin
-        motion <= {svd_translation, svd_rotation};
-    end
+    // The SVD unit holds its result from done to its next start, which comes
+    // only after the object's record has been written.
+    assign motion = {svd_translation, svd_rotation};
 
     // beat into tile 0
     always @(posedge clk) begin

@@ -9,7 +9,7 @@ module mseg_stream_in (
 
     input  wire         in_valid,
     input  wire [127:0] in_data,
-    output reg          in_ready,
+    output wire         in_ready,
 
     input  wire         tiles_ready,
     input  wire         frame_done,
@@ -85,13 +85,19 @@ module mseg_stream_in (
         endcase
     end
 
+    // The synchronized reset closes the port at once, so that no beat is
+    // taken at the first edge at which the logic behind it is in reset.
+    reg ready;
+
+    assign in_ready = ready & ~reset;
+
     always @(posedge clk) begin
         if (reset) begin
             mode <= MODE_IDLE;
-            in_ready <= 1'b0;
+            ready <= 1'b0;
         end else begin
             mode <= next_mode;
-            in_ready <= tiles_ready & (next_mode != MODE_BUSY);
+            ready <= tiles_ready & (next_mode != MODE_BUSY);
         end
     end
 

@@ -15,7 +15,7 @@ module mseg_stream_out (
     output reg         credit_return,
     output reg         output_done,
 
-    output reg         out_valid,
+    output wire        out_valid,
     output reg  [63:0] out_data,
     input  wire        out_ready
 );
@@ -37,6 +37,11 @@ module mseg_stream_out (
     assign fill_after_write = fill + {3'd0, beat_valid};
     assign fill_after_pop = fill_after_write - 4'd1;
     assign fifo_empty = fill == 4'd0;
+    // The synchronized reset closes the port at once, so that no beat is
+    // offered at the first edge at which the formatter is in reset.
+    reg valid;
+
+    assign out_valid = valid & ~reset;
     assign pop = ~fifo_empty & (~out_valid | out_ready);
 
     always @(posedge clk) begin
@@ -44,7 +49,7 @@ module mseg_stream_out (
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
             fill <= 4'd0;
-            out_valid <= 1'b0;
+            valid <= 1'b0;
             credit_return <= 1'b0;
             output_done <= 1'b0;
         end else begin
@@ -56,9 +61,9 @@ module mseg_stream_out (
             end
             fill <= pop ? fill_after_pop : fill_after_write;
             if (pop) begin
-                out_valid <= 1'b1;
+                valid <= 1'b1;
             end else if (out_ready) begin
-                out_valid <= 1'b0;
+                valid <= 1'b0;
             end
             credit_return <= pop;
             output_done <= out_valid & out_ready & out_last;
