@@ -36,10 +36,15 @@ If either triple is degenerate, the result is enable 0 with R and t all zero. Ot
 the triads ep1, ep2, ep3 of the p points and eq1, eq2, eq3 of the q points:
 
 6. R[r][c] = sat12(RNE(eq1[r] ep1[c] + eq2[r] ep2[c] + eq3[r] ep3[c], 30)).
-7. t[r] = sat16(RNE(1024 q1[r] - R[r][0] p1.x - R[r][1] p1.y - R[r][2] p1.z, 10)).
+7. t[r] = sat16(q1[r] - RNE(R[r][0] p1.x + R[r][1] p1.y + R[r][2] p1.z, 10)), with the
+   rounded R.
 
-Step 7 equals t = sat16(q1 - RNE(R p1, 10)) with the rounded R, because RNE commutes with
-negation and q1 is an integer. The form above lets the accumulator start from 1024 q1[r].
+The solver forms step 7 as one sum, 1024 q1[r] - R[r][0] p1.x - R[r][1] p1.y - R[r][2] p1.z,
+and drops its 10 fraction bits. That equals step 7 except at a tie, where RNE of the sum would
+pick the even result while step 7 picks q1[r] minus an even number. The solver therefore breaks
+a tie of this sum toward the result with the parity of q1[r]. For example, with R p1 = 5253.5
+(in units) and q1 = 7295, step 7 gives 7295 - 5254 = 2041, and the plain RNE of 2041.5 would
+give 2042.
 
 Unit vector
 ~~~~~~~~~~~
@@ -85,53 +90,65 @@ Accuracy
 We compared the model with a double-precision triad construction (the same e1, e2, e3, taken
 from the real-valued u and n) over 20,000 random triples, a quarter of them each from the full
 coordinate range, from tight clusters, from ranges of 20 to 30,000 units and from near-collinear
-triples. The worst R entry was 0.505 LSB from the real-valued R x 1024, so R is always within one
-LSB of it, and the worst unit-vector entry was 4.7 x 2^-20 from the real value. Most of that
-comes from the reciprocal, whose smallest value carries about 18 significant bits.
+triples. Of the 14,501 that were not degenerate, the worst R entry was 0.504 LSB from the
+real-valued R x 1024, so R is always within one LSB of it. Most of the excess over the 0.5 LSB
+of the final rounding comes from the reciprocal, whose smallest value carries about 18
+significant bits.
 
 Rotation recovery was tested with 5,000 random rotations and translations (up to 5,000 units)
 applied to p points within 10,000 units, with q rounded to integers and each triple at least
 4,000 units long and 4,000 units wide. Every recovered R was within 1 LSB of the rounded true
-rotation (80% exact). A narrower triple is limited by the rounding of q itself, about 0.5 unit
-over the triple's size.
+rotation, and 79% were exact. A narrower triple is limited by the rounding of q itself, about
+0.5 unit over the size of the triple.
+
+Both checks are repeated by ``python3 tb/unit/triad_vectors.py accuracy``, which fails when an
+R entry is more than 1 LSB from the real value or a recovered R is more than 1 LSB off.
 
 Datapath and schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
-The solver has one 22 x 22 signed multiplier in two stages with a 46-bit accumulator, a
-normalizer that scales one component a cycle after its exponent cycle, an integer square root
-that forms one root bit a cycle (22 cycles, ``mseg_isqrt``) and a restoring divider that forms one
-quotient bit a cycle (21 cycles, ``mseg_divider``). A product issued in cycle c reaches the
-accumulator at the end of cycle c + 2, and its rounded result is stored at the end of cycle
-c + 3. The square root of the four vectors u_p, u_q, n_p and n_q runs back to back, one every
-23 cycles, and each division overlaps the next square root.
+The solver has one 22 x 22 signed multiply-accumulate unit (``mseg_multiply_accumulate``) with
+a 46-bit sum, a normalizer, an integer square root that forms one root bit a cycle (22 cycles,
+``mseg_isqrt``) and a restoring divider that forms one quotient bit a cycle (21 cycles,
+``mseg_divider``). The multiplier cuts operand B into three parts, registers the three partial
+products and adds them to the sum in the next cycle, so a product issued in cycle c is in the
+sum at the end of cycle c + 2 and its rounded result is stored at the end of cycle c + 3. The
+normalizer takes one cycle for the exponent and one for each component. The square roots of
+the scaled u_p, u_q, n_p and n_q run back to back, one every 23 cycles, and each division
+overlaps the next square root.
 
-The schedule is fixed, so every hypothesis takes the same time, degenerate or not. With start
-high in cycle 0, ``done`` is high in cycle 178, within the 260 cycles that the section Triad
-solver allows. ``ready`` falls in cycle 1 and rises again in cycle 178, so the next start can
-come in the same cycle as ``done``. The points are sampled at the rising edge that ends
-cycle 0, and ``enable``, ``rotation`` and ``translation`` hold from ``done`` until the next
-``done``.
+At start the solver samples the three point pairs. Points 2 and 3 are replaced by u and w in
+cycle 1, and the jobs below follow on a fixed schedule, so every hypothesis takes the same
+time, degenerate or not. With start high in cycle 0, ``ready`` is low from cycle 1 to 178 and
+``done`` is high in cycle 179, within the 260 cycles that the section Triad solver allows.
+``ready`` is high again in the cycle of ``done``, so the next start can come in that cycle.
+``enable``, ``rotation`` and ``translation`` change only at the edge that raises ``done`` and
+hold until the next ``done``. A start while ``ready`` is low is ignored, and so is a start
+during reset. A reset in the middle of a hypothesis drops it without a ``done`` and clears
+``enable``, ``rotation`` and ``translation``.
 
 ========  ======  ==========================================================
 job       cycle   products
 ========  ======  ==========================================================
-Lu of p   1       3 squares of u_p
-S of u_p  4       3 squares of u_p scaled; its root starts in cycle 9
-n of p    7       6 products, 2 for each component
-Ln of p   16      3 squares of n_p clipped; n_p is scaled from cycle 16
-Lu of q   19      3 squares of u_q
-S of u_q  27      root starts in cycle 32
-n of q    30      6 products
-Ln of q   39      3 squares; n_q is scaled from cycle 39
-S of n_p  50      root starts in cycle 55
-e1 of p   55      3 products by the reciprocal of u_p
-S of n_q  73      root starts in cycle 78
-e1 of q   78      3 products
-e3 of p   101     3 products
-e2 of p   106     6 products
-e3 of q   124     3 products
-e2 of q   129     6 products
-R         135     27 products, 3 for each entry
-t         162     12 products, 4 for each component
+Lu of p   2       3 squares of u_p (u_p is scaled from cycle 2, u_q from 6)
+S of u_p  5       3 squares of u_p scaled; its root starts in cycle 10
+n of p    8       6 products, 2 for each component
+Ln of p   17      3 squares of n_p clipped; n_p is scaled from cycle 17
+Lu of q   20      3 squares of u_q
+S of u_q  28      root starts in cycle 33
+n of q    31      6 products
+Ln of q   40      3 squares; n_q is scaled from cycle 40
+S of n_p  51      root starts in cycle 56
+e1 of p   56      3 products by the reciprocal of u_p
+S of n_q  74      root starts in cycle 79
+e1 of q   79      3 products
+e3 of p   102     3 products
+e2 of p   107     6 products
+e3 of q   125     3 products
+e2 of q   130     6 products
+R         136     27 products, 3 for each entry
+t         163     12 products, 4 for each component
 ========  ======  ==========================================================
+
+Each register group of the datapath has its own clock gate (``mseg_clock_gate``), open only in
+the cycles that write it, so every clock of the solver stops while it is idle.
