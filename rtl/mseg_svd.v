@@ -1,0 +1,1750 @@
+// SVD unit. It forms the centred cross-covariance H of the refit sums, scales it to a 30-bit
+// block, orthogonalizes its columns with four sweeps of one-sided Jacobi rotations, finishes
+// with a Givens QR of the largest column, and returns the proper rotation and the translation.
+// A small microprogram drives one 32 x 18 multiply-accumulate pipeline, a square root and a
+// divider over a register file, so every run takes the same number of cycles.
+module mseg_svd (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         test_enable,
+    input  wire         start,
+    input  wire [11:0]  count,
+    input  wire [83:0]  sum_p,
+    input  wire [83:0]  sum_q,
+    input  wire [395:0] sum_pq,
+    output wire         ready,
+    output reg          done,
+    output reg  [107:0] rotation,
+    output reg  [47:0]  translation
+);
+
+    // microword fields
+    localparam [3:0] OP_NOP   = 4'd0;
+    localparam [3:0] OP_MUL   = 4'd1;
+    localparam [3:0] OP_SCAN  = 4'd2;
+    localparam [3:0] OP_NORM  = 4'd3;
+    localparam [3:0] OP_SETE  = 4'd4;
+    localparam [3:0] OP_SQRT  = 4'd5;
+    localparam [3:0] OP_DIV   = 4'd6;
+    localparam [3:0] OP_TDIV  = 4'd7;
+    localparam [3:0] OP_ORDER = 4'd8;
+    localparam [3:0] OP_TAIL  = 4'd9;
+    localparam [3:0] OP_SAVE  = 4'd10;
+    localparam [3:0] OP_OUT   = 4'd11;
+    localparam [3:0] OP_CLEAR = 4'd12;
+    localparam [3:0] OP_PLANE = 4'd13;
+    localparam [3:0] OP_DONE  = 4'd14;
+
+    localparam [2:0] FLOW_NEXT = 3'd0;
+    localparam [2:0] FLOW_LOOP = 3'd1;
+    localparam [2:0] FLOW_CALL = 3'd2;
+    localparam [2:0] FLOW_RET  = 3'd3;
+    localparam [2:0] FLOW_STEP = 3'd4;
+
+    localparam [3:0] SRC_NONE = 4'd0;
+    localparam [3:0] SRC_MAT  = 4'd1;
+    localparam [3:0] SRC_VEC  = 4'd2;
+    localparam [3:0] SRC_SP   = 4'd3;
+    localparam [3:0] SRC_SQ   = 4'd4;
+    localparam [3:0] SRC_Z    = 4'd5;
+    localparam [3:0] SRC_XR   = 4'd6;
+    localparam [3:0] SRC_YR   = 4'd7;
+    localparam [3:0] SRC_RT   = 4'd8;
+    localparam [3:0] SRC_SPQ  = 4'd9;
+
+    localparam [2:0] ROW_0  = 3'd0;
+    localparam [2:0] ROW_1  = 3'd1;
+    localparam [2:0] ROW_2  = 3'd2;
+    localparam [2:0] ROW_K  = 3'd3;
+    localparam [2:0] ROW_KD = 3'd4;
+
+    localparam [3:0] COL_0  = 4'd0;
+    localparam [3:0] COL_1  = 4'd1;
+    localparam [3:0] COL_2  = 4'd2;
+    localparam [3:0] COL_I  = 4'd3;
+    localparam [3:0] COL_J  = 4'd4;
+    localparam [3:0] COL_B  = 4'd5;
+    localparam [3:0] COL_M  = 4'd6;
+    localparam [3:0] COL_L  = 4'd7;
+    localparam [3:0] COL_K  = 4'd8;
+    localparam [3:0] COL_KM = 4'd9;
+    localparam [3:0] COL_KO = 4'd10;
+
+    localparam [1:0] MODE_RAW   = 2'd0;
+    localparam [1:0] MODE_SHIFT = 2'd1;
+    localparam [1:0] MODE_HIGH  = 2'd2;
+    localparam [1:0] MODE_LOW   = 2'd3;
+
+    localparam [4:0] B_NONE   = 5'd0;
+    localparam [4:0] B_COUNT  = 5'd1;
+    localparam [4:0] B_SQHIGH = 5'd2;
+    localparam [4:0] B_SQLOW  = 5'd3;
+    localparam [4:0] B_SAME   = 5'd4;
+    localparam [4:0] B_Z      = 5'd5;
+    localparam [4:0] B_CR     = 5'd6;
+    localparam [4:0] B_SR     = 5'd7;
+    localparam [4:0] B_C1     = 5'd8;
+    localparam [4:0] B_S1     = 5'd9;
+    localparam [4:0] B_C2     = 5'd10;
+    localparam [4:0] B_S2     = 5'd11;
+    localparam [4:0] B_ONE    = 5'd12;
+    localparam [4:0] B_1024   = 5'd13;
+    localparam [4:0] B_PARITY = 5'd14;
+    localparam [4:0] B_SIGN   = 5'd15;
+    localparam [4:0] B_ROT0   = 5'd16;
+    localparam [4:0] B_ROT1   = 5'd17;
+    localparam [4:0] B_ROT2   = 5'd18;
+
+    localparam [2:0] ACC_LOAD  = 3'd0;
+    localparam [2:0] ACC_LOADN = 3'd1;
+    localparam [2:0] ACC_ADD   = 3'd2;
+    localparam [2:0] ACC_SUB   = 3'd3;
+    localparam [2:0] ACC_SHIFT = 3'd4;
+    localparam [2:0] ACC_KADD  = 3'd5;
+
+    localparam [2:0] WB_NONE  = 3'd0;
+    localparam [2:0] WB_RNE   = 3'd1;
+    localparam [2:0] WB_FULL  = 3'd2;
+    localparam [2:0] WB_MASK  = 3'd3;
+    localparam [2:0] WB_SCALE = 3'd4;
+
+    localparam [2:0] DST_MAT  = 3'd0;
+    localparam [2:0] DST_VEC  = 3'd1;
+    localparam [2:0] DST_XR   = 3'd2;
+    localparam [2:0] DST_YR   = 3'd3;
+    localparam [2:0] DST_NRM0 = 3'd4;
+    localparam [2:0] DST_NRM1 = 3'd5;
+    localparam [2:0] DST_NRM2 = 3'd6;
+
+    localparam [2:0] Z_0 = 3'd0;
+    localparam [2:0] Z_1 = 3'd1;
+    localparam [2:0] Z_2 = 3'd2;
+    localparam [2:0] Z_3 = 3'd3;
+    localparam [2:0] Z_K = 3'd4;
+
+    // SETE widths, DIV targets and SAVE slots share the immediate
+    localparam [1:0] IMM_WIDTH18 = 2'd0;
+    localparam [1:0] IMM_WIDTH17 = 2'd1;
+    localparam [1:0] IMM_SCALE   = 2'd2;
+    localparam [1:0] IMM_COS     = 2'd0;
+    localparam [1:0] IMM_SIN     = 2'd1;
+    localparam [1:0] IMM_FIRST   = 2'd1;
+    localparam [1:0] IMM_SECOND  = 2'd2;
+
+    // program labels
+    localparam [6:0] L_H_MASK  = 7'd1;
+    localparam [6:0] L_H_SCALE = 7'd6;
+    localparam [6:0] L_SWEEP   = 7'd10;
+    localparam [6:0] L_ORDER   = 7'd13;
+    localparam [6:0] L_ROW01   = 7'd24;
+    localparam [6:0] L_ROW02   = 7'd33;
+    localparam [6:0] L_TAIL    = 7'd39;
+    localparam [6:0] L_FLIP    = 7'd49;
+    localparam [6:0] L_COL_ML  = 7'd51;
+    localparam [6:0] L_COL_BL  = 7'd56;
+    localparam [6:0] L_COL_BM  = 7'd61;
+    localparam [6:0] L_OUT     = 7'd65;
+    localparam [6:0] L_TRANS   = 7'd66;
+    localparam [6:0] L_JACOBI  = 7'd80;
+    localparam [6:0] L_GIVENS  = 7'd112;
+
+    // control state
+    reg        running;
+    reg [6:0]  pc;
+    reg [3:0]  k;
+    reg [1:0]  pair;
+    reg [1:0]  sweep;
+    reg        tail;
+    reg [6:0]  return_inner;
+    reg [6:0]  return_outer;
+    reg        nested;
+    reg        launched;
+    reg [1:0]  order_big;
+    reg [1:0]  order_mid;
+    reg [1:0]  order_small;
+
+    assign ready = !running && !reset;
+
+    // microword in flight, fetched a cycle ahead so the datapath selects start from registers
+    reg [3:0] u_op;
+    reg [2:0] u_flow;
+    reg [6:0] u_target;
+    reg       u_limit8;
+    reg [3:0] u_src;
+    reg [2:0] u_row;
+    reg [3:0] u_col;
+    reg [1:0] u_mode;
+    reg       u_tail_zero;
+    reg [4:0] u_b;
+    reg [2:0] u_acc;
+    reg [2:0] u_wb;
+    reg       u_last_only;
+    reg [2:0] u_dst;
+    reg [2:0] u_dst_row;
+    reg [3:0] u_dst_col;
+    reg [2:0] u_z;
+    reg [1:0] u_imm;
+    wire [6:0] fetch_pc;
+
+    // microprogram
+    reg [3:0] f_op;
+    reg [2:0] f_flow;
+    reg [6:0] f_target;
+    reg       f_limit8;
+    reg [3:0] f_src;
+    reg [2:0] f_row;
+    reg [3:0] f_col;
+    reg [1:0] f_mode;
+    reg       f_tail_zero;
+    reg [4:0] f_b;
+    reg [2:0] f_acc;
+    reg [2:0] f_wb;
+    reg       f_last_only;
+    reg [2:0] f_dst;
+    reg [2:0] f_dst_row;
+    reg [3:0] f_dst_col;
+    reg [2:0] f_z;
+    reg [1:0] f_imm;
+
+    always @(*) begin
+        f_op = OP_NOP;
+        f_flow = FLOW_NEXT;
+        f_target = 7'd0;
+        f_limit8 = 1'b0;
+        f_src = SRC_NONE;
+        f_row = ROW_0;
+        f_col = COL_0;
+        f_mode = MODE_RAW;
+        f_tail_zero = 1'b0;
+        f_b = B_NONE;
+        f_acc = ACC_LOAD;
+        f_wb = WB_NONE;
+        f_last_only = 1'b0;
+        f_dst = DST_MAT;
+        f_dst_row = ROW_0;
+        f_dst_col = COL_0;
+        f_z = Z_0;
+        f_imm = 2'd0;
+        case (fetch_pc)
+            // H = n Spq - Sp Sq^T from 16-bit halves, first for the widest entry
+            7'd0: begin
+                f_op = OP_CLEAR;
+            end
+            7'd1: begin
+                f_op = OP_MUL;
+                f_src = SRC_SPQ;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_mode = MODE_HIGH;
+                f_b = B_COUNT;
+            end
+            7'd2: begin
+                f_op = OP_MUL;
+                f_src = SRC_SP;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_b = B_SQHIGH;
+                f_acc = ACC_SUB;
+            end
+            7'd3: begin
+                f_op = OP_MUL;
+                f_src = SRC_SPQ;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_mode = MODE_LOW;
+                f_b = B_COUNT;
+                f_acc = ACC_SHIFT;
+            end
+            7'd4: begin
+                f_op = OP_MUL;
+                f_src = SRC_SP;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_b = B_SQLOW;
+                f_acc = ACC_SUB;
+                f_wb = WB_MASK;
+                f_flow = FLOW_LOOP;
+                f_limit8 = 1'b1;
+                f_target = L_H_MASK;
+            end
+            7'd5: begin
+                f_op = OP_SETE;
+                f_imm = IMM_SCALE;
+            end
+            // H again, scaled into W
+            7'd6: begin
+                f_op = OP_MUL;
+                f_src = SRC_SPQ;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_mode = MODE_HIGH;
+                f_b = B_COUNT;
+            end
+            7'd7: begin
+                f_op = OP_MUL;
+                f_src = SRC_SP;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_b = B_SQHIGH;
+                f_acc = ACC_SUB;
+            end
+            7'd8: begin
+                f_op = OP_MUL;
+                f_src = SRC_SPQ;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_mode = MODE_LOW;
+                f_b = B_COUNT;
+                f_acc = ACC_SHIFT;
+            end
+            7'd9: begin
+                f_op = OP_MUL;
+                f_src = SRC_SP;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_b = B_SQLOW;
+                f_acc = ACC_SUB;
+                f_wb = WB_SCALE;
+                f_dst = DST_MAT;
+                f_dst_row = ROW_KD;
+                f_dst_col = COL_KM;
+                f_flow = FLOW_LOOP;
+                f_limit8 = 1'b1;
+                f_target = L_H_SCALE;
+            end
+            // four sweeps of pairs (0,1), (0,2), (1,2)
+            7'd10: begin
+                f_flow = FLOW_CALL;
+                f_target = L_JACOBI;
+            end
+            7'd11: begin
+                f_flow = FLOW_STEP;
+                f_target = L_SWEEP;
+            end
+            // column order by length
+            7'd12: begin
+                f_op = OP_CLEAR;
+            end
+            7'd13: begin
+                f_op = OP_SCAN;
+                f_src = SRC_MAT;
+                f_row = ROW_KD;
+                f_col = COL_KM;
+                f_flow = FLOW_LOOP;
+                f_limit8 = 1'b1;
+                f_target = L_ORDER;
+            end
+            7'd14: begin
+                f_op = OP_SETE;
+                f_imm = IMM_WIDTH18;
+            end
+            7'd15: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_0;
+                f_mode = MODE_SHIFT;
+                f_b = B_SAME;
+                f_acc = ACC_KADD;
+                f_wb = WB_FULL;
+                f_last_only = 1'b1;
+                f_dst = DST_NRM0;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd15;
+            end
+            7'd16: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_1;
+                f_mode = MODE_SHIFT;
+                f_b = B_SAME;
+                f_acc = ACC_KADD;
+                f_wb = WB_FULL;
+                f_last_only = 1'b1;
+                f_dst = DST_NRM1;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd16;
+            end
+            7'd17: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_2;
+                f_mode = MODE_SHIFT;
+                f_b = B_SAME;
+                f_acc = ACC_KADD;
+                f_wb = WB_FULL;
+                f_last_only = 1'b1;
+                f_dst = DST_NRM2;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd17;
+            end
+            7'd18: begin
+                f_op = OP_ORDER;
+            end
+            // G1 from rows 0 and 1 of the largest column
+            7'd19: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_0;
+                f_col = COL_B;
+                f_b = B_ONE;
+                f_wb = WB_FULL;
+                f_dst = DST_XR;
+            end
+            7'd20: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_1;
+                f_col = COL_B;
+                f_b = B_ONE;
+                f_wb = WB_FULL;
+                f_dst = DST_YR;
+            end
+            7'd21: begin
+                f_flow = FLOW_CALL;
+                f_target = L_GIVENS;
+            end
+            7'd22: begin
+                f_op = OP_SAVE;
+                f_imm = IMM_FIRST;
+            end
+            7'd23: begin
+                f_op = OP_NOP;
+            end
+            // rows 0 and 1 of every column by G1
+            7'd24: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_0;
+                f_col = COL_K;
+                f_b = B_CR;
+            end
+            7'd25: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_1;
+                f_col = COL_K;
+                f_b = B_SR;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_MAT;
+                f_dst_row = ROW_0;
+                f_dst_col = COL_K;
+            end
+            7'd26: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_0;
+                f_col = COL_K;
+                f_b = B_SR;
+                f_acc = ACC_LOADN;
+            end
+            7'd27: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_1;
+                f_col = COL_K;
+                f_b = B_CR;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_MAT;
+                f_dst_row = ROW_1;
+                f_dst_col = COL_K;
+                f_flow = FLOW_LOOP;
+                f_target = L_ROW01;
+            end
+            // G2 from rows 0 and 2 of the largest column
+            7'd28: begin
+                f_op = OP_NOP;
+            end
+            7'd29: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_0;
+                f_col = COL_B;
+                f_b = B_ONE;
+                f_wb = WB_FULL;
+                f_dst = DST_XR;
+            end
+            7'd30: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_2;
+                f_col = COL_B;
+                f_b = B_ONE;
+                f_wb = WB_FULL;
+                f_dst = DST_YR;
+            end
+            7'd31: begin
+                f_flow = FLOW_CALL;
+                f_target = L_GIVENS;
+            end
+            7'd32: begin
+                f_op = OP_SAVE;
+                f_imm = IMM_SECOND;
+            end
+            // rows 0 and 2 of every column by G2
+            7'd33: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_0;
+                f_col = COL_K;
+                f_b = B_CR;
+            end
+            7'd34: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_2;
+                f_col = COL_K;
+                f_b = B_SR;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_MAT;
+                f_dst_row = ROW_0;
+                f_dst_col = COL_K;
+            end
+            7'd35: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_0;
+                f_col = COL_K;
+                f_b = B_SR;
+                f_acc = ACC_LOADN;
+            end
+            7'd36: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_2;
+                f_col = COL_K;
+                f_b = B_CR;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_MAT;
+                f_dst_row = ROW_2;
+                f_dst_col = COL_K;
+                f_flow = FLOW_LOOP;
+                f_target = L_ROW02;
+            end
+            // tail: one Jacobi step on (mid, small) over rows 1 and 2
+            7'd37: begin
+                f_op = OP_PLANE;
+            end
+            7'd38: begin
+                f_flow = FLOW_CALL;
+                f_target = L_JACOBI;
+            end
+            7'd39: begin
+                f_op = OP_SCAN;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_M;
+                f_tail_zero = 1'b1;
+            end
+            7'd40: begin
+                f_op = OP_SCAN;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_L;
+                f_tail_zero = 1'b1;
+                f_flow = FLOW_LOOP;
+                f_target = L_TAIL;
+            end
+            7'd41: begin
+                f_op = OP_SETE;
+                f_imm = IMM_WIDTH18;
+            end
+            7'd42: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_M;
+                f_mode = MODE_SHIFT;
+                f_tail_zero = 1'b1;
+                f_b = B_SAME;
+                f_acc = ACC_KADD;
+                f_wb = WB_FULL;
+                f_last_only = 1'b1;
+                f_dst = DST_NRM0;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd42;
+            end
+            7'd43: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_L;
+                f_mode = MODE_SHIFT;
+                f_tail_zero = 1'b1;
+                f_b = B_SAME;
+                f_acc = ACC_KADD;
+                f_wb = WB_FULL;
+                f_last_only = 1'b1;
+                f_dst = DST_NRM1;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd43;
+            end
+            7'd44: begin
+                f_op = OP_TAIL;
+            end
+            // G3 from rows 1 and 2 of the middle column
+            7'd45: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_1;
+                f_col = COL_M;
+                f_b = B_ONE;
+                f_wb = WB_FULL;
+                f_dst = DST_XR;
+            end
+            7'd46: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_2;
+                f_col = COL_M;
+                f_b = B_ONE;
+                f_wb = WB_FULL;
+                f_dst = DST_YR;
+            end
+            7'd47: begin
+                f_flow = FLOW_CALL;
+                f_target = L_GIVENS;
+            end
+            7'd48: begin
+                f_op = OP_NOP;
+            end
+            // sign fix: column small of V times -1 for an odd order
+            7'd49: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_L;
+                f_b = B_PARITY;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_L;
+                f_flow = FLOW_LOOP;
+                f_target = L_FLIP;
+            end
+            7'd50: begin
+                f_op = OP_NOP;
+            end
+            // V by G3 on (mid, small)
+            7'd51: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_M;
+                f_b = B_CR;
+            end
+            7'd52: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_L;
+                f_b = B_SR;
+                f_acc = ACC_SUB;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_M;
+            end
+            7'd53: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_M;
+                f_b = B_SR;
+            end
+            7'd54: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_L;
+                f_b = B_CR;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_L;
+                f_flow = FLOW_LOOP;
+                f_target = L_COL_ML;
+            end
+            7'd55: begin
+                f_op = OP_NOP;
+            end
+            // V by G2 on (big, small)
+            7'd56: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_B;
+                f_b = B_C2;
+            end
+            7'd57: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_L;
+                f_b = B_S2;
+                f_acc = ACC_SUB;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_B;
+            end
+            7'd58: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_B;
+                f_b = B_S2;
+            end
+            7'd59: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_L;
+                f_b = B_C2;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_L;
+                f_flow = FLOW_LOOP;
+                f_target = L_COL_BL;
+            end
+            7'd60: begin
+                f_op = OP_NOP;
+            end
+            // V by G1 on (big, mid)
+            7'd61: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_B;
+                f_b = B_C1;
+            end
+            7'd62: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_M;
+                f_b = B_S1;
+                f_acc = ACC_SUB;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_B;
+            end
+            7'd63: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_B;
+                f_b = B_S1;
+            end
+            7'd64: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_M;
+                f_b = B_C1;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_M;
+                f_flow = FLOW_LOOP;
+                f_target = L_COL_BM;
+            end
+            // R, with its columns in the order (big, mid, small)
+            7'd65: begin
+                f_op = OP_OUT;
+                f_src = SRC_VEC;
+                f_row = ROW_KD;
+                f_col = COL_KO;
+                f_flow = FLOW_LOOP;
+                f_limit8 = 1'b1;
+                f_target = L_OUT;
+            end
+            // t = (1024 Sq - R Sp) / (1024 n)
+            7'd66: begin
+                f_op = OP_MUL;
+                f_src = SRC_SQ;
+                f_row = ROW_K;
+                f_b = B_1024;
+            end
+            7'd67: begin
+                f_op = OP_MUL;
+                f_src = SRC_SP;
+                f_row = ROW_0;
+                f_b = B_ROT0;
+                f_acc = ACC_SUB;
+            end
+            7'd68: begin
+                f_op = OP_MUL;
+                f_src = SRC_SP;
+                f_row = ROW_1;
+                f_b = B_ROT1;
+                f_acc = ACC_SUB;
+            end
+            7'd69: begin
+                f_op = OP_MUL;
+                f_src = SRC_SP;
+                f_row = ROW_2;
+                f_b = B_ROT2;
+                f_acc = ACC_SUB;
+                f_wb = WB_FULL;
+                f_dst = DST_XR;
+            end
+            7'd70: begin
+                f_op = OP_TDIV;
+                f_flow = FLOW_LOOP;
+                f_target = L_TRANS;
+            end
+            7'd71: begin
+                f_op = OP_DONE;
+            end
+            // Jacobi step on the pair (i, j)
+            7'd80: begin
+                f_op = OP_CLEAR;
+            end
+            7'd81: begin
+                f_op = OP_SCAN;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_I;
+                f_tail_zero = 1'b1;
+            end
+            7'd82: begin
+                f_op = OP_SCAN;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_J;
+                f_tail_zero = 1'b1;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd81;
+            end
+            7'd83: begin
+                f_op = OP_SETE;
+                f_imm = IMM_WIDTH18;
+            end
+            7'd84: begin
+                f_op = OP_NORM;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_J;
+                f_mode = MODE_SHIFT;
+                f_tail_zero = 1'b1;
+                f_z = Z_K;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd84;
+            end
+            7'd85: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_J;
+                f_mode = MODE_SHIFT;
+                f_tail_zero = 1'b1;
+                f_b = B_SAME;
+                f_acc = ACC_KADD;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd85;
+            end
+            7'd86: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_I;
+                f_mode = MODE_SHIFT;
+                f_tail_zero = 1'b1;
+                f_b = B_SAME;
+                f_acc = ACC_SUB;
+                f_wb = WB_FULL;
+                f_last_only = 1'b1;
+                f_dst = DST_XR;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd86;
+            end
+            7'd87: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_I;
+                f_mode = MODE_SHIFT;
+                f_tail_zero = 1'b1;
+                f_b = B_Z;
+                f_z = Z_K;
+                f_acc = ACC_KADD;
+            end
+            7'd88: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_I;
+                f_mode = MODE_SHIFT;
+                f_tail_zero = 1'b1;
+                f_b = B_Z;
+                f_z = Z_K;
+                f_acc = ACC_ADD;
+                f_wb = WB_FULL;
+                f_last_only = 1'b1;
+                f_dst = DST_YR;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd87;
+            end
+            7'd89: begin
+                f_op = OP_CLEAR;
+            end
+            7'd90: begin
+                f_op = OP_SCAN;
+                f_src = SRC_XR;
+            end
+            7'd91: begin
+                f_op = OP_SCAN;
+                f_src = SRC_YR;
+            end
+            7'd92: begin
+                f_op = OP_SETE;
+                f_imm = IMM_WIDTH17;
+            end
+            7'd93: begin
+                f_op = OP_NORM;
+                f_src = SRC_XR;
+                f_mode = MODE_SHIFT;
+                f_z = Z_0;
+            end
+            7'd94: begin
+                f_op = OP_NORM;
+                f_src = SRC_YR;
+                f_mode = MODE_SHIFT;
+                f_z = Z_1;
+            end
+            7'd95: begin
+                f_op = OP_MUL;
+                f_src = SRC_Z;
+                f_z = Z_0;
+                f_b = B_SAME;
+            end
+            7'd96: begin
+                f_op = OP_MUL;
+                f_src = SRC_Z;
+                f_z = Z_1;
+                f_b = B_SAME;
+                f_acc = ACC_ADD;
+            end
+            7'd97: begin
+                f_op = OP_SQRT;
+            end
+            7'd98: begin
+                f_op = OP_MUL;
+                f_src = SRC_RT;
+                f_b = B_ONE;
+            end
+            7'd99: begin
+                f_op = OP_MUL;
+                f_src = SRC_Z;
+                f_z = Z_0;
+                f_b = B_SIGN;
+                f_acc = ACC_ADD;
+                f_wb = WB_FULL;
+                f_dst = DST_XR;
+            end
+            7'd100: begin
+                f_op = OP_MUL;
+                f_src = SRC_Z;
+                f_z = Z_1;
+                f_b = B_SIGN;
+                f_wb = WB_FULL;
+                f_dst = DST_YR;
+            end
+            7'd101: begin
+                f_flow = FLOW_CALL;
+                f_target = L_GIVENS;
+            end
+            7'd102: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_I;
+                f_b = B_CR;
+            end
+            7'd103: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_J;
+                f_b = B_SR;
+                f_acc = ACC_SUB;
+                f_wb = WB_RNE;
+                f_dst = DST_MAT;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_I;
+            end
+            7'd104: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_I;
+                f_b = B_SR;
+            end
+            7'd105: begin
+                f_op = OP_MUL;
+                f_src = SRC_MAT;
+                f_row = ROW_K;
+                f_col = COL_J;
+                f_b = B_CR;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_MAT;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_J;
+            end
+            7'd106: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_I;
+                f_b = B_CR;
+            end
+            7'd107: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_J;
+                f_b = B_SR;
+                f_acc = ACC_SUB;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_I;
+            end
+            7'd108: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_I;
+                f_b = B_SR;
+            end
+            7'd109: begin
+                f_op = OP_MUL;
+                f_src = SRC_VEC;
+                f_row = ROW_K;
+                f_col = COL_J;
+                f_b = B_CR;
+                f_acc = ACC_ADD;
+                f_wb = WB_RNE;
+                f_dst = DST_VEC;
+                f_dst_row = ROW_K;
+                f_dst_col = COL_J;
+                f_flow = FLOW_LOOP;
+                f_target = 7'd102;
+            end
+            7'd110: begin
+                f_flow = FLOW_RET;
+            end
+            // Givens factors of (xr, yr) into (cr, sr)
+            7'd112: begin
+                f_op = OP_CLEAR;
+            end
+            7'd113: begin
+                f_op = OP_SCAN;
+                f_src = SRC_XR;
+            end
+            7'd114: begin
+                f_op = OP_SCAN;
+                f_src = SRC_YR;
+            end
+            7'd115: begin
+                f_op = OP_SETE;
+                f_imm = IMM_WIDTH17;
+            end
+            7'd116: begin
+                f_op = OP_NORM;
+                f_src = SRC_XR;
+                f_mode = MODE_SHIFT;
+                f_z = Z_2;
+            end
+            7'd117: begin
+                f_op = OP_NORM;
+                f_src = SRC_YR;
+                f_mode = MODE_SHIFT;
+                f_z = Z_3;
+            end
+            7'd118: begin
+                f_op = OP_MUL;
+                f_src = SRC_Z;
+                f_z = Z_2;
+                f_b = B_SAME;
+            end
+            7'd119: begin
+                f_op = OP_MUL;
+                f_src = SRC_Z;
+                f_z = Z_3;
+                f_b = B_SAME;
+                f_acc = ACC_ADD;
+            end
+            7'd120: begin
+                f_op = OP_SQRT;
+            end
+            7'd121: begin
+                f_op = OP_DIV;
+                f_z = Z_2;
+                f_imm = IMM_COS;
+            end
+            7'd122: begin
+                f_op = OP_DIV;
+                f_z = Z_3;
+                f_imm = IMM_SIN;
+                f_flow = FLOW_RET;
+            end
+            default: begin
+                f_op = OP_DONE;
+            end
+        endcase
+    end
+
+    // datapath clock
+    wire datapath_clk;
+
+    mseg_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (running | start),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (datapath_clk)
+    );
+
+    // register file
+    reg signed [31:0] mat [0:8];
+    reg signed [31:0] vec [0:8];
+    reg signed [27:0] sp [0:2];
+    reg signed [27:0] sq [0:2];
+    reg [11:0]        points;
+    reg signed [17:0] z [0:3];
+    reg signed [43:0] xr;
+    reg signed [37:0] yr;
+    reg [16:0]        rt;
+    reg signed [17:0] cr;
+    reg signed [17:0] sr;
+    reg signed [17:0] c1;
+    reg signed [17:0] s1;
+    reg signed [17:0] c2;
+    reg signed [17:0] s2;
+    reg [37:0]        nrm2;
+    reg [57:0]        mask;
+    reg [4:0]         shift;
+    reg signed [6:0]  scale;
+
+    // index resolution
+    wire [1:0] pair_i;
+    wire [1:0] pair_j;
+    wire [1:0] k_div3;
+    wire [1:0] k_mod3;
+    wire [1:0] k_order;
+
+    assign pair_i = tail ? order_mid : (pair == 2'd2) ? 2'd1 : 2'd0;
+    assign pair_j = tail ? order_small : (pair == 2'd0) ? 2'd1 : 2'd2;
+    assign k_div3 = (k >= 4'd6) ? 2'd2 : (k >= 4'd3) ? 2'd1 : 2'd0;
+    assign k_mod3 = (k >= 4'd6) ? k[1:0] - 2'd2 : (k >= 4'd3) ? k[1:0] - 2'd3 : k[1:0];
+    assign k_order = (k_mod3 == 2'd0) ? order_big : (k_mod3 == 2'd1) ? order_mid : order_small;
+
+    function [1:0] resolve_row;
+        input [2:0] spec;
+        input [3:0] loop_index;
+        input [1:0] loop_div3;
+        begin
+            case (spec)
+                ROW_1: resolve_row = 2'd1;
+                ROW_2: resolve_row = 2'd2;
+                ROW_K: resolve_row = loop_index[1:0];
+                ROW_KD: resolve_row = loop_div3;
+                default: resolve_row = 2'd0;
+            endcase
+        end
+    endfunction
+
+    function [1:0] resolve_col;
+        input [3:0] spec;
+        input [1:0] i;
+        input [1:0] j;
+        input [1:0] big_column;
+        input [1:0] mid_column;
+        input [1:0] small_column;
+        input [3:0] loop_index;
+        input [1:0] loop_mod3;
+        input [1:0] loop_order;
+        begin
+            case (spec)
+                COL_1: resolve_col = 2'd1;
+                COL_2: resolve_col = 2'd2;
+                COL_I: resolve_col = i;
+                COL_J: resolve_col = j;
+                COL_B: resolve_col = big_column;
+                COL_M: resolve_col = mid_column;
+                COL_L: resolve_col = small_column;
+                COL_K: resolve_col = loop_index[1:0];
+                COL_KM: resolve_col = loop_mod3;
+                COL_KO: resolve_col = loop_order;
+                default: resolve_col = 2'd0;
+            endcase
+        end
+    endfunction
+
+    wire [1:0] a_row;
+    wire [1:0] a_col;
+    wire [3:0] a_index;
+    wire [1:0] d_row;
+    wire [1:0] d_col;
+    wire [3:0] d_index;
+    wire [1:0] z_index;
+
+    assign a_row = resolve_row(u_row, k, k_div3);
+    assign a_col = resolve_col(u_col, pair_i, pair_j, order_big, order_mid, order_small, k, k_mod3, k_order);
+    assign a_index = 4'd3 * {2'd0, a_row} + {2'd0, a_col};
+    assign d_row = resolve_row(u_dst_row, k, k_div3);
+    assign d_col = resolve_col(u_dst_col, pair_i, pair_j, order_big, order_mid, order_small, k, k_mod3, k_order);
+    assign d_index = 4'd3 * {2'd0, d_row} + {2'd0, d_col};
+    assign z_index = (u_z == Z_K) ? k[1:0] : u_z[1:0];
+
+    // A path: source, tail zero, then the mode's shift
+    reg signed [31:0] mat_entry;
+    reg signed [31:0] vec_entry;
+    reg signed [27:0] sp_entry;
+    reg signed [27:0] sq_entry;
+    reg signed [43:0] a_source;
+    integer           entry;
+
+    always @(*) begin
+        mat_entry = mat[8];
+        vec_entry = vec[8];
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            if (a_index == entry[3:0]) begin
+                mat_entry = mat[entry];
+                vec_entry = vec[entry];
+            end
+        end
+        sp_entry = (a_row == 2'd0) ? sp[0] : (a_row == 2'd1) ? sp[1] : sp[2];
+        sq_entry = (a_row == 2'd0) ? sq[0] : (a_row == 2'd1) ? sq[1] : sq[2];
+    end
+
+    always @(*) begin
+        case (u_src)
+            SRC_MAT: a_source = {{12{mat_entry[31]}}, mat_entry};
+            SRC_SPQ: a_source = {vec_entry[11:0], mat_entry};
+            SRC_VEC: a_source = {{12{vec_entry[31]}}, vec_entry};
+            SRC_SP: a_source = {{16{sp_entry[27]}}, sp_entry};
+            SRC_SQ: a_source = {{16{sq_entry[27]}}, sq_entry};
+            SRC_Z: a_source = {{26{z[z_index][17]}}, z[z_index]};
+            SRC_XR: a_source = xr;
+            SRC_YR: a_source = {{6{yr[37]}}, yr};
+            SRC_RT: a_source = {27'd0, rt};
+            default: a_source = 44'sd0;
+        endcase
+    end
+
+    wire signed [43:0] a_value;
+    reg signed [43:0]  a_moded;
+
+    assign a_value = (u_tail_zero && tail && a_row == 2'd0) ? 44'sd0 : a_source;
+
+    always @(*) begin
+        case (u_mode)
+            MODE_SHIFT: a_moded = a_value >>> shift;
+            MODE_HIGH: a_moded = a_value >>> 16;
+            MODE_LOW: a_moded = {28'd0, a_value[15:0]};
+            default: a_moded = a_value;
+        endcase
+    end
+
+    // B path
+    wire [1:0]  b_col;
+    wire        odd_order;
+    reg signed [17:0] b_value;
+
+    wire [35:0] rotation_row;
+    wire [27:0] sq_column;
+
+    assign sq_column = (b_col == 2'd0) ? sq[0] : (b_col == 2'd1) ? sq[1] : sq[2];
+
+    assign b_col = k_mod3;
+    assign rotation_row = (k[1:0] == 2'd0) ? rotation[35:0] : (k[1:0] == 2'd1) ? rotation[71:36] : rotation[107:72];
+    assign odd_order = (order_big == 2'd0 && order_mid == 2'd2) | (order_big == 2'd1 && order_mid == 2'd0) | (order_big == 2'd2 && order_mid == 2'd1);
+
+    always @(*) begin
+        case (u_b)
+            B_COUNT: b_value = {6'd0, points};
+            B_SQHIGH: b_value = {{6{sq_column[27]}}, sq_column[27:16]};
+            B_SQLOW: b_value = {2'd0, sq_column[15:0]};
+            B_SAME: b_value = a_moded[17:0];
+            B_Z: b_value = z[z_index];
+            B_CR: b_value = cr;
+            B_SR: b_value = sr;
+            B_C1: b_value = c1;
+            B_S1: b_value = s1;
+            B_C2: b_value = c2;
+            B_S2: b_value = s2;
+            B_ONE: b_value = 18'sd1;
+            B_1024: b_value = 18'sd1024;
+            B_PARITY: b_value = odd_order ? -18'sd65536 : 18'sd65536;
+            B_SIGN: b_value = z[0][17] ? -18'sd1 : 18'sd1;
+            B_ROT0: b_value = {{6{rotation_row[11]}}, rotation_row[11:0]};
+            B_ROT1: b_value = {{6{rotation_row[23]}}, rotation_row[23:12]};
+            B_ROT2: b_value = {{6{rotation_row[35]}}, rotation_row[35:24]};
+            default: b_value = 18'sd0;
+        endcase
+    end
+
+    // sequencing
+    wire pipe_busy;
+    wire sqrt_busy;
+    wire divider_busy;
+    wire is_mul;
+    wire is_unit;
+    wire unit_busy;
+    wire loop_end;
+    wire last_sweep;
+    wire advance;
+    wire issue;
+
+    assign is_mul = (u_op == OP_MUL);
+    assign is_unit = (u_op == OP_SQRT) | (u_op == OP_DIV) | (u_op == OP_TDIV);
+    assign unit_busy = sqrt_busy | divider_busy;
+    assign loop_end = u_limit8 ? (k == 4'd8) : (k == 4'd2);
+    assign last_sweep = (sweep == 2'd3) && (pair == 2'd2);
+    assign advance = running && !done && (is_mul || (!pipe_busy && (!is_unit || (launched && !unit_busy))));
+    assign issue = running && is_mul;
+
+    reg [6:0] next_pc;
+
+    always @(*) begin
+        case (u_flow)
+            FLOW_LOOP: next_pc = loop_end ? pc + 7'd1 : u_target;
+            FLOW_CALL: next_pc = u_target;
+            FLOW_RET: next_pc = (return_inner != 7'd0) ? return_inner : return_outer;
+            FLOW_STEP: next_pc = last_sweep ? pc + 7'd1 : u_target;
+            default: next_pc = (u_op == OP_DONE) ? pc : pc + 7'd1;
+        endcase
+    end
+
+    wire launch;
+    wire fetch;
+
+    assign launch = start && !running;
+    assign fetch = launch || advance;
+    assign fetch_pc = launch ? 7'd0 : next_pc;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            running <= 1'b0;
+            done <= 1'b0;
+            pc <= 7'd0;
+            k <= 4'd0;
+            pair <= 2'd0;
+            sweep <= 2'd0;
+            tail <= 1'b0;
+            return_inner <= 7'd0;
+            return_outer <= 7'd0;
+            nested <= 1'b0;
+            launched <= 1'b0;
+        end else if (launch) begin
+            running <= 1'b1;
+            done <= 1'b0;
+            pc <= 7'd0;
+            k <= 4'd0;
+            pair <= 2'd0;
+            sweep <= 2'd0;
+            tail <= 1'b0;
+            return_inner <= 7'd0;
+            nested <= 1'b0;
+            launched <= 1'b0;
+        end else if (done) begin
+            done <= 1'b0;
+            running <= 1'b0;
+        end else if (running) begin
+            if (is_unit && !pipe_busy && !launched)
+                launched <= 1'b1;
+            if (advance) begin
+                pc <= next_pc;
+                launched <= 1'b0;
+                if (u_op == OP_DONE)
+                    done <= 1'b1;
+                if (u_op == OP_PLANE)
+                    tail <= 1'b1;
+                if (u_flow == FLOW_LOOP)
+                    k <= loop_end ? 4'd0 : k + 4'd1;
+                if (u_flow == FLOW_CALL) begin
+                    nested <= 1'b1;
+                    if (nested)
+                        return_inner <= pc + 7'd1;
+                    else
+                        return_outer <= pc + 7'd1;
+                end
+                if (u_flow == FLOW_RET) begin
+                    return_inner <= 7'd0;
+                    nested <= (return_inner != 7'd0);
+                end
+                if (u_flow == FLOW_STEP) begin
+                    pair <= (pair == 2'd2) ? 2'd0 : pair + 2'd1;
+                    sweep <= (pair == 2'd2) ? sweep + 2'd1 : sweep;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            u_op <= OP_NOP;
+            u_flow <= FLOW_NEXT;
+            u_target <= 7'd0;
+            u_limit8 <= 1'b0;
+            u_src <= SRC_NONE;
+            u_row <= ROW_0;
+            u_col <= COL_0;
+            u_mode <= MODE_RAW;
+            u_tail_zero <= 1'b0;
+            u_b <= B_NONE;
+            u_acc <= ACC_LOAD;
+            u_wb <= WB_NONE;
+            u_last_only <= 1'b0;
+            u_dst <= DST_MAT;
+            u_dst_row <= ROW_0;
+            u_dst_col <= COL_0;
+            u_z <= Z_0;
+            u_imm <= 2'd0;
+        end else if (fetch) begin
+            u_op <= f_op;
+            u_flow <= f_flow;
+            u_target <= f_target;
+            u_limit8 <= f_limit8;
+            u_src <= f_src;
+            u_row <= f_row;
+            u_col <= f_col;
+            u_mode <= f_mode;
+            u_tail_zero <= f_tail_zero;
+            u_b <= f_b;
+            u_acc <= f_acc;
+            u_wb <= f_wb;
+            u_last_only <= f_last_only;
+            u_dst <= f_dst;
+            u_dst_row <= f_dst_row;
+            u_dst_col <= f_dst_col;
+            u_z <= f_z;
+            u_imm <= f_imm;
+        end
+    end
+
+    // column order
+    wire before_01;
+    wire before_02;
+    wire before_12;
+
+    wire [37:0] nrm0;
+    wire [37:0] nrm1;
+
+    assign nrm0 = xr[37:0];
+    assign nrm1 = yr;
+    assign before_01 = (nrm0 >= nrm1);
+    assign before_02 = (nrm0 >= nrm2);
+    assign before_12 = (nrm1 >= nrm2);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            order_big <= 2'd0;
+            order_mid <= 2'd1;
+            order_small <= 2'd2;
+        end else if (running && advance && u_op == OP_ORDER) begin
+            order_big <= (before_01 && before_02) ? 2'd0 : (!before_01 && before_12) ? 2'd1 : 2'd2;
+            order_mid <= (before_01 && before_02) ? (before_12 ? 2'd1 : 2'd2) : (!before_01 && before_12) ? (before_02 ? 2'd0 : 2'd2) : (before_01 ? 2'd0 : 2'd1);
+            order_small <= (before_01 && before_02) ? (before_12 ? 2'd2 : 2'd1) : (!before_01 && before_12) ? (before_02 ? 2'd2 : 2'd0) : (before_01 ? 2'd1 : 2'd0);
+        end else if (running && advance && u_op == OP_TAIL && nrm1 > nrm0) begin
+            order_mid <= order_small;
+            order_small <= order_mid;
+        end
+    end
+
+    // multiply-accumulate pipeline: operands, product, sum, write-back
+    reg               operand_valid;
+    reg               product_valid;
+    reg               sum_valid;
+    reg signed [31:0] operand_a;
+    reg signed [17:0] operand_b;
+    reg [2:0]         operand_acc;
+    reg [2:0]         operand_wb;
+    reg [2:0]         operand_dst;
+    reg [3:0]         operand_index;
+    reg signed [40:0] product_low;
+    reg signed [40:0] product_high;
+    reg [2:0]         product_acc;
+    reg [2:0]         product_wb;
+    reg [2:0]         product_dst;
+    reg [3:0]         product_index;
+    reg signed [57:0] sum;
+    reg [2:0]         sum_wb;
+    reg [2:0]         sum_dst;
+    reg [3:0]         sum_index;
+
+    wire [2:0] issue_acc;
+    wire [2:0] issue_wb;
+
+    assign pipe_busy = operand_valid | product_valid | sum_valid;
+    assign issue_acc = (u_acc == ACC_KADD) ? ((k == 4'd0) ? ACC_LOAD : ACC_ADD) : u_acc;
+    assign issue_wb = (u_last_only && !loop_end) ? WB_NONE : u_wb;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            operand_valid <= 1'b0;
+            product_valid <= 1'b0;
+            sum_valid <= 1'b0;
+        end else begin
+            operand_valid <= issue;
+            product_valid <= operand_valid;
+            sum_valid <= product_valid;
+        end
+    end
+
+    wire signed [57:0] product_wide;
+    reg signed [57:0]  sum_next;
+
+    wire signed [9:0]  operand_b_low;
+    wire signed [8:0]  operand_b_high;
+
+    assign operand_b_low = {1'b0, operand_b[8:0]};
+    assign operand_b_high = operand_b[17:9];
+    assign product_wide = {{8{product_high[40]}}, product_high, 9'd0} + {{17{product_low[40]}}, product_low};
+
+    always @(*) begin
+        case (product_acc)
+            ACC_LOADN: sum_next = -product_wide;
+            ACC_ADD: sum_next = sum + product_wide;
+            ACC_SUB: sum_next = sum - product_wide;
+            ACC_SHIFT: sum_next = (sum <<< 16) + product_wide;
+            default: sum_next = product_wide;
+        endcase
+    end
+
+    always @(posedge datapath_clk) begin
+        if (issue) begin
+            operand_a <= a_moded[31:0];
+            operand_b <= b_value;
+            operand_acc <= issue_acc;
+            operand_wb <= issue_wb;
+            operand_dst <= u_dst;
+            operand_index <= d_index;
+        end
+        if (operand_valid) begin
+            product_low <= operand_a * operand_b_low;
+            product_high <= operand_a * operand_b_high;
+            product_acc <= operand_acc;
+            product_wb <= operand_wb;
+            product_dst <= operand_dst;
+            product_index <= operand_index;
+        end
+        if (product_valid) begin
+            sum <= sum_next;
+            sum_wb <= product_wb;
+            sum_dst <= product_dst;
+            sum_index <= product_index;
+        end
+    end
+
+    // write-back values
+    wire [15:0]        sum_fraction;
+    wire               round_up;
+    wire signed [57:0] sum_truncated;
+    wire [41:0]        sum_rounded;
+    wire [5:0]         scale_right;
+    wire [5:0]         scale_left;
+    wire signed [57:0] scaled_right;
+    wire signed [57:0] scaled_left;
+    wire [31:0]        sum_scaled;
+
+    assign sum_fraction = sum[15:0];
+    assign round_up = sum_fraction[15] & ((|sum_fraction[14:0]) | sum[16]);
+    assign sum_truncated = sum >>> 16;
+    assign sum_rounded = sum_truncated[41:0] + {41'd0, round_up};
+    assign scale_right = scale[5:0];
+    assign scale_left = -scale[5:0];
+    assign scaled_right = sum >>> scale_right;
+    assign scaled_left = sum <<< scale_left;
+    assign sum_scaled = scale[6] ? scaled_left[31:0] : scaled_right[31:0];
+
+    wire write_mat;
+    wire write_vec;
+
+    assign write_mat = sum_valid && sum_dst == DST_MAT && (sum_wb == WB_RNE || sum_wb == WB_SCALE);
+    assign write_vec = sum_valid && ((sum_dst == DST_VEC && sum_wb == WB_RNE) || sum_wb == WB_SCALE);
+
+    // the scaling pass also starts V at the identity, once the high bits of Spq are read
+    wire [31:0] identity;
+
+    assign identity = (sum_index == 4'd0 || sum_index == 4'd4 || sum_index == 4'd8) ? 32'h40000000 : 32'd0;
+
+    // signed width of the scanned values
+    wire [57:0] scan_bits;
+    wire [57:0] mask_next;
+    reg [5:0]   mask_length;
+    integer     bit_index;
+
+    wire [5:0]  excess17;
+    wire [5:0]  excess18;
+
+    assign excess17 = mask_length - 6'd16;
+    assign excess18 = mask_length - 6'd17;
+    assign scan_bits = {{14{a_value[43]}}, a_value} ^ {58{a_value[43]}};
+    assign mask_next = mask | scan_bits;
+
+    always @(*) begin
+        mask_length = 6'd0;
+        for (bit_index = 0; bit_index < 58; bit_index = bit_index + 1) begin
+            if (mask[bit_index])
+                mask_length = bit_index[5:0] + 6'd1;
+        end
+    end
+
+    // square root and divider
+    wire [16:0] sqrt_root;
+    wire        divider_overflow;
+    wire [17:0] divider_quotient;
+    wire        sqrt_start;
+    wire        divider_start;
+    wire        long_division;
+    wire [39:0] dividend;
+    wire [21:0] divisor;
+    wire signed [17:0] numerator;
+    wire [43:0] translation_magnitude;
+
+    assign sqrt_start = running && (u_op == OP_SQRT) && !pipe_busy && !launched;
+    assign divider_start = running && (u_op == OP_DIV || u_op == OP_TDIV) && !pipe_busy && !launched;
+    assign long_division = (u_op == OP_TDIV);
+    assign numerator = z[z_index];
+    assign translation_magnitude = xr[43] ? -xr : xr;
+    assign dividend = long_division ? translation_magnitude[39:0] : {7'd0, (numerator[17] ? -numerator : numerator), 15'd0} << 1;
+    assign divisor = long_division ? {points, 10'd0} : {5'd0, rt};
+
+    mseg_svd_sqrt u_sqrt (
+        .clk          (clk),
+        .datapath_clk (datapath_clk),
+        .reset        (reset),
+        .start        (sqrt_start),
+        .radicand     (sum[33:0]),
+        .busy         (sqrt_busy),
+        .root         (sqrt_root)
+    );
+
+    mseg_svd_divider u_divider (
+        .clk          (clk),
+        .datapath_clk (datapath_clk),
+        .reset        (reset),
+        .start        (divider_start),
+        .long_mode    (long_division),
+        .dividend     (dividend),
+        .divisor      (divisor),
+        .busy         (divider_busy),
+        .overflow     (divider_overflow),
+        .quotient     (divider_quotient)
+    );
+
+    // rounded factor, or the identity for a zero vector
+    wire signed [17:0] factor;
+    wire signed [17:0] quotient_positive;
+    wire signed [17:0] quotient_signed;
+
+    assign quotient_positive = divider_quotient;
+    assign quotient_signed = numerator[17] ? -quotient_positive : quotient_positive;
+    assign factor = (rt != 17'd0) ? quotient_signed : (u_imm == IMM_COS) ? 18'sd65536 : 18'sd0;
+
+    // translation: saturate, sign and clip to 16 bits
+    wire [15:0] translation_value;
+    wire        negative;
+    wire        beyond;
+
+    assign negative = xr[43];
+    assign beyond = divider_overflow | (negative ? (divider_quotient > 18'd32768) : (divider_quotient > 18'd32767));
+    assign translation_value = (points == 12'd0) ? 16'd0 : beyond ? (negative ? 16'h8000 : 16'h7fff) : (negative ? -divider_quotient[15:0] : divider_quotient[15:0]);
+
+    // rotation entry: RNE to 10 fraction bits, saturated to 12 bits
+    wire [19:0]        entry_fraction;
+    wire               entry_round;
+    wire signed [12:0] entry_rounded;
+    wire [11:0]        entry_value;
+
+    assign entry_fraction = a_value[19:0];
+    assign entry_round = entry_fraction[19] & ((|entry_fraction[18:0]) | a_value[20]);
+    assign entry_rounded = a_value[32:20] + {12'd0, entry_round};
+    assign entry_value = (entry_rounded > 13'sd2047) ? 12'h7ff : (entry_rounded < -13'sd2048) ? 12'h800 : entry_rounded[11:0];
+
+    // register file writes
+    wire finish;
+    integer index;
+
+    assign finish = running && advance;
+
+    always @(posedge datapath_clk) begin
+        if (start && !running) begin
+            for (index = 0; index < 9; index = index + 1) begin
+                mat[index] <= sum_pq[44*index +: 32];
+                vec[index] <= {20'd0, sum_pq[44*index+32 +: 12]};
+            end
+            for (index = 0; index < 3; index = index + 1) begin
+                sp[index] <= sum_p[28*index +: 28];
+                sq[index] <= sum_q[28*index +: 28];
+            end
+            points <= count;
+        end else begin
+            if (write_mat)
+                mat[sum_index] <= (sum_wb == WB_SCALE) ? sum_scaled : sum_rounded[31:0];
+            if (write_vec)
+                vec[sum_index] <= (sum_wb == WB_SCALE) ? identity : sum_rounded[31:0];
+        end
+
+        if (sum_valid && sum_wb == WB_FULL && (sum_dst == DST_XR || sum_dst == DST_NRM0))
+            xr <= sum[43:0];
+        if (sum_valid && sum_wb == WB_FULL && (sum_dst == DST_YR || sum_dst == DST_NRM1))
+            yr <= sum[37:0];
+        if (sum_valid && sum_wb == WB_FULL && sum_dst == DST_NRM2)
+            nrm2 <= sum[37:0];
+
+        if (finish && u_op == OP_CLEAR)
+            mask <= 58'd0;
+        else if (finish && u_op == OP_SCAN)
+            mask <= mask_next;
+        else if (sum_valid && sum_wb == WB_MASK)
+            mask <= mask | (sum ^ {58{sum[57]}});
+
+        if (finish && u_op == OP_SETE) begin
+            if (u_imm == IMM_SCALE)
+                scale <= {1'b0, mask_length} - 7'sd29;
+            else if (u_imm == IMM_WIDTH17)
+                shift <= (mask_length > 6'd16) ? excess17[4:0] : 5'd0;
+            else
+                shift <= (mask_length > 6'd17) ? excess18[4:0] : 5'd0;
+        end
+
+        if (finish && u_op == OP_NORM)
+            z[z_index] <= a_moded[17:0];
+        if (finish && u_op == OP_SQRT)
+            rt <= sqrt_root;
+        if (finish && u_op == OP_DIV && u_imm == IMM_COS)
+            cr <= factor;
+        if (finish && u_op == OP_DIV && u_imm == IMM_SIN)
+            sr <= factor;
+        if (finish && u_op == OP_SAVE && u_imm == IMM_FIRST) begin
+            c1 <= cr;
+            s1 <= sr;
+        end
+        if (finish && u_op == OP_SAVE && u_imm == IMM_SECOND) begin
+            c2 <= cr;
+            s2 <= sr;
+        end
+        if (finish && u_op == OP_OUT)
+            rotation[12*k +: 12] <= entry_value;
+        if (finish && u_op == OP_TDIV)
+            translation[16*k[1:0] +: 16] <= translation_value;
+    end
+
+endmodule
