@@ -124,18 +124,32 @@ module mseg_collector (
         end
     end
 
-    // best of eight, second and third levels
-    wire [11:0] half_count0;
-    wire [11:0] half_count1;
-    wire [2:0] half_tile0;
-    wire [2:0] half_tile1;
+    // best of eight, second level
+    reg score_halves_valid;
+    reg [11:0] half_count0;
+    reg [11:0] half_count1;
+    reg [2:0] half_tile0;
+    reg [2:0] half_tile1;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            score_halves_valid <= 1'b0;
+        end else begin
+            score_halves_valid <= score_pairs_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        half_count0 <= (pair_count[0] >= pair_count[1]) ? pair_count[0] : pair_count[1];
+        half_tile0 <= (pair_count[0] >= pair_count[1]) ? pair_tile[0] : pair_tile[1];
+        half_count1 <= (pair_count[2] >= pair_count[3]) ? pair_count[2] : pair_count[3];
+        half_tile1 <= (pair_count[2] >= pair_count[3]) ? pair_tile[2] : pair_tile[3];
+    end
+
+    // best of eight, third level
     wire [11:0] best_count;
     wire [2:0] best_tile;
 
-    assign half_count0 = (pair_count[0] >= pair_count[1]) ? pair_count[0] : pair_count[1];
-    assign half_tile0 = (pair_count[0] >= pair_count[1]) ? pair_tile[0] : pair_tile[1];
-    assign half_count1 = (pair_count[2] >= pair_count[3]) ? pair_count[2] : pair_count[3];
-    assign half_tile1 = (pair_count[2] >= pair_count[3]) ? pair_tile[2] : pair_tile[3];
     assign best_count = (half_count0 >= half_count1) ? half_count0 : half_count1;
     assign best_tile = (half_count0 >= half_count1) ? half_tile0 : half_tile1;
 
@@ -232,13 +246,13 @@ module mseg_collector (
         if (reset) begin
             return_valid <= 1'b0;
         end else begin
-            return_valid <= score_pairs_valid | mask_send | label_report | sums_send;
+            return_valid <= score_halves_valid | mask_send | label_report | sums_send;
         end
     end
 
     always @(posedge clk) begin
         return_index <= sums_beat;
-        if (score_pairs_valid) begin
+        if (score_halves_valid) begin
             return_type <= RETURN_SCORE;
             return_data <= {49'd0, best_tile, best_count};
         end else if (label_report) begin

@@ -2,6 +2,7 @@
 module mseg_reset_sync (
     input  wire clk,
     input  wire async_rst_n,
+    output wire first_rst_n,
     output wire sync_rst_n
 );
 
@@ -14,6 +15,7 @@ module mseg_reset_sync (
         second_stage <= first_stage;
     end
 
+    assign first_rst_n = first_stage;
     assign sync_rst_n = second_stage;
 
 endmodule

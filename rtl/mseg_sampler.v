@@ -82,19 +82,20 @@ module mseg_sampler (
         end
     end
 
-    // index = (lfsr[15:0] * point_count) >> 16, in two halves
-    reg [19:0] product_high;
-    reg [19:0] product_low;
+    // index = (lfsr[15:0] * point_count) >> 16, from four 4 x 12 products
+    reg [15:0] product [0:3];
     reg [10:0] index;
-    wire [19:0] scaled_sum;
+    wire [27:0] scaled;
+    integer nibble;
 
-    assign scaled_sum = product_high + {8'd0, product_low[19:8]};
+    assign scaled = {product[3], 12'd0} + {4'd0, product[2], 8'd0} + {8'd0, product[1], 4'd0} + {12'd0, product[0]};
 
     always @(posedge clk) begin
-        product_high <= lfsr[15:8] * point_count;
-        product_low <= lfsr[7:0] * point_count;
+        for (nibble = 0; nibble < 4; nibble = nibble + 1) begin
+            product[nibble] <= lfsr[4*nibble +: 4] * point_count;
+        end
         if (state == STATE_INDEX) begin
-            index <= scaled_sum[18:8];
+            index <= scaled[26:16];
         end
     end
 

@@ -91,9 +91,9 @@ module mseg_sequencer #(
     localparam [3:0] REFIT_SPACING = (9 + REFIT_LANES - 1) / REFIT_LANES;
 
     // A scoring report leaves tile 7 this many cycles before its message is
-    // at the return bus output: two compare levels in the collector, then
+    // at the return bus output: three compare levels in the collector, then
     // two return stages.
-    localparam [15:0] REPORT_LATENCY = 16'd4;
+    localparam [15:0] REPORT_LATENCY = 16'd5;
 
     localparam [1:0] PASS_SCORE = 2'd0;
     localparam [1:0] PASS_REFIT = 2'd1;
@@ -125,12 +125,10 @@ module mseg_sequencer #(
     localparam [3:0] PHASE_ALIGN = 4'd6;
     localparam [3:0] PHASE_HEADER = 4'd7;
     localparam [3:0] PHASE_RECORD = 4'd8;
-    localparam [3:0] PHASE_LABEL_LOW = 4'd9;
-    localparam [3:0] PHASE_LABEL_HIGH = 4'd10;
-    localparam [3:0] PHASE_LABEL_WAIT = 4'd11;
-    localparam [3:0] PHASE_STATUS0 = 4'd12;
-    localparam [3:0] PHASE_STATUS1 = 4'd13;
-    localparam [3:0] PHASE_FINISH = 4'd14;
+    localparam [3:0] PHASE_LABELS = 4'd9;
+    localparam [3:0] PHASE_STATUS0 = 4'd10;
+    localparam [3:0] PHASE_STATUS1 = 4'd11;
+    localparam [3:0] PHASE_FINISH = 4'd12;
 
     localparam [1:0] ISSUE_IDLE = 2'd0;
     localparam [1:0] ISSUE_LOAD = 2'd1;
@@ -609,9 +607,9 @@ module mseg_sequencer #(
     reg [15:0] scoring_passes;
     reg [15:0] longest_cycles;
     reg [11:0] longest_points;
-    wire [15:0] pass_cycles;
-
-    assign pass_cycles = cycle - REPORT_LATENCY - pass_start[end_pointer];
+    reg pass_returned;
+    reg [15:0] pass_cycles;
+    reg [11:0] returned_points;
 
     always @(posedge clk) begin
         if (issue_free & start_score) begin
@@ -620,8 +618,13 @@ module mseg_sequencer #(
         if ((issue_state == ISSUE_POINTS) & (pass_kind == PASS_SCORE) & (spacing == 4'd0) & points_issued) begin
             pass_points[start_pointer] <= point_index;
         end
+        if (score_message) begin
+            pass_cycles <= cycle - REPORT_LATENCY - pass_start[end_pointer];
+            returned_points <= pass_points[end_pointer];
+        end
     end
 
+    // The length of a returned pass is compared a cycle after its message.
     always @(posedge clk) begin
         if (reset | (phase == PHASE_IDLE)) begin
             start_pointer <= 1'b0;
@@ -629,17 +632,19 @@ module mseg_sequencer #(
             scoring_passes <= 16'd0;
             longest_cycles <= 16'd0;
             longest_points <= 12'd0;
+            pass_returned <= 1'b0;
         end else begin
+            pass_returned <= score_message;
             if ((issue_state == ISSUE_POINTS) & (pass_kind == PASS_SCORE) & (spacing == 4'd0) & points_issued) begin
                 start_pointer <= ~start_pointer;
             end
             if (score_message) begin
                 end_pointer <= ~end_pointer;
                 scoring_passes <= scoring_passes + 16'd1;
-                if (pass_cycles > longest_cycles) begin
-                    longest_cycles <= pass_cycles;
-                    longest_points <= pass_points[end_pointer];
-                end
+            end
+            if (pass_returned & (pass_cycles > longest_cycles)) begin
+                longest_cycles <= pass_cycles;
+                longest_points <= returned_points;
             end
         end
     end
@@ -705,26 +710,29 @@ module mseg_sequencer #(
     reg [3:0] align_count;
     reg [1:0] record_beat;
     reg [3:0] records_left;
-    reg [7:0] label_beat;
-    reg [1:0] words_received;
+    reg [8:0] word_read;
+    reg [8:0] word_returned;
     wire credit_available;
     wire beat_send;
-    wire [7:0] label_beats;
+    wire [8:0] label_words;
     wire [11:0] label_span;
     wire [191:0] record_value;
     wire high_word_used;
+    wire reads_left;
 
     assign credit_available = credits != 4'd0;
     assign label_span = point_count + 12'd15;
-    assign beat_send = (credit_available & ((phase == PHASE_HEADER) | (phase == PHASE_RECORD) | (phase == PHASE_STATUS0) | (phase == PHASE_STATUS1))) | ((phase == PHASE_LABEL_WAIT) & (words_received == 2'd2));
-    assign label_beats = label_span[11:4];
+    assign beat_send = (credit_available & ((phase == PHASE_HEADER) | (phase == PHASE_RECORD) | (phase == PHASE_STATUS0) | (phase == PHASE_STATUS1))) | (output_label_grant & ~word_read[0]);
+    assign label_words = {label_span[11:4], 1'b0};
     assign record_value = {24'd0, record[0]};
     assign record_shift = ((phase == PHASE_ALIGN) & (align_count != 4'd0)) | ((phase == PHASE_RECORD) & credit_available & (record_beat == 2'd2));
-    // A label beat takes its credit before its first read, and nothing else
-    // is sent until it has gone.
-    assign output_label_request = ((phase == PHASE_LABEL_LOW) & credit_available) | (phase == PHASE_LABEL_HIGH);
-    assign output_label_word = {label_beat[6:0], phase == PHASE_LABEL_HIGH};
-    assign high_word_used = {label_beat, 4'd8} < point_count;
+    // Label words are read one a cycle, two to a beat. A beat takes its
+    // credit with its first read, and the words come back in order at a fixed
+    // delay, so a beat is complete with its second word.
+    assign reads_left = word_read != label_words;
+    assign output_label_request = (phase == PHASE_LABELS) & reads_left & (word_read[0] | credit_available);
+    assign output_label_word = word_read[7:0];
+    assign high_word_used = {word_returned, 3'd0} < {1'b0, point_count};
 
 
     // phases
@@ -737,7 +745,6 @@ module mseg_sequencer #(
             count_clear <= 1'b0;
             beat_valid <= 1'b0;
             credits <= 4'd8;
-            words_received <= 2'd0;
             object <= 4'd1;
             found <= 4'd0;
         end else begin
@@ -746,16 +753,21 @@ module mseg_sequencer #(
             count_clear <= 1'b0;
             beat_valid <= 1'b0;
             credits <= credits - {3'd0, beat_send} + {3'd0, credit_return};
-            if (output_label_valid) begin
-                words_received <= words_received + 2'd1;
+            if (output_label_grant) begin
+                word_read <= word_read + 9'd1;
             end
-            // The two label words of a beat are gathered in the beat register,
-            // which is idle while they are read.
-            if (output_label_valid & (words_received == 2'd0)) begin
+            // The two label words of a beat are gathered in the beat register.
+            // Words past the last point read as zero.
+            if (output_label_valid) begin
+                word_returned <= word_returned + 9'd1;
+            end
+            if (output_label_valid & ~word_returned[0]) begin
                 beat_data[31:0] <= output_label_data;
             end
-            if (output_label_valid & (words_received == 2'd1)) begin
+            if (output_label_valid & word_returned[0]) begin
                 beat_data[63:32] <= high_word_used ? output_label_data : 32'd0;
+                beat_valid <= 1'b1;
+                beat_last <= 1'b0;
             end
             case (phase)
                 PHASE_IDLE: begin
@@ -819,12 +831,13 @@ module mseg_sequencer #(
                 PHASE_HEADER: begin
                     record_beat <= 2'd0;
                     records_left <= found;
-                    label_beat <= 8'd0;
+                    word_read <= 9'd0;
+                    word_returned <= 9'd0;
                     if (credit_available) begin
                         beat_valid <= 1'b1;
                         beat_last <= 1'b0;
                         beat_data <= {8'hA5, 12'd0, point_count, 28'd0, found};
-                        phase <= (found == 4'd0) ? PHASE_LABEL_LOW : PHASE_RECORD;
+                        phase <= (found == 4'd0) ? PHASE_LABELS : PHASE_RECORD;
                     end
                 end
                 PHASE_RECORD: begin
@@ -836,30 +849,16 @@ module mseg_sequencer #(
                             record_beat <= 2'd0;
                             records_left <= records_left - 4'd1;
                             if (records_left == 4'd1) begin
-                                phase <= PHASE_LABEL_LOW;
+                                phase <= PHASE_LABELS;
                             end
                         end else begin
                             record_beat <= record_beat + 2'd1;
                         end
                     end
                 end
-                PHASE_LABEL_LOW: begin
-                    words_received <= 2'd0;
-                    if (output_label_grant) begin
-                        phase <= PHASE_LABEL_HIGH;
-                    end
-                end
-                PHASE_LABEL_HIGH: begin
-                    if (output_label_grant) begin
-                        phase <= PHASE_LABEL_WAIT;
-                    end
-                end
-                PHASE_LABEL_WAIT: begin
-                    if (words_received == 2'd2) begin
-                        beat_valid <= 1'b1;
-                        beat_last <= 1'b0;
-                        label_beat <= label_beat + 8'd1;
-                        phase <= (label_beat + 8'd1 == label_beats) ? PHASE_STATUS0 : PHASE_LABEL_LOW;
+                PHASE_LABELS: begin
+                    if (output_label_valid & (word_returned + 9'd1 == label_words)) begin
+                        phase <= PHASE_STATUS0;
                     end
                 end
                 PHASE_STATUS0: begin

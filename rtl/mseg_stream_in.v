@@ -6,6 +6,7 @@ module mseg_stream_in (
     input  wire         clk,
     input  wire         reset,
     input  wire         test_enable,
+    input  wire         first_rst_n,
 
     input  wire         in_valid,
     input  wire [127:0] in_data,
@@ -85,11 +86,17 @@ module mseg_stream_in (
         endcase
     end
 
-    // The synchronized reset closes the port at once, so that no beat is
-    // taken at the first edge at which the logic behind it is in reset.
+    // The port closes at the first edge at which the logic behind it is in
+    // reset. Its own copy of the synchronizer's second stage sits beside the
+    // port, because the reset net itself is too slow to reach it in time.
     reg ready;
+    reg port_open;
 
-    assign in_ready = ready & ~reset;
+    always @(posedge clk) begin
+        port_open <= first_rst_n;
+    end
+
+    assign in_ready = ready & port_open;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -5,6 +5,7 @@ module mseg_stream_out (
     input  wire        clk,
     input  wire        reset,
     input  wire        test_enable,
+    input  wire        first_rst_n,
 
     // beats from the west bay
     input  wire        beat_valid,
@@ -37,11 +38,16 @@ module mseg_stream_out (
     assign fill_after_write = fill + {3'd0, beat_valid};
     assign fill_after_pop = fill_after_write - 4'd1;
     assign fifo_empty = fill == 4'd0;
-    // The synchronized reset closes the port at once, so that no beat is
-    // offered at the first edge at which the formatter is in reset.
+    // The port closes at the first edge at which the formatter is in reset,
+    // through a copy of the synchronizer's second stage beside the port.
     reg valid;
+    reg port_open;
 
-    assign out_valid = valid & ~reset;
+    always @(posedge clk) begin
+        port_open <= first_rst_n;
+    end
+
+    assign out_valid = valid & port_open;
     assign pop = ~fifo_empty & (~out_valid | out_ready);
 
     always @(posedge clk) begin
