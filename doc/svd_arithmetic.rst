@@ -133,6 +133,48 @@ The quotient needs 16 bits at most before saturation. So the divider first compa
 1024 n 2^16, saturates at once if abs(N) is not smaller, and otherwise takes 16 quotient bits and
 rounds with the remainder.
 
+Sequence and cycle count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mseg_svd`` runs the steps above as a fixed microprogram over one 32 x 18 multiply-accumulate
+pipeline, a square-root unit (two radicand bits a cycle) and a divider (one quotient bit a
+cycle). H is formed twice from the 16-bit halves of the sums, first to find its widest entry and
+then to scale it into W, so the unit never holds H itself. No step depends on the data for its
+length, so every run takes the same time. Counting the cycle in which ``start`` is sampled as
+cycle 0, ``done`` is high in cycle 2,611.
+
+==============================================  ==========
+phase                                           cycles
+==============================================  ==========
+start cycle and H, two passes                   78
+12 Jacobi steps (4 sweeps), about 161 each      1,935
+column order                                    24
+G1 and G2 with their row rotations              179
+tail Jacobi step                                164
+tail order                                      17
+G3                                              75
+sign fix and the three rotations of V           51
+R rounded and saturated                         12
+translation, three divisions                    76
+total, ``start`` to ``done``                    2,611
+==============================================  ==========
+
+Ports
+~~~~~
+
+The SVD unit samples ``count``, ``sum_p``, ``sum_q`` and ``sum_pq`` in the cycle in which
+``start`` is high and ``ready`` is high, and ignores its inputs from then on. ``ready`` is low
+from the next cycle until the cycle after ``done`` and while ``reset`` is high. ``rotation`` and
+``translation`` are written in the last 90 cycles before ``done`` and hold until the next run
+reaches that point, so they are valid from ``done`` to at least 2,500 cycles after the next
+``start``. A reset in mid-run abandons the run.
+
+The refit accumulator takes a point in any cycle with ``point_valid`` high, at most one every
+ceil(9 / REFIT_LANES) cycles (9, 5 or 3), and adds it to ``count`` at once. Its sums are
+complete when ``busy`` is low, at most ceil(9 / REFIT_LANES) + 3 cycles after the last point.
+``clear`` zeroes the count and the sums and drops a point whose products are still in flight.
+A point given in the same cycle as ``clear`` is the first point of the new pass.
+
 Degenerate sums
 ~~~~~~~~~~~~~~~
 
