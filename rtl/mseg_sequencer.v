@@ -599,7 +599,8 @@ module mseg_sequencer #(
 
     // scoring pass figures
     // Start cycle and point count of each scoring pass in flight, read back
-    // when its report returns.
+    // when its report returns. The start is kept with the return latency
+    // added, so a pass length is a single subtraction.
     reg [15:0] pass_start [0:1];
     reg [11:0] pass_points [0:1];
     reg start_pointer;
@@ -613,13 +614,13 @@ module mseg_sequencer #(
 
     always @(posedge clk) begin
         if (issue_free & start_score) begin
-            pass_start[start_pointer] <= cycle + 16'd1;
+            pass_start[start_pointer] <= cycle + 16'd1 + REPORT_LATENCY;
         end
         if ((issue_state == ISSUE_POINTS) & (pass_kind == PASS_SCORE) & (spacing == 4'd0) & points_issued) begin
             pass_points[start_pointer] <= point_index;
         end
         if (score_message) begin
-            pass_cycles <= cycle - REPORT_LATENCY - pass_start[end_pointer];
+            pass_cycles <= cycle - pass_start[end_pointer];
             returned_points <= pass_points[end_pointer];
         end
     end

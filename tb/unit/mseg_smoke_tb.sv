@@ -43,6 +43,7 @@ module mseg_smoke_tb;
     int stall_percent;
     int errors;
     int missing;
+    int unknown_outputs = 0;
     int received;
     int expected_count;
     int out_base;
@@ -51,6 +52,25 @@ module mseg_smoke_tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+    end
+
+    // Both handshake outputs are known from the third edge of a reset on.
+    bit rst_n_before = 1'b1;
+    bit settled = 1'b0;
+    int reset_edge = 0;
+
+    always @(posedge clk) begin
+        int edge_number;
+        edge_number = !rst_n ? (rst_n_before ? 1 : reset_edge + 1) : 0;
+        reset_edge <= edge_number;
+        rst_n_before <= rst_n;
+        if (edge_number == 3) begin
+            settled <= 1'b1;
+        end
+        if ((settled || (edge_number >= 3)) && ($isunknown(in_ready) || $isunknown(out_valid))) begin
+            $display("in_ready %b or out_valid %b unknown at cycle %0d", in_ready, out_valid, cycle);
+            unknown_outputs <= unknown_outputs + 1;
+        end
     end
 
     // output check
@@ -64,7 +84,7 @@ module mseg_smoke_tb;
                 logic [63:0] mask;
                 line = out_lines[out_base + received];
                 mask = (line[67:64] & FLAG_STATUS1) != 0 ? 64'hFFFF_FFFF_FFFF_0000 : 64'hFFFF_FFFF_FFFF_FFFF;
-                if ((out_data & mask) != (line[63:0] & mask)) begin
+                if ((out_data & mask) !== (line[63:0] & mask)) begin
                     $display("mismatch at output beat %0d: got %016x, expected %016x", received, out_data, line[63:0]);
                     errors = errors + 1;
                 end
@@ -174,10 +194,10 @@ module mseg_smoke_tb;
             end
         end
         repeat (2) @(posedge clk);
-        if ((errors == 0) && (missing == 0)) begin
+        if ((errors == 0) && (missing == 0) && (unknown_outputs == 0)) begin
             $display("BENCH PASS");
         end else begin
-            $display("BENCH FAIL %0d wrong beats, %0d segments short", errors, missing);
+            $display("BENCH FAIL %0d wrong beats, %0d segments short, %0d cycles with unknown handshakes", errors, missing, unknown_outputs);
         end
         $finish;
     end
