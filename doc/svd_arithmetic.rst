@@ -75,15 +75,17 @@ Sweeps and the tail
 ~~~~~~~~~~~~~~~~~~~
 
 We run 4 sweeps, each of the pairs (0, 1), (0, 2) and (1, 2) in that order, over all rows. The
-columns are not sorted by the sweeps. Three sweeps already meet the accuracy below on every case
-we tried, and the fourth is margin for close singular values.
+columns are not sorted by the sweeps. In the accuracy study below, three sweeps give the same
+result as four (0.56 LSB at most on well-conditioned sets) and two sweeps miss by up to 24 LSB,
+so the fourth sweep is margin for close singular values.
 
 The sweeps alone have a floor. With 16-bit rotation factors, the smallest angle that a step can
 turn is about 2^-17, so a small column keeps a residue of the largest column of about 2^-17 of its
 length. That residue does no harm to V, but once the second singular value falls below about
 2^-10 of the first, it swamps the small columns, and a step on those two turns to the residue
-instead of the data (errors of tens of LSB at 2^-13). We therefore split off the largest column
-first and finish the other two in the plane that is left:
+instead of the data. Without the tail step below, the accuracy study misses by up to 7.7 LSB
+for s2/s1 between 2^-12 and 2^-8 and by hundreds of LSB below that. We therefore split off the
+largest column first and finish the other two in the plane that is left:
 
 1. Order. The nine entries of W are normalized together, norm_18, and the squared lengths of
    the columns are summed from them. The columns in order of falling length, ties to the lower
@@ -204,7 +206,8 @@ N                             41                  translation numerator
 Accuracy
 ~~~~~~~~
 
-``tb/unit/svd_vectors.py --accuracy 5000 --seed 11`` draws 5,000 random rigid motions with
+``tb/unit/svd_vectors.py --accuracy 5000 --seed 11`` (``--sweeps`` and ``--tail-steps`` change
+the two counts for the comparisons above) draws 5,000 random rigid motions with
 3 to 2,048 points, object sizes of 100 to 8,000 units, full-volume, flat and thin objects (down
 to 2^-12 of the object size across), and noise of 0 to 30 units, with every coordinate inside
 16 bits. It compares R with a floating-point Kabsch solution of the same points, and t with the

@@ -147,7 +147,7 @@ def row_rotate(w, c, s, top, bottom):
         w[top][col], w[bottom][col] = rotate(c, -s, w[top][col], w[bottom][col])
 
 
-def refit_motion(n, sp, sq, spq, sweeps=SWEEPS):
+def refit_motion(n, sp, sq, spq, sweeps=SWEEPS, tail_steps=TAIL_STEPS):
     """Rotation (3x3, 10 fraction bits) and translation of the refit sums."""
     w = scale_matrix(centred_product(n, sp, sq, spq))
     v = [[ONE_V if r == c else 0 for c in range(3)] for r in range(3)]
@@ -162,7 +162,7 @@ def refit_motion(n, sp, sq, spq, sweeps=SWEEPS):
     row_rotate(w, c1, s1, 0, 1)
     c2, s2 = givens(w[0][big], w[2][big])
     row_rotate(w, c2, s2, 0, 2)
-    for _ in range(TAIL_STEPS):
+    for _ in range(tail_steps):
         jacobi_step(w, v, mid, small, rows=(1, 2))
     shift = norm_shift([w[k][col] for k in (1, 2) for col in (mid, small)], 18)
     if sum((w[k][small] >> shift) ** 2 for k in (1, 2)) > sum((w[k][mid] >> shift) ** 2 for k in (1, 2)):

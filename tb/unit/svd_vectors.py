@@ -162,7 +162,7 @@ def kabsch(points):
     return rotation, q.mean(0), p.mean(0), singular
 
 
-def accuracy(rng, count):
+def accuracy(rng, count, sweeps, tail_steps):
     """Compare R and t with a floating-point Kabsch solution of the same points."""
     import numpy as np
     rows = []
@@ -172,7 +172,7 @@ def accuracy(rng, count):
         noise = rng.choice([0, 0.5, 2, 8, 30])
         flatten = (1, rng.choice([1, 1, 1, 2.0 ** -6, 2.0 ** -12]), rng.choice([1, 1, 0.2, 0]))
         data = rigid_points(rng, points, extent, noise, flatten)
-        rotation, translation = svd.refit_motion(*svd.refit_sums(data))
+        rotation, translation = svd.refit_motion(*svd.refit_sums(data), sweeps, tail_steps)
         float_rotation, q_mean, p_mean, singular = kabsch(data)
         rotation = np.array(rotation)
         error_r = np.abs(rotation - 1024 * float_rotation).max()
@@ -218,11 +218,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--accuracy", type=int, metavar="N",
                         help="run the accuracy study on N rigid motions instead")
+    parser.add_argument("--sweeps", type=int, default=svd.SWEEPS,
+                        help="Jacobi sweeps for the accuracy study")
+    parser.add_argument("--tail-steps", type=int, default=svd.TAIL_STEPS,
+                        help="Jacobi steps after the QR for the accuracy study")
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
     if args.accuracy:
-        report(accuracy(rng, args.accuracy))
+        report(accuracy(rng, args.accuracy, args.sweeps, args.tail_steps))
         return
 
     os.makedirs(args.out, exist_ok=True)
