@@ -67,7 +67,7 @@ One step on the column pair (i, j), over a set of rows K, is:
 
 In real numbers step 4 gives c = cos(theta) and s = sin(theta) with
 tan(2 theta) = y / x and abs(theta) at most 45 degrees, which makes the two columns orthogonal. The
-half-angle comes out of one Givens step on (rho + abs(x), y) because
+half-angle comes out of one Givens step on (rho + abs(x), sgn(x) y) because
 tan(theta) = sin(2 theta) / (1 + cos(2 theta)). Because W and V turn by the same factors,
 W = H V holds to rounding even though (c, s) is not exactly of unit length.
 
@@ -131,9 +131,9 @@ Translation
     rounded R, exact (abs(N) < 2^40).
 11. t[r] = sat16(rdiv(N, 1024 n)). For n = 0, t = 0.
 
-The quotient needs 16 bits at most before saturation. So the divider first compares abs(N) with
-1024 n 2^16, saturates at once if abs(N) is not smaller, and otherwise takes 16 quotient bits and
-rounds with the remainder.
+Any quotient of 2^16 or more saturates. So the divider first compares abs(N) with 1024 n 2^16,
+saturates at once if abs(N) is not smaller, and otherwise takes 16 quotient bits and rounds with
+the remainder.
 
 Sequence and cycle count
 ~~~~~~~~~~~~~~~~~~~~~~~~
