@@ -1,0 +1,144 @@
+Test plan
+=========
+
+The top-level testbench (``tb/mseg_tb.sv``) drives ``mseg`` through its two streams only and
+compares every output beat with the beats that the frame model (``model/mseg_model.py``) gives
+for the same input. It never looks inside the design, so the eight scoring tiles are tested
+where they stand, and the tile's own sign-off uses this bench with ``dut.u_tile0`` as its
+instance.
+
+Cases and the model
+-------------------
+
+``model/gen_cases.py`` builds each case from rigid scenes: clusters of points moved by a random
+rotation (up to 0.35 rad) and translation (up to 400 units), with one unit of noise, plus
+outliers. It runs the model on the input beats and writes three files into
+``tests/cases/NAME/``:
+
+============  ==============================================================================
+file          contents
+============  ==============================================================================
+in.hex        input beats, 33 hex digits: a flag nibble (1 frame start, 2 last point), then
+              the 128-bit beat
+out.hex       expected output beats, 17 hex digits: a flag nibble (1 header, 2 labels,
+              4 status 1), then the 64-bit beat
+info.hex      the number of segments, then six words for each segment: first input beat,
+              input beats, first output beat, output beats, how it ends, watchdog cycles
+============  ==============================================================================
+
+A segment is the traffic between two resets, and the model starts it from reset. A segment
+either runs to its end or is cut by a reset in load (1), in processing (2), in output (3) or
+in a phase that the bench draws (4). The model is pure integer Python and takes the triad
+solver and the SVD from ``model/triad.py`` and ``model/svd.py``, which are bit-exact with
+their units. Regenerate with ``python3 model/gen_cases.py`` after any change to the model,
+and commit the cases with it.
+
+The bench
+---------
+
+The bench reads ``+test=NAME`` and ``+period_ns``, and an optional ``+seed`` for its own
+xorshift source, which draws the input gaps, the output stalls and where each reset falls.
+An input beat stays offered until it is taken. Each reset holds ``rst_n`` low for exactly
+16 cycles, and the first beat of the next segment is offered from the first cycle after
+``rst_n`` rises.
+
+The checks below run in every cycle of every run.
+
+=============================  ==============================================================
+check                          rule
+=============================  ==============================================================
+output beats                   equal to the model's, in order, and no extra beat. Status 1 is
+                               compared without its cycle count.
+pass length                    a frame with a scoring pass reports more than N + 16 and at
+                               most 2,200 cycles
+output held                    ``out_data`` and ``out_valid`` unchanged after a cycle with
+                               ``out_valid`` high and ``out_ready`` low
+``out_valid`` idle             low unless a frame has been loaded and not yet fully sent
+``in_ready`` in processing     low from the last point of a frame until status 1 is taken
+``in_ready`` in idle and load  once high, stays high until the last point
+reset entry                    transfers may complete at the first two rising edges after
+                               ``rst_n`` falls, and from the third edge ``in_ready`` and
+                               ``out_valid`` are low
+reset release                  ``in_ready`` high within 24 cycles after ``rst_n`` rises,
+                               taking the beat offered since the first cycle
+no unknowns                    ``in_ready`` and ``out_valid`` are 0 or 1 outside the first
+                               two edges of a reset
+watchdog                       a transfer at least every so many cycles (from the model's
+                               pass counts, with a wide margin)
+=============================  ==============================================================
+
+A run prints ``BENCH PASS`` as its last line only when all of this held, every segment ran and
+the checks that the run owes (last column below) were made.
+
+Runs
+----
+
+================  ============================================  =======  ========================
+run               what it covers                                review   owes
+================  ============================================  =======  ========================
+workload          two 2,048-point frames of three and four      R13      both figures, from
+                  objects, no input gaps or output stalls.               frames of 2,048 points
+                  Prints ``FIGURE pass_cycles`` and ``FIGURE
+                  pass_points`` from status 1.
+back_to_back      frames of 4 to 40 points with 8 to 10         R1, R12
+                  rounds, so the first and last eight points
+                  of a pass are most of it, and passes of four
+                  and five points
+small_objects     frames of 40 to 63 points with three or four  R2
+                  objects, each object's sampler reading the
+                  labels of the one before
+unsampleable      N = 1, 2 and 3, seed 0, minimum 0, rounds 0,  R5, R13
+                  three equal points, points on a line, a best
+                  count of 2 with minimum 0, frames with most
+                  points labelled so that hypotheses meet the
+                  64-draw limit, and a frame whose every point
+                  has a double error
+label_stall       frames of 700 and 300 points with             R7       four stalls of 64 to 320
+                  ``out_ready`` low 40% of the time and long             cycles in labels
+                  stalls in the label beats
+inject            a full frame with double errors in every      R9       both figures
+                  other point, a full frame of single errors
+                  that saturates the corrected count, check
+                  bits, overall parity, a doubled position,
+                  flip_mem 3 and flip_on 0
+reset_traffic     resets in load with ``in_valid`` high, and    R11, R4  an input and an output
+                  in output while a beat is held and the next            transfer in the first
+                  frame's first beat waits, with the sink                two edges, a reset with
+                  taking beats in the first two edges or                 both streams valid
+                  stalling, then a clean segment
+reset_alone       resets at random points of random traffic,    R4       resets in two phases
+                  then two clean segments
+packets           every packet error in idle and load, frames   none     100 cycles of input held
+                  back to back with the next configuration               back
+                  waiting
+settings          object limit 0 and 9 to 15, minimum over N,   none
+                  thresholds 0 and 2^32 - 1, eight objects,
+                  loop end at fewer than three points, seed
+                  2^32 - 1
+================  ============================================  =======  ========================
+
+Findings R3, R6, R8, R10 and R14 are answered by timing, floorplan and power runs, not by this
+bench. Gate-level runs from random and all-ones starts, coverage and mutants reuse these runs
+through sign-off.
+
+Running
+-------
+
+Sign-off builds the bench in Verilator and runs the ten entries of ``designs/mseg.json``:
+``signoff run signoff/mseg.toml --only design,bench``, and the same with
+``signoff/mseg_tile.toml`` for the tile. All ten take about 15 s of simulation. For a
+four-state run of our own, the simulator takes the RTL files of ``designs/mseg.json``, the
+bench, and the behavioural models of the kit's clock gate and macros in ``tb/unit/``, since
+the kit's own macro model ORs a write into the old word. The simulator is named in
+``tools/tools.mk``.
+
+Readings of open points
+-----------------------
+
+The model takes these readings where the specification leaves the behaviour open:
+
+* The pass issue reads and decodes every point's three words in every pass (scoring, refit
+  and label), assigned points included, and each decoded word counts toward the error counts.
+* Status 1 counts only the round passes as scoring passes. A frame with no scoring pass
+  reports 0 points, and the bench does not check its cycle count.
+* The label pass scores the refit motion as an enabled hypothesis with the frame's threshold.
