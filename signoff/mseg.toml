@@ -1,0 +1,41 @@
+# Segmenter top level
+include = "signoff/mseg.limits.toml"
+design = "designs/mseg.json"
+
+[files]
+synth = "build/mseg/1_synth.v"
+def = "build/mseg/6_final.def"
+gds = "build/mseg/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mseg/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mseg/shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters through the two-flop mseg_reset_sync"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# The scoring tile, hardened once and placed eight times
+[[macro]]
+name = "mseg_tile"
+lef = "build/mseg_tile/mseg_tile.lef"
+gds = "build/mseg_tile/6_final.gds"
+lib = { slow = "build/mseg_tile/mseg_tile_SS.lib", typical = "build/mseg_tile/mseg_tile_TT.lib", fast = "build/mseg_tile/mseg_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
