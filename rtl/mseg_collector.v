@@ -199,9 +199,24 @@ module mseg_collector (
     reg [1:0] sums_state;
     reg [3:0] sums_beat;
     wire [575:0] sums;
+    reg [63:0] sums_chunk;
     wire sums_send;
 
     assign sums = {refit_sum_pq, refit_sum_q, refit_sum_p, refit_count};
+
+    always @(*) begin
+        case (sums_beat)
+            4'd0: sums_chunk = sums[63:0];
+            4'd1: sums_chunk = sums[127:64];
+            4'd2: sums_chunk = sums[191:128];
+            4'd3: sums_chunk = sums[255:192];
+            4'd4: sums_chunk = sums[319:256];
+            4'd5: sums_chunk = sums[383:320];
+            4'd6: sums_chunk = sums[447:384];
+            4'd7: sums_chunk = sums[511:448];
+            default: sums_chunk = sums[575:512];
+        endcase
+    end
     assign sums_send = sums_state == SUMS_SEND;
 
     always @(posedge clk) begin
@@ -263,7 +278,7 @@ module mseg_collector (
             return_data <= {48'd0, mask_word, mask_full};
         end else begin
             return_type <= RETURN_SUMS;
-            return_data <= sums[64*sums_beat +: 64];
+            return_data <= sums_chunk;
         end
     end
 

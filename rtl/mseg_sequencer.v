@@ -718,6 +718,7 @@ module mseg_sequencer #(
     wire [8:0] label_words;
     wire [11:0] label_span;
     wire [191:0] record_value;
+    wire [63:0] record_chunk;
     wire high_word_used;
     wire reads_left;
 
@@ -726,6 +727,7 @@ module mseg_sequencer #(
     assign beat_send = (credit_available & ((phase == PHASE_HEADER) | (phase == PHASE_RECORD) | (phase == PHASE_STATUS0) | (phase == PHASE_STATUS1))) | (output_label_grant & ~word_read[0]);
     assign label_words = {label_span[11:4], 1'b0};
     assign record_value = {24'd0, record[0]};
+    assign record_chunk = (record_beat == 2'd0) ? record_value[63:0] : ((record_beat == 2'd1) ? record_value[127:64] : record_value[191:128]);
     assign record_shift = ((phase == PHASE_ALIGN) & (align_count != 4'd0)) | ((phase == PHASE_RECORD) & credit_available & (record_beat == 2'd2));
     // Label words are read one a cycle, two to a beat. A beat takes its
     // credit with its first read, and the words come back in order at a fixed
@@ -733,7 +735,7 @@ module mseg_sequencer #(
     assign reads_left = word_read != label_words;
     assign output_label_request = (phase == PHASE_LABELS) & reads_left & (word_read[0] | credit_available);
     assign output_label_word = word_read[7:0];
-    assign high_word_used = {word_returned, 3'd0} < {1'b0, point_count};
+    assign high_word_used = {word_returned, 3'd0} < point_count;
 
 
     // phases
@@ -845,7 +847,7 @@ module mseg_sequencer #(
                     if (credit_available) begin
                         beat_valid <= 1'b1;
                         beat_last <= 1'b0;
-                        beat_data <= record_value[64*record_beat +: 64];
+                        beat_data <= record_chunk;
                         if (record_beat == 2'd2) begin
                             record_beat <= 2'd0;
                             records_left <= records_left - 4'd1;
