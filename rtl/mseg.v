@@ -19,7 +19,6 @@ module mseg #(
 );
 
     // reset
-    wire first_rst_n;
     wire sync_rst_n;
     wire reset;
     wire tile_rst_n_returned;
@@ -27,7 +26,6 @@ module mseg #(
     mseg_reset_sync u_reset_sync (
         .clk         (clk),
         .async_rst_n (rst_n),
-        .first_rst_n (first_rst_n),
         .sync_rst_n  (sync_rst_n)
     );
 
@@ -61,7 +59,7 @@ module mseg #(
         .clk           (clk),
         .reset         (reset),
         .test_enable   (scan_en),
-        .first_rst_n   (first_rst_n),
+        .async_rst_n   (rst_n),
         .in_valid      (in_valid),
         .in_data       (in_data),
         .in_ready      (in_ready),
@@ -747,7 +745,7 @@ module mseg #(
         .clk           (clk),
         .reset         (reset),
         .test_enable   (scan_en),
-        .first_rst_n   (first_rst_n),
+        .async_rst_n   (rst_n),
         .beat_valid    (label_data_east[65]),
         .beat_last     (label_data_east[64]),
         .beat_data     (label_data_east[63:0]),

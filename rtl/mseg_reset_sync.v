@@ -2,7 +2,6 @@
 module mseg_reset_sync (
     input  wire clk,
     input  wire async_rst_n,
-    output wire first_rst_n,
     output wire sync_rst_n
 );
 
@@ -15,7 +14,6 @@ module mseg_reset_sync (
         second_stage <= first_stage;
     end
 
-    assign first_rst_n = first_stage;
     assign sync_rst_n = second_stage;
 
 endmodule

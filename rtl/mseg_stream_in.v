@@ -6,7 +6,7 @@ module mseg_stream_in (
     input  wire         clk,
     input  wire         reset,
     input  wire         test_enable,
-    input  wire         first_rst_n,
+    input  wire         async_rst_n,
 
     input  wire         in_valid,
     input  wire [127:0] in_data,
@@ -87,14 +87,16 @@ module mseg_stream_in (
     end
 
     // The port closes at the first edge at which the logic behind it is in
-    // reset. Its own copy of the synchronizer's second stage sits beside the
-    // port, because the reset net itself is too slow to reach it in time.
+    // reset. A synchronizer of its own sits beside the port, because the
+    // reset net of the logic is too slow to reach it within the port budget.
     reg ready;
-    reg port_open;
+    wire port_open;
 
-    always @(posedge clk) begin
-        port_open <= first_rst_n;
-    end
+    mseg_reset_sync u_port_reset_sync (
+        .clk         (clk),
+        .async_rst_n (async_rst_n),
+        .sync_rst_n  (port_open)
+    );
 
     assign in_ready = ready & port_open;
 

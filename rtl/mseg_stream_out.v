@@ -5,7 +5,7 @@ module mseg_stream_out (
     input  wire        clk,
     input  wire        reset,
     input  wire        test_enable,
-    input  wire        first_rst_n,
+    input  wire        async_rst_n,
 
     // beats from the west bay
     input  wire        beat_valid,
@@ -39,13 +39,15 @@ module mseg_stream_out (
     assign fill_after_pop = fill_after_write - 4'd1;
     assign fifo_empty = fill == 4'd0;
     // The port closes at the first edge at which the formatter is in reset,
-    // through a copy of the synchronizer's second stage beside the port.
+    // through a synchronizer of its own beside the port.
     reg valid;
-    reg port_open;
+    wire port_open;
 
-    always @(posedge clk) begin
-        port_open <= first_rst_n;
-    end
+    mseg_reset_sync u_port_reset_sync (
+        .clk         (clk),
+        .async_rst_n (async_rst_n),
+        .sync_rst_n  (port_open)
+    );
 
     assign out_valid = valid & port_open;
     assign pop = ~fifo_empty & (~out_valid | out_ready);
