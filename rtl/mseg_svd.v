@@ -1741,10 +1741,16 @@ module mseg_svd (
             c2 <= cr;
             s2 <= sr;
         end
-        if (finish && u_op == OP_OUT)
-            rotation[12*k +: 12] <= entry_value;
-        if (finish && u_op == OP_TDIV)
-            translation[16*k[1:0] +: 16] <= translation_value;
+        // Constant part-selects: a write at a variable offset reads as a shift
+        // of undefined bits once the RTL is flattened, and k runs past 8.
+        for (index = 0; index < 9; index = index + 1) begin
+            if (finish && u_op == OP_OUT && k == index)
+                rotation[12*index +: 12] <= entry_value;
+        end
+        for (index = 0; index < 3; index = index + 1) begin
+            if (finish && u_op == OP_TDIV && k[1:0] == index)
+                translation[16*index +: 16] <= translation_value;
+        end
     end
 
 endmodule
