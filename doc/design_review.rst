@@ -123,8 +123,9 @@ Findings of the second review
        disabled and later objects are missed.
      - serious
      - Repeats and labels are checked on the label macro before any point read, in cycles the
-       pass issue leaves free. Only an accepted index spends a point read, and each hypothesis
-       has 64 draws.
+       pass issue leaves free. Only an index that passes both checks spends a point read, and
+       each hypothesis has 64 draws. At 90% labelled, 95% of hypotheses then find three points,
+       against 6% under the first rule.
      - sampler starvation script on the model, bench:workload
    * - R14
      - The top's drop analysis counts the SRAM macros and the top's own cells but gives the

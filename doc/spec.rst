@@ -30,11 +30,13 @@ inlier count              12-bit unsigned (0 to 2,048)            points
 label                     4-bit unsigned, 0 unassigned, 1 to 8    object number
 ========================  ======================================  ===========================
 
-Every narrowing rounds to nearest with ties to even (RNE) and then saturates to the range of
-the target format. For a value ``x`` with ``f`` fraction bits, ``RNE(x, f)`` is the integer
+Every narrowing to one of these formats rounds to nearest with ties to even (RNE) and then
+saturates to the range of the target format. For a value ``x`` with ``f`` fraction bits, ``RNE(x, f)`` is the integer
 nearest to ``x / 2^f``, and the even one of two equally near. ``sat16`` clips to
 [-32768, 32767] and ``sat12`` to [-2048, 2047]. Results are therefore bit-exact, and the
-reference model in ``model/`` computes the same integers.
+reference model in ``model/`` computes the same integers. Inside the triad solver and the SVD
+unit a few steps are floor operations by definition (integer square root, reciprocal, block
+scaling), as their sections state.
 
 Clock and reset
 ---------------
@@ -54,8 +56,11 @@ with margin, so every pipeline and handshake of the block is cleared.
 
 Because of the synchronizer, the logic behind the ports is still running at the first two
 rising edges of ``clk`` after ``rst_n`` falls. A transfer on either stream that completes at
-one of these two edges is discarded by the reset that follows. From the third edge on,
-``in_ready`` and ``out_valid`` are low. After ``rst_n`` rises, ``in_ready`` stays low until
+one of these two edges is discarded by the reset that follows. At the third edge and after it,
+``in_ready`` and ``out_valid`` are low, so no transfer completes while the logic behind a port
+is in reset. Each stream port has a two-flop synchronizer of ``rst_n`` of its own beside it,
+whose second stage closes the port in the cycle after the second edge. The central reset net
+is too slow to reach the east edge in that cycle. After ``rst_n`` rises, ``in_ready`` stays low until
 tile 7's reset has been released and has returned to the west bay. It rises no later than 24
 cycles after ``rst_n`` rises, and a beat offered in the first cycle of ``in_ready`` high is
 accepted.
@@ -129,7 +134,8 @@ bits          field      meaning
 ============  =========  ======================================================================
 
 Point packet (type 2): ``in_data[95:0]`` is the point pair
-{q.z, q.y, q.x, p.z, p.y, p.x}, with p.x in bits 15:0. Bits 123:96 are ignored. Points are
+{q.z, q.y, q.x, p.z, p.y, p.x}, with p.x in bits 15:0. Bits 123:96 of a point packet and bits
+123:119 of a configuration packet are ignored. Points are
 numbered 0 to N-1 in the order they arrive.
 
 The stream input has three states. In idle, ``in_ready`` is high and a configuration packet
@@ -137,7 +143,8 @@ starts a frame. In load, ``in_ready`` stays high until the N-th point has been t
 is then processed and sent, with ``in_ready`` low, and the block returns to idle after the last
 output beat has been taken. Each of these is a packet error, counted and otherwise dropped: a
 packet of any type other than 1 or 2, a point packet in idle, a configuration packet in load,
-and a configuration packet with N of 0 or over 2,048 (the block stays idle).
+and a configuration packet with N of 0 or over 2,048 (the block stays idle). ``in_ready``
+rises again 6 cycles after status 1 has been taken.
 
 Memories
 --------
@@ -192,8 +199,10 @@ position gives a single error, two different ones a double error, and the same p
 flips nothing. A point with a double error in any of its three words is excluded: it is sent as
 kind 1 in every pass, never sampled and never labelled.
 
-Every word decoded by the pass issue or the sampler counts once: a single error adds one to
-the corrected count, a double error one to the detected count.
+Every pass (scoring, refit and label) reads and decodes all three words of every point,
+assigned or not, and the sampler decodes the three words of each point it reads. Every decoded
+word counts once: a single error adds one to the corrected count, a double error one to the
+detected count.
 
 Frame processing
 ----------------
@@ -209,11 +218,11 @@ sampled or labelled.
    greater, and tiles are compared in order 0 to 7, so ties go to the earlier round and the
    lower tile.
 3. If the best count is under max(minimum, 3), the loop ends and object k is not reported.
-4. A refit pass loads the best hypothesis into all eight tiles and streams the points at one
+4. A refit pass loads the best hypothesis (enabled) into all eight tiles and streams the points at one
    per ``ceil(9 / REFIT_LANES)`` cycles. The refit accumulator sums over the inliers of tile 0,
    and the SVD unit returns the refit motion.
-5. A label pass loads the refit motion into all eight tiles and streams the points at one per
-   cycle. Each inlier of tile 0 gets label k. The pass count of tile 0 is the object's inlier
+5. A label pass loads the refit motion, enabled and with the frame's threshold, into all eight
+   tiles and streams the points at one per cycle. Each inlier of tile 0 gets label k. The pass count of tile 0 is the object's inlier
    count, and ``unassigned`` falls by it. The object is reported with the refit motion and this
    count, even if the count is small. The label pass ends when the memory controller has written
    its last label word, and only then may the sampler, the next pass or the output start.
@@ -274,8 +283,9 @@ t = q1 - R p1, computed with the rounded R. A triple is degenerate if |u|^2 < 25
 |n|^2 < 256 |u|^2 (its points are within 16 units, 64 mm, of each other or of a line), for p or
 for q. A degenerate triple gives a disabled hypothesis.
 
-The fixed-point steps are given in the section Triad solver arithmetic, and ``model/triad.py``
-computes them. The solver takes at most 260 cycles for a hypothesis.
+The fixed-point steps are given in the section Triad solver arithmetic below, and
+``model/triad.py`` computes them. The solver takes 179 cycles for a hypothesis, within the 260
+that back-to-back passes allow.
 
 Scoring chain
 -------------
@@ -301,7 +311,8 @@ pipeline. The stage that multiplies by R copies the whole hypothesis from the sh
 mark enters it. The stage that adds t copies t, the threshold and the enable from that first copy
 when the mark enters it, and the compare stage copies the threshold and the enable from the
 second copy. Points ahead of the mark still use the old copies, so the last points of a pass and
-the first of the next are both scored right.
+the first of the next are both scored right. The cascade needs two marks to be at least three
+cycles apart, which always holds because a pass starts with 16 load beats.
 
 Point beats. For a point beat of kind 0 and a working hypothesis (R, t, threshold, enable):
 
@@ -342,8 +353,412 @@ H = n Spq - Sp Sq^T, exactly. It decomposes H = U S V^T by a fixed number of one
 sweeps, and returns R = V D U^T with D = diag(1, 1, d), where d = +1 or -1 makes det R = +1
 (the sign goes on the column of the smallest singular value). R is rounded to 12 bits. The
 translation is t_r = sat16(RNE((1024 Sq_r - sum_c R[r][c] Sp_c) / (1024 n), 0)) with the rounded
-R. The fixed-point steps are given in the section SVD arithmetic, and ``model/svd.py``
-computes them.
+R. The fixed-point steps are given in the section SVD arithmetic below, and ``model/svd.py``
+computes them. The SVD unit takes 2,611 cycles.
+
+Triad solver arithmetic
+-----------------------
+
+The triad solver builds the orthonormal triad of each point triple in fixed point and multiplies
+the two triads into R. Every step below is an exact integer operation, so ``model/triad.py`` and
+``mseg_triad_solver`` give the same bits. A unit vector is formed in three moves: the integer
+vector is scaled by a power of two so that its widest component has 21 magnitude bits, the
+length of the scaled vector is taken with an integer square root, and one reciprocal of that
+length multiplies each component. Only the final R and t are narrowed to the formats of the
+section Numbers and rounding.
+
+Besides ``RNE(x, f)`` and ``satN`` from that section, we use ``isqrt(x)``, the largest integer
+whose square is at most x, and ``floor(x / y)`` for the integer quotient. A triad vector with 20
+fraction bits is written with its integer value, so 1.0 is 2^20.
+
+Steps
+~~~~~
+
+For a triple (a, b, c), which is (p1, p2, p3) or (q1, q2, q3):
+
+1. u = b - a and w = c - a, each component 17 bits signed.
+2. n = u x w, that is n.x = u.y w.z - u.z w.y and so on. Each component is under 2^33 in
+   magnitude.
+3. Degeneracy. Lu = u.x^2 + u.y^2 + u.z^2 and Ln = sat22(n.x)^2 + sat22(n.y)^2 + sat22(n.z)^2.
+   The triple is degenerate if Lu < 256 or Ln < 256 Lu.
+4. e1 = unit(u) and e3 = unit(n), with ``unit`` as below.
+5. e2 = (RNE(e3.y e1.z - e3.z e1.y, 20), RNE(e3.z e1.x - e3.x e1.z, 20),
+   RNE(e3.x e1.y - e3.y e1.x, 20)).
+
+Step 3 is the exact test of the section Triad solver. Clipping n to 22 bits only changes a
+component of magnitude 2^21 or more, whose square (at least 2^42 - 2^22 + 1) already exceeds the
+largest possible 256 Lu (256 x 3 x 65,535^2, about 3.3 x 10^12). Such a triple is never
+degenerate either way, and the multiplier never needs operands wider than 22 bits.
+
+If either triple is degenerate, the result is enable 0 with R and t all zero. Otherwise, with
+the triads ep1, ep2, ep3 of the p points and eq1, eq2, eq3 of the q points:
+
+6. R[r][c] = sat12(RNE(eq1[r] ep1[c] + eq2[r] ep2[c] + eq3[r] ep3[c], 30)).
+7. t[r] = sat16(q1[r] - RNE(R[r][0] p1.x + R[r][1] p1.y + R[r][2] p1.z, 10)), with the
+   rounded R.
+
+The solver forms step 7 as one sum, 1024 q1[r] - R[r][0] p1.x - R[r][1] p1.y - R[r][2] p1.z,
+and drops its 10 fraction bits. That equals step 7 except at a tie, where RNE of the sum would
+pick the even result while step 7 picks q1[r] minus an even number. The solver therefore breaks
+a tie of this sum toward the result with the parity of q1[r]. For example, with R p1 = 5253.5
+(in units) and q1 = 7295, step 7 gives 7295 - 5254 = 2041, and the plain RNE of 2041.5 would
+give 2042.
+
+Unit vector
+~~~~~~~~~~~
+
+For an integer vector v:
+
+1. Exponent. Let m(x) be x for x >= 0 and -1 - x for x < 0, the bits of x that differ from its
+   sign. k is the bit length of m(v.x) | m(v.y) | m(v.z), from 0 to 33.
+2. Scaling. v'[i] = sat22(RNE(v[i] x 2^21, k)). For k <= 21 this is an exact left shift by
+   21 - k. For larger k (only n can have it), it rounds away k - 21 bits, and the clip acts only
+   when a component rounds up to 2^21.
+3. Length. S = v'.x^2 + v'.y^2 + v'.z^2 and r = isqrt(S).
+4. Reciprocal. y = floor(2^40 / r).
+5. Unit. unit(v)[i] = RNE(v'[i] y, 20).
+
+For a non-degenerate triple, u and n are nonzero, so the widest component of v' has a magnitude
+of at least 2^20. The table gives the ranges that set the widths.
+
+==============  ==========================  =======================  ======================
+value           range                       width                    narrowing
+==============  ==========================  =======================  ======================
+v'[i]           -2^21 to 2^21 - 1           22 bits signed           RNE and clip, step 2
+S               2^40 to 3 x 2^42            44 bits unsigned         none
+r               2^20 to 3,632,373           22 bits unsigned         floor
+y               302,697 to 2^20             21 bits unsigned         floor
+e1, e3 entries  at most 2^20 + 1            22 bits signed           RNE, never clipped
+e2 entries      at most 2^20 + 8            22 bits signed           RNE, never clipped
+R sum           under 3.1 x 2^40            43 bits signed           RNE, clip never acts
+t sum           under 2^28                  29 bits signed           RNE and clip
+==============  ==========================  =======================  ======================
+
+Because the R entries of a near-orthonormal pair of triads are at most about 1.0001 in
+magnitude, sat12 never acts on R, and the solver leaves that clip out. The model keeps it, so
+a fault in this bound would show as a mismatch.
+
+Example. For u = (3, 4, 0) the exponent is k = 3, so v' = (786432, 1048576, 0),
+S = 1,717,986,918,400 and r = 1,310,720. Then y = 838,860, and unit(u) = (629145, 838860, 0),
+which is 0.600000 and 0.799999 with 20 fraction bits.
+
+Accuracy
+~~~~~~~~
+
+We compared the model with a double-precision triad construction (the same e1, e2, e3, taken
+from the real-valued u and n) over 20,000 random triples, a quarter of them each from the full
+coordinate range, from tight clusters, from ranges of 20 to 30,000 units and from near-collinear
+triples. Of the 14,501 that were not degenerate, the worst R entry was 0.504 LSB from the
+real-valued R x 1024, so R is always within one LSB of it. Most of the excess over the 0.5 LSB
+of the final rounding comes from the reciprocal, whose smallest value carries about 18
+significant bits.
+
+Rotation recovery was tested with 5,000 random rotations and translations (up to 5,000 units)
+applied to p points within 10,000 units, with q rounded to integers and each triple at least
+4,000 units long and 4,000 units wide. Every recovered R was within 1 LSB of the rounded true
+rotation, and 79% were exact. A narrower triple is limited by the rounding of q itself, about
+0.5 unit over the size of the triple.
+
+Both checks are repeated by ``python3 tb/unit/triad_vectors.py accuracy``, which fails when an
+R entry is more than 1 LSB from the real value or a recovered R is more than 1 LSB off.
+
+Datapath and schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+The solver has one 22 x 22 signed multiply-accumulate unit (``mseg_multiply_accumulate``) with
+a 46-bit sum, a normalizer, an integer square root that forms one root bit a cycle (22 cycles,
+``mseg_isqrt``) and a restoring divider that forms one quotient bit a cycle (21 cycles,
+``mseg_divider``). The multiplier cuts operand B into three parts, registers the three partial
+products and adds them to the sum in the next cycle, so a product issued in cycle c is in the
+sum at the end of cycle c + 2 and its rounded result is stored at the end of cycle c + 3. The
+normalizer takes one cycle for the exponent and one for each component. The square roots of
+the scaled u_p, u_q, n_p and n_q run back to back, one every 23 cycles, and each division
+overlaps the next square root.
+
+At start the solver samples the three point pairs. Points 2 and 3 are replaced by u and w in
+cycle 1, and the jobs below follow on a fixed schedule, so every hypothesis takes the same
+time, degenerate or not. With start high in cycle 0, ``ready`` is low from cycle 1 to 178 and
+``done`` is high in cycle 179, within the 260 cycles that the section Triad solver allows.
+``ready`` is high again in the cycle of ``done``, so the next start can come in that cycle.
+``enable``, ``rotation`` and ``translation`` change only at the edge that raises ``done`` and
+hold until the next ``done``. A start while ``ready`` is low is ignored, and so is a start
+during reset. A reset in the middle of a hypothesis drops it without a ``done`` and clears
+``enable``, ``rotation`` and ``translation``.
+
+========  ======  ==========================================================
+job       cycle   products
+========  ======  ==========================================================
+Lu of p   2       3 squares of u_p (u_p is scaled from cycle 2, u_q from 6)
+S of u_p  5       3 squares of u_p scaled; its root starts in cycle 10
+n of p    8       6 products, 2 for each component
+Ln of p   17      3 squares of n_p clipped; n_p is scaled from cycle 17
+Lu of q   20      3 squares of u_q
+S of u_q  28      root starts in cycle 33
+n of q    31      6 products
+Ln of q   40      3 squares; n_q is scaled from cycle 40
+S of n_p  51      root starts in cycle 56
+e1 of p   56      3 products by the reciprocal of u_p
+S of n_q  74      root starts in cycle 79
+e1 of q   79      3 products
+e3 of p   102     3 products
+e2 of p   107     6 products
+e3 of q   125     3 products
+e2 of q   130     6 products
+R         136     27 products, 3 for each entry
+t         163     12 products, 4 for each component
+========  ======  ==========================================================
+
+Each register group of the datapath has its own clock gate (``mseg_clock_gate``), open only in
+the cycles that write it, so every clock of the solver stops while it is idle.
+
+SVD arithmetic
+--------------
+
+The SVD unit turns the refit sums into the least-squares rotation and translation (the Kabsch
+solution). It forms the centred cross-covariance H exactly, scales it to a 30-bit block, and
+orthogonalizes the columns of H with a fixed number of one-sided Jacobi rotations. The singular
+vectors are never normalized one by one. Instead we take a Givens QR of the two largest columns
+of the rotated H, and the rotation is the product of the accumulated Jacobi rotations with those
+Givens rotations. Every step below is an exact integer operation, so ``model/svd.py`` and
+``mseg_svd`` give the same bits.
+
+Operations
+~~~~~~~~~~
+
+Besides ``RNE(x, f)`` and ``satN`` from the section Numbers and rounding, we use the following.
+
+=====================  ========================================================================
+operation              definition
+=====================  ========================================================================
+``sw(x)``              signed width, the bits that x needs in two's complement: the bit length
+                       of x (x >= 0) or of -1 - x (x < 0), plus one
+``x >> k``             arithmetic right shift, which rounds toward minus infinity
+``norm_b(x1, ...)``    with k = max(0, max sw(xi) - b), every xi >> k, so each fits b bits
+``rsqrt(x)``           the integer nearest to sqrt(x): isqrt(x), plus one when
+                       x - isqrt(x)^2 > isqrt(x). There are no ties.
+``rdiv(a, b)``         a / b for b > 0, rounded to nearest with ties to even, so
+                       rdiv(-a, b) = -rdiv(a, b)
+``G(a, b)``            the Givens factors of the vector (a, b), below
+``rot(c, s, u, v)``    (RNE(c u - s v, 16), RNE(s u + c v, 16))
+=====================  ========================================================================
+
+The rotation factors c and s have 16 fraction bits, so 1.0 is 65,536. ``G(a, b)`` is:
+
+1. (a', b') = norm_17(a, b), so abs(a') and abs(b') are at most 2^16.
+2. r = rsqrt(a'^2 + b'^2), at most 92,682.
+3. If r = 0, then c = 65,536 and s = 0. Otherwise c = rdiv(2^16 a', r) and s = rdiv(2^16 b', r).
+
+Since r >= abs(a') and r >= abs(b'), both factors lie in [-65,536, 65,536] and fit 18 bits signed.
+The pair (c, s) is the rotation that takes (a, b) onto the first axis.
+
+Centred product and scaling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. H[r][c] = n Spq[r][c] - Sp[r] Sq[c], exact. With the input widths of the section Refit
+   accumulator and SVD unit (n 12 bits, Sp and Sq 28 bits, Spq 44 bits), H fits 58 bits signed
+   for any input, real inlier sets or not.
+2. k = max sw(H[r][c]) - 30. W = H >> k if k > 0, else W = H shifted left by -k. The widest
+   entry of W is then exactly 30 bits wide. An all-zero H gives k = -29 and W = 0.
+3. V = 2^30 I, so V has 30 fraction bits.
+
+The columns of W keep their lengths under rotation, and no column of H V is longer than the
+largest singular value, which is under three times 2^29. So W fits 32 bits signed throughout, and so
+does V, whose entries stay within 1.0 plus rounding.
+
+Jacobi step
+~~~~~~~~~~~
+
+One step on the column pair (i, j), over a set of rows K, is:
+
+1. The entries of columns i and j in rows K are normalized together, norm_18, to w'.
+2. x = sum of w'[k][j]^2 - sum of w'[k][i]^2 and y = twice the sum of w'[k][i] w'[k][j],
+   both over K.
+3. (x', y') = norm_17(x, y), and rho = rsqrt(x'^2 + y'^2).
+4. (c, s) = G(rho + abs(x'), sgn(x') y'), where sgn(0) = +1.
+5. For every row k (all three, whatever K is), (W[k][i], W[k][j]) = rot(c, s, W[k][i], W[k][j]),
+   and the same for V.
+
+In real numbers step 4 gives c = cos(theta) and s = sin(theta) with
+tan(2 theta) = y / x and abs(theta) at most 45 degrees, which makes the two columns orthogonal. The
+half-angle comes out of one Givens step on (rho + abs(x), sgn(x) y) because
+tan(theta) = sin(2 theta) / (1 + cos(2 theta)). Because W and V turn by the same factors,
+W = H V holds to rounding even though (c, s) is not exactly of unit length.
+
+Sweeps and the tail
+~~~~~~~~~~~~~~~~~~~
+
+We run 4 sweeps, each of the pairs (0, 1), (0, 2) and (1, 2) in that order, over all rows. The
+columns are not sorted by the sweeps. In the accuracy study below, three sweeps give the same
+result as four (0.56 LSB at most on well-conditioned sets) and two sweeps miss by up to 24 LSB,
+so the fourth sweep is margin for close singular values.
+
+The sweeps alone have a floor. With 16-bit rotation factors, the smallest angle that a step can
+turn is about 2^-17, so a small column keeps a residue of the largest column of about 2^-17 of its
+length. That residue does no harm to V, but once the second singular value falls below about
+2^-10 of the first, it swamps the small columns, and a step on those two turns to the residue
+instead of the data. Without the tail step below, the accuracy study misses by up to 7.7 LSB
+for s2/s1 between 2^-12 and 2^-8 and by hundreds of LSB below that. We therefore split off the
+largest column first and finish the other two in the plane that is left:
+
+1. Order. The nine entries of W are normalized together, norm_18, and the squared lengths of
+   the columns are summed from them. The columns in order of falling length, ties to the lower
+   index, are (b, m, l).
+2. G1 = G(W[0][b], W[1][b]). Rows 0 and 1 of every column are turned by it:
+   (W[0][col], W[1][col]) = rot(c1, -s1, W[0][col], W[1][col]).
+3. G2 = G(W[0][b], W[2][b]), with W as left by step 2. Rows 0 and 2 of every column are turned
+   the same way with (c2, -s2).
+4. Tail. One Jacobi step on the pair (m, l) over the rows K = {1, 2}.
+5. The entries of rows 1 and 2 of columns m and l are normalized together, norm_18. If the sum of
+   squares of column l is greater than that of column m, m and l swap.
+6. G3 = G(W[1][m], W[2][m]).
+
+After step 3 the largest column is (r, 0, 0) up to rounding, and rows 1 and 2 of the other two
+columns hold the part of H that is orthogonal to it, free of the residue.
+
+Rotation and sign fix
+~~~~~~~~~~~~~~~~~~~~~
+
+7. Sign fix. If (b, m, l) is an odd permutation of (0, 1, 2), that is (0, 2, 1), (1, 0, 2) or
+   (2, 1, 0), column l of V is negated.
+8. The columns of V are turned, in this order, by G3 on the pair (m, l), by G2 on (b, l) and by
+   G1 on (b, m): (V[k][p], V[k][q]) = rot(c, s, V[k][p], V[k][q]) for k = 0, 1, 2.
+9. R[r][0], R[r][1], R[r][2] = sat12(RNE(V[r][b], 20)), sat12(RNE(V[r][m], 20)),
+   sat12(RNE(V[r][l], 20)).
+
+Why this is the Kabsch rotation: write Vp for V with its columns in the order (b, m, l) after the
+sign fix, and U' = (G3 G2 G1)^T. Both are proper rotations, Vp because the sign fix undoes the
+parity of the reordering, and U' because it is a product of plane rotations. The first column of
+U' is the direction of column b of W, the second that of column m made orthogonal to it, and the
+third their cross product. Step 8 computes R = Vp U'^T, which is proper and maps the first two
+left singular vectors onto the first two right ones. That is what R = V diag(1, 1, d) U^T does,
+and a proper rotation is fixed by two such pairs. The d of that formula is never formed: it is
+the sign by which the cross product differs from the third singular vector, and it lands on the
+column of the smallest singular value. For example, a reflected point set (det H < 0) gives
+d = -1, and a set of three points (H of rank 2) still gives a proper R, because the third columns
+of Vp and U' come from the first two.
+
+Translation
+~~~~~~~~~~~
+
+10. For each row r, N = 1024 Sq[r] - (R[r][0] Sp[0] + R[r][1] Sp[1] + R[r][2] Sp[2]), with the
+    rounded R, exact (abs(N) < 2^40).
+11. t[r] = sat16(rdiv(N, 1024 n)). For n = 0, t = 0.
+
+Any quotient of 2^16 or more saturates. So the divider first compares abs(N) with 1024 n 2^16,
+saturates at once if abs(N) is not smaller, and otherwise takes 16 quotient bits and rounds with
+the remainder.
+
+Sequence and cycle count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mseg_svd`` runs the steps above as a fixed microprogram over one 32 x 18 multiply-accumulate
+pipeline, a square-root unit (two radicand bits a cycle) and a divider (one quotient bit a
+cycle). H is formed twice from the 16-bit halves of the sums, first to find its widest entry and
+then to scale it into W, so the unit never holds H itself. No step depends on the data for its
+length, so every run takes the same time. Counting the cycle in which ``start`` is sampled as
+cycle 0, ``done`` is high in cycle 2,611.
+
+==============================================  ==========
+phase                                           cycles
+==============================================  ==========
+start cycle and H, two passes                   78
+12 Jacobi steps (4 sweeps), about 161 each      1,935
+column order                                    24
+G1 and G2 with their row rotations              179
+tail Jacobi step                                164
+tail order                                      17
+G3                                              75
+sign fix and the three rotations of V           51
+R rounded and saturated                         12
+translation, three divisions                    76
+total, ``start`` to ``done``                    2,611
+==============================================  ==========
+
+Ports
+~~~~~
+
+The SVD unit samples ``count``, ``sum_p``, ``sum_q`` and ``sum_pq`` in the cycle in which
+``start`` is high and ``ready`` is high, and ignores its inputs from then on. ``ready`` is low
+from the next cycle until the cycle after ``done`` and while ``reset`` is high. ``rotation`` and
+``translation`` are written in the last 90 cycles before ``done`` and hold until the next run
+reaches that point, so they are valid from ``done`` to at least 2,500 cycles after the next
+``start``. A reset in mid-run abandons the run.
+
+The refit accumulator takes a point in any cycle with ``point_valid`` high, at most one every
+ceil(9 / REFIT_LANES) cycles (9, 5 or 3), and adds it to ``count`` at once. Its sums are
+complete when ``busy`` is low, at most ceil(9 / REFIT_LANES) + 3 cycles after the last point.
+``clear`` zeroes the count and the sums and drops a point whose products are still in flight.
+A point given in the same cycle as ``clear`` is the first point of the new pass.
+
+Degenerate sums
+~~~~~~~~~~~~~~~
+
+No input needs a special case beyond those written above. All points equal (H = 0) leaves W at
+zero, every Givens and Jacobi step gives (65,536, 0), and R is the identity. Collinear points
+(rank 1) leave column m at zero after the QR, so G3 is the identity and the second axis is chosen
+by G1 and G2 alone. The result is always a proper rotation, within rounding, and depends only on
+the sums.
+
+Widths
+~~~~~~
+
+============================  ==================  ===============================================
+quantity                      bits, signed        note
+============================  ==================  ===============================================
+H                             58                  exact
+W, V                          32                  V with 30 fraction bits
+w' (Jacobi, order, tail)      18                  norm_18
+x, y                          38                  before norm_17
+x', y', a', b'                17                  at most 2^16 in magnitude
+rho, r                        17, unsigned        at most 92,682
+c, s                          18                  16 fraction bits
+rotation products             50                  32 x 18
+N                             41                  translation numerator
+============================  ==================  ===============================================
+
+Accuracy
+~~~~~~~~
+
+``tb/unit/svd_vectors.py --accuracy 5000 --seed 11`` (``--sweeps`` and ``--tail-steps`` change
+the two counts for the comparisons above) draws 5,000 random rigid motions with
+3 to 2,048 points, object sizes of 100 to 8,000 units, full-volume, flat and thin objects (down
+to 2^-12 of the object size across), and noise of 0 to 30 units, with every coordinate inside
+16 bits. It compares R with a floating-point Kabsch solution of the same points, and t with the
+float translation for the same rounded R, both saturated to 16 bits. We count a set as well
+conditioned when its second singular value is at least 2^-16 of the first, which held for 4,773
+of the 5,000.
+
+======================================================  ==========
+measure, well-conditioned sets                          result
+======================================================  ==========
+R equal to the rounded float rotation, all 9 entries    89.6%
+R within 1 LSB of the rounded float rotation            100%
+largest abs(R - 1024 R_float)                           0.605 LSB
+largest abs(t - q_mean + R p_mean), same rounded R      0.500
+======================================================  ==========
+
+So the fixed-point error in R stays near 0.05 LSB before the final rounding (0.1 at worst), and
+R differs from the float result only where the float value lies that close to a rounding step.
+By the ratio s2/s1 of the second to the first singular value:
+
+====================  =======  ============================
+s2/s1                 cases    largest abs(R - 1024 R_float)
+====================  =======  ============================
+2^-4 and above        3,766    0.545 LSB
+2^-8 to 2^-4          657      0.533 LSB
+2^-12 to 2^-8         177      0.536 LSB
+2^-16 to 2^-12        173      0.605 LSB
+2^-20 to 2^-16        74       5.45 LSB
+below 2^-20           153      302 LSB
+====================  =======  ============================
+
+Below 2^-16 the points lie on a line to within a unit or two, and the rotation about that line
+rests on rounding noise, in the float solution as much as in ours.
+
+Note that t is compared with the same rounded R, as the section Refit accumulator and SVD unit
+defines it. Against the float translation with the float R, t differs by up to
+abs(p_mean) / 1024 for each LSB of R. In the study that is 5.5 units at the median and 13.4 at
+the 99th percentile, because the centroids lie up to 16,000 units from the origin.
 
 Output stream
 -------------
@@ -368,12 +783,15 @@ points N and above read 0. The label words are fetched from the label macro by c
 FIFO of at least 8 beats, because the path from the label macro in the west bay to the output
 registers is about 800 um each way, and ``out_ready`` can fall at any time.
 
-The three error counts saturate at 65,535. They clear after status 0 has been taken, so they
-count from the previous status beat (packet errors in idle count toward the next frame).
+The three error counts saturate at 65,535. They clear when status 0 is sent, so they count
+from the previous status beat (packet errors in idle count toward the next frame).
 
-A scoring pass lasts from the cycle in which the sequencer starts it to the cycle in which its
-report beat leaves tile 7. Status 1 gives the longest scoring pass of the frame (the first one of
-equal length) and the number of point beats in it, which is N, and the number of scoring passes.
+A scoring pass lasts from the cycle in which the sequencer registers its first load command,
+three cycles before the first load beat reaches tile 0, to the cycle in which its report beat
+leaves tile 7. Status 1 gives the longest scoring pass of the frame (the first one of equal
+length), the number of point beats in it, which is N, and the number of scoring passes. Only the
+passes of RANSAC rounds are scoring passes, and refit and label passes are not counted. A frame
+with no scoring pass reports 0 in all three fields.
 The locked goals hold the longest pass to at most 2,200 cycles with at least 2,048 points.
 
 Scan and clock gating
@@ -388,7 +806,9 @@ placement, so in the RTL ``scan_out`` and ``east_scan_out`` are tied low.
 Clock gates are ICGx1 cells behind ``mseg_clock_gate``, with the test enable driven by
 ``scan_en``. In a tile they gate each pipeline stage by its valid bit, the shadow register by load
 beats and the working copies by the commit mark. At the top they gate the triad solver, the SVD
-unit, the refit accumulator and the output formatter when idle.
+unit, the refit accumulator and the output formatter when idle, and the sequencer's hypothesis
+banks, records and sums, which are written through their gates rather than held by a
+multiplexer.
 
 Sizes
 -----
