@@ -1,0 +1,35 @@
+# Synthesis of one level with gatesyn; make passes the level through the environment
+
+set level $::env(LEVEL)
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+source flow/platform.tcl
+source flow/$level.tcl
+
+set_thread_count $::env(THREADS)
+
+# Libraries
+read_liberty -dont_use $dont_use_cells [liberty_files SS $synth_vts]
+read_lef $tech_lef
+read_lef [cell_lef_files $synth_vts]
+set_tie_cells -high $tie_high -low $tie_low
+
+# Design
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+
+# Every register of the RTL keeps its own flop, with the stored value in the
+# source's polarity, so that equivalence and scan see the registers as written.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort $synth_effort
+
+file mkdir $out
+report_results > $out/synth_results.txt
+report_estimate > $out/synth_estimate.txt
+report_cell_usage -flat > $out/synth_cells.txt
+report_checks -path_count 10 > $out/synth_paths.txt
+write_netlist $out/1_synth.v

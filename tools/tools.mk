@@ -1,0 +1,22 @@
+# Tools of each step and their options; the Makefile includes this file
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+synth_run = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route (takes OpenROAD's commands)
+PNR := laypnr
+PNR_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
+pnr_run = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1
+
+# Simulation
+SIM := poppy
+
+# Equivalence
+EQUIV := eqcheck
+
+# Tool versions go into the stage stamps, so a new tool reruns its stages.
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
