@@ -1,0 +1,53 @@
+# Segmenter top level constraints shared by both modes (ps, fF)
+
+# Clock
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their arcs carry 10% either way
+# to stand in for the slow and fast corners.
+set sram_cells [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Mode
+# Scan enable selects the mode and never switches inside a timed cycle: held
+# low for functional timing and high for shift.
+set_case_analysis $scan_enable_level [get_ports scan_en]
+
+# Port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# West stream, from the feature tracker
+set west_inputs [get_ports {in_valid in_data[*] scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 450 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 450 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# East stream, to the object tracker
+set_input_delay {*}$outside -max 400 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+set east_outputs [get_ports {out_valid out_data[*] scan_out[*]}]
+set_output_delay {*}$outside -max 400 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# Reset
+# rst_n is asynchronous to clk and enters a two-flop synchronizer, so it has no
+# clocked budget. Its wire to the first stage is held within one period so that
+# an assertion reaches the synchronizer in the cycle after it arrives.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+# No hold check on rst_n: its edges are asynchronous to clk and the
+# synchronizer, not a hold margin, protects the first stage.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,4 @@
+# Segmenter top level, scan shift mode
+set clock_period 10000
+set scan_enable_level 1
+source constraints/mseg/mseg.sdc

@@ -1,0 +1,4 @@
+# Scoring tile, functional mode
+set clock_period 1000
+set scan_enable_level 0
+source constraints/mseg_tile/tile.sdc
