@@ -1,0 +1,92 @@
+# cutia-mseg build; the tools of each step are named in tools/tools.mk
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE synth-tile place-tile timing-tile check-tile synth-top place-top timing-top clean-tile clean-top
+
+# Sources of each level
+mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
+mseg_RTL := $(filter-out $(mseg_tile_RTL),$(wildcard rtl/*.v)) $(mseg_tile_RTL)
+
+# Files that every layout stage of a level reads
+layout_inputs = flow/common.tcl flow/platform.tcl flow/$*.tcl $(wildcard constraints/$*/*.sdc)
+
+# A stage runs when its stamp changes, and its stamp changes only with the
+# content of its inputs (flow/stamp.sh).
+stamp = flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(filter-out FORCE,$^)
+
+# Runs one layout stage of a level from the repository's root.
+layout_stage = mkdir -p build/$*/logs && LEVEL=$* $(call pnr_run,flow/$(1).tcl,build/$*/logs/$(1).log) \
+    || { tail -30 build/$*/logs/$(1).log; exit 1; }
+
+# Synthesis
+build/%/1_synth.sha: $$($$*_RTL) $(SYNTH_SCRIPT) flow/platform.tcl flow/$$*.tcl $$(wildcard constraints/$$*/*.sdc) FORCE
+	@$(stamp)
+
+build/%/1_synth.v: build/%/1_synth.sha
+	mkdir -p build/$*/logs
+	LEVEL=$* SYNTH_TOP=$* SYNTH_RTL="$($*_RTL)" SYNTH_SDC=constraints/$*/func.sdc SYNTH_OUT=build/$* \
+	    $(synth_run) > build/$*/logs/synth.log 2>&1 || { tail -20 build/$*/logs/synth.log; exit 1; }
+
+# Floorplan, scan flops and power grid
+build/%/2_1_floorplan.sha: build/%/1_synth.v flow/floorplan.tcl $$(layout_inputs) FORCE
+	@$(stamp)
+
+build/%/2_1_floorplan.odb: build/%/2_1_floorplan.sha
+	$(call layout_stage,floorplan)
+
+build/%/2_2_scan.sha: build/%/2_1_floorplan.odb flow/scan_swap.tcl $$(layout_inputs) FORCE
+	@$(stamp)
+
+build/%/2_2_scan.odb: build/%/2_2_scan.sha
+	$(call layout_stage,scan_swap)
+
+build/%/2_3_power.sha: build/%/2_2_scan.odb flow/power.tcl $$(layout_inputs) FORCE
+	@$(stamp)
+
+build/%/2_3_power.odb: build/%/2_3_power.sha
+	$(call layout_stage,power)
+
+# Placement
+build/%/3_1_global_place.sha: build/%/2_3_power.odb flow/global_place.tcl $$(layout_inputs) FORCE
+	@$(stamp)
+
+build/%/3_1_global_place.odb: build/%/3_1_global_place.sha
+	$(call layout_stage,global_place)
+
+build/%/3_2_detail_place.sha: build/%/3_1_global_place.odb flow/detail_place.tcl $$(layout_inputs) FORCE
+	@$(stamp)
+
+build/%/3_2_detail_place.odb: build/%/3_2_detail_place.sha
+	$(call layout_stage,detail_place)
+
+# Timing of a placed level in each mode, at the slow corner
+build/%/reports/timing_placed.sha: build/%/3_2_detail_place.odb flow/timing.tcl $$(layout_inputs) FORCE
+	@$(stamp)
+
+build/%/reports/timing_placed.txt: build/%/reports/timing_placed.sha
+	$(call layout_stage,timing)
+
+# Tile
+synth-tile: build/mseg_tile/1_synth.v
+place-tile: build/mseg_tile/3_2_detail_place.odb
+timing-tile: build/mseg_tile/reports/timing_placed.txt
+check-tile: build/mseg_tile/3_2_detail_place.odb
+	LEVEL=mseg_tile $(call pnr_run,scripts/check_floorplan.tcl,build/mseg_tile/logs/check_floorplan.log); \
+	    status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' build/mseg_tile/logs/check_floorplan.log; exit $$status
+
+# Top
+synth-top: build/mseg/1_synth.v
+place-top: build/mseg/3_2_detail_place.odb
+timing-top: build/mseg/reports/timing_placed.txt
+
+clean-tile:
+	rm -rf build/mseg_tile
+clean-top:
+	rm -rf build/mseg
