@@ -1,6 +1,6 @@
 // Rigid-motion segmenter, top level
 module mseg #(
-    parameter REFIT_LANES = 3
+    parameter REFIT_LANES = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,
