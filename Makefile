@@ -90,3 +90,6 @@ clean-tile:
 	rm -rf build/mseg_tile
 clean-top:
 	rm -rf build/mseg
+
+# Clock tree, routing, GDS and hand-off views
+-include flow/backend.mk
