@@ -810,9 +810,94 @@ unit, the refit accumulator and the output formatter when idle, and the sequence
 banks, records and sums, which are written through their gates rather than held by a
 multiplexer.
 
+Timing budgets
+--------------
+
+The period is 1,000 ps at the slow corner (SS, 0.63 V, 100 C), with 30 ps of setup and 8 ps of
+hold uncertainty and 5% on-chip variation, early and late, on cells and nets. Hold is closed at
+the fast corner (FF) too. The SRAM macros have only a typical view (218 ps clock to output), so
+every path into and out of them is derated by 10%.
+
+Top ports. The ``in_`` ports have 450 ps of input and output delay and the ``out_`` ports 400
+ps, against the mean clock arrival at the port registers, with a BUFx4 driver and a 5 fF load.
+About 500 ps is left inside, so every port goes straight to or from a register. ``in_ready`` and
+``out_valid`` leave their registers through one AND gate with the port's own reset synchronizer
+(see Clock and reset).
+
+Tile boundary. Every west input feeds a register and every east output comes from one. The tile
+constraints give each side 600 ps outside the tile, so 600 + 600 - 1,000 = 200 ps covers the
+channel and the skew between neighbours. Hold across an abutment is budgeted once, at the
+receiving tile's west pins. The top allows 100 ps of skew between any two flops, so the
+neighbour's launching register may be clocked up to 100 ps before the receiving tile's mean
+arrival, and 5% variation on a 350 ps unshared tree moves it a further 17.5 ps earlier. The
+fastest clock to output of a launching register is 23 ps (SDFHx1, SLVT, FF, at the smallest
+slew and load), so data can reach a west pin 23 - 117.5 = -94.5 ps after the mean arrival. The
+tile therefore takes a -min input delay of -95 ps on every west input, which hold-delay cells on
+the west inputs meet, and gives the 95 ps back as a -min output delay on the east outputs, so the
+two budgets of one abutment add up to zero. The top tree brings the eight tile clock pins within
+10 ps of each other.
+
+Clock insertion. Inside a tile the clock pin to any flop is at most 350 ps with 80 ps of skew
+(aim 250 and 40). At the top, root to any flop, the tiles' flops included, is at most 595 ps with
+100 ps of skew, so the top tree reaches each tile's clock pin at 595 ps less the tile's own
+insertion delay and balances its own flops to the tiles' flops.
+
+Long wires. The return bus runs about 500 um from the collector to the west bay, and the label
+path about 800 um each way between the label macro and the output formatter. Both carry a
+register at least every 250 um, in the strips above and below the array (``mseg_pipe`` stages).
+No multicycle path is planned.
+
+Timing views. The tile's Liberty views are written one corner a session, without derates and
+without a driving cell on ``clk``. The top's constraints derate the tiles' check arcs by 5% as
+they do the top's own cells, because the views leave variation out (finding R6).
+
+Floorplan
+---------
+
+Tile. The outline comes from the synthesized cell area, with every flop counted at the size of
+its scan twin, at 58% utilization and 1.6 times as tall as wide, on the site and track grids.
+The first synthesis gives 1,543.9 um2 of cells, so the tile is 40.608 x 64.800 um. The chain pins
+sit on M4 along the west and east edges, spread over the height in the order of the port table,
+each east pin at exactly its west pin's y. ``clk`` sits on M5 at the middle of the north edge.
+Signals route on M2 to M5, and VDD and VSS are M5 straps that are also the tile's supply pins.
+
+Top. The 2048x39 macro is 166.6 um tall with all its pins on one long edge, so it sets the die's
+height, and the die is about five times as wide as tall. The west bay holds the stream input,
+the four macros as (MY, channel, R0) and (MY, channel) with the label macro, and the sampler,
+triad solver, SVD unit and sequencer between the macros and tile 0. The eight tiles stand in one
+row at mid-height with 5 um channels kept free of cells. The east bay holds the collector, the
+refit accumulator and the output formatter. The strips above and below the array carry the
+long-wire registers and the clock trunk. The top routes on M1 to M7, and over the tiles on M6
+and M7 only.
+
+Power. The tile has M1 and M2 rails and M5 straps. The top has M6 horizontal and M7 vertical
+straps over the die, joins the tiles' M5 straps from M6, and crosses the macros' M4 stripes with
+M5 straps. The top's supply pins are its M7 straps. The 3% static drop is shared out as 1.0%
+inside a tile and 2.0% at the top. The top's analysis counts 6 mW for each 2048x39 macro, 2 mW
+for the 256x32 macro, and for each tile the power of the tile's own sign-off run at the
+workload's activity, applied at the tile's M5 supply pins. An analysis in which a tile draws no
+current fails (finding R14).
+
 Sizes
 -----
 
-The plan estimates 22,000 cells for a tile and 16,000 for the top's own logic (locked ceilings
-44,000 and 32,000). ``REFIT_LANES`` is set among 1, 2 and 3 after the first synthesis to come
-nearest 16,000 at the top; 4 lanes would take as many cycles a point as 3.
+The plan estimated 22,000 cells for a tile and 16,000 for the top's own logic, with locked
+ceilings of 44,000 and 32,000 (sign-off allows the synthesized netlist 1.5 times the locked
+figure). The first synthesis measured these counts, so the planned sizes are corrected to them.
+
+=================================  ==========  ==========================================
+level                              cells       source
+=================================  ==========  ==========================================
+tile                               9,191       first synthesis of the tile flow
+top, own logic, REFIT_LANES = 1    39,559      first synthesis of the top, tile as a box
+top, own logic, REFIT_LANES = 2    40,642      same
+top, own logic, REFIT_LANES = 3    41,358      same
+whole block (top and eight tiles)  about       sum of the rows above, at one lane
+                                   113,000
+=================================  ==========  ==========================================
+
+Every lane count is far above 16,000, so ``REFIT_LANES`` is 1, the nearest. A refit pass then
+takes nine cycles a point, which leaves the scoring passes unchanged. Four lanes would take as
+many cycles a point as three (finding R8). The top is larger than planned mainly because of the
+sequencer's storage (two banks of eight hypotheses, the records and the refit sums, about 5,100
+flops), the SVD unit (about 10,500 cells) and the triad solver (about 6,900).
