@@ -8,7 +8,7 @@ export THREADS
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth-tile place-tile timing-tile check-tile synth-top place-top timing-top clean-tile clean-top
+.PHONY: FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top clean-tile clean-top
 
 # Sources of each level
 mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
@@ -73,10 +73,29 @@ build/%/reports/timing_placed.sha: build/%/3_2_detail_place.odb flow/timing.tcl 
 build/%/reports/timing_placed.txt: build/%/reports/timing_placed.sha
 	$(call layout_stage,timing)
 
+# Abstract views of the tile for the top: LEF and one Liberty a corner, each
+# corner in a session of its own
+mseg_tile_VIEW_STAGE ?= 3_2_detail_place
+view_corners := SS TT FF
+mseg_tile_views := build/mseg_tile/mseg_tile.lef $(foreach corner,$(view_corners),build/mseg_tile/mseg_tile_$(corner).lib)
+
+build/mseg_tile/views.sha: build/mseg_tile/$(mseg_tile_VIEW_STAGE).odb flow/views.tcl flow/common.tcl flow/platform.tcl \
+    flow/mseg_tile.tcl $(wildcard constraints/mseg_tile/*.sdc) FORCE
+	@$(stamp)
+
+$(mseg_tile_views) &: build/mseg_tile/views.sha
+	mkdir -p build/mseg_tile/logs
+	for corner in $(view_corners); do \
+	    LEVEL=mseg_tile VIEW_STAGE=$(mseg_tile_VIEW_STAGE) VIEW_CORNER=$$corner \
+	        $(call pnr_run,flow/views.tcl,build/mseg_tile/logs/views_$$corner.log) \
+	        || { tail -20 build/mseg_tile/logs/views_$$corner.log; exit 1; }; \
+	done
+
 # Tile
 synth-tile: build/mseg_tile/1_synth.v
 place-tile: build/mseg_tile/3_2_detail_place.odb
 timing-tile: build/mseg_tile/reports/timing_placed.txt
+views-tile: $(mseg_tile_views)
 check-tile: build/mseg_tile/3_2_detail_place.odb
 	LEVEL=mseg_tile $(call pnr_run,scripts/check_floorplan.tcl,build/mseg_tile/logs/check_floorplan.log); \
 	    status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' build/mseg_tile/logs/check_floorplan.log; exit $$status
