@@ -146,24 +146,24 @@ Settings and counters
 The block has no register port. Its settings come from the configuration packet, and its counts
 leave in the status beats.
 
-==========================  =================================  ============  ======================
-state                       written                            after reset   seen in
-==========================  =================================  ============  ======================
-frame settings              when a configuration packet        not reset     the whole frame
-                            starts load
-LFSR                        loaded with the seed at the same   not reset     records and labels
-                            time, then runs on across rounds
-                            and objects
-packet error count          one for each dropped packet,       0             status 0
-                            saturating at 65,535
-corrected and detected      one for each decoded word with a   0             status 0
-counts                      single or double error,
-                            saturating at 65,535
-scoring passes, longest     when a scoring pass's result       0             status 1
-pass cycles and points      returns, cleared in idle
-labels in the label macro   cleared word by word in load,      not reset     label beats
-                            written in label passes
-==========================  =================================  ============  ======================
+=============================  =================================  ============  ==================
+state                          written                            after reset   seen in
+=============================  =================================  ============  ==================
+frame settings                 when a configuration packet        not reset     the whole frame
+                               starts load
+LFSR                           loaded with the seed at the same   not reset     records and labels
+                               time, then runs on across rounds
+                               and objects
+packet error count             one for each dropped packet,       0             status 0
+                               saturating at 65,535
+corrected and detected counts  one for each decoded word with a   0             status 0
+                               single or double error,
+                               saturating at 65,535
+scoring pass figures           when a scoring pass's result       0             status 1
+                               returns, cleared in idle
+labels in the label macro      cleared word by word in load,      not reset     label beats
+                               written in label passes
+=============================  =================================  ============  ==================
 
 The three error counts clear when status 0 is handed to the output path in the west bay. Nothing
 can count from then until status 1 has been taken, because ``in_ready`` is low and no pass runs,
@@ -304,15 +304,16 @@ end, mask, sums) to its one output register.
 
 The bus needs no back-pressure, because every receiver takes a message in the cycle it arrives.
 
-============  ==================================================================================
-message       why it is always taken
-============  ==================================================================================
-score         It waits in one register while load beats hold the hypothesis read port, 16 cycles
-              at most. The next score comes a whole pass later, 18 or more beats.
-hit mask,     They go into the queue of four, which never fills (see Label read-modify-write).
-label end
-sums          Each beat has its own register, selected by its index.
-============  ==================================================================================
+===================  ===========================================================================
+message              why it is always taken
+===================  ===========================================================================
+score                It waits in one register while load beats hold the hypothesis read port,
+                     16 cycles at most. The next score comes a whole pass later, 18 or more
+                     beats.
+hit mask, label end  They go into the queue of four, which never fills (see Label
+                     read-modify-write).
+sums                 Each beat has its own register, selected by its index.
+===================  ===========================================================================
 
 Other shared units
 ~~~~~~~~~~~~~~~~~~
@@ -320,9 +321,9 @@ Other shared units
 ============================  ==================================================================
 resource                      rule
 ============================  ==================================================================
-hypothesis read port          Load beats win over the capture of a returned best hypothesis,
-(sequencer)                   which waits at most 16 cycles and always completes before the
-                              next result arrives.
+hypothesis read port          The sequencer's load beats win over the capture of a returned best
+                              hypothesis, which waits at most 16 cycles and always completes
+                              before the next result arrives.
 triad solver                  The sampler starts it only when it is ready. The solver takes its
                               three points at the start, so the sampler may draw the next
                               hypothesis at once.
