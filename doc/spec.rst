@@ -48,7 +48,9 @@ is held low. In scan shift mode (``shift``) it runs at 100 MHz and ``scan_en`` i
 a scan chain) turns it into the synchronous reset of the top level, both on assertion and on
 release. The reset then passes through the tiles, one register in each tile (``west_rst_n`` to
 ``east_rst_n``), and returns from tile 7 to the west bay. Datapath registers have no reset.
-Valid bits, counters, state machines and hypothesis enables do.
+Valid bits, counters, state machines and hypothesis enables do. The long-wire register
+stages (``mseg_pipe``) carry valid bits without a reset of their own, and are cleared within
+three cycles by the reset of the units that feed them, well inside the minimum reset.
 
 The minimum reset is 16 cycles of ``clk`` with ``rst_n`` low. That covers the two synchronizer
 stages, the eight tile registers and the return of tile 7's reset to the west bay (13 cycles),
@@ -339,7 +341,7 @@ numbers the point beats 0 to N-1 and forms one 8-bit hit mask for each label wor
 0's bits. The return bus carries the best index and count, the refit sums and the hit masks back
 to the west bay over about 500 um, with a register at least every 250 um. The memory controller
 reads a label word again when its hit mask returns, sets label k where the mask is set and writes
-the word back. No other requester writes labels during a pass.
+the word back. A word whose mask is zero is left alone. No other requester writes labels during a pass.
 
 Refit accumulator and SVD unit
 ------------------------------
@@ -783,11 +785,11 @@ points N and above read 0. The label words are fetched from the label macro by c
 FIFO of at least 8 beats, because the path from the label macro in the west bay to the output
 registers is about 800 um each way, and ``out_ready`` can fall at any time.
 
-The three error counts saturate at 65,535. They clear when status 0 is sent, so they count
+The three error counts saturate at 65,535. They clear when the sequencer issues status 0, so they count
 from the previous status beat (packet errors in idle count toward the next frame).
 
 A scoring pass lasts from the cycle in which the sequencer registers its first load command,
-three cycles before the first load beat reaches tile 0, to the cycle in which its report beat
+four cycles before the first load beat is on tile 0's west pins, to the cycle in which its report beat
 leaves tile 7. Status 1 gives the longest scoring pass of the frame (the first one of equal
 length), the number of point beats in it, which is N, and the number of scoring passes. Only the
 passes of RANSAC rounds are scoring passes, and refit and label passes are not counted. A frame
@@ -806,9 +808,11 @@ placement, so in the RTL ``scan_out`` and ``east_scan_out`` are tied low.
 Clock gates are ICGx1 cells behind ``mseg_clock_gate``, with the test enable driven by
 ``scan_en``. In a tile they gate each pipeline stage by its valid bit, the shadow register by load
 beats and the working copies by the commit mark. At the top they gate the triad solver, the SVD
-unit, the refit accumulator and the output formatter when idle, and the sequencer's hypothesis
-banks, records and sums, which are written through their gates rather than held by a
-multiplexer.
+unit, the refit accumulator and the output formatter when idle, and the registers that are
+written seldom and held long: the frame settings, the sampler's point slots, the sequencer's
+hypothesis banks, best hypothesis, records and sums. These are written through their gates
+rather than held by a multiplexer. The priority of every requester on the macros is given in
+the interface description.
 
 Timing budgets
 --------------
