@@ -47,3 +47,55 @@ set strap_pitch 5.4
 
 # Placement
 set place_density 0.70
+
+# Scan chains
+set scan_chains 4
+set scan_in_port west_scan_in
+set scan_out_port east_scan_out
+set scan_column_width 2.0
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+
+# Clock tree (ps)
+# LVT buffers, with clock wires estimated on M5, where they are routed.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set scene_corners {SS FF}
+
+# Timing repair (ps)
+set setup_margin 10
+set hold_margin 8
+
+# Hold repair pads with the smallest LVT buffer alone. LVT delay grows 1.9
+# times from the fast to the slow corner, against 2.2 times for RVT, and a
+# west input has only about 40 ps of slow-corner time between its hold at FF
+# and its setup at SS, so the steps of padding must stay small.
+set hold_buffers {BUFx2_ASAP7_75t_L}
+
+# Clock limits of the specification, clock pin to any register (ps)
+set clock_insertion_limit 350
+set clock_insertion_aim 250
+set clock_skew_limit 80
+set clock_skew_aim 40
+
+# Routing
+# The kit's own reduction of every layer's capacity (25%) for global routing.
+set routing_adjustment 0.25
+set route_slack_guard 20
+
+# Fill
+# Every flavour in use needs its own fillers, since a gap takes the implant of
+# the cells beside it.
+set filler_cells {}
+foreach vt $pnr_vts {
+    set tag [dict get $vt_tags $vt]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+set physical_cells {TAPCELL_ASAP7_75t_* DECAP* FILLER*}
+
+# Layout picture (pixels)
+set picture_width 600

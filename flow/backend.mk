@@ -1,0 +1,89 @@
+# Scan stitching, clock tree, routing, GDS, hand-off views and sign-off of a level
+
+.PHONY: scan-tile cts-tile route-tile final-tile gds-tile views-tile picture-tile \
+    check-clock-tile check-pins-tile scan-shift-tile signoff-tile
+
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+MAGICK ?= magick
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+backend_inputs = flow/backend.tcl $(layout_inputs)
+
+# Scan chains, stitched on the placed level
+build/%/3_3_scan_stitch.sha: build/%/3_2_detail_place.odb flow/scan_stitch.tcl $$(layout_inputs) FORCE
+	@$(stamp)
+
+build/%/3_3_scan_stitch.odb: build/%/3_3_scan_stitch.sha
+	$(call layout_stage,scan_stitch)
+
+# Clock tree and repair behind it
+build/%/4_1_cts.sha: build/%/3_3_scan_stitch.odb flow/cts.tcl $$(backend_inputs) FORCE
+	@$(stamp)
+
+build/%/4_1_cts.odb: build/%/4_1_cts.sha
+	$(call layout_stage,cts)
+
+# Global and detailed routing
+build/%/5_2_route.sha: build/%/4_1_cts.odb flow/route.tcl $$(backend_inputs) FORCE
+	@$(stamp)
+
+build/%/5_2_route.odb: build/%/5_2_route.sha
+	$(call layout_stage,route)
+
+# Fill, final database, DEF, netlist, parasitics and delays
+final_outputs = build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef \
+    build/%/6_final_func.sdc build/%/6_final_shift.sdc build/%/6_final_shift_SS.sdf build/%/6_final_shift_FF.sdf
+
+build/%/6_final.sha: build/%/5_2_route.odb flow/finish.tcl $$(backend_inputs) FORCE
+	@$(stamp)
+
+$(final_outputs) &: build/%/6_final.sha
+	$(call layout_stage,finish)
+
+# GDS: the DEF with the cells' own layouts, streamed by KLayout
+build/%/6_final.gds: build/%/6_final.def flow/merge_gds.py flow/platform.tcl flow/$$*.tcl
+	LEVEL=$* $(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > build/$*/logs/merge_gds.log 2>&1 \
+	    || { tail -20 build/$*/logs/merge_gds.log; exit 1; }
+
+# Tile
+scan-tile: build/mseg_tile/3_3_scan_stitch.odb
+cts-tile: build/mseg_tile/4_1_cts.odb
+route-tile: build/mseg_tile/5_2_route.odb
+final-tile: build/mseg_tile/6_final.odb
+gds-tile: build/mseg_tile/6_final.gds
+
+# LEF and Liberty come from the views rule with mseg_tile_VIEW_STAGE=6_final.
+views-tile: build/mseg_tile/6_final.gds build/mseg_tile/6_final.v build/mseg_tile/6_final.spef \
+    build/mseg_tile/6_final_func.sdc build/mseg_tile/6_final_shift.sdc
+
+# Layout picture of the routed tile, cut to a palette of 32 colours so that it
+# stays small enough to commit
+runs/mseg_tile_layout.png: build/mseg_tile/6_final.def flow/picture.tcl
+	LEVEL=mseg_tile PICTURE_DEF=$< PICTURE=build/mseg_tile/layout.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > build/mseg_tile/logs/picture.log 2>&1 \
+	    || { tail -20 build/mseg_tile/logs/picture.log; exit 1; }
+	$(MAGICK) build/mseg_tile/layout.png -colors 32 PNG8:$@
+picture-tile: runs/mseg_tile_layout.png
+
+# Own checks of the routed tile
+check-clock-tile: build/mseg_tile/6_final.def
+	LEVEL=mseg_tile CLOCK_DEF=$< $(call pnr_run,scripts/check_clock.tcl,build/mseg_tile/logs/check_clock.log); \
+	    status=$$?; grep -E '^(pass|FAIL|check_clock|Error)' build/mseg_tile/logs/check_clock.log; exit $$status
+
+check-pins-tile: build/mseg_tile/mseg_tile.lef
+	tclsh scripts/check_pins.tcl $<
+
+scan_shift_dir = build/mseg_tile/scan_shift
+scan-shift-tile: build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf build/mseg_tile/6_final_shift_FF.sdf
+	SIM_RUN="$(SIM) sim --top scan_shift_tb" scripts/scan_shift.sh build/mseg_tile $(scan_shift_dir)
+
+# Whole sign-off of the routed tile, then the checks that it leaves to us. Every
+# step runs, and the target fails if any of them failed.
+signoff-tile: build/mseg_tile/6_final.gds build/mseg_tile/6_final.def
+	status=0; \
+	$(SIGNOFF) run signoff/mseg_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff_runs/tile_full || status=1; \
+	$(MAKE) check-clock-tile scan-shift-tile || status=1; \
+	$(MAKE) views-tile mseg_tile_VIEW_STAGE=6_final && $(MAKE) check-pins-tile || status=1; \
+	exit $$status

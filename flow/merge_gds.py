@@ -1,0 +1,45 @@
+# GDS of a level: its DEF streamed through the platform's layer map, with each
+# cell taken from the kit's own layout. Run by klayout -zz -r, with
+# -rd def_file=DEF -rd gds_file=OUT.
+
+import glob
+import os
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+
+# The technology file names its LEF relative to the flow's folder, so every
+# LEF is given here by its full path. A cell with a FOREIGN name stays empty
+# until its own layout is read.
+lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
+    glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+lefdef.macro_resolution_mode = 2
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+used = {layout.cell(index).name for index in top.each_child_cell()}
+
+# Cell layouts: reading a library into the layout fills the empty cells of the
+# same name, and brings the library's other cells as tops of their own.
+for library in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
+    layout.read(library)
+
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+
+empty = sorted(name for name in used if layout.cell(name).is_empty())
+if empty:
+    print("merge_gds: no layout for " + " ".join(empty))
+    sys.exit(1)
+
+layout.write(gds_file)
+print("merge_gds: %s with %d cells from %s" % (gds_file, len(used), def_file))

@@ -1,0 +1,39 @@
+# Global route with repair on its wires, then detailed route on M2 to M5
+
+source flow/common.tcl
+source flow/backend.tcl
+
+set ::clock_tree_built 1
+read_scenes 4_1_cts
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Global route
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_scenes $build/reports/global_route_first.txt
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_scenes $build/reports/global_route.txt
+save_stage 5_1_global_route
+
+# Detailed routing only starts from timing near closure, since the router
+# cannot make up a miss and takes most of the run.
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+if {$setup_slack < -$route_slack_guard || $hold_slack < -$route_slack_guard} {
+    error "global route leaves setup $setup_slack ps and hold $hold_slack ps, beyond the guard of $route_slack_guard ps"
+}
+
+# Detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+save_stage 5_2_route

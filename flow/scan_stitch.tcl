@@ -1,0 +1,151 @@
+# Scan chains stitched by location on the placed level, then legalized
+
+source flow/common.tcl
+
+read_stage 3_2_detail_place
+read_mode func
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    return [$bterm getNet]
+}
+
+proc new_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Scan flops, south to north
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} { lappend flops [list {*}[centre $inst] $inst] }
+}
+set flops [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+set flop_count [llength $flops]
+
+# Bands and serpentine order
+# Chain i takes the i-th quarter of the flops from the south, since the scan
+# pins sit at the south end of both edges. Inside its band a chain runs in
+# columns from west to east, up one column and down the next.
+set column_width [expr {round($scan_column_width * $dbu)}]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $flop_count / $scan_chains}]
+    set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+    set columns {}
+    foreach flop [lrange $flops $first $last] {
+        dict lappend columns [expr {[lindex $flop 0] / $column_width}] $flop
+    }
+    set order {}
+    set upward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+        set members [lsort -integer -index 1 [dict get $columns $column]]
+        if {!$upward} { set members [lreverse $members] }
+        lappend order {*}[lmap flop $members { lindex $flop 2 }]
+        set upward [expr {!$upward}]
+    }
+    lappend chains $order
+}
+
+# Stitching
+# SDFH drives QN only, so each flop shifts in the complement of the one before
+# it. The scan shift test allows for that inversion.
+set scan_enable_net [port_net $scan_enable_port]
+set die [$block getDieArea]
+set report [open $build/reports/scan_chains.txt w]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [lindex $chains $chain]
+    set in_port ${scan_in_port}\[$chain\]
+    set out_port ${scan_out_port}\[$chain\]
+
+    # Scan input buffer beside the west pin
+    set in_net [port_net $in_port]
+    set in_box [[lindex [[$block findBTerm $in_port] getBPins] 0] getBBox]
+    set in_buffer [new_cell $buffer_cell scan_in_buffer_$chain [$die xMin] [$in_box yMin]]
+    set first_net [odb::dbNet_create $block scan_in_$chain]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $first_net
+
+    set previous $first_net
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} { error "[$flop getName] has an unconnected QN" }
+    }
+
+    # Lockup latch beside the last flop
+    # It opens on the falling edge, so the next chain's first flop sees the
+    # last bit held for half a cycle after our rising edge.
+    lassign [centre [lindex $order end]] last_x last_y
+    set latch [new_cell $lockup_latch scan_lockup_$chain $last_x $last_y]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect [port_net clk]
+    set latch_net [odb::dbNet_create $block scan_lockup_q_$chain]
+    [$latch findITerm Q] connect $latch_net
+
+    # Scan output gate
+    # The chain's end is let out only while scan enable is high. In functional
+    # mode the output then stays low, as in the RTL, and carries no path from a
+    # latch opened at the falling edge to the next tile.
+    set out_net [port_net $out_port]
+    set out_driver ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} { set out_driver [$iterm getInst] }
+    }
+    if {$out_driver eq ""} { error "$out_port has no driver" }
+    set out_x [expr {[$die xMax] - [[$out_driver getMaster] getWidth]}]
+    set out_y [lindex [centre $out_driver] 1]
+    set gate [new_cell $scan_out_gate scan_out_gate_$chain [expr {$out_x - 2 * [[$out_driver getMaster] getWidth]}] $out_y]
+    [$gate findITerm A] connect $latch_net
+    [$gate findITerm B] connect $scan_enable_net
+    set gate_net [odb::dbNet_create $block scan_out_$chain]
+    [$gate findITerm Y] connect $gate_net
+
+    # The port buffer that synthesis left on the tied-off output now takes the
+    # gate, and the tie cell goes once nothing else reads it.
+    set buffer_input [$out_driver findITerm A]
+    set tied [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $gate_net
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+        set tie [[lindex [$tied getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tied
+        }
+    }
+
+    puts $report "chain $chain $in_port $out_port flops [llength $order]"
+    foreach flop $order { puts $report "  [$flop getName]" }
+    lappend lengths [llength $order]
+}
+close $report
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "scan: $flop_count flops in $scan_chains chains of $shortest to $longest"
+if {$longest > 1.1 * $shortest} { error "chains of $shortest to $longest flops are out of balance" }
+
+# Legalize and repair the new loads
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+save_stage 3_3_scan_stitch 1
