@@ -27,3 +27,23 @@ hold = { west_scan_en = 0 }
 ports = ["west_scan_in*", "east_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The tile alone: rounding ties, saturation edges, threshold bits, commit marks and resets
+[[extra_bench]]
+top = "mseg_tile_tb"
+files = ["tb/mseg_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=directed", "+test=traffic"]
+
+# Neighbour tiles on both sides, as the tile constraints budget them
+[[timing.port]]
+name = ["*"]
+input_ns = [-0.095, 0.6]
+output_ns = [0.095, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves the tile through a negative-level lockup latch, so shift into the next tile holds across the abutment skew"
