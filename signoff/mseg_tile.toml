@@ -47,3 +47,8 @@ load_ff = 5.0
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain leaves the tile through a negative-level lockup latch, so shift into the next tile holds across the abutment skew"
+
+[[allow]]
+what = "unread_input"
+names = ["west_inlier[7]"]
+reason = "the inlier vector moves up one place in every tile, so its top bit leaves the chain here; the pin stays so that east and west pins pair up for abutment"
