@@ -10,12 +10,21 @@ set_thread_count $::env(THREADS)
 
 # Libraries
 read_liberty -dont_use $dont_use_cells [liberty_files SS $synth_vts]
+# Hard macros go last, since the first library sets the time unit.
+if {[llength [info procs macro_liberty_files]]} {
+    read_liberty [macro_liberty_files SS]
+}
 read_lef $tech_lef
 read_lef [cell_lef_files $synth_vts]
 set_tie_cells -high $tie_high -low $tie_low
 
 # Design
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# A hardened level stays an instance, timed by its Liberty.
+set blackbox_options {}
+if {[info exists hard_blocks]} {
+    foreach block $hard_blocks { lappend blackbox_options -blackbox $block }
+}
+read_rtl -top $top {*}$blackbox_options {*}$::env(SYNTH_RTL)
 
 # Every register of the RTL keeps its own flop, with the stored value in the
 # source's polarity, so that equivalence and scan see the registers as written.
