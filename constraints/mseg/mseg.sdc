@@ -17,6 +17,14 @@ set sram_cells [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# The tile's views are written without derates. Its setup and hold arcs hold
+# the tile's own clock tree, which flat timing derates by 5% as it does ours,
+# so the arcs get the same 5% here. The clock-to-output arcs already take the
+# cell derates above.
+set tile_cells [get_lib_cells */mseg_tile]
+set_timing_derate -early 0.95 -cell_check $tile_cells
+set_timing_derate -late 1.05 -cell_check $tile_cells
+
 # Mode
 # Scan enable selects the mode and never switches inside a timed cycle: held
 # low for functional timing and high for shift.
@@ -44,10 +52,12 @@ set_output_delay {*}$outside -max 400 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # Reset
-# rst_n is asynchronous to clk and enters a two-flop synchronizer, so it has no
-# clocked budget. Its wire to the first stage is held within one period so that
-# an assertion reaches the synchronizer in the cycle after it arrives.
+# rst_n is asynchronous to clk and feeds three two-flop synchronizers: the
+# central one (u_reset_sync) and one in each stream port
+# (u_stream_in.u_port_reset_sync, u_stream_out.u_port_reset_sync, about 850 um
+# away). Its wire to each first stage is held within one period, so that an
+# assertion reaches all three in the same cycle or the next.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # No hold check on rst_n: its edges are asynchronous to clk and the
-# synchronizer, not a hold margin, protects the first stage.
+# synchronizers, not a hold margin, protect the first stages.
 set_false_path -hold -from [get_ports rst_n]
