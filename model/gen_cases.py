@@ -163,6 +163,16 @@ def case_unsampleable(rng):
     pairs = scene(rng, 5, [1.0])
     beats += frame_beats(rng, pairs, threshold=300, rounds=2, objects=8, minimum=0, seed=0,
                          flip_on=1, flip_mem=0, flip_a=1, flip_b=2, flip_step=0)
+    # A cross product of 2^23 - 1, which the unit vector step rounds up to 2^21 and clips
+    corner = (1000, -2000, 500)
+    triple = [corner, (1000, 2096, 501), (1000, -1999, 2548)]
+    pairs = [(p, (p[0] + 5, p[1] - 3, p[2] + 7)) for p in triple]
+    beats += frame_beats(rng, pairs, threshold=300, rounds=1, objects=1, minimum=3, seed=1)
+    # A thin object, 18 units off a line 45,000 units long: its two small singular values
+    # leave the tail step's columns within 18 bits, and the tail step swaps them
+    thin = [(-22470, -1, 0), (22470, 1, 0), (4740, 18, 3)]
+    pairs = [(p, (p[0] + 11, p[1] - 7, p[2] + 3)) for p in thin]
+    beats += frame_beats(rng, pairs, threshold=300, rounds=2, objects=1, minimum=3, seed=189794879)
     return [(beats, COMPLETE)]
 
 
@@ -201,6 +211,11 @@ def case_inject(rng):
     pairs = scene(rng, 40, [0.6])
     beats += frame_beats(rng, pairs, threshold=300, rounds=2, objects=2, minimum=5,
                          seed=rng.getrandbits(32), flip_on=0, flip_mem=0, flip_a=3, flip_b=9)
+    # A double error in every point of macro 2, for enough passes to saturate the detected count
+    pairs = scene(rng, 2048, [0.6, 0.2])
+    beats += frame_beats(rng, pairs, threshold=400, rounds=40, objects=1, minimum=40,
+                         seed=rng.getrandbits(32),
+                         flip_on=1, flip_mem=2, flip_a=5, flip_b=22, flip_step=0)
     return [(beats, COMPLETE)]
 
 
