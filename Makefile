@@ -14,6 +14,9 @@ export THREADS
 mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
 mseg_RTL := $(filter-out $(mseg_tile_RTL),$(wildcard rtl/*.v)) $(mseg_tile_RTL)
 
+# Views of the hardened levels that a level places
+mseg_MACRO_VIEWS = $(mseg_tile_views)
+
 # Files that every layout stage of a level reads
 layout_inputs = flow/common.tcl flow/platform.tcl flow/$*.tcl $(wildcard constraints/$*/*.sdc)
 
@@ -26,7 +29,7 @@ layout_stage = mkdir -p build/$*/logs && LEVEL=$* $(call pnr_run,flow/$(1).tcl,b
     || { tail -30 build/$*/logs/$(1).log; exit 1; }
 
 # Synthesis
-build/%/1_synth.sha: $$($$*_RTL) $(SYNTH_SCRIPT) flow/platform.tcl flow/$$*.tcl $$(wildcard constraints/$$*/*.sdc) FORCE
+build/%/1_synth.sha: $$($$*_RTL) $$($$*_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/$$*.tcl $$(wildcard constraints/$$*/*.sdc) FORCE
 	@$(stamp)
 
 build/%/1_synth.v: build/%/1_synth.sha
@@ -35,7 +38,7 @@ build/%/1_synth.v: build/%/1_synth.sha
 	    $(synth_run) > build/$*/logs/synth.log 2>&1 || { tail -20 build/$*/logs/synth.log; exit 1; }
 
 # Floorplan, scan flops and power grid
-build/%/2_1_floorplan.sha: build/%/1_synth.v flow/floorplan.tcl $$(layout_inputs) FORCE
+build/%/2_1_floorplan.sha: build/%/1_synth.v $$($$*_MACRO_VIEWS) flow/floorplan.tcl $$(layout_inputs) FORCE
 	@$(stamp)
 
 build/%/2_1_floorplan.odb: build/%/2_1_floorplan.sha

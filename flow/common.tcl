@@ -10,6 +10,9 @@ source flow/$level.tcl
 proc read_libraries {corner} {
     global pnr_vts
     foreach lib [liberty_files $corner $pnr_vts] { read_liberty $lib }
+    if {[llength [info procs macro_liberty_files]]} {
+        foreach lib [macro_liberty_files $corner] { read_liberty $lib }
+    }
 }
 
 # A stage starts from the database of the one before, with the libraries of

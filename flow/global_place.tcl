@@ -7,7 +7,15 @@ read_mode func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-global_placement -timing_driven -routability_driven -density $place_density
+set timing_driven [expr {![info exists place_timing_driven] || $place_timing_driven ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -routability_driven -density $place_density
+
+# The bays' regions have done their work once every cell stands in its bay.
+# They are exclusive, so the buffers that repair and the clock tree add, which
+# belong to no group, would be pushed out of the bays: the regions go here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $buffer_cell

@@ -14,9 +14,14 @@ set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 # pin for pin. A flop with Q instead gets an inverter on QN to keep its output.
 set swapped 0
 set inverted 0
+# Flops that the level keeps off the chains stay plain.
+set kept_plain [expr {[info exists scan_excluded] ? $scan_excluded : {}}]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*)_(R|L|SL)$} $name -> base vt] || ![dict exists $scan_twins $base]} continue
+    set plain 0
+    foreach pattern $kept_plain { if {[regexp $pattern [$inst getName]]} { set plain 1 } }
+    if {$plain} continue
     set twin [$db findMaster [dict get $scan_twins $base]_$vt]
 
     set connections {}
@@ -27,12 +32,15 @@ foreach inst [$block getInsts] {
         }
     }
     set inst_name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $twin $inst_name]
+    if {$group ne "NULL"} { $group addInst $flop }
 
     dict for {pin net} $connections {
         if {$pin eq "Q"} {
             set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$vt] ${inst_name}_qn_inv]
+            if {$group ne "NULL"} { $group addInst $inverter }
             set qn_net [odb::dbNet_create $block ${inst_name}_qn]
             [$flop findITerm QN] connect $qn_net
             [$inverter findITerm A] connect $qn_net

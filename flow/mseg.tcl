@@ -1,0 +1,133 @@
+# Segmenter top level settings, by stage
+
+set design_top mseg
+set modes {func shift}
+
+# Threshold flavours, as in the tile
+set synth_vts {RVT LVT}
+set pnr_vts {RVT LVT SLVT}
+set slvt_limit 0.28
+
+# Hard macros
+# The tile comes in as its abstract. The kit's SRAMs have a typical view
+# only, which stands for every corner.
+set hard_blocks {mseg_tile}
+set tile_views build/mseg_tile
+set sram_masters {fakeram7_2048x39 fakeram7_256x32}
+
+proc macro_lef_files {} {
+    global tile_views lef_dir sram_masters
+    concat [list $tile_views/mseg_tile.lef] [lmap master $sram_masters { string cat $lef_dir/$master.lef }]
+}
+
+proc macro_liberty_files {corner} {
+    global tile_views lib_dir sram_masters
+    concat [list $tile_views/mseg_tile_$corner.lib] [lmap master $sram_masters { string cat $lib_dir/$master.lib }]
+}
+
+# Synthesis
+set synth_effort medium
+
+# Floorplan (um)
+# The die is as tall as a point macro with a halo above and below, rounded up
+# to 2.16 um, and the slot between the two neighbours makes it 5:1.
+set aspect_ratio 5.0
+set sram_halo 5.0
+
+# Point macros from the west edge: u_point_mem0 (MY), a channel, u_point_mem1
+# (R0) back to back with u_point_mem2 (MY), a channel and the label macro
+# (R0). Each channel is faced by the pins of two macros.
+set point_macros {u_point_mem0 u_point_mem1 u_point_mem2}
+set label_macro u_label_mem
+set sram_channel 25.92
+set sram_gap 1.296
+
+# Rows are cut this far around every macro and tile. The width also closes the
+# channels between the tiles, so they get neither rows nor taps.
+set row_halo {5.184 5.4}
+
+# The west bay's logic takes about 6,100 um2 of cells; 75 um at the die's
+# height keeps it near half full.
+set west_logic_width 75.0
+
+# Tiles in one row at mid-height, tile 0 in the west
+set tile_channel 5.184
+
+# Bays and the units that they hold. The collector and the refit
+# accumulator sit at tile 7's east side, and the output formatter by the
+# out_ pins, with room between them for the wires that join them.
+set bays {
+    west {u_stream_in u_sequencer u_point_store u_sampler u_triad_solver u_svd u_reset_sync}
+    east {u_collector u_refit}
+    output {u_stream_out}
+}
+set east_bay_width 43.2
+set output_bay_width 34.56
+
+# The memory controller's registers at each macro's pins, by channel
+set channel_registers {
+    channel_1 {^u_point_store\.point[01]_(ce|we|addr|wd|rd_data)\y}
+    channel_2 {^u_point_store\.(point2|label)_(ce|we|addr|wd|rd_data)\y}
+}
+
+# The channels hold registers alone, and the logic around them joins the
+# west bay. Cells tied to nothing grouped (constants at tile pins) go there
+# too.
+set register_groups {channel_1 west channel_2 west}
+set default_group west
+set join_fanout 32
+
+# Long-wire stages: their strip, their place along the way from tile 0's west
+# edge to the die's east edge (0 to 1), and the stages held there. Each way is
+# cut into even steps of about 170 um, and the step at the end with the most
+# logic behind it is the shortest: the forward stages end at the refit
+# accumulator's enables, the return stages at the sequencer.
+set pipe_stages {
+    return_2  {north 0.05 {u_return_pipe1 u_reset_pipe1}}
+    forward_1 {north 0.24 {u_forward_pipe0}}
+    return_1  {north 0.30 {u_return_pipe0 u_reset_pipe0}}
+    forward_2 {north 0.48 {u_forward_pipe1}}
+    label_1   {south 0.23 {u_label_data_pipe0 u_label_request_pipe2}}
+    label_2   {south 0.48 {u_label_data_pipe1 u_label_request_pipe1}}
+    label_3   {south 0.73 {u_label_data_pipe2 u_label_request_pipe0}}
+}
+set pipe_box {21.6 21.6}
+set stage_groups [dict keys $pipe_stages]
+
+# Pins: stream pins at mid-height on the west (M6, over the macros) and east
+# edges, every second track
+set west_pins {in_valid in_ready in_data[*]}
+set west_side_pins {rst_n scan_en scan_in[*]}
+set east_pins {out_valid out_ready out_data[*]}
+set east_side_pins {scan_out[*]}
+set west_pin_layer M6
+set east_pin_layer M4
+set clock_pin_layer M7
+set pin_tracks 2
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Scan
+# The reset synchronizers keep their plain flops, off the chains.
+set scan_enable_port scan_en
+set scan_excluded {^u_reset_sync\. \.u_port_reset_sync\.}
+
+# Power grid (um)
+# Rails on M1 and M2, M5 straps that lift them, and the M6 and M7 mesh whose
+# M7 straps are the supply pins. The M6 straps leave a gap over the macros at
+# mid-height for the stream input.
+set rail_layers {M1 M2}
+set lift_strap {M5 0.12 0.072 5.4}
+set mesh_straps {M6 0.288 0.096 10.8 M7 0.544 0.544 21.6}
+set strap_layer M7
+set mesh_cut_pitch 0.078
+
+# Placement
+# Timing-driven global placement buffers as it goes, and its buffers, which
+# join no region, are pushed out of the bays. The top is placed for wire
+# length, and repair follows once every cell has joined its bay.
+set place_density 0.70
+set place_timing_driven 0
