@@ -8,7 +8,7 @@ export THREADS
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top clean-tile clean-top
+.PHONY: FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top clean-tile clean-top
 
 # Sources of each level
 mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
@@ -107,6 +107,9 @@ check-tile: build/mseg_tile/3_2_detail_place.odb
 synth-top: build/mseg/1_synth.v
 place-top: build/mseg/3_2_detail_place.odb
 timing-top: build/mseg/reports/timing_placed.txt
+check-top: build/mseg/3_2_detail_place.odb
+	LEVEL=mseg $(call pnr_run,scripts/check_floorplan.tcl,build/mseg/logs/check_floorplan.log); \
+	    status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' build/mseg/logs/check_floorplan.log; exit $$status
 
 clean-tile:
 	rm -rf build/mseg_tile

@@ -95,7 +95,7 @@ if {![info exists hard_blocks]} {
     set sram_width [expr {double([$point_master getWidth]) / $dbu}]
     set sram_height [expr {double([$point_master getHeight]) / $dbu}]
     set height [snap_up [expr {$sram_height + 2 * $sram_halo}] $height_step]
-    set width [expr {$width_step * round($aspect_ratio * $height / $width_step)}]
+    set width [expr {$width_step * round($width_ratio * $height / $width_step)}]
     initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
     source $tracks_tcl
 

@@ -31,7 +31,7 @@ set synth_effort medium
 # Floorplan (um)
 # The die is as tall as a point macro with a halo above and below, rounded up
 # to 2.16 um, and the slot between the two neighbours makes it 5:1.
-set aspect_ratio 5.0
+set width_ratio 5.0
 set sram_halo 5.0
 
 # Point macros from the west edge: u_point_mem0 (MY), a channel, u_point_mem1
