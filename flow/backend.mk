@@ -32,15 +32,17 @@ build/%/5_2_route.sha: build/%/4_1_cts.odb flow/route.tcl $$(backend_inputs) FOR
 build/%/5_2_route.odb: build/%/5_2_route.sha
 	$(call layout_stage,route)
 
-# Fill, final database, DEF, netlist, parasitics and delays
-final_outputs = build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef \
-    build/%/6_final_func.sdc build/%/6_final_shift.sdc build/%/6_final_shift_SS.sdf build/%/6_final_shift_FF.sdf
-
+# Fill, final database, DEF, netlist, parasitics, constraints and delays. The
+# other files follow the database, which the stage writes first, so make
+# reaches the stage through the database alone.
 build/%/6_final.sha: build/%/5_2_route.odb flow/finish.tcl $$(backend_inputs) FORCE
 	@$(stamp)
 
-$(final_outputs) &: build/%/6_final.sha
+build/%/6_final.odb: build/%/6_final.sha
 	$(call layout_stage,finish)
+
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final_func.sdc build/%/6_final_shift.sdc \
+    build/%/6_final_shift_SS.sdf build/%/6_final_shift_FF.sdf: build/%/6_final.odb ;
 
 # GDS: the DEF with the cells' own layouts, streamed by KLayout
 build/%/6_final.gds: build/%/6_final.def flow/merge_gds.py flow/platform.tcl flow/$$*.tcl
@@ -72,8 +74,11 @@ check-clock-tile: build/mseg_tile/6_final.def
 	LEVEL=mseg_tile CLOCK_DEF=$< $(call pnr_run,scripts/check_clock.tcl,build/mseg_tile/logs/check_clock.log); \
 	    status=$$?; grep -E '^(pass|FAIL|check_clock|Error)' build/mseg_tile/logs/check_clock.log; exit $$status
 
-check-pins-tile: build/mseg_tile/mseg_tile.lef
-	tclsh scripts/check_pins.tcl $<
+# The LEF of the routed tile, not of the placed one that the views rule makes
+# by default
+check-pins-tile:
+	$(MAKE) views-tile mseg_tile_VIEW_STAGE=6_final
+	tclsh scripts/check_pins.tcl build/mseg_tile/mseg_tile.lef
 
 scan_shift_dir = build/mseg_tile/scan_shift
 scan-shift-tile: build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf build/mseg_tile/6_final_shift_FF.sdf
@@ -84,6 +89,5 @@ scan-shift-tile: build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf 
 signoff-tile: build/mseg_tile/6_final.gds build/mseg_tile/6_final.def
 	status=0; \
 	$(SIGNOFF) run signoff/mseg_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff_runs/tile_full || status=1; \
-	$(MAKE) check-clock-tile scan-shift-tile || status=1; \
-	$(MAKE) views-tile mseg_tile_VIEW_STAGE=6_final && $(MAKE) check-pins-tile || status=1; \
+	$(MAKE) check-clock-tile scan-shift-tile check-pins-tile || status=1; \
 	exit $$status

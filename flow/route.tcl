@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # Global route
-global_route -congestion_report_file $build/reports/congestion.rpt
+global_route -verbose -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_scenes $build/reports/global_route_first.txt
 
@@ -19,7 +19,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -verbose
 
 estimate_parasitics -global_routing
 report_scenes $build/reports/global_route.txt
