@@ -19,16 +19,20 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # The tile's views are written without derates. Its setup and hold arcs hold
 # the tile's own clock tree, which flat timing derates by 5% as it does ours,
-# so the arcs get the same 5% here. The clock-to-output arcs already take the
-# cell derates above.
+# so the arcs grow by 5% here, setup and hold alike. The clock-to-output arcs
+# already take the cell derates above.
 set tile_cells [get_lib_cells */mseg_tile]
-set_timing_derate -early 0.95 -cell_check $tile_cells
+set_timing_derate -early 1.05 -cell_check $tile_cells
 set_timing_derate -late 1.05 -cell_check $tile_cells
 
 # Mode
 # Scan enable selects the mode and never switches inside a timed cycle: held
 # low for functional timing and high for shift.
 set_case_analysis $scan_enable_level [get_ports scan_en]
+# The tiles' views have no logic functions, so the constant does not pass
+# through a tile's scan enable feed-through to the next tile: each tile's pin
+# is held at the mode's level itself.
+set_case_analysis $scan_enable_level [get_pins u_tile*/west_scan_en]
 
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
