@@ -8,7 +8,7 @@ export THREADS
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top clean-tile clean-top
+.PHONY: FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
 
 # Sources of each level
 mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
@@ -110,6 +110,21 @@ timing-top: build/mseg/reports/timing_placed.txt
 check-top: build/mseg/3_2_detail_place.odb
 	LEVEL=mseg $(call pnr_run,scripts/check_floorplan.tcl,build/mseg/logs/check_floorplan.log); \
 	    status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' build/mseg/logs/check_floorplan.log; exit $$status
+
+# Pictures of the placed levels, cut to a palette of 32 colours so that they
+# stay small enough to commit
+OPENROAD ?= openroad
+MAGICK ?= magick
+picture_resolution_mseg := 0.25
+picture_resolution_mseg_tile := 0.04
+
+runs/%_placed.png: build/%/3_2_detail_place.odb flow/picture_placed.tcl
+	LEVEL=$* PICTURE_DEF=build/$*/3_2_detail_place.def PICTURE=build/$*/placed.png PICTURE_RESOLUTION=$(picture_resolution_$*) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/picture_placed.tcl \
+	    > build/$*/logs/picture_placed.log 2>&1 || { tail -20 build/$*/logs/picture_placed.log; exit 1; }
+	$(MAGICK) build/$*/placed.png -resize 50% -colors 32 PNG8:$@
+
+picture-top: runs/mseg_placed.png runs/mseg_tile_placed.png
 
 clean-tile:
 	rm -rf build/mseg_tile
