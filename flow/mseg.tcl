@@ -36,7 +36,8 @@ set sram_halo 5.0
 
 # Point macros from the west edge: u_point_mem0 (MY), a channel, u_point_mem1
 # (R0) back to back with u_point_mem2 (MY), a channel and the label macro
-# (R0). Each channel is faced by the pins of two macros.
+# (R0). Each channel is faced by the pins of two macros, and keeps 16 um of
+# rows inside the halos for their registers and hold buffers.
 set point_macros {u_point_mem0 u_point_mem1 u_point_mem2}
 set label_macro u_label_mem
 set sram_channel 25.92
@@ -46,8 +47,8 @@ set sram_gap 1.296
 # channels between the tiles, so they get neither rows nor taps.
 set row_halo {5.184 5.4}
 
-# The west bay's logic takes about 6,100 um2 of cells; 75 um at the die's
-# height keeps it near half full.
+# The west bay's logic takes about 5,800 um2 of cells with its scan flops,
+# so 75 um at the die's height keeps it under half full.
 set west_logic_width 75.0
 
 # Tiles in one row at mid-height, tile 0 in the west
@@ -126,8 +127,8 @@ set strap_layer M7
 set mesh_cut_pitch 0.078
 
 # Placement
-# Timing-driven global placement buffers as it goes, and its buffers, which
-# join no region, are pushed out of the bays. The top is placed for wire
-# length, and repair follows once every cell has joined its bay.
+# Timing-driven global placement buffers as it goes, and the bays' exclusive
+# regions push its buffers, which join no group, out of the bays. The top is
+# placed for wire length, and repair follows once the regions are gone.
 set place_density 0.70
 set place_timing_driven 0
