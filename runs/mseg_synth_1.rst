@@ -30,9 +30,11 @@ whole block              112,723    90,200     22,523    0        0%
 Synthesis maps to RVT and LVT alone. SLVT comes in only with setup repair in the layout
 stages, where the placed top has 2,780 SLVT cells of 42,126 (6.6%, see ``mseg_place_1.rst``).
 
-The top's own count is 2.4 times the specification's estimate of 16,000 and 22% over the
-locked ceiling of 32,000 cells in the top's limits. ``REFIT_LANES`` is already at its smallest
-value, so the parameter can't bring the count down. By unit, counting the cells whose names
+The top's own count is 2.4 times the plan's estimate of 16,000 and 22% over the locked figure
+of 32,000 cells, inside the 1.5 times that sign-off allows a synthesized netlist (48,000). It is
+364 cells under the 39,559 of the specification's Sizes section, which came from an earlier
+RTL. ``REFIT_LANES`` is already at its smallest value, so the parameter can't bring the count
+down. By unit, counting the cells whose names
 keep their unit (registers, clock gates and the cells that synthesis names after them), the
 sequencer holds 5,140, the SVD unit 1,785, the triad solver 1,636 and the refit accumulator
 753. The other 27,428 cells are logic that flat synthesis names by number alone.
