@@ -308,8 +308,9 @@ beat passes the tile's input stage, the shadow shifts by one half, the beat's pa
 and the beat leaves carrying the half that was shifted out. After 16 load beats the shadow of
 tile k holds hypothesis k.
 
-Commit. The first point beat after one or more load beats carries a commit mark down the tile's
-pipeline. The stage that multiplies by R copies the whole hypothesis from the shadow when the
+Commit. The first point beat (of kind 0 or 1) after one or more load beats carries a commit
+mark down the tile's pipeline. Beats keep their order, so a load beat right behind a marked point
+belongs to the next commit. The stage that multiplies by R copies the whole hypothesis from the shadow when the
 mark enters it. The stage that adds t copies t, the threshold and the enable from that first copy
 when the mark enters it, and the compare stage copies the threshold and the enable from the
 second copy. Points ahead of the mark still use the old copies, so the last points of a pass and
@@ -323,8 +324,16 @@ Point beats. For a point beat of kind 0 and a working hypothesis (R, t, threshol
 * s = d_x^2 + d_y^2 + d_z^2, exact, 32 bits unsigned
 * the tile's hit is 1 when the enable is 1 and s <= threshold
 
-A beat of kind 1 never hits. Each tile shifts the inlier vector up by one place and puts its hit
-in bit 0, so after tile 7 bit 7 holds tile 0's hit. The tile counts its hits in 12 bits.
+A beat of kind 1 never hits. Each tile shifts the inlier vector of every valid beat up by one
+place and puts its hit in bit 0 (0 for load and report beats), so after tile 7 bit 7 holds tile
+0's hit. All 96 bits of a load half pass through the shadow. While ``east_valid`` is low, the
+other east outputs carry no meaning. The tile counts its hits in 12 bits.
+
+Tile reset. The tile registers ``west_rst_n`` once and is in reset in the cycle after it is
+low, so a beat on the west pins in the first cycle that ``west_rst_n`` is high again is dropped.
+The reset clears the valid bits, the commit mark, the inlier count and the enable bits of the
+shadow and of every working copy. The other shadow bits keep whatever they held, so after a
+reset a hypothesis must be loaded whole (two load beats) before it scores.
 
 Report beat. When the report beat passes the compare stage the tile shifts its count into the
 low end of the payload, {payload[83:0], count}, and clears the count. The report leaves tile 7

@@ -39,3 +39,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Port budgets beyond the specification's functional stream budgets: the scan
+# ports, and every port in the shift mode, keep the budget of their edge (450 ps
+# west, 400 ps east), as the constraints give them in both modes.
+[[timing.port]]
+name = ["in_*", "scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["out_*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
