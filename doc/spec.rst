@@ -898,16 +898,17 @@ The plan estimated 22,000 cells for a tile and 16,000 for the top's own logic, w
 ceilings of 44,000 and 32,000 (sign-off allows the synthesized netlist 1.5 times the locked
 figure). The first synthesis measured these counts, so the planned sizes are corrected to them.
 
-=================================  ==========  ==========================================
-level                              cells       source
-=================================  ==========  ==========================================
-tile                               9,191       first synthesis of the tile flow
-top, own logic, REFIT_LANES = 1    39,559      first synthesis of the top, tile as a box
-top, own logic, REFIT_LANES = 2    40,642      same
-top, own logic, REFIT_LANES = 3    41,358      same
-whole block (top and eight tiles)  about       sum of the rows above, at one lane
-                                   113,000
-=================================  ==========  ==========================================
+=========================================  ========  ============================================
+level                                      cells     run
+=========================================  ========  ============================================
+tile                                       9,191     tile synthesis (runs: first tile placement)
+top, own logic, REFIT_LANES = 1            39,195    top synthesis (runs: first top synthesis)
+top, own logic, REFIT_LANES = 1, 2 and 3   39,559,   trial synthesis of each lane count, before
+                                           40,642,   the flow's own script (same RTL but for
+                                           41,358    small register changes since)
+whole block, synthesized                   112,723   top and eight tiles, SRAMs not counted
+whole block, placed                        119,390   placed top (42,126) and eight placed tiles
+=========================================  ========  ============================================
 
 Every lane count is far above 16,000, so ``REFIT_LANES`` is 1, the nearest. A refit pass then
 takes nine cycles a point, which leaves the scoring passes unchanged. Four lanes would take as
