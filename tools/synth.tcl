@@ -24,7 +24,12 @@ set blackbox_options {}
 if {[info exists hard_blocks]} {
     foreach block $hard_blocks { lappend blackbox_options -blackbox $block }
 }
-read_rtl -top $top {*}$blackbox_options {*}$::env(SYNTH_RTL)
+# Parameter overrides for a sizing run, as NAME=VALUE words
+set parameter_options {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) { lappend parameter_options -parameter $setting }
+}
+read_rtl -top $top {*}$blackbox_options {*}$parameter_options {*}$::env(SYNTH_RTL)
 
 # Every register of the RTL keeps its own flop, with the stored value in the
 # source's polarity, so that equivalence and scan see the registers as written.
