@@ -133,3 +133,12 @@ clean-top:
 
 # Clock tree, routing, GDS and hand-off views
 -include flow/backend.mk
+
+# Sizing: the top's own cells at each refit lane count (specification, Sizes)
+build/lanes/%/1_synth.v: $(mseg_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/mseg.tcl
+	mkdir -p build/lanes/$*
+	LEVEL=mseg SYNTH_TOP=mseg SYNTH_RTL="$(mseg_RTL)" SYNTH_SDC=constraints/mseg/func.sdc SYNTH_OUT=build/lanes/$* \
+	    SYNTH_PARAMETERS="REFIT_LANES=$*" $(synth_run) > build/lanes/$*/synth.log 2>&1 || { tail -20 build/lanes/$*/synth.log; exit 1; }
+
+sizes-top: build/lanes/1/1_synth.v build/lanes/2/1_synth.v build/lanes/3/1_synth.v
+	@for lanes in 1 2 3; do printf 'REFIT_LANES=%s ' $$lanes; grep -m1 -i 'cells' build/lanes/$$lanes/synth_results.txt; done

@@ -902,10 +902,9 @@ figure). The first synthesis measured these counts, so the planned sizes are cor
 level                                      cells     run
 =========================================  ========  ============================================
 tile                                       9,191     tile synthesis (runs: first tile placement)
-top, own logic, REFIT_LANES = 1            39,195    top synthesis (runs: first top synthesis)
-top, own logic, REFIT_LANES = 1, 2 and 3   39,559,   trial synthesis of each lane count, before
-                                           40,642,   the flow's own script (same RTL but for
-                                           41,358    small register changes since)
+top, own logic, REFIT_LANES = 1            39,207    sizing runs (runs: top sizes by lane count)
+top, own logic, REFIT_LANES = 2            39,431    same
+top, own logic, REFIT_LANES = 3            40,959    same
 whole block, synthesized                   112,723   top and eight tiles, SRAMs not counted
 whole block, placed                        119,390   placed top (42,126) and eight placed tiles
 =========================================  ========  ============================================
