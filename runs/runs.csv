@@ -5,3 +5,11 @@ detail_place,mseg_tile,shift,9045.4,0.0,-65.8,,,1598,bd44164
 synth,mseg,func,8,,,,,6229.6,1cddcd3
 detail_place,mseg,func,45.6,0.0,43.5,,,39258,44633fc
 detail_place,mseg,shift,249.9,0.0,43.5,,,39258,44633fc
+cts,mseg_tile,func,0.3,0.0,-32.2,,,1727,13fddb5
+cts,mseg_tile,shift,4128.1,0.0,-32.2,,,1727,13fddb5
+global_route,mseg_tile,func,0.6,0.0,6.8,0,,1741,13fddb5
+global_route,mseg_tile,shift,4142.7,0.0,6.8,0,,1741,13fddb5
+final,mseg_tile,func,0.5,0.0,4.7,0,0,1741,13fddb5
+final,mseg_tile,shift,4150.6,0.0,4.7,0,0,1741,13fddb5
+signoff,mseg_tile,func,4.3,0.0,2.7,,0,1723.9,13fddb5
+signoff,mseg_tile,shift,4176.7,0.0,2.7,,0,1723.9,13fddb5
