@@ -78,7 +78,7 @@ build/%/reports/timing_placed.txt: build/%/reports/timing_placed.sha
 
 # Abstract views of the tile for the top: LEF and one Liberty a corner, each
 # corner in a session of its own
-mseg_tile_VIEW_STAGE ?= 3_2_detail_place
+mseg_tile_VIEW_STAGE ?= 6_final
 view_corners := SS TT FF
 mseg_tile_views := build/mseg_tile/mseg_tile.lef $(foreach corner,$(view_corners),build/mseg_tile/mseg_tile_$(corner).lib)
 
@@ -132,7 +132,7 @@ clean-top:
 	rm -rf build/mseg
 
 # Clock tree, routing, GDS and hand-off views
--include flow/backend.mk
+include flow/backend.mk
 
 # Sizing: the top's own cells at each refit lane count (specification, Sizes)
 build/lanes/%/1_synth.v: $(mseg_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/mseg.tcl

@@ -12,7 +12,9 @@ proc liberty_files {corner vts} {
     set files {}
     foreach vt $vts {
         foreach group {AO INVBUF OA SIMPLE} {
-            lappend files [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz] 0]
+            # The kit ships two fast RVT SIMPLE files; the older one matches the
+            # other corners' cell set and is the one sign-off reads.
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
         }
         lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }

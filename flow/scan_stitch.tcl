@@ -148,4 +148,9 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Supplies of the chain buffers, latches and gates
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 save_stage 3_3_scan_stitch 1

@@ -58,6 +58,9 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # The timer sees extracted wires only once they are read back as SPEF.
+    write_spef $build/views/$corner.spef
+    read_spef $build/views/$corner.spef
 } else {
     estimate_parasitics -placement
 }
