@@ -1,7 +1,7 @@
 #!/bin/sh
 # Scan shift of a routed level's netlist through every chain, with the delays
 # of the slow and the fast corner. Exits 1 if a chain loses or turns a bit.
-# usage: SIM_RUN="SIMULATOR COMMAND" scan_shift.sh BUILD_DIR WORK_DIR
+# usage: SIM_RUN="SIMULATOR COMMAND" tools/scan_shift.sh BUILD_DIR WORK_DIR
 set -eu
 
 build=$1
