@@ -82,7 +82,7 @@ check-pins-tile:
 
 scan_shift_dir = build/mseg_tile/scan_shift
 scan-shift-tile: build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf build/mseg_tile/6_final_shift_FF.sdf
-	SIM_RUN="$(SIM) sim --top scan_shift_tb" scripts/scan_shift.sh build/mseg_tile $(scan_shift_dir)
+	$(scan_shift_run) build/mseg_tile $(scan_shift_dir)
 
 # Whole sign-off of the routed tile, then the checks that it leaves to us. Every
 # step runs, and the target fails if any of them failed.

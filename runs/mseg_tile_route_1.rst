@@ -115,4 +115,4 @@ What was not checked
   another. Flat timing at the top, on the real neighbour, was not run.
 * The 1,617 hold buffers take about 118 um2, 6.8% of the cell area, almost all of it on the west
   inputs.
-* Equivalence with eqcheck was not run on the routed netlist; sign-off's own equivalence passed.
+* The equivalence proof was not run on the routed netlist; sign-off's own equivalence passed.

@@ -1,5 +1,5 @@
 # Placed level against its constraints and supplies; exits 1 on any failure.
-# Usage: LEVEL=mseg_tile STAGE=3_2_detail_place laypnr -exit scripts/check_placed.tcl
+# Usage: LEVEL=mseg_tile STAGE=3_2_detail_place, run by the layout tool (see tools/)
 
 source flow/common.tcl
 
