@@ -20,3 +20,6 @@ EQUIV := eqcheck
 
 # Tool versions go into the stage stamps, so a new tool reruns its stages.
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
+
+# Scan shift through the chains of a routed level, in the simulator
+scan_shift_run = SIM_RUN="$(SIM) sim --top scan_shift_tb" tools/scan_shift.sh
