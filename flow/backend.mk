@@ -1,7 +1,8 @@
 # Scan stitching, clock tree, routing, GDS, hand-off views and sign-off of a level
 
 .PHONY: scan-tile cts-tile route-tile final-tile gds-tile views-tile picture-tile \
-    check-clock-tile check-pins-tile scan-shift-tile signoff-tile
+    check-clock-tile check-pins-tile scan-shift-tile signoff-tile \
+    scan-top cts-top route-top final-top gds-top picture-top-routed signoff-top
 
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
@@ -91,3 +92,10 @@ signoff-tile: build/mseg_tile/6_final.gds build/mseg_tile/6_final.def
 	$(SIGNOFF) run signoff/mseg_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff_runs/tile_full || status=1; \
 	$(MAKE) check-clock-tile scan-shift-tile check-pins-tile || status=1; \
 	exit $$status
+
+# Top
+scan-top: build/mseg/3_3_scan_stitch.odb
+cts-top: build/mseg/4_1_cts.odb
+route-top: build/mseg/5_2_route.odb
+final-top: build/mseg/6_final.odb
+gds-top: build/mseg/6_final.gds

@@ -116,6 +116,19 @@ set min_clock_layer M4
 set scan_enable_port scan_en
 set scan_excluded {^u_reset_sync\. \.u_port_reset_sync\.}
 
+# Scan chains
+# Each chain takes a quarter of the west bay's flops, enters tile 0 through a
+# lockup latch, runs through the eight tiles and ends in a quarter of the east
+# bay's flops. Columns of 2 um gave the shortest chains, 18 mm in all.
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set tile_scan_in west_scan_in
+set tile_scan_out east_scan_out
+set scan_column_width 2.0
+set lockup_latch DLLx1_ASAP7_75t_R
+set lockup_offset 3.0
+
 # Power grid (um)
 # Rails on M1 and M2, M5 straps that lift them, and the M6 and M7 mesh whose
 # M7 straps are the supply pins. The M6 straps leave a gap over the macros at

@@ -64,3 +64,8 @@ input_ns = [0.0, 0.45]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.40]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each west-bay chain segment enters tile 0 through a negative-level lockup latch, so shift into the tile holds whatever the skew between the top's flops and the tile's"
