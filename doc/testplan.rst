@@ -132,13 +132,21 @@ bench, and the behavioural models of the kit's clock gate and macros in ``tb/uni
 the kit's own macro model ORs a write into the old word. The simulator is named in
 ``tools/tools.mk``.
 
-Readings of open points
------------------------
+Rules the cases depend on
+-------------------------
 
-The model takes these readings where the specification leaves the behaviour open:
+The cases lean on three rules that the specification states (Memories, Frame processing and
+Output stream): every pass reads and decodes every point's three words, assigned points
+included, and each decoded word counts toward the error counts; status 1 counts only the round
+passes as scoring passes, and a frame with no scoring pass reports 0 in all three fields; the
+label pass scores the refit motion as an enabled hypothesis with the frame's threshold. The
+bench does not check the cycle count of a frame with no scoring pass.
 
-* The pass issue reads and decodes every point's three words in every pass (scoring, refit
-  and label), assigned points included, and each decoded word counts toward the error counts.
-* Status 1 counts only the round passes as scoring passes. A frame with no scoring pass
-  reports 0 points, and the bench does not check its cycle count.
-* The label pass scores the refit motion as an enabled hypothesis with the frame's threshold.
+The tile also has a bench of its own, ``tb/mseg_tile_tb.sv``, with one tile as the design and
+directed cases at every rounding tie, saturation edge and threshold bit (``tb/tile_cases.py``
+writes ``tests/cases/tile_unit/``). It is an extra bench of the tile's sign-off configuration,
+so it counts for the tile's mutants and coverage, but not at a release.
+
+Finding R14 (tile current in the top's drop analysis) is answered by the top's sign-off run,
+whose power and drop checks take each tile's power from the tile's own run, and by its run
+record, which states the tiles' share of the top's current.
