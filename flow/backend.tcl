@@ -1,11 +1,23 @@
 # Sessions, reports and repairs shared by the stages from the clock tree on
 
 # Every mode at the slow and the fast corner in one session
+proc scene_liberty_files {corner} {
+    global pnr_vts
+    set files [liberty_files $corner $pnr_vts]
+    if {[llength [info procs macro_liberty_files]]} { lappend files {*}[macro_liberty_files $corner] }
+    return $files
+}
+
 proc read_scenes {stage} {
-    global build level modes pnr_vts scene_corners rc_tcl
+    global build level modes scene_corners rc_tcl
     read_db $build/$stage.odb
+    # A macro with a typical view alone names the same file at every corner.
+    set read {}
     foreach corner $scene_corners {
-        foreach lib [liberty_files $corner $pnr_vts] { read_liberty $lib }
+        foreach lib [scene_liberty_files $corner] {
+            if {$lib ni $read} { read_liberty $lib }
+            lappend read $lib
+        }
     }
 
     # The scenes come before the constraints, so that the port budgets find
@@ -13,7 +25,7 @@ proc read_scenes {stage} {
     foreach mode $modes { set_mode $mode }
     foreach mode $modes {
         foreach corner $scene_corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [liberty_files $corner $pnr_vts]
+            define_scene ${mode}_$corner -mode $mode -liberty [scene_liberty_files $corner]
         }
     }
     foreach mode $modes { read_sdc -mode $mode constraints/$level/$mode.sdc }
@@ -42,4 +54,72 @@ proc repair_hold {} {
     unset_dont_use $hold_buffers
     repair_timing -hold -hold_margin $hold_margin
     unset_dont_use BUF*
+}
+
+# The tile's own tree, clock pin to its earliest and latest flop, from
+# its view at a corner, at the slew that reaches the pin
+proc tile_tree {corner slew} {
+    global tile_views
+    set text [read [open $tile_views/mseg_tile_$corner.lib]]
+    set delays {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern {timing_type : TYPE;\s*cell_rise\((\w+)\)\s*\x7b\s*values\("([^"]+)"\)}
+        if {![regexp [string map [list TYPE $type] $pattern] $text -> template values]} {
+            error "the tile's $corner view has no $type"
+        }
+        set pattern {lu_table_template\(NAME\)\s*\x7b[^\x7d]*index_1\("([^"]+)"\)}
+        regexp [string map [list NAME $template] $pattern] $text -> slews
+        set slews [split $slews ,]
+        set values [split $values ,]
+        set delay [lindex $values end]
+        for {set i 1} {$i < [llength $slews]} {incr i} {
+            if {$slew <= [lindex $slews $i]} {
+                set low [lindex $slews [expr {$i - 1}]]
+                set share [expr {($slew - $low) / ([lindex $slews $i] - $low)}]
+                set delay [expr {[lindex $values [expr {$i - 1}]] * (1 - $share) + [lindex $values $i] * $share}]
+                break
+            }
+        }
+        lappend delays $delay
+    }
+    return $delays
+}
+
+# Clock arrival at the tiles' pins and at every register, the tiles' flops
+# from their views, midway between the early and the late derate
+proc report_tile_clock {file} {
+    global scene_corners
+    set out [open $file w]
+    foreach corner $scene_corners {
+        set scene func_$corner
+        set registers {}
+        set pins {}
+        foreach pin [concat [get_pins -of_objects [get_cells -filter "ref_name == mseg_tile" *] -filter "name == clk"] \
+            [all_registers -clock_pins -edge_triggered]] {
+            set name [get_full_name $pin]
+            with_output_to_variable text [list report_arrival -scene $scene -digits 3 $name]
+            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
+            set arrival [expr {($early + $late) / 2}]
+            if {[regexp {^(.*)/clk$} $name -> tile] && [get_property [get_cells $tile] ref_name] eq "mseg_tile"} {
+                if {[lsearch -index 1 $pins $tile] >= 0} continue
+                lassign [tile_tree $corner [get_property $pin slew_max_rise]] earliest latest
+                lappend pins [list $arrival $tile]
+                lappend registers [list [expr {$arrival + $earliest}] "$tile earliest"] [list [expr {$arrival + $latest}] "$tile latest"]
+            } else {
+                lappend registers [list $arrival $name]
+            }
+        }
+        set pins [lsort -real -index 0 $pins]
+        set registers [lsort -real -index 0 $registers]
+        lassign [lindex $pins 0] first_pin first_tile
+        lassign [lindex $pins end] last_pin last_tile
+        lassign [lindex $registers 0] earliest earliest_name
+        lassign [lindex $registers end] latest latest_name
+        puts $out [format "%s tile_pins %.1f to %.1f ps, spread %.1f (%s to %s)" $corner $first_pin $last_pin \
+            [expr {$last_pin - $first_pin}] $first_tile $last_tile]
+        puts $out [format "%s insertion %.1f ps at %s" $corner $latest $latest_name]
+        puts $out [format "%s skew %.1f ps from %.1f at %s" $corner [expr {$latest - $earliest}] $earliest $earliest_name]
+        foreach entry $pins { puts $out [format "%s pin %s %.1f" $corner [lindex $entry 1] [lindex $entry 0]] }
+    }
+    close $out
 }

@@ -9,7 +9,211 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Macro clock pins
+# The tree builder would put the SRAMs and the tiles on one macro tree of
+# their own, clocking the SRAMs well before their registers. Both come off
+# the clock here: the SRAMs join the register tree once it stands, and the
+# tiles get a trunk of their own.
+if {[info exists hard_blocks]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_port_net [[$block findBTerm clk] getNet]
+    set sram_clock_pins {}
+    set tiles {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $sram_masters} {
+            set pin [$inst findITerm $sram_clock_pin]
+            $pin disconnect
+            lappend sram_clock_pins $pin
+        } elseif {$master in $hard_blocks} {
+            lappend tiles [list [[$inst getBBox] xMin] $inst]
+            [$inst findITerm clk] disconnect
+        }
+    }
+    set tiles [lmap tile [lsort -integer -index 0 $tiles] { lindex $tile 1 }]
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+if {[info exists hard_blocks]} {
+    proc new_cell {master name x y} {
+        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        return $inst
+    }
+
+    proc clock_net {name} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $net setSigType CLOCK
+        return $net
+    }
+
+    proc driver {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { return $iterm }
+        }
+        return ""
+    }
+
+    # A clock net is free-running when buffers alone lie between it and the
+    # port.
+    proc free_running {net} {
+        while {![$net getBTermCount]} {
+            set iterm [driver $net]
+            if {$iterm eq ""} { return 0 }
+            set inst [$iterm getInst]
+            set input [$inst findITerm A]
+            if {$input eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+            set net [$input getNet]
+        }
+        return 1
+    }
+
+    proc centre {box} {
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+
+    # SRAMs on the register tree
+    # Each takes the clock net of the nearest register that is clocked freely,
+    # so that it sees the latency of the registers around it.
+    set free_registers {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+        set net [$clock_pin getNet]
+        if {$net ne "NULL" && [free_running $net]} { lappend free_registers [list {*}[centre [$inst getBBox]] $net] }
+    }
+    foreach pin $sram_clock_pins {
+        lassign [centre [$pin getBBox]] x y
+        set nearest ""
+        set best inf
+        foreach register $free_registers {
+            lassign $register register_x register_y net
+            set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $net
+            }
+        }
+        $pin connect $nearest
+        puts [format "cts: %s/%s on %s, %.1f um from its register" [[$pin getInst] getName] $sram_clock_pin \
+            [$nearest getName] [expr {$best / $dbu}]]
+    }
+
+    # Tile trunk
+    # A binary tree in the strip above the array, each buffer midway between
+    # the two that it drives, so every tile pin sees the same cells and wires.
+    # Its root sits by the clock pin as a branch of its own beside the register
+    # tree.
+    set trunk_y [expr {[[[lindex $tiles 0] getBBox] yMax] + round($trunk_clearance * $dbu)}]
+    set taps [lmap tile $tiles { list [lindex [centre [[$tile findITerm clk] getBBox]] 0] [$tile findITerm clk] }]
+    set depth 0
+    set trunk_nets {}
+    while {[llength $taps] > 1} {
+        if {[llength $taps] % 2} { error "the trunk pairs its taps, and got [llength $taps]" }
+        set next {}
+        foreach {west east} $taps {
+            set x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+            set name tile_trunk_${depth}_[llength $next]
+            set buffer [new_cell $trunk_buffer $name $x $trunk_y]
+            set net [clock_net $name]
+            [$buffer findITerm Y] connect $net
+            [lindex $west 1] connect $net
+            [lindex $east 1] connect $net
+            lappend trunk_nets $net
+            lappend next [list $x [$buffer findITerm A]]
+        }
+        set taps $next
+        incr depth
+    }
+    lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] root_x root_y
+    set root_y [expr {$root_y - round($trunk_root_offset * $dbu)}]
+    set root [new_cell $trunk_buffer tile_trunk_root $root_x $root_y]
+    set net [clock_net tile_trunk_root]
+    [$root findITerm Y] connect $net
+    [lindex $taps 0 1] connect $net
+    [$root findITerm A] connect $clock_port_net
+    lappend trunk_nets $net
+
+    # Delay cells between the port and the trunk's root, first in line first
+    set trunk_delays {}
+    proc add_trunk_delay {} {
+        global trunk_delays trunk_delay_buffer root root_x root_y clock_port_net trunk_nets
+        set head [expr {[llength $trunk_delays] ? [lindex $trunk_delays 0] : $root}]
+        set name tile_trunk_delay_[llength $trunk_delays]
+        set buffer [new_cell $trunk_delay_buffer $name $root_x $root_y]
+        set net [clock_net $name]
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $net
+        [$buffer findITerm A] connect $clock_port_net
+        [$buffer findITerm Y] connect $net
+        lappend trunk_nets $net
+        set trunk_delays [linsert $trunk_delays 0 $buffer]
+    }
+    proc drop_trunk_delay {} {
+        global trunk_delays root clock_port_net trunk_nets
+        set buffer [lindex $trunk_delays 0]
+        set trunk_delays [lrange $trunk_delays 1 end]
+        set head [expr {[llength $trunk_delays] ? [lindex $trunk_delays 0] : $root}]
+        set net [[$buffer findITerm Y] getNet]
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $clock_port_net
+        set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+
+    # Arrivals of the rising edge at the slow corner, late, with the 5% derate
+    # taken out again
+    proc slow_arrival {pin} { expr {[get_property $pin arrival_max_rise] / 1.05} }
+    proc tile_flops_mid {} {
+        global tiles
+        set sum 0.0
+        foreach tile $tiles {
+            set pin [get_pins [$tile getName]/clk]
+            lassign [tile_tree SS [get_property $pin slew_max_rise]] earliest latest
+            set sum [expr {$sum + [slow_arrival $pin] + ($earliest + $latest) / 2}]
+        }
+        expr {$sum / [llength $tiles]}
+    }
+
+    estimate_parasitics -placement
+    set registers {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {![string match u_tile* [get_full_name $pin]]} { lappend registers [slow_arrival $pin] }
+    }
+    set registers_mid [expr {([tcl::mathfunc::min {*}$registers] + [tcl::mathfunc::max {*}$registers]) / 2}]
+
+    # Each delay cell goes in while it brings the tiles' flops nearer to the
+    # middle of the top's.
+    set gap [expr {$registers_mid - [tile_flops_mid]}]
+    puts [format "cts: tiles' flops %.1f ps before the top's with no delay cell" $gap]
+    while {$gap > 0} {
+        add_trunk_delay
+        estimate_parasitics -placement
+        set next_gap [expr {$registers_mid - [tile_flops_mid]}]
+        if {abs($next_gap) >= abs($gap)} {
+            drop_trunk_delay
+            estimate_parasitics -placement
+            break
+        }
+        set gap $next_gap
+    }
+    puts [format "cts: %d delay cells, tiles' flops %.1f ps before the top's" [llength $trunk_delays] $gap]
+
+    # The trunk keeps its cells and its wires wide and apart.
+    create_ndr -name tile_trunk -width $trunk_ndr -spacing $trunk_ndr
+    foreach net $trunk_nets {
+        assign_ndr -ndr tile_trunk -net [$net getName]
+        set_dont_touch [$net getName]
+    }
+    foreach inst [$block getInsts] {
+        if {[string match tile_trunk_* [$inst getName]]} { set_dont_touch [$inst getName] }
+    }
+    detailed_placement
+}
 
 # Constraints again, now with the tree
 set ::clock_tree_built 1
@@ -26,5 +230,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_scenes $build/reports/cts_repaired.txt
 report_clock_skew > $build/reports/cts_skew.txt
+if {[info exists hard_blocks]} { report_tile_clock $build/reports/cts_clock.txt }
 
 save_stage 4_1_cts 1

@@ -145,3 +145,25 @@ set mesh_cut_pitch 0.078
 # placed for wire length, and repair follows once the regions are gone.
 set place_density 0.70
 set place_timing_driven 0
+
+# Clock tree (ps)
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set scene_corners {SS FF}
+
+# Timing repair (ps)
+set setup_margin 10
+set hold_margin 8
+set hold_buffers {BUFx2_ASAP7_75t_L}
+
+# Tile trunk (um)
+# The tiles hang on a trunk of their own in the strip above the array, whose
+# delay cells bring their flops level with the top's.
+set sram_clock_pin clk
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_delay_buffer BUFx4_ASAP7_75t_L
+set trunk_clearance 6.0
+set trunk_root_offset 2.0
+set trunk_ndr *2
