@@ -1,0 +1,83 @@
+# Paths across the tiles' west and east pins, in a flat top or one with the
+# tiles as their views
+
+# Leaf pins that a path through a tile pin reaches on the far side of the
+# boundary: the loads inside the tile behind a west pin, and the loads at the
+# top or inside the next tile behind an east pin.
+proc leaf_loads {net skip} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {$pin eq $skip || [get_property $pin direction] ne "input"} continue
+        if {[get_property $pin is_hierarchical]} {
+            lappend loads {*}[leaf_loads [get_nets [get_full_name $pin]] $pin]
+        } else {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
+proc owner {pin} {
+    if {[regexp {^(u_tile\d+)/} [get_full_name $pin] -> tile]} { return $tile }
+    return top
+}
+
+# Boundary items: a west pin driven from the top, or an east pin with its
+# loads in one place. A west pin driven by the tile before it is the far side
+# of that tile's east pin, so it is counted there once.
+proc boundary_items {tiles} {
+    set items {}
+    foreach tile $tiles {
+        foreach pin [get_pins $tile/*] {
+            set name [lindex [split [get_full_name $pin] /] end]
+            if {[string match west_* $name]} {
+                set driver_owner top
+                foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+                    if {[get_property $other direction] eq "output"} { set driver_owner [owner $other] }
+                }
+                if {$driver_owner ne "top"} continue
+                set loads [expr {[get_property $pin is_hierarchical] ?
+                    [leaf_loads [get_nets [get_full_name $pin]] $pin] : [list $pin]}]
+                dict lappend items "top>$tile [get_full_name $pin]" {*}$loads
+            } elseif {[string match east_* $name]} {
+                foreach load [leaf_loads [get_nets -of_objects $pin] $pin] {
+                    dict lappend items "$tile>[owner $load] [get_full_name $pin]" $load
+                }
+            }
+        }
+    }
+    return $items
+}
+
+proc item_slack {loads min_max} {
+    set worst ""
+    foreach load $loads {
+        set slack [get_property $load slack_$min_max]
+        if {$slack eq "" || $slack > 1e20} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Before the top's tree exists its clock is ideal, and an ideal clock would
+# also take each tile's own tree out of the timing, in the views as in the
+# flat netlist. So the tiles' clock pins are cut from the top's clock net,
+# the clock is defined again at each tile's clock pin (at its first tree
+# buffer in the flat netlist) and propagated from there, with no delay or slew
+# ahead of it.
+proc clock_tiles_at_pins {tiles} {
+    set period [get_property [get_clocks clk] period]
+    set top_net [get_nets -of_objects [get_pins [lindex $tiles 0]/clk]]
+    set roots {}
+    foreach tile $tiles {
+        set pin [get_pins $tile/clk]
+        disconnect_pin $top_net $pin
+        if {[get_property $pin is_hierarchical]} {
+            lappend roots {*}[leaf_loads [get_nets $tile/clk] ""]
+        } else {
+            lappend roots $pin
+        }
+    }
+    create_clock -name clk -period $period [concat [get_ports clk] $roots]
+    set_propagated_clock $roots
+}
