@@ -1,0 +1,51 @@
+# Own checks of both levels: what sign-off does not measure
+
+include tools/checks.mk
+
+.PHONY: check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top own-checks
+
+checks_dir = build/own_checks
+tile_final = build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf build/mseg_tile/6_final_shift_FF.sdf
+
+# The top's latest stage, unless one is named
+TOP_STAGE ?= $(basename $(notdir $(firstword $(wildcard \
+    build/mseg/6_final.odb build/mseg/5_2_route.odb build/mseg/4_1_cts.odb build/mseg/3_3_scan_stitch.odb \
+    build/mseg/3_2_detail_place.odb))))
+
+# Runs a check script in the layout tool, with the settings given, and prints
+# its result lines.
+own_check = mkdir -p $(checks_dir)/logs && $(2) $(call pnr_run,scripts/$(1).tcl,$(checks_dir)/logs/$(1).log); \
+    status=$$?; grep -E '^(pass|FAIL|note|$(1)|Error)' $(checks_dir)/logs/$(1).log; exit $$status
+
+check-vt-share:
+	$(call own_check,check_vt_share)
+
+check-latency: $(tile_final)
+	SIM_RUN="$(sim_latency_run)" SIM_MAX_DELAYS="$(sim_max_delays)" SIM_MIN_DELAYS="$(sim_min_delays)" \
+	    scripts/check_latency.sh build/mseg_tile $(checks_dir)/latency
+
+sim-four-state: $(tile_final) $(mseg_RTL)
+	SIM_TOP_RUN="$(sim_xcheck_top_run)" SIM_TILE_RUN="$(sim_xcheck_tile_run)" \
+	    SIM_MAX_DELAYS="$(sim_max_delays)" SIM_MIN_DELAYS="$(sim_min_delays)" \
+	    scripts/sim_four_state.sh build/mseg_tile $(checks_dir)/four_state $(mseg_RTL)
+
+flat-timing: build/mseg/$(TOP_STAGE).odb build/mseg_tile/6_final.v build/mseg_tile/6_final.spef
+	$(call own_check,flat_timing,TOP_STAGE=$(TOP_STAGE) FLAT_OUT=$(checks_dir)/flat_timing)
+
+# These two read the top's netlist and parasitics and the slacks of the last
+# flat run, so they follow flat-timing, also where it found negative slack.
+# The views are those of the routed tile, which the top's sign-off reads.
+model-to-flat:
+	$(MAKE) --no-print-directory views-tile mseg_tile_VIEW_STAGE=6_final
+	$(call own_check,model_to_flat,FLAT_OUT=$(checks_dir)/flat_timing)
+
+check-clock-top:
+	$(call own_check,check_clock_top,FLAT_OUT=$(checks_dir)/flat_timing)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	status=0; \
+	for check in check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
