@@ -107,9 +107,12 @@ set clock_pin_layer M7
 set pin_tracks 2
 
 # Routing
+# Global routing takes the kit's own reduction of every layer's capacity (25%).
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set routing_adjustment 0.25
+set route_slack_guard 20
 
 # Scan
 # The reset synchronizers keep their plain flops, off the chains.
