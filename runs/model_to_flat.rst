@@ -1,0 +1,58 @@
+Model against flat slack
+========================
+
+``make model-to-flat`` times the top again with each tile as its Liberty view
+(``build/mseg_tile/mseg_tile_SS.lib`` and ``_FF.lib``, written from the routed tile), with the
+same top netlist, parasitics and constraints as the flat run, and compares the slack of every item
+of the flat run. Before the top's tree the clock is defined again at each tile's clock pin, as in
+the flat run, so that the views' arcs keep the tile's tree. Sign-off reads the same views.
+
+First tile hand-off
+-------------------
+
+On the stitched top before its tree (``3_3_scan_stitch``), and again after the tree
+(``4_1_cts``), both on commit 4165acd:
+
+=====================  ================  ===============  ===============================
+mode, check            worst gap,        worst gap,       pins over 10 ps (top tree)
+                       placed top (ps)   top tree (ps)
+=====================  ================  ===============  ===============================
+func, setup at SS      16.1              14.8             825 of 954
+shift, setup at SS     16.1              14.8             853 of 986
+func, hold at FF       8.8               9.8              0 of 954
+shift, hold at FF      8.8               9.8              0 of 986
+=====================  ================  ===============  ===============================
+
+::
+
+    FAIL func  setup SS worst gap  14.8 ps at u_tile0/west_rst_n (model 291.7, flat 276.9), 954 pins compared, 825 over 10 ps, 0 timed flat only, 0 on the views only
+    pass func  hold  FF worst gap   9.8 ps at u_tile4/east_rst_n (model 203.2, flat 193.4), 954 pins compared, 0 over 10 ps, 0 timed flat only, 0 on the views only
+    model_to_flat: 2 failed
+
+The target of 10 ps fails on setup, with the views optimistic, and holds on hold with 0.2 ps to
+spare. Every west pin reads 14.6 to 16.1 ps more setup slack on the views than flat.
+
+Cause. A setup arc of a view holds the path inside the tile, less the tile's capture tree, plus the
+flop's setup time. Flat timing derates that path 5% late and the capture tree 5% early. The top's
+constraints instead derate the whole check arc 5% late, which also grows the tree's credit by 5%.
+The views therefore count the capture tree (about 138 ps at SS) about 10% more than flat, some
+14 ps, less 5% of the setup time. For hold the same derate falls on the path inside the tile
+instead (about 90 ps of hold buffers at FF), which gives the 9 ps seen there. No single factor on
+the check arcs fits every pin. A view written with the tile's own derates (late on data, early on
+the clock) and no derate on the tile's cells at the top would time both sides as flat does. That
+change belongs to the views and the top's constraints, and the figure stands open until then.
+
+Bad input
+---------
+
+A views folder whose fast-corner view was a copy of the typical one
+(``TILE_VIEWS=build/own_checks/bad/views``) exited 1 on hold too::
+
+    FAIL func  hold  FF worst gap  83.1 ps at u_tile0/east_rst_n (model 278.0, flat 194.9), 954 pins compared, 954 over 10 ps, 0 timed flat only, 0 on the views only
+    model_to_flat: 4 failed
+
+A path that only the flat run times fails the check. A path that only the views time (a view
+has no logic function, so a mode's constant stops at its pins) is counted and listed in
+``model_MODE_CORNER.txt``. On the unstitched top 28 scan outputs were timed on the views only in
+the functional mode, with down to -38.6 ps of setup on the views, while flat timing holds them at
+0. The stitched top has none.
