@@ -44,7 +44,7 @@ Once the top's tree was built (``4_1_cts``, commit 4165acd) the clock is propaga
     pass func  hold  FF u_tile7>top        16.1 ps at u_tile7/east_payload[35]   101 pins timed, 4 untimed
     flat_timing: 1 failed
 
-The seven abutments give the same figures within 6 ps (worst abutment hold 143.6 ps at FF, between
+The seven abutments give the same figures within 9 ps (worst abutment hold 143.6 ps at FF, between
 ``u_tile3`` and ``u_tile4``), and the shift mode gives the same hold as the functional one.
 
 =============================  =============  ===========

@@ -53,6 +53,6 @@ A views folder whose fast-corner view was a copy of the typical one
 
 A path that only the flat run times fails the check. A path that only the views time (a view
 has no logic function, so a mode's constant stops at its pins) is counted and listed in
-``model_MODE_CORNER.txt``. On the unstitched top 28 scan outputs were timed on the views only in
-the functional mode, with down to -38.6 ps of setup on the views, while flat timing holds them at
-0. The stitched top has none.
+``model_MODE_CORNER.txt``. The first runs, on the placed top, timed 28 to 32 scan outputs on the
+views alone in the functional mode, with down to -38.6 ps of setup there, while flat timing holds
+them at 0. The runs in the table above have none.
