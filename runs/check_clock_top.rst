@@ -38,5 +38,32 @@ On the top's tree stage (``4_1_cts``, commit 4165acd), with wires estimated from
     pass tile_pins_FF         0.4 ps (138.6 at u_tile7 to 139.0 at u_tile0), 8 pins, limit 10
     check_clock_top: all passed
 
-The earliest sinks are the lockup latches. Not checked yet: the routed top with extracted wires,
-which the same target reads once the flat run has read it.
+The earliest sinks are the lockup latches.
+
+Routed top
+----------
+
+On the routed top (``5_2_route``, commit 1b88d02), with extracted wires::
+
+    check_clock_top: SS, 28302 registers (16616 in the tiles), top 5_2_route
+    pass insertion_SS         375.6 ps at u_tile4/reset_n$_DFF_P_/CLK, limit 595
+    pass skew_SS              61.5 ps (314.0 to 375.6, earliest u_collector.pair_count[3][7]$_DFF_P_/CLK), limit 100
+    note sram_SS              349.3 to 369.9 ps at 4 SRAM clock pins
+    pass tile_pins_SS         0.5 ps (218.4 at u_tile7 to 218.9 at u_tile4), 8 pins, limit 10
+    pass insertion_FF         226.6 ps at u_stream_in.beat_data[7]$_DFF_P_/CLK, limit 595
+    pass skew_FF              28.9 ps (197.8 to 226.6, earliest u_sequencer.g_hypothesis[5].value[33]$_DFF_P_/CLK), limit 100
+    pass tile_pins_FF         0.5 ps (132.1 at u_tile7 to 132.6 at u_tile4), 8 pins, limit 10
+    check_clock_top: all passed
+
+=====================  ===========  ===========
+figure (ps)            top tree     routed top
+=====================  ===========  ===========
+insertion, SS          407.5        375.6
+skew, SS               36.4         61.5
+tile clock pins, SS    0.4          0.5
+insertion, FF          257.6        226.6
+skew, FF               38.7         28.9
+=====================  ===========  ===========
+
+The tile flops now set the latest arrival at SS, since the tiles' trees are extracted in both runs
+while the top's own wires went from estimate to extraction.

@@ -47,19 +47,34 @@ Once the top's tree was built (``4_1_cts``, commit 4165acd) the clock is propaga
 The seven abutments give the same figures within 9 ps (worst abutment hold 143.6 ps at FF, between
 ``u_tile3`` and ``u_tile4``), and the shift mode gives the same hold as the functional one.
 
-=============================  =============  ===========
-worst slack (ps)               placed top     top tree
-=============================  =============  ===========
-func setup, top to tile 0      191.6          -0.9
-func setup, tile 7 to top      17.0           129.4
-abutment hold, FF              150.6          143.6
-func hold, tile 7 to top       132.7          16.1
-=============================  =============  ===========
+Routed top
+----------
 
-The one miss is the path from the west bay's scan chain into ``u_tile0/west_scan_in[0]`` in the
-functional mode, where the flop's SI setup check still stands, by 0.9 ps on estimated wires
-before the repair at global routing. It is left to the top's route stage, and the run is to be
-repeated on the routed top.
+On the routed top (``5_2_route``, commit 1b88d02) the top's wires are extracted::
+
+    flat_timing: top 5_2_route, parasitics at the top extracted from 5_2_route, in the tiles extracted (build/mseg_tile/6_final.spef)
+    pass func  setup SS top>u_tile0        33.2 ps at u_tile0/west_scan_in[0]    104 pins timed, 9 untimed
+    pass func  setup SS u_tile0>u_tile1   412.4 ps at u_tile0/east_rst_n         107 pins timed, 5 untimed
+    pass func  setup SS u_tile7>top       113.9 ps at u_tile7/east_payload[50]   101 pins timed, 4 untimed
+    pass func  hold  FF top>u_tile0       122.5 ps at u_tile0/west_kind[1]       104 pins timed, 9 untimed
+    pass func  hold  FF u_tile0>u_tile1   147.8 ps at u_tile0/east_payload[18]   107 pins timed, 5 untimed
+    pass func  hold  FF u_tile7>top        67.2 ps at u_tile7/east_kind[1]       101 pins timed, 4 untimed
+    flat_timing: all passed
+
+The worst abutment hold is 141.7 ps, between ``u_tile3`` and ``u_tile4``, in both modes.
+
+=============================  =============  ===========  ===========
+worst slack (ps)               placed top     top tree     routed top
+=============================  =============  ===========  ===========
+func setup, top to tile 0      191.6          -0.9         33.2
+func setup, tile 7 to top      17.0           129.4        113.9
+abutment hold, FF              150.6          143.6        141.7
+func hold, tile 7 to top       132.7          16.1         67.2
+=============================  =============  ===========  ===========
+
+The miss at the tree stage is the path from the west bay's scan chain into
+``u_tile0/west_scan_in[0]`` in the functional mode, where the flop's SI setup check still stands,
+by 0.9 ps on estimated wires. The repair at global routing closed it (33.2 ps routed).
 
 The untimed pins are constant in the mode or unread: ``west_inlier`` of tile 0 and
 ``west_scan_en`` (held by the mode), ``west_inlier[7]`` of every tile (unread), and in the
@@ -86,4 +101,4 @@ A copy of the tile's parasitics cut to its first 100 nets exited 1 on every mode
     FAIL func  setup SS parasitics      96939 timed nets without parasitics u_tile0/_10365_/Y u_tile0/_10366_/Y ...
 
 A parasitics file cut in the middle of a net stops the tool with a read error, which also exits 1.
-Not checked yet: the routed top, whose extracted parasitics replace the estimate.
+The routed top was timed from its routed database, not yet from its final one after fill.

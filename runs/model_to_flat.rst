@@ -10,23 +10,22 @@ the flat run, so that the views' arcs keep the tile's tree. Sign-off reads the s
 First tile hand-off
 -------------------
 
-On the stitched top before its tree (``3_3_scan_stitch``), and again after the tree
-(``4_1_cts``), both on commit 4165acd:
+On the stitched top before its tree (``3_3_scan_stitch``) and after the tree (``4_1_cts``), both
+on commit 4165acd, and on the routed top (``5_2_route``, commit 1b88d02), worst gaps in ps:
 
-=====================  ================  ===============  ===============================
-mode, check            worst gap,        worst gap,       pins over 10 ps (top tree)
-                       placed top (ps)   top tree (ps)
-=====================  ================  ===============  ===============================
-func, setup at SS      16.1              14.8             825 of 954
-shift, setup at SS     16.1              14.8             853 of 986
-func, hold at FF       8.8               9.8              0 of 954
-shift, hold at FF      8.8               9.8              0 of 986
-=====================  ================  ===============  ===============================
+=====================  ===========  ==========  ===========  ==================================
+mode, check            placed top   top tree    routed top   pins over 10 ps, routed
+=====================  ===========  ==========  ===========  ==================================
+func, setup at SS      16.1         14.8        14.8         825 of 954
+shift, setup at SS     16.1         14.8        14.8         853 of 986
+func, hold at FF       8.8          9.8         9.8          0 of 954
+shift, hold at FF      8.8          9.8         9.8          0 of 986
+=====================  ===========  ==========  ===========  ==================================
 
 ::
 
-    FAIL func  setup SS worst gap  14.8 ps at u_tile0/west_rst_n (model 291.7, flat 276.9), 954 pins compared, 825 over 10 ps, 0 timed flat only, 0 on the views only
-    pass func  hold  FF worst gap   9.8 ps at u_tile4/east_rst_n (model 203.2, flat 193.4), 954 pins compared, 0 over 10 ps, 0 timed flat only, 0 on the views only
+    FAIL func  setup SS worst gap  14.8 ps at u_tile0/west_rst_n (model 349.5, flat 334.7), 954 pins compared, 825 over 10 ps, 0 timed flat only, 0 on the views only
+    pass func  hold  FF worst gap   9.8 ps at u_tile6/east_rst_n (model 201.9, flat 192.1), 954 pins compared, 0 over 10 ps, 0 timed flat only, 0 on the views only
     model_to_flat: 2 failed
 
 The target of 10 ps fails on setup, with the views optimistic, and holds on hold with 0.2 ps to
