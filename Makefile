@@ -142,3 +142,6 @@ build/lanes/%/1_synth.v: $(mseg_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/pl
 
 sizes-top: build/lanes/1/1_synth.v build/lanes/2/1_synth.v build/lanes/3/1_synth.v
 	@for lanes in 1 2 3; do printf 'REFIT_LANES=%s ' $$lanes; grep -m1 -i 'cells' build/lanes/$$lanes/synth_results.txt; done
+
+# Own checks that the sign-off command does not make
+include flow/checks.mk
