@@ -41,6 +41,29 @@ the check arcs fits every pin. A view written with the tile's own derates (late 
 the clock) and no derate on the tile's cells at the top would time both sides as flat does. That
 change belongs to the views and the top's constraints, and the figure stands open until then.
 
+Second attempt: views with the tile's own derates
+-------------------------------------------------
+
+We wrote the SS and FF views again from the routed tile with the tile's 5% derates kept in the
+view session (a scratch copy of ``flow/views.tcl`` that drops only the driving cells and case
+analysis), and timed the top with no derate on the tile's cells (``-cell_delay`` and
+``-cell_check`` at 1.0 on ``mseg_tile``), on the tree-stage top (``4_1_cts``) and the same flat
+run. Worst gaps in ps, views minus flat:
+
+=========================  =======================  =======================
+paths                      views without derates    views with derates
+=========================  =======================  =======================
+top into tile 0, setup     12.3 to 14.8             0.1 to 0.3
+tile to tile and out, setup  -2.2 to 14.2           4.1 to 18.2
+top into tile 0, hold      8.5 to 9.7               -0.3 to -0.1
+tile to tile and out, hold   -0.5 to 9.8            6.6 to 9.1
+=========================  =======================  =======================
+
+The derated views time the setup arcs as flat does, to 0.3 ps, but their clock-to-output arcs
+read up to 18 ps early, so paths that leave a tile get worse. A view with the derated check arcs
+and the underated delay arcs (with the top's derates on those) is the next step; it was not tried
+in this session, and the miss stays listed with the first attempt's 14.8 ps.
+
 Bad input
 ---------
 
