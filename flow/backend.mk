@@ -45,9 +45,14 @@ build/%/6_final.odb: build/%/6_final.sha
 build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final_func.sdc build/%/6_final_shift.sdc \
     build/%/6_final_shift_SS.sdf build/%/6_final_shift_FF.sdf: build/%/6_final.odb ;
 
-# GDS: the DEF with the cells' own layouts, streamed by KLayout
-build/%/6_final.gds: build/%/6_final.def flow/merge_gds.py flow/platform.tcl flow/$$*.tcl
-	LEVEL=$* $(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > build/$*/logs/merge_gds.log 2>&1 \
+# GDS: the DEF with the cells' own layouts, streamed by KLayout. The top
+# takes the tile's GDS, and the kit's SRAMs stay black boxes.
+mseg_MACRO_GDS := build/mseg_tile/6_final.gds
+mseg_MACRO_LEFS = $(abspath build/mseg_tile/mseg_tile.lef) $(foreach sram,fakeram7_2048x39 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+mseg_GDS_ARGS = -rd macro_lefs="$(mseg_MACRO_LEFS)" -rd macro_gds="$(mseg_MACRO_GDS)" -rd black_boxes="fakeram7_*"
+
+build/%/6_final.gds: build/%/6_final.def flow/merge_gds.py flow/platform.tcl flow/$$*.tcl $$($$*_MACRO_GDS)
+	LEVEL=$* $(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ $($*_GDS_ARGS) > build/$*/logs/merge_gds.log 2>&1 \
 	    || { tail -20 build/$*/logs/merge_gds.log; exit 1; }
 
 # Tile
@@ -99,3 +104,11 @@ cts-top: build/mseg/4_1_cts.odb
 route-top: build/mseg/5_2_route.odb
 final-top: build/mseg/6_final.odb
 gds-top: build/mseg/6_final.gds
+
+# Layout picture of the routed top, cut to 32 colours as the tile's
+runs/mseg_layout.png: build/mseg/6_final.def flow/picture.tcl
+	LEVEL=mseg PICTURE_DEF=$< PICTURE=build/mseg/layout.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > build/mseg/logs/picture.log 2>&1 \
+	    || { tail -20 build/mseg/logs/picture.log; exit 1; }
+	$(MAGICK) build/mseg/layout.png -colors 32 PNG8:$@
+picture-top-routed: runs/mseg_layout.png

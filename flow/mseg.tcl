@@ -170,3 +170,18 @@ set trunk_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_clearance 6.0
 set trunk_root_offset 2.0
 set trunk_ndr *2
+
+# Fill
+# Every flavour in use needs its own fillers, since a gap takes the implant of
+# the cells beside it.
+set filler_cells {}
+foreach vt $pnr_vts {
+    set tag [dict get $vt_tags $vt]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+set physical_cells {TAPCELL_ASAP7_75t_* DECAP* FILLER*}
+
+# Layout picture (pixels)
+set picture_width 1800

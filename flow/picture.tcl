@@ -6,6 +6,9 @@ source flow/$level.tcl
 
 read_lef $tech_lef
 foreach lef [cell_lef_files $pnr_vts] { read_lef $lef }
+if {[llength [info procs macro_lef_files]]} {
+    foreach lef [macro_lef_files] { read_lef $lef }
+}
 read_def $::env(PICTURE_DEF)
 
 # Fill and taps hide the rows, so they are left out of the picture.
