@@ -56,5 +56,9 @@ if empty:
     print("merge_gds: no layout for " + " ".join(empty))
     sys.exit(1)
 
-layout.write(gds_file)
+# Without timestamps the same DEF always streams to the same bytes, so a
+# sign-off run's record of the GDS holds until the layout changes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("merge_gds: %s with %d cells from %s" % (gds_file, len(used), def_file))
