@@ -44,8 +44,10 @@ if {[info exists hard_blocks]} {
         return $inst
     }
 
-    proc clock_net {name} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
+    # A net takes its driver's name with a suffix, since a netlist can't give
+    # a wire and an instance one name.
+    proc clock_net {driver} {
+        set net [odb::dbNet_create [ord::get_db_block] ${driver}_clock]
         $net setSigType CLOCK
         return $net
     }
