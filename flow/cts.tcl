@@ -78,8 +78,11 @@ if {[info exists hard_blocks]} {
     }
 
     # SRAMs on the register tree
-    # Each takes the clock net of the nearest register that is clocked freely,
-    # so that it sees the latency of the registers around it.
+    # Each gets a buffer of its own beside its clock pin, fed from the net
+    # that feeds the leaf buffer of the nearest freely clocked register, so
+    # that it sees about the latency of the registers around it. Hung on the
+    # leaf itself, its 25 fF pin slowed the leaf's edge past the clock slew
+    # limit.
     set free_registers {}
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
@@ -99,10 +102,110 @@ if {[info exists hard_blocks]} {
                 set nearest $net
             }
         }
-        $pin connect $nearest
-        puts [format "cts: %s/%s on %s, %.1f um from its register" [[$pin getInst] getName] $sram_clock_pin \
-            [$nearest getName] [expr {$best / $dbu}]]
+        set leaf [[driver $nearest] getInst]
+        set feed [[$leaf findITerm A] getNet]
+        set name [[$pin getInst] getName]_clock_buffer
+        set buffer [new_cell $sram_clock_buffer [string map {. _} $name] $x $y]
+        set net [clock_net [$buffer getName]]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        puts [format "cts: %s/%s beside %s, %.1f um from its register" [[$pin getInst] getName] $sram_clock_pin \
+            [$leaf getName] [expr {$best / $dbu}]]
     }
+
+    # Chains by clock leaf
+    # Stitched by place alone, a chain steps to another leaf of the tree
+    # every few flops, and each such step needs hold cells. Each bay's part of a chain now takes its flops leaf by leaf,
+    # the leaves in the order in which the old chain first met them.
+    proc chain_segments {file} {
+        set segments {}
+        set chain -1
+        set part west
+        foreach line [split [read [open $file]] \n] {
+            if {[regexp {^chain (\d+) } $line -> chain]} {
+                set part west
+            } elseif {[regexp {^  scan_lockup_} $line]} {
+                set part tiles
+            } elseif {[regexp {^  (\S+)$} $line -> name] && $part ne "tiles"} {
+                dict lappend segments $chain,$part $name
+            } elseif {[regexp {^  \S+ \d+$} $line]} {
+                set part east
+            }
+        }
+        return $segments
+    }
+
+    # Buffers that repair put on a chain's wire, up from a scan input to the
+    # flop before it
+    proc chain_buffers {iterm} {
+        set buffers {}
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set source [driver $net]
+            if {$source eq ""} break
+            set inst [$source getInst]
+            set input [$inst findITerm A]
+            if {$input eq "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+            lappend buffers $inst
+            set net [$input getNet]
+        }
+        return $buffers
+    }
+
+    set segments [chain_segments $build/reports/scan_chains.txt]
+    set report [open $build/reports/scan_chains_by_leaf.txt w]
+    set buffers {}
+    set leaf_steps {}
+    dict for {key names} $segments {
+        lassign [split $key ,] chain part
+        set flops [lmap name $names { $block findInst $name }]
+        if {$part eq "west"} {
+            set sink [[$block findInst scan_lockup_$chain] findITerm D]
+        } else {
+            set sink [[[driver [[$block findBTerm ${scan_out_port}\[$chain\]] getNet]] getInst] findITerm A]
+        }
+        set head [[[lindex $flops 0] findITerm SI] getNet]
+
+        set leaves {}
+        foreach flop $flops { dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop }
+        set order [concat {*}[dict values $leaves]]
+
+        foreach flop [lrange $flops 1 end] { lappend buffers {*}[chain_buffers [$flop findITerm SI]] }
+        lappend buffers {*}[chain_buffers $sink]
+        foreach flop $flops { [$flop findITerm SI] disconnect }
+        $sink disconnect
+        set previous $head
+        foreach flop $order {
+            [$flop findITerm SI] connect $previous
+            set previous [[$flop findITerm QN] getNet]
+        }
+        $sink connect $previous
+        lappend leaf_steps [expr {[dict size $leaves] - 1}]
+        puts $report "chain $chain $part flops [llength $order] leaves [dict size $leaves]"
+        foreach flop $order { puts $report "  [$flop getName]" }
+    }
+    close $report
+
+    # Buffers left driving nothing go, the last of a string first.
+    set removed 0
+    set buffers [lsort -unique $buffers]
+    while {[llength $buffers]} {
+        set kept {}
+        foreach inst $buffers {
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || ([$net getITermCount] == 1 && ![$net getBTermCount])} {
+                odb::dbInst_destroy $inst
+                if {$net ne "NULL"} { odb::dbNet_destroy $net }
+                incr removed
+            } else {
+                lappend kept $inst
+            }
+        }
+        if {[llength $kept] == [llength $buffers]} break
+        set buffers $kept
+    }
+    puts "cts: chains restitched by leaf, [tcl::mathfunc::max {*}$leaf_steps] steps between leaves at most in a part, $removed chain buffers removed"
 
     # Tile trunk
     # A binary tree in the strip above the array, each buffer midway between

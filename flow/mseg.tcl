@@ -121,8 +121,9 @@ set scan_excluded {^u_reset_sync\. \.u_port_reset_sync\.}
 
 # Scan chains
 # Each chain takes a quarter of the west bay's flops, enters tile 0 through a
-# lockup latch, runs through the eight tiles and ends in a quarter of the east
-# bay's flops. Columns of 2 um gave the shortest chains, 18 mm in all.
+# lockup latch and a select with the RTL's scan_in wire, runs through the
+# eight tiles and ends in a quarter of the east bay's flops. Columns of 2 um
+# gave the shortest chains, 18 mm in all.
 set scan_chains 4
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -131,13 +132,19 @@ set tile_scan_out east_scan_out
 set scan_column_width 2.0
 set lockup_latch DLLx1_ASAP7_75t_R
 set lockup_offset 3.0
+set tile_scan_enable west_scan_en
+set scan_entry_select AO22x1_ASAP7_75t_R
+set scan_entry_inverter INVx2_ASAP7_75t_R
 
 # Power grid (um)
 # Rails on M1 and M2, M5 straps that lift them, and the M6 and M7 mesh whose
 # M7 straps are the supply pins. The M6 straps leave a gap over the macros at
 # mid-height for the stream input.
 set rail_layers {M1 M2}
-set lift_strap {M5 0.12 0.072 5.4}
+# The M5 straps also carry each SRAM's current from the M6 straps on either
+# side of the stream's gap. At a pitch of 5.4 um the label macro, 8.4 um wide
+# and in the middle of that gap, dropped 3.5% on its two pairs of straps.
+set lift_strap {M5 0.12 0.072 1.8}
 set mesh_straps {M6 0.288 0.096 10.8 M7 0.544 0.544 21.6}
 set strap_layer M7
 set mesh_cut_pitch 0.078
@@ -165,6 +172,7 @@ set hold_buffers {BUFx2_ASAP7_75t_L}
 # The tiles hang on a trunk of their own in the strip above the array, whose
 # delay cells bring their flops level with the top's.
 set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_clearance 6.0

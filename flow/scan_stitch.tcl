@@ -177,6 +177,16 @@ if {![info exists hard_blocks]} {
     close $tile_report
     if {[dict size $tile_lengths] != $scan_chains} { error "the tile's report gives [dict size $tile_lengths] chains" }
 
+    # Scan enable as it reaches tile 0, and its inverse for the entry selects
+    set enable_pin [$first_tile findITerm $tile_scan_enable]
+    set local_enable [$enable_pin getNet]
+    set enable_box [$enable_pin getBBox]
+    set inverter [new_cell $scan_entry_inverter scan_entry_enable_n \
+        [expr {[$enable_box xMin] - round($lockup_offset * $dbu)}] [$enable_box yMin]]
+    [$inverter findITerm A] connect $local_enable
+    set local_enable_n [odb::dbNet_create $block scan_entry_enable_n_out]
+    [$inverter findITerm Y] connect $local_enable_n
+
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set west_order [lindex $west_chains $chain]
         set east_order [lindex $east_chains $chain]
@@ -204,7 +214,20 @@ if {![info exists hard_blocks]} {
         [$latch findITerm CLK] connect [port_net clk]
         set latch_net [odb::dbNet_create $block scan_lockup_q_$chain]
         [$latch findITerm Q] connect $latch_net
-        $in_pin connect $latch_net
+
+        # Scan entry select
+        # The RTL wires scan_in straight to tile 0, so outside shift the tile
+        # keeps that input, and the top's chain reaches it only under scan
+        # enable.
+        set select [new_cell $scan_entry_select scan_entry_$chain \
+            [expr {[$pin_box xMin] - round($lockup_offset * $dbu)}] [$pin_box yMin]]
+        [$select findITerm A1] connect $latch_net
+        [$select findITerm A2] connect $local_enable
+        [$select findITerm B1] connect $first_net
+        [$select findITerm B2] connect $local_enable_n
+        set select_net [odb::dbNet_create $block scan_entry_out_$chain]
+        [$select findITerm Y] connect $select_net
+        $in_pin connect $select_net
 
         # East bay, from tile 7's chain pin, which leaves through the tile's
         # own lockup latch

@@ -2,6 +2,10 @@
 include = "signoff/mseg.limits.toml"
 design = "designs/mseg.json"
 
+# The top holds about 170,000 cells with its tiles, so every tool gets twice
+# its time.
+patience = 2
+
 [files]
 synth = "build/mseg/1_synth.v"
 def = "build/mseg/6_final.def"
@@ -33,6 +37,7 @@ name = "mseg_tile"
 lef = "build/mseg_tile/mseg_tile.lef"
 gds = "build/mseg_tile/6_final.gds"
 lib = { slow = "build/mseg_tile/mseg_tile_SS.lib", typical = "build/mseg_tile/mseg_tile_TT.lib", fast = "build/mseg_tile/mseg_tile_FF.lib" }
+report = "build/signoff_runs/tile_full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -69,3 +74,8 @@ output_ns = [0.0, 0.40]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each west-bay chain segment enters tile 0 through a negative-level lockup latch, so shift into the tile holds whatever the skew between the top's flops and the tile's"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[119]", "in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]"]
+reason = "bits 123:119 of a configuration packet are zero and ignored, and a point packet ignores bits 123:96, so no packet reads them"
