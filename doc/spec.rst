@@ -914,3 +914,12 @@ takes nine cycles a point, which leaves the scoring passes unchanged. Four lanes
 many cycles a point as three (finding R8). The top is larger than planned mainly because of the
 sequencer's storage (two banks of eight hypotheses, the records and the refit sums, about 5,100
 flops), the SVD unit (about 10,500 cells) and the triad solver (about 6,900).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9333ae4, the last change to ``rtl/`` (``REFIT_LANES`` set to 1). At
+that point the testbench's runs cover 99.9% of the top's lines and 99.5% of its branches, and
+100% of the tile's, with no exclusion, and the mutation bars pass at both levels (runs: coverage,
+tile mutants). From here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.

@@ -41,9 +41,9 @@ step() {
 
 # Function of both levels on the RTL
 step tile_function signoff run signoff/mseg_tile.toml -j "$threads" \
-    --only lock,design,bench,mutants --out "$logs/tile_function"
+    --only lock,design,bench,coverage,mutants --out "$logs/tile_function"
 step top_function signoff run signoff/mseg.toml -j "$threads" \
-    --only lock,design,bench,mutants --out "$logs/top_function"
+    --only lock,design,bench,coverage,mutants --out "$logs/top_function"
 step sampler python3 tests/sampler_starvation.py
 
 # Tile through placement and scan stitching, from an empty build folder
