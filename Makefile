@@ -8,7 +8,7 @@ export THREADS
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
+.PHONY: signoff FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
 
 # Sources of each level
 mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
@@ -145,3 +145,15 @@ sizes-top: build/lanes/1/1_synth.v build/lanes/2/1_synth.v build/lanes/3/1_synth
 
 # Own checks that the sign-off command does not make
 include flow/checks.mk
+
+# Whole sign-off: both levels from their RTL to GDS, the sign-off command on
+# each (tile first, since the top's run needs the tile's), and the own checks
+signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
+	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) --out build/signoff_runs/top_full
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

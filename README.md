@@ -8,52 +8,59 @@ eight hypotheses against one point pair a cycle. The top level `mseg` holds the 
 the sampler, the triad solver, the refit accumulator and SVD unit, four SRAM macros and the
 tiles. It is built in ASAP7 at 1.0 GHz.
 
-![placed top level](runs/mseg_placed.png)
+![routed top level](runs/mseg_layout.png)
 
-The picture shows the placed top: the point and label macros and the west bay on the left, the
-eight tiles in one row, and the east bay on the right (`make picture-top`). The routed tile is
-in [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
+The picture shows the routed top: the point and label macros and the west bay on the left, the
+eight tiles in one row, and the east bay on the right (`make picture-top-routed`). The routed
+tile is in [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
 
 ## Status
 
-The tile is routed to GDS and its whole sign-off run gives **SIGNOFF PASS**. The top level is
-placed on its floorplan within its timing target; its clock tree, routing, GDS and sign-off are
-not done yet, so **the block as a whole is not signed off**. The RTL is not frozen.
+**The block is not signed off.** The tile `mseg_tile` is routed to GDS, and its whole sign-off
+run gives SIGNOFF PASS (27 checks). The top `mseg` is routed to GDS with the tile merged in, and
+its whole sign-off run passes 28 checks and fails one: the static drop at the label macro is
+2.95% against the top's 2.0% share. The model-to-flat comparison of the project's own checks
+misses by 4.8 ps. Both misses stand in `signoff/pending` with their figures and causes. The RTL
+is frozen at commit 9333ae4. The figures below come from the layouts of commit 68d3fda (top) and
+4ca23be (tile).
 
 ## Targets and measured results
 
-Figures name the run record in `runs/` that gave them, and the commit of the layout.
+Each figure names the run record in `runs/` that gave it.
 
 | target | limit | tile (`mseg_tile`) | top (`mseg`) |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps, sign-off (mseg_tile_signoff_1, 13fddb5) | +45.6 ps placed, ideal clocks (mseg_place_1, 44633fc) |
-| hold at FF | slack >= 0 | +2.7 ps, sign-off (mseg_tile_signoff_1) | not routed |
-| shift mode, 100 MHz | slack >= 0 | +4,176.7 ps, sign-off | +249.9 ps placed |
-| clock insertion / skew | tile 350 / 80 ps; top 595 / 100 ps | 168.0 / 21.4 ps at SS (mseg_tile_route_1) | no tree yet |
-| tile clock pins at the top | within 10 ps | - | no tree yet |
-| tile latency | fixed, at most 10 cycles | 8 cycles by design; own check not run yet | - |
-| SLVT share | at most 28% of cells | 4.8% (mseg_tile_route_1) | 6.6% placed (mseg_place_1) |
-| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_tile_signoff_1) | not run |
-| tile outline | 58% start, 1.6:1 | 58.7%, 40.608 x 64.800 um (mseg_tile_place_1) | - |
-| top outline | about 5:1, channels <= 10 um | - | 885.6 x 177.1 um, 5.2 um channels (mseg_place_1) |
-| scoring pass, 2,048 points | at most 2,200 cycles | 2,156 cycles, workload run | same bench |
-| cells (estimate; locked ceiling) | tile 22,000 (44,000); top 16,000 (32,000) | 9,191 synthesized | 39,207 synthesized (mseg_sizes); sign-off allows 48,000 |
-| model-to-flat slack | within 10 ps | not measured yet | not measured yet |
-| scan chains | 4, balanced within 10% | 518 to 519 flops, shift simulation passes | not stitched |
+| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (mseg_tile_signoff_2) | +42.3 ps (mseg_signoff_2) |
+| hold at FF | slack >= 0 | +2.7 ps (mseg_tile_signoff_2) | +9.3 ps (mseg_signoff_2) |
+| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,176.7 ps | +439.7 ps |
+| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included | 168.0 / 21.4 ps (mseg_tile_route_1) | 386.1 / 61.4 ps (mseg_route_1) |
+| tile clock pins at the top | within 10 ps | - | 6.0 ps at SS (mseg_route_1) |
+| tile latency | fixed, at most 10 cycles | 8 cycles, every beat kind, RTL and routed netlist (check_latency) | - |
+| SLVT share | at most 28% of cells | 4.8% (check_vt_share) | 5.1% (mseg_route_1) |
+| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_tile_signoff_2) | **2.95% VDD, 2.55% VSS, open** (mseg_signoff_2) |
+| tile outline | 58% start, 1.6:1 | 58.7% at floorplan, 40.608 x 64.800 um (mseg_tile_place_1) | - |
+| top outline | about 5:1, channels at most 10 um | - | 885.6 x 177.1 um, 5.2 um channels (mseg_place_1) |
+| scoring pass, 2,048 points | at most 2,200 cycles, at least 2,048 points | 2,156 cycles, 2,048 points (workload run) | same |
+| model against flat slack | within 10 ps | **setup 14.8 ps, hold 9.8 ps, open** (model_to_flat) | same paths |
+| flat timing across tile boundaries | slack >= 0, abutment hold | - | setup +33.2 ps, abutment hold +141.7 ps (flat_timing) |
+| scan chains | 4, balanced within 10% | 518 to 519 flops, shift passes at SS and FF | 7,062 to 7,072 flops (0.14%) |
+| four-state, no control output unknown after reset | none | pass (sim_four_state) | pass |
+| cells (estimate; locked figure) | tile 22,000 (44,000); top 16,000 (32,000) | 9,191 synthesized | 39,207 synthesized (mseg_sizes), within sign-off's 1.5x allowance |
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full-size RTL of every unit, the
-self-checking testbench (ten runs, bit-exact against the model, passing at both levels), mutants
-at both levels (with the single-tile bench at the tile), coverage over 99% of lines and branches,
-the placed floorplans of both levels, the tile's clock tree, routing, GDS, hand-off views and
-whole sign-off.
+self-checking testbench (ten runs, bit-exact against the model), mutants and coverage at both
+levels, both levels placed, routed and streamed to GDS, the tile's hand-off views, the tile's
+sign-off, and the project's own checks (scan shift, latency, insertion and skew at both levels,
+SLVT share, utilization, flat timing, four-state simulation, pin alignment).
 
-Open: the top level's scan stitch, clock tree, routing, GDS and sign-off; the flat timing
-across the hierarchy and the model-to-flat comparison; the tile latency and four-state
-simulation scripts; RTL freeze. At a release only the tile's own bench counts for its mutants,
-and it catches 23 of 30 (runs/mseg_tile_mutants.rst). Items that fail stand in
-`signoff/pending` with their figures.
+Open, each in `signoff/pending`: the top's static drop at the label macro (2.95%, limit 2.0%),
+and the model-to-flat gap (14.8 ps, limit 10 ps). `make signoff` has not yet been run as one
+command from a clean checkout; its parts were each run (`make signoff-tile`, the top's whole
+sign-off and `make own-checks` targets). At a release only the tile's own bench counts for its
+mutants, and it catches 23 of 30 (runs/mseg_tile_mutants.rst). The margins are thin: the tile's
+worst setup and hold slacks are +4.3 and +2.7 ps, both on west inputs.
 
 ## Building
 
@@ -65,6 +72,8 @@ Everything is rebuilt from committed files into `build/`.
 | `make place-tile`, `make gds-tile`, `make views-tile` | the tile through placement, to GDS, and its LEF and Liberty at SS, TT and FF |
 | `make signoff-tile` | the tile's whole sign-off and its own checks (clock, pins, scan shift) |
 | `make place-top`, `make timing-top`, `make check-top` | the top through placement, its timing and its floorplan check |
+| `make gds-top`, `make signoff-top` | the top to GDS with the tile merged in, and its whole sign-off |
+| `make own-checks`, `make signoff` | the own checks; both sign-offs and the own checks in one command |
 | `make sizes-top` | the top's cell count at each refit lane count |
 
 The test command of the project is `bash scripts/ci.sh`; `.ci/run` installs what it needs and
