@@ -87,7 +87,7 @@ First pass and fixes
 
 The first pass (commit d84468e) stitched the chains by place alone, hung each SRAM directly on a
 register's leaf net and kept the M5 straps at 5.4 um. Its whole sign-off is in
-``runs/mseg_signoff_1.rst``. Three things changed:
+``runs/mseg_signoff_2.rst`` (first pass column). Three things changed:
 
 * Hold repair padded 10,936 ends, almost all scan inputs. A chain in 2 um columns steps between
   leaves of the tree every few flops, often between a gated and a free branch. The tree stage

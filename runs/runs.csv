@@ -13,3 +13,9 @@ final,mseg_tile,func,0.5,0.0,4.7,0,0,1741,13fddb5
 final,mseg_tile,shift,4150.6,0.0,4.7,0,0,1741,13fddb5
 signoff,mseg_tile,func,4.3,0.0,2.7,,0,1723.9,13fddb5
 signoff,mseg_tile,shift,4176.7,0.0,2.7,,0,1723.9,13fddb5
+cts,mseg,func,-23.9,,11.3,,,,68d3fda
+global_route,mseg,func,21.4,,12.9,0,,,68d3fda
+final,mseg,func,35.9,0.0,9.4,0,0,39466,68d3fda
+final,mseg,shift,435.0,0.0,9.4,0,0,39466,68d3fda
+signoff,mseg,func,42.3,0.0,9.3,,0,8296.9,68d3fda
+signoff,mseg,shift,439.7,0.0,9.3,,0,8296.9,68d3fda
