@@ -141,11 +141,13 @@ set scan_entry_inverter INVx2_ASAP7_75t_R
 # M7 straps are the supply pins. The M6 straps leave a gap over the macros at
 # mid-height for the stream input.
 set rail_layers {M1 M2}
-# The M5 straps also carry each SRAM's current from the M6 straps on either
-# side of the stream's gap. At a pitch of 5.4 um the label macro, 8.4 um wide
-# and in the middle of that gap, dropped 3.5% on its two pairs of straps.
+# The label macro sits in the middle of the stream's M6 gap, so its current
+# comes down the two M6 straps on either side of the gap and then along M5.
+# With M7 every 21.6 um and M5 every 5.4 um it dropped 3.5%, and still 2.95%
+# with M5 every 1.8 um, most of it on the M6 run from the nearest M7 strap.
+# M7 every 10.8 um puts a strap pair beside the macro.
 set lift_strap {M5 0.12 0.072 1.8}
-set mesh_straps {M6 0.288 0.096 10.8 M7 0.544 0.544 21.6}
+set mesh_straps {M6 0.288 0.096 10.8 M7 0.544 0.544 10.8}
 set strap_layer M7
 set mesh_cut_pitch 0.078
 
