@@ -41,10 +41,11 @@ pass leaves ir.
 Drop and the tiles' current
 ---------------------------
 
-The power check gives 51.4 mW to the macros: 20 mW for the four SRAMs by the specification's
-figures, and 31.4 mW for the eight tiles, about 3.9 mW each, from the tile's own run at the top's
-workload. So the drop analysis loads every tile (finding R14). The worst drop is not at a tile but
-at the label macro, which sits in the M6 gap kept over the macros for the stream pins: its 2 mW
+The power check gives 51.4 mW to the macros: 20.1 mW for the eight tiles, 2.513 mW each from
+the tile's own run, and 31.3 mW for the four SRAMs (8.83 mW for each point macro and 4.82 mW for
+the label macro, the specification's 6 and 2 mW added to what their Liberty gives). The drop
+analysis loads every tile with that current (finding R14). The worst drop is not at a tile but
+at the label macro, which sits in the M6 gap kept over the macros for the stream pins: its 4.8 mW
 comes down the M6 straps on either side of the gap and along M5. Tightening the M5 straps from
 5.4 to 1.8 um brought the drop from 3.50% to 2.95%. Most of what is left lies on the M6 run from
 the nearest M7 strap, 21.6 um apart, so M7 straps every 10.8 um are the next step. That needs the

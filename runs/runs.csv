@@ -17,5 +17,13 @@ cts,mseg,func,-23.9,,11.3,,,,68d3fda
 global_route,mseg,func,21.4,,12.9,0,,,68d3fda
 final,mseg,func,35.9,0.0,9.4,0,0,39466,68d3fda
 final,mseg,shift,435.0,0.0,9.4,0,0,39466,68d3fda
-signoff,mseg,func,42.3,0.0,9.3,,0,8296.9,68d3fda
-signoff,mseg,shift,439.7,0.0,9.3,,0,8296.9,68d3fda
+signoff,mseg,func,42.3,0.0,9.3,,0,7567.4,68d3fda
+signoff,mseg,shift,439.7,0.0,9.3,,0,7567.4,68d3fda
+cts,mseg,func,-13.8,-24.2,10.1,,,39439,6ba68e2
+cts,mseg,shift,181.8,0.0,10.1,,,39439,6ba68e2
+global_route,mseg,func,35.0,0.0,16.0,0,,39526,6ba68e2
+global_route,mseg,shift,326.2,0.0,16.0,0,,39526,6ba68e2
+final,mseg,func,43.4,0.0,5.4,0,0,39526,6ba68e2
+final,mseg,shift,474.1,0.0,5.4,0,0,39526,6ba68e2
+signoff,mseg,func,44.0,0.0,5.7,,0,7626.9,6ba68e2
+signoff,mseg,shift,484.4,0.0,5.7,,0,7626.9,6ba68e2
