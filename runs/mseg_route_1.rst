@@ -133,8 +133,14 @@ one flow between two close starts.
 What was not checked
 --------------------
 
-* The clock figures above rest on the tiles' views. The flat clock and timing scripts were not
-  run on this layout.
+* The clock figures above rest on the tiles' views. ``make flat-timing check-clock-top`` on the
+  final layout, with the tiles' own netlist and parasitics, agrees: 390.5 ps of insertion and
+  62.2 ps of skew at SS over 28,302 registers (34.6 ps at FF), and the tile pins within 2.3 ps.
+* ``make flat-timing`` fails one item, hold at FF from ``scan_in[3]`` into
+  ``u_tile0/west_scan_in[3]`` (-66.6 ps), the only port path into a tile. The script reads the
+  constraints without ``::clock_tree_built``, so the port's delay counts from the ideal edge
+  instead of the tree's mean arrival (203 ps at FF). Read after the tree, as sign-off reads it,
+  the same path meets hold by 136.6 ps.
 * The tile pins' spread after routing (2.2 ps, 6.0 ps in the second pass) is within the 10 ps
   limit, but the trunk's wires keep no layer or rule of their own: the router writes their
   double-width rule as taper.

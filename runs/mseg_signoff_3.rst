@@ -82,9 +82,9 @@ What was left out
 
 * The drc deck ran on 321 of the die's 1,602 windows, as it does for a die of this size.
 * Timing reads the tiles through their Liberty views, and the SRAMs through typical views only,
-  so every path into or out of them is an estimate. Flat timing across the tiles and the
-  model-to-flat comparison are the project's own scripts and were not run on this layout.
-* The top's scan shift simulation and the flat clock check were not run on this layout.
+  so every path into or out of them is an estimate. Flat timing and the flat clock check on this
+  layout are in ``runs/mseg_route_1.rst``. The model-to-flat comparison was not run on it.
+* The top's scan shift simulation was not run on this layout.
 * The worst hold end at FF (+5.7 ps) is the write data of a point macro
   (``u_point_store.point0_wd[8]`` to ``u_point_mem0.u_ram/wd_in[8]``), which rests on the SRAM's
   typical view with its 10% derate. The flow repairs hold to 8 ps, so extraction took about 2 ps.
