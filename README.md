@@ -16,13 +16,12 @@ tile is in [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
 
 ## Status
 
-**The block is not signed off.** The tile `mseg_tile` is routed to GDS, and its whole sign-off
-run gives SIGNOFF PASS (27 checks). The top `mseg` is routed to GDS with the tile merged in, and
-its whole sign-off run passes 28 checks and fails one: the static drop at the label macro is
-2.95% against the top's 2.0% share. The model-to-flat comparison of the project's own checks
-misses by 4.8 ps. Both misses stand in `signoff/pending` with their figures and causes. The RTL
-is frozen at commit 9333ae4. The figures below come from the layouts of commit 68d3fda (top) and
-4ca23be (tile).
+**The block is not signed off.** Both levels pass the sign-off command: the tile `mseg_tile`
+(SIGNOFF PASS, 27 checks, runs/mseg_tile_signoff_2.rst) and the top `mseg` with the tiles merged in
+(SIGNOFF PASS, 30 checks, runs/mseg_signoff_3.rst, layout of commit 6ba68e2). One of the project's
+own checks still misses: model-to-flat setup (14.8 ps, limit 10 ps), listed in `signoff/pending`.
+The flat timing script reads one scan-input hold path from the ideal clock edge and needs a fix
+(runs/mseg_signoff_3.rst). The RTL is frozen at commit 9333ae4.
 
 ## Targets and measured results
 
@@ -30,14 +29,14 @@ Each figure names the run record in `runs/` that gave it.
 
 | target | limit | tile (`mseg_tile`) | top (`mseg`) |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (mseg_tile_signoff_2) | +42.3 ps (mseg_signoff_2) |
-| hold at FF | slack >= 0 | +2.7 ps (mseg_tile_signoff_2) | +9.3 ps (mseg_signoff_2) |
-| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,176.7 ps | +439.7 ps |
-| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included | 168.0 / 21.4 ps (mseg_tile_route_1) | 386.1 / 61.4 ps (mseg_route_1) |
-| tile clock pins at the top | within 10 ps | - | 6.0 ps at SS (mseg_route_1) |
+| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (mseg_tile_signoff_2) | +44.0 ps (mseg_signoff_3) |
+| hold at FF | slack >= 0 | +2.7 ps (mseg_tile_signoff_2) | +5.7 ps (mseg_signoff_3) |
+| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,176.7 ps | +484.4 ps |
+| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included | 168.0 / 21.4 ps (mseg_tile_route_1) | 390.5 / 62.2 ps (check_clock_top, 6ba68e2) |
+| tile clock pins at the top | within 10 ps | - | 2.3 ps at SS (check_clock_top, 6ba68e2) |
 | tile latency | fixed, at most 10 cycles | 8 cycles, every beat kind, RTL and routed netlist (check_latency) | - |
-| SLVT share | at most 28% of cells | 4.8% (check_vt_share) | 5.1% (mseg_route_1) |
-| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_tile_signoff_2) | **2.95% VDD, 2.55% VSS, open** (mseg_signoff_2) |
+| SLVT share | at most 28% of cells | 4.8% (check_vt_share) | 14.6% (check_vt_share, 6ba68e2) |
+| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_tile_signoff_2) | 1.64% VDD, 1.10% VSS (mseg_signoff_3) |
 | tile outline | 58% start, 1.6:1 | 58.7% at floorplan, 40.608 x 64.800 um (mseg_tile_place_1) | - |
 | top outline | about 5:1, channels at most 10 um | - | 885.6 x 177.1 um, 5.2 um channels (mseg_place_1) |
 | scoring pass, 2,048 points | at most 2,200 cycles, at least 2,048 points | 2,156 cycles, 2,048 points (workload run) | same |
@@ -55,12 +54,11 @@ levels, both levels placed, routed and streamed to GDS, the tile's hand-off view
 sign-off, and the project's own checks (scan shift, latency, insertion and skew at both levels,
 SLVT share, utilization, flat timing, four-state simulation, pin alignment).
 
-Open, each in `signoff/pending`: the top's static drop at the label macro (2.95%, limit 2.0%),
-and the model-to-flat gap (14.8 ps, limit 10 ps). `make signoff` has not yet been run as one
-command from a clean checkout; its parts were each run (`make signoff-tile`, the top's whole
-sign-off and `make own-checks` targets). At a release only the tile's own bench counts for its
-mutants, and it catches 23 of 30 (runs/mseg_tile_mutants.rst). The margins are thin: the tile's
-worst setup and hold slacks are +4.3 and +2.7 ps, both on west inputs.
+Open: the model-to-flat gap (14.8 ps, limit 10 ps), in `signoff/pending`; the flat timing
+script's reading of one scan-input hold path before the tree. `make signoff` has not yet been
+run as one command from a clean checkout; its parts were each run. At a release only the tile's
+own bench counts for its mutants, and it catches 23 of 30 (runs/mseg_tile_mutants.rst). Margins
+are thin: tile +4.3/+2.7 ps, top hold +5.7 ps.
 
 ## Building
 
