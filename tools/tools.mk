@@ -1,15 +1,18 @@
 # Tools of each step and their options; the Makefile includes this file
 
-THREADS ?= 4
+# Synthesis and layout results depend on the thread count, so it is fixed for
+# them; THREADS sets the checks' and sign-off's jobs alone.
+BUILD_THREADS := 8
+THREADS ?= 8
 
 # Synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-synth_run = $(SYNTH) $(SYNTH_SCRIPT)
+synth_run = THREADS=$(BUILD_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 
 # Place and route (takes OpenROAD's commands)
 PNR := laypnr
-PNR_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
+PNR_FLAGS := -exit -no_init -no_splash -threads $(BUILD_THREADS)
 pnr_run = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1
 
 # Simulation
