@@ -21,8 +21,9 @@ mseg_MACRO_VIEWS = $(mseg_tile_views)
 layout_inputs = flow/common.tcl flow/platform.tcl flow/$*.tcl $(wildcard constraints/$*/*.sdc)
 
 # A stage runs when its stamp changes, and its stamp changes only with the
-# content of its inputs (flow/stamp.sh).
-stamp = flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(filter-out FORCE,$^)
+# content of its inputs, the tools' versions and the fixed thread count
+# (flow/stamp.sh).
+stamp = flow/stamp.sh $@ "$(TOOL_VERSIONS) threads $(BUILD_THREADS)" $(filter-out FORCE,$^)
 
 # Runs one layout stage of a level from the repository's root.
 layout_stage = mkdir -p build/$*/logs && LEVEL=$* $(call pnr_run,flow/$(1).tcl,build/$*/logs/$(1).log) \
@@ -82,7 +83,7 @@ mseg_tile_VIEW_STAGE ?= 6_final
 view_corners := SS TT FF
 mseg_tile_views := build/mseg_tile/mseg_tile.lef $(foreach corner,$(view_corners),build/mseg_tile/mseg_tile_$(corner).lib)
 
-build/mseg_tile/views.sha: build/mseg_tile/$(mseg_tile_VIEW_STAGE).odb flow/views.tcl flow/common.tcl flow/platform.tcl \
+build/mseg_tile/views.sha: build/mseg_tile/$(mseg_tile_VIEW_STAGE).odb flow/views.tcl flow/splice_view.py flow/common.tcl flow/platform.tcl \
     flow/mseg_tile.tcl $(wildcard constraints/mseg_tile/*.sdc) FORCE
 	@$(stamp)
 

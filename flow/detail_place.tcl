@@ -8,6 +8,24 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 detailed_placement
+
+# Once legal, a long-wire stage's flops stay where their box put them. Repair
+# moves cells along late paths, and a stage slid toward its far end lengthens
+# the wire before it: one flop of forward_2 went 27 um east of its box so.
+if {[info exists pipe_stages]} {
+    set block [ord::get_db_block]
+    set stage_units [concat {*}[lmap {name stage} $pipe_stages { lindex $stage 2 }]]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(u_\w+)\.} [$inst getName] -> unit] && $unit in $stage_units} {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+    if {!$held} { error "no long-wire stage cells found to hold" }
+    puts "long-wire stages: $held cells held in place"
+}
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
