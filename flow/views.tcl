@@ -11,9 +11,9 @@ read_stage $stage $corner
 
 # Constraints for the model
 # The copy leaves out the drivers, derates and case analysis of the level's
-# own SDC. A driver on clk would go into every arc of the model, and the
-# parent derates these arcs itself. Without case analysis one view holds the
-# arcs of both modes.
+# own SDC. A driver on clk would go into every arc of the model. Without case
+# analysis one view holds the arcs of both modes. The derates come back for
+# the setup and hold arcs alone (below).
 proc inline_sdc {file} {
     set text ""
     foreach line [split [read [open $file]] \n] {
@@ -30,18 +30,20 @@ set view_sdc $build/views/$corner.sdc
 file mkdir $build/views
 set source_text [string map [list "\\\n" " "] [inline_sdc constraints/$level/[lindex $modes 0].sdc]]
 set dropped {set_driving_cell 0 set_timing_derate 0 set_case_analysis 0}
+set derates {}
 set copy [open $view_sdc w]
 foreach line [split $source_text \n] {
     set command [lindex [regexp -inline {^\s*(\w+)} $line] 1]
     if {[dict exists $dropped $command]} {
         dict incr dropped $command
+        if {$command eq "set_timing_derate"} { lappend derates $line }
         continue
     }
     puts $copy $line
 }
 close $copy
-if {[dict get $dropped set_driving_cell] == 0} {
-    error "no set_driving_cell line found in the $level constraints, so the copy can't be trusted"
+if {[dict get $dropped set_driving_cell] == 0 || [dict get $dropped set_timing_derate] == 0} {
+    error "no set_driving_cell or set_timing_derate line found in the $level constraints, so the copy can't be trusted"
 }
 
 read_sdc $view_sdc
@@ -65,7 +67,19 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $build/${design_top}_$corner.lib
+# Two models of the corner, spliced into one view. The delay arcs come
+# without derates, since the parent derates them as its own cells, which is
+# how flat timing treats the level's cells. The setup and hold arcs come with
+# the level's own derates, late on the data inside and early on the capture
+# tree for setup, the reverse for hold, as flat timing takes them; a single
+# derate on a check arc at the parent can't do that, as it scales the data
+# and the tree's credit alike.
+set delay_view $build/views/${corner}_delays.lib
+set check_view $build/views/${corner}_checks.lib
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $delay_view
+foreach line $derates { eval $line }
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $check_view
+exec python3 flow/splice_view.py $delay_view $check_view $build/${design_top}_$corner.lib
 
 if {$corner ne "SS"} { exit }
 

@@ -17,13 +17,10 @@ set sram_cells [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# The tile's views are written without derates. Its setup and hold arcs hold
-# the tile's own clock tree, which flat timing derates by 5% as it does ours,
-# so the arcs grow by 5% here, setup and hold alike. The clock-to-output arcs
-# already take the cell derates above.
-set tile_cells [get_lib_cells */mseg_tile]
-set_timing_derate -early 1.05 -cell_check $tile_cells
-set_timing_derate -late 1.05 -cell_check $tile_cells
+# The tile's views carry the tile's own derates in their setup and hold arcs
+# (late data and early capture tree for setup, the reverse for hold), so those
+# arcs take none here. Their delay arcs come without derates and take the cell
+# derates above, as the tile's cells do in flat timing.
 
 # Mode
 # Scan enable selects the mode and never switches inside a timed cycle: held
