@@ -67,6 +67,9 @@ proc load_flat {mode corner} {
     read_verilog $out/top.v
     read_verilog $tile_build/6_final.v
     link_design mseg
+    # The port budgets follow the tree (the constraints ask for
+    # ::clock_tree_built), as in the flow's stages behind it.
+    set ::clock_tree_built $tree_built
     read_sdc constraints/mseg/$mode.sdc
     read_spef $out/top.spef
     foreach tile $tiles { read_spef -path $tile $tile_build/6_final.spef }
@@ -103,6 +106,9 @@ foreach {mode corner min_max} $checks {
     }
 
     set items [boundary_items $tiles]
+    set note [open $out/ports_${mode}_$corner.txt w]
+    puts $note [port_reference]
+    close $note
     set report [open $out/${mode}_$corner.txt w]
     set groups {}
     dict for {key loads} $items {

@@ -21,6 +21,26 @@ set stage [string trim [read [open $flat/top_stage.txt]]]
 set tree_built [expr {[string index $stage 0] >= 4}]
 puts "model_to_flat: top $stage with the flat run's netlist and parasitics ($flat), views $views/mseg_tile_{SS,FF}.lib"
 
+# The shift of the worst path's port budget at an item: that of the input
+# where it starts at one, plus that of the output where it ends at one.
+proc port_ends {loads min_max input_shift output_shift} {
+    set worst ""
+    set worst_load ""
+    foreach load $loads {
+        set slack [get_property $load slack_$min_max]
+        if {$slack eq "" || $slack > 1e20} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_load $load }
+    }
+    if {$worst_load eq ""} { return 0 }
+    set path [lindex [find_timing_paths -through $worst_load -path_delay $min_max] 0]
+    if {$path eq ""} { set path [lindex [find_timing_paths -to $worst_load -path_delay $min_max] 0] }
+    if {$path eq ""} { error "model_to_flat: no path to [get_full_name $worst_load]" }
+    set move 0
+    if {[[get_property $path startpoint] is_top_level_port]} { set move [expr {$move + $input_shift}] }
+    if {[[get_property $path endpoint] is_top_level_port]} { set move [expr {$move - $output_shift}] }
+    return $move
+}
+
 set failures 0
 foreach {mode corner min_max} $checks {
     set check [expr {$min_max eq "max" ? "setup" : "hold"}]
@@ -47,6 +67,9 @@ foreach {mode corner min_max} $checks {
     read_liberty $views/mseg_tile_$corner.lib
     read_verilog $flat/top.v
     link_design mseg
+    # The port budgets follow the tree (the constraints ask for
+    # ::clock_tree_built), as in the flow's stages behind it.
+    set ::clock_tree_built $tree_built
     read_sdc constraints/mseg/$mode.sdc
     read_spef $flat/top.spef
     if {$tree_built} {
@@ -55,7 +78,28 @@ foreach {mode corner min_max} $checks {
         clock_tiles_at_pins $tiles
     }
 
+    # The port budgets: the flat run counts the tiles' registers into the
+    # mean clock arrival that sets their reference, the views hide them. A
+    # path that starts or ends at a port is compared with the model's slack
+    # moved by the difference of the two references, so that the gap is the
+    # views' own.
+    set ports_file $flat/ports_${mode}_$corner.txt
+    if {![file exists $ports_file]} {
+        puts "model_to_flat: no $ports_file"
+        exit 1
+    }
+    set flat_ports [string trim [read [open $ports_file]]]
+    set model_ports [port_reference]
+    set side [expr {$min_max eq "max" ? 1 : 0}]
+    set input_shift [expr {[lindex [dict get $flat_ports input] $side] - [lindex [dict get $model_ports input] $side]}]
+    set output_shift [expr {[lindex [dict get $flat_ports output] $side] - [lindex [dict get $model_ports output] $side]}]
+    # Setup slack falls as the input's arrival moves later and rises with the
+    # output's required time; hold slack the other way.
+    set sign [expr {$min_max eq "max" ? -1 : 1}]
+    set port_moves 0
+
     set report [open $flat/model_${mode}_$corner.txt w]
+    puts $report [format "port references, flat less model: input %+.1f ps, output %+.1f ps" $input_shift $output_shift]
     set worst_gap -1
     set worst_item ""
     set over 0
@@ -78,8 +122,15 @@ foreach {mode corner min_max} $checks {
             lappend model_only [format "%s model %.1f flat %s" $key $slack $other]
             continue
         }
+        set move [expr {$sign * [port_ends [lrange $loads 0 end] $min_max $input_shift $output_shift]}]
+        set shown [format "%.1f" $slack]
+        if {$move != 0} {
+            incr port_moves
+            set slack [expr {$slack + $move}]
+            set shown [format "%.1f at the flat run's port reference (%+.1f)" $slack $move]
+        }
         set gap [expr {$slack - $other}]
-        puts $report [format "%s model %.1f flat %.1f gap %+.1f" $key $slack $other $gap]
+        puts $report [format "%s model %s flat %.1f gap %+.1f" $key $shown $other $gap]
         incr compared
         if {abs($gap) > $limit} { incr over }
         if {abs($gap) > $worst_gap} {
@@ -93,9 +144,9 @@ foreach {mode corner min_max} $checks {
 
     set ok [expr {$compared > 0 && !$over && ![llength $unmatched]}]
     if {!$ok} { incr failures }
-    puts [format "%-4s %-5s %-5s %-2s worst gap %5.1f ps at %s, %d pins compared, %d over %.0f ps, %d timed flat only, %d on the views only" \
+    puts [format "%-4s %-5s %-5s %-2s worst gap %5.1f ps at %s, %d pins compared, %d over %.0f ps, %d timed flat only, %d on the views only, %d at a port (references %+.1f in, %+.1f out)" \
         [expr {$ok ? "pass" : "FAIL"}] $mode $check $corner $worst_gap $worst_item $compared $over $limit \
-        [llength $unmatched] [llength $model_only]]
+        [llength $unmatched] [llength $model_only] $port_moves $input_shift $output_shift]
     foreach item [lrange $unmatched 0 4] { puts "     $item" }
     foreach item $model_only { puts $report $item }
     close $report

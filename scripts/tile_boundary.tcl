@@ -81,3 +81,21 @@ proc clock_tiles_at_pins {tiles} {
     create_clock -name clk -period $period [concat [get_ports clk] $roots]
     set_propagated_clock $roots
 }
+
+# Where the port budgets stand: the early and late arrival at an input port
+# and the early and late required time at an output port. The constraints set
+# every budget against one register's clock arrival, the one nearest the mean
+# arrival over the registers that the timer sees, so these two ports show the
+# reference of all of them. The flat netlist shows the tiles' registers too,
+# the views don't, so the two runs can take different references.
+proc port_reference {} {
+    set times {}
+    foreach {kind command port} {input report_arrival scan_in[0] output report_required scan_out[0]} {
+        with_output_to_variable text { $command [get_ports $port] }
+        if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+            error "port_reference: can't read the times at $port: $text"
+        }
+        lappend times $kind [list $early $late]
+    }
+    return $times
+}
