@@ -8,7 +8,7 @@ export THREADS
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: signoff FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
+.PHONY: signoff handoff FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
 
 # Sources of each level
 mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
@@ -151,6 +151,10 @@ include flow/checks.mk
 # each (tile first, since the top's run needs the tile's), and the own checks
 signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
 	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) --out build/signoff_runs/top_full
+
+# Hand-off views of both levels (doc/integration.rst)
+handoff: views-tile build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef \
+    build/mseg/6_final_func.sdc build/mseg/6_final_shift.sdc
 
 signoff:
 	status=0; \

@@ -59,8 +59,10 @@ Findings on the plan
      - The model's hold arcs hold the tile's capture tree underated while flat timing derates
        it by 5%, so the top reads 12 to 18 ps more hold slack than flat.
      - serious
-     - Tile views are written one corner a session, with no derate and no clk driving cell.
-       The top SDC derates the tiles' check arcs by 5% with a written reason.
+     - Tile views are written one corner a session, with no clk driving cell. A 5% derate of
+       the check arcs at the top also grew the capture tree's credit (14.8 ps of setup, model
+       against flat), so each view now takes its setup and hold arcs from a model with the
+       tile's own derates and its delay arcs from one without, and the top derates no check arc.
      - model-to-flat script on the first tile hand-off
    * - R7
      - The label path to the output is about 800 um, so about six beats are in flight when

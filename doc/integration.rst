@@ -14,28 +14,34 @@ Hand-off views
 The views are built by ``make`` into ``build/LEVEL/``, where LEVEL is ``mseg_tile`` or ``mseg``.
 The constraints are kept in the repository, one file for each mode.
 
-=========================  =======  ===================  ==========================================
-view                       level    make target          file
-=========================  =======  ===================  ==========================================
-netlist after synthesis    tile     ``synth-tile``       ``build/mseg_tile/1_synth.v``
-placed layout              tile     ``place-tile``       ``build/mseg_tile/3_2_detail_place.def``
-LEF                        tile     ``views-tile``       ``build/mseg_tile/mseg_tile.lef``
-Liberty, SS, TT and FF     tile     ``views-tile``       ``build/mseg_tile/mseg_tile_SS.lib`` and
-                                                         the same with ``TT`` and ``FF``
-constraints                tile     none                 ``constraints/mseg_tile/func.sdc``,
-                                                         ``constraints/mseg_tile/shift.sdc``
-constraints                top      none                 ``constraints/mseg/func.sdc``,
-                                                         ``constraints/mseg/shift.sdc``
-=========================  =======  ===================  ==========================================
+``make handoff`` builds them all from the RTL.
 
-The tile's LEF and Liberty are written from its placed database for now, one corner a session,
-without derates and without a driving cell on ``clk``. A parent that reads them must derate the
-tile's check arcs by 5% itself (specification, section Timing budgets). Both views are to be
-written again from the routed tile.
+==========================  =======  ===================  =========================================
+view                        level    make target          file
+==========================  =======  ===================  =========================================
+GDS                         tile     ``gds-tile``         ``build/mseg_tile/6_final.gds``
+LEF                         tile     ``views-tile``       ``build/mseg_tile/mseg_tile.lef``
+Liberty, SS, TT and FF      tile     ``views-tile``       ``build/mseg_tile/mseg_tile_SS.lib`` and
+                                                          the same with ``TT`` and ``FF``
+routed netlist              tile     ``views-tile``       ``build/mseg_tile/6_final.v``
+parasitics                  tile     ``views-tile``       ``build/mseg_tile/6_final.spef``
+constraints                 tile     none                 ``constraints/mseg_tile/func.sdc``,
+                                                          ``constraints/mseg_tile/shift.sdc``
+GDS, tile merged            top      ``gds-top``          ``build/mseg/6_final.gds``
+routed netlist              top      ``handoff``          ``build/mseg/6_final.v``
+parasitics                  top      ``handoff``          ``build/mseg/6_final.spef``
+constraints                 top      none                 ``constraints/mseg/func.sdc``,
+                                                          ``constraints/mseg/shift.sdc``
+constraints as written      both     ``handoff``          ``build/LEVEL/6_final_func.sdc`` and
+after routing                                             ``_shift.sdc``
+==========================  =======  ===================  =========================================
 
-Not built yet: the clock tree, routing and GDS of both levels, the routed netlists and SPEF, and
-every view of the top. The sign-off configuration expects the final layouts as
-``build/LEVEL/6_final.def`` and ``build/LEVEL/6_final.gds``.
+The tile's LEF and Liberty are written from its routed database, one corner a session, without a
+driving cell on ``clk``. Each Liberty view takes its setup and hold arcs from a model with the
+tile's own 5% derates and its delay arcs from a model without derates (specification, section
+Timing budgets). A parent that reads them derates the tile's delay arcs as its own cells and puts
+no derate on its check arcs, as the top's constraints do. The SRAM macros stay black boxes in the
+top's GDS, and the kit's views of them are not part of the hand-off.
 
 The constraints set the port delays against the mean clock arrival at the port registers through
 a helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which a tool that reads them
@@ -154,5 +160,6 @@ minimum of 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output lo
 Sign-off
 --------
 
-Sign-off of both levels is in progress. The README gives the status of each level and the
-figures measured so far.
+``make signoff`` runs the sign-off command on the tile and then on the top, and the checks of our
+own that it leaves to us. The README gives the status of each level and the figures with the
+commit and run that made them.

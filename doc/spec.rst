@@ -860,9 +860,12 @@ path about 800 um each way between the label macro and the output formatter. Bot
 register at least every 250 um, in the strips above and below the array (``mseg_pipe`` stages).
 No multicycle path is planned.
 
-Timing views. The tile's Liberty views are written one corner a session, without derates and
-without a driving cell on ``clk``. The top's constraints derate the tiles' check arcs by 5% as
-they do the top's own cells, because the views leave variation out (finding R6).
+Timing views. The tile's Liberty views are written one corner a session, without a driving
+cell on ``clk``. Each view joins two models of the routed tile (finding R6). Its setup and hold
+arcs come from a model with the tile's own 5% derates, late on the data inside and early on the
+capture tree for setup, the reverse for hold, as flat timing derates them. Its delay arcs
+(clock to output, feed-throughs) come from a model without derates, and the top derates them as
+its own cells. The top's constraints put no derate on the tiles' check arcs.
 
 Floorplan
 ---------

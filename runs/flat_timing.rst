@@ -102,3 +102,26 @@ A copy of the tile's parasitics cut to its first 100 nets exited 1 on every mode
 
 A parasitics file cut in the middle of a net stops the tool with a read error, which also exits 1.
 The routed top was timed from its routed database, not yet from its final one after fill.
+
+Constraints behind the tree
+---------------------------
+
+The port budgets of the top's constraints follow the clock tree: with ``::clock_tree_built`` set
+they are taken against the register nearest the mean clock arrival, and without it against the
+clock's edge. The script read the constraints without it, so on the final top (commit 6ba68e2)
+the scan inputs had their budget of before the tree, and hold failed::
+
+    FAIL func  hold  FF top>u_tile0       -66.6 ps at u_tile0/west_scan_in[3]
+
+The script now sets it from the stage. On the final top of commit d182286 (layout at 8 threads,
+tile views spliced as the model-to-flat record says), every item passes:
+
+=============================  ==========================================
+worst slack (ps)               final top
+=============================  ==========================================
+func setup, top to tile 0      27.8 at ``u_tile0/west_scan_in[2]``
+func setup, tile 7 to top      104.1
+abutment hold, FF              143.7
+func hold, top to tile 0       131.5
+func hold, tile 7 to top       42.7
+=============================  ==========================================

@@ -61,8 +61,46 @@ tile to tile and out, hold   -0.5 to 9.8            6.6 to 9.1
 
 The derated views time the setup arcs as flat does, to 0.3 ps, but their clock-to-output arcs
 read up to 18 ps early, so paths that leave a tile get worse. A view with the derated check arcs
-and the underated delay arcs (with the top's derates on those) is the next step; it was not tried
-in this session, and the miss stays listed with the first attempt's 14.8 ps.
+and the underated delay arcs (with the top's derates on those) was the next step.
+
+Third attempt: spliced views
+----------------------------
+
+Each corner's view is now spliced from two models written in one session of that corner
+(``flow/views.tcl``, ``flow/splice_view.py``): the delay arcs from a model without derates, which
+the top derates as its own cells, and the setup and hold arcs from a model with the tile's own
+derates. The top's constraints no longer derate the tiles' check arcs. On the final top of
+commit d182286 (tile and top laid out again at 8 threads), the first run gave::
+
+    FAIL func  setup SS worst gap  10.9 ps at u_tile0/west_scan_in[0] (model 45.4, flat 34.5), 954 pins compared, 4 over 10 ps, 0 timed flat only, 0 on the views only
+
+All four items over 10 ps were the scan inputs into tile 0, each 10.9 ps off, and their paths
+start at the port ``scan_in``. The paths inside the tile and the arcs agree. The difference is
+the port budget's reference. The constraints take it from the register nearest the mean clock
+arrival, and the flat run counts the tiles' 16,584 registers into that mean (358.0 ps) where the
+views hide them (345.3 ps). The input's late arrival is then 833.8 ps in the flat run and 823.2 ps
+on the views. The script now reads both references at ``scan_in[0]`` and ``scan_out[0]`` and moves
+the model's slack by their difference where the worst path starts or ends at a port:
+
+=====================  ==========================================  =================
+mode, check            worst gap                                   paths at a port
+=====================  ==========================================  =================
+func, setup at SS      9.2 ps at ``u_tile3/east_payload[0]``       4 (input +10.6)
+shift, setup at SS     5.8 ps at ``u_tile7/east_scan_out[1]``      0
+func, hold at FF       0.5 ps at ``u_tile7/east_payload[90]``      4 (input +6.8)
+shift, hold at FF      0.5 ps at ``u_tile7/east_payload[90]``      0
+=====================  ==========================================  =================
+
+::
+
+    pass func  setup SS worst gap   9.2 ps at u_tile3/east_payload[0] (model 485.5, flat 494.7), 954 pins compared, 0 over 10 ps, 0 timed flat only, 0 on the views only, 4 at a port (references +10.6 in, +8.0 out)
+    pass func  hold  FF worst gap   0.5 ps at u_tile7/east_payload[90] (model 54.3, flat 53.8), 954 pins compared, 0 over 10 ps, 0 timed flat only, 0 on the views only, 4 at a port (references +6.8 in, +4.6 out)
+    model_to_flat: all passed
+
+The target of 10 ps is met on every item. The worst setup gap is now pessimistic (the views read
+9.2 ps less than flat on the paths from tile 3 to tile 4), with 0.8 ps to spare. Sign-off times
+the top with the views and so with their reference, which is the one the integration
+document gives for the port budgets.
 
 Bad input
 ---------
