@@ -9,6 +9,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
+import edge_frames  # noqa: E402
 import mseg_model as model  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
@@ -303,6 +304,46 @@ def case_settings(rng):
     return [(beats, COMPLETE)]
 
 
+def edge_frame(rng, threshold, rounds, ties=True, saturated=False, plain=60, scene=180):
+    requests = edge_frames.probe_requests(rng, threshold, ties, saturated, plain)
+    frame = edge_frames.EdgeFrame(rng, threshold, scene + len(requests), requests, rounds)
+    beats = frame.beats(rng)
+    frame.check(beats)
+    return beats
+
+
+def saturation_threshold(rng, high):
+    """high plus random low 28 bits, such that a probe with a row saturated to either side
+    can sit just above the threshold."""
+    while True:
+        threshold = high | rng.getrandbits(28)
+        if not edge_frames.usable_threshold(threshold):
+            continue
+        if all(edge_frames.ABOVE in edge_frames.saturated_targets(threshold, sign) for sign in (1, -1)):
+            return threshold
+
+
+def case_thresholds(rng):
+    # Bit 28 set in one threshold and clear in the other, and every lower bit likewise
+    mask = (1 << 28) - 1
+    while True:
+        low = rng.getrandbits(28)
+        first, second = (1 << 28) | low, (1 << 29) | (~low & mask)
+        if edge_frames.usable_threshold(first) and edge_frames.usable_threshold(second):
+            break
+    beats = edge_frame(rng, first, rounds=2)
+    beats += edge_frame(rng, second, rounds=1)
+    return [(beats, COMPLETE)]
+
+
+def case_saturation(rng):
+    # Thresholds above 2^30 reach the squares of saturated differences
+    beats = edge_frame(rng, saturation_threshold(rng, 1 << 30), rounds=1, saturated=True, plain=80)
+    beats += edge_frame(rng, saturation_threshold(rng, (1 << 31) | (1 << 29)), rounds=2,
+                        saturated=True, plain=80)
+    return [(beats, COMPLETE)]
+
+
 CASES_BY_NAME = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
@@ -314,6 +355,8 @@ CASES_BY_NAME = {
     "reset_alone": case_reset_alone,
     "packets": case_packets,
     "settings": case_settings,
+    "thresholds": case_thresholds,
+    "saturation": case_saturation,
 }
 
 
