@@ -61,7 +61,9 @@
       "+test=reset_traffic",
       "+test=reset_alone",
       "+test=packets",
-      "+test=settings"
+      "+test=settings",
+      "+test=thresholds",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

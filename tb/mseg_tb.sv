@@ -209,6 +209,8 @@ module mseg_tb;
         seed = 19;
       end
       "settings": seed = 20;
+      "thresholds": seed = 21;
+      "saturation": seed = 22;
       default: begin
         errors++;
         $display("ERROR: unknown or missing +test=%s", test_name);
