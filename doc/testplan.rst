@@ -33,6 +33,42 @@ solver and the SVD from ``model/triad.py`` and ``model/svd.py``, which are bit-e
 their units. Regenerate with ``python3 model/gen_cases.py`` after any change to the model,
 and commit the cases with it.
 
+Edge frames
+~~~~~~~~~~~
+
+Rigid scenes almost never put a point's squared distance exactly at the threshold, on a
+rounding tie or past the 16-bit range, and a fault in the tile's arithmetic often shows only
+there. The ``thresholds`` and ``saturation`` cases are therefore built backwards from the
+motion that the label pass will score, by ``model/edge_frames.py``.
+
+We first look for a seed at which the sampler, over all rounds of the first object, never
+accepts one index for two different places of a triple, and put copies of three corner points
+at the accepted indices. Every hypothesis is then solved from the same three points, so all
+eight tiles hold one hypothesis H in every round and the best is H. The other scene points
+follow the same rigid motion with one unit of noise, and the refit over H's inliers gives the
+label pass's motion M. The remaining points are probes, placed against M and the frame's
+threshold T:
+
+=============  ==================================  ==============================================
+probe          squared distance under M            placed with
+=============  ==================================  ==============================================
+threshold      T and T - 1 (labelled), T + 1       random differences, at least 256 in a chosen
+               (not labelled)                      row, of every sign
+tie            T and T + 1                         R[r] p at a rounding tie of row r with an even
+                                                   and an odd integer part, and 1 to 4, 6, 8, 16,
+                                                   32, 64, 128 and 256 units of 2^-10 either side
+                                                   of it, in every row
+saturated      T + 1, and T and T - 1 where the    one row's difference beyond +32767 or below
+               other two rows can make it up       -32768
+=============  ==================================  ==============================================
+
+The two tie probes of one offset share the sign of that row's difference, so a rounding step
+either way carries one of them across the threshold. A probe is kept only where H scores it
+above T, so no probe enters the refit pass and M depends on the scene alone. The thresholds
+are drawn so that T - 1, T and T + 1 are all sums of three squares. The generator runs the
+model on every edge frame and stops unless the object found is M, the labelled points are
+exactly the planned ones and every scoring count is the number of scene points.
+
 The bench
 ---------
 
@@ -115,6 +151,14 @@ settings          object limit 0 and 9 to 15, minimum over N,   none
                   thresholds 0 and 2^32 - 1, eight objects,
                   loop end at fewer than three points, seed
                   2^32 - 1
+thresholds        two edge frames of 516 points, with           none
+                  thresholds of 2^28 plus 28 random bits (two
+                  rounds) and 2^29 plus their complement (one
+                  round), threshold and tie probes
+saturation        two edge frames of about 550 points, with     none
+                  thresholds above 2^30 (one round) and above
+                  2^31 + 2^29 (two rounds), saturated,
+                  threshold and tie probes
 ================  ============================================  =======  ========================
 
 Findings R3, R6, R8, R10 and R14 are answered by timing, floorplan and power runs, not by this
@@ -124,9 +168,10 @@ through sign-off.
 Running
 -------
 
-Sign-off builds the bench in Verilator and runs the ten entries of ``designs/mseg.json``:
+Sign-off builds the bench in Verilator and runs the twelve entries of ``designs/mseg.json``:
 ``signoff run signoff/mseg.toml --only design,bench``, and the same with
-``signoff/mseg_tile.toml`` for the tile. All ten take about 15 s of simulation. For a
+``signoff/mseg_tile.toml`` for the tile. All twelve take about 15 s of simulation, of which
+``thresholds`` and ``saturation`` take 0.3 s each (runs: tile mutants). For a
 four-state run of our own, the simulator takes the RTL files of ``designs/mseg.json``, the
 bench, and the behavioural models of the kit's clock gate and macros in ``tb/unit/``, since
 the kit's own macro model ORs a write into the old word. The simulator is named in
@@ -145,7 +190,9 @@ bench does not check the cycle count of a frame with no scoring pass.
 The tile also has a bench of its own, ``tb/mseg_tile_tb.sv``, with one tile as the design and
 directed cases at every rounding tie, saturation edge and threshold bit (``tb/tile_cases.py``
 writes ``tests/cases/tile_unit/``). It is an extra bench of the tile's sign-off configuration,
-so it counts for the tile's mutants and coverage, but not at a release.
+so it counts for the tile's mutants and coverage, but not at a release. The ``thresholds`` and
+``saturation`` runs reach the same arithmetic edges through the top, so the tile meets its
+mutant bars with the top-level bench alone.
 
 Finding R14 (tile current in the top's drop analysis) is answered by the top's sign-off run,
 whose power and drop checks take each tile's power from the tile's own run, and by its run
