@@ -170,8 +170,8 @@ Running
 
 Sign-off builds the bench in Verilator and runs the twelve entries of ``designs/mseg.json``:
 ``signoff run signoff/mseg.toml --only design,bench``, and the same with
-``signoff/mseg_tile.toml`` for the tile. All twelve take about 15 s of simulation, of which
-``thresholds`` and ``saturation`` take 0.3 s each (runs: tile mutants). For a
+``signoff/mseg_tile.toml`` for the tile. All twelve take 11 to 13 s of simulation, of which
+``thresholds`` and ``saturation`` take 0.2 to 0.3 s each (runs: tile mutants). For a
 four-state run of our own, the simulator takes the RTL files of ``designs/mseg.json``, the
 bench, and the behavioural models of the kit's clock gate and macros in ``tb/unit/``, since
 the kit's own macro model ORs a write into the old word. The simulator is named in
