@@ -150,7 +150,7 @@ include flow/checks.mk
 # Whole sign-off: both levels from their RTL to GDS, the sign-off command on
 # each (tile first, since the top's run needs the tile's), and the own checks
 signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
-	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) --out build/signoff_runs/top_full
+	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/top_full
 
 # Hand-off views of both levels (doc/integration.rst)
 handoff: views-tile build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef \

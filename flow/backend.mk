@@ -9,6 +9,8 @@ OPENROAD ?= openroad
 MAGICK ?= magick
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --release for the release bars, --record to add the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 backend_inputs = flow/backend.tcl $(layout_inputs)
 
@@ -94,7 +96,7 @@ scan-shift-tile: build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf 
 # step runs, and the target fails if any of them failed.
 signoff-tile: build/mseg_tile/6_final.gds build/mseg_tile/6_final.def
 	status=0; \
-	$(SIGNOFF) run signoff/mseg_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff_runs/tile_full || status=1; \
+	$(SIGNOFF) run signoff/mseg_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/tile_full || status=1; \
 	$(MAKE) check-clock-tile scan-shift-tile check-pins-tile || status=1; \
 	exit $$status
 
