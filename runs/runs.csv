@@ -27,3 +27,14 @@ final,mseg,func,43.4,0.0,5.4,0,0,39526,6ba68e2
 final,mseg,shift,474.1,0.0,5.4,0,0,39526,6ba68e2
 signoff,mseg,func,44.0,0.0,5.7,,0,7626.9,6ba68e2
 signoff,mseg,shift,484.4,0.0,5.7,,0,7626.9,6ba68e2
+detail_place,mseg,func,24.4,0.0,,,,,02881f4
+cts,mseg,func,-54.1,-613.8,10.3,,,,02881f4
+cts,mseg,shift,192.3,0.0,10.3,,,,02881f4
+global_route,mseg,func,-1.9,-1.9,14.1,0,,,02881f4
+global_route,mseg,shift,305.2,0.0,14.1,0,,,02881f4
+final,mseg,func,21.2,0.0,4.5,0,0,39523,02881f4
+final,mseg,shift,473.1,0.0,4.5,0,0,39523,02881f4
+signoff,mseg_tile,func,4.3,0.0,2.7,,0,1723.9,02881f4
+signoff,mseg_tile,shift,4176.7,0.0,2.7,,0,1723.9,02881f4
+signoff,mseg,func,29.4,0.0,4.5,,0,7623.7,02881f4
+signoff,mseg,shift,487.4,0.0,4.5,,0,7623.7,02881f4

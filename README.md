@@ -16,49 +16,53 @@ tile is in [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
 
 ## Status
 
-**The block is not signed off.** Both levels pass the sign-off command: the tile `mseg_tile`
-(SIGNOFF PASS, 27 checks, runs/mseg_tile_signoff_2.rst) and the top `mseg` with the tiles merged in
-(SIGNOFF PASS, 30 checks, runs/mseg_signoff_3.rst, layout of commit 6ba68e2). One of the project's
-own checks still misses: model-to-flat setup (14.8 ps, limit 10 ps), listed in `signoff/pending`.
-The flat timing script reads one scan-input hold path from the ideal clock edge and needs a fix
-(runs/mseg_signoff_3.rst). The RTL is frozen at commit 9333ae4.
+**Both levels pass the sign-off command from a clean checkout.** `make signoff` rebuilt the tile
+`mseg_tile` and the top `mseg` from the RTL, and gave SIGNOFF PASS for the tile (27 checks) and
+the top with the tiles merged in (30 checks), and every own check passed
+(runs/mseg_signoff_4.rst, commit 02881f4, layout of runs/mseg_route_2.rst). RELEASE_LINE
+The RTL is frozen at commit 9333ae4.
 
 ## Targets and measured results
 
-Each figure names the run record in `runs/` that gave it.
+Each figure names the run record in `runs/` that gave it. Figures of the top rest on the SRAM
+macros' typical views (with a 10% derate) and their stated power, so they are estimates there.
 
 | target | limit | tile (`mseg_tile`) | top (`mseg`) |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (mseg_tile_signoff_2) | +44.0 ps (mseg_signoff_3) |
-| hold at FF | slack >= 0 | +2.7 ps (mseg_tile_signoff_2) | +5.7 ps (mseg_signoff_3) |
-| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,176.7 ps | +484.4 ps |
-| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included | 168.0 / 21.4 ps (mseg_tile_route_1) | 390.5 / 62.2 ps (check_clock_top, 6ba68e2) |
-| tile clock pins at the top | within 10 ps | - | 2.3 ps at SS (check_clock_top, 6ba68e2) |
+| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (mseg_signoff_4) | +29.4 ps (mseg_signoff_4) |
+| hold at FF | slack >= 0 | +2.7 ps | +4.5 ps |
+| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,176.7 ps | +487.4 ps |
+| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included | 168.0 / 21.4 ps (check_clock) | 377.6 / 60.8 ps (check_clock_top) |
+| tile clock pins at the top | within 10 ps | - | 4.8 ps at SS, 3.0 ps at FF (check_clock_top) |
 | tile latency | fixed, at most 10 cycles | 8 cycles, every beat kind, RTL and routed netlist (check_latency) | - |
-| SLVT share | at most 28% of cells | 4.8% (check_vt_share) | 14.6% (check_vt_share, 6ba68e2) |
-| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_tile_signoff_2) | 1.64% VDD, 1.10% VSS (mseg_signoff_3) |
+| SLVT share | at most 28% of cells | 4.8% (check_vt_share) | 6.5% (check_vt_share) |
+| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_signoff_4) | 1.63% VDD (mseg_signoff_4) |
+| power at the workload's activity, TT | - | 2.51 mW | 57.6 mW, tiles included |
 | tile outline | 58% start, 1.6:1 | 58.7% at floorplan, 40.608 x 64.800 um (mseg_tile_place_1) | - |
 | top outline | about 5:1, channels at most 10 um | - | 885.6 x 177.1 um, 5.2 um channels (mseg_place_1) |
 | scoring pass, 2,048 points | at most 2,200 cycles, at least 2,048 points | 2,156 cycles, 2,048 points (workload run) | same |
-| model against flat slack | within 10 ps | **setup 14.8 ps, hold 9.8 ps, open** (model_to_flat) | same paths |
-| flat timing across tile boundaries | slack >= 0, abutment hold | - | setup +33.2 ps, abutment hold +141.7 ps (flat_timing) |
+| model against flat slack | within 10 ps | setup 9.2 ps, hold 0.5 ps (model_to_flat, third attempt) | same paths |
+| flat timing across tile boundaries | slack >= 0, abutment hold | - | setup +27.8 ps, abutment hold +143.7 ps (flat_timing) |
 | scan chains | 4, balanced within 10% | 518 to 519 flops, shift passes at SS and FF | 7,062 to 7,072 flops (0.14%) |
 | four-state, no control output unknown after reset | none | pass (sim_four_state) | pass |
-| cells (estimate; locked figure) | tile 22,000 (44,000); top 16,000 (32,000) | 9,191 synthesized | 39,207 synthesized (mseg_sizes), within sign-off's 1.5x allowance |
+| mutants, by the top-level bench alone | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 (mseg_tile_mutants) | 27 of 30, 19 of 20 |
+| coverage, lines / branches | 90% | 100% / 100% | 99.9% / 99.5% |
+| cells (estimate; locked figure) | tile 22,000 (44,000); top 16,000 (32,000) | 9,191 synthesized | 38,990 synthesized, within sign-off's 1.5x allowance |
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full-size RTL of every unit, the
 self-checking testbench (twelve runs, bit-exact against the model), mutants and coverage at both
-levels, both levels placed, routed and streamed to GDS, the tile's hand-off views, the tile's
-sign-off, and the project's own checks (scan shift, latency, insertion and skew at both levels,
-SLVT share, utilization, flat timing, four-state simulation, pin alignment).
+levels, both levels placed, routed and streamed to GDS, the hand-off views of both levels
+(`make handoff`, doc/integration.rst), both sign-offs from one `make signoff` in a clean
+checkout, and the project's own checks (scan shift, latency, insertion and skew at both levels,
+SLVT share, utilization, flat timing, model against flat, four-state simulation, pin
+alignment). Nothing is listed in `signoff/pending`.
 
-Open: the model-to-flat gap (14.8 ps, limit 10 ps), in `signoff/pending`; the flat timing
-script's reading of one scan-input hold path before the tree. `make signoff` has not yet been
-run as one command from a clean checkout; its parts were each run. At a release only the top-level
-bench counts for the tile's mutants, and it catches 29 of 30 against a bar of 26
-(runs/mseg_tile_mutants.rst). Margins are thin: tile +4.3/+2.7 ps, top hold +5.7 ps.
+Open: margins are thin (tile +4.3 ps setup and +2.7 ps hold, top hold +4.5 ps at an SRAM's write
+data). Three of the tile's control mutants are caught
+only by the single-tile bench, which does not count at a release; the top-level bench still
+meets the bar (runs/mseg_tile_mutants.rst). The SRAM macros have typical views only.
 
 ## Building
 
