@@ -19,7 +19,7 @@ tile is in [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
 **Both levels pass the sign-off command from a clean checkout.** `make signoff` rebuilt the tile
 `mseg_tile` and the top `mseg` from the RTL, and gave SIGNOFF PASS for the tile (27 checks) and
 the top with the tiles merged in (30 checks), and every own check passed
-(runs/mseg_signoff_4.rst, commit 02881f4, layout of runs/mseg_route_2.rst). RELEASE_LINE
+(runs/mseg_signoff_4.rst, commit 02881f4, layout of runs/mseg_route_2.rst).
 The RTL is frozen at commit 9333ae4.
 
 ## Targets and measured results
