@@ -86,9 +86,27 @@ compares its figures with the record and the record is written in a run of its o
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
+Release
+-------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit ab11370 rebuilt the same
+layout and passed under the release bars, where only each level's own bench counts for its
+mutants and the figures are compared with ``runs/signoff.csv``. Every own check passed after
+it. The whole command took 69 minutes::
+
+    PASS  mutants      2 of 2 items passed, 495 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mseg_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  mutants      2 of 2 items passed, 2409 s
+    PASS  drc          3 of 3 items passed, 3130 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mseg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true``, with the same slacks as above (tile +4.3 and +2.7 ps,
+top +29.4 and +4.5 ps).
+
 Not run
 -------
 
-Neither run applied the release bars. Slacks on paths that touch the SRAM macros rest on
-their typical views with a 10% derate, and power and drop on their stated power, so these
-figures are estimates.
+The SRAM macros have typical views only. Slacks on paths that touch them rest on those views
+with a 10% derate, and power and drop on their stated power, so these figures are estimates.

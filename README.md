@@ -16,11 +16,12 @@ tile is in [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
 
 ## Status
 
-**Both levels pass the sign-off command from a clean checkout.** `make signoff` rebuilt the tile
-`mseg_tile` and the top `mseg` from the RTL, and gave SIGNOFF PASS for the tile (27 checks) and
-the top with the tiles merged in (30 checks), and every own check passed
-(runs/mseg_signoff_4.rst, commit 02881f4, layout of runs/mseg_route_2.rst).
-The RTL is frozen at commit 9333ae4.
+**Both levels are signed off under the release bars.** `make signoff SIGNOFF_FLAGS=--release` in a
+clean checkout of commit ab11370 rebuilt the tile `mseg_tile` and the top `mseg` from the RTL,
+and gave SIGNOFF PASS for the tile (27 checks) and for the top with the tiles merged in
+(30 checks), and every own check passed (runs/mseg_signoff_4.rst, layout of
+runs/mseg_route_2.rst). The figures below come from that run and equal those of the earlier
+runs on commits 02881f4 and eaa565d. The RTL is frozen at commit 9333ae4.
 
 ## Targets and measured results
 
@@ -75,7 +76,8 @@ Everything is rebuilt from committed files into `build/`.
 | `make signoff-tile` | the tile's whole sign-off and its own checks (clock, pins, scan shift) |
 | `make place-top`, `make timing-top`, `make check-top` | the top through placement, its timing and its floorplan check |
 | `make gds-top`, `make signoff-top` | the top to GDS with the tile merged in, and its whole sign-off |
-| `make own-checks`, `make signoff` | the own checks; both sign-offs and the own checks in one command |
+| `make handoff` | every hand-off view of both levels (doc/integration.rst) |
+| `make own-checks`, `make signoff` | the own checks; both sign-offs and the own checks in one command (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv) |
 | `make sizes-top` | the top's cell count at each refit lane count |
 
 The test command of the project is `bash scripts/ci.sh`; `.ci/run` installs what it needs and
