@@ -52,3 +52,9 @@ max = 2200
 [[goal]]
 figure = "bench_max_pass_points"
 min = 2048
+
+# Outline at RTL freeze: the 2048x39 macro's 166.6 um height with its halos,
+# rounded to rows (177.12 um), and the specified 5:1 slot (885.6 um)
+[[goal]]
+figure = "die_area_um2"
+max = 156860

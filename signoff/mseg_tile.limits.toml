@@ -21,3 +21,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the synthesized cell area with every flop counted as its
+# scan twin (1,543.9 um2) at the specified 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2662
