@@ -831,6 +831,16 @@ hold uncertainty and 5% on-chip variation, early and late, on cells and nets. Ho
 the fast corner (FF) too. The SRAM macros have only a typical view (218 ps clock to output), so
 every path into and out of them is derated by 10%.
 
+SRAM macro pins. The macros' typical view gives flat setup and hold times of 50 ps, and the
+10% derate reaches its delay arcs but not these tables, so every slack at a macro pin is an
+estimate. Paths that end at a macro's input pins (address, write data, chip and write enables)
+therefore keep a margin beyond the clock uncertainty: at least 20 ps of setup slack at SS and
+10 ps of hold slack at FF, that is 40% of the setup time and 20% of the hold time. The repair
+steps of the layout time these pins with a clock uncertainty of 40 ps for setup and 28 ps for
+hold on the macros' clock pins. The hold figure also covers the wires into the write data pins,
+which the estimates of the repair steps read up to 15.4 ps slower than extraction (runs: SRAM
+pin margins). Paths that start at the read data pins keep the clock's own margins.
+
 Top ports. The ``in_`` ports have 450 ps of input and output delay and the ``out_`` ports 400
 ps, against the mean clock arrival at the port registers, with a BUFx4 driver and a 5 fF load.
 About 500 ps is left inside, so every port goes straight to or from a register. ``in_ready`` and

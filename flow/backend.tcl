@@ -32,6 +32,27 @@ proc read_scenes {stage} {
     source $rc_tcl
 }
 
+# The SRAM macros' clock pins take a clock uncertainty of their own in the
+# repair sessions alone, so that repair keeps the specification's margin at the
+# macros' input pins. The constraints and sign-off keep the clock's own.
+proc sram_pin_margins {} {
+    global modes sram_masters sram_clock_pin sram_pin_uncertainty
+    if {![info exists sram_pin_uncertainty]} return
+    set pins {}
+    foreach master $sram_masters {
+        foreach cell [get_cells -filter "ref_name == $master" *] {
+            lappend pins [get_pins [get_full_name $cell]/$sram_clock_pin]
+        }
+    }
+    if {![llength $pins]} { error "no SRAM clock pins for the margins" }
+    foreach mode $modes {
+        set_mode $mode
+        set_clock_uncertainty -setup [dict get $sram_pin_uncertainty setup] $pins
+        set_clock_uncertainty -hold [dict get $sram_pin_uncertainty hold] $pins
+    }
+    puts "sram margins: [llength $pins] clock pins, uncertainty $sram_pin_uncertainty"
+}
+
 # Worst slacks of every scene, one line each
 proc report_scenes {file} {
     global modes scene_corners

@@ -323,6 +323,7 @@ if {[info exists hard_blocks]} {
 # Constraints again, now with the tree
 set ::clock_tree_built 1
 foreach mode $modes { read_sdc -mode $mode constraints/$level/$mode.sdc }
+sram_pin_margins
 
 estimate_parasitics -placement
 report_scenes $build/reports/cts_built.txt

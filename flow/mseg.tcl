@@ -170,6 +170,13 @@ set setup_margin 10
 set hold_margin 8
 set hold_buffers {BUFx2_ASAP7_75t_L}
 
+# SRAM macro pins (specification, Timing): sign-off must leave 20 ps of setup
+# and 10 ps of hold at the macros' inputs. Repair times them with these clock
+# uncertainties: 30 + 20 - 10 for setup, and for hold 10 ps plus the 15.4 ps by
+# which the estimated wires into the write data pins read slower than the
+# extracted ones, rounded up.
+set sram_pin_uncertainty {setup 40 hold 28}
+
 # Tile trunk (um)
 # The tiles hang on a trunk of their own in the strip above the array, whose
 # delay cells bring their flops level with the top's.

@@ -5,6 +5,7 @@ source flow/backend.tcl
 
 set ::clock_tree_built 1
 read_scenes 4_1_cts
+sram_pin_margins
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
