@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top own-checks
+.PHONY: check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins own-checks
 
 checks_dir = build/own_checks
 tile_final = build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf build/mseg_tile/6_final_shift_FF.sdf
@@ -42,10 +42,29 @@ model-to-flat:
 check-clock-top:
 	$(call own_check,check_clock_top,FLAT_OUT=$(checks_dir)/flat_timing)
 
+# Margins at the SRAM macros' pins, setup at SS and hold at FF, each corner in
+# a session of its own
+check-sram-pins: build/mseg/6_final.odb build/mseg/6_final.spef
+	status=0; \
+	for corner in SS FF; do \
+	    ( $(call own_check,check_sram_pins,SRAM_CORNER=$$corner SRAM_OUT=$(checks_dir)/sram_pins) ) || status=1; \
+	    cp $(checks_dir)/logs/check_sram_pins.log $(checks_dir)/logs/check_sram_pins_$$corner.log; \
+	done; \
+	exit $$status
+
+# Worst paths of a routed level by class (a report, not a check)
+path-classes-%: build/%/6_final.odb build/%/6_final.spef
+	mkdir -p $(checks_dir)/logs
+	for corner in SS FF; do \
+	    LEVEL=$* PATH_CORNER=$$corner PATH_OUT=$(checks_dir)/path_classes \
+	        $(call pnr_run,scripts/path_classes.tcl,$(checks_dir)/logs/path_classes_$*_$$corner.log) || exit 1; \
+	    tail -1 $(checks_dir)/logs/path_classes_$*_$$corner.log; \
+	done
+
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	status=0; \
-	for check in check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top; do \
+	for check in check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
