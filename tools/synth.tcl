@@ -29,6 +29,12 @@ set parameter_options {}
 if {[info exists ::env(SYNTH_PARAMETERS)]} {
     foreach setting $::env(SYNTH_PARAMETERS) { lappend parameter_options -parameter $setting }
 }
+# Module hierarchy, for the report by unit only. Logic is still optimized
+# across module borders and grouped into the modules afterwards, so the totals
+# equal those of the flow's flat netlist.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+    set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$blackbox_options {*}$parameter_options {*}$::env(SYNTH_RTL)
 
 # Every register of the RTL keeps its own flop, with the stored value in the
