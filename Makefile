@@ -144,6 +144,18 @@ build/lanes/%/1_synth.v: $(mseg_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/pl
 sizes-top: build/lanes/1/1_synth.v build/lanes/2/1_synth.v build/lanes/3/1_synth.v
 	@for lanes in 1 2 3; do printf 'REFIT_LANES=%s ' $$lanes; grep -m1 -i 'cells' build/lanes/$$lanes/synth_results.txt; done
 
+# The top's cells, registers and area by unit, from a synthesis that keeps the
+# module hierarchy, checked against the flat netlist at one refit lane
+.PHONY: sizes-units
+build/sizes_units/1_synth.v: $(mseg_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/mseg.tcl
+	mkdir -p build/sizes_units
+	LEVEL=mseg SYNTH_TOP=mseg SYNTH_RTL="$(mseg_RTL)" SYNTH_SDC=constraints/mseg/func.sdc SYNTH_OUT=build/sizes_units \
+	    SYNTH_PARAMETERS="REFIT_LANES=1" SYNTH_KEEP_HIERARCHY=1 $(synth_run) > build/sizes_units/synth.log 2>&1 \
+	    || { tail -20 build/sizes_units/synth.log; exit 1; }
+
+sizes-units: build/sizes_units/1_synth.v build/lanes/1/1_synth.v scripts/sizes_by_unit.tcl
+	tclsh scripts/sizes_by_unit.tcl build/sizes_units/1_synth.v build/lanes/1/1_synth.v build/sizes_units/units.txt
+
 # Own checks that the sign-off command does not make
 include flow/checks.mk
 
