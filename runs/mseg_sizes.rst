@@ -17,3 +17,8 @@ Every count is far above the plan's 16,000-cell estimate for the top's own logic
 nearest is one lane, which the RTL now uses. The specification's Sizes section corrects the
 estimate to the measured count. The scoring passes do not depend on the lane count; only the
 refit pass does.
+
+The RTL has not changed since this run, but the tile's views and the top's constraints have, and
+a rerun on the inputs of the routed top gave 39,002, 39,543 and 41,259 cells (runs: top sizes by
+unit). Without the 12 macros these are 38,990, 39,531 and 41,247, the figures that the
+specification now gives.

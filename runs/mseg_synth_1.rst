@@ -39,6 +39,11 @@ keep their unit (registers, clock gates and the cells that synthesis names after
 sequencer holds 5,140, the SVD unit 1,785, the triad solver 1,636 and the refit accumulator
 753. The other 27,428 cells are logic that flat synthesis names by number alone.
 
+Those by-name figures are the units' registers and clock gates alone, because a flat netlist
+keeps the RTL's names only on those and numbers every other cell. A synthesis with the module
+hierarchy kept gives the sequencer 9,951 cells, the SVD unit 10,849, the triad solver 6,719 and
+the refit accumulator 3,837 (runs: top sizes by unit).
+
 What was not checked
 --------------------
 
