@@ -909,24 +909,100 @@ Sizes
 
 The plan estimated 22,000 cells for a tile and 16,000 for the top's own logic, with locked
 ceilings of 44,000 and 32,000 (sign-off allows the synthesized netlist 1.5 times the locked
-figure). The first synthesis measured these counts, so the planned sizes are corrected to them.
+figure). The synthesized counts below replace the estimates. The top's counts leave out its 12
+macros (four SRAMs and eight tiles), and they come from the RTL, constraints and tile views that
+the routed top was built from (runs: top sizes by unit).
 
 =========================================  ========  ============================================
 level                                      cells     run
 =========================================  ========  ============================================
 tile                                       9,191     tile synthesis (runs: first tile placement)
-top, own logic, REFIT_LANES = 1            39,207    sizing runs (runs: top sizes by lane count)
-top, own logic, REFIT_LANES = 2            39,431    same
-top, own logic, REFIT_LANES = 3            40,959    same
-whole block, synthesized                   112,723   top and eight tiles, SRAMs not counted
+top, own logic, REFIT_LANES = 1            38,990    ``make sizes-top`` (runs: top sizes by unit)
+top, own logic, REFIT_LANES = 2            39,531    same
+top, own logic, REFIT_LANES = 3            41,247    same
+whole block, synthesized                   112,518   top and eight tiles, SRAMs not counted
 whole block, placed                        119,390   placed top (42,126) and eight placed tiles
 =========================================  ========  ============================================
 
 Every lane count is far above 16,000, so ``REFIT_LANES`` is 1, the nearest. A refit pass then
 takes nine cycles a point, which leaves the scoring passes unchanged. Four lanes would take as
-many cycles a point as three (finding R8). The top is larger than planned mainly because of the
-sequencer's storage (two banks of eight hypotheses, the records and the refit sums, about 5,100
-flops), the SVD unit (about 10,500 cells) and the triad solver (about 6,900).
+many cycles a point as three (finding R8).
+
+By unit
+~~~~~~~
+
+``make sizes-units`` synthesizes the top once more with its module hierarchy kept. Logic is
+still optimized across the module borders and only then grouped into the modules, so the rows
+below add up exactly to the flat netlist of the flow, and the target fails if they do not. A unit
+is an instance of the top. The clock gates and reset synchronizers are counted in rows of their
+own wherever they are instantiated. Area is cell area in um2, macros included. The register
+contents are read from the RTL, in bits.
+
+=====================  ======  =========  ========  ===============================================
+unit                   cells   registers  area      what the registers hold
+=====================  ======  =========  ========  ===============================================
+stream input           519     287        104.1     input beat (123), frame settings (120), point
+                                                    count, index and packet error counters (39),
+                                                    control (5)
+sequencer              9,951   5,113      1,938.9   two banks of eight hypotheses (16 x 156 and 16
+                                                    enables), best hypothesis (157), eight object
+                                                    records (8 x 168), refit sums as nine return
+                                                    beats (9 x 64), beat into tile 0 (99), output
+                                                    beat (66), pass control and figures (359)
+point store            1,667   564        286.1     address and data registers at the four macros
+                                                    (347), label read-modify-write words and hit
+                                                    mask queue (139), ECC counters (38), control
+                                                    (40)
+sampler                1,278   438        219.9     three sampled point pairs (3 x 96), LFSR (32),
+                                                    index multiply (59), drawn indices (33),
+                                                    control (26)
+triad solver           6,719   1,593      1,034.2   unit-vector slots (18 x 22), u and w of p and q
+                                                    (4 x 51), p1 and q1 (96), n of p and q
+                                                    (3 x 35), R and t as formed (156) and as output
+                                                    (156), multiply-accumulate (186), square root
+                                                    (96), divider (71), lengths and reciprocal
+                                                    (55), schedule (72)
+refit accumulator      3,837   752        536.6     n, Sp, Sq and Spq (12 + 2 x 84 + 9 x 44), held
+                                                    point (96), one lane (74), control (6)
+SVD unit               10,849  1,784      1,472.8   register file of H, V, Sp, Sq and n (756),
+                                                    sweep and scaling terms (375),
+                                                    multiply-accumulate (190), square root (76),
+                                                    divider (84), output R and t (156),
+                                                    microprogram (147)
+collector              963     193        137.7     return bus beat (71), counts and tile numbers
+                                                    of the best-of-eight compare (90), hit mask
+                                                    (18), control (14)
+stream output          980     598        218.4     eight-beat FIFO (8 x 65), output register
+                                                    (64), pointers and flags (14)
+long-wire stages       646     354        116.0     label data (3 x 66), return bus (2 x 71),
+                                                    label requests, pass kinds and reset (14)
+clock gates            147     0          29.1      none (85 ICG cells and their enable gates)
+reset synchronizers    9       6          1.9       three two-flop synchronizers
+SRAM macros            202     0          10,414.2  none (four macros and 198 inverters)
+scoring tiles          8       0          13,791.4  none (eight hard macros)
+top level              1,227   0          101.1     none (logic between units)
+total                  39,002  11,682     30,402.3
+=====================  ======  =========  ========  ===============================================
+
+Two rows hold cells that belong to units by the RTL. The 198 inverters in the SRAM row restore
+the polarity of the point store's registers at the macro pins, and the 1,227 cells of the top
+level are logic that optimization merged across the borders of two or more units.
+
+The top is 2.4 times its estimate for three reasons. The storage that the plan asks for is large,
+and the sequencer's hypothesis banks, records and refit sums alone are 4,416 flops. Every
+register maps to DFFHQN and keeps the RTL's polarity, so about half of them need an inverter on
+their output (5,548 of the top's 8,558 inverters are driven straight from a flop). And the SVD
+unit and the triad solver together are 17,568 cells, of which 3,377 are flops and the rest their
+datapaths and operand selection.
+
+Two stores hold more than the top needs. The triad solver keeps R and t twice, as they are formed
+and in its output registers, which its ports hold until the next ``done``. The sequencer copies
+them into its bank in the cycle of ``done``, when the first copy is still unchanged, so the
+output registers and their clear cost 469 cells (156 flops, 156 NOR2 and 156 inverters, and one
+clock gate) for no function of the top. The refit sums are held three times: in the refit
+accumulator, in the sequencer, which gathers the nine 64-bit beats of the return bus, and in
+the SVD unit's register file, which samples all of them in the cycle of ``start``. Loading the
+register file one beat at a time would save the sequencer's 576 flops and 9 clock gates.
 
 RTL freeze
 ----------
