@@ -1004,6 +1004,11 @@ accumulator, in the sequencer, which gathers the nine 64-bit beats of the return
 the SVD unit's register file, which samples all of them in the cycle of ``start``. Loading the
 register file one beat at a time would save the sequencer's 576 flops and 9 clock gates.
 
+Neither store is removed in release 1.0. Each removal changes a port rule of this specification
+(the solver's outputs holding until the next ``done``, the SVD unit taking its sums at
+``start``), so it reopens the RTL freeze and its verification (testbench, mutants, coverage,
+equivalence). Together they are 1,045 cells, 2.7% of the top's own logic.
+
 RTL freeze
 ----------
 
