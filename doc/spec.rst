@@ -1007,7 +1007,7 @@ register file one beat at a time would save the sequencer's 576 flops and 9 cloc
 Neither store is removed in release 1.0. Each removal changes a port rule of this specification
 (the solver's outputs holding until the next ``done``, the SVD unit taking its sums at
 ``start``), so it reopens the RTL freeze and its verification (testbench, mutants, coverage,
-equivalence). Together they are 1,045 cells, 2.7% of the top's own logic.
+equivalence). Together they hold 732 flops and over 1,000 cells, about 2.7% of the top's own logic.
 
 RTL freeze
 ----------
