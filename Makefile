@@ -135,6 +135,20 @@ clean-top:
 # Clock tree, routing, GDS and hand-off views
 include flow/backend.mk
 
+# Hand-off constraints that read alone: each mode's constraint files in one,
+# with the port reference of the routed layout written in
+handoff_sdc = build/$(1)/handoff/$(1)_func.sdc build/$(1)/handoff/$(1)_shift.sdc
+handoff_sdc_inputs = build/$(1)/6_final.odb build/$(1)/6_final.spef flow/handoff_sdc.tcl flow/backend.tcl \
+    flow/common.tcl flow/platform.tcl flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc)
+handoff_sdc_run = mkdir -p build/$(1)/logs && LEVEL=$(1) $(call pnr_run,flow/handoff_sdc.tcl,build/$(1)/logs/handoff_sdc.log) \
+    || { tail -20 build/$(1)/logs/handoff_sdc.log; exit 1; }
+
+$(call handoff_sdc,mseg_tile) &: $(call handoff_sdc_inputs,mseg_tile)
+	$(call handoff_sdc_run,mseg_tile)
+
+$(call handoff_sdc,mseg) &: $(call handoff_sdc_inputs,mseg) $(mseg_MACRO_VIEWS)
+	$(call handoff_sdc_run,mseg)
+
 # Sizing: the top's own cells at each refit lane count (specification, Sizes)
 build/lanes/%/1_synth.v: $(mseg_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/mseg.tcl
 	mkdir -p build/lanes/$*
@@ -166,7 +180,7 @@ signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
 
 # Hand-off views of both levels (doc/integration.rst)
 handoff: views-tile build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef \
-    build/mseg/6_final_func.sdc build/mseg/6_final_shift.sdc
+    build/mseg/6_final_func.sdc build/mseg/6_final_shift.sdc $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
 
 signoff:
 	status=0; \

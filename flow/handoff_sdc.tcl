@@ -1,0 +1,222 @@
+# Hand-off constraints of a routed level, one file a mode that reads alone
+
+source flow/common.tcl
+source flow/backend.tcl
+
+set out $build/handoff
+file mkdir $out
+
+# Routed layout at both corners
+# The wires are read before the constraints, so that the port reference is
+# chosen on the extracted clock tree, and again after them, because a port
+# load set later is timed wrongly until then.
+set ::clock_tree_built 1
+read_db $build/6_final.odb
+set read {}
+foreach corner $scene_corners {
+    foreach lib [scene_liberty_files $corner] {
+        if {$lib ni $read} { read_liberty $lib }
+        lappend read $lib
+    }
+}
+foreach mode $modes { set_mode $mode }
+foreach mode $modes {
+    foreach corner $scene_corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [scene_liberty_files $corner]
+    }
+}
+source $rc_tcl
+read_spef $build/6_final.spef
+foreach mode $modes { read_sdc -mode $mode constraints/$level/$mode.sdc }
+read_spef $build/6_final.spef
+
+# Reference pin of each clock as the constraints resolved it
+proc reference_pins {mode} {
+    global out
+    set resolved $out/resolved_$mode.sdc
+    write_sdc -mode $mode $resolved
+    set channel [open $resolved]
+    set text [read $channel]
+    close $channel
+    file delete $resolved
+    set delays [regexp -all -line {^set_(?:input|output)_delay } $text]
+    set referenced [regexp -all -line {^set_(?:input|output)_delay .*-reference_pin } $text]
+    if {$delays != $referenced} { error "handoff_sdc: $mode has [expr {$delays - $referenced}] port delays without a reference pin" }
+    set pins {}
+    foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict lappend pins $clock $pin
+    }
+    dict for {clock found} $pins {
+        set found [lsort -unique $found]
+        if {[llength $found] != 1} { error "handoff_sdc: $mode gives $clock the reference pins $found" }
+        dict set pins $clock [lindex $found 0]
+    }
+    return $pins
+}
+
+# Clock arrival at a pin, midway between early and late, as the port budgets
+# count it
+proc pin_arrival {scene pin clock} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "handoff_sdc: no rising arrival of $clock at $pin in $scene"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc reference_comment {mode clock pin} {
+    global scene_corners
+    set means {}
+    set arrivals {}
+    foreach corner $scene_corners {
+        lappend means [format "%.1f ps at %s" [mean_clock_arrival $clock ${mode}_$corner] $corner]
+        lappend arrivals [format %.1f [pin_arrival ${mode}_$corner $pin $clock]]
+    }
+    set text "Port delays count from the mean arrival of $clock at the registers, which is [join $means { and }]\
+        in the routed layout. The reference pin is the register clock pin nearest that mean at both corners\
+        (its clock arrives at [join $arrivals { and }] ps)."
+    wrap_comment $text
+}
+
+proc wrap_comment {text} {
+    set lines {}
+    set line "#"
+    foreach word [regexp -all -inline {\S+} $text] {
+        if {[string length "$line $word"] > 78} {
+            lappend lines $line
+            set line "#"
+        }
+        append line " $word"
+    }
+    lappend lines $line
+}
+
+# Source constraints made to stand alone
+# Files of the project are inlined and their variables written out. The
+# helper's port reference becomes the resolved pin, and the clock is
+# propagated, as behind the tree.
+proc substitute {text} {
+    global values
+    set result ""
+    while {[regexp -indices {(?:\{\*\})?\$(\w+)} $text match name]} {
+        set key [string range $text {*}$name]
+        if {![dict exists $values $key]} { error "handoff_sdc: \$$key has no value" }
+        append result [string range $text 0 [lindex $match 0]-1] [dict get $values $key]
+        set text [string range $text [lindex $match 1]+1 end]
+    }
+    append result $text
+}
+
+proc flush_command {text} {
+    global output pending
+    lappend output {*}$pending $text
+    set pending {}
+}
+
+proc resolve_command {command} {
+    global mode pins values pending helper propagated
+
+    if {[regexp {^source\s+(\S+)$} $command -> path]} {
+        if {$path eq "/opt/signoff/sdc.tcl"} {
+            set helper 1
+        } elseif {[string match constraints/* $path] && [file exists $path]} {
+            resolve_file $path
+        } else {
+            error "handoff_sdc: sources $path, which the hand-off can't carry"
+        }
+        return
+    }
+
+    if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$} $command -> name clock]} {
+        if {!$helper || ![dict exists $pins $clock]} { error "handoff_sdc: no resolved reference pin for $clock" }
+        set pin [dict get $pins $clock]
+        if {!$propagated} {
+            lappend pending "# The clock is timed through its routed tree."
+            flush_command "set_propagated_clock \[get_clocks $clock\]"
+            set propagated 1
+            lappend pending ""
+        }
+        lappend pending {*}[reference_comment $mode $clock $pin]
+        dict set values $name "-clock $clock -reference_pin \[get_pins {$pin}\]"
+        return
+    }
+
+    if {[regexp {^set\s+(\w+)\s+(.+)$} $command -> name value]} {
+        dict set values $name [substitute $value]
+        return
+    }
+
+    # The tree is built in the routed layout, so only the branch for it stays,
+    # with a comment of its own.
+    if {[regexp {^if\y} $command]} {
+        if {[llength $command] != 3 || ![string match *::clock_tree_built* [lindex $command 1]]} {
+            error "handoff_sdc: can't resolve $command"
+        }
+        set pending [lsearch -all -inline -not -glob $pending #*]
+        lappend pending "# The clock is timed through its routed tree."
+        foreach line [split [string trim [lindex $command 2]] \n] {
+            resolve_command [string trim $line]
+        }
+        return
+    }
+
+    if {[regexp {^(proc|foreach|for|while|eval|uplevel|namespace)\y} $command]} {
+        error "handoff_sdc: can't resolve $command"
+    }
+    if {[string match set_propagated_clock* $command]} { set propagated 1 }
+    flush_command [substitute $command]
+}
+
+proc resolve_file {path} {
+    global pending sources
+    lappend sources $path
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    if {[lindex $lines end] eq ""} { set lines [lrange $lines 0 end-1] }
+    set command ""
+    foreach line $lines {
+        if {$command eq "" && ([string trim $line] eq "" || [string match #* [string trim $line]])} {
+            lappend pending [string trim $line]
+            continue
+        }
+        append command $line \n
+        if {[info complete $command]} {
+            resolve_command [string trim $command]
+            set command ""
+        }
+    }
+    if {$command ne ""} { error "handoff_sdc: $path ends inside a command" }
+}
+
+set units "-time [sta::unit_scale_abbreviation time][sta::unit_suffix time]"
+append units " -capacitance [sta::unit_scale_abbreviation capacitance][sta::unit_suffix capacitance]"
+
+foreach mode $modes {
+    set pins [reference_pins $mode]
+    set values {}
+    set output {}
+    set pending {}
+    set sources {}
+    set helper 0
+    set propagated 0
+    resolve_file constraints/$level/$mode.sdc
+    lappend output {*}$pending
+
+    # Nothing of the helper or of the flow's variables may be left.
+    foreach line $output {
+        if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|^\s*source\y|\{\*\}} $line]} {
+            error "handoff_sdc: unresolved line in $mode: $line"
+        }
+    }
+    if {!$propagated} { error "handoff_sdc: the clock of $mode is not propagated" }
+
+    set file $out/${level}_$mode.sdc
+    set channel [open $file w]
+    puts $channel "# Generated by flow/handoff_sdc.tcl from [join $sources { and }] on the routed $build/6_final.odb; do not edit"
+    puts $channel "set_units $units"
+    puts $channel ""
+    puts $channel [join $output \n]
+    close $channel
+    puts "handoff_sdc: $file, reference [dict values $pins]"
+}
