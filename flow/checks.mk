@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins own-checks
+.PHONY: check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff own-checks
 
 checks_dir = build/own_checks
 tile_final = build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf build/mseg_tile/6_final_shift_FF.sdf
@@ -61,10 +61,21 @@ path-classes-%: build/%/6_final.odb build/%/6_final.spef
 	    tail -1 $(checks_dir)/logs/path_classes_$*_$$corner.log; \
 	done
 
+# The hand-off constraints read alone, against the source constraints and
+# their slacks on the same routed layouts. Those are read first, one level a
+# session, because they load the sign-off helper that the check must not see.
+check-handoff: $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
+	mkdir -p $(checks_dir)/logs
+	for level in mseg_tile mseg; do \
+	    HANDOFF_REFERENCE=$$level $(call pnr_run,scripts/check_handoff_sdc.tcl,$(checks_dir)/logs/check_handoff_sdc_$$level.log) \
+	        || { tail -20 $(checks_dir)/logs/check_handoff_sdc_$$level.log; exit 1; }; \
+	done
+	$(call own_check,check_handoff_sdc)
+
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	status=0; \
-	for check in check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins; do \
+	for check in check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

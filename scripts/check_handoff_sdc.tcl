@@ -1,0 +1,273 @@
+# Hand-off constraints of each routed level, read alone and compared with the
+# source constraints on the same layout. Exits 1 on a missing file, a line
+# that does not read, a warning, the sign-off helper, a constraint that
+# resolves otherwise, or a slack more than 0.1 ps off.
+
+source flow/platform.tcl
+
+set out build/own_checks/handoff_sdc
+set sdc_dir [expr {[info exists ::env(HANDOFF_SDC_DIR)] ? $::env(HANDOFF_SDC_DIR) : ""}]
+set levels {mseg_tile mseg}
+set modes {func shift}
+set corners {SS FF}
+set limit 0.1
+file mkdir $out
+
+proc finite {slack} {
+    if {$slack eq "" || abs($slack) > 1e20} { return none }
+    return $slack
+}
+
+proc worst_path {paths} {
+    set worst none
+    foreach path $paths {
+        set slack [finite [get_property $path slack]]
+        if {$slack ne "none" && ($worst eq "none" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
+
+# Worst setup and hold slack, overall and on the paths from inputs and to
+# outputs, where the port budgets act
+proc slack_figures {scene} {
+    set worst_args [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    set path_args [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+    set figures {}
+    foreach {check min_max} {setup max hold min} {
+        dict set figures $check [finite [worst_slack -$min_max {*}$worst_args]]
+        dict set figures ${check}_inputs [worst_path [find_timing_paths -from [all_inputs -no_clocks] \
+            -path_delay $min_max -group_path_count 1 {*}$path_args]]
+        dict set figures ${check}_outputs [worst_path [find_timing_paths -to [all_outputs] \
+            -path_delay $min_max -group_path_count 1 {*}$path_args]]
+    }
+    return $figures
+}
+
+# Reference: the source constraints of one level as the flow reads them, on
+# the routed layout at both corners. The wires are read before the
+# constraints, so that the port reference is chosen on them as in the
+# hand-off files, and again after them for the port loads.
+if {[info exists ::env(HANDOFF_REFERENCE)]} {
+    set ::env(LEVEL) $::env(HANDOFF_REFERENCE)
+    source flow/common.tcl
+    source flow/backend.tcl
+    foreach file [list $build/6_final.odb $build/6_final.spef] {
+        if {![file exists $file]} {
+            puts "check_handoff_sdc: no $file"
+            exit 1
+        }
+    }
+
+    set ::clock_tree_built 1
+    read_db $build/6_final.odb
+    set read {}
+    foreach corner $corners {
+        foreach lib [scene_liberty_files $corner] {
+            if {$lib ni $read} { read_liberty $lib }
+            lappend read $lib
+        }
+    }
+    foreach mode $modes { set_mode $mode }
+    foreach mode $modes {
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [scene_liberty_files $corner]
+        }
+    }
+    source $rc_tcl
+    read_spef $build/6_final.spef
+    foreach mode $modes { read_sdc -mode $mode constraints/$level/$mode.sdc }
+    read_spef $build/6_final.spef
+
+    set channel [open $out/reference_$level.txt w]
+    foreach mode $modes {
+        write_sdc -mode $mode $out/reference_${level}_$mode.sdc
+        foreach corner $corners {
+            puts $channel [list $level $mode $corner [slack_figures ${mode}_$corner]]
+        }
+    }
+    close $channel
+    puts "check_handoff_sdc: slacks of $level under its source constraints in $out/reference_$level.txt"
+    exit 0
+}
+
+set failures 0
+proc judge {status item detail} {
+    global failures
+    puts [format "%-4s %-22s %s" $status $item $detail]
+    if {$status eq "FAIL"} { incr failures }
+}
+
+# Reference slacks of each level
+set reference {}
+foreach level $levels {
+    if {![file exists $out/reference_$level.txt]} {
+        puts "check_handoff_sdc: no reference slacks in $out/reference_$level.txt"
+        exit 1
+    }
+    set channel [open $out/reference_$level.txt]
+    foreach line [split [string trim [read $channel]] \n] {
+        dict set reference [join [lrange $line 0 2]] [lindex $line 3]
+    }
+    close $channel
+}
+
+# No sign-off helper
+# Its procedures must be absent, and any source in the session or any file
+# opened under its installation fails.
+proc helper_loaded {} {
+    expr {[llength [info commands at_mean_arrival]] || [llength [info commands mean_clock_arrival]] \
+        || [namespace exists ::clock_arrival]}
+}
+if {[helper_loaded]} {
+    puts "check_handoff_sdc: the sign-off helper is loaded before any constraint"
+    exit 1
+}
+set sourced {}
+set opened {}
+rename source handoff_source
+proc source {args} {
+    lappend ::sourced [lindex $args end]
+    error "check_handoff_sdc: a hand-off file sources [lindex $args end]"
+}
+rename open handoff_open
+proc open {path args} {
+    if {[string match /opt/signoff/* [file normalize $path]]} {
+        lappend ::opened $path
+        error "check_handoff_sdc: opens $path"
+    }
+    uplevel 1 [list handoff_open $path {*}$args]
+}
+
+proc read_file {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Constraints as the reader holds them, one command a line, in order. The
+# library of a driving cell is left out, because a session with several
+# corners names one where a session with one corner names none.
+proc resolved_lines {file} {
+    set text [regsub -all {\\\n\s*} [read_file $file] " "]
+    set lines {}
+    foreach line [split $text \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        lappend lines [regsub {\-library \S+ } $line ""]
+    }
+    lsort $lines
+}
+
+# Messages of a command, which must read cleanly. The printed warnings are
+# kept also where the command fails.
+proc read_caught {command} {
+    set ::read_failed [catch { uplevel #0 $command } ::read_error]
+}
+
+proc read_quietly {command} {
+    set text ""
+    tee -variable text -quiet [list read_caught $command]
+    set messages [regexp -all -inline -line {^.*\[(?:WARNING|ERROR)[^\]]*\].*$} $text]
+    if {$::read_failed} { lappend messages "error: $::read_error" }
+    return $messages
+}
+
+foreach level $levels {
+    set netlist build/$level/6_final.v
+    set spef build/$level/6_final.spef
+    foreach mode $modes {
+        set sdc [expr {$sdc_dir eq "" ? "build/$level/handoff/${level}_$mode.sdc" : "$sdc_dir/${level}_$mode.sdc"}]
+        foreach corner $corners {
+            set item "$level $mode $corner"
+            # Every flavour in use, and at the top the tile's and the SRAMs' views
+            set libs [liberty_files $corner {RVT LVT SLVT}]
+            if {$level eq "mseg"} {
+                lappend libs build/mseg_tile/mseg_tile_$corner.lib $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram7_256x32.lib
+            }
+            set missing [lmap file [concat $libs [list $netlist $spef $sdc]] { if {[file exists $file]} continue; set file }]
+            if {[llength $missing]} {
+                judge FAIL $item "missing [join $missing {, }]"
+                continue
+            }
+            if {[regexp {/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_tree_built} [read_file $sdc] found]} {
+                judge FAIL $item "$sdc names $found"
+            }
+
+            foreach lib $libs { read_liberty $lib }
+            read_verilog $netlist
+            link_design $level
+            set messages [read_quietly [list read_sdc $sdc]]
+            lappend messages {*}[read_quietly [list read_spef $spef]]
+            set faults {}
+            if {[llength $messages]} { lappend faults "messages of the reader: [llength $messages]" }
+            if {[helper_loaded]} { lappend faults "the sign-off helper is loaded" }
+            foreach file $::sourced { lappend faults "sources $file" }
+            foreach file $::opened { lappend faults "opens $file" }
+            set ::sourced {}
+            set ::opened {}
+            if {[llength $faults]} {
+                judge FAIL $item "[file tail $sdc] does not read cleanly: [join $faults {, }]"
+                foreach message $messages { puts "     $message" }
+                ord::clear
+                continue
+            }
+            judge pass $item "read [file tail $sdc] with [file tail $netlist] and [file tail $spef], no warning"
+
+            # Same constraints, as written back, as the source constraints
+            set written $out/handoff_${level}_${mode}_$corner.sdc
+            write_sdc $written
+            set source_file $out/reference_${level}_$mode.sdc
+            if {![file exists $source_file]} {
+                judge FAIL $item "no $source_file"
+            } else {
+                set expected [resolved_lines $source_file]
+                set found [resolved_lines $written]
+                set extra [lmap line $found { if {$line in $expected} continue; set line }]
+                set lacking [lmap line $expected { if {$line in $found} continue; set line }]
+                if {[llength $extra] || [llength $lacking]} {
+                    judge FAIL $item "written back, commands of the source constraints missing: [llength $lacking],\
+                        others: [llength $extra] ([file tail $written] against [file tail $source_file])"
+                } else {
+                    judge pass $item "same [llength $found] commands as the source constraints, written back"
+                }
+            }
+
+            # Same slacks as the source constraints
+            set figures [slack_figures ""]
+            if {![dict exists $reference $item]} {
+                judge FAIL $item "no reference slacks"
+                ord::clear
+                continue
+            }
+            set flow [dict get $reference $item]
+            set gap 0.0
+            set apart {}
+            dict for {name value} $figures {
+                set expected [dict get $flow $name]
+                if {$value eq "none" || $expected eq "none"} {
+                    if {$value ne $expected} { lappend apart "$name $value against $expected" }
+                    continue
+                }
+                set gap [expr {max($gap, abs($value - $expected))}]
+                if {abs($value - $expected) > $limit} { lappend apart [format "%s %.2f against %.2f" $name $value $expected] }
+            }
+            set summary [format "setup %s (in %s, out %s), hold %s (in %s, out %s) ps" \
+                {*}[lmap name {setup setup_inputs setup_outputs hold hold_inputs hold_outputs} {
+                    set value [dict get $figures $name]
+                    if {$value eq "none"} { string cat none } else { format %+.1f $value }
+                }]]
+            if {[llength $apart]} {
+                judge FAIL $item "$summary; off the source constraints: [join $apart {, }]"
+            } else {
+                judge pass $item [format "%s, within %.3f ps of the source constraints" $summary $gap]
+            }
+            ord::clear
+        }
+    }
+}
+
+if {$failures} {
+    puts "check_handoff_sdc: $failures failed"
+    exit 1
+}
+puts "check_handoff_sdc: all passed"
