@@ -178,9 +178,16 @@ include flow/checks.mk
 signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
 	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/top_full
 
-# Hand-off views of both levels (doc/integration.rst)
-handoff: views-tile build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef \
-    build/mseg/6_final_func.sdc build/mseg/6_final_shift.sdc $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
+# Hand-off views of both levels (doc/integration.rst), listed with their sizes
+# and checksums in build/handoff.txt
+handoff_files = build/mseg_tile/6_final.gds $(mseg_tile_views) build/mseg_tile/6_final.v build/mseg_tile/6_final.spef \
+    $(call handoff_sdc,mseg_tile) build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef $(call handoff_sdc,mseg)
+
+handoff: $(handoff_files)
+	for file in $(handoff_files); do \
+	    printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16) $$file; \
+	done > build/handoff.txt
+	cat build/handoff.txt
 
 signoff:
 	status=0; \
