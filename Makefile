@@ -178,6 +178,16 @@ include flow/checks.mk
 signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
 	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/top_full
 
+# Outline, pins, supplies, routing layers, keep-outs and abutment of each
+# routed level, as the integration notes give them
+build/%/layout_facts.txt: build/%/6_final.odb scripts/layout_facts.tcl
+	mkdir -p build/$*/logs
+	LEVEL=$* $(call pnr_run,scripts/layout_facts.tcl,build/$*/logs/layout_facts.log) \
+	    || { tail -20 build/$*/logs/layout_facts.log; exit 1; }
+
+.PHONY: layout-facts
+layout-facts: build/mseg_tile/layout_facts.txt build/mseg/layout_facts.txt
+
 # Hand-off views of both levels (doc/integration.rst), listed with their sizes
 # and checksums in build/handoff.txt
 handoff_files = build/mseg_tile/6_final.gds $(mseg_tile_views) build/mseg_tile/6_final.v build/mseg_tile/6_final.spef \
