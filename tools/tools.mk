@@ -17,6 +17,7 @@ pnr_run = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1
 
 # Simulation
 SIM := poppy
+sim_bench_run = $(SIM) sim --top mseg_tb --threads $(THREADS)
 
 # Equivalence
 EQUIV := eqcheck
