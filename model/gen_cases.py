@@ -344,6 +344,14 @@ def case_saturation(rng):
     return [(beats, COMPLETE)]
 
 
+def case_frame_time(rng):
+    # The longest frame that the settings allow: 2,048 points, eight objects of 255 rounds
+    pairs = scene(rng, 2048, [0.2, 0.16, 0.13, 0.11, 0.1, 0.09, 0.08, 0.07])
+    beats = frame_beats(rng, pairs, threshold=400, rounds=255, objects=8, minimum=40,
+                        seed=rng.getrandbits(32))
+    return [(beats, COMPLETE)]
+
+
 CASES_BY_NAME = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
@@ -357,6 +365,7 @@ CASES_BY_NAME = {
     "settings": case_settings,
     "thresholds": case_thresholds,
     "saturation": case_saturation,
+    "frame_time": case_frame_time,
 }
 
 
