@@ -159,6 +159,9 @@ module mseg_tb;
   int backpressure_cycles = 0;
   int ready_rises = 0;
 
+  // Cycle of each frame's first input beat, in runs that print figures
+  longint frame_starts [$];
+
   // Setup
   initial begin
     int seed;
@@ -221,6 +224,7 @@ module mseg_tb;
     random_state = 32'h9E3779B9 ^ seed;
     void'(random_below(2));
     case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
 
     $readmemh({"tests/cases/", case_name, "/in.hex"}, in_beats);
     $readmemh({"tests/cases/", case_name, "/out.hex"}, out_beats);
@@ -234,7 +238,8 @@ module mseg_tb;
     for (int s = 0; s < segment_count; s++)
       if (info[1 + 6 * s + 4] != COMPLETE)
         aborts_planned++;
-    $display("test %s, seed %0d, %0d segment(s), clock %0.3f ns", test_name, seed, segment_count, period_ns);
+    $display("test %s, case %s, seed %0d, %0d segment(s), clock %0.3f ns", test_name, case_name, seed,
+             segment_count, period_ns);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -386,6 +391,9 @@ module mseg_tb;
         longest_pass = cycles;
         longest_pass_points = points;
       end
+      if (print_figures && frame_starts.size() > 0)
+        $display("frame %0d: %0d cycles from its first input beat to its last output beat",
+                 status1_seen, cycle - frame_starts.pop_front());
     end
     out_pointer++;
   endtask
@@ -466,6 +474,8 @@ module mseg_tb;
       if (in_transfer) begin
         idle_cycles = 0;
         if (in_window) window_in_transfers++;
+        if (print_figures && has_flag(in_beats[in_pointer][128 +: 4], FRAME_START))
+          frame_starts.push_back(cycle);
         if (has_flag(in_beats[in_pointer][128 +: 4], FRAME_END)) begin
           frames_due++;
           ready_seen = 1'b0;
