@@ -1,0 +1,118 @@
+Frame time at the longest settings
+==================================
+
+The longest frame that the configuration allows has 2,048 points, an object limit of 8 and 255
+rounds for each object. With every object found, that is 2,040 scoring passes, eight refit
+passes at nine cycles a point (``REFIT_LANES`` = 1), eight SVD runs and eight label passes. We
+counted its cycles by the specification's schedule and measured one such frame on the RTL.
+
+``make THREADS=4 frame-time`` runs ``model/frame_time.py`` for the worst case and for the frames
+of ``tests/cases/frame_time``, then the top-level testbench once with
+``+test=workload +case=frame_time``: the workload run's settings (no input gaps, ``out_ready``
+always high) on the new case. The bench prints the cycles from the edge that takes a frame's
+configuration beat to the edge that takes its status 1. The RTL was that of the freeze
+(commit 9333ae4). The whole target took 65 s wall and 258 MB: 59 s for the model to replay the
+case and 6 s for the simulation of 4.5 million cycles on 4 threads.
+
+The case
+--------
+
+``model/gen_cases.py frame_time`` builds one frame from eight rigid clusters of 20% down to 7% of
+the points and 6% outliers, with a threshold of 400 and a minimum of 40. The model finds all
+eight objects, with 410, 328, 266, 230, 207, 184, 164 and 136 points, so every object runs its
+255 rounds. Every round reads 24 points for the sampler, since no point has an error.
+
+Schedule and measurement
+------------------------
+
+The count takes the figures that the specification and the Interface page state: one beat a
+cycle on the streams and into tile 0, 179 cycles of the triad solver for each hypothesis of an
+object's first round, 16 load beats, N point beats, the sampler's bubbles and a report for each
+pass, four cycles from the first command to tile 0 and 63 more from tile 0 to tile 7's east
+pins, the return bus latencies (5 cycles for a score, 6 for the first sums beat, 3 for the label
+end), 2,611 cycles for the SVD, and the output credit loop with a label beat every two cycles.
+A round's point reads fall into the pass before it, so the last pass of each object has none.
+
+::
+
+    worst case: N 2048, 8 objects of 255 rounds, REFIT_LANES 1
+      total                                               4,461,944  (4,461.9 us at 1.0 GHz)
+    frame 1: N 2048, 2040 scoring passes, 8 objects
+      total                                               4,461,915  (4,461.9 us at 1.0 GHz)
+    test workload, case frame_time, seed 11, 1 segment(s), clock 1.000 ns
+    frame 1: 4503928 cycles from its first input beat to its last output beat
+    compared 155 output beats, 1 frames, 1 resets, 4503997 cycles
+    BENCH PASS
+
+==============================================  ==============  ==============
+term                                            schedule        measured
+==============================================  ==============  ==============
+load, configuration beat to the object loop     2,048           2,052
+first round of each object, eight solver runs   11,456          12,858
+scoring passes, beats into tile 0               4,261,339       4,301,811
+refit, SVD, label passes, steps between         186,784         186,907
+output, last label write to last beat           288             300
+frame, first input beat to last output beat     4,461,915       4,503,928
+at 1.0 GHz                                      4.462 ms        4.504 ms
+==============================================  ==============  ==============
+
+The same count for the two frames of the workload case gives 103,133 and 126,412 cycles, and the
+bench's workload run (the same command with ``+test=workload`` alone) measured 104,464 and
+126,852. The fourth object of the first frame, searched among 266 unassigned points, waited on
+the sampler as well.
+
+Every output beat of the long frame matched the model, and its longest scoring pass took 2,156
+cycles, as in the workload run. The case counts 29 cycles less than the worst case because 23
+hypotheses of the last object ran out of draws and read fewer points. The target ran twice, with
+the same counts.
+
+The gap
+-------
+
+The measured frame is 42,013 cycles (0.94%) longer than the count. To place the gap we repeated
+the run once with a probe module, which is not kept, that printed the sequencer's phase
+changes, pass starts, bubbles and score messages, and counted the sampler's draws.
+
+=================================================================  ========
+cause                                                              cycles
+=================================================================  ========
+passes waiting for the sampler's next round, objects 7 and 8         40,959
+sampler reads that fell into those waits and not into a pass           -487
+first round of each object, draws ahead of the first solver run       1,402
+sequencer steps between passes, SVD and return messages                 123
+last point to the object loop, loop end to the first output beat         13
+output credit loop                                                        3
+total                                                                42,013
+=================================================================  ========
+
+Almost all of it is the sampler. Object 7 was searched among 423 unassigned points (21%) and
+object 8 among 259 (13%), so most draws hit a labelled point, which the sampler rejects after a
+label read. Over object 8 a draw took 9.8 cycles on average, and its passes started every 2,247
+cycles on average against 2,089 when the sampler keeps up. At 149 of its 254 pass starts the
+next round was not ready, and the pass waited up to 921 cycles. The specification gives the
+sampler's limits (64 draws a hypothesis, 24 point reads a round) but not its cycles a draw, so
+the schedule can only assume that the sampler keeps up.
+
+The first round of each object cannot overlap a pass and took 1,485 to 1,927 cycles against
+the 1,432 of eight solver runs, since the sampler must draw the first hypothesis before the
+solver starts, and draws take longer as more points are labelled.
+
+Estimate beyond the run
+-----------------------
+
+A frame whose later objects are searched among a few percent of the points is paced by the
+sampler throughout. At 9.8 cycles a draw, a hypothesis that reaches the 64-draw limit takes
+about 630 cycles and a round of eight about 5,000, against 2,089 for a pass. With the first
+object at the pass rate (all points unassigned) and the other seven at that pace, the frame
+would take roughly 9.7 million cycles (9.7 ms). No case of that kind was built or run, so this
+is an estimate.
+
+Checks and what was not run
+---------------------------
+
+The bench change (``+case`` and the frame lines) was checked with
+``signoff run signoff/mseg.toml --only bench``, which passed all twelve runs with the same
+figures (``bench_pass_cycles=2156``). The new case runs only from ``make frame-time``, not in
+sign-off, which allows twelve bench runs. The frame was run on the RTL alone, at
+``REFIT_LANES`` = 1, with no stalls on either stream. Back-pressure on ``out_ready``, the
+netlists and the sampler-paced frame above were not run.
