@@ -8,13 +8,132 @@ stream, a 64-bit output stream and four scan chains. Inside are eight copies of 
 ``fakeram7_2048x39`` and one ``fakeram7_256x32``). The handshake and reset behaviour at the
 ports is given in the Interface page, and the formats in the specification.
 
+The layout figures in the next four sections and the supply straps under Power were read from
+the routed databases of both levels by ``make layout-facts``, which writes
+``build/LEVEL/layout_facts.txt`` (LEVEL is ``mseg_tile`` or ``mseg``). They describe the top as
+laid out for the SRAM pin margins (runs: SRAM pin margins) and the tile as signed off.
+Coordinates are in um from the lower left corner of the level, and a pin's place is the centre of
+its shape.
+
+Outline and layers
+------------------
+
+======================  ===========================  ===========================
+item                    top (``mseg``)               tile (``mseg_tile``)
+======================  ===========================  ===========================
+outline                 885.600 x 177.120 um         40.608 x 64.800 um
+shape                   5.0 times as wide as tall    1.6 times as tall as wide
+signal routing          M2 to M7                     M2 to M5
+supply routing          M1 and M2 rails, M5 to M7    M1 and M2 rails, M5 straps
+                        straps
+highest layer used      M7                           M5
+free above the level    M8, M9                       M6 to M9
+======================  ===========================  ===========================
+
+The block's wiring, pins and straps reach M7 and nothing of it lies higher, so the SoC may route
+across the block on M8 and M9 only, and its upper grid lands on the top's M7 supply straps (see
+Power). The hand-off has no
+abstract of the top, so the SoC's own abstract of ``mseg`` must block M1 to M7 over the whole
+outline. Over each tile the top routes on M6 and M7 alone, because the tile's abstract blocks M1
+to M5 over its outline. Over the SRAM macros it routes on M5 to M7, since the macros block M1 to
+M4.
+
+Pins
+----
+
+The top's stream pins sit at mid-height on the west and east edges, every second track, and the
+side pins (reset and scan) are just north of them. The highest bit of each bus is the
+northernmost pin, so ``in_data[127]`` is at y 96.592 and ``in_data[0]`` at y 80.336.
+
+=============================  ====  ======  =====  ====  =====================  ===========
+pins                           dir   edge    layer  pins  place (um)             pitch (um)
+=============================  ====  ======  =====  ====  =====================  ===========
+``rst_n``                      in    west    M6     1     y 97.616
+``scan_en``                    in    west    M6     1     y 97.488
+``scan_in[3:0]``               in    west    M6     4     y 96.976 to 97.360     0.128
+``in_valid``                   in    west    M6     1     y 96.848
+``in_ready``                   out   west    M6     1     y 96.720
+``in_data[127:0]``             in    west    M6     128   y 80.336 to 96.592     0.128
+``scan_out[3:0]``              out   east    M4     4     y 91.788 to 92.076     0.096
+``out_valid``                  out   east    M4     1     y 91.692
+``out_ready``                  in    east    M4     1     y 91.596
+``out_data[63:0]``             out   east    M4     64    y 85.452 to 91.500     0.096
+``clk``                        in    north   M7     1     x 442.832
+=============================  ====  ======  =====  ====  =====================  ===========
+
+The west pins are on M6 because the SRAM macros fill the west bay from the edge inwards, and M6
+tracks are kept free over them for the stream input. Pin shapes are 0.070 x 0.032 um on M6 and
+M7, and 0.084 x 0.024 um on M4.
+
+The tile's chain pins are all on M4, spread over the height in the order below from the north
+end, 0.528 um apart, each east pin at exactly its west pin's y and the highest bit of each bus
+northernmost. The tile's ``clk`` is on M5 at the middle of its north edge.
+
+=======================  ========================  =====  =====================
+west (in)                east (out)                pins   y (um)
+=======================  ========================  =====  =====================
+``west_rst_n``           ``east_rst_n``            1      62.796
+``west_scan_en``         ``east_scan_en``          1      62.268
+``west_valid``           ``east_valid``            1      61.740
+``west_kind[1:0]``       ``east_kind[1:0]``        2      60.684 to 61.212
+``west_inlier[7:0]``     ``east_inlier[7:0]``      8      56.460 to 60.156
+``west_payload[95:0]``   ``east_payload[95:0]``    96     5.772 to 55.932
+``west_scan_in[3:0]``    ``east_scan_out[3:0]``    4      3.660 to 5.244
+``clk``                                            1      x 20.316, north edge
+=======================  ========================  =====  =====================
+
+Macros and keep-outs
+--------------------
+
+===========================  ==================  ======  ======================  ==================
+instance                     macro               orient  lower left (um)         size (um)
+===========================  ==================  ======  ======================  ==================
+``u_point_mem0.u_ram``       fakeram7_2048x39    MY      0.000, 5.280            20.330 x 166.600
+``u_point_mem1.u_ram``       fakeram7_2048x39    R0      46.656, 5.280           20.330 x 166.600
+``u_point_mem2.u_ram``       fakeram7_2048x39    MY      68.688, 5.280           20.330 x 166.600
+``u_label_mem.u_ram``        fakeram7_256x32     R0      115.344, 67.584         8.360 x 42.000
+``u_tile0``                  mseg_tile           R0      203.904, 56.160         40.608 x 64.800
+``u_tile1`` to ``u_tile7``   mseg_tile           R0      each 45.792 east of     40.608 x 64.800
+                                                         the one before
+===========================  ==================  ======  ======================  ==================
+
+No instance carries a halo. The keep-outs are cuts in the cell rows and placement blockages:
+
+* Rows stop 5.184 um (5.212 um beside a mirrored macro) from the channel side of each point
+  macro, 5.184 to 5.484 um around the label macro, and 5.184 um west of tile 0, east of tile 7
+  and 5.4 um north and south of the tile row. The point macros fill the die's height but for
+  5.28 um below and 5.24 um above, which hold no rows.
+* Seven hard placement blockages of 5.184 x 64.800 um fill the channels between the tiles.
+* The final database holds no routing blockage. The macros' own obstructions block M1 to M4
+  over each SRAM and M1 to M5 over each tile.
+
+``u_point_mem0`` stands against the west edge, so its obstructions on M1 to M4 reach the outline
+there. Nothing else of the block's own comes closer to the outline than its pins and straps.
+
+Tile abutment
+-------------
+
+The eight tiles stand in one row with their lower edges at y = 56.160 um, all in R0, 5.184 um
+apart. Between two neighbours, each east output faces the west input of the same name at exactly
+the same y, and the top joins them by a single straight M4 wire across the channel, which holds
+no cells. All 791 channel nets (113 pins across 7 channels) are one M4 segment each, with no pin
+offset. The tile's clock pin is fed from the top's trunk (see Clock), and its M5 supply straps are
+joined from the top's M6 straps.
+
+The top expects every tile unrotated and unmirrored. Mirrored about the y axis a tile would have
+its inputs on the east edge, and mirrored about the x axis its pins would lose their partners'
+y and its clock pin would face south. A new tile view keeps the abutment only if its pins stay
+where they are, and any change of outline or pin place needs a new top floorplan. ``make check-pins-tile`` holds the tile's LEF to the pairing
+above.
+
 Hand-off views
 --------------
 
-The views are built by ``make`` into ``build/LEVEL/``, where LEVEL is ``mseg_tile`` or ``mseg``.
-The constraints are kept in the repository, one file for each mode.
+The views are built by ``make`` into ``build/LEVEL/``. The constraints are kept in the
+repository, one file for each mode.
 
-``make handoff`` builds them all from the RTL.
+``make handoff`` builds them all from the RTL and lists every file with its size and checksum in
+``build/handoff.txt``.
 
 ==========================  =======  ===================  =========================================
 view                        level    make target          file
@@ -32,8 +151,9 @@ routed netlist              top      ``handoff``          ``build/mseg/6_final.v
 parasitics                  top      ``handoff``          ``build/mseg/6_final.spef``
 constraints                 top      none                 ``constraints/mseg/func.sdc``,
                                                           ``constraints/mseg/shift.sdc``
-constraints as written      both     ``handoff``          ``build/LEVEL/6_final_func.sdc`` and
-after routing                                             ``_shift.sdc``
+stand-alone constraints     both     ``handoff``          ``build/LEVEL/handoff/LEVEL_func.sdc``
+                                                          and ``LEVEL_shift.sdc``
+layout figures              both     ``layout-facts``     ``build/LEVEL/layout_facts.txt``
 ==========================  =======  ===================  =========================================
 
 The tile's LEF and Liberty are written from its routed database, one corner a session, without a
@@ -42,31 +162,6 @@ tile's own 5% derates and its delay arcs from a model without derates (specifica
 Timing budgets). A parent that reads them derates the tile's delay arcs as its own cells and puts
 no derate on its check arcs, as the top's constraints do. The SRAM macros stay black boxes in the
 top's GDS, and the kit's views of them are not part of the hand-off.
-
-The constraints set the port delays against the mean clock arrival at the port registers through
-a helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which a tool that reads them
-must be able to source.
-
-Floorplan slot
---------------
-
-The 2048x39 macro is 166.6 um tall with all its pins on one long edge, so it sets the block's
-height. With 5 um halos the block is about 180 um tall, and at about 5:1 it is about 900 um wide.
-The final outline comes from the top's floorplan, which is not built yet.
-
-============  ===================================================================================
-edge          pins
-============  ===================================================================================
-west          ``rst_n``, ``in_valid``, ``in_data[127:0]``, ``in_ready``, ``scan_en``,
-              ``scan_in[3:0]``, at mid-height
-east          ``out_valid``, ``out_data[63:0]``, ``out_ready``, ``scan_out[3:0]``, at mid-height
-north         ``clk``, at the middle
-============  ===================================================================================
-
-The block routes on M1 to M7, and over the tiles on M6 and M7 only, so the SoC can route across
-it only above M7. The tile is 40.608 x 64.800 um from its first synthesis and uses M1 to M5. Its
-chain pins are on M4 on the west and east edges, each east pin at its west pin's y, so the tiles
-abut across 5 um channels that hold no cells.
 
 Clock
 -----
@@ -77,7 +172,7 @@ the insertion delay of the two neighbours, so both streams are timed between mat
 ==========================  =================================  ================================
 target                      top (``mseg``)                     tile (``mseg_tile``)
 ==========================  =================================  ================================
-clock pin                   middle of the north edge           middle of the north edge, on M5
+clock pin                   middle of the north edge, on M7    middle of the north edge, on M5
 period                      1.0 ns functional, 10 ns shift     the same
 insertion delay             at most 595 ps from the root to    at most 350 ps from the clock
                             any flop, the tiles' included      pin to any flop
@@ -112,6 +207,8 @@ chains              four, from ``scan_in[3:0]`` on the west edge to ``scan_out[3
                     edge
 order               a quarter of the west bay's flops, all eight tiles, a quarter of the east
                     bay's flops
+length              7,062, 7,064, 7,062 and 7,072 flops at the top, each with 518 or 519 in
+                    every tile
 enable              ``scan_en``, high for shift and low in functional mode. It also drives the
                     test enable of every clock gate.
 shift clock         ``clk`` at 100 MHz
@@ -120,24 +217,40 @@ lockup latches      negative-level, at the exit of each tile chain and of each w
 not on a chain      the three reset synchronizers
 ==================  ============================================================================
 
-Chains are stitched by location after placement, so the RTL ties ``scan_out`` low, and the chain
-lengths are known only once the top has been stitched.
+Chains are stitched by location after placement, so the RTL ties ``scan_out`` low. The lengths
+are those of the top's stitch report (``build/mseg/reports/scan_chains.txt``) and the tile's,
+and ``make scan-shift-tile`` shifts through the tile's chains at SS and FF.
 
 Power
 -----
 
-The supply pins are the top's M7 straps, where the SoC's upper grid feeds the block. Inside a
-tile the supply pins are its M5 straps, which the top joins from M6.
+The supply pins of each level are straps that run over its whole height:
+
+=======  ======  =====  ======  ============  ==========  ==========================
+level    net     layer  straps  width (um)    pitch (um)  first and last x (um)
+=======  ======  =====  ======  ============  ==========  ==========================
+top      VDD     M7     82      0.544         10.800      5.704 to 880.504
+top      VSS     M7     82      0.544         10.800      4.616 to 879.416
+tile     VDD     M5     8       0.120         5.400       1.452 to 39.252
+tile     VSS     M5     8       0.120         5.400       1.260 to 39.060
+=======  ======  =====  ======  ============  ==========  ==========================
+
+The SoC's upper grid feeds the top on its M7 straps, for example by M8 straps across them. Inside,
+the top joins each tile's M5 straps from its M6 straps.
 
 ======================================  ===========================================================
 item                                    value
 ======================================  ===========================================================
 static IR drop limit                    3% per rail, shared as 2.0% at the top and 1.0% inside a
                                         tile
+static IR drop, signed off              1.63% (VDD) at the top and 0.15% in a tile, at the
+                                        workload's activity
 power of each 2048x39 macro             6 mW, counted in the top's analysis
 power of the 256x32 macro               2 mW, counted in the top's analysis
-power of each tile                      from the tile's own sign-off run at the workload's activity
 ======================================  ===========================================================
+
+The drop figures come from the release sign-off (runs: sign-off from a clean checkout). The
+top's figure rests on the SRAM macros' stated power and is an estimate.
 
 Port budgets
 ------------
@@ -156,6 +269,66 @@ ports                                                   input delay  output dela
 
 The delays are maximum figures against the mean clock arrival at the port registers, with a
 minimum of 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+Constraints
+-----------
+
+The constraints of each level are kept in the repository by mode, in
+``constraints/LEVEL/func.sdc`` and ``constraints/LEVEL/shift.sdc``, which share the level's
+clock and port constraints. They set the port delays against the mean clock arrival at the port registers
+through a helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which a tool that reads
+them must be able to source.
+
+Rate
+----
+
+A frame is loaded at one beat a cycle, and the block then runs its object loop with ``in_ready``
+low. Each round of an object is one scoring pass of 16 load beats, the N points, up to 24
+bubbles for the sampler and a report, so a round of 2,048 points takes 2,089 cycles while the
+sampler keeps up. Each object found then takes a refit pass at nine cycles a point, the SVD and
+a label pass. While the sampler keeps up, a frame of N points with K objects found and R rounds
+takes about N + K (R (N + 41) + 10 N + 4,276) cycles, plus about two cycles for each label beat of
+the output. For example, 2,048 points with four objects of three rounds give about 126,400
+cycles, and the second frame of the workload run took 126,852 (runs: frame time).
+
+The longest frame that the configuration allows has 2,048 points and eight objects of 255
+rounds. With ``REFIT_LANES`` = 1 it was counted by the schedule and measured once on the RTL.
+
+=========================================  ========================  ===========================
+figure                                     value                     run
+=========================================  ========================  ===========================
+scoring pass, 2,048 points                 2,156 cycles              workload run of the bench
+                                                                     (``FIGURE pass_cycles``)
+longest frame, by the schedule             4,461,944 cycles,         ``make frame-time``
+                                           4.46 ms at 1.0 GHz        (runs: frame time)
+longest frame, measured on the RTL         4,503,928 cycles,         the same
+                                           4.50 ms
+objects 2 to 8 paced by the sampler        about 9.7 million         estimate in the same run
+                                           cycles, 9.7 ms            record, not run
+scan shift of one pattern, top             7,072 cycles, 70.7 us     scan stitch reports,
+                                                                     longest chain at 100 MHz
+scan shift of one pattern, tile alone      519 cycles, 5.2 us        the same
+power of a tile at TT                      2.51 mW                   runs: sign-off from a
+                                                                     clean checkout
+power of the top with its tiles at TT      57.6 mW (estimate)        the same
+=========================================  ========================  ===========================
+
+The measured frame is 0.9% longer than the schedule, almost all of it in the last object's
+rounds. Most points were labelled by then, and the sampler, which rejects a labelled point after
+a label read, could not draw the next round's hypotheses within one pass. The specification
+bounds the sampler's draws (64 a hypothesis) but not its cycles a draw, about ten as built, so a
+frame whose later objects are searched among a few percent of the points can take about twice as
+long. No such frame was run.
+
+A scan pattern shifts for as many cycles as the longest chain holds flops, and loading the next
+pattern unloads the last, so a test of P patterns takes about (P + 1) x 70.7 us of shift at the
+top. The pattern count is not known, since no test patterns have been generated.
+
+Both power figures are at the activity of the workload run. The top's includes the eight tiles
+at 2.51 mW each (20.1 mW). The SRAM macros count with their typical Liberty power at the
+workload's activity and with their stated 6 mW and 2 mW, so about 31 mW of the top's figure
+rests on the macros' typical views and stated power. The longest frame's own activity was not
+used for power.
 
 Sign-off
 --------
