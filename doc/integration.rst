@@ -129,11 +129,8 @@ above.
 Hand-off views
 --------------
 
-The views are built by ``make`` into ``build/LEVEL/``. The constraints are kept in the
-repository, one file for each mode.
-
-``make handoff`` builds them all from the RTL and lists every file with its size and checksum in
-``build/handoff.txt``.
+The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds them all from the
+RTL and lists every file with its size and checksum in ``build/handoff.txt``.
 
 ==========================  =======  ===================  =========================================
 view                        level    make target          file
@@ -144,14 +141,10 @@ Liberty, SS, TT and FF      tile     ``views-tile``       ``build/mseg_tile/mseg
                                                           the same with ``TT`` and ``FF``
 routed netlist              tile     ``views-tile``       ``build/mseg_tile/6_final.v``
 parasitics                  tile     ``views-tile``       ``build/mseg_tile/6_final.spef``
-constraints                 tile     none                 ``constraints/mseg_tile/func.sdc``,
-                                                          ``constraints/mseg_tile/shift.sdc``
 GDS, tile merged            top      ``gds-top``          ``build/mseg/6_final.gds``
 routed netlist              top      ``handoff``          ``build/mseg/6_final.v``
 parasitics                  top      ``handoff``          ``build/mseg/6_final.spef``
-constraints                 top      none                 ``constraints/mseg/func.sdc``,
-                                                          ``constraints/mseg/shift.sdc``
-stand-alone constraints     both     ``handoff``          ``build/LEVEL/handoff/LEVEL_func.sdc``
+constraints, by mode        both     ``handoff``          ``build/LEVEL/handoff/LEVEL_func.sdc``
                                                           and ``LEVEL_shift.sdc``
 layout figures              both     ``layout-facts``     ``build/LEVEL/layout_facts.txt``
 ==========================  =======  ===================  =========================================
@@ -245,8 +238,8 @@ static IR drop limit                    3% per rail, shared as 2.0% at the top a
                                         tile
 static IR drop, signed off              1.63% (VDD) at the top and 0.15% in a tile, at the
                                         workload's activity
-power of each 2048x39 macro             6 mW, counted in the top's analysis
-power of the 256x32 macro               2 mW, counted in the top's analysis
+power of each 2048x39 macro             its typical Liberty power plus 6 mW
+power of the 256x32 macro               its typical Liberty power plus 2 mW
 ======================================  ===========================================================
 
 The drop figures come from the release sign-off (runs: sign-off from a clean checkout). The
@@ -275,9 +268,27 @@ Constraints
 
 The constraints of each level are kept in the repository by mode, in
 ``constraints/LEVEL/func.sdc`` and ``constraints/LEVEL/shift.sdc``, which share the level's
-clock and port constraints. They set the port delays against the mean clock arrival at the port registers
-through a helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which a tool that reads
-them must be able to source.
+clock and port constraints. The layout flow and the sign-off read these. They set the port
+delays against the mean clock arrival at the port registers through a helper of the sign-off
+installation, so they are not part of the hand-off.
+
+``make handoff`` writes one constraint file for each level and mode that reads without any other
+file: ``build/mseg_tile/handoff/mseg_tile_func.sdc`` and ``mseg_tile_shift.sdc``, and
+``build/mseg/handoff/mseg_func.sdc`` and ``mseg_shift.sdc``. Each holds that mode's constraints
+with their comments and reasons (clock, uncertainty and propagation, derates, case analysis,
+driving cell and load, port budgets and the reset exceptions), in ps and fF. The port delays are
+set against a reference pin, the register clock pin whose arrival is nearest the mean clock
+arrival at both SS and FF, found by reading the source constraints on the routed database with
+its parasitics. The file names the pin and the mean arrival in a comment above the port delays.
+``make check-handoff`` reads every file with the routed netlist, parasitics and Liberty, in a
+session without the sign-off helper, and gets the same constraints and slacks as the source
+constraints (runs: stand-alone hand-off constraints).
+
+Timing tools built on OpenSTA read these files too, but in the shift mode they pass no rising
+clock edge through the kit's clock gate cell while its test enable is held high, so most
+registers, the reference pins among them, are left unclocked there and the shift-mode port
+budgets go untimed. The functional mode is not affected. The layout tool and the sign-off time
+the shift mode in full.
 
 Rate
 ----
@@ -326,8 +337,10 @@ top. The pattern count is not known, since no test patterns have been generated.
 
 Both power figures are at the activity of the workload run. The top's includes the eight tiles
 at 2.51 mW each (20.1 mW). The SRAM macros count with their typical Liberty power at the
-workload's activity and with their stated 6 mW and 2 mW, so about 31 mW of the top's figure
-rests on the macros' typical views and stated power. The longest frame's own activity was not
+workload's activity (11.3 mW in all) and, added to it, with the 6 mW and 2 mW that the
+specification states for each instance, so about 31 mW of the top's figure rests on the macros'
+typical views and stated power. If the stated figures are meant as each macro's whole power, the
+top is about 11 mW lower. The longest frame's own activity was not
 used for power.
 
 Sign-off
