@@ -74,6 +74,9 @@ The bench
 
 The bench reads ``+test=NAME`` and ``+period_ns``, and an optional ``+seed`` for its own
 xorshift source, which draws the input gaps, the output stalls and where each reset falls.
+``+case=NAME`` makes a run read another case of ``tests/cases`` than its own. In the runs that
+print figures, the bench also prints each frame's cycles from its first input beat to its last
+output beat.
 An input beat stays offered until it is taken. Each reset holds ``rst_n`` low for exactly
 16 cycles, and the first beat of the next segment is offered from the first cycle after
 ``rst_n`` rises.
@@ -160,6 +163,11 @@ saturation        two edge frames of about 550 points, with     none
                   2^31 + 2^29 (two rounds), saturated,
                   threshold and tie probes
 ================  ============================================  =======  ========================
+
+One more case, ``frame_time`` (2,048 points, eight objects of 255 rounds, the longest frame
+that the settings allow), is not a sign-off run. ``make frame-time`` runs it once through the
+``workload`` run with ``+case=frame_time`` and compares the frame's cycles with the count of the
+specification's schedule (runs: frame time).
 
 Findings R3, R6, R8, R10 and R14 are answered by timing, floorplan and power runs, not by this
 bench. Gate-level runs from random and all-ones starts, coverage and mutants reuse these runs
