@@ -242,8 +242,8 @@ power of each 2048x39 macro             its typical Liberty power plus 6 mW
 power of the 256x32 macro               its typical Liberty power plus 2 mW
 ======================================  ===========================================================
 
-The drop figures come from the release sign-off (runs: sign-off from a clean checkout). The
-top's figure rests on the SRAM macros' stated power and is an estimate.
+The drop figures come from the sign-off of the routed layout (runs: sign-off after the SRAM pin
+margins). The top's figure rests on the SRAM macros' stated power and is an estimate.
 
 Port budgets
 ------------
@@ -319,8 +319,8 @@ objects 2 to 8 paced by the sampler        about 9.7 million         estimate in
 scan shift of one pattern, top             7,072 cycles, 70.7 us     scan stitch reports,
                                                                      longest chain at 100 MHz
 scan shift of one pattern, tile alone      519 cycles, 5.2 us        the same
-power of a tile at TT                      2.51 mW                   runs: sign-off from a
-                                                                     clean checkout
+power of a tile at TT                      2.51 mW                   runs: sign-off after the
+                                                                     SRAM pin margins
 power of the top with its tiles at TT      57.6 mW (estimate)        the same
 =========================================  ========================  ===========================
 

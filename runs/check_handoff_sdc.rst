@@ -18,8 +18,12 @@ mseg_tile  ``rotate_hypothesis[6]$_DFF_P_/CLK``                             160.
 mseg       ``u_triad_solver.u_multiply_accumulate.held_a[16]$_DFF_P_/CLK``  345.3 / 215.7 ps    345.3 / 215.7 ps
 =========  ===============================================================  ==================  ===============
 
-The routed layouts were those of the current sources (every stage stamp unchanged at commit
-a92c46f), copied into a separate build folder.
+The routed layouts were those of commit a92c46f, copied into a separate build folder. The top
+was then laid out again for the SRAM pin margins (runs: SRAM pin margins), and on that layout
+the check passed again inside ``make own-checks`` (runs: sign-off after the SRAM pin margins),
+with the top's reference pin now ``u_sequencer.record[1][158]$_DFF_P_/CLK`` (mean arrival 346.0
+ps at SS, 216.1 ps at FF, the pin 346.0 and 216.0 ps). The lines below are those of the first
+layout.
 
 The check
 ---------

@@ -40,3 +40,7 @@ signoff,mseg,func,29.4,0.0,4.5,,0,7623.7,02881f4
 signoff,mseg,shift,487.4,0.0,4.5,,0,7623.7,02881f4
 synth,mseg,func,0,,,,,6205.3,a92c46f
 frame_time,mseg,func,,,,,,,9333ae4
+signoff,mseg_tile,func,4.3,0.0,2.7,,0,1723.9,72bcb3c
+signoff,mseg_tile,shift,4176.7,0.0,2.7,,0,1723.9,72bcb3c
+signoff,mseg,func,31.2,0.0,10.5,,0,7656.7,72bcb3c
+signoff,mseg,shift,490.9,0.0,10.5,,0,7656.7,72bcb3c

@@ -1,0 +1,124 @@
+cutia-mseg release 1.0
+======================
+
+Release 1.0 hands the rigid-motion segmenter to chip integration as two hardened levels. The
+scoring tile ``mseg_tile`` is a hard macro that the top places eight times, and the top ``mseg``
+holds the tiles, the stream units, the sampler, the triad solver, the refit accumulator, the SVD
+unit and four SRAM macros. Both are built in ASAP7 for 1.0 GHz at the slow corner. The RTL is
+that of the freeze (commit 9333ae4), and the layout is that of commit 72bcb3c, which added the
+margins at the SRAM macros' pins. The figures below come from the sign-off of that layout
+(runs: sign-off after the SRAM pin margins). A release is signed off again from a clean checkout
+of its own commit, and that run is recorded under runs/ with the release's name.
+
+Delivered views
+---------------
+
+``make handoff`` builds every view from the RTL into ``build/`` and lists each file with its
+size and the start of its SHA-256 checksum in ``build/handoff.txt``.
+
+=========================  =======  ==============================================  ===================
+view                       level    file                                            built by
+=========================  =======  ==============================================  ===================
+GDS                        tile     ``build/mseg_tile/6_final.gds``                 layout, GDS merge
+abstract (LEF)             tile     ``build/mseg_tile/mseg_tile.lef``               timing views step
+Liberty at SS, TT and FF   tile     ``build/mseg_tile/mseg_tile_{SS,TT,FF}.lib``    timing views step,
+                                                                                    one corner a session
+routed netlist             tile     ``build/mseg_tile/6_final.v``                   layout, final step
+parasitics (SPEF)          tile     ``build/mseg_tile/6_final.spef``                layout, extraction
+constraints, func, shift   tile     ``build/mseg_tile/handoff/mseg_tile_*.sdc``     hand-off constraints
+GDS, tiles merged          top      ``build/mseg/6_final.gds``                      layout, GDS merge
+routed netlist             top      ``build/mseg/6_final.v``                        layout, final step
+parasitics (SPEF)          top      ``build/mseg/6_final.spef``                     layout, extraction
+constraints, func, shift   top      ``build/mseg/handoff/mseg_*.sdc``               hand-off constraints
+=========================  =======  ==============================================  ===================
+
+The constraint files read without any file of the sign-off installation: the port budgets are
+set against a named reference pin of the routed layout, and every exception keeps its reason.
+The SRAM macros are black boxes in the top's GDS, and their views come from the kit. The
+integration notes give the outline, pins, layers, supplies, keep-outs and abutment rule of both
+levels.
+
+Sign-off
+--------
+
+======================  ==================  ==================
+figure                  tile                top
+======================  ==================  ==================
+verdict                 SIGNOFF PASS (28)   SIGNOFF PASS (30)
+setup at SS, func       +4.3 ps             +31.2 ps
+hold at FF              +2.7 ps             +10.5 ps
+setup at SS, shift      +4,176.7 ps         +490.9 ps
+static IR drop          0.15%               1.63% (VDD)
+power at TT, workload   2.51 mW             57.6 mW with tiles
+die area (goal)         2,631.4 um2         156,857.5 um2
+                        (at most 2,662)     (at most 156,860)
+mutants, own bench      29 of 30, 15 of 20  27 of 30, 19 of 20
+coverage                100% / 100%         99.9% / 99.5%
+======================  ==================  ==================
+
+Own checks
+----------
+
+``make signoff`` runs the checks that the sign-off command leaves to the project after both
+sign-offs. All passed on this layout (runs: sign-off after the SRAM pin margins).
+
+=============================  =================================================================
+check                          result
+=============================  =================================================================
+tile clock                     168.0 ps insertion, 21.4 ps skew at SS (350 / 80 ps limits)
+tile scan shift                four chains of 518 to 519 flops, at SS and FF
+tile pins                      113 west and east pairs aligned in the routed LEF
+tile latency                   8 cycles for every beat kind, RTL and routed netlist
+top clock                      377.4 ps insertion, 61.1 ps skew at SS (595 / 100 ps), tile pins
+                               within 4.6 ps
+SLVT share, utilization        4.8% and 6.9%, 66.2% (tile) and 25.2% (top)
+four-state simulation          no unknown control output after reset, at both levels
+flat timing                    +25.1 ps setup into tile 0, +143.6 ps hold between tiles
+model against flat             9.1 ps setup, 0.5 ps hold at most (10 ps limit)
+SRAM pin margins               495.1 ps setup and 32.9 ps hold at worst (20 / 10 ps)
+hand-off constraints           same constraints and slacks as the sources, 0.000 ps apart
+=============================  =================================================================
+
+Known limits
+------------
+
+SRAM views. The SRAM macros have a typical view only, with flat 50 ps setup and hold times. The
+constraints derate their arcs by 10%, and the layout keeps 20 ps of setup and 10 ps of hold at
+their input pins, but every slack, power and drop figure at an SRAM is an estimate. The top's
+power counts each macro's Liberty power and, added to it, the 6 mW and 2 mW stated for each
+instance.
+
+Tile mutants. Three of the tile's control mutants (95, 102 and 108) are caught only by the
+single-tile bench. The top's traffic cannot reach them, and the top-level bench alone, which
+binds at a release, still meets the bar (runs: tile mutants).
+
+Margins. The tile closes with +4.3 ps of setup and +2.7 ps of hold. Both bind on the west
+inputs, whose hold padding at FF fills the window that the port budgets leave at SS, so no fix
+was taken without moving a budget (runs: tile margins by path class). The top's closest hold is
++10.5 ps at an input port.
+
+Refit lanes. ``REFIT_LANES`` is 1, the nearest to the cell budget, so a refit pass takes nine
+cycles a point. The longest frame that the settings allow (2,048 points, eight objects of 255
+rounds) measured 4,503,928 cycles, 4.50 ms at 1.0 GHz, when the sampler keeps up. A frame whose
+later objects are searched among a few percent of the points can take about twice as long. No
+such frame was run.
+
+Oversized stores. The triad solver's output registers and the sequencer's copy of the refit
+sums (732 flops in all) serve no function of the top, and stay in this release because removing
+them changes port rules of the specification (specification, Sizes).
+
+Shift-mode constraints in OpenSTA-based tools. Such tools pass no rising clock edge through the
+kit's clock gate while its test enable is high, so they leave the shift-mode port budgets
+untimed. The layout tool and the sign-off time them.
+
+What was not run
+----------------
+
+* No device-level LVS: the kit has no deck, and sign-off traced the GDS's metal and vias to the
+  cells' pins.
+* No test patterns: the scan test time is given per pattern (70.7 us at 100 MHz at the top).
+* Power and drop come from one workload run without cell delays, so glitch power is left out,
+  and the drop is static.
+* No gate-level run of the longest frame, and no frame with output back-pressure at that size.
+* The sign-off's drawn DRC windows cover 321 of the top's 1,602 windows.
+* No silicon exists.

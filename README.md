@@ -16,12 +16,13 @@ tile is in [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
 
 ## Status
 
-**Both levels are signed off under the release bars.** `make signoff SIGNOFF_FLAGS=--release` in a
-clean checkout of commit ab11370 rebuilt the tile `mseg_tile` and the top `mseg` from the RTL,
-and gave SIGNOFF PASS for the tile (27 checks) and for the top with the tiles merged in
-(30 checks), and every own check passed (runs/mseg_signoff_4.rst, layout of
-runs/mseg_route_2.rst). The figures below come from that run and equal those of the earlier
-runs on commits 02881f4 and eaa565d. The RTL is frozen at commit 9333ae4.
+**Release 1.0.** Both levels are signed off under the release bars, and `make handoff` builds
+every view that chip integration takes (doc/release.rst, doc/integration.rst). The figures
+below come from `make signoff` on the layout of commit 72bcb3c, which added the margins at the
+SRAM macros' pins (runs/mseg_signoff_5.rst): SIGNOFF PASS for the tile (28 checks) and for the
+top with the tiles merged in (30 checks), the outline goals of both levels included, and every
+own check passed. Later commits change only checks, reports and documents. The RTL is frozen
+at commit 9333ae4.
 
 ## Targets and measured results
 
@@ -30,40 +31,52 @@ macros' typical views (with a 10% derate) and their stated power, so they are es
 
 | target | limit | tile (`mseg_tile`) | top (`mseg`) |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (mseg_signoff_4) | +29.4 ps (mseg_signoff_4) |
-| hold at FF | slack >= 0 | +2.7 ps | +4.5 ps |
-| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,176.7 ps | +487.4 ps |
-| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included | 168.0 / 21.4 ps (check_clock) | 377.6 / 60.8 ps (check_clock_top) |
-| tile clock pins at the top | within 10 ps | - | 4.8 ps at SS, 3.0 ps at FF (check_clock_top) |
+| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (mseg_signoff_5) | +31.2 ps (mseg_signoff_5) |
+| hold at FF | slack >= 0 | +2.7 ps | +10.5 ps |
+| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,176.7 ps | +490.9 ps |
+| SRAM macro input pins | 20 ps setup at SS, 10 ps hold at FF | - | 495.1 ps setup, 32.9 ps hold (check_sram_pins, sram_pin_margins) |
+| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included | 168.0 / 21.4 ps (check_clock) | 377.4 / 61.1 ps (check_clock_top) |
+| tile clock pins at the top | within 10 ps | - | 4.6 ps at SS, 2.9 ps at FF (check_clock_top) |
 | tile latency | fixed, at most 10 cycles | 8 cycles, every beat kind, RTL and routed netlist (check_latency) | - |
-| SLVT share | at most 28% of cells | 4.8% (check_vt_share) | 6.5% (check_vt_share) |
-| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_signoff_4) | 1.63% VDD (mseg_signoff_4) |
+| SLVT share | at most 28% of cells | 4.8% (check_vt_share) | 6.9% (check_vt_share) |
+| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_signoff_5) | 1.63% VDD (mseg_signoff_5) |
 | power at the workload's activity, TT | - | 2.51 mW | 57.6 mW, tiles included |
-| tile outline | 58% start, 1.6:1 | 58.7% at floorplan, 40.608 x 64.800 um (mseg_tile_place_1) | - |
-| top outline | about 5:1, channels at most 10 um | - | 885.6 x 177.1 um, 5.2 um channels (mseg_place_1) |
+| outline (locked goal) | tile 2,662 um2; top 156,860 um2 | 2,631.4 um2, 40.608 x 64.800 um | 156,857.5 um2, 885.6 x 177.12 um |
+| tile utilization | 58% start, 1.6:1 | 58.7% at floorplan, 66.2% routed (check_vt_share) | 25.2% routed, macros apart |
 | scoring pass, 2,048 points | at most 2,200 cycles, at least 2,048 points | 2,156 cycles, 2,048 points (workload run) | same |
-| model against flat slack | within 10 ps | setup 9.2 ps, hold 0.5 ps (model_to_flat, third attempt) | same paths |
-| flat timing across tile boundaries | slack >= 0, abutment hold | - | setup +27.8 ps, abutment hold +143.7 ps (flat_timing) |
-| scan chains | 4, balanced within 10% | 518 to 519 flops, shift passes at SS and FF | 7,062 to 7,072 flops (0.14%) |
+| longest frame, REFIT_LANES = 1 | - | - | 4,503,928 cycles, 4.50 ms measured; 4,461,944 by the schedule (frame_time) |
+| model against flat slack | within 10 ps | setup 9.1 ps, hold 0.5 ps (model_to_flat) | same paths |
+| flat timing across tile boundaries | slack >= 0, abutment hold | - | setup +25.1 ps, abutment hold +143.6 ps |
+| hand-off constraints read alone | same constraints and slacks | 0.000 ps apart (check_handoff_sdc) | 0.000 ps apart |
+| scan chains | 4, balanced within 10% | 518 to 519 flops, shift passes at SS and FF | 7,062 to 7,072 flops (0.14%), 70.7 us a pattern at 100 MHz |
 | four-state, no control output unknown after reset | none | pass (sim_four_state) | pass |
 | mutants, by the top-level bench alone | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 (mseg_tile_mutants) | 27 of 30, 19 of 20 |
 | coverage, lines / branches | 90% | 100% / 100% | 99.9% / 99.5% |
-| cells (estimate; locked figure) | tile 22,000 (44,000); top 16,000 (32,000) | 9,191 synthesized | 38,990 synthesized, within sign-off's 1.5x allowance |
+| cells (estimate; locked figure) | tile 22,000 (44,000); top 16,000 (32,000) | 9,191 synthesized | 38,990 synthesized, within sign-off's 1.5x allowance (mseg_sizes_by_unit) |
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full-size RTL of every unit, the
 self-checking testbench (twelve runs, bit-exact against the model), mutants and coverage at both
-levels, both levels placed, routed and streamed to GDS, the hand-off views of both levels
-(`make handoff`, doc/integration.rst), both sign-offs from one `make signoff` in a clean
-checkout, and the project's own checks (scan shift, latency, insertion and skew at both levels,
-SLVT share, utilization, flat timing, model against flat, four-state simulation, pin
-alignment). Nothing is listed in `signoff/pending`.
+levels, both levels placed, routed and streamed to GDS, the hand-off views of both levels with
+constraints that read without the sign-off helper (`make handoff`, doc/integration.rst), both
+sign-offs from one `make signoff`, the outline goals, the margins at the SRAM pins, and the
+project's own checks (scan shift, latency, insertion and skew at both levels, SLVT share,
+utilization, flat timing, model against flat, four-state simulation, pin alignment, SRAM pin
+margins, hand-off constraints). Nothing is listed in `signoff/pending`.
 
-Open: margins are thin (tile +4.3 ps setup and +2.7 ps hold, top hold +4.5 ps at an SRAM's write
-data). Three of the tile's control mutants are caught
-only by the single-tile bench, which does not count at a release; the top-level bench still
-meets the bar (runs/mseg_tile_mutants.rst). The SRAM macros have typical views only.
+Open, none of which fails a check:
+
+- The tile's margins stay thin (+4.3 ps setup, +2.7 ps hold). Both bind on the west inputs,
+  whose hold padding fills the window that the port budgets leave (runs/mseg_tile_margins.rst).
+- Three of the tile's control mutants are caught only by the single-tile bench, which does not
+  count at a release; the top-level bench still meets the bar (runs/mseg_tile_mutants.rst).
+- The SRAM macros have typical views only, so every figure at an SRAM pin is an estimate.
+- Two stores hold more than the top needs (the triad solver's output registers and the
+  sequencer's copy of the refit sums, 732 flops). Removing them changes port rules of the
+  specification and reopens the RTL freeze, so they stay in release 1.0 (specification, Sizes).
+- The frame time is measured for frames whose sampler keeps up. A frame whose later objects
+  are searched among few points can take about twice as long (doc/integration.rst, Rate).
 
 ## Building
 
@@ -78,7 +91,9 @@ Everything is rebuilt from committed files into `build/`.
 | `make gds-top`, `make signoff-top` | the top to GDS with the tile merged in, and its whole sign-off |
 | `make handoff` | every hand-off view of both levels (doc/integration.rst) |
 | `make own-checks`, `make signoff` | the own checks; both sign-offs and the own checks in one command (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv) |
-| `make sizes-top` | the top's cell count at each refit lane count |
+| `make sizes-top`, `make sizes-units` | the top's cell count at each refit lane count, and its cells, registers and area by unit |
+| `make check-sram-pins`, `make check-handoff` | the margins at the SRAM macros' pins, and the stand-alone hand-off constraints read without the sign-off helper (both part of `make own-checks`) |
+| `make path-classes-LEVEL`, `make layout-facts`, `make frame-time` | the worst paths of a routed level by class, the routed outline, pins, supplies and keep-outs of both levels, and the longest frame counted and simulated |
 
 The test command of the project is `bash scripts/ci.sh`; `.ci/run` installs what it needs and
 calls it.
@@ -90,6 +105,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts
 
 ## Documents
 
+- [doc/release.rst](doc/release.rst): the release notes of release 1.0
 - [doc/spec.rst](doc/spec.rst): the specification, with formats, algorithms, budgets, floorplan and sizes
 - [doc/interface.rst](doc/interface.rst): what is seen at the ports, and the order of every shared resource
 - [doc/integration.rst](doc/integration.rst): notes for the chip team
