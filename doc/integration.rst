@@ -269,7 +269,7 @@ Constraints
 The constraints of each level are kept in the repository by mode, in
 ``constraints/LEVEL/func.sdc`` and ``constraints/LEVEL/shift.sdc``, which share the level's
 clock and port constraints. The layout flow and the sign-off read these. They set the port
-delays against the mean clock arrival at the port registers through a helper of the sign-off
+delays against the mean clock arrival at the port registers through an SDC procedure file of the sign-off
 installation, so they are not part of the hand-off.
 
 ``make handoff`` writes one constraint file for each level and mode that reads without any other
@@ -281,7 +281,7 @@ set against a reference pin, the register clock pin whose arrival is nearest the
 arrival at both SS and FF, found by reading the source constraints on the routed database with
 its parasitics. The file names the pin and the mean arrival in a comment above the port delays.
 ``make check-handoff`` reads every file with the routed netlist, parasitics and Liberty, in a
-session without the sign-off helper, and gets the same constraints and slacks as the source
+session without the sign-off's SDC procedures, and gets the same constraints and slacks as the source
 constraints (runs: stand-alone hand-off constraints).
 
 Timing tools built on OpenSTA read these files too, but in the shift mode they pass no rising

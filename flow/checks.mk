@@ -63,7 +63,7 @@ path-classes-%: build/%/6_final.odb build/%/6_final.spef
 
 # The hand-off constraints read alone, against the source constraints and
 # their slacks on the same routed layouts. Those are read first, one level a
-# session, because they load the sign-off helper that the check must not see.
+# session, because they load the sign-off's SDC procedures that the check must not see.
 check-handoff: $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
 	mkdir -p $(checks_dir)/logs
 	for level in mseg_tile mseg; do \

@@ -93,7 +93,7 @@ proc wrap_comment {text} {
 
 # Source constraints made to stand alone
 # Files of the project are inlined and their variables written out. The
-# helper's port reference becomes the resolved pin, and the clock is
+# procedure's port reference becomes the resolved pin, and the clock is
 # propagated, as behind the tree.
 proc substitute {text} {
     global values
@@ -114,11 +114,11 @@ proc flush_command {text} {
 }
 
 proc resolve_command {command} {
-    global mode pins values pending helper propagated
+    global mode pins values pending reference_seen propagated
 
     if {[regexp {^source\s+(\S+)$} $command -> path]} {
         if {$path eq "/opt/signoff/sdc.tcl"} {
-            set helper 1
+            set reference_seen 1
         } elseif {[string match constraints/* $path] && [file exists $path]} {
             resolve_file $path
         } else {
@@ -128,7 +128,7 @@ proc resolve_command {command} {
     }
 
     if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$} $command -> name clock]} {
-        if {!$helper || ![dict exists $pins $clock]} { error "handoff_sdc: no resolved reference pin for $clock" }
+        if {!$reference_seen || ![dict exists $pins $clock]} { error "handoff_sdc: no resolved reference pin for $clock" }
         set pin [dict get $pins $clock]
         if {!$propagated} {
             lappend pending "# The clock is timed through its routed tree."
@@ -198,12 +198,12 @@ foreach mode $modes {
     set output {}
     set pending {}
     set sources {}
-    set helper 0
+    set reference_seen 0
     set propagated 0
     resolve_file constraints/$level/$mode.sdc
     lappend output {*}$pending
 
-    # Nothing of the helper or of the flow's variables may be left.
+    # Nothing of the sign-off's procedures or of the flow's variables may be left.
     foreach line $output {
         if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|^\s*source\y|\{\*\}} $line]} {
             error "handoff_sdc: unresolved line in $mode: $line"

@@ -1,13 +1,13 @@
 Stand-alone hand-off constraints
 ================================
 
-The constraints in ``constraints/LEVEL/`` source a helper of the sign-off installation and set
-the port delays against its ``at_mean_arrival clk``, so a timing tool without that helper can't
+The constraints in ``constraints/LEVEL/`` source an SDC procedure file of the sign-off installation and set
+the port delays against its ``at_mean_arrival clk``, so a timing tool without that file can't
 read them. ``make handoff`` now also writes ``build/LEVEL/handoff/LEVEL_MODE.sdc`` for both
 levels and both modes (``flow/handoff_sdc.tcl``). The script loads the routed database at SS and
 FF, reads ``6_final.spef``, reads the level's constraints as the flow does, and writes each mode
 out as one file. The project's sourced files are inlined, the variables and port lists are
-written out, the clock is propagated, every comment is kept, and the helper's words become
+written out, the clock is propagated, every comment is kept, and the procedure's words become
 ``-clock clk -reference_pin`` with the pin that the constraints resolved in that session. A
 comment above the port delays gives the mean arrival and the pin's own.
 
@@ -34,10 +34,10 @@ and keeps their worst slacks and the constraints as the layout tool writes them 
 reads every hand-off file at SS and at FF in a fresh session with the level's ``6_final.v``,
 ``6_final.spef`` and the standard cells' Liberty of all three flavours, and for the top also
 ``build/mseg_tile/mseg_tile_{SS,FF}.lib`` and the two SRAM views. Before and after each read it
-asserts that ``at_mean_arrival``, ``mean_clock_arrival`` and the helper's namespace do not
+asserts that ``at_mean_arrival``, ``mean_clock_arrival`` and the procedures' namespace do not
 exist. ``source`` is refused in that session, and so is opening any file under
 ``/opt/signoff``. A missing file, a warning or an error of the reader (a query that matches
-nothing warns), or a file that names the helper fails. The constraints written back must then
+nothing warns), or a file that names that file fails. The constraints written back must then
 equal the source constraints command for command (only the library of the driving cell is left
 out, since a session with one corner names none), and the worst setup and hold slack, overall,
 from inputs and to outputs, must be within 0.1 ps of the source constraints'.
@@ -106,7 +106,7 @@ Notes
 
 The flow's own ``build/LEVEL/6_final_MODE.sdc`` from the final stage names other registers
 (``shadow_high[11]$_DFF_P_/CLK`` in the tile, ``u_triad_solver.reciprocal[0]$_DFF_P_/CLK`` at
-the top), because that stage reads the constraints before the extraction, so the helper chooses
+the top), because that stage reads the constraints before the extraction, so the procedure chooses
 without wire parasitics. With it the tile's worst setup at SS is 0.5 ps in its
 ``reports/final.txt``,
 against 2.9 ps here. The hand-off files and the check read the SPEF first, as the sign-off does.
@@ -114,7 +114,7 @@ The sign-off itself resolves the pin at each corner alone and extracts afresh, s
 (tile +4.3 ps at SS) are not the same either.
 
 TT was not read. The files were also read once in every mode and at both corners with
-OpenSTA 3.1.0, which has no such helper. All eight sessions read without a message, and in
+OpenSTA 3.1.0, which has no such procedures. All eight sessions read without a message, and in
 functional mode the worst slacks came within 0.12 ps of those above (tile at SS +2.98 and
 +24.71 ps, top at FF +244.61 and +4.40 ps). In shift mode OpenSTA does not time the ports. With
 ``scan_en`` held at 1 only 27 of the tile's 2,073 registers see a rising clock, and the others

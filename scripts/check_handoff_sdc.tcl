@@ -1,6 +1,6 @@
 # Hand-off constraints of each routed level, read alone and compared with the
 # source constraints on the same layout. Exits 1 on a missing file, a line
-# that does not read, a warning, the sign-off helper, a constraint that
+# that does not read, a warning, the sign-off's SDC procedures, a constraint that
 # resolves otherwise, or a slack more than 0.1 ps off.
 
 source flow/platform.tcl
@@ -111,15 +111,15 @@ foreach level $levels {
     close $channel
 }
 
-# No sign-off helper
+# No sign-off procedures
 # Its procedures must be absent, and any source in the session or any file
 # opened under its installation fails.
-proc helper_loaded {} {
+proc procedures_loaded {} {
     expr {[llength [info commands at_mean_arrival]] || [llength [info commands mean_clock_arrival]] \
         || [namespace exists ::clock_arrival]}
 }
-if {[helper_loaded]} {
-    puts "check_handoff_sdc: the sign-off helper is loaded before any constraint"
+if {[procedures_loaded]} {
+    puts "check_handoff_sdc: the sign-off's SDC procedures are loaded before any constraint"
     exit 1
 }
 set sourced {}
@@ -200,7 +200,7 @@ foreach level $levels {
             lappend messages {*}[read_quietly [list read_spef $spef]]
             set faults {}
             if {[llength $messages]} { lappend faults "messages of the reader: [llength $messages]" }
-            if {[helper_loaded]} { lappend faults "the sign-off helper is loaded" }
+            if {[procedures_loaded]} { lappend faults "the sign-off's SDC procedures are loaded" }
             foreach file $::sourced { lappend faults "sources $file" }
             foreach file $::opened { lappend faults "opens $file" }
             set ::sourced {}

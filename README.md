@@ -59,7 +59,7 @@ macros' typical views (with a 10% derate) and their stated power, so they are es
 Closed: the specification and reference model, the full-size RTL of every unit, the
 self-checking testbench (twelve runs, bit-exact against the model), mutants and coverage at both
 levels, both levels placed, routed and streamed to GDS, the hand-off views of both levels with
-constraints that read without the sign-off helper (`make handoff`, doc/integration.rst), both
+constraints that read without the sign-off's SDC procedures (`make handoff`, doc/integration.rst), both
 sign-offs from one `make signoff`, the outline goals, the margins at the SRAM pins, and the
 project's own checks (scan shift, latency, insertion and skew at both levels, SLVT share,
 utilization, flat timing, model against flat, four-state simulation, pin alignment, SRAM pin
@@ -92,7 +92,7 @@ Everything is rebuilt from committed files into `build/`.
 | `make handoff` | every hand-off view of both levels (doc/integration.rst) |
 | `make own-checks`, `make signoff` | the own checks; both sign-offs and the own checks in one command (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv) |
 | `make sizes-top`, `make sizes-units` | the top's cell count at each refit lane count, and its cells, registers and area by unit |
-| `make check-sram-pins`, `make check-handoff` | the margins at the SRAM macros' pins, and the stand-alone hand-off constraints read without the sign-off helper (both part of `make own-checks`) |
+| `make check-sram-pins`, `make check-handoff` | the margins at the SRAM macros' pins, and the stand-alone hand-off constraints read without the sign-off's SDC procedures (both part of `make own-checks`) |
 | `make path-classes-LEVEL`, `make layout-facts`, `make frame-time` | the worst paths of a routed level by class, the routed outline, pins, supplies and keep-outs of both levels, and the longest frame counted and simulated |
 
 The test command of the project is `bash scripts/ci.sh`; `.ci/run` installs what it needs and
