@@ -6,9 +6,10 @@ scoring tile ``mseg_tile`` is a hard macro that the top places eight times, and 
 holds the tiles, the stream units, the sampler, the triad solver, the refit accumulator, the SVD
 unit and four SRAM macros. Both are built in ASAP7 for 1.0 GHz at the slow corner. The RTL is
 that of the freeze (commit 9333ae4), and the layout is that of commit 72bcb3c, which added the
-margins at the SRAM macros' pins. The figures below come from the sign-off of that layout
-(runs: sign-off after the SRAM pin margins). A release is signed off again from a clean checkout
-of its own commit, and that run is recorded under runs/ with the release's name.
+margins at the SRAM macros' pins. Release 1.0 was signed off on commit c296259 from two clean
+checkouts, with ``--record`` and then with ``--release`` and ``make handoff`` (runs: release 1.0
+sign-off). The figures below come from that run. Later commits add only run records and
+documents.
 
 Delivered views
 ---------------
@@ -60,7 +61,7 @@ Own checks
 ----------
 
 ``make signoff`` runs the checks that the sign-off command leaves to the project after both
-sign-offs. All passed on this layout (runs: sign-off after the SRAM pin margins).
+sign-offs. All passed in both runs of the release (runs: release 1.0 sign-off).
 
 =============================  =================================================================
 check                          result

@@ -1,19 +1,19 @@
 name,figure,value
 mseg,bench_pass_cycles,2156
 mseg,bench_pass_points,2048
-mseg,cell_area_um2,7623.74
+mseg,cell_area_um2,7656.67
 mseg,core_area_um2,152333
 mseg,die_area_um2,156857
 mseg,excepted_endpoints,12
 mseg,exceptions,5
-mseg,hold_slack_ns,0.004459
+mseg,hold_slack_ns,0.01051
 mseg,max_delays_ns,1
 mseg,period_ns,1
-mseg,power_mw,57.5844
-mseg,setup_slack_ns,0.029385
+mseg,power_mw,57.5939
+mseg,setup_slack_ns,0.031189
 mseg,synth_cells,38990
 mseg,timed_endpoints,49144
-mseg,wire_length_um,466469
+mseg,wire_length_um,466017
 mseg_tile,bench_pass_cycles,2156
 mseg_tile,bench_pass_points,2048
 mseg_tile,cell_area_um2,1723.92

@@ -16,12 +16,14 @@ tile is in [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
 
 ## Status
 
-**Release 1.0.** Both levels are signed off under the release bars, and `make handoff` builds
-every view that chip integration takes (doc/release.rst, doc/integration.rst). The figures
-below come from `make signoff` on the layout of commit 72bcb3c, which added the margins at the
-SRAM macros' pins (runs/mseg_signoff_5.rst): SIGNOFF PASS for the tile (28 checks) and for the
-top with the tiles merged in (30 checks), the outline goals of both levels included, and every
-own check passed. Later commits change only checks, reports and documents. The RTL is frozen
+**Release 1.0, signed off on commit c296259.** In two fresh clones of that commit, built into
+empty folders, `make signoff SIGNOFF_FLAGS=--record` and then
+`make signoff SIGNOFF_FLAGS=--release` with `make handoff` gave SIGNOFF PASS for the tile and
+for the top with the tiles merged in, both reports with `"release": true`, the outline goals of
+both levels included, and every own check passed (runs/release_1_0.rst). `make handoff` builds
+every view that chip integration takes (doc/release.rst, doc/integration.rst). The figures below
+come from that release run and equal those of the earlier run on the same layout
+(runs/mseg_signoff_5.rst). Later commits add only run records and documents. The RTL is frozen
 at commit 9333ae4.
 
 ## Targets and measured results
@@ -31,7 +33,7 @@ macros' typical views (with a 10% derate) and their stated power, so they are es
 
 | target | limit | tile (`mseg_tile`) | top (`mseg`) |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (mseg_signoff_5) | +31.2 ps (mseg_signoff_5) |
+| setup at SS, 1.0 GHz, func | slack >= 0 | +4.3 ps (release_1_0) | +31.2 ps (release_1_0) |
 | hold at FF | slack >= 0 | +2.7 ps | +10.5 ps |
 | shift mode, 100 MHz, setup at SS | slack >= 0 | +4,176.7 ps | +490.9 ps |
 | SRAM macro input pins | 20 ps setup at SS, 10 ps hold at FF | - | 495.1 ps setup, 32.9 ps hold (check_sram_pins, sram_pin_margins) |
@@ -39,7 +41,7 @@ macros' typical views (with a 10% derate) and their stated power, so they are es
 | tile clock pins at the top | within 10 ps | - | 4.6 ps at SS, 2.9 ps at FF (check_clock_top) |
 | tile latency | fixed, at most 10 cycles | 8 cycles, every beat kind, RTL and routed netlist (check_latency) | - |
 | SLVT share | at most 28% of cells | 4.8% (check_vt_share) | 6.9% (check_vt_share) |
-| static IR drop | 1.0% tile, 2.0% top | 0.15% (mseg_signoff_5) | 1.63% VDD (mseg_signoff_5) |
+| static IR drop | 1.0% tile, 2.0% top | 0.15% (release_1_0) | 1.63% VDD (release_1_0) |
 | power at the workload's activity, TT | - | 2.51 mW | 57.6 mW, tiles included |
 | outline (locked goal) | tile 2,662 um2; top 156,860 um2 | 2,631.4 um2, 40.608 x 64.800 um | 156,857.5 um2, 885.6 x 177.12 um |
 | tile utilization | 58% start, 1.6:1 | 58.7% at floorplan, 66.2% routed (check_vt_share) | 25.2% routed, macros apart |
