@@ -360,6 +360,48 @@ def case_frame_time_sampler(rng):
     return [(beats, COMPLETE)]
 
 
+def tag_frame(rng, tag, count=24, objects=1, ignored=None):
+    """A small frame; ignored, when given, goes into bits 123:119 of every point packet."""
+    pairs = scene(rng, count, [0.7], extent=(200, 500))
+    beats = frame_beats(rng, pairs, threshold=300, rounds=1, objects=objects, minimum=3,
+                        seed=rng.getrandbits(32), tag=tag)
+    if ignored is not None:
+        field = 0x1F << 119
+        beats[1:] = [(beat & ~field) | (ignored << 119) for beat in beats[1:]]
+    return beats
+
+
+def case_tags(rng):
+    # Every tag bit rises and falls from one frame to the next, then a walking one
+    beats = []
+    tags = [0x00, 0x1F, 0x0A, 0x15, 0x1F, 0x00, 0x01, 0x02, 0x04, 0x08, 0x10]
+    for index, tag in enumerate(tags):
+        beats += tag_frame(rng, tag, count=rng.randint(16, 40), objects=index % 2)
+
+    # Configuration packets that are packet errors, in idle and in load, each with a tag of its own
+    beats.append(model.config_beat(0, 300, 1, 1, 3, 1, tag=0x0E))
+    beats.append(model.config_beat(2049, 300, 1, 1, 3, 1, tag=0x11))
+    beats.append(model.config_beat(4095, 300, 1, 1, 3, 1, tag=0x1B))
+    frame = tag_frame(rng, 0x0A, count=32)
+    frame.insert(2, model.config_beat(20, 300, 1, 1, 3, 1, tag=0x15))
+    frame.insert(len(frame) - 1, model.config_beat(0, 300, 1, 1, 3, 1, tag=0x1D))
+    beats += frame
+    frame = tag_frame(rng, 0x15, count=20, objects=0)
+    frame.insert(1, model.config_beat(20, 300, 1, 1, 3, 1, tag=0x0A))
+    beats += frame
+
+    # Point packets that carry the complement of the frame's tag where a configuration has it
+    beats += tag_frame(rng, 0x06, count=30, ignored=0x19)
+    beats += tag_frame(rng, 0x19, count=30, objects=0, ignored=0x06)
+    segments = [(beats, COMPLETE)]
+
+    # A reset in each phase of a frame, and a new tag after it
+    for tag, end in ((0x13, RESET_IN_LOAD), (0x0C, RESET_IN_PROCESSING), (0x1E, RESET_IN_OUTPUT)):
+        segments.append((tag_frame(rng, tag, count=40), end))
+    segments.append((tag_frame(rng, 0x01, count=24) + tag_frame(rng, 0x1E, count=24), COMPLETE))
+    return segments
+
+
 CASES_BY_NAME = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
@@ -375,6 +417,7 @@ CASES_BY_NAME = {
     "saturation": case_saturation,
     "frame_time": case_frame_time,
     "frame_time_sampler": case_frame_time_sampler,
+    "tags": case_tags,
 }
 
 

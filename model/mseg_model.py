@@ -124,12 +124,13 @@ def config_fields(beat):
         "flip_mem": (beat >> 112) & 0x3,
         "flip_step": (beat >> 114) & 0xF,
         "flip_on": (beat >> 118) & 0x1,
+        "tag": (beat >> 119) & 0x1F,
     }
     return fields
 
 
 def config_beat(count, threshold, rounds, objects, minimum, seed,
-                flip_a=63, flip_b=63, flip_mem=3, flip_step=0, flip_on=0):
+                flip_a=63, flip_b=63, flip_mem=3, flip_step=0, flip_on=0, tag=0):
     beat = PACKET_CONFIG << 124
     beat |= (count & 0xFFF)
     beat |= (threshold & 0xFFFFFFFF) << 12
@@ -142,6 +143,7 @@ def config_beat(count, threshold, rounds, objects, minimum, seed,
     beat |= (flip_mem & 0x3) << 112
     beat |= (flip_step & 0xF) << 114
     beat |= (flip_on & 0x1) << 118
+    beat |= (tag & 0x1F) << 119
     return beat
 
 
@@ -398,7 +400,8 @@ class Segmenter:
         self.corrected = min(self.corrected + frame.corrected, COUNT_MAX)
 
         beats = []
-        header = (HEADER_TAG << 56) | (frame.count << 32) | len(frame.objects)
+        header = (HEADER_TAG << 56) | (frame.fields["tag"] << 48) | (frame.count << 32)
+        header |= len(frame.objects)
         beats.append((header, FLAG_HEADER))
         for rotation, translation, count in frame.objects:
             beats.extend((word, 0) for word in record_words(rotation, translation, count))

@@ -47,6 +47,7 @@ module mseg #(
     wire [5:0] flip_b;
     wire [1:0] flip_mem;
     wire [3:0] flip_step;
+    wire [4:0] frame_tag;
     wire write_valid;
     wire [10:0] write_index;
     wire [95:0] write_point;
@@ -77,6 +78,7 @@ module mseg #(
         .flip_b        (flip_b),
         .flip_mem      (flip_mem),
         .flip_step     (flip_step),
+        .frame_tag     (frame_tag),
         .write_valid   (write_valid),
         .write_index   (write_index),
         .write_point   (write_point),
@@ -320,6 +322,7 @@ module mseg #(
         .rounds                (rounds),
         .objects               (objects),
         .minimum_count         (minimum_count),
+        .frame_tag             (frame_tag),
         .frame_loaded          (frame_loaded),
         .frame_done            (frame_done),
         .round_start           (round_start),

@@ -18,6 +18,7 @@ module mseg_sequencer #(
     input  wire [7:0]    rounds,
     input  wire [3:0]    objects,
     input  wire [11:0]   minimum_count,
+    input  wire [4:0]    frame_tag,
     input  wire          frame_loaded,
     output reg           frame_done,
 
@@ -839,7 +840,7 @@ module mseg_sequencer #(
                     if (credit_available) begin
                         beat_valid <= 1'b1;
                         beat_last <= 1'b0;
-                        beat_data <= {8'hA5, 12'd0, point_count, 28'd0, found};
+                        beat_data <= {8'hA5, 3'd0, frame_tag, 4'd0, point_count, 28'd0, found};
                         phase <= (found == 4'd0) ? PHASE_LABELS : PHASE_RECORD;
                     end
                 end

@@ -28,6 +28,7 @@ module mseg_stream_in (
     output reg  [5:0]   flip_b,
     output reg  [1:0]   flip_mem,
     output reg  [3:0]   flip_step,
+    output reg  [4:0]   frame_tag,
 
     // point writes
     output wire         write_valid,
@@ -177,6 +178,7 @@ module mseg_stream_in (
         flip_mem <= beat_data[113:112];
         flip_step <= beat_data[117:114];
         flip_on <= beat_data[118];
+        frame_tag <= beat_data[123:119];
     end
 
     // point writes

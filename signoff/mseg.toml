@@ -74,8 +74,3 @@ output_ns = [0.0, 0.40]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each west-bay chain segment enters tile 0 through a negative-level lockup latch, so shift into the tile holds whatever the skew between the top's flops and the tile's"
-
-[[allow]]
-what = "unread_input"
-names = ["in_data[119]", "in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]"]
-reason = "bits 123:119 of a configuration packet are zero and ignored, and a point packet ignores bits 123:96, so no packet reads them"

@@ -27,6 +27,7 @@ module mseg_tb;
   // Beat flags
   localparam logic [3:0] FRAME_START = 4'd1;
   localparam logic [3:0] FRAME_END = 4'd2;
+  localparam logic [3:0] HEADER_BEAT = 4'd1;
   localparam logic [3:0] LABEL_BEAT = 4'd2;
   localparam logic [3:0] STATUS1_BEAT = 4'd4;
 
@@ -59,6 +60,8 @@ module mseg_tb;
   // Run settings
   string test_name;
   string case_name;
+  string case_dir;
+  string case_names [$];
   int in_gap_pct;
   int out_stall_pct;
   bit long_stalls;
@@ -68,6 +71,7 @@ module mseg_tb;
   logic [131:0] in_beats [IN_DEPTH];
   logic [67:0] out_beats [OUT_DEPTH];
   logic [31:0] info [INFO_DEPTH];
+  logic [31:0] case_info [INFO_DEPTH];
 
   // Random source
   logic [31:0] random_state;
@@ -144,6 +148,8 @@ module mseg_tb;
 
   // What each run owes
   int beats_compared = 0;
+  int tags_compared = 0;
+  int tags_nonzero = 0;
   int status1_seen = 0;
   int longest_pass = -1;
   int longest_pass_points = 0;
@@ -214,6 +220,11 @@ module mseg_tb;
       "settings": seed = 20;
       "thresholds": seed = 21;
       "saturation": seed = 22;
+      "tags": begin
+        in_gap_pct = 0;
+        out_stall_pct = 10;
+        seed = 23;
+      end
       default: begin
         errors++;
         $display("ERROR: unknown or missing +test=%s", test_name);
@@ -225,16 +236,10 @@ module mseg_tb;
     void'(random_below(2));
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
-
-    $readmemh({"tests/cases/", case_name, "/in.hex"}, in_beats);
-    $readmemh({"tests/cases/", case_name, "/out.hex"}, out_beats);
-    $readmemh({"tests/cases/", case_name, "/info.hex"}, info);
-    segment_count = info[0];
-    if (^info[0] === 1'bx || segment_count < 1 || segment_count * 6 + 1 > INFO_DEPTH) begin
-      errors++;
-      $display("ERROR: no readable case in tests/cases/%s", case_name);
-      finish_run();
-    end
+    case_dir = "tests/cases";
+    void'($value$plusargs("case_dir=%s", case_dir));
+    split_cases(case_name);
+    load_cases();
     for (int s = 0; s < segment_count; s++)
       if (info[1 + 6 * s + 4] != COMPLETE)
         aborts_planned++;
@@ -242,6 +247,48 @@ module mseg_tb;
              segment_count, period_ns);
     forever #(period_ns / 2.0) clk = ~clk;
   end
+
+  // Cases, played one after another with a reset between them
+  function automatic void split_cases(input string list);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        case_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic load_cases();
+    int in_total = 0;
+    int out_total = 0;
+    int segments;
+    int last;
+    segment_count = 0;
+    foreach (case_names[c]) begin
+      case_info[0] = '0;
+      $readmemh({case_dir, "/", case_names[c], "/info.hex"}, case_info);
+      segments = case_info[0];
+      if (^case_info[0] === 1'bx || segments < 1 || (segment_count + segments) * 6 + 1 > INFO_DEPTH) begin
+        errors++;
+        $display("ERROR: no readable case in %s/%s", case_dir, case_names[c]);
+        finish_run();
+        return;
+      end
+      $readmemh({case_dir, "/", case_names[c], "/in.hex"}, in_beats, in_total);
+      $readmemh({case_dir, "/", case_names[c], "/out.hex"}, out_beats, out_total);
+      for (int s = 0; s < segments; s++) begin
+        for (int k = 0; k < 6; k++)
+          info[1 + 6 * (segment_count + s) + k] = case_info[1 + 6 * s + k];
+        info[1 + 6 * (segment_count + s)] += in_total;
+        info[1 + 6 * (segment_count + s) + 2] += out_total;
+      end
+      last = 1 + 6 * (segments - 1);
+      in_total += case_info[last] + case_info[last + 1];
+      out_total += case_info[last + 2] + case_info[last + 3];
+      segment_count += segments;
+    end
+    info[0] = segment_count;
+  endtask
 
   // rst_n moves at falling edges only, so every rising edge sees it settled
   always @(negedge clk) begin
@@ -379,6 +426,14 @@ module mseg_tb;
       fail($sformatf("output beat %0d of segment %0d is %h, expected %h",
                      out_pointer - out_start, segment, out_data, expected));
     beats_compared++;
+    if (has_flag(flags, HEADER_BEAT)) begin
+      tags_compared++;
+      if (expected[52:48] != 5'd0)
+        tags_nonzero++;
+      if (out_data[52:48] !== expected[52:48])
+        fail($sformatf("frame tag %h in output beat %0d of segment %0d, expected %h",
+                       out_data[52:48], out_pointer - out_start, segment, expected[52:48]));
+    end
     if (has_flag(flags, STATUS1_BEAT)) begin
       passes = int'(out_data[47:32]);
       points = int'(out_data[31:16]);
@@ -612,8 +667,12 @@ module mseg_tb;
           fail($sformatf("input held back for only %0d cycles", backpressure_cycles));
       default: ;
     endcase
+    foreach (case_names[c])
+      if (case_names[c] == "tags" && tags_nonzero == 0)
+        fail("no header with a frame tag other than 0 was compared");
     $display("compared %0d output beats, %0d frames, %0d resets, %0d cycles",
              beats_compared, status1_seen, aborts_done + segment_count, cycle);
+    $display("tags compared %0d, %0d of them not 0", tags_compared, tags_nonzero);
     if (print_figures) begin
       $display("FIGURE pass_cycles %0d", longest_pass);
       $display("FIGURE pass_points %0d", longest_pass_points);
