@@ -57,7 +57,7 @@
       "+test=unsampleable",
       "+test=label_stall",
       "+test=inject",
-      "+test=reset_traffic",
+      "+test=reset_traffic +case=reset_traffic,tags",
       "+test=reset_alone",
       "+test=packets",
       "+test=settings",
