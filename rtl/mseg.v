@@ -199,6 +199,7 @@ module mseg #(
 
     mseg_sram_2048x39 u_point_mem0 (
         .clk     (clk),
+        .test_enable (scan_en),
         .ce_in   (point0_ce),
         .we_in   (point0_we),
         .addr_in (point0_addr),
@@ -208,6 +209,7 @@ module mseg #(
 
     mseg_sram_2048x39 u_point_mem1 (
         .clk     (clk),
+        .test_enable (scan_en),
         .ce_in   (point1_ce),
         .we_in   (point1_we),
         .addr_in (point1_addr),
@@ -217,6 +219,7 @@ module mseg #(
 
     mseg_sram_2048x39 u_point_mem2 (
         .clk     (clk),
+        .test_enable (scan_en),
         .ce_in   (point2_ce),
         .we_in   (point2_we),
         .addr_in (point2_addr),
@@ -226,6 +229,7 @@ module mseg #(
 
     mseg_sram_256x32 u_label_mem (
         .clk     (clk),
+        .test_enable (scan_en),
         .ce_in   (label_ce),
         .we_in   (label_we),
         .addr_in (label_addr),
