@@ -23,9 +23,18 @@ if {[info exists hard_blocks]} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {$master in $sram_masters} {
+            # Each SRAM's clock comes through its own gate, which leaves the
+            # tree here and joins it with the SRAM below.
             set pin [$inst findITerm $sram_clock_pin]
-            $pin disconnect
-            lappend sram_clock_pins $pin
+            set gate ""
+            foreach iterm [[$pin getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+            }
+            if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+                error "cts: [$inst getName] is not clocked through a clock gate"
+            }
+            [$gate findITerm CLK] disconnect
+            lappend sram_clock_pins [list $pin $gate]
         } elseif {$master in $hard_blocks} {
             lappend tiles [list [[$inst getBBox] xMin] $inst]
             [$inst findITerm clk] disconnect
@@ -78,11 +87,11 @@ if {[info exists hard_blocks]} {
     }
 
     # SRAMs on the register tree
-    # Each gets a buffer of its own beside its clock pin, fed from the net
-    # that feeds the leaf buffer of the nearest freely clocked register, so
-    # that it sees about the latency of the registers around it. Hung on the
-    # leaf itself, its 25 fF pin slowed the leaf's edge past the clock slew
-    # limit.
+    # Each SRAM's clock gate moves beside its clock pin and is fed from the
+    # net that feeds the leaf buffer of the nearest freely clocked register,
+    # so that the SRAM sees about the latency of the registers around it. A
+    # buffer of its own drives the pin, since the 25 fF pin on a leaf slowed
+    # the leaf's edge past the clock slew limit.
     set free_registers {}
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
@@ -90,7 +99,8 @@ if {[info exists hard_blocks]} {
         set net [$clock_pin getNet]
         if {$net ne "NULL" && [free_running $net]} { lappend free_registers [list {*}[centre [$inst getBBox]] $net] }
     }
-    foreach pin $sram_clock_pins {
+    foreach sram $sram_clock_pins {
+        lassign $sram pin gate
         lassign [centre [$pin getBBox]] x y
         set nearest ""
         set best inf
@@ -106,8 +116,13 @@ if {[info exists hard_blocks]} {
         set feed [[$leaf findITerm A] getNet]
         set name [[$pin getInst] getName]_clock_buffer
         set buffer [new_cell $sram_clock_buffer [string map {. _} $name] $x $y]
+        set gated [$pin getNet]
+        $gated setSigType CLOCK
+        $pin disconnect
         set net [clock_net [$buffer getName]]
-        [$buffer findITerm A] connect $feed
+        [$gate findITerm CLK] connect $feed
+        $gate setLocation $x $y
+        [$buffer findITerm A] connect $gated
         [$buffer findITerm Y] connect $net
         $pin connect $net
         puts [format "cts: %s/%s beside %s, %.1f um from its register" [[$pin getInst] getName] $sram_clock_pin \
