@@ -8,7 +8,7 @@ export THREADS
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: signoff handoff handoff-1.0 FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
+.PHONY: signoff handoff FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
 
 # Sources of each level
 mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
@@ -149,15 +149,6 @@ $(call handoff_sdc,mseg_tile) &: $(call handoff_sdc_inputs,mseg_tile)
 $(call handoff_sdc,mseg) &: $(call handoff_sdc_inputs,mseg) $(mseg_MACRO_VIEWS)
 	$(call handoff_sdc_run,mseg)
 
-# The ECO top of release 1.1, routed in its own folder with the top's
-# constraints
-handoff_sdc_eco1 = build/mseg_eco1/handoff/mseg_func.sdc build/mseg_eco1/handoff/mseg_shift.sdc
-
-$(handoff_sdc_eco1) &: $(subst build/mseg/,build/mseg_eco1/,$(call handoff_sdc_inputs,mseg)) $(mseg_MACRO_VIEWS)
-	mkdir -p build/mseg_eco1/logs && LEVEL=mseg LEVEL_BUILD=build/mseg_eco1 \
-	    $(call pnr_run,flow/handoff_sdc.tcl,build/mseg_eco1/logs/handoff_sdc.log) \
-	    || { tail -20 build/mseg_eco1/logs/handoff_sdc.log; exit 1; }
-
 # Sizing: the top's own cells at each refit lane count (specification, Sizes)
 build/lanes/%/1_synth.v: $(mseg_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/mseg.tcl
 	mkdir -p build/lanes/$*
@@ -198,12 +189,11 @@ frame-time: $(mseg_RTL) tb/mseg_tb.sv model/frame_time.py tests/cases/$(FRAME_CA
 # Own checks that the sign-off command does not make
 include flow/checks.mk
 
-# ECO 1 of release 1.1
+# Functional ECOs on the routed top
 include flow/eco.mk
 
-# Whole sign-off: both levels from their RTL to GDS and ECO 1 on the routed
-# top, the sign-off command on each (tile first, since the top's and the ECO's
-# runs need the tile's), and the own checks of each
+# Whole sign-off: both levels from their RTL to GDS, the sign-off command on
+# each (tile first, since the top's run needs the tile's), and the own checks
 signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
 	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/top_full
 
@@ -220,28 +210,19 @@ layout-facts: build/mseg_tile/layout_facts.txt build/mseg/layout_facts.txt
 # Hand-off views (doc/integration.rst), listed with their sizes and checksums
 handoff_tile = build/mseg_tile/6_final.gds $(mseg_tile_views) build/mseg_tile/6_final.v build/mseg_tile/6_final.spef \
     $(call handoff_sdc,mseg_tile)
-handoff_files = $(handoff_tile) build/mseg_eco1/6_final.gds build/mseg_eco1/6_final.v build/mseg_eco1/6_final.spef \
-    $(handoff_sdc_eco1)
-handoff_files_1_0 = $(handoff_tile) build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef \
+handoff_files = $(handoff_tile) build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef \
     $(call handoff_sdc,mseg)
 
 list_files = for file in $(1); do \
     printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16) $$file; \
     done > $(2); cat $(2)
 
-# Release 1.1: the tile's views and ECO 1's top
 handoff: $(handoff_files)
 	$(call list_files,$(handoff_files),build/handoff.txt)
-
-# Release 1.0's views, which the frozen sources still build
-handoff-1.0: $(handoff_files_1_0)
-	$(call list_files,$(handoff_files_1_0),build/handoff_1_0.txt)
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status

@@ -62,10 +62,9 @@ build/%/6_final.gds: build/%/6_final.def flow/merge_gds.py flow/platform.tcl flo
 # offscreen display. A palette of 64 colours keeps the files small (at 32 the
 # paler unit colours merged), and leaving out the date chunks lets a redraw of
 # the same layout give the same file.
-layout_pictures := runs/mseg_tile_layout.png runs/mseg_layout.png runs/mseg_eco1_layout.png
+layout_pictures := runs/mseg_tile_layout.png runs/mseg_layout.png
 picture_level_mseg_tile := mseg_tile
 picture_level_mseg := mseg
-picture_level_mseg_eco1 := mseg
 
 $(layout_pictures): runs/%_layout.png: build/%/6_final.def flow/picture.tcl flow/platform.tcl \
     flow/$$(picture_level_$$*).tcl flow/$$(picture_level_$$*)_picture.tcl

@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 .PHONY: check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff \
-    check-handoff-eco1 own-checks scan-shift-top own-checks-eco1 check-top-eco1
+    own-checks scan-shift-top own-checks-eco
 
 # The routed top that the top's checks read, their output folder and the
 # top's RTL. The ECO twins below set all three.
@@ -94,19 +94,6 @@ check-handoff: $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
 	$(call handoff_opensta,mseg,mseg); \
 	exit $$status
 
-# The same on the ECO top, release 1.1, with the top's constraints
-eco1_check = HANDOFF_LEVELS=mseg LEVEL_BUILD=build/mseg_eco1 HANDOFF_CHECK_OUT=$(checks_dir)/handoff_sdc_eco1
-
-check-handoff-eco1: $(handoff_sdc_eco1)
-	mkdir -p $(checks_dir)/logs
-	HANDOFF_REFERENCE=mseg $(eco1_check) $(call pnr_run,scripts/check_handoff_sdc.tcl,$(checks_dir)/logs/check_handoff_sdc_eco1_mseg.log) \
-	    || { tail -20 $(checks_dir)/logs/check_handoff_sdc_eco1_mseg.log; exit 1; }
-	status=0; \
-	( $(eco1_check) $(call pnr_run,scripts/check_handoff_sdc.tcl,$(checks_dir)/logs/check_handoff_sdc_eco1.log) ) || status=1; \
-	grep -E '^(pass|FAIL|check_handoff_sdc|Error)' $(checks_dir)/logs/check_handoff_sdc_eco1.log; \
-	$(call handoff_opensta,mseg_eco1,mseg,LEVEL_BUILD=build/mseg_eco1); \
-	exit $$status
-
 # Scan shift of the routed top through every chain, with the tiles' own
 # netlist and delays, at SS and FF. Each chain is loaded in full and then
 # gives 256 more bits of random data, not a full unload, because a corner
@@ -120,37 +107,15 @@ scan-shift-top: $(top_build)/6_final.v $(top_build)/6_final_shift_SS.sdf $(top_b
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	status=0; \
-	for check in check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff; do \
+	for check in check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins \
+	    scan-shift-top check-handoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-# ECO 1 layout
-# Each twin runs its release check on the ECO's routed top, with the ECO's
-# RTL, and writes to a folder of its own.
-eco1_settings = top_build=build/mseg_eco1 checks_dir=build/own_checks_eco1 \
-    top_rtl="$(patsubst rtl/%,build/eco1/rtl/%,$(mseg_RTL))"
-eco1_twins = scan-shift-top sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins
-.PHONY: $(addsuffix -eco1,$(eco1_twins))
-
-$(addsuffix -eco1,$(eco1_twins)): %-eco1:
-	$(MAKE) --no-print-directory $* $(eco1_settings)
-
-# The ECO has no placed stages of its own. Its floorplan is the release's, so
-# utilization by bay and the bays' regions are read from the release's scan
-# DEF, and everything else (outline, macros, tile channels, bays, pins,
-# stream tracks, macro supplies, routing layers, supply pins and SLVT share)
-# from the ECO's final DEF.
-check-top-eco1: build/mseg_eco1/6_final.def build/mseg/2_2_scan.def
-	mkdir -p build/own_checks_eco1/logs
-	LEVEL=mseg LEVEL_BUILD=build/mseg_eco1 SCAN_DEF=build/mseg/2_2_scan.def PLACED_DEF=build/mseg_eco1/6_final.def \
-	    $(call pnr_run,scripts/check_floorplan.tcl,build/own_checks_eco1/logs/check_floorplan.log); \
-	    status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' build/own_checks_eco1/logs/check_floorplan.log; exit $$status
-
-own-checks-eco1:
-	status=0; \
-	for check in scan-shift-top-eco1 sim-four-state-eco1 flat-timing-eco1 model-to-flat-eco1 check-clock-top-eco1 \
-	    check-sram-pins-eco1 check-top-eco1 check-handoff-eco1; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+# An ECO's layout
+# The same checks on an ECO's routed top and patched RTL, in a folder of their
+# own, e.g. make own-checks-eco ECO_NAME=NAME
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks top_build=build/mseg_$(ECO_NAME) checks_dir=build/own_checks_$(ECO_NAME) \
+	    top_rtl="$(patsubst rtl/%,build/$(ECO_NAME)/rtl/%,$(mseg_RTL))"

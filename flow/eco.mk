@@ -1,82 +1,95 @@
-# ECO 1 (release 1.1, frame tag): release 1.0's sources with the patch in
-# eco/, and a script on release 1.0's routed top
+# Functional ECO on the routed top
+# A change to a frozen release goes in as a patch to its RTL, model, cases and
+# bench. Make applies the patch to a copy of the sources, synthesizes the copy,
+# plans the cells that the routed top lacks and adds them on that database:
+#
+#     make eco ECO_PATCH=eco/NAME.patch [ECO_NAME=NAME] [ECO_START=build/mseg]
+#
+# ECO_START is the folder of the routed top that the ECO starts from, which
+# make builds from the committed sources. The ECO's sign-off configuration,
+# with its [frozen] table and goals, is ECO_CONFIG.
 
-.PHONY: eco1-sources synth-eco1 eco1 gds-eco1 signoff-eco1
+.PHONY: eco-sources synth-eco eco gds-eco signoff-eco
 
-eco1_dir := build/eco1
-eco1_build := build/mseg_eco1
-eco1_patch := eco/eco1.patch
+ECO_NAME ?= eco
+ECO_START ?= build/mseg
+ECO_CONFIG ?= signoff/mseg_$(ECO_NAME).toml
+eco_dir := build/$(ECO_NAME)
+eco_build := build/mseg_$(ECO_NAME)
+
+eco_patch_given = $(if $(ECO_PATCH),,$(error ECO_PATCH names no patch: an ECO needs one, e.g. ECO_PATCH=eco/NAME.patch))
 
 # The patched copy holds every file of rtl/, tb/, model/ and tests/.
-eco1_inputs := $(shell find rtl tb model tests -type f 2> /dev/null | sort)
-mseg_eco1_RTL := $(patsubst rtl/%,$(eco1_dir)/rtl/%,$(mseg_RTL))
-eco1_copies := $(patsubst %,$(eco1_dir)/%,$(eco1_inputs))
+eco_inputs := $(shell find rtl tb model tests -type f 2> /dev/null | sort)
+eco_RTL := $(patsubst rtl/%,$(eco_dir)/rtl/%,$(mseg_RTL))
+eco_copies := $(patsubst %,$(eco_dir)/%,$(eco_inputs))
 
-$(eco1_dir)/sources.sha: $(eco1_patch) $(eco1_inputs) FORCE
+$(eco_dir)/sources.sha: $(ECO_PATCH) $(eco_inputs) FORCE
+	@$(eco_patch_given)
 	@$(stamp)
 
-$(eco1_dir)/applied: $(eco1_dir)/sources.sha
-	rm -rf $(eco1_dir)/rtl $(eco1_dir)/tb $(eco1_dir)/model $(eco1_dir)/tests
-	mkdir -p $(eco1_dir)
-	cp -r rtl tb model tests $(eco1_dir)/
-	patch -p1 -s --no-backup-if-mismatch -d $(eco1_dir) < $(eco1_patch)
+$(eco_dir)/applied: $(eco_dir)/sources.sha
+	rm -rf $(eco_dir)/rtl $(eco_dir)/tb $(eco_dir)/model $(eco_dir)/tests
+	mkdir -p $(eco_dir)
+	cp -r rtl tb model tests $(eco_dir)/
+	patch -p1 -s --no-backup-if-mismatch -d $(eco_dir) < $(ECO_PATCH)
 	touch $@
 
-$(eco1_copies): $(eco1_dir)/applied ;
+$(eco_copies): $(eco_dir)/applied ;
 
-eco1-sources: $(eco1_dir)/applied
+eco-sources: $(eco_dir)/applied
 
 # Synthesis of the patched RTL, with the release's script and settings
-$(eco1_build)/1_synth.sha: $(mseg_eco1_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/mseg.tcl \
+$(eco_build)/1_synth.sha: $(eco_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/mseg.tcl \
     $(wildcard constraints/mseg/*.sdc) FORCE
 	@$(stamp)
 
-$(eco1_build)/1_synth.v: $(eco1_build)/1_synth.sha
-	mkdir -p $(eco1_build)/logs
-	LEVEL=mseg SYNTH_TOP=mseg SYNTH_RTL="$(mseg_eco1_RTL)" SYNTH_SDC=constraints/mseg/func.sdc SYNTH_OUT=$(eco1_build) \
-	    $(synth_run) > $(eco1_build)/logs/synth.log 2>&1 || { tail -20 $(eco1_build)/logs/synth.log; exit 1; }
+$(eco_build)/1_synth.v: $(eco_build)/1_synth.sha
+	mkdir -p $(eco_build)/logs
+	LEVEL=mseg SYNTH_TOP=mseg SYNTH_RTL="$(eco_RTL)" SYNTH_SDC=constraints/mseg/func.sdc SYNTH_OUT=$(eco_build) \
+	    $(synth_run) > $(eco_build)/logs/synth.log 2>&1 || { tail -20 $(eco_build)/logs/synth.log; exit 1; }
 
-synth-eco1: $(eco1_build)/1_synth.v
+synth-eco: $(eco_build)/1_synth.v
 
 # The plan: registers that the patch adds or changes, and the cells of their
 # cones that the routed release lacks. Pin directions come from the LEF views
 # and cell functions from the slow corner's Liberty.
-eco1_lef_views = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+eco_lef_views = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach sram,fakeram7_2048x39 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) \
     build/mseg_tile/mseg_tile.lef
-eco1_liberty_views = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+eco_liberty_views = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
-$(eco1_build)/eco_plan.sha: build/mseg/1_synth.v $(eco1_build)/1_synth.v build/mseg/6_final.v flow/eco_cones.py \
+$(eco_build)/eco_plan.sha: $(ECO_START)/1_synth.v $(eco_build)/1_synth.v $(ECO_START)/6_final.v flow/eco_cones.py \
     $(mseg_tile_views) FORCE
 	@$(stamp)
 
-$(eco1_build)/eco_plan.tcl: $(eco1_build)/eco_plan.sha
-	python3 flow/eco_cones.py build/mseg/1_synth.v $(eco1_build)/1_synth.v build/mseg/6_final.v \
-	    $(eco1_lef_views) $(eco1_liberty_views) --plan $@ --report $(eco1_build)/eco_cones.txt
+$(eco_build)/eco_plan.tcl: $(eco_build)/eco_plan.sha
+	python3 flow/eco_cones.py $(ECO_START)/1_synth.v $(eco_build)/1_synth.v $(ECO_START)/6_final.v \
+	    $(eco_lef_views) $(eco_liberty_views) --plan $@ --report $(eco_build)/eco_cones.txt
 
 # The ECO stage: the plan's cells on the routed release, placed, routed and
 # filled around its locked cells, with the release's final outputs
-$(eco1_build)/6_final.sha: $(eco1_build)/eco_plan.tcl build/mseg/6_final.odb flow/eco.tcl flow/backend.tcl \
+$(eco_build)/6_final.sha: $(eco_build)/eco_plan.tcl $(ECO_START)/6_final.odb flow/eco.tcl flow/backend.tcl \
     flow/common.tcl flow/platform.tcl flow/mseg.tcl $(wildcard constraints/mseg/*.sdc) FORCE
 	@$(stamp)
 
-$(eco1_build)/6_final.odb: $(eco1_build)/6_final.sha
-	mkdir -p $(eco1_build)/logs
-	LEVEL=mseg LEVEL_BUILD=$(eco1_build) ECO_START=build/mseg ECO_PLAN=$(eco1_build)/eco_plan.tcl \
-	    $(call pnr_run,flow/eco.tcl,$(eco1_build)/logs/eco.log) || { tail -30 $(eco1_build)/logs/eco.log; exit 1; }
+$(eco_build)/6_final.odb: $(eco_build)/6_final.sha
+	mkdir -p $(eco_build)/logs
+	LEVEL=mseg LEVEL_BUILD=$(eco_build) ECO_START=$(ECO_START) ECO_PLAN=$(eco_build)/eco_plan.tcl \
+	    $(call pnr_run,flow/eco.tcl,$(eco_build)/logs/eco.log) || { tail -30 $(eco_build)/logs/eco.log; exit 1; }
 
-$(eco1_build)/6_final.def $(eco1_build)/6_final.v $(eco1_build)/6_final.spef $(eco1_build)/6_final_func.sdc \
-    $(eco1_build)/6_final_shift.sdc $(eco1_build)/6_final_shift_SS.sdf $(eco1_build)/6_final_shift_FF.sdf: \
-    $(eco1_build)/6_final.odb ;
+$(eco_build)/6_final.def $(eco_build)/6_final.v $(eco_build)/6_final.spef $(eco_build)/6_final_func.sdc \
+    $(eco_build)/6_final_shift.sdc $(eco_build)/6_final_shift_SS.sdf $(eco_build)/6_final_shift_FF.sdf: \
+    $(eco_build)/6_final.odb ;
 
-$(eco1_build)/6_final.gds: $(eco1_build)/6_final.def flow/merge_gds.py flow/platform.tcl flow/mseg.tcl $(mseg_MACRO_GDS)
+$(eco_build)/6_final.gds: $(eco_build)/6_final.def flow/merge_gds.py flow/platform.tcl flow/mseg.tcl $(mseg_MACRO_GDS)
 	LEVEL=mseg $(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ $(mseg_GDS_ARGS) \
-	    > $(eco1_build)/logs/merge_gds.log 2>&1 || { tail -20 $(eco1_build)/logs/merge_gds.log; exit 1; }
+	    > $(eco_build)/logs/merge_gds.log 2>&1 || { tail -20 $(eco_build)/logs/merge_gds.log; exit 1; }
 
-eco1: $(eco1_build)/6_final.odb
-gds-eco1: $(eco1_build)/6_final.gds
+eco: $(eco_build)/6_final.odb
+gds-eco: $(eco_build)/6_final.gds
 
 # Sign-off of the ECO layout, which reads the tile's run as the top's does
-signoff-eco1: $(eco1_build)/6_final.gds $(eco1_build)/6_final.def $(eco1_build)/1_synth.v $(eco1_dir)/applied
-	$(SIGNOFF) run signoff/mseg_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/eco1_full
+signoff-eco: $(eco_build)/6_final.gds $(eco_build)/6_final.def $(eco_build)/1_synth.v $(eco_dir)/applied
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/$(ECO_NAME)_full

@@ -46,11 +46,6 @@ step top_function signoff run signoff/mseg.toml -j "$threads" \
     --only lock,design,bench,coverage,mutants --out "$logs/top_function"
 step sampler python3 tests/sampler_starvation.py
 
-# Release 1.1: the patched copy of the sources, and the bench on its RTL
-step eco1_sources make THREADS="$threads" eco1-sources
-step eco1_function signoff run signoff/mseg_eco1.toml -j "$threads" \
-    --only lock,design,bench --out "$logs/eco1_function"
-
 # Tile through placement and scan stitching, from an empty build folder
 step tile_place make THREADS="$threads" timing-tile scan-tile
 step tile_floorplan make THREADS="$threads" check-tile
