@@ -186,6 +186,9 @@ frame-time: $(mseg_RTL) tb/mseg_tb.sv model/frame_time.py tests/cases/$(FRAME_CA
 	    status=$$?; grep -E '^(test|frame|compared|FIGURE|ERROR|BENCH)' $(frame_time_dir)/bench.log; \
 	    grep -qx 'BENCH PASS' $(frame_time_dir)/bench.log || status=1; exit $$status
 
+# Power record of a release build
+include flow/power_record.mk
+
 # Own checks that the sign-off command does not make
 include flow/checks.mk
 
