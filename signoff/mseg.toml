@@ -74,3 +74,20 @@ output_ns = [0.0, 0.40]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each west-bay chain segment enters tile 0 through a negative-level lockup latch, so shift into the tile holds whatever the skew between the top's flops and the tile's"
+
+# Release 2.0 goals against release 1.1 (commit db937fd): power at TT on the
+# workload, tiles and SRAMs included, 1.5 mW below release 1.1's 57.60 mW; and
+# the two stores that serve no function of the top gone, which are 732
+# registers and over 1,000 cells of release 1.1's synthesized netlist (38,747
+# logic cells, 11,692 registers).
+[[goal]]
+figure = "power_mw"
+max = 56.1
+
+[[goal]]
+figure = "logic_cells"
+max = 37747
+
+[[goal]]
+figure = "registers"
+max = 10960
