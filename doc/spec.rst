@@ -179,6 +179,13 @@ written as zero, so the labels of a frame start at 0. The memory controller
 (``mseg_point_store``) is the only unit that drives the macros' pins. Address, data and enables
 are registered next to each macro, and read data are registered before the SEC-DED decoder.
 
+Each macro is clocked through a clock gate of its own, open in exactly the cycles in which the
+macro's registered ``ce_in`` is high, and always while ``scan_en`` is high. The macros draw the
+same energy from their clock pin on every edge, whether or not they are accessed, and the
+workload enables the point macros in about 36% of cycles and the label macro in about 7%
+(runs: power of release 1.1). Read data stay on ``rd_out`` until the next enabled edge, so a gated
+cycle changes nothing that the point store reads.
+
 SEC-DED code
 ~~~~~~~~~~~~
 
