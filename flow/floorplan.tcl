@@ -103,7 +103,11 @@ if {![info exists hard_blocks]} {
     # A macro's pins lie on M4 tracks when its y is a multiple of the M4 pitch.
     set m4_pitch [dict get $track_pitch M4]
     proc instance_of {prefix} {
-        set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] $prefix*]
+        set macros [lmap inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            $inst getName
+        }]
+        set found [lsearch -all -inline -glob $macros $prefix*]
         if {[llength $found] != 1} { error "$prefix matches [llength $found] macro instances" }
         return [lindex $found 0]
     }
