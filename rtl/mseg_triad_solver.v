@@ -14,8 +14,8 @@ module mseg_triad_solver (
     output wire         ready,
     output reg          done,
     output reg          enable,
-    output reg  [107:0] rotation,
-    output reg  [47:0]  translation
+    output wire [107:0] rotation,
+    output wire [47:0]  translation
 );
 
     localparam [7:0] LAST_STEP = 8'd178;
@@ -670,24 +670,10 @@ module mseg_triad_solver (
         reciprocal <= quotient;
     end
 
-    // Outputs are loaded at finish, and cleared in reset to match enable.
-    wire output_clk;
-    wire clear;
-
-    assign clear = degenerate | reset;
-
-    mseg_clock_gate u_output_gate (
-        .clk         (clk),
-        .enable      (finish),
-        .force_open  (reset),
-        .test_enable (test_enable),
-        .gated_clk   (output_clk)
-    );
-
-    always @(posedge output_clk) begin
-        rotation <= clear ? 108'd0 : rotation_work;
-        translation <= clear ? 48'd0 : translation_work;
-    end
+    // The ports read the working copy of R and t. It holds from done until the R job of
+    // the next run, and the sequencer takes it in the cycle of done.
+    assign rotation = rotation_work;
+    assign translation = translation_work;
 
     always @(posedge clk) begin
         if (reset) begin
