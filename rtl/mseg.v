@@ -300,10 +300,7 @@ module mseg #(
     wire svd_done;
     wire [107:0] svd_rotation;
     wire [47:0] svd_translation;
-    wire [11:0] sum_count;
-    wire [83:0] sum_p;
-    wire [83:0] sum_q;
-    wire [395:0] sum_pq;
+    wire svd_load;
     wire chain_valid;
     wire [1:0] chain_kind;
     wire [95:0] chain_payload;
@@ -359,10 +356,7 @@ module mseg #(
         .svd_done              (svd_done),
         .svd_rotation          (svd_rotation),
         .svd_translation       (svd_translation),
-        .sum_count             (sum_count),
-        .sum_p                 (sum_p),
-        .sum_q                 (sum_q),
-        .sum_pq                (sum_pq),
+        .svd_load              (svd_load),
         .beat_valid            (beat_valid),
         .beat_last             (beat_last),
         .beat_data             (beat_data),
@@ -384,10 +378,9 @@ module mseg #(
         .reset       (reset),
         .test_enable (scan_en),
         .start       (svd_start),
-        .count       (sum_count),
-        .sum_p       (sum_p),
-        .sum_q       (sum_q),
-        .sum_pq      (sum_pq),
+        .load        (svd_load),
+        .load_index  (return_index),
+        .load_data   (return_data),
         .ready       (svd_ready),
         .done        (svd_done),
         .rotation    (svd_rotation),

@@ -65,10 +65,7 @@ module mseg_sequencer #(
     input  wire          svd_done,
     input  wire [107:0]  svd_rotation,
     input  wire [47:0]   svd_translation,
-    output wire [11:0]   sum_count,
-    output wire [83:0]   sum_p,
-    output wire [83:0]   sum_q,
-    output wire [395:0]  sum_pq,
+    output wire          svd_load,
 
     // output beats, to the east bay
     output reg           beat_valid,
@@ -651,35 +648,9 @@ module mseg_sequencer #(
         end
     end
 
-    // refit sums, nine beats of the return bus
-    wire [575:0] sums;
-    genvar chunk;
-
-    generate
-        for (chunk = 0; chunk < 9; chunk = chunk + 1) begin : g_sums
-            wire chunk_clk;
-            reg [63:0] value;
-
-            mseg_clock_gate u_clock_gate (
-                .clk         (clk),
-                .enable      (sums_message & (return_index == chunk)),
-                .force_open  (reset),
-                .test_enable (test_enable),
-                .gated_clk   (chunk_clk)
-            );
-
-            always @(posedge chunk_clk) begin
-                value <= return_data;
-            end
-
-            assign sums[64*chunk +: 64] = value;
-        end
-    endgenerate
-
-    assign sum_count = sums[11:0];
-    assign sum_p = sums[95:12];
-    assign sum_q = sums[179:96];
-    assign sum_pq = sums[575:180];
+    // The SVD unit takes the refit sums straight from the return bus, a beat at a
+    // time. No pass runs while it works, so no beat reaches it while it is busy.
+    assign svd_load = sums_message;
 
     // object records, {count, t, R}
     // New records enter at the top and move down one place each; the output

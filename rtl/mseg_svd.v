@@ -8,10 +8,9 @@ module mseg_svd (
     input  wire         reset,
     input  wire         test_enable,
     input  wire         start,
-    input  wire [11:0]  count,
-    input  wire [83:0]  sum_p,
-    input  wire [83:0]  sum_q,
-    input  wire [395:0] sum_pq,
+    input  wire         load,
+    input  wire [3:0]   load_index,
+    input  wire [63:0]  load_data,
     output wire         ready,
     output reg          done,
     output reg  [107:0] rotation,
@@ -1113,7 +1112,7 @@ module mseg_svd (
 
     mseg_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (running | start),
+        .enable      (running | load),
         .force_open  (reset),
         .test_enable (test_enable),
         .gated_clk   (datapath_clk)
@@ -1684,17 +1683,40 @@ module mseg_svd (
 
     assign finish = running && advance;
 
+    // The refit sums come in as nine return beats, in the bit order
+    // {Spq, Sq, Sp, n} with Spq[i] as {high 12 bits in vec, low 32 bits in mat}.
+    // Each beat replaces its 64 bits of the stored sums and keeps the rest.
+    wire [575:0] stored_sums;
+    wire [575:0] loaded_sums;
+    genvar element;
+    genvar beat;
+
+    generate
+        for (element = 0; element < 9; element = element + 1) begin : g_product_sums
+            assign stored_sums[180+44*element +: 44] = {vec[element][11:0], mat[element]};
+        end
+        for (element = 0; element < 3; element = element + 1) begin : g_point_sums
+            assign stored_sums[12+28*element +: 28] = sp[element];
+            assign stored_sums[96+28*element +: 28] = sq[element];
+        end
+        for (beat = 0; beat < 9; beat = beat + 1) begin : g_beats
+            assign loaded_sums[64*beat +: 64] = (load_index == beat) ? load_data : stored_sums[64*beat +: 64];
+        end
+    endgenerate
+
+    assign stored_sums[11:0] = points;
+
     always @(posedge datapath_clk) begin
-        if (start && !running) begin
+        if (load) begin
             for (index = 0; index < 9; index = index + 1) begin
-                mat[index] <= sum_pq[44*index +: 32];
-                vec[index] <= {20'd0, sum_pq[44*index+32 +: 12]};
+                mat[index] <= loaded_sums[180+44*index +: 32];
+                vec[index] <= {20'd0, loaded_sums[180+44*index+32 +: 12]};
             end
             for (index = 0; index < 3; index = index + 1) begin
-                sp[index] <= sum_p[28*index +: 28];
-                sq[index] <= sum_q[28*index +: 28];
+                sp[index] <= loaded_sums[12+28*index +: 28];
+                sq[index] <= loaded_sums[96+28*index +: 28];
             end
-            points <= count;
+            points <= loaded_sums[11:0];
         end else begin
             if (write_mat)
                 mat[sum_index] <= (sum_wb == WB_SCALE) ? sum_scaled : sum_rounded[31:0];
