@@ -136,8 +136,8 @@ clean-top:
 include flow/backend.mk
 
 # Hand-off constraints that read alone: each mode's constraint files in one,
-# with the port reference of the routed layout written in
-handoff_sdc = build/$(1)/handoff/$(1)_func.sdc build/$(1)/handoff/$(1)_shift.sdc
+# with the port reference of the routed layout written in, one file a corner
+handoff_sdc = $(foreach mode,func shift,$(foreach corner,SS FF,build/$(1)/handoff/$(1)_$(mode)_$(corner).sdc))
 handoff_sdc_inputs = build/$(1)/6_final.odb build/$(1)/6_final.spef flow/handoff_sdc.tcl flow/backend.tcl \
     flow/common.tcl flow/platform.tcl flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc)
 handoff_sdc_run = mkdir -p build/$(1)/logs && LEVEL=$(1) $(call pnr_run,flow/handoff_sdc.tcl,build/$(1)/logs/handoff_sdc.log) \

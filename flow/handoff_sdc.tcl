@@ -60,11 +60,16 @@ proc reference_pins {mode} {
 # Clock arrival at a pin, midway between early and late, as the port budgets
 # count it
 proc pin_arrival {scene pin clock} {
+    lassign [pin_arrival_range $scene $pin $clock] early late
+    expr {($early + $late) / 2}
+}
+
+proc pin_arrival_range {scene pin clock} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "handoff_sdc: no rising arrival of $clock at $pin in $scene"
     }
-    expr {($early + $late) / 2}
+    list $early $late
 }
 
 proc reference_comment {mode clock pin} {
@@ -92,6 +97,89 @@ proc wrap_comment {text} {
         append line " $word"
     }
     lappend lines $line
+}
+
+# Clock latency at the reference pin as the layout tool takes it when the pin
+# stands for an outside register that captures an output: early with the
+# credit for the shared tree for setup, late less that credit for hold. Each
+# output port keeps the value of its worst path: the least for setup and the
+# greatest for hold.
+proc output_latencies {scene} {
+    set latencies {}
+    foreach {side keep} {max min min max} {
+        foreach path_end [find_timing_paths -to [all_outputs] -path_delay $side -scenes $scene \
+            -group_path_count 100000 -endpoint_path_count 20] {
+            if {![$path_end is_output_delay]} continue
+            set port [get_full_name [$path_end pin]]
+            set latency [sta::time_sta_ui [expr {[$path_end target_clk_delay] + [$path_end check_crpr]}]]
+            if {[dict exists $latencies $side $port]} {
+                set latency [tcl::mathfunc::$keep $latency [dict get $latencies $side $port]]
+            }
+            dict set latencies $side $port $latency
+        }
+    }
+    return $latencies
+}
+
+# Ports by their latency, most ports first. A port without a timed path joins
+# the largest group.
+proc latency_groups {side ports} {
+    global latencies
+    set groups {}
+    set untimed {}
+    foreach port $ports {
+        if {[dict exists $latencies $side $port]} {
+            dict lappend groups [format %.3f [dict get $latencies $side $port]] $port
+        } else {
+            lappend untimed $port
+        }
+    }
+    if {![dict size $groups]} { error "handoff_sdc: no timed path to any of $ports" }
+    set ordered [lsort -integer -decreasing -index 0 [lmap {value members} $groups { list [llength $members] $value $members }]]
+    lset ordered 0 2 [concat [lindex $ordered 0 2] $untimed]
+    lmap group $ordered { lrange $group 1 2 }
+}
+
+# Port names with every complete bus written as NAME[*]
+proc port_pattern {ports} {
+    set names {}
+    set buses {}
+    foreach port [lsort -dictionary $ports] {
+        if {[regexp {^(.+)\[\d+\]$} $port -> bus]} {
+            if {$bus ni $buses} { lappend buses $bus }
+            dict lappend members $bus $port
+        } else {
+            lappend names $port
+        }
+    }
+    foreach bus $buses {
+        if {[llength [dict get $members $bus]] == [llength [get_ports "$bus\[*\]"]]} {
+            lappend names "$bus\[*\]"
+        } else {
+            lappend names {*}[dict get $members $bus]
+        }
+    }
+    return $names
+}
+
+proc latency_comment {corner pin clock} {
+    global mode latencies
+    lassign [pin_arrival_range ${mode}_$corner $pin $clock] early late
+    set values {}
+    foreach side {max min} {
+        set groups [latency_groups $side [dict keys [dict get $latencies $side]]]
+        set text "[lindex $groups 0 0] ps for -$side"
+        foreach group [lrange $groups 1 end] {
+            append text " ([lindex $group 0] ps for [join [port_pattern [lindex $group 1]]])"
+        }
+        lappend values $text
+    }
+    wrap_comment "Output delays count from the ideal clock edge, and the clock latency at the reference\
+        pin at $corner is taken off each budget: [join $values { and }]. That is the pin's early arrival\
+        ([format %.1f $early] ps) for setup and its late arrival ([format %.1f $late] ps) for hold, as the\
+        layout tool takes a capture clock, with its credit for the tree that the pin shares with the port's\
+        register. Timing tools built on OpenSTA take the late arrival for setup and the early one for hold\
+        with no credit, so with the reference pin they read output slacks up to the pin's spread too high."
 }
 
 # Source constraints made to stand alone
@@ -144,7 +232,7 @@ proc flush_command {text} {
 }
 
 proc resolve_command {command} {
-    global mode pins values pending reference_seen propagated
+    global mode corner pins values pending reference_seen propagated
 
     if {[regexp {^source\s+(\S+)$} $command -> path]} {
         if {$path eq "/opt/signoff/sdc.tcl"} {
@@ -166,7 +254,8 @@ proc resolve_command {command} {
             set propagated 1
             lappend pending ""
         }
-        lappend pending {*}[reference_comment $mode $clock $pin]
+        lappend pending {*}[reference_comment $mode $clock $pin] ""
+        lappend pending {*}[latency_comment $corner $pin $clock]
         dict set values $name "-clock $clock -reference_pin \[get_pins {$pin}\]"
         return
     }
@@ -204,7 +293,27 @@ proc resolve_command {command} {
         error "handoff_sdc: can't resolve $command"
     }
     if {[string match set_propagated_clock* $command]} { set propagated 1 }
-    flush_command [substitute $command]
+    set command [substitute $command]
+    if {[regexp {^set_output_delay\y.*-reference_pin} $command]} {
+        output_delay_from_edge $command
+        return
+    }
+    flush_command $command
+}
+
+# An output delay against the reference pin becomes one against the ideal
+# edge, one command for each latency among its ports.
+proc output_delay_from_edge {command} {
+    set pattern {^set_output_delay -clock (\S+) -reference_pin \[get_pins \{[^\}]+\}\] -(max|min) ([-0-9.]+) (\[get_ports .+\])$}
+    if {![regexp $pattern $command -> clock side budget selection]} {
+        error "handoff_sdc: can't resolve $command"
+    }
+    set groups [latency_groups $side [lmap port [subst $selection] { get_full_name $port }]]
+    foreach group $groups {
+        lassign $group latency ports
+        if {[llength $groups] > 1} { set selection "\[get_ports {[join [port_pattern $ports]]}\]" }
+        flush_command [format "set_output_delay -clock %s -%s %.3f %s" $clock $side [expr {$budget - $latency}] $selection]
+    }
 }
 
 proc hold_at_loads {port loads} {
@@ -246,31 +355,39 @@ proc resolve_file {path} {
 set units "-time [sta::unit_scale_abbreviation time][sta::unit_suffix time]"
 append units " -capacitance [sta::unit_scale_abbreviation capacitance][sta::unit_suffix capacitance]"
 
+# One file a mode and corner, since the output delays carry the corner's
+# clock latency
 foreach mode $modes {
     set pins [reference_pins $mode]
-    set values {}
-    set output {}
-    set pending {}
-    set sources {}
-    set reference_seen 0
-    set propagated 0
-    resolve_file constraints/$level/$mode.sdc
-    lappend output {*}$pending
+    foreach corner $scene_corners {
+        set latencies [output_latencies ${mode}_$corner]
+        set values {}
+        set output {}
+        set pending {}
+        set sources {}
+        set reference_seen 0
+        set propagated 0
+        resolve_file constraints/$level/$mode.sdc
+        lappend output {*}$pending
 
-    # Nothing of the sign-off's procedures or of the flow's variables may be left.
-    foreach line $output {
-        if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|^\s*source\y|\{\*\}} $line]} {
-            error "handoff_sdc: unresolved line in $mode: $line"
+        # Nothing of the sign-off's procedures or of the flow's variables may be
+        # left, and no output delay on the reference pin.
+        foreach line $output {
+            if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|^\s*source\y|\{\*\}} $line]
+                || [regexp {^set_output_delay\y.*-reference_pin} $line]} {
+                error "handoff_sdc: unresolved line in $mode: $line"
+            }
         }
-    }
-    if {!$propagated} { error "handoff_sdc: the clock of $mode is not propagated" }
+        if {!$propagated} { error "handoff_sdc: the clock of $mode is not propagated" }
 
-    set file $out/${level}_$mode.sdc
-    set channel [open $file w]
-    puts $channel "# Generated by flow/handoff_sdc.tcl from [join $sources { and }] on the routed $build/6_final.odb; do not edit"
-    puts $channel "set_units $units"
-    puts $channel ""
-    puts $channel [join $output \n]
-    close $channel
-    puts "handoff_sdc: $file, reference [dict values $pins]"
+        set file $out/${level}_${mode}_$corner.sdc
+        set channel [open $file w]
+        puts $channel "# Generated by flow/handoff_sdc.tcl from [join $sources { and }] on the routed\
+            $build/6_final.odb for the $corner corner; do not edit"
+        puts $channel "set_units $units"
+        puts $channel ""
+        puts $channel [join $output \n]
+        close $channel
+        puts "handoff_sdc: $file, reference [dict values $pins]"
+    }
 }
