@@ -70,26 +70,31 @@ path-classes-%: build/%/6_final.odb build/%/6_final.spef
 # their slacks on the same routed layouts. Those are read first, one level a
 # session, because they load the sign-off's SDC procedures that the check must not see.
 # Then OpenSTA reads each file, as an integrator's timing tool would, one
-# session a level, mode and corner. Both parts run, and either fails the target.
+# session a level, mode and corner, and compares the slack of every port with
+# the layout tool's on the source constraints. Both parts run, and either
+# fails the target.
 OPENSTA ?= sta
+
+handoff_check_out = HANDOFF_CHECK_OUT=$(checks_dir)/handoff_sdc
 
 handoff_opensta = for mode in func shift; do \
         for corner in SS FF; do \
             log=$(checks_dir)/logs/check_handoff_opensta_$(1)_$${mode}_$$corner.log; \
-            HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(3) \
+            HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(handoff_check_out) $(3) \
                 $(OPENSTA) -no_init -exit scripts/check_handoff_opensta.tcl > $$log 2>&1 || status=1; \
-            grep -E '^(pass|FAIL|     )' $$log || { echo "FAIL $(1) $$mode $$corner: no result in $$log"; status=1; }; \
+            grep -E '^(pass|FAIL|note|     )' $$log || { echo "FAIL $(1) $$mode $$corner: no result in $$log"; status=1; }; \
         done; \
     done
 
 check-handoff: $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
 	mkdir -p $(checks_dir)/logs
 	for level in mseg_tile mseg; do \
-	    HANDOFF_REFERENCE=$$level $(call pnr_run,scripts/check_handoff_sdc.tcl,$(checks_dir)/logs/check_handoff_sdc_$$level.log) \
+	    HANDOFF_REFERENCE=$$level $(handoff_check_out) \
+	        $(call pnr_run,scripts/check_handoff_sdc.tcl,$(checks_dir)/logs/check_handoff_sdc_$$level.log) \
 	        || { tail -20 $(checks_dir)/logs/check_handoff_sdc_$$level.log; exit 1; }; \
 	done
 	status=0; \
-	( $(call own_check,check_handoff_sdc) ) || status=1; \
+	( $(call own_check,check_handoff_sdc,$(handoff_check_out)) ) || status=1; \
 	$(call handoff_opensta,mseg_tile,mseg_tile); \
 	$(call handoff_opensta,mseg,mseg); \
 	exit $$status

@@ -1,6 +1,7 @@
 # One hand-off constraint file read in OpenSTA, as an integrator's timing tool reads it
 
 source flow/platform.tcl
+source scripts/port_slacks.tcl
 
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
@@ -16,12 +17,14 @@ proc judge {status detail} {
 
 set netlist $build/6_final.v
 set spef $build/6_final.spef
-set sdc $sdc_dir/${level}_$mode.sdc
+set sdc $sdc_dir/${level}_${mode}_$corner.sdc
+set check_out [expr {[info exists ::env(HANDOFF_CHECK_OUT)] ? $::env(HANDOFF_CHECK_OUT) : "build/own_checks/handoff_sdc"}]
+set reference $check_out/ports_${level}_${mode}_$corner.txt
 set libs [liberty_files $corner {RVT LVT SLVT}]
 if {$level eq "mseg"} {
     lappend libs build/mseg_tile/mseg_tile_$corner.lib $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram7_256x32.lib
 }
-set missing [lmap file [concat $libs [list $netlist $spef $sdc]] { if {[file exists $file]} continue; set file }]
+set missing [lmap file [concat $libs [list $netlist $spef $sdc $reference]] { if {[file exists $file]} continue; set file }]
 if {[llength $missing]} {
     judge FAIL "missing [join $missing {, }]"
     exit 1
@@ -99,5 +102,71 @@ if {[llength $untimed]} {
     set status 1
 } else {
     judge pass "port budgets timed: $summary"
+}
+
+# No output may read more than 1 ps better than in the layout tool with the
+# source constraints, which the sign-off reads, and no path that the layout
+# tool times may go untimed. An input that reads better is listed only,
+# because its launch clock is taken alike by both tools, and what remains are
+# the tools' delays of a few cells with state-dependent arcs (AO332x1 at the
+# top), which no constraint can change.
+set limit 1.0
+set channel [open $reference]
+set layout {}
+foreach line [split [string trim [read $channel]] \n] {
+    lassign $line port setup hold
+    dict set layout $port [dict create setup $setup hold $hold]
+}
+close $channel
+
+set found [port_slacks]
+set better {}
+set inputs_better {}
+set largest {}
+set compared 0
+dict for {port figures} $layout {
+    set side [expr {[get_property [get_ports $port] direction] eq "input" ? "in" : "out"}]
+    foreach check {setup hold} {
+        set expected [dict get $figures $check]
+        set slack [expr {[dict exists $found $port] ? [dict get $found $port $check] : "none"}]
+        if {$expected eq "none" && $slack eq "none"} continue
+        if {$expected eq "none" || $slack eq "none"} {
+            lappend better [list 1e30 "$port $check [expr {$slack eq "none" ? "untimed" : "timed"}] here, $expected in the layout tool"]
+            continue
+        }
+        incr compared
+        set gain [expr {$slack - $expected}]
+        set class "$check $side"
+        if {![dict exists $largest $class] || $gain > [lindex [dict get $largest $class] 0]} {
+            dict set largest $class [list $gain $port]
+        }
+        if {$gain > $limit} {
+            set entry [list $gain [format "%s %s %+.1f against %+.1f ps" $port $check $slack $expected]]
+            if {$side eq "out"} { lappend better $entry } else { lappend inputs_better $entry }
+        }
+    }
+}
+set gains [join [lmap class {{setup out} {hold out} {setup in} {hold in}} {
+    if {![dict exists $largest $class]} continue
+    lassign [dict get $largest $class] gain port
+    format "%s %+.1f ps (%s)" $class $gain $port
+}] {, }]
+if {!$compared} {
+    judge FAIL "no port slack to compare with $reference"
+    set status 1
+} elseif {[llength $better]} {
+    judge FAIL "[llength $better] output checks read more than $limit ps better than in the layout tool; largest gains: $gains"
+    foreach entry [lrange [lsort -real -decreasing -index 0 $better] 0 4] {
+        puts "     [lindex $entry 1]"
+    }
+    set status 1
+} else {
+    judge pass "of $compared port checks, no output reads more than $limit ps better than in the layout tool; largest gains: $gains"
+}
+if {[llength $inputs_better]} {
+    judge note "[llength $inputs_better] input checks read more than $limit ps better than in the layout tool"
+    foreach entry [lrange [lsort -real -decreasing -index 0 $inputs_better] 0 4] {
+        puts "     [lindex $entry 1]"
+    }
 }
 exit $status

@@ -5,6 +5,7 @@
 # ps off.
 
 source flow/platform.tcl
+source scripts/port_slacks.tcl
 
 set out [expr {[info exists ::env(HANDOFF_CHECK_OUT)] ? $::env(HANDOFF_CHECK_OUT) : "build/own_checks/handoff_sdc"}]
 set sdc_dir [expr {[info exists ::env(HANDOFF_SDC_DIR)] ? $::env(HANDOFF_SDC_DIR) : ""}]
@@ -108,6 +109,7 @@ if {[info exists ::env(HANDOFF_REFERENCE)]} {
         close $arcs
         foreach corner $corners {
             puts $channel [list $level $mode $corner [slack_figures ${mode}_$corner]]
+            write_port_slacks $out/ports_${level}_${mode}_$corner.txt [port_slacks -scenes ${mode}_$corner]
         }
     }
     close $channel
@@ -179,13 +181,21 @@ proc read_file {file} {
 
 # Constraints as the reader holds them, one command a line, in order. The
 # library of a driving cell is left out, because a session with several
-# corners names one where a session with one corner names none.
+# corners names one where a session with one corner names none. So are the
+# value and reference pin of an output delay, since the hand-off files count
+# those from the ideal edge with the corner's latency taken off; the slacks
+# below hold their values.
 proc resolved_lines {file} {
     set text [regsub -all {\\\n\s*} [read_file $file] " "]
     set lines {}
     foreach line [split $text \n] {
         if {$line eq "" || [string match #* $line]} continue
-        lappend lines [regsub {\-library \S+ } $line ""]
+        set line [regsub {\-library \S+ } $line ""]
+        if {[regexp {^set_output_delay } $line]} {
+            set line [regsub {^set_output_delay \S+ } $line "set_output_delay "]
+            set line [regsub { -reference_pin \[get_pins \{[^\}]+\}\]} $line ""]
+        }
+        lappend lines $line
     }
     lsort $lines
 }
@@ -209,8 +219,9 @@ foreach level $levels {
     set netlist $build/6_final.v
     set spef $build/6_final.spef
     foreach mode $modes {
-        set sdc [expr {$sdc_dir eq "" ? "$build/handoff/${level}_$mode.sdc" : "$sdc_dir/${level}_$mode.sdc"}]
         foreach corner $corners {
+            set name ${level}_${mode}_$corner.sdc
+            set sdc [expr {$sdc_dir eq "" ? "$build/handoff/$name" : "$sdc_dir/$name"}]
             set item "$level $mode $corner"
             # Every flavour in use, and at the top the tile's and the SRAMs' views
             set libs [liberty_files $corner {RVT LVT SLVT}]
