@@ -151,16 +151,17 @@ Liberty, SS, TT and FF      tile         ``views-tile``       ``build/mseg_tile/
                                                               the same with ``TT`` and ``FF``
 routed netlist              tile         ``views-tile``       ``build/mseg_tile/6_final.v``
 parasitics                  tile         ``views-tile``       ``build/mseg_tile/6_final.spef``
-constraints, by mode        tile         ``handoff``          ``build/mseg_tile/handoff/mseg_tile_func.sdc``
-                                                              and ``mseg_tile_shift.sdc``
+constraints, by mode and     tile         ``handoff``          ``build/mseg_tile/handoff/mseg_tile_func_SS.sdc``
+corner                                                        and the same with ``shift`` and ``FF``
 GDS, tile merged            top 1.1      ``gds-eco1``         ``build/mseg_eco1/6_final.gds``
 routed netlist              top 1.1      ``handoff``          ``build/mseg_eco1/6_final.v``
 parasitics                  top 1.1      ``handoff``          ``build/mseg_eco1/6_final.spef``
-constraints, by mode        top 1.1      ``handoff``          ``build/mseg_eco1/handoff/mseg_func.sdc``
-                                                              and ``mseg_shift.sdc``
+constraints, by mode and     top 1.1      ``handoff``          ``build/mseg_eco1/handoff/mseg_func_SS.sdc``
+corner                                                        and the same with ``shift`` and ``FF``
 GDS, tile merged            top 1.0      ``gds-top``          ``build/mseg/6_final.gds``
 routed netlist, parasitics  top 1.0      ``handoff-1.0``      ``build/mseg/6_final.v``, ``.spef``
-constraints, by mode        top 1.0      ``handoff-1.0``      ``build/mseg/handoff/mseg_*.sdc``
+constraints, by mode and     top 1.0      ``handoff-1.0``      ``build/mseg/handoff/mseg_*.sdc``
+corner
 layout figures              tile, 1.0    ``layout-facts``     ``build/LEVEL/layout_facts.txt``
 ==========================  ===========  ===================  =========================================
 
@@ -290,19 +291,22 @@ clock and port constraints. The layout flow and the sign-off read these. They se
 delays against the mean clock arrival at the port registers through an SDC procedure file of the sign-off
 installation, so they are not part of the hand-off.
 
-``make handoff`` writes one constraint file for each level and mode that reads without any other
-file: ``build/mseg_tile/handoff/mseg_tile_func.sdc`` and ``mseg_tile_shift.sdc``, and
-``build/mseg/handoff/mseg_func.sdc`` and ``mseg_shift.sdc``. Each holds that mode's constraints
-with their comments and reasons (clock, uncertainty and propagation, derates, case analysis,
-driving cell and load, port budgets and the reset exceptions), in ps and fF. The port delays are
-set against a reference pin, the register clock pin whose arrival is nearest the mean clock
-arrival at both SS and FF, found by reading the source constraints on the routed database with
-its parasitics. The file names the pin and the mean arrival in a comment above the port delays.
-``make check-handoff`` reads every file with the routed netlist, parasitics and Liberty, in a
-session without the sign-off's SDC procedures, and gets the same constraints, constants and
-slacks as the source constraints. It then reads every file in OpenSTA and fails where a register
-clock pin sees no rising clock edge or a port budget goes untimed (runs: stand-alone hand-off
-constraints).
+``make handoff`` writes one constraint file for each level, mode and corner that reads without
+any other file, such as ``build/mseg_tile/handoff/mseg_tile_func_SS.sdc``, with ``shift`` for the
+scan shift mode and ``FF`` for the fast corner. Each holds that mode's constraints with their
+comments and reasons (clock, uncertainty and propagation, derates, case analysis, driving cell
+and load, port budgets and the reset exceptions), in ps and fF. Read each file at its own
+corner. The input delays are set against a reference pin, the register clock pin whose arrival
+is nearest the mean clock arrival at both SS and FF, found by reading the source constraints on
+the routed database with its parasitics. The output delays count from the ideal clock edge,
+with that pin's clock latency at the file's corner taken off each budget (see OpenSTA below).
+A comment above the port delays names the pin, the mean arrival and the latencies. ``make
+check-handoff`` reads every file with the routed netlist, parasitics and Liberty, in a session
+without the sign-off's SDC procedures, and gets the same constraints, constants and slacks as
+the source constraints. It then reads every file in OpenSTA and fails where a register clock pin
+sees no rising clock edge, a port budget goes untimed, or an output port's setup or hold slack
+is more than 1 ps better than the layout tool's with the source constraints (runs: stand-alone
+hand-off constraints).
 
 Timing tools built on OpenSTA, such as the open ``sta`` and ``openroad``, read the files as they
 are. The shift files carry one change for them, because of the kit's view of the clock gate
@@ -318,28 +322,59 @@ stands in for the constant, under which nothing from it was timed either. The fu
 hold the port at 0 as before, since that leaves the rising arc in place.
 
 With these files every register clock pin sees the rising edge in OpenSTA 3.1.0 and in OpenROAD
-26Q2, and the port budgets are timed in both modes. The shift figures below are those of both
-tools on the routed layouts of release 1.0 (runs: stand-alone hand-off constraints, OpenSTA and
-the shift mode). The old files' count is given in parentheses.
+26Q2, and the port budgets are timed in both modes. The shift figures below are OpenSTA's on the
+routed layouts of release 1.1 with the current files (runs: stand-alone hand-off constraints,
+Output delays from the ideal edge). In parentheses is the count with the files from before the
+change to the scan enable, in the tile on the same layout and at the top on release 1.0's.
 
 =========  ======  ====================  ===================  ==================
 level      corner  clock pins without a  setup in / out (ps)  hold in / out (ps)
                    rising edge (before)
 =========  ======  ====================  ===================  ==================
-mseg_tile  SS      0 of 2,073 (2,046)    +9003.0 / +4177.1    +100.7 / +191.0
-mseg_tile  FF      0 of 2,073 (2,046)    +9179.2 / +4283.0    +3.4 / +138.0
-mseg       SS      0 of 11,694 (9,501)   +476.7 / +9202.4     +36.9 / +115.4
-mseg       FF      0 of 11,694 (9,501)   +696.5 / +9359.1     +9.5 / +59.0
+mseg_tile  SS      0 of 2,073 (2,046)    +9003.0 / +4149.5    +100.7 / +166.7
+mseg_tile  FF      0 of 2,073 (2,046)    +9179.2 / +4269.6    +3.4 / +125.9
+mseg       SS      0 of 11,704 (9,501)   +476.6 / +9170.3     +36.9 / +63.3
+mseg       FF      0 of 11,704 (9,501)   +696.4 / +9342.3     +9.5 / +28.7
 =========  ======  ====================  ===================  ==================
 
-The layout tool gives the same slacks with the new files as with the source constraints. Note
-that OpenSTA puts the worst output paths above the layout tool's in both modes, by 12 to 28 ps
-in the tile and 17 to 52 ps at the top, for setup and hold alike. OpenSTA takes the reference
-pin's late clock arrival for setup and its early one for hold, although that pin's clock is the
-capture clock of an output check, so its output slacks are optimistic and the layout tool's are
-the ones to use. OpenSTA's output slacks less the pin's late less early arrival (31.4 ps at SS
-and 15.5 ps at FF in the tile, 57.0 and 32.5 ps at the top) are a safe bound (runs: stand-alone
-hand-off constraints, OpenSTA and the output budgets).
+The output delays count from the ideal clock edge, not from the reference pin. In an output check
+that pin's clock stands for the outside register's, so it is a capture clock. The layout tool
+takes its early arrival for setup and its late arrival for hold, and gives back the pessimism of
+the tree that the pin shares with the launching register. OpenSTA takes the late arrival for
+setup and the early one for hold with no credit, and with the pin in the files it read output
+slacks 12 to 28 ps too high in the tile and 17 to 52 ps too high at the top. Each file therefore
+takes the pin's latency at its own corner, as the layout tool counts it, off the output budget.
+
+=========  ======  ==================================  ==================  ==================
+level      corner  ports                               ``-max`` latency    ``-min`` latency
+=========  ======  ==================================  ==================  ==================
+mseg_tile  SS      ``east_*``                          151.353 ps          168.627 ps
+mseg_tile  FF      ``east_*``                          86.519 ps           95.368 ps
+mseg       SS      ``out_valid``, ``out_data``,        322.669 ps          369.638 ps
+                   ``scan_out``
+mseg       SS      ``in_ready``                        342.529 ps          349.777 ps
+mseg       FF      ``out_valid``, ``out_data``,        202.076 ps          230.034 ps
+                   ``scan_out``
+mseg       FF      ``in_ready``                        215.467 ps          216.644 ps
+=========  ======  ==================================  ==================  ==================
+
+For example, the tile's 600 ps setup budget becomes ``set_output_delay -clock clk -max 448.647``
+in ``mseg_tile_func_SS.sdc``. The tile's scan outputs leave through lockup latches and share less
+of the tree with the pin, so the shift files give them 148.075 and 171.905 ps at SS and 85.251
+and 96.636 ps at FF. The figures are those of release 1.1, and a comment above the port delays
+in each file gives its own. With these files the layout tool reads the same slacks as with the
+source constraints, and in OpenSTA no output of either level, in either mode or at either
+corner, reads more than 0.2 ps better than that, so no correction is needed. ``make
+check-handoff`` fails where an output reads more than 1 ps better in OpenSTA. Read each file at
+its own corner, because the latencies of SS and FF differ by 65 to 73 ps in the tile and by 121
+to 140 ps at the top.
+
+The input delays keep the reference pin, because there it launches the data and both tools take
+its clock alike. Three inputs of the top (``in_data[3]``, ``[7]`` and ``[8]``) still read hold
+4.3 to 9.9 ps better in OpenSTA. Their paths end in an ``AO332x1_ASAP7_75t_SL`` whose
+state-dependent arcs the two tools take differently, so the constraints are not the cause. Use
+the layout tool's hold figures for those three (in release 1.1 at least +56.7 ps at SS and
++25.3 ps at FF).
 
 In the shift files, OpenSTA's ``check_setup`` lists the pins that only the scan enable port
 reaches as unconstrained: the clock gates' SE pins (12 in the tile, 85 at the top) and the tile's

@@ -301,8 +301,8 @@ delay but not an output delay. Its output slacks are therefore optimistic, by 12
 tile and 17 to 52 ps at the top, for setup and hold alike. Its input slacks can be used as they
 are.
 
-An integrator who reads the files in OpenSTA should take the output slacks from the layout
-tool's figures above, or subtract the reference pin's spread (``arrival_max_rise`` less
+Until the files changed (Output delays from the ideal edge, below), an integrator who read them
+in OpenSTA had to take the output slacks from the layout tool's figures above, or subtract the reference pin's spread (``arrival_max_rise`` less
 ``arrival_min_rise`` of the pin, from ``get_property``) from OpenSTA's. In OpenSTA that spread
 is 31.4 ps at SS and 15.5 ps at FF in the tile, and 57.0 and 32.5 ps at the top. The result
 stays below the layout tool's figure by the credit, 2 to 25 ps. In OpenSTA 3.1.0 the pin's
@@ -323,3 +323,101 @@ three reset synchronizers. The layout tool leaves those three unconstrained with
 constraints too, along with five unconnected bits of ``in_data`` (119 to 123).
 
 TT was not read, and the endpoints were listed at SS alone.
+
+Output delays from the ideal edge
+---------------------------------
+
+A delivered file should need no correction by hand, so the output delays no longer name the
+reference pin. ``flow/handoff_sdc.tcl`` now writes one file for each level, mode and corner
+(``build/LEVEL/handoff/LEVEL_MODE_CORNER.sdc``, SS and FF), and every output delay counts from
+the ideal clock edge with the pin's clock latency at that corner taken off the budget. The
+latency is the one that the layout tool uses when the pin captures an output: for ``-max`` the
+early arrival plus the credit for the tree that the pin shares with the port's register, for
+``-min`` the late arrival less that credit. The script reads it from the layout tool's path ends
+(``target_clk_delay`` plus ``check_crpr``) on the source constraints, the routed database and its
+parasitics, keeps the least value of a port's paths for ``-max`` and the greatest for ``-min``,
+and writes one command for each value. The input delays keep the reference pin, since there it
+launches the data and both tools take its clock alike. The sign-off's constraints are unchanged.
+
+=========  ======  ====================================  ===============  ===============
+level      corner  ports                                 ``-max`` (ps)    ``-min`` (ps)
+=========  ======  ====================================  ===============  ===============
+mseg_tile  SS      ``east_*``                            151.353          168.627
+mseg_tile  SS      ``east_scan_out[*]``, shift files     148.075          171.905
+mseg_tile  FF      ``east_*``                            86.519           95.368
+mseg_tile  FF      ``east_scan_out[*]``, shift files     85.251           96.636
+mseg       SS      ``out_valid``, ``out_data``,          322.669          369.638
+                   ``scan_out``
+mseg       SS      ``in_ready``                          342.529          349.777
+mseg       FF      ``out_valid``, ``out_data``,          202.076          230.034
+                   ``scan_out``
+mseg       FF      ``in_ready``                          215.467          216.644
+=========  ======  ====================================  ===============  ===============
+
+The tile's functional file at SS, for example, now has::
+
+    set_output_delay -clock clk -max 448.647 [get_ports east_*]
+    set_output_delay -clock clk -min -73.627 [get_ports east_*]
+
+The scan outputs of the tile leave through lockup latches, whose clock shares less of the tree
+with the pin, so the shift files give them commands of their own. Values are written to 1 fs,
+and the top's shift files differ from its functional files by that last digit in two places.
+
+``make check-handoff`` now reads the per-corner files, and its OpenSTA part compares the worst
+setup and hold slack of every port with the layout tool's on the source constraints, which the
+reference session writes to ``ports_LEVEL_MODE_CORNER.txt``. It fails where an output reads more
+than 1 ps better in OpenSTA, or where a port that the layout tool times goes untimed. The layout
+tool's part compares the written-back output delays without their value and reference pin,
+since the slacks hold those. Inputs that read more than 1 ps better are listed in a ``note``
+line.
+
+The release 1.1 databases were copied into a build folder (the tile as ``build/mseg_tile``, the
+ECO 1 top as ``build/mseg``). With the release's files, copied once for each corner into
+``build/own_checks/handoff_rel11``, ``HANDOFF_SDC_DIR=build/own_checks/handoff_rel11 make
+check-handoff`` at commit 570d66a passed the layout tool's part and exited 2 in OpenSTA's::
+
+    FAIL mseg_tile func SS      216 output checks read more than 1.0 ps better than in the layout tool; largest gains: setup out +24.4 ps (east_inlier[0]), hold out +24.3 ps (east_rst_n), setup in +0.1 ps (west_payload[21]), hold in +0.1 ps (west_payload[57])
+         east_inlier[0] setup +194.0 against +169.7 ps
+    FAIL mseg func SS           140 output checks read more than 1.0 ps better than in the layout tool; largest gains: setup out +52.2 ps (out_valid), hold out +51.9 ps (scan_out[3]), setup in +0.3 ps (in_data[125]), hold in +9.9 ps (in_data[7])
+         out_valid setup +383.0 against +330.8 ps
+
+Every one of the eight level, mode and corner sessions failed the same way. With the files that
+the generator wrote from the same databases, ``make check-handoff`` at the same commit passed::
+
+    pass mseg_tile func SS      same 687 commands as the source constraints, written back
+    pass mseg_tile func SS      setup +2.9 (in +2.9, out +113.3), hold +24.7 (in +100.7, out +166.7) ps, within 0.000 ps of the source constraints
+    ...
+    check_handoff_sdc: all passed
+    pass mseg_tile func SS      of 438 port checks, no output reads more than 1.0 ps better than in the layout tool; largest gains: setup out +0.0 ps (east_inlier[0]), hold out +0.0 ps (east_rst_n), setup in +0.1 ps (west_payload[21]), hold in +0.1 ps (west_payload[57])
+    pass mseg func SS           of 409 port checks, no output reads more than 1.0 ps better than in the layout tool; largest gains: setup out +0.2 ps (out_valid), hold out -0.1 ps (scan_out[3]), setup in +0.3 ps (in_data[125]), hold in +9.9 ps (in_data[7])
+    note mseg func SS           3 input checks read more than 1.0 ps better than in the layout tool
+         in_data[7] hold +68.6 against +58.7 ps
+
+Worst output slack, setup and hold, in each reader (ps). The layout tool read the old and the
+new files alike, within 0.000 ps of the source constraints.
+
+=========  =====  ======  =====================  =====================  =====================
+level      mode   corner  layout tool            OpenSTA, old files     OpenSTA, new files
+=========  =====  ======  =====================  =====================  =====================
+mseg_tile  func   SS      +113.3 / +166.7        +137.7 / +191.0        +113.3 / +166.7
+mseg_tile  func   FF      +236.8 / +125.9        +248.9 / +138.0        +236.7 / +125.9
+mseg_tile  shift  SS      +4149.6 / +166.7       +4177.1 / +191.0       +4149.5 / +166.7
+mseg_tile  shift  FF      +4269.8 / +125.9       +4283.0 / +138.0       +4269.6 / +125.9
+mseg       func   SS      +170.2 / +63.5         +202.4 / +115.3        +170.3 / +63.3
+mseg       func   FF      +342.3 / +28.7         +359.1 / +59.0         +342.3 / +28.7
+mseg       shift  SS      +9170.2 / +63.5        +9202.4 / +115.3       +9170.3 / +63.3
+mseg       shift  FF      +9342.3 / +28.7        +9359.1 / +59.0        +9342.3 / +28.7
+=========  =====  ======  =====================  =====================  =====================
+
+Three inputs of the top, ``in_data[3]``, ``[7]`` and ``[8]``, read hold 4.3 to 9.9 ps better in
+OpenSTA with the old files and the new alike. Their paths end in an ``AO332x1_ASAP7_75t_SL``,
+whose A2 to Y arcs depend on the other inputs' states, and the two tools take different arcs
+(16.8 ps in the layout tool, 25.0 ps in OpenSTA for ``in_data[7]`` at SS, with a library hold
+time of 11.9 against 10.3 ps). The launch edge and the input delay were the same in both tools,
+so the constraints are not the cause, and the layout tool's figure is the one to use. Every
+other input was within 0.3 ps.
+
+The whole target took about 5 min 35 s with the layout tool on four threads. TT was not read,
+and the files were not read in OpenROAD or by the sign-off, whose constraints did not change.
+``make check-handoff-eco1`` was not run.
+
