@@ -198,3 +198,163 @@ the run ``+test=tags`` alone.
      - The Input stream and Output stream sections and the settings table give the field for
        release 1.1 and what release 1.0 sends there.
      - document change
+
+Review of release 2.0
+---------------------
+
+Release 2.0 changes three stores. Each SRAM macro is clocked through a clock gate of its own,
+enabled by the macro's registered ``ce_in`` and opened by ``scan_en`` (commits f94a8e7 and
+3568752, with the Memories section of the specification). The triad solver drives ``rotation``
+and ``translation`` from the registers that its R and t jobs write, with no output copy (commit
+3b4a01f). The sequencer no longer gathers the nine sums beats, and the SVD unit writes each
+beat of the return bus into its register file as it arrives (commit f9221b4). The review
+worked the limits, errors and mode changes of these port rules through the RTL, and checked
+them by simulation on three sources: the RTL of commit f9221b4, the RTL of main with the SRAM
+gates (commit 7379c12), and both changes together.
+
+The runs were these. The testbench's twelve runs passed on each source, both in the sign-off
+command's bench check (commits f9221b4 and 7379c12) and in the simulator with a monitor beside
+the testbench. The monitor compared the 576 bits that the SVD unit holds at each start with the
+nine beats sent (111 starts, no difference), checked each write of the hypothesis bank against
+the solver's outputs in the cycle of ``done`` (3,613 writes, no difference), and counted sums
+beats that arrived while the SVD unit ran or outside the refit phase (none). A directed
+simulation played a frame of the case ``small_objects``, reset the block at a chosen event, and
+then played the frame again against the case's expected beats. It reset the block 26 times on
+each source: at each of the nine sums beats, at the SVD unit's start, in its run and at its
+``done``, at the label pass's start, at the solver's ``done`` and in its R and t jobs. Every
+replay matched all 68 expected beats. The same simulation failed, as it should, on a copy of
+the RTL whose SVD unit ignored beat 4. The four-state check of the top RTL (three seeds with
+our SRAM models, one with the kit's) passed on each source, with no unknown ``in_ready``,
+``out_valid`` or output data bit. These simulations are not part of the repository. No
+synthesis, layout, equivalence, coverage, mutant or scan shift run was made.
+
+The cases below were found safe:
+
+* Reset while the SVD unit loads its sums. The sequencer, the collector and the SVD unit reset
+  together, and the first refit after the reset sends all nine beats before its start. Beats
+  still in the return stages are loaded in reset (a reset that took effect after beat 3 loaded
+  beats 4 to 6 in reset), but the next refit overwrites them. Shown by the directed resets at
+  every beat (see R2-4 for the rule that this rests on).
+* Back-to-back refits. The next sums come only after the label pass and at least one scoring
+  pass of the next object, so the SVD unit is idle and its result has been written to the
+  record and the label pass's loads. The fewest cycles from ``done`` to the next sums over the
+  twelve runs were 2,092 (``reset_traffic``).
+* A frame that ends or errors during a refit. ``in_ready`` is low from the last point packet
+  until the output is sent, so no packet, good or bad, is taken during a refit, and a point
+  with a double error is only left out of the sums. Only a reset cuts a refit short (above).
+  Read in ``mseg_stream_in``, and the runs ``inject`` and ``packets`` with the monitor.
+* The solver's outputs after its next start. The sequencer is their only reader and writes them
+  into the bank at the edge that ends the cycle of ``done``. The next start came one cycle after
+  ``done`` at the soonest, and the first entry of R is rewritten at the edge that ends cycle 141
+  of the next hypothesis (measured: the outputs first differ in cycle 142 to 148, done in 179).
+* Scan shift and capture through the SRAM gates. In shift the gate is open, so the macros see
+  the same edges as release 1.1's free clock, with whatever the scan flops put on their pins.
+  In capture a macro gets an edge only if its ``ce_in`` flop was loaded with 1, and the macro
+  model ignores the edge otherwise. The read data registers take scan data in shift, so the
+  macros' contents and outputs after a shift are unknown, as before. Read, not simulated.
+* Unknowns from the SRAM outputs. ``ce_in`` is reset, so the gates close from the first reset
+  edge. The four-state check passed with both SRAM models, the kit's model driving ``rd_out``
+  unknown at any edge with ``ce_in`` low.
+* A read whose data is used a cycle later. The point store registers ``rd_out`` at the edge
+  after the access, in every cycle, so it never reads a held value (see R2-6). Read, and the
+  bench's runs with the kit's model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - At commit f9221b4 the specification still gives release 1.1's port rules. It says that
+       the solver's ``rotation`` and ``translation`` change only at the edge that raises
+       ``done`` and that a reset clears them, and that the SVD unit samples ``count`` and the
+       sums at ``start``. With a start one cycle after ``done``, R first changes in cycle 142 of
+       the new hypothesis, 37 cycles before its ``done``. A bench written from these rules
+       fails against the RTL.
+     - text
+     - The Triad solver's Datapath and schedule and the SVD unit's Ports give the new rules,
+       with R2-2 and R2-3, and the Refit accumulator and SVD unit section gives the refit order.
+     - unit benches of the solver and the SVD unit, rewritten to the new rules
+   * - R2-2
+     - A reset does not clear the solver's R and t. The gates of the working registers are
+       forced open in reset, so they take whatever the datapath forms. After a reset in cycle
+       144 of a hypothesis, ``rotation`` is unknown in four states and ``translation`` is
+       7fff7fff7fff, where release 1.1 gave zeros. The bank's gates are also open in reset and
+       copy these values into all 16 entries. Nothing reads them, because the enables are 0,
+       a disabled entry is sent as zeros and scores nothing, and ``best`` is written only by a
+       greater count. A draft of the new text says that a reset leaves R and t as they were.
+     - minor
+     - No RTL change. The specification says that R and t mean nothing from a reset until the
+       next ``done``, and that only ``enable`` is cleared.
+     - four-state check, directed resets in the R and t jobs
+   * - R2-3
+     - The hold time of R and t has no figure yet in the draft. It must be given, since the
+       sequencer's read in the cycle of ``done`` is a rule that only this figure makes safe.
+     - text
+     - R and t hold from ``done`` until the edge that ends cycle 141 of the next hypothesis,
+       start in cycle 0 (the first entry's three products issue in cycles 136 to 138).
+     - solver unit bench: a start in the cycle of ``done``, with the outputs checked up to
+       cycle 141
+   * - R2-4
+     - ``svd_load`` is ``sums_message`` in every phase and in reset, and in the SVD unit a load
+       takes priority over the run's own writes. The rule that no beat arrives from ``start``
+       to ``done`` is then held only by the collector, which sends sums only after a refit
+       pass's report. No input breaks it today (no sums beat outside the refit phase in any
+       run), but beats in the return stages are loaded during reset, and the sequencer's own
+       phase, which already tells the refit apart, does not guard the unit.
+     - minor
+     - Proposal for the RTL's owner: ``svd_load`` takes ``sums_message`` only in the refit
+       phase, one AND gate, and the specification gives the rule at the sequencer.
+     - directed resets at each sums beat, and an assertion in the SVD unit that no load comes
+       while it runs
+   * - R2-5
+     - The Clock and reset section says that ``mseg_clock_gate`` forces its gate open while
+       reset is asserted, and the module's first line says so too. The four SRAM gates tie
+       ``force_open`` low, so the macros get no edge in reset. That is harmless, since the
+       macros hold no reset state and their ``ce_in`` registers are reset, but the rule as
+       written is wrong for them.
+     - text
+     - The section names the SRAM gates as the exception and gives the reason.
+     - document change
+   * - R2-6
+     - The Memories section says that read data stay on ``rd_out`` until the next enabled
+       edge. The macro's abstract promises no hold, and the kit's behavioural model, which the
+       bench uses, drives ``rd_out`` unknown at every edge with ``ce_in`` low. It holds now
+       only because the gate removes those edges. The design does not need the hold.
+     - text
+     - The section says that the point store registers ``rd_out`` at the edge after the
+       access, so no gated cycle can change what it reads.
+     - bench on main with the kit's model (twelve runs pass)
+   * - R2-7
+     - Each macro's clock now passes the feed, the gate and its buffer, one gate delay later
+       than the registers around it, while the clock tree script still says that it sees about
+       their latency. The hold slack at the macro inputs at FF falls by that delay (release
+       1.1: 32.9 ps at write data, 40.7 ps at address, 45.8 ps at the enables). The gate's own
+       enable check is timed against the feed, and the SRAM pin check does not cover it.
+     - minor
+     - The comment gives the gate delay. The SRAM pin check and the sign-off's slack on the
+       first release 2.0 layout confirm the margins, and the pin check also reports the four
+       gates' enable checks.
+     - SRAM pin check, sign-off slack (not yet run)
+   * - R2-8
+     - Text that still describes the removed stores: the Scan and clock gating section lists
+       the sequencer's sums among its gated stores and does not name the SRAM gates, the Sizes
+       section's units table and its paragraph on the two stores describe them as in the
+       design, and the interface description gives each sums beat a register of its own.
+     - text
+     - These sections give release 2.0's stores. The sizes come from the first release 2.0
+       synthesis, with its run named.
+     - document change
+   * - R2-9
+     - A mutant that keeps an SRAM gate open (its enable stuck at 1, or ``force_open``
+       inverted) gives release 1.1's clocking, which no run of the bench can see. The mutant
+       check sets such a mutant aside when its analysis of the macro pins finishes, which on
+       the top it may not.
+     - minor
+     - A small bench of the two SRAM wrappers, with the kit's model, that checks for no clock
+       edge at the macro in a cycle with ``ce_in`` low and ``scan_en`` low.
+     - mutant check (not yet run)
