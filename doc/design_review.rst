@@ -207,34 +207,40 @@ enabled by the macro's registered ``ce_in`` and opened by ``scan_en`` (commits f
 3568752, with the Memories section of the specification). The triad solver drives ``rotation``
 and ``translation`` from the registers that its R and t jobs write, with no output copy (commit
 3b4a01f). The sequencer no longer gathers the nine sums beats, and the SVD unit writes each
-beat of the return bus into its register file as it arrives (commit f9221b4). The review
-worked the limits, errors and mode changes of these port rules through the RTL, and checked
-them by simulation on three sources: the RTL of commit f9221b4, the RTL of main with the SRAM
-gates (commit 7379c12), and both changes together.
+beat of the return bus into its register file as it arrives (commit f9221b4), with n, Sp and
+Sq held behind three clock gates of their own (commit dd65371). The review worked the limits,
+errors and mode changes of these port rules through the RTL, and checked them by simulation on
+five sources: the RTL of commits f9221b4 and dd65371, the RTL of main with the SRAM gates
+(commit 7379c12), and main with each of the two commits' changes added.
 
 The runs were these. The testbench's twelve runs passed on each source, both in the sign-off
-command's bench check (commits f9221b4 and 7379c12) and in the simulator with a monitor beside
-the testbench. The monitor compared the 576 bits that the SVD unit holds at each start with the
-nine beats sent (111 starts, no difference), checked each write of the hypothesis bank against
-the solver's outputs in the cycle of ``done`` (3,613 writes, no difference), and counted sums
-beats that arrived while the SVD unit ran or outside the refit phase (none). A directed
-simulation played a frame of the case ``small_objects``, reset the block at a chosen event, and
-then played the frame again against the case's expected beats. It reset the block 26 times on
-each source: at each of the nine sums beats, at the SVD unit's start, in its run and at its
-``done``, at the label pass's start, at the solver's ``done`` and in its R and t jobs. Every
-replay matched all 68 expected beats. The same simulation failed, as it should, on a copy of
-the RTL whose SVD unit ignored beat 4. The four-state check of the top RTL (three seeds with
-our SRAM models, one with the kit's) passed on each source, with no unknown ``in_ready``,
-``out_valid`` or output data bit. These simulations are not part of the repository. No
-synthesis, layout, equivalence, coverage, mutant or scan shift run was made.
+command's bench check (commits f9221b4, dd65371 and 7379c12) and in the simulator with a monitor
+beside the testbench. On each source the monitor compared the 576 bits that the SVD unit holds
+at each start with the nine beats sent (111 starts on each, no difference), checked each write
+of the hypothesis bank against the solver's outputs in the cycle of ``done`` (3,613 writes on
+each, no difference), and counted sums beats that arrived while the SVD unit ran or outside the
+refit phase (none). A directed simulation played a frame of the case ``small_objects``, reset
+the block at a chosen event, and then played the frame again against the case's expected beats.
+It reset the block 26 times on each source: during the sums beats, at the SVD unit's start, in
+its run and at its ``done``, at the label pass's start, at the solver's ``done`` and in its R
+and t jobs. On commit f9221b4, 15 more resets one cycle apart took effect before beat 0, after
+each of beats 0 to 8 and in the SVD unit's first cycles, and 13 such resets on commit dd65371.
+Every replay matched all 68 expected beats. The same simulation failed, as it should, on a copy
+of the RTL whose SVD unit ignored beat 4. The unit benches of the solver and the SVD unit were
+also run on commits f9221b4 and dd65371 and on main. The four-state check of the top RTL (three
+seeds with our SRAM models, one with the kit's) passed on each source, with no unknown
+``in_ready``, ``out_valid`` or output data bit. These simulations are not part of the
+repository. No synthesis, layout, equivalence, coverage, mutant or scan shift run was made.
 
 The cases below were found safe:
 
 * Reset while the SVD unit loads its sums. The sequencer, the collector and the SVD unit reset
   together, and the first refit after the reset sends all nine beats before its start. Beats
   still in the return stages are loaded in reset (a reset that took effect after beat 3 loaded
-  beats 4 to 6 in reset), but the next refit overwrites them. Shown by the directed resets at
-  every beat (see R2-4 for the rule that this rests on).
+  beats 4 to 6 in reset), but the next refit overwrites them. From commit dd65371 on, the
+  gates of n, Sp and Sq are forced open in reset, so these take the return bus's data in every
+  reset cycle, and the next refit's beats 0 to 2 overwrite them too. Shown by the directed
+  resets at every beat (see R2-4 for the rule that this rests on).
 * Back-to-back refits. The next sums come only after the label pass and at least one scoring
   pass of the next object, so the SVD unit is idle and its result has been written to the
   record and the label pass's loads. The fewest cycles from ``done`` to the next sums over the
@@ -249,12 +255,22 @@ The cases below were found safe:
   of the next hypothesis (measured: the outputs first differ in cycle 142 to 148, done in 179).
 * Scan shift and capture through the SRAM gates. In shift the gate is open, so the macros see
   the same edges as release 1.1's free clock, with whatever the scan flops put on their pins.
-  In capture a macro gets an edge only if its ``ce_in`` flop was loaded with 1, and the macro
-  model ignores the edge otherwise. The read data registers take scan data in shift, so the
-  macros' contents and outputs after a shift are unknown, as before. Read, not simulated.
+  In capture a macro gets an edge only if its ``ce_in`` flop was loaded with 1, the one case
+  in which release 1.1's macro acted on its edge. The read data registers take scan data in
+  shift, so the macros' contents and outputs after a shift are unknown, as before. Read, not
+  simulated.
 * Unknowns from the SRAM outputs. ``ce_in`` is reset, so the gates close from the first reset
   edge. The four-state check passed with both SRAM models, the kit's model driving ``rd_out``
   unknown at any edge with ``ce_in`` low.
+* The SRAM gates in reset. The ``ce_in`` registers are reset, so the macros get no edge from
+  the first reset edge until the first access after it. An access at one of the two edges of
+  the synchronizer window completes as in release 1.1, and the macros hold no state that a
+  reset must set (see R2-5). Read, and the directed resets with the kit's model.
+* Setup of a gate's enable. ``ENA`` and the macro's ``ce_in`` come from the same register.
+  The gate checks ``ENA`` at its clock pin, which the feed reaches a leaf buffer ahead of the
+  registers, while the macro checked ``ce_in`` 50 ps ahead of its own edge. Release 1.1 left
+  524.8 ps of setup slack at the enables (runs: SRAM pin margins), so the few tens of
+  picoseconds that move do not matter. An estimate, not timed.
 * A read whose data is used a cycle later. The point store registers ``rd_out`` at the edge
   after the access, in every cycle, so it never reads a held value (see R2-6). Read, and the
   bench's runs with the kit's model.
@@ -269,12 +285,13 @@ The cases below were found safe:
      - fix
      - covered by
    * - R2-1
-     - At commit f9221b4 the specification still gives release 1.1's port rules. It says that
-       the solver's ``rotation`` and ``translation`` change only at the edge that raises
-       ``done`` and that a reset clears them, and that the SVD unit samples ``count`` and the
-       sums at ``start``. With a start one cycle after ``done``, R first changes in cycle 142 of
-       the new hypothesis, 37 cycles before its ``done``. A bench written from these rules
-       fails against the RTL.
+     - At commits f9221b4 and dd65371 the specification still gives release 1.1's port
+       rules. It says that the solver's ``rotation`` and ``translation`` change only at the
+       edge that raises ``done`` and that a reset clears them, and that the SVD unit samples
+       ``count`` and the sums at ``start``. With a start one cycle after ``done``, R first changes in cycle 142 of
+       the new hypothesis, 37 cycles before its ``done``. The solver's unit bench, written from
+       these rules, fails at both commits (outputs not zero in reset, and with that check taken
+       out, outputs changed between ``done`` pulses at cycle 340). It passes on main.
      - text
      - The Triad solver's Datapath and schedule and the SVD unit's Ports give the new rules,
        with R2-2 and R2-3, and the Refit accumulator and SVD unit section gives the refit order.
@@ -333,8 +350,9 @@ The cases below were found safe:
      - Each macro's clock now passes the feed, the gate and its buffer, one gate delay later
        than the registers around it, while the clock tree script still says that it sees about
        their latency. The hold slack at the macro inputs at FF falls by that delay (release
-       1.1: 32.9 ps at write data, 40.7 ps at address, 45.8 ps at the enables). The gate's own
-       enable check is timed against the feed, and the SRAM pin check does not cover it.
+       1.1: 32.9 ps at write data, 40.7 ps at address, 45.8 ps at the enables, runs: SRAM pin
+       margins). The gate's own enable check is timed against the feed, and the SRAM pin check
+       does not cover it.
      - minor
      - The comment gives the gate delay. The SRAM pin check and the sign-off's slack on the
        first release 2.0 layout confirm the margins, and the pin check also reports the four
@@ -358,3 +376,11 @@ The cases below were found safe:
      - A small bench of the two SRAM wrappers, with the kit's model, that checks for no clock
        edge at the macro in a cycle with ``ce_in`` low and ``scan_en`` low.
      - mutant check (not yet run)
+   * - R2-10
+     - The unit benches of the solver and the SVD unit are run by no make target and by no CI
+       step. At commits f9221b4 and dd65371 the SVD unit's bench no longer compiles
+       (``mseg_svd`` has no port ``count``) and the solver's fails (R2-1), while the sign-off's
+       bench check, which CI runs, passes there.
+     - minor
+     - A make target runs both unit benches with their vectors, and the CI script calls it.
+     - CI (not yet run)
