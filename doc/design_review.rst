@@ -285,13 +285,14 @@ The cases below were found safe:
      - fix
      - covered by
    * - R2-1
-     - At commits f9221b4 and dd65371 the specification still gives release 1.1's port
-       rules. It says that the solver's ``rotation`` and ``translation`` change only at the
-       edge that raises ``done`` and that a reset clears them, and that the SVD unit samples
-       ``count`` and the sums at ``start``. With a start one cycle after ``done``, R first
-       changes in cycle 142 of the new hypothesis, 37 cycles before its ``done``. The solver's unit bench, written from
-       these rules, fails at both commits (outputs not zero in reset, and with that check taken
-       out, outputs changed between ``done`` pulses at cycle 340). It passes on main.
+     - At commits f9221b4 and dd65371 the specification still gives release 1.1's port rules. It
+       says that the solver's ``rotation`` and ``translation`` change only at the edge that
+       raises ``done`` and that a reset clears them, and that the SVD unit samples ``count`` and
+       the sums at ``start``. With a start one cycle after ``done``, R first changes in cycle
+       142 of the new hypothesis, 37 cycles before its ``done``. The solver's unit bench,
+       written from these rules, fails at both commits (outputs not zero in reset, and with that
+       check taken out, outputs changed between ``done`` pulses at cycle 340). It passes on
+       main.
      - text
      - The Triad solver's Datapath and schedule and the SVD unit's Ports give the new rules,
        with R2-2 and R2-3, and the Refit accumulator and SVD unit section gives the refit order.
