@@ -68,13 +68,43 @@ proc report_scenes {file} {
     close $out
 }
 
-# Hold repair with the delay buffers alone, then every buffer free again
+# Hold repair with the delay cells alone, then every buffer free again and the
+# platform's bars back. Repair stops padding an end once its next cell would
+# break setup, so a level with coarse delay cells can name finer ones for a
+# second pass.
 proc repair_hold {} {
-    global hold_buffers hold_margin
-    set_dont_use BUF*
-    unset_dont_use $hold_buffers
-    repair_timing -hold -hold_margin $hold_margin
+    global hold_buffers hold_trim_buffers hold_margin dont_use_cells
+    set passes [list $hold_buffers]
+    if {[info exists hold_trim_buffers]} { lappend passes $hold_trim_buffers }
+    foreach cells $passes {
+        set_dont_use BUF*
+        set_dont_use $hold_buffers
+        unset_dont_use $cells
+        repair_timing -hold -hold_margin $hold_margin
+    }
     unset_dont_use BUF*
+    set_dont_use $dont_use_cells
+    pad_gate_enables
+}
+
+# Hold repair leaves the enables of clock gates alone. A gate that takes its
+# enable from a port is clocked early in the tree, and its hold slack there
+# fell by about 10 ps from the estimated to the extracted wires, as the mean
+# clock arrival behind the port budgets moved. Each such enable short of the
+# level's own margin gets delay cells, three at most.
+proc pad_gate_enables {} {
+    global gate_hold_margin hold_buffers
+    if {![info exists gate_hold_margin]} return
+    set padded 0
+    foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+        set pin [get_pins [get_full_name $gate]/ENA]
+        for {set cells 0} {$cells < 3 && [get_property $pin slack_min] < $gate_hold_margin} {incr cells} {
+            insert_buffer -buffer_cell [lindex $hold_buffers 0] -load_pins [get_full_name $pin] \
+                -buffer_name gate_hold -net_name gate_hold
+            incr padded
+        }
+    }
+    puts "gate enables: $padded delay cells"
 }
 
 # The tile's own tree, clock pin to its earliest and latest flop, from

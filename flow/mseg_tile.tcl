@@ -5,8 +5,8 @@ set modes {func shift}
 
 # Threshold flavours
 # Synthesis maps to RVT and LVT alone. The layout stages also load SLVT, which
-# setup repair takes only on the paths that need it, within the specification's
-# limit of 28% of the cells.
+# setup repair takes only on the paths that need it and hold repair for its
+# delay cells, within the specification's limit of 28% of the cells.
 set synth_vts {RVT LVT}
 set pnr_vts {RVT LVT SLVT}
 set slvt_limit 0.28
@@ -68,11 +68,15 @@ set scene_corners {SS FF}
 set setup_margin 10
 set hold_margin 8
 
-# Hold repair pads with the smallest LVT buffer alone. LVT delay grows 1.9
-# times from the fast to the slow corner, against 2.2 times for RVT, and a
-# west input has only about 40 ps of slow-corner time between its hold at FF
-# and its setup at SS, so the steps of padding must stay small.
-set hold_buffers {BUFx2_ASAP7_75t_L}
+# Hold repair pads with SLVT delay cells, then trims with the smallest SLVT
+# buffer. A west input has only a few ps of fast-corner time between its hold
+# at FF and its setup at SS, and the window widens as the padding's delay grows
+# less from FF to SS: 1.65 to 1.7 times for these cells, against 1.8 for LVT
+# and 2.0 for RVT. An HB4xp67 gives three times the delay of a BUFx2 for less
+# power on the workload. The platform bars the delay cells everywhere else.
+set hold_buffers {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set hold_trim_buffers {BUFx2_ASAP7_75t_SL}
+set gate_hold_margin 20
 
 # Clock limits of the specification, clock pin to any register (ps)
 set clock_insertion_limit 350
