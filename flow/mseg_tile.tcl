@@ -60,7 +60,7 @@ set scan_out_gate AND2x2_ASAP7_75t_R
 # LVT buffers, with clock wires estimated on M5, where they are routed.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew 40
 set scene_corners {SS FF}
 
