@@ -43,7 +43,8 @@ if {[info exists hard_blocks]} {
     set tiles [lmap tile [lsort -integer -index 0 $tiles] { lindex $tile 1 }]
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set slew_aim [expr {[info exists clock_max_slew] ? [list -max_slew $clock_max_slew] : {}}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$slew_aim
 
 if {[info exists hard_blocks]} {
     proc new_cell {master name x y} {

@@ -62,6 +62,10 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew 40
+# The leaves aim at 60 ps of slew at the registers, not at the libraries' 37.5,
+# and so take smaller cells. A flop's clock energy changes by under 3% between
+# the two, and its setup time falls.
+set clock_max_slew 60
 set scene_corners {SS FF}
 
 # Timing repair (ps)
