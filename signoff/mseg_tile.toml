@@ -52,3 +52,8 @@ reason = "each scan chain leaves the tile through a negative-level lockup latch,
 what = "unread_input"
 names = ["west_inlier[7]"]
 reason = "the inlier vector moves up one place in every tile, so its top bit leaves the chain here; the pin stays so that east and west pins pair up for abutment"
+
+# Power at TT on the workload, 5% below release 1.1's 2.51 mW
+[[goal]]
+figure = "power_mw"
+max = 2.38
