@@ -31,15 +31,15 @@ mseg_eco1,timed_endpoints,49184
 mseg_eco1,wire_length_um,469527
 mseg_tile,bench_pass_cycles,2156
 mseg_tile,bench_pass_points,2048
-mseg_tile,cell_area_um2,1723.92
+mseg_tile,cell_area_um2,1671.26
 mseg_tile,core_area_um2,2631.4
 mseg_tile,die_area_um2,2631.4
 mseg_tile,excepted_endpoints,0
 mseg_tile,exceptions,1
-mseg_tile,hold_slack_ns,0.002665
+mseg_tile,hold_slack_ns,0.006571
 mseg_tile,period_ns,1
-mseg_tile,power_mw,2.51325
-mseg_tile,setup_slack_ns,0.004265
+mseg_tile,power_mw,2.32683
+mseg_tile,setup_slack_ns,0.00442
 mseg_tile,synth_cells,9191
 mseg_tile,timed_endpoints,8532
-mseg_tile,wire_length_um,40054.2
+mseg_tile,wire_length_um,38828.2
