@@ -54,3 +54,4 @@ signoff,mseg_tile,func,4.3,0.0,2.7,,0,1723.9,db937fd
 signoff,mseg,func,31.2,0.0,10.5,,0,7656.7,db937fd
 signoff,mseg_eco1,func,31.2,0.0,9.6,,0,7663.3,db937fd
 signoff,mseg_eco1,shift,490.7,0.0,9.6,,0,7663.3,db937fd
+signoff,mseg_tile,func,4.4,0.0,6.6,,0,1671.3,b2965c9
