@@ -68,7 +68,9 @@ cycles after ``rst_n`` rises, and a beat offered in the first cycle of ``in_read
 accepted.
 
 ``mseg_clock_gate`` forces its gate open while the synchronous reset is asserted, so a
-register behind a closed gate is still reset. Valid bits stay on the free-running clock.
+register behind a closed gate is still reset. Valid bits stay on the free-running clock. The
+four SRAM macros' gates are the exception: they stay closed in reset, since the macros hold no
+reset state and the registers that drive their ``ce_in`` are reset.
 
 Ports
 -----
@@ -183,8 +185,8 @@ Each macro is clocked through a clock gate of its own, open in exactly the cycle
 macro's registered ``ce_in`` is high, and always while ``scan_en`` is high. The macros draw the
 same energy from their clock pin on every edge, whether or not they are accessed, and the
 workload enables the point macros in about 36% of cycles and the label macro in about 7%
-(runs: power of release 1.1). Read data stay on ``rd_out`` until the next enabled edge, so a gated
-cycle changes nothing that the point store reads.
+(runs: power of release 1.1). The point store registers ``rd_out`` at the edge after each
+access, so it never relies on the macro holding its read data through a gated cycle.
 
 SEC-DED code
 ~~~~~~~~~~~~

@@ -89,10 +89,11 @@ if {[info exists hard_blocks]} {
 
     # SRAMs on the register tree
     # Each SRAM's clock gate moves beside its clock pin and is fed from the
-    # net that feeds the leaf buffer of the nearest freely clocked register,
-    # so that the SRAM sees about the latency of the registers around it. A
-    # buffer of its own drives the pin, since the 25 fF pin on a leaf slowed
-    # the leaf's edge past the clock slew limit.
+    # net that feeds the leaf buffer of the nearest freely clocked register.
+    # The SRAM then sees the registers' latency plus the gate's delay, which
+    # the repair steps' SRAM pin margins absorb. A buffer of its own drives
+    # the pin, since the 25 fF pin on a leaf slowed the leaf's edge past the
+    # clock slew limit.
     set free_registers {}
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
