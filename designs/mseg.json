@@ -56,7 +56,7 @@
       "+test=small_objects",
       "+test=unsampleable",
       "+test=label_stall",
-      "+test=inject",
+      "+test=inject +case=inject,single_errors",
       "+test=reset_traffic +case=reset_traffic,tags",
       "+test=reset_alone",
       "+test=packets",

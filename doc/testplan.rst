@@ -139,7 +139,12 @@ inject            a full frame with double errors in every      R9       both fi
                   other point, a full frame of single errors
                   that saturates the corrected count, check
                   bits, overall parity, a doubled position,
-                  flip_mem 3 and flip_on 0
+                  flip_mem 3 and flip_on 0, then the case
+                  ``single_errors``: four frames of 160
+                  points with a single error in every point of
+                  one point macro, at data bits whose
+                  syndromes have bit 4 set (25 and 18 of
+                  macro 0, 11 of macro 1, 18 of macro 2)
 reset_traffic     resets in load with ``in_valid`` high, and    R11, R4  an input and an output
                   in output while a beat is held and the next            transfer in the first
                   frame's first beat waits, with the sink                two edges, a reset with

@@ -402,6 +402,18 @@ def case_tags(rng):
     return segments
 
 
+def case_single_errors(rng):
+    beats = []
+    # A single error in every point, at a data bit whose syndrome has bit 4 set, so
+    # the decoder must match all six syndrome bits to correct it
+    for flips in (dict(flip_mem=0, flip_a=25), dict(flip_mem=0, flip_a=18), dict(flip_mem=1, flip_a=11),
+                  dict(flip_mem=2, flip_a=18)):
+        pairs = scene(rng, 160, [0.5, 0.3], extent=(200, 600))
+        beats += frame_beats(rng, pairs, threshold=300, rounds=2, objects=2, minimum=5,
+                             seed=rng.getrandbits(32), flip_on=1, flip_b=63, flip_step=0, **flips)
+    return [(beats, COMPLETE)]
+
+
 CASES_BY_NAME = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
@@ -418,6 +430,7 @@ CASES_BY_NAME = {
     "frame_time": case_frame_time,
     "frame_time_sampler": case_frame_time_sampler,
     "tags": case_tags,
+    "single_errors": case_single_errors,
 }
 
 

@@ -9,10 +9,9 @@ module mseg_svd_tb;
     reg clk = 1'b0;
     reg reset = 1'b1;
     reg start = 1'b0;
-    reg [11:0] count = 12'd0;
-    reg [83:0] sum_p = 84'd0;
-    reg [83:0] sum_q = 84'd0;
-    reg [395:0] sum_pq = 396'd0;
+    reg load = 1'b0;
+    reg [3:0] load_index = 4'd0;
+    reg [63:0] load_data = 64'd0;
 
     wire ready;
     wire done;
@@ -26,10 +25,9 @@ module mseg_svd_tb;
         .reset       (reset),
         .test_enable (1'b0),
         .start       (start),
-        .count       (count),
-        .sum_p       (sum_p),
-        .sum_q       (sum_q),
-        .sum_pq      (sum_pq),
+        .load        (load),
+        .load_index  (load_index),
+        .load_data   (load_data),
         .ready       (ready),
         .done        (done),
         .rotation    (rotation),
@@ -46,13 +44,43 @@ module mseg_svd_tb;
     integer gap;
     string  path;
 
-    // inputs hold garbage outside the start cycle, so the unit must sample them
+    // load inputs hold garbage while load is low, so the unit must take only the beats
     task automatic scramble;
         begin
-            count = $urandom;
-            sum_p = {$urandom, $urandom, $urandom};
-            sum_q = {$urandom, $urandom, $urandom};
-            sum_pq = {13{$urandom}};
+            load_index = $urandom;
+            load_data = {$urandom, $urandom};
+        end
+    endtask
+
+    // The nine sums beats, in a random order and with random gaps, as the return bus
+    // would never send them; with a stop above zero, only that many beats are sent.
+    task automatic send_sums(input [731:0] word, input integer stop);
+        reg [575:0] sums;
+        integer order [0:8];
+        integer swap;
+        integer other;
+        integer beat;
+        begin
+            sums = {word[551:156], word[635:552], word[719:636], word[731:720]};
+            for (beat = 0; beat < 9; beat = beat + 1)
+                order[beat] = beat;
+            if ($urandom_range(0, 1)) begin
+                for (beat = 8; beat > 0; beat = beat - 1) begin
+                    other = $urandom_range(0, beat);
+                    swap = order[beat];
+                    order[beat] = order[other];
+                    order[other] = swap;
+                end
+            end
+            for (beat = 0; beat < 9 && (stop == 0 || beat < stop); beat = beat + 1) begin
+                repeat ($urandom_range(0, 1)) @(negedge clk);
+                load = 1'b1;
+                load_index = order[beat];
+                load_data = sums[64*order[beat] +: 64];
+                @(negedge clk);
+                load = 1'b0;
+                scramble();
+            end
         end
     endtask
 
@@ -60,14 +88,10 @@ module mseg_svd_tb;
         begin
             while (!ready)
                 @(negedge clk);
-            count = word[731:720];
-            sum_p = word[719:636];
-            sum_q = word[635:552];
-            sum_pq = word[551:156];
+            send_sums(word, 0);
             start = 1'b1;
             @(negedge clk);
             start = 1'b0;
-            scramble();
         end
     endtask
 
@@ -148,6 +172,15 @@ module mseg_svd_tb;
         end
         launch(vectors[0]);
         finish_case(0, vectors[0]);
+
+        // a reset after some beats of one case, then all nine beats of another
+        send_sums(vectors[1], 5);
+        reset = 1'b1;
+        repeat (2) @(negedge clk);
+        reset = 1'b0;
+        @(negedge clk);
+        launch(vectors[2]);
+        finish_case(2, vectors[2]);
 
         $display("FIGURE svd_cycles %0d", run_cycles);
         if (failures == 0)

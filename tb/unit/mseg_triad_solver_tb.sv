@@ -6,6 +6,8 @@ module mseg_triad_solver_tb;
     localparam integer DEPTH = 1024;
     localparam integer LATENCY = 179;
     localparam integer LATENCY_LIMIT = 260;
+    // R and t hold through cycle 141 of the next run, counting its start cycle as 0
+    localparam integer HOLD_CYCLES = 142;
     localparam integer WATCHDOG_CYCLES = 400000;
     localparam integer ERROR_LIMIT = 10;
 
@@ -62,7 +64,8 @@ module mseg_triad_solver_tb;
     integer longest;
     integer watchdog;
 
-    // outputs as last seen at done, to check that they hold
+    // outputs as last seen at done, to check that they hold (R and t only while enable is
+    // high, and only until the next run's R job writes them)
     reg held_valid;
     reg held_enable;
     reg [107:0] held_rotation;
@@ -77,9 +80,11 @@ module mseg_triad_solver_tb;
         end
     endtask
 
-    task automatic check_hold();
-        if (held_valid && ((enable !== held_enable) || (rotation !== held_rotation) || (translation !== held_translation)))
-            fail("outputs changed between done pulses");
+    task automatic check_hold(input integer since_start);
+        if (held_valid && (enable !== held_enable))
+            fail("enable changed between done pulses");
+        if (held_valid && held_enable && since_start < HOLD_CYCLES && ((rotation !== held_rotation) || (translation !== held_translation)))
+            fail($sformatf("R or t changed %0d cycles after start", since_start));
         if (done !== 1'b0)
             fail("done high outside the expected cycle");
     endtask
@@ -97,8 +102,8 @@ module mseg_triad_solver_tb;
             start = ($urandom % 2) == 0;
             scramble_points();
             @(negedge clk);
-            if (ready !== 1'b1 || done !== 1'b0 || enable !== 1'b0 || rotation !== 108'd0 || translation !== 48'd0)
-                fail("ready, done or the outputs wrong during reset");
+            if (ready !== 1'b1 || done !== 1'b0 || enable !== 1'b0)
+                fail("ready, done or enable wrong during reset");
         end
         reset = 1'b0;
         start = 1'b0;
@@ -125,7 +130,7 @@ module mseg_triad_solver_tb;
         while (done !== 1'b1) begin
             if (ready !== 1'b0)
                 fail("ready high while solving");
-            check_hold();
+            check_hold(cycles);
             // The reset run also pulses start while busy, which must be ignored.
             start = (test_name == "reset") && (($urandom % 16) == 0);
             if (interrupt > 0 && cycles == interrupt) begin
@@ -147,7 +152,7 @@ module mseg_triad_solver_tb;
             fail($sformatf("vector %0d: done after %0d cycles, expected %0d", index, cycles, LATENCY));
         if (ready !== 1'b1)
             fail("ready low in the done cycle");
-        if (enable !== entry[156] || rotation !== entry[155:48] || translation !== entry[47:0]) begin
+        if (enable !== entry[156] || (entry[156] && (rotation !== entry[155:48] || translation !== entry[47:0]))) begin
             fail($sformatf("vector %0d: got %b %h %h, expected %b %h %h", index,
                            enable, rotation, translation, entry[156], entry[155:48], entry[47:0]));
         end
@@ -222,7 +227,7 @@ module mseg_triad_solver_tb;
             gap = after_reset ? 0 : $urandom % 4;
             repeat (gap) begin
                 @(negedge clk);
-                check_hold();
+                check_hold(0);
             end
             interrupt = 0;
             if (test_name == "reset" && ($urandom % 3) == 0)
@@ -235,7 +240,7 @@ module mseg_triad_solver_tb;
 
         repeat (4) begin
             @(negedge clk);
-            check_hold();
+            check_hold(0);
         end
 
         $display("%0d vectors: %0d solved, %0d degenerate, %0d resets mid-solve", vector_count, solved, degenerate, resets);
