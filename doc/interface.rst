@@ -314,7 +314,8 @@ score                It waits in one register while load beats hold the hypothes
                      beats.
 hit mask, label end  They go into the queue of four, which never fills (see Label
                      read-modify-write).
-sums                 Each beat has its own register, selected by its index.
+sums                 The SVD unit writes each beat into its register file, at the part that
+                     the beat's index selects. It is idle whenever sums arrive.
 ===================  ===========================================================================
 
 Other shared units
@@ -328,11 +329,12 @@ hypothesis read port          The sequencer's load beats win over the capture of
                               before the next result arrives.
 triad solver                  The sampler starts it only when it is ready. The solver takes its
                               three points at the start, so the sampler may draw the next
-                              hypothesis at once.
-SVD unit                      Started once for each object, after the ninth sums beat. Its result
-                              is used directly for the label pass's loads and the object's record,
-                              and holds until the next start, which comes after the record is
-                              written.
+                              hypothesis at once. The sequencer takes its result into the
+                              hypothesis bank in the cycle of done.
+SVD unit                      Loaded by the sums beats as they arrive, and started once for each
+                              object, after the ninth. Its result is used directly for the label
+                              pass's loads and the object's record, and holds until the next
+                              start, which comes after the record is written.
 pass kinds (collector)        A two-entry queue. A scoring pass starts only after the result of
                               the scoring pass two before it has returned, so at most two passes
                               are in the chain.

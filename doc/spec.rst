@@ -388,6 +388,19 @@ translation is t_r = sat16(RNE((1024 Sq_r - sum_c R[r][c] Sp_c) / (1024 n), 0)) 
 R. The fixed-point steps are given in the section SVD arithmetic below, and ``model/svd.py``
 computes them. The SVD unit takes 2,611 cycles.
 
+The refit of an object runs in a fixed order. Once the refit pass's report has left tile 7
+and the accumulator is idle, the collector sends the sums as nine return beats on consecutive
+cycles, beat 0 first. The SVD unit writes each beat into its register file in the cycle it
+arrives at the west bay, and the sequencer, seeing beat 8, raises the SVD unit's ``start`` two
+cycles later. The sequencer issues no pass between the refit pass and the SVD unit's ``done``,
+and the label pass follows ``done``. The next sums come only after that label pass and at
+least one scoring pass of the next object, so the SVD unit is always idle when sums arrive.
+A frame can't end or take new packets during a refit, because ``in_ready`` is low until its
+output is sent, and a point with a double error is only left out of the sums. Only a reset
+cuts a refit short. It returns the collector, the sequencer and the SVD unit to idle, the
+return stages are empty before it ends, and the next refit loads all nine beats again before
+its ``start``.
+
 Triad solver arithmetic
 -----------------------
 
@@ -512,10 +525,24 @@ cycle 1, and the jobs below follow on a fixed schedule, so every hypothesis take
 time, degenerate or not. With start high in cycle 0, ``ready`` is low from cycle 1 to 178 and
 ``done`` is high in cycle 179, within the 260 cycles that the section Triad solver allows.
 ``ready`` is high again in the cycle of ``done``, so the next start can come in that cycle.
-``enable``, ``rotation`` and ``translation`` change only at the edge that raises ``done`` and
-hold until the next ``done``. A start while ``ready`` is low is ignored, and so is a start
-during reset. A reset in the middle of a hypothesis drops it without a ``done`` and clears
-``enable``, ``rotation`` and ``translation``.
+``enable`` changes only at the edge that raises ``done`` and holds until the next ``done``.
+``rotation`` and ``translation`` are the registers that the R and t jobs write, with no
+output copy. They are valid from the cycle of ``done`` until the R job of the next
+hypothesis writes its first entry, at the edge that ends cycle 141 of that hypothesis (its
+start cycle counting as cycle 0). So a reader can take them in any cycle from ``done`` up to
+cycle 141 of the next hypothesis, and while no next start has come. They mean something only
+when ``enable`` is 1, because a degenerate triple still runs every job and leaves whatever those
+jobs formed. A start while
+``ready`` is low is ignored, and so is a start during reset. A reset in the middle of a
+hypothesis drops it without a ``done`` and clears ``enable``, but leaves ``rotation`` and
+``translation`` as they were, without meaning until the next ``done``.
+
+The sequencer is the only reader. It writes ``rotation``, ``translation`` and ``enable`` into
+its hypothesis bank at the edge that ends the cycle of ``done``. The sampler may start the next
+hypothesis in that same cycle, which changes no output of the solver before the edge that
+ends cycle 141 of the new run. A disabled hypothesis leaves its R and t in the bank, but the sequencer sends it
+to the tiles as all zeros, and it never becomes the best hypothesis because it scores no
+inlier.
 
 ========  ======  ==========================================================
 job       cycle   products
@@ -709,12 +736,21 @@ total, ``start`` to ``done``                    2,611
 Ports
 ~~~~~
 
-The SVD unit samples ``count``, ``sum_p``, ``sum_q`` and ``sum_pq`` in the cycle in which
-``start`` is high and ``ready`` is high, and ignores its inputs from then on. ``ready`` is low
-from the next cycle until the cycle after ``done`` and while ``reset`` is high. ``rotation`` and
-``translation`` are written in the last 90 cycles before ``done`` and hold until the next run
-reaches that point, so they are valid from ``done`` to at least 2,500 cycles after the next
-``start``. A reset in mid-run abandons the run.
+The SVD unit takes the refit sums from the return bus into its register file, one 64-bit beat
+in each cycle with ``load`` high. The sums are the 576-bit word {Spq, Sq, Sp, n} that the
+collector sends, with n in bits 11:0, and beat i (``load_index``, 0 to 8) is its bits
+64 i + 63 to 64 i. A beat replaces those bits and keeps the others, so the beats may come in
+any order, on any cycles. ``start`` samples no input. It runs the unit on the sums as loaded,
+and the run then overwrites the stored Spq with W and V. So all nine beats must be loaded
+after one ``start`` and before the next, and ``load`` must be low from ``start`` to ``done``.
+The unit does not check this. A beat that arrives during a run corrupts it.
+
+``ready`` is low from the cycle after ``start`` until the cycle after ``done``, and while
+``reset`` is high. ``rotation`` and ``translation`` are written in the last 90 cycles before
+``done`` and hold until the next run reaches that point, so they are valid from ``done`` to at
+least 2,500 cycles after the next ``start``. A reset in mid-run abandons the run. The reset
+does not clear the register file, so a reset while beats are being loaded leaves some sums old
+and some new, and all nine must be loaded again before the next ``start``.
 
 The refit accumulator takes a point in any cycle with ``point_valid`` high, at most one every
 ceil(9 / REFIT_LANES) cycles (9, 5 or 3), and adds it to ``count`` at once. Its sums are
@@ -841,7 +877,7 @@ Clock gates are ICGx1 cells behind ``mseg_clock_gate``, with the test enable dri
 beats and the working copies by the commit mark. At the top they gate the triad solver, the SVD
 unit, the refit accumulator and the output formatter when idle, and the registers that are
 written seldom and held long: the frame settings, the sampler's point slots, the sequencer's
-hypothesis banks, best hypothesis, records and sums. These are written through their gates
+hypothesis banks, best hypothesis and records, and the SVD unit's n, Sp and Sq. These are written through their gates
 rather than held by a multiplexer. The priority of every requester on the macros is given in
 the interface description.
 
@@ -932,8 +968,8 @@ Sizes
 The plan estimated 22,000 cells for a tile and 16,000 for the top's own logic, with locked
 ceilings of 44,000 and 32,000 (sign-off allows the synthesized netlist 1.5 times the locked
 figure). The synthesized counts below replace the estimates. The top's counts leave out its 12
-macros (four SRAMs and eight tiles), and they come from the RTL, constraints and tile views that
-the routed top was built from (runs: top sizes by unit).
+macros (four SRAMs and eight tiles), and the first four rows come from the RTL, constraints and
+tile views that the routed top of release 1.0 was built from (runs: top sizes by unit).
 
 =========================================  ========  ============================================
 level                                      cells     run
@@ -942,6 +978,9 @@ tile                                       9,191     tile synthesis (runs: first
 top, own logic, REFIT_LANES = 1            38,990    ``make sizes-top`` (runs: top sizes by unit)
 top, own logic, REFIT_LANES = 2            39,531    same
 top, own logic, REFIT_LANES = 3            41,247    same
+top, logic cells, release 1.1              38,747    flat synthesis of commit a840d85, counted by
+                                                     sign-off's size check
+top, logic cells, release 2.0              37,449    the same for commit dd65371
 whole block, synthesized                   112,518   top and eight tiles, SRAMs not counted
 whole block, placed                        119,390   placed top (42,126) and eight placed tiles
 =========================================  ========  ============================================
@@ -949,6 +988,12 @@ whole block, placed                        119,390   placed top (42,126) and eig
 Every lane count is far above 16,000, so ``REFIT_LANES`` is 1, the nearest. A refit pass then
 takes nine cycles a point, which leaves the scoring passes unchanged. Four lanes would take as
 many cycles a point as three (finding R8).
+
+The two release rows count the flat netlist of ``make sizes-units`` (the same synthesis as
+``make synth-top``, at ``REFIT_LANES`` = 1), with ``signoff run signoff/mseg.toml --only size``
+on it. Its ``logic_cells`` leaves out buffers and tie cells, and its ``synth_cells`` is 37,455
+for release 2.0 (38,753 for release 1.1). Both syntheses ran with the routed tile views of
+release 1.1.
 
 By unit
 ~~~~~~~
@@ -958,82 +1003,93 @@ still optimized across the module borders and only then grouped into the modules
 below add up exactly to the flat netlist of the flow, and the target fails if they do not. A unit
 is an instance of the top. The clock gates and reset synchronizers are counted in rows of their
 own wherever they are instantiated. Area is cell area in um2, macros included. The register
-contents are read from the RTL, in bits.
+contents are read from the RTL, in bits. The counts of release 1.1 are those of commit a840d85,
+and those of release 2.0 of commit dd65371, each from its own ``make sizes-units``.
 
-=====================  ======  =========  ========  ===============================================
-unit                   cells   registers  area      what the registers hold
-=====================  ======  =========  ========  ===============================================
-stream input           519     287        104.1     input beat (123), frame settings (120), point
-                                                    count, index and packet error counters (39),
-                                                    control (5)
-sequencer              9,951   5,113      1,938.9   two banks of eight hypotheses (16 x 156 and 16
-                                                    enables), best hypothesis (157), eight object
-                                                    records (8 x 168), refit sums as nine return
-                                                    beats (9 x 64), beat into tile 0 (99), output
-                                                    beat (66), pass control and figures (359)
-point store            1,667   564        286.1     address and data registers at the four macros
-                                                    (347), label read-modify-write words and hit
-                                                    mask queue (139), ECC counters (38), control
-                                                    (40)
-sampler                1,278   438        219.9     three sampled point pairs (3 x 96), LFSR (32),
-                                                    index multiply (59), drawn indices (33),
-                                                    control (26)
-triad solver           6,719   1,593      1,034.2   unit-vector slots (18 x 22), u and w of p and q
-                                                    (4 x 51), p1 and q1 (96), n of p and q
-                                                    (3 x 35), R and t as formed (156) and as output
-                                                    (156), multiply-accumulate (186), square root
-                                                    (96), divider (71), lengths and reciprocal
-                                                    (55), schedule (72)
-refit accumulator      3,837   752        536.6     n, Sp, Sq and Spq (12 + 2 x 84 + 9 x 44), held
-                                                    point (96), one lane (74), control (6)
-SVD unit               10,849  1,784      1,472.8   register file of H, V, Sp, Sq and n (756),
-                                                    sweep and scaling terms (375),
-                                                    multiply-accumulate (190), square root (76),
-                                                    divider (84), output R and t (156),
-                                                    microprogram (147)
-collector              963     193        137.7     return bus beat (71), counts and tile numbers
-                                                    of the best-of-eight compare (90), hit mask
-                                                    (18), control (14)
-stream output          980     598        218.4     eight-beat FIFO (8 x 65), output register
-                                                    (64), pointers and flags (14)
-long-wire stages       646     354        116.0     label data (3 x 66), return bus (2 x 71),
-                                                    label requests, pass kinds and reset (14)
-clock gates            147     0          29.1      none (85 ICG cells and their enable gates)
-reset synchronizers    9       6          1.9       three two-flop synchronizers
-SRAM macros            202     0          10,414.2  none (four macros and 198 inverters)
-scoring tiles          8       0          13,791.4  none (eight hard macros)
-top level              1,227   0          101.1     none (logic between units)
-total                  39,002  11,682     30,402.3
-=====================  ======  =========  ========  ===============================================
-
-The table is release 1.0's. Release 1.1 adds ten registers to the stream input, so its input
-beat holds 128 bits and its frame settings 125. ECO 1 adds them with 25 gates and 29 buffers to
-the routed top and removes 15 gates (runs: ECO 1).
+=====================  ======  ======  =========  =========  ========  ==================================
+unit                   cells   cells   registers  registers  area      what the registers hold
+                       1.1     2.0     1.1        2.0        2.0
+=====================  ======  ======  =========  =========  ========  ==================================
+stream input           530     532     297        297        107.2     input beat (128), frame settings
+                                                                       (125), point count, index and
+                                                                       packet error counters (39),
+                                                                       control (5)
+sequencer              9,964   9,288   5,113      4,537      1,770.4   two banks of eight hypotheses
+                                                                       (16 x 156 and 16 enables), best
+                                                                       hypothesis (157), eight object
+                                                                       records (8 x 168), beat into tile
+                                                                       0 (99), output beat (66), pass
+                                                                       control and figures (359)
+point store            1,667   1,625   564        564        286.0     address and data registers at the
+                                                                       four macros (347), label
+                                                                       read-modify-write words and hit
+                                                                       mask queue (139), ECC counters
+                                                                       (38), control (40)
+sampler                1,281   1,269   438        438        219.9     three sampled point pairs
+                                                                       (3 x 96), LFSR (32), index
+                                                                       multiply (59), drawn indices (33),
+                                                                       control (26)
+triad solver           6,629   6,271   1,593      1,437      965.6     unit-vector slots (18 x 22), u and
+                                                                       w of p and q (4 x 51), p1 and q1
+                                                                       (96), n of p and q (3 x 35), R and
+                                                                       t (156), multiply-accumulate
+                                                                       (186), square root (96), divider
+                                                                       (71), lengths and reciprocal (55),
+                                                                       schedule (72)
+refit accumulator      3,886   3,838   752        752        535.8     n, Sp, Sq and Spq (12 + 2 x 84 +
+                                                                       9 x 44), held point (96), one lane
+                                                                       (74), control (6)
+SVD unit               10,678  10,535  1,784      1,784      1,440.4   register file of H, V, Sp, Sq and
+                                                                       n (756), sweep and scaling terms
+                                                                       (375), multiply-accumulate (190),
+                                                                       square root (76), divider (84),
+                                                                       output R and t (156),
+                                                                       microprogram (147)
+collector              961     946     193        193        137.5     return bus beat (71), counts and
+                                                                       tile numbers of the best-of-eight
+                                                                       compare (90), hit mask (18),
+                                                                       control (14)
+stream output          982     980     598        598        218.5     eight-beat FIFO (8 x 65), output
+                                                                       register (64), pointers and flags
+                                                                       (14)
+long-wire stages       663     691     354        354        118.0     label data (3 x 66), return bus
+                                                                       (2 x 71), label requests, pass
+                                                                       kinds and reset (14)
+clock gates            151     138     0          0          26.9      none (ICG cells and their enable
+                                                                       gates)
+reset synchronizers    9       9       6          6          1.9       three two-flop synchronizers
+SRAM macros            202     202     0          0          10,414.2  none (four macros and 198
+                                                                       inverters)
+scoring tiles          8       8       0          0          13,791.4  none (eight hard macros)
+top level              1,154   1,135   0          0          97.4      none (logic between units)
+total                  38,765  37,467  11,692     10,960     30,131.2
+=====================  ======  ======  =========  =========  ========  ==================================
 
 Two rows hold cells that belong to units by the RTL. The 198 inverters in the SRAM row restore
-the polarity of the point store's registers at the macro pins, and the 1,227 cells of the top
-level are logic that optimization merged across the borders of two or more units.
+the polarity of the point store's registers at the macro pins, and the cells of the top level
+row are logic that optimization merged across the borders of two or more units.
 
-The top is 2.4 times its estimate for three reasons. The storage that the plan asks for is large,
-and the sequencer's hypothesis banks, records and refit sums alone are 4,416 flops. Every
-register maps to DFFHQN and keeps the RTL's polarity, so about half of them need an inverter on
-their output (5,548 of the top's 8,558 inverters are driven straight from a flop). And the SVD
-unit and the triad solver together are 17,568 cells, of which 3,377 are flops and the rest their
+The top is 2.3 times its estimate for three reasons. The storage that the plan asks for is large,
+and the sequencer's hypothesis banks and records alone are 3,840 flops. Every register maps to
+DFFHQN and keeps the RTL's polarity, so about half of them need an inverter on their output (in
+release 1.0, 5,548 of the top's 8,558 inverters were driven straight from a flop). And the SVD
+unit and the triad solver together are 16,806 cells, of which 3,221 are flops and the rest their
 datapaths and operand selection.
 
-Two stores hold more than the top needs. The triad solver keeps R and t twice, as they are formed
-and in its output registers, which its ports hold until the next ``done``. The sequencer copies
-them into its bank in the cycle of ``done``, when the first copy is still unchanged, so the
-output registers and their clear cost 469 cells (156 flops, 156 NOR2 and 156 inverters, and one
-clock gate) for no function of the top. The refit sums are held three times: in the refit
-accumulator, in the sequencer, which gathers the nine 64-bit beats of the return bus, and in
-the SVD unit's register file, which samples all of them in the cycle of ``start``. Loading the
-register file one beat at a time would save the sequencer's 576 flops and 9 clock gates.
-
-Neither store is removed in release 1.0. Each removal changes a port rule of this specification
-(the solver's outputs holding until the next ``done``, the SVD unit taking its sums at
-``start``), so it reopens the RTL freeze and its verification (testbench, mutants, coverage,
-equivalence). Together they hold 732 flops and over 1,000 cells, about 2.7% of the top's own logic.
+Release 2.0 removes two stores that served no function of the top. The triad solver kept R and
+t twice, as they were formed and in output registers that held them until the next ``done``.
+The sequencer copies them into its bank in the cycle of ``done``, when the working copy is still
+unchanged, so the ports now read the working copy (section Triad solver arithmetic). The
+refit sums were held three times: in the refit accumulator, in the sequencer, which gathered the
+nine return beats, and in the SVD unit's register file, which took them all at ``start``. The
+SVD unit now loads its register file from the return bus a beat at a time, and holds n, Sp and
+Sq, which only the first three beats carry, behind clock gates of their own (section SVD
+arithmetic, Ports). Together that removes 732 flops, 156 from the solver and 576 from the
+sequencer. The solver's row falls by 358 cells, less than the 469 of the old output stage,
+because only 81 of its 156 inverters go. The working registers now drive the sequencer's banks
+as well as the datapath. The other rows move by up to 45 cells because the synthesis
+optimizes the whole top afresh. The top's logic cells fall by 1,298, from 38,747 to 37,449, or
+3.4%.
 
 RTL freeze
 ----------
@@ -1043,3 +1099,14 @@ that point the testbench's runs cover 99.9% of the top's lines and 99.5% of its 
 100% of the tile's, with no exclusion, and the mutation bars pass at both levels (runs: coverage,
 tile mutants). From here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
+
+Release 2.0 reopens the freeze for the two stores of the section Sizes, which change the port
+rules of the triad solver and the SVD unit and no output bit of the block. Every case keeps its
+expected output, and the ``workload`` run still reports 2,156 cycles for its longest pass of
+2,048 points. At commit c49d87b, ``signoff run signoff/mseg.toml --only
+lock,design,bench,coverage,mutants`` covers 99.9% of the top's lines and 99.5% of its
+branches, and catches 29 of 30 mutants over all modules and 19 of 20 in control logic. The
+survivor over all modules only changes ``issue_index`` while ``issue_valid`` is low, which no
+reader uses. The tile's own run (``signoff/mseg_tile.toml``, same groups), whose bench plays
+the top's RTL, covers 100% of the tile's lines and branches and catches 29 of 30 and 18 of 20,
+as in release 1.1.
