@@ -743,7 +743,9 @@ collector sends, with n in bits 11:0, and beat i (``load_index``, 0 to 8) is its
 any order, on any cycles. ``start`` samples no input. It runs the unit on the sums as loaded,
 and the run then overwrites the stored Spq with W and V. So all nine beats must be loaded
 after one ``start`` and before the next, and ``load`` must be low from ``start`` to ``done``.
-The unit does not check this. A beat that arrives during a run corrupts it.
+The unit does not check this. A beat that arrives during a run corrupts it, so the sequencer
+raises ``load`` for sums beats in its refit phase alone, which also keeps out beats that a
+reset leaves in the return stages.
 
 ``ready`` is low from the cycle after ``start`` until the cycle after ``done``, and while
 ``reset`` is high. ``rotation`` and ``translation`` are written in the last 90 cycles before

@@ -650,7 +650,9 @@ module mseg_sequencer #(
 
     // The SVD unit takes the refit sums straight from the return bus, a beat at a
     // time. No pass runs while it works, so no beat reaches it while it is busy.
-    assign svd_load = sums_message;
+    // Loads are still taken in the refit phase alone, so that beats left in the
+    // return stages by a reset never reach the unit.
+    assign svd_load = sums_message & (phase == PHASE_REFIT);
 
     // object records, {count, t, R}
     // New records enter at the top and move down one place each; the output
