@@ -1,4 +1,4 @@
-// Eight scoring tiles in a chain, driven and checked from tests/cases/tile
+// Eight scoring tiles in a chain, driven and checked from a case folder (tests/cases/tile by default)
 `timescale 1ns / 1ps
 
 module mseg_tile_tb;
@@ -73,6 +73,7 @@ module mseg_tile_tb;
     integer reports;
     integer points;
     integer hits;
+    string folder;
 
     task automatic drive(input integer index);
         reg [107:0] word;
@@ -146,9 +147,11 @@ module mseg_tile_tb;
         points = 0;
         hits = 0;
         length_word[0] = 32'd0;
-        $readmemh("tests/cases/tile/length.hex", length_word);
-        $readmemh("tests/cases/tile/stimulus.hex", stimulus);
-        $readmemh("tests/cases/tile/expected.hex", expected);
+        if (!$value$plusargs("case=%s", folder))
+            folder = "tests/cases/tile";
+        $readmemh({folder, "/length.hex"}, length_word);
+        $readmemh({folder, "/stimulus.hex"}, stimulus);
+        $readmemh({folder, "/expected.hex"}, expected);
         cycles = length_word[0];
         if (cycles <= LATENCY || cycles > DEPTH) begin
             $display("vector length %0d is unusable", cycles);
