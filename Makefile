@@ -189,6 +189,9 @@ frame-time: $(mseg_RTL) tb/mseg_tb.sv model/frame_time.py tests/cases/$(FRAME_CA
 # Power record of a release build
 include flow/power_record.mk
 
+# Unit benches
+include flow/unit.mk
+
 # Own checks that the sign-off command does not make
 include flow/checks.mk
 
