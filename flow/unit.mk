@@ -54,18 +54,19 @@ unit_args_sram_gate_2 = +seed=2
 
 # A run passes when the simulator exits 0, its last line starts with BENCH
 # PASS and no line says BENCH FAIL, so a run that can't start or stops early
-# fails.
+# fails. The line shown is the run's last BENCH line, else its last line.
 unit_run = log=$(unit_dir)/logs/$(1).log; \
     $(call sim_unit_run,$(unit_top_$(1))) $(unit_models) $(unit_rtl) tb/unit/$(unit_top_$(1)).sv $(unit_args_$(1)) \
         > $$log 2>&1; \
     code=$$?; \
-    last=$$(grep -v '^[[:space:]]*$$' $$log | tail -1 | cut -c1-90); \
+    last=$$(grep -v '^[[:space:]]*$$' $$log | tail -1); \
+    shown=$$(grep 'BENCH' $$log | tail -1); \
     if [ $$code -eq 0 ] && echo "$$last" | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
         passed=$$((passed + 1)); result=pass; \
     else \
         failed=$$((failed + 1)); result=FAIL; \
     fi; \
-    printf '%-5s %-12s exit %-3s %s\n' $$result $(1) $$code "$$last";
+    printf '%-5s %-12s exit %-3s %.90s\n' $$result $(1) $$code "$${shown:-$$last}";
 
 # The vectors committed in tests/cases, which the benches read by default,
 # must be the generators' own.
