@@ -186,7 +186,7 @@ module mseg_sram_gate_tb;
         if (errors == 0)
             $display("BENCH PASS");
         else
-            $display("BENCH FAIL %0d errors", errors);
+            $error("BENCH FAIL %0d errors", errors);
         $finish;
     end
 
