@@ -376,7 +376,9 @@ The cases below were found safe:
      - minor
      - A small bench of the two SRAM wrappers, with the kit's model, that checks for no clock
        edge at the macro in a cycle with ``ce_in`` low and ``scan_en`` low.
-     - mutant check (not yet run)
+     - SRAM wrapper bench in ``make unit-benches``, with the project's macro models, failing
+       on wrapper copies with the gate enable or ``force_open`` tied to 1 (runs: unit benches
+       in make and CI); mutant check not yet run
    * - R2-10
      - The unit benches of the solver and the SVD unit are run by no make target and by no CI
        step. At commits f9221b4 and dd65371 the SVD unit's bench no longer compiles
@@ -384,4 +386,5 @@ The cases below were found safe:
        bench check, which CI runs, passes there.
      - minor
      - A make target runs both unit benches with their vectors, and the CI script calls it.
-     - CI (not yet run)
+     - ``make unit-benches`` as a CI step, every unit bench on freshly generated vectors (runs:
+       unit benches in make and CI); the whole CI not yet run
