@@ -151,7 +151,7 @@ state                          written                            after reset   
 =============================  =================================  ============  ==================
 frame settings                 when a configuration packet        not reset     the whole frame
                                starts load
-frame tag (release 1.1)        with the frame settings            not reset     header bits 52:48
+frame tag                      with the frame settings            not reset     header bits 52:48
 LFSR                           loaded with the seed at the same   not reset     records and labels
                                time, then runs on across rounds
                                and objects

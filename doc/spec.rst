@@ -134,7 +134,7 @@ bits          field      meaning
 113:112       flip_mem   point macro whose words are flipped, 0 to 2; 3 flips none
 117:114       flip_step  flip points whose index is a multiple of 2^flip_step
 118           flip_on    error injection enable
-123:119       tag        frame tag, returned in the frame's header (release 1.1)
+123:119       tag        frame tag, returned in the frame's header
 ============  =========  ======================================================================
 
 Point packet (type 2): ``in_data[95:0]`` is the point pair
@@ -145,8 +145,8 @@ The frame tag lets the object tracker pair every output with its input frame. It
 the frame's other settings and comes back bit for bit in bits 52:48 of that frame's header:
 ``in_data[119]`` appears as ``out_data[48]`` and ``in_data[123]`` as ``out_data[52]``. A
 configuration packet that is a packet error changes no setting, so it changes no tag either.
-Release 1.0 ignores bits 123:119 and sends zero in header bits 52:48, which is the header of a
-release 1.1 frame with tag 0.
+Release 1.0 ignored bits 123:119 and sent zero in header bits 52:48, which is the header of a
+frame with tag 0 today.
 
 Note that the tag names the configuration packet that started the frame, not the points that
 it holds. If a point packet is lost, the next frame's configuration packet arrives in load and
