@@ -4,7 +4,10 @@
 include tools/power_record.mk
 
 .PHONY: power-record
+# Release 1.1's top was ECO 1's: POWER_TOP=mseg_eco1 POWER_TOP_RUN=eco1_full
 POWER_BUILD ?= build
+POWER_TOP ?= mseg
+POWER_TOP_RUN ?= top_full
 power_record_dir = build/power_record
 
 $(power_record_dir)/bench.log: $(mseg_RTL) tb/mseg_tb.sv tests/cases/workload/in.hex scripts/power_record_monitor.sv
@@ -17,5 +20,5 @@ $(power_record_dir)/bench.log: $(mseg_RTL) tb/mseg_tb.sv tests/cases/workload/in
 power-record: $(power_record_dir)/bench.log scripts/power_record.py
 	python3 scripts/power_record.py tile $(POWER_BUILD)/mseg_tile/6_final.v $(POWER_BUILD)/signoff_runs/tile_full \
 	    > $(power_record_dir)/tile.rst
-	python3 scripts/power_record.py top $(POWER_BUILD)/mseg_eco1/6_final.v $(POWER_BUILD)/signoff_runs/eco1_full \
+	python3 scripts/power_record.py top $(POWER_BUILD)/$(POWER_TOP)/6_final.v $(POWER_BUILD)/signoff_runs/$(POWER_TOP_RUN) \
 	    $(power_record_dir)/bench.log > $(power_record_dir)/top.rst

@@ -9,7 +9,7 @@ All power figures come from the release run of commit db937fd (``make signoff
 SIGNOFF_FLAGS=--release``, runs: Release 1.1 sign-off): the per-instance power and the pin
 activity of the sign-off's power check in ``signoff_runs/tile_full`` and
 ``signoff_runs/eco1_full``, and the routed netlists ``mseg_tile/6_final.v`` and
-``mseg_eco1/6_final.v``. ``make power-record POWER_BUILD=<release build>`` (flow/power_record.mk) runs scripts/power_record.py on them, and the SRAM access
+``mseg_eco1/6_final.v``. ``make power-record POWER_BUILD=<release build> POWER_TOP=mseg_eco1 POWER_TOP_RUN=eco1_full`` (flow/power_record.mk) runs scripts/power_record.py on them, and the SRAM access
 counts come from one testbench run of the release 1.1 RTL with scripts/power_record_monitor.sv
 beside it. The full generated tables are in power_1_1_tile.txt and power_1_1_top.txt. The script
 only reads the sign-off's files and adds up its instance figures, and it stops if the groups do
