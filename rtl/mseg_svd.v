@@ -1121,9 +1121,9 @@ module mseg_svd (
     // register file
     reg signed [31:0] mat [0:8];
     reg signed [31:0] vec [0:8];
-    reg signed [27:0] sp [0:2];
-    reg signed [27:0] sq [0:2];
-    reg [11:0]        points;
+    wire signed [27:0] sp [0:2];
+    wire signed [27:0] sq [0:2];
+    wire [11:0]       points;
     reg signed [17:0] z [0:3];
     reg signed [43:0] xr;
     reg signed [37:0] yr;
@@ -1683,28 +1683,61 @@ module mseg_svd (
 
     assign finish = running && advance;
 
-    // The refit sums come in as nine return beats, in the bit order
-    // {Spq, Sq, Sp, n} with Spq[i] as {high 12 bits in vec, low 32 bits in mat}.
-    // Each beat replaces its 64 bits of the stored sums and keeps the rest.
+    // The refit sums come in as nine return beats of the word {Spq, Sq, Sp, n}. Beats 0
+    // to 2 carry n, Sp and Sq, which nothing else writes, so they are held behind gates
+    // of their own. The other beats carry Spq[i] as its low 32 bits in mat and its high
+    // 12 in vec, and each such beat replaces its bits of the register file.
+    reg [63:0] sums_beat0;
+    reg [63:0] sums_beat1;
+    reg [51:0] sums_beat2;
+    wire [179:0] point_sums;
+    wire [2:0] point_sums_clk;
     wire [575:0] stored_sums;
-    wire [575:0] loaded_sums;
+    wire [575:128] loaded_sums;
     genvar element;
     genvar beat;
 
     generate
+        for (beat = 0; beat < 3; beat = beat + 1) begin : g_point_gates
+            mseg_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load && (load_index == beat)),
+                .force_open  (reset),
+                .test_enable (test_enable),
+                .gated_clk   (point_sums_clk[beat])
+            );
+        end
+    endgenerate
+
+    always @(posedge point_sums_clk[0]) begin
+        sums_beat0 <= load_data;
+    end
+
+    always @(posedge point_sums_clk[1]) begin
+        sums_beat1 <= load_data;
+    end
+
+    always @(posedge point_sums_clk[2]) begin
+        sums_beat2 <= load_data[51:0];
+    end
+
+    assign point_sums = {sums_beat2, sums_beat1, sums_beat0};
+    assign points = point_sums[11:0];
+
+    generate
+        for (element = 0; element < 3; element = element + 1) begin : g_point_sums
+            assign sp[element] = point_sums[12+28*element +: 28];
+            assign sq[element] = point_sums[96+28*element +: 28];
+        end
         for (element = 0; element < 9; element = element + 1) begin : g_product_sums
             assign stored_sums[180+44*element +: 44] = {vec[element][11:0], mat[element]};
         end
-        for (element = 0; element < 3; element = element + 1) begin : g_point_sums
-            assign stored_sums[12+28*element +: 28] = sp[element];
-            assign stored_sums[96+28*element +: 28] = sq[element];
-        end
-        for (beat = 0; beat < 9; beat = beat + 1) begin : g_beats
+        for (beat = 2; beat < 9; beat = beat + 1) begin : g_beats
             assign loaded_sums[64*beat +: 64] = (load_index == beat) ? load_data : stored_sums[64*beat +: 64];
         end
     endgenerate
 
-    assign stored_sums[11:0] = points;
+    assign stored_sums[179:0] = point_sums;
 
     always @(posedge datapath_clk) begin
         if (load) begin
@@ -1712,11 +1745,6 @@ module mseg_svd (
                 mat[index] <= loaded_sums[180+44*index +: 32];
                 vec[index] <= {20'd0, loaded_sums[180+44*index+32 +: 12]};
             end
-            for (index = 0; index < 3; index = index + 1) begin
-                sp[index] <= loaded_sums[12+28*index +: 28];
-                sq[index] <= loaded_sums[96+28*index +: 28];
-            end
-            points <= loaded_sums[11:0];
         end else begin
             if (write_mat)
                 mat[sum_index] <= (sum_wb == WB_SCALE) ? sum_scaled : sum_rounded[31:0];
