@@ -17,6 +17,29 @@ set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# Nets between abutting tiles run from pin to pin, with no room for a cell,
+# so repair leaves them alone. The tiles' scan-enable feedthrough was rebuffered
+# between tiles once the tile's own buffers got smaller.
+if {[info exists hard_blocks]} {
+    set held 0
+    foreach net [$block getNets] {
+        set iterms [$net getITerms]
+        if {[llength $iterms] < 2 || [$net getBTermCount]} continue
+        set tiles_only 1
+        foreach iterm $iterms {
+            if {[[[$iterm getInst] getMaster] getName] ni $hard_blocks} {
+                set tiles_only 0
+                break
+            }
+        }
+        if {$tiles_only} {
+            $net setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "global_place: $held nets between tiles held"
+}
+
 estimate_parasitics -placement
 buffer_ports -buffer_cell $buffer_cell
 repair_design
