@@ -8,20 +8,20 @@ stream, a 64-bit output stream and four scan chains. Inside are eight copies of 
 ``fakeram7_2048x39`` and one ``fakeram7_256x32``). The handshake and reset behaviour at the
 ports is given in the Interface page, and the formats in the specification.
 
-Release 1.1 adds the frame tag: configuration bits 123:119 come back in bits 52:48 of the
-frame's header (specification, Input stream and Output stream). It is built as ECO 1 on release
-1.0's routed top, so its views are in ``build/mseg_eco1/`` and the tile is unchanged. The ECO
-keeps the outline, the pins and their order, the place of every release cell and the clock tree,
-which its sign-off holds (frozen check), so the layout figures below hold for both releases. It
-adds ten registers with their scan flops, five input buffers on ``in_data[123:119]``, 25 gates
-and 24 hold buffers, and removes 15 gates of the header bits' old logic (runs: ECO 1).
+In release 2.0 both levels are laid out again with the same ports. The top is built from RTL
+that holds the frame tag, which returns configuration bits 123:119 in bits 52:48 of the frame's
+header (specification, Input stream and Output stream), and each SRAM macro's clock passes its
+own clock gate. The tile is laid out again for power, with SLVT delay cells for its hold
+padding and a clock tree of smaller buffers (runs: Tile power below 2.38 mW).
 
 The layout figures in the next four sections and the supply straps under Power were read from
 the routed databases of both levels by ``make layout-facts``, which writes
-``build/LEVEL/layout_facts.txt`` (LEVEL is ``mseg_tile`` or ``mseg``). They describe the top as
-laid out for the SRAM pin margins (runs: SRAM pin margins) and the tile as signed off.
-Coordinates are in um from the lower left corner of the level, and a pin's place is the centre of
-its shape.
+``build/LEVEL/layout_facts.txt`` (LEVEL is ``mseg_tile`` or ``mseg``), on the working build of
+commit ef3a4e6. The same script was run on release 1.1's databases (ECO 1's top and its tile,
+built from commit db937fd). The outline, pins, supply straps, macro places, keep-outs and
+routing layers of both levels are unchanged against release 1.1. Only the signal wire lengths by
+layer and the nets between the tiles differ (see Tile abutment). Coordinates are in um from the
+lower left corner of the level, and a pin's place is the centre of its shape.
 
 Outline and layers
 ------------------
@@ -40,11 +40,10 @@ free above the level    M8, M9                       M6 to M9
 
 The block's wiring, pins and straps reach M7 and nothing of it lies higher, so the SoC may route
 across the block on M8 and M9 only, and its upper grid lands on the top's M7 supply straps (see
-Power). The hand-off has no
-abstract of the top, so the SoC's own abstract of ``mseg`` must block M1 to M7 over the whole
-outline. Over each tile the top routes on M6 and M7 alone, because the tile's abstract blocks M1
-to M5 over its outline. Over the SRAM macros it routes on M5 to M7, since the macros block M1 to
-M4.
+Power). The hand-off has no abstract of the top, so the SoC's own abstract of ``mseg`` must block M1
+to M7 over the whole outline. Over each tile the top routes on M6 and M7 alone, because the tile's
+abstract blocks M1 to M5 over its outline. Over the SRAM macros it routes on M5 to M7, since the
+macros block M1 to M4.
 
 Pins
 ----
@@ -70,8 +69,8 @@ pins                           dir   edge    layer  pins  place (um)            
 =============================  ====  ======  =====  ====  =====================  ===========
 
 The west pins are on M6 because the SRAM macros fill the west bay from the edge inwards, and M6
-tracks are kept free over them for the stream input. Pin shapes are 0.070 x 0.032 um on M6 and
-M7, and 0.084 x 0.024 um on M4.
+tracks are kept free over them for the stream input. Pin shapes are 0.070 x 0.032 um on M6,
+0.032 x 0.070 um on M7 and 0.084 x 0.024 um on M4.
 
 The tile's chain pins are all on M4, spread over the height in the order below from the north
 end, 0.528 um apart, each east pin at exactly its west pin's y and the highest bit of each bus
@@ -123,47 +122,57 @@ Tile abutment
 
 The eight tiles stand in one row with their lower edges at y = 56.160 um, all in R0, 5.184 um
 apart. Between two neighbours, each east output faces the west input of the same name at exactly
-the same y, and the top joins them by a single straight M4 wire across the channel, which holds
-no cells. All 791 channel nets (113 pins across 7 channels) are one M4 segment each, with no pin
-offset. The tile's clock pin is fed from the top's trunk (see Clock), and its M5 supply straps are
-joined from the top's M6 straps.
+the same y. The top joins 112 of the 113 pairs by a single straight M4 wire across the channel,
+which holds no cells, so 784 channel nets in the 7 channels are one M4 segment each, with no pin
+offset. The scan enable is the exception. The timing repair of the top's layout put a
+``BUFx3_ASAP7_75t_R`` between each ``east_scan_en`` and the next tile's ``west_scan_en``, in the
+first row north of the channel. In release 1.1 all 791 pairs were straight wires. The tile's
+clock pin is fed from the top's trunk (see Clock), and its M5 supply straps are joined from the
+top's M6 straps.
 
 The top expects every tile unrotated and unmirrored. Mirrored about the y axis a tile would have
 its inputs on the east edge, and mirrored about the x axis its pins would lose their partners'
 y and its clock pin would face south. A new tile view keeps the abutment only if its pins stay
-where they are, and any change of outline or pin place needs a new top floorplan. ``make check-pins-tile`` holds the tile's LEF to the pairing
-above.
+where they are, and any change of outline or pin place needs a new top floorplan. ``make
+check-pins-tile`` holds the tile's LEF to the pairing above.
 
 Hand-off views
 --------------
 
-The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds release 1.1's
-views from the RTL, the tile's and ECO 1's top, and lists every file with its size and checksum
-in ``build/handoff.txt``. ``make handoff-1.0`` does the same for release 1.0's top in
-``build/handoff_1_0.txt``.
+The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds release 2.0's
+views of both levels from the RTL and lists every file with its size and checksum in
+``build/handoff.txt``.
 
-==========================  ===========  ===================  =========================================
-view                        level        make target          file
-==========================  ===========  ===================  =========================================
-GDS                         tile         ``gds-tile``         ``build/mseg_tile/6_final.gds``
-LEF                         tile         ``views-tile``       ``build/mseg_tile/mseg_tile.lef``
-Liberty, SS, TT and FF      tile         ``views-tile``       ``build/mseg_tile/mseg_tile_SS.lib`` and
-                                                              the same with ``TT`` and ``FF``
-routed netlist              tile         ``views-tile``       ``build/mseg_tile/6_final.v``
-parasitics                  tile         ``views-tile``       ``build/mseg_tile/6_final.spef``
-constraints, by mode and     tile         ``handoff``          ``build/mseg_tile/handoff/mseg_tile_func_SS.sdc``
-corner                                                        and the same with ``shift`` and ``FF``
-GDS, tile merged            top 1.1      ``gds-eco1``         ``build/mseg_eco1/6_final.gds``
-routed netlist              top 1.1      ``handoff``          ``build/mseg_eco1/6_final.v``
-parasitics                  top 1.1      ``handoff``          ``build/mseg_eco1/6_final.spef``
-constraints, by mode and     top 1.1      ``handoff``          ``build/mseg_eco1/handoff/mseg_func_SS.sdc``
-corner                                                        and the same with ``shift`` and ``FF``
-GDS, tile merged            top 1.0      ``gds-top``          ``build/mseg/6_final.gds``
-routed netlist, parasitics  top 1.0      ``handoff-1.0``      ``build/mseg/6_final.v``, ``.spef``
-constraints, by mode and     top 1.0      ``handoff-1.0``      ``build/mseg/handoff/mseg_*.sdc``
-corner
-layout figures              tile, 1.0    ``layout-facts``     ``build/LEVEL/layout_facts.txt``
-==========================  ===========  ===================  =========================================
+==========================  =====  ===================  =========================================
+view                        level  make target          file
+==========================  =====  ===================  =========================================
+GDS                         tile   ``gds-tile``         ``build/mseg_tile/6_final.gds``
+LEF                         tile   ``views-tile``       ``build/mseg_tile/mseg_tile.lef``
+Liberty, SS, TT and FF      tile   ``views-tile``       ``build/mseg_tile/mseg_tile_SS.lib`` and
+                                                        the same with ``TT`` and ``FF``
+routed netlist              tile   ``views-tile``       ``build/mseg_tile/6_final.v``
+parasitics                  tile   ``views-tile``       ``build/mseg_tile/6_final.spef``
+constraints                 tile   ``handoff``          ``build/mseg_tile/handoff/``, see below
+GDS, tiles merged           top    ``gds-top``          ``build/mseg/6_final.gds``
+routed netlist              top    ``handoff``          ``build/mseg/6_final.v``
+parasitics                  top    ``handoff``          ``build/mseg/6_final.spef``
+constraints                 top    ``handoff``          ``build/mseg/handoff/``, see below
+layout figures              both   ``layout-facts``     ``build/LEVEL/layout_facts.txt``
+==========================  =====  ===================  =========================================
+
+The constraints come as one file for each mode and corner (see Constraints):
+
+======================  ======  =====================================  ===========================
+mode                    corner  tile                                   top
+======================  ======  =====================================  ===========================
+functional              SS      ``mseg_tile_func_SS.sdc``              ``mseg_func_SS.sdc``
+functional              FF      ``mseg_tile_func_FF.sdc``              ``mseg_func_FF.sdc``
+scan shift              SS      ``mseg_tile_shift_SS.sdc``             ``mseg_shift_SS.sdc``
+scan shift              FF      ``mseg_tile_shift_FF.sdc``             ``mseg_shift_FF.sdc``
+======================  ======  =====================================  ===========================
+
+Timing is signed off at SS and FF alone, so there is no TT file. The TT Liberty view of the tile
+serves power analysis.
 
 The tile's LEF and Liberty are written from its routed database, one corner a session, without a
 driving cell on ``clk``. Each Liberty view takes its setup and hold arcs from a model with the
@@ -171,6 +180,11 @@ tile's own 5% derates and its delay arcs from a model without derates (specifica
 Timing budgets). A parent that reads them derates the tile's delay arcs as its own cells and puts
 no derate on its check arcs, as the top's constraints do. The SRAM macros stay black boxes in the
 top's GDS, and the kit's views of them are not part of the hand-off.
+
+Earlier releases are rebuilt from their own commits with ``make handoff``: release 1.0 from
+commit c296259 and release 1.1 from commit db937fd. Release 1.1 is ECO 1 on release 1.0's routed
+top with release 1.0's tile, and its top views are written into ``build/mseg_eco1/``. Its
+outline, pins and supply straps are those above.
 
 Clock
 -----
@@ -189,9 +203,29 @@ skew                        100 ps                             80 ps
 uncertainty                 30 ps setup, 8 ps hold             the same
 ==========================  =================================  ================================
 
-The top tree reaches each tile's clock pin at 595 ps less the tile's own insertion delay, and
-brings the eight tile clock pins within 10 ps of each other. Setup is timed at the slow corner
-(SS, 0.63 V, 100 C) and hold at the slow and fast corners, with 5% on-chip variation.
+The top tree must reach each tile's clock pin no later than 595 ps less the tile's own insertion
+delay, and bring the eight tile clock pins within 10 ps of each other. Setup is timed at the slow
+corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with 5% on-chip variation.
+
+The figures below come from ``make check-clock-top`` (runs: Top clock insertion and skew), run on
+the working build of commit ef3a4e6 and on release 1.1's top in the build of commit db937fd, with
+the tiles' flops read flat from their routed netlists. Arrivals are from the top's clock pin. The
+SRAM macros' clock pins are listed apart and count in neither insertion nor skew. In release 2.0
+they lie behind their own clock gates and arrive 21 to 27 ps later at SS than in release 1.1. The
+tile's own tree is that of the tile's clock check at SS, from its clock pin (runs: Tile power below
+2.38 mW).
+
+=================================  =====================  =====================
+figure                             release 2.0            release 1.1
+=================================  =====================  =====================
+insertion, SS / FF                 383.1 / 227.1 ps       377.4 / 228.3 ps
+skew, SS / FF                      58.5 / 19.7 ps         61.1 / 22.9 ps
+tile clock pins, SS                228.3 to 229.2 ps      216.1 to 220.8 ps
+tile clock pins, FF                137.3 to 138.1 ps      131.4 to 134.3 ps
+SRAM clock pins, SS                382.0 to 392.4 ps      360.5 to 365.3 ps
+SRAM clock pins, FF                236.2 to 239.2 ps      227.6 to 232.5 ps
+tile's own tree, SS                166.6 ps, skew 14.7    168.0 ps, skew 21.4
+=================================  =====================  =====================
 
 Reset
 -----
@@ -216,8 +250,8 @@ chains              four, from ``scan_in[3:0]`` on the west edge to ``scan_out[3
                     edge
 order               a quarter of the west bay's flops, all eight tiles, a quarter of the east
                     bay's flops
-length              7,062, 7,064, 7,062 and 7,072 flops at the top in release 1.0, and 7,062,
-                    7,064, 7,064 and 7,080 in release 1.1, each with 518 or 519 in every tile
+length              6,882, 6,883, 6,882 and 6,891 flops at the top, each with 518 or 519 in
+                    every tile
 enable              ``scan_en``, high for shift and low in functional mode. It also drives the
                     test enable of every clock gate.
 shift clock         ``clk`` at 100 MHz
@@ -226,12 +260,14 @@ lockup latches      negative-level, at the exit of each tile chain and of each w
 not on a chain      the three reset synchronizers
 ==================  ============================================================================
 
-Chains are stitched by location after placement, so the RTL ties ``scan_out`` low. The lengths
-are those of the top's stitch report (``build/mseg/reports/scan_chains.txt``, and the ECO's
-``build/mseg_eco1/reports/scan_chains.txt``) and the tile's.
-``make scan-shift-tile`` shifts through the tile's chains at SS and FF, and
-``make scan-shift-top`` through the top's, tiles included, with a full load of each chain and
-256 bits out of it (runs: top-level scan shift).
+Chains are stitched by location after placement, so the RTL ties ``scan_out`` low. The lengths are
+those of the stitch reports of the working build of commit ef3a4e6
+(``build/mseg/reports/scan_chains.txt`` and the tile's). Each chain holds 2,300 flops of the west
+bay, where release 1.1 had 2,480 to 2,489, because the triad solver's output registers and the
+sequencer's copy of the refit sums are gone. Release 1.1's chains held 7,062, 7,064, 7,064 and 7,080
+flops, and the tile's chains are unchanged. ``make scan-shift-tile`` shifts through the tile's
+chains at SS and FF, and ``make scan-shift-top`` through the top's, tiles included, with a full load
+of each chain and 256 bits out of it (runs: top-level scan shift).
 
 Power
 -----
@@ -285,11 +321,11 @@ minimum of 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output lo
 Constraints
 -----------
 
-The constraints of each level are kept in the repository by mode, in
-``constraints/LEVEL/func.sdc`` and ``constraints/LEVEL/shift.sdc``, which share the level's
-clock and port constraints. The layout flow and the sign-off read these. They set the port
-delays against the mean clock arrival at the port registers through an SDC procedure file of the sign-off
-installation, so they are not part of the hand-off.
+The constraints of each level are kept in the repository by mode, in ``constraints/LEVEL/func.sdc``
+and ``constraints/LEVEL/shift.sdc``, which share the level's clock and port constraints. The layout
+flow and the sign-off read these. They set the port delays against the mean clock arrival at the
+port registers through an SDC procedure file of the sign-off installation, so they are not part of
+the hand-off.
 
 ``make handoff`` writes one constraint file for each level, mode and corner that reads without
 any other file, such as ``build/mseg_tile/handoff/mseg_tile_func_SS.sdc``, with ``shift`` for the
@@ -370,16 +406,16 @@ its own corner, because the latencies of SS and FF differ by 65 to 73 ps in the 
 to 140 ps at the top.
 
 The input delays keep the reference pin, because there it launches the data and both tools take
-its clock alike. Three inputs of the top (``in_data[3]``, ``[7]`` and ``[8]``) still read hold
-4.3 to 9.9 ps better in OpenSTA. Their paths end in an ``AO332x1_ASAP7_75t_SL`` whose
+its clock alike. On release 1.1's top, three inputs (``in_data[3]``, ``[7]`` and ``[8]``) still
+read hold 4.3 to 9.9 ps better in OpenSTA. Their paths end in an ``AO332x1_ASAP7_75t_SL`` whose
 state-dependent arcs the two tools take differently, so the constraints are not the cause. Use
-the layout tool's hold figures for those three (in release 1.1 at least +56.7 ps at SS and
+the layout tool's hold figures for such inputs (for those three at least +56.7 ps at SS and
 +25.3 ps at FF).
 
-In the shift files, OpenSTA's ``check_setup`` lists the pins that only the scan enable port
-reaches as unconstrained: the clock gates' SE pins (12 in the tile, 85 at the top) and the tile's
-``east_scan_en``. The source constraints hold those pins constant, so nothing that sign-off times
-is left out. The clock gates' enables are timed in both files.
+In the shift files, OpenSTA's ``check_setup`` lists the pins that only the scan enable port reaches
+as unconstrained: the clock gates' SE pins (12 in the tile, 85 at release 1.1's top) and the tile's
+``east_scan_en``. The source constraints hold those pins constant, so nothing that sign-off times is
+left out. The clock gates' enables are timed in both files.
 
 Rate
 ----
@@ -410,7 +446,8 @@ objects 2 to 8 among 7% to 2% of the       7,699,283 cycles,         ``make fram
 points, paced by the sampler               7.70 ms                   ``FRAME_CASE=``
                                                                      ``frame_time_sampler``
                                                                      (runs: frame time)
-scan shift of one pattern, top             7,072 cycles, 70.7 us     scan stitch reports,
+scan shift of one pattern, top             6,891 cycles, 68.9 us     stitch reports of the
+                                                                     working build of ef3a4e6,
                                                                      longest chain at 100 MHz
 scan shift of one pattern, tile alone      519 cycles, 5.2 us        the same
 power of a tile at TT                      2.51 mW                   runs: sign-off after the
@@ -428,7 +465,7 @@ that was run, the first object took 93% of the points and objects 2 to 8 were se
 keeps up. A frame with still fewer unassigned points waits longer and was not run.
 
 A scan pattern shifts for as many cycles as the longest chain holds flops, and loading the next
-pattern unloads the last, so a test of P patterns takes about (P + 1) x 70.7 us of shift at the
+pattern unloads the last, so a test of P patterns takes about (P + 1) x 68.9 us of shift at the
 top. The pattern count is not known, since no test patterns have been generated.
 
 Both power figures are at the activity of the workload run. The top's includes the eight tiles
