@@ -291,14 +291,15 @@ item                                    value
 ======================================  ===========================================================
 static IR drop limit                    3% per rail, shared as 2.0% at the top and 1.0% inside a
                                         tile
-static IR drop, signed off              1.63% (VDD) at the top and 0.15% in a tile, at the
-                                        workload's activity
+static IR drop                          0.78% (VDD) at the top and 0.14% in a tile, at the
+                                        workload's activity (release 1.1: 1.63% and 0.15%)
 power of each 2048x39 macro             its typical Liberty power plus 6 mW
 power of the 256x32 macro               its typical Liberty power plus 2 mW
 ======================================  ===========================================================
 
-The drop figures come from the sign-off of the routed layout (runs: sign-off after the SRAM pin
-margins). The top's figure rests on the SRAM macros' stated power and is an estimate.
+The drop figures come from the sign-off runs of both levels on the working build of commit
+ef3a4e6, whose drop and power checks passed. The top's run as a whole did not pass (see Rate).
+The top's figure rests on the SRAM macros' stated power and is an estimate.
 
 Port budgets
 ------------
@@ -450,9 +451,11 @@ scan shift of one pattern, top             6,891 cycles, 68.9 us     stitch repo
                                                                      working build of ef3a4e6,
                                                                      longest chain at 100 MHz
 scan shift of one pattern, tile alone      519 cycles, 5.2 us        the same
-power of a tile at TT                      2.51 mW                   runs: sign-off after the
-                                                                     SRAM pin margins
-power of the top with its tiles at TT      57.6 mW (estimate)        the same
+power of a tile at TT                      2.327 mW                  tile sign-off, working
+                                                                     build of ef3a4e6 (runs:
+                                                                     Tile power below 2.38 mW)
+power of the top with its tiles at TT      49.0 mW (estimate)        top sign-off, working build
+                                                                     of ef3a4e6
 =========================================  ========================  ===========================
 
 The measured frame is 0.9% longer than the schedule, almost all of it in the last object's
@@ -469,12 +472,18 @@ pattern unloads the last, so a test of P patterns takes about (P + 1) x 68.9 us 
 top. The pattern count is not known, since no test patterns have been generated.
 
 Both power figures are at the activity of the workload run. The top's includes the eight tiles
-at 2.51 mW each (20.1 mW). The SRAM macros count with their typical Liberty power at the
-workload's activity (11.3 mW in all) and, added to it, with the 6 mW and 2 mW that the
-specification states for each instance, so about 31 mW of the top's figure rests on the macros'
+at 2.327 mW each (18.6 mW) and 6.8 mW in its own standard cells. The SRAM macros count with their
+typical Liberty power at the workload's activity (3.6 mW in all, against 11.3 mW in release 1.1,
+whose macro clocks ran every cycle) and, added to it, with the 6 mW and 2 mW that the
+specification states for each instance, so about 24 mW of the top's figure rests on the macros'
 typical views and stated power. If the stated figures are meant as each macro's whole power, the
-top is about 11 mW lower. The longest frame's own activity was not
-used for power.
+top is about 3.6 mW lower. Release 1.1 gave 2.51 mW for the tile and 57.6 mW for the top. The
+longest frame's own activity was not used for power.
+
+The top's sign-off run on the working build passed its power and drop checks and the power goal
+(56.1 mW), but the run as a whole failed. Its logic cells (38,013) exceed the goal of 37,747, and
+the tile's sign-off record that it reads predates later changes to RTL files of the top, none of
+which the tile uses. The README gives the status of the release run.
 
 Sign-off
 --------
