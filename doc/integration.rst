@@ -359,19 +359,20 @@ stands in for the constant, under which nothing from it was timed either. The fu
 hold the port at 0 as before, since that leaves the rising arc in place.
 
 With these files every register clock pin sees the rising edge in OpenSTA 3.1.0 and in OpenROAD
-26Q2, and the port budgets are timed in both modes. The shift figures below are OpenSTA's on the
-routed layouts of release 1.1 with the current files (runs: stand-alone hand-off constraints,
-Output delays from the ideal edge). In parentheses is the count with the files from before the
-change to the scan enable, in the tile on the same layout and at the top on release 1.0's.
+26Q2, and the port budgets are timed in both modes. The shift figures below are OpenSTA's in
+``make check-handoff`` on the working build of commit ef3a4e6 (the check is described in runs:
+stand-alone hand-off constraints, Output delays from the ideal edge). Before the change to the
+scan enable, 2,046 of the tile's and 9,501 of the top's clock pins saw no rising edge (release
+1.0's layouts).
 
 =========  ======  ====================  ===================  ==================
 level      corner  clock pins without a  setup in / out (ps)  hold in / out (ps)
-                   rising edge (before)
+                   rising edge
 =========  ======  ====================  ===================  ==================
-mseg_tile  SS      0 of 2,073 (2,046)    +9003.0 / +4149.5    +100.7 / +166.7
-mseg_tile  FF      0 of 2,073 (2,046)    +9179.2 / +4269.6    +3.4 / +125.9
-mseg       SS      0 of 11,704 (9,501)   +476.6 / +9170.3     +36.9 / +63.3
-mseg       FF      0 of 11,704 (9,501)   +696.4 / +9342.3     +9.5 / +28.7
+mseg_tile  SS      0 of 2,073            +9003.2 / +4142.8    +89.4 / +170.0
+mseg_tile  FF      0 of 2,073            +9170.7 / +4264.7    +7.1 / +129.2
+mseg       SS      0 of 10,972           +452.6 / +9175.0     +41.6 / +82.0
+mseg       FF      0 of 10,972           +688.5 / +9334.7     +15.0 / +37.4
 =========  ======  ====================  ===================  ==================
 
 The output delays count from the ideal clock edge, not from the reference pin. In an output check
@@ -385,33 +386,35 @@ takes the pin's latency at its own corner, as the layout tool counts it, off the
 =========  ======  ==================================  ==================  ==================
 level      corner  ports                               ``-max`` latency    ``-min`` latency
 =========  ======  ==================================  ==================  ==================
-mseg_tile  SS      ``east_*``                          151.353 ps          168.627 ps
-mseg_tile  FF      ``east_*``                          86.519 ps           95.368 ps
-mseg       SS      ``out_valid``, ``out_data``,        322.669 ps          369.638 ps
+mseg_tile  SS      ``east_*``                          153.855 ps          171.155 ps
+mseg_tile  FF      ``east_*``                          85.687 ps           94.042 ps
+mseg       SS      ``out_valid``, ``out_data``,        326.468 ps          369.976 ps
                    ``scan_out``
-mseg       SS      ``in_ready``                        342.529 ps          349.777 ps
-mseg       FF      ``out_valid``, ``out_data``,        202.076 ps          230.034 ps
+mseg       SS      ``in_ready``                        336.572 ps          359.872 ps
+mseg       FF      ``out_valid``, ``out_data``,        204.217 ps          230.865 ps
                    ``scan_out``
-mseg       FF      ``in_ready``                        215.467 ps          216.644 ps
+mseg       FF      ``in_ready``                        211.256 ps          223.826 ps
 =========  ======  ==================================  ==================  ==================
 
-For example, the tile's 600 ps setup budget becomes ``set_output_delay -clock clk -max 448.647``
+For example, the tile's 600 ps setup budget becomes ``set_output_delay -clock clk -max 446.145``
 in ``mseg_tile_func_SS.sdc``. The tile's scan outputs leave through lockup latches and share less
-of the tree with the pin, so the shift files give them 148.075 and 171.905 ps at SS and 85.251
-and 96.636 ps at FF. The figures are those of release 1.1, and a comment above the port delays
-in each file gives its own. With these files the layout tool reads the same slacks as with the
-source constraints, and in OpenSTA no output of either level, in either mode or at either
-corner, reads more than 0.2 ps better than that, so no correction is needed. ``make
+of the tree with the pin, so the shift files give them 150.775 and 174.236 ps at SS and 84.403
+and 95.326 ps at FF. The figures are those of the working build, and a comment above the port
+delays in each file gives its own. With these files the layout tool reads the same slacks as
+with the source constraints, and in OpenSTA no output of either level, in either mode or at
+either corner, reads more than 0.3 ps better than that, so no correction is needed. ``make
 check-handoff`` fails where an output reads more than 1 ps better in OpenSTA. Read each file at
-its own corner, because the latencies of SS and FF differ by 65 to 73 ps in the tile and by 121
-to 140 ps at the top.
+its own corner, because the latencies of SS and FF differ by 66 to 79 ps in the tile and by 122
+to 139 ps at the top.
 
 The input delays keep the reference pin, because there it launches the data and both tools take
-its clock alike. On release 1.1's top, three inputs (``in_data[3]``, ``[7]`` and ``[8]``) still
-read hold 4.3 to 9.9 ps better in OpenSTA. Their paths end in an ``AO332x1_ASAP7_75t_SL`` whose
-state-dependent arcs the two tools take differently, so the constraints are not the cause. Use
-the layout tool's hold figures for such inputs (for those three at least +56.7 ps at SS and
-+25.3 ps at FF).
+its clock alike. Some inputs of the top still read better in OpenSTA by more than 1 ps: 12
+checks at SS and 10 at FF, among them ``in_data[4]``, ``[5]``, ``[7]``, ``[124]`` and ``[125]``.
+The largest is the hold of ``in_data[7]``, +61.0 ps against the layout tool's +51.5 ps at SS and
++24.7 against +19.6 ps at FF. In release 1.1 three such inputs ended in an
+``AO332x1_ASAP7_75t_SL``, whose state-dependent arcs the two tools take differently, so the
+constraints were not the cause. The cells on release 2.0's paths were not looked at. Use the
+layout tool's hold figures for these inputs.
 
 In the shift files, OpenSTA's ``check_setup`` lists the pins that only the scan enable port reaches
 as unconstrained: the clock gates' SE pins (12 in the tile, 85 at release 1.1's top) and the tile's
