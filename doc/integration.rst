@@ -267,7 +267,8 @@ bay, where release 1.1 had 2,480 to 2,489, because the triad solver's output reg
 sequencer's copy of the refit sums are gone. Release 1.1's chains held 7,062, 7,064, 7,064 and 7,080
 flops, and the tile's chains are unchanged. ``make scan-shift-tile`` shifts through the tile's
 chains at SS and FF, and ``make scan-shift-top`` through the top's, tiles included, with a full load
-of each chain and 256 bits out of it (runs: top-level scan shift).
+of each chain and 256 bits out of it (runs: top-level scan shift). On the working build of commit
+ef3a4e6 the top's shift passed at SS and FF through all four chains.
 
 Power
 -----
