@@ -1,19 +1,19 @@
 name,figure,value
 mseg,bench_pass_cycles,2156
 mseg,bench_pass_points,2048
-mseg,cell_area_um2,7656.67
+mseg,cell_area_um2,7463.56
 mseg,core_area_um2,152333
 mseg,die_area_um2,156857
 mseg,excepted_endpoints,12
 mseg,exceptions,5
-mseg,hold_slack_ns,0.01051
+mseg,hold_slack_ns,0.012983
 mseg,max_delays_ns,1
 mseg,period_ns,1
-mseg,power_mw,57.5939
-mseg,setup_slack_ns,0.031189
-mseg,synth_cells,38990
-mseg,timed_endpoints,49144
-mseg,wire_length_um,466017
+mseg,power_mw,48.9957
+mseg,setup_slack_ns,0.044329
+mseg,synth_cells,38019
+mseg,timed_endpoints,46244
+mseg,wire_length_um,466628
 mseg_eco1,bench_pass_cycles,2156
 mseg_eco1,bench_pass_points,2048
 mseg_eco1,cell_area_um2,7663.31
@@ -38,7 +38,7 @@ mseg_tile,excepted_endpoints,0
 mseg_tile,exceptions,1
 mseg_tile,hold_slack_ns,0.006571
 mseg_tile,period_ns,1
-mseg_tile,power_mw,2.32683
+mseg_tile,power_mw,2.31367
 mseg_tile,setup_slack_ns,0.00442
 mseg_tile,synth_cells,9191
 mseg_tile,timed_endpoints,8532
