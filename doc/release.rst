@@ -4,6 +4,10 @@ Release notes
 Release 1.1
 -----------
 
+Release 1.1 is rebuilt from commit db937fd and release 1.0 from commit c296259, whose make
+targets (``make handoff``, ``make handoff-1.0``, ``make signoff``) build their views as listed
+below. Main no longer holds release 1.1's patch and ECO configuration.
+
 Release 1.1 adds a frame tag, so that the object tracker can pair every output with its input
 frame, also after a dropped packet. Bits 123:119 of the configuration packet, which release 1.0
 ignores, carry the tag, and the segmenter returns it in bits 52:48 of that frame's header beat.
