@@ -1,19 +1,19 @@
 name,figure,value
 mseg,bench_pass_cycles,2156
 mseg,bench_pass_points,2048
-mseg,cell_area_um2,7463.56
+mseg,cell_area_um2,7331.93
 mseg,core_area_um2,152333
 mseg,die_area_um2,156857
 mseg,excepted_endpoints,12
 mseg,exceptions,5
-mseg,hold_slack_ns,0.012983
+mseg,hold_slack_ns,0.009868
 mseg,max_delays_ns,1
 mseg,period_ns,1
-mseg,power_mw,48.9957
-mseg,setup_slack_ns,0.044329
-mseg,synth_cells,38019
-mseg,timed_endpoints,46244
-mseg,wire_length_um,466628
+mseg,power_mw,48.203
+mseg,setup_slack_ns,0.044695
+mseg,synth_cells,37615
+mseg,timed_endpoints,46250
+mseg,wire_length_um,460813
 mseg_eco1,bench_pass_cycles,2156
 mseg_eco1,bench_pass_points,2048
 mseg_eco1,cell_area_um2,7663.31
