@@ -176,11 +176,11 @@ specification's schedule (runs: frame time). ``frame_time_sampler`` has the same
 its first object takes 93% of the points, so the sampler paces the rounds of objects 2 to 8.
 ``make frame-time FRAME_CASE=frame_time_sampler`` runs it the same way, also outside sign-off.
 
-Release 1.1 (ECO 1)
--------------------
+Frame tag
+---------
 
-The bench of release 1.1 is the release 1.0 bench with the patch in ``eco/`` applied, run on
-the patched RTL in ``build/eco1`` (``designs/mseg_eco1.json``). Its model takes the frame tag
+The frame tag came in release 1.1 as a patch to the bench, and it is part of the bench since
+release 2.0, whose lock holds the bench as release 1.1 signed it off. The model takes the tag
 from configuration bits 123:119 and returns it in header bits 52:48. ``+case=`` takes a comma
 list of cases, played in order with a reset between them, and ``+case_dir=`` names the folder
 of the cases. Every run prints how many header tags it compared and how many of them were not
@@ -192,8 +192,13 @@ bit toggled both ways and a walking one, drops configuration packets with N of 0
 and resets in load, in processing and in output before tagged frames. The sign-off allows
 twelve bench runs, so ``tags`` is played by the ``reset_traffic`` run after that run's own case
 (``+case=reset_traffic,tags``), and ``+test=tags`` runs it alone. A run that plays ``tags``
-fails if it compared no tag other than 0. On the release 1.0 RTL both runs fail, and the other
-twelve runs pass unchanged on the patched RTL (design review, E1 to E3).
+fails if it compared no tag other than 0. On the release 1.0 RTL both runs fail (design review,
+E1 to E3).
+
+Release 2.0 adds the case ``single_errors``, played by the ``inject`` run after its own case,
+which catches a decoder mutant that survived release 1.1. Its unit benches (``make
+unit-benches``, runs: unit benches) check the triad solver's and the SVD unit's new port rules
+and the SRAM wrappers' clock gates, which no run of this bench can see.
 
 Findings R3, R6, R8, R10 and R14 are answered by timing, floorplan and power runs, not by this
 bench. Gate-level runs from random and all-ones starts, coverage and mutants reuse these runs
