@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is laid out again from the RTL. It changes nothing at the ports of either level:
+the frame tag of release 1.1 is now part of the RTL, and every output bit of every case is
+release 1.1's. The top no longer holds two stores that served no function (the triad solver's
+output registers and the sequencer's copy of the refit sums), each SRAM macro is clocked
+through a clock gate that opens only in cycles that access it, and the tile is laid out again
+for power. The specification's port rules of the triad solver and the SVD unit change with the
+stores (specification, Triad solver and SVD unit), and the change was reviewed before release
+(design review, R2-1 to R2-10).
+
+Release 2.0 was signed off on commit 0d77a52 from a clean checkout, with ``--release`` and
+``make handoff``: the tile and the top gave SIGNOFF PASS, and every own check passed (runs:
+release 2.0 sign-off). Later commits add only documents and run records.
+
+Power
+~~~~~
+
+At TT on the workload run, the top draws 48.20 mW with its tiles and SRAMs (release 1.1: 57.60
+mW) and a tile 2.314 mW (2.513 mW). The SRAM macros draw the same energy on every clock edge
+whether accessed or not, and their clock gates take their Liberty power from 11.31 to 3.60 mW.
+The tile's hold padding now uses SLVT delay cells and its clock tree smaller buffers, 0.20 mW
+less a tile. Both figures count the SRAMs at their typical view and the 20 mW that the
+specification states for them, so they are estimates (runs: power of release 2.0).
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 2.0's views from the RTL into ``build/`` and lists each file with
+its size and the start of its SHA-256 checksum in ``build/handoff.txt``. The release run listed:
+
+::
+
+HANDOFF_LIST
+
+The views are those of release 1.1 in kind and place, except that the top's now come from
+``build/mseg/`` and the constraints come as one file for each mode and corner
+(``LEVEL_MODE_CORNER.sdc``, SS and FF). Their output delays count from the ideal clock edge,
+with the latency of the reference pin as the layout tool takes it at that corner taken off the
+budget, so that OpenSTA-based tools read the output slacks as the layout tool does (runs:
+stand-alone hand-off constraints). A file must be read at its own corner. The inputs keep their
+reference pin.
+
+Sign-off
+~~~~~~~~
+
+==============================  ===========================  ===========================
+figure                          top, release 1.1             top, release 2.0
+==============================  ===========================  ===========================
+verdict                         SIGNOFF PASS (31)            SIGNOFF PASS (29)
+setup at SS, func               +31.2 ps                     +44.7 ps
+hold at FF                      +9.6 ps                      +9.9 ps
+setup at SS, shift              +490.7 ps                    +486.4 ps
+static IR drop, VDD             1.63%                        0.78%
+power at TT, workload           57.60 mW with tiles          48.20 mW with tiles
+clock insertion / skew at SS    377.4 / 61.1 ps              425.6 / 92.9 ps
+logic cells, registers          38,747, 11,692               37,609, 10,960
+mutants, own bench              28 of 30, 19 of 20           28 of 30, 19 of 20
+coverage                        99.9% / 99.5%                99.9% / 99.5%
+==============================  ===========================  ===========================
+
+Release 1.1's top had 31 checks, the two more being those of its ECO configuration. The tile
+gave SIGNOFF PASS with setup +4.4 ps and hold +6.6 ps (release 1.1: +4.3 and +2.7 ps).
+
+Known limits
+~~~~~~~~~~~~
+
+The skew over the top's and the tiles' registers is 92.9 ps against 100 ps, 31.8 ps more than
+in release 1.1, because the tiles' clock trunk is balanced on the mean arrivals and the new
+tile's tree is faster inside. Flat timing into tile 0 has +6.8 ps of setup. The limits of
+release 1.0 below still hold, except the one on shift-mode constraints, which release 1.1
+removed.
+
 Release 1.1
 -----------
 
