@@ -17,11 +17,11 @@ padding and a clock tree of smaller buffers (runs: Tile power below 2.38 mW).
 The layout figures in the next four sections and the supply straps under Power were read from
 the routed databases of both levels by ``make layout-facts``, which writes
 ``build/LEVEL/layout_facts.txt`` (LEVEL is ``mseg_tile`` or ``mseg``), on the working build of
-commit ef3a4e6. The same script was run on release 1.1's databases (ECO 1's top and its tile,
-built from commit db937fd). The outline, pins, supply straps, macro places, keep-outs and
-routing layers of both levels are unchanged against release 1.1. Only the signal wire lengths by
-layer and the nets between the tiles differ (see Tile abutment). Coordinates are in um from the
-lower left corner of the level, and a pin's place is the centre of its shape.
+commit 0d77a52, which the release run repeats. The same script was run on release 1.1's
+databases (ECO 1's top and its tile, built from commit db937fd). The outline, pins, supply
+straps, macro places, keep-outs, routing layers and nets between the tiles of both levels are
+unchanged against release 1.1, and only the signal wire lengths by layer differ. Coordinates are
+in um from the lower left corner of the level, and a pin's place is the centre of its shape.
 
 Outline and layers
 ------------------
@@ -122,13 +122,13 @@ Tile abutment
 
 The eight tiles stand in one row with their lower edges at y = 56.160 um, all in R0, 5.184 um
 apart. Between two neighbours, each east output faces the west input of the same name at exactly
-the same y. The top joins 112 of the 113 pairs by a single straight M4 wire across the channel,
-which holds no cells, so 784 channel nets in the 7 channels are one M4 segment each, with no pin
-offset. The scan enable is the exception. The timing repair of the top's layout put a
-``BUFx3_ASAP7_75t_R`` between each ``east_scan_en`` and the next tile's ``west_scan_en``, in the
-first row north of the channel. In release 1.1 all 791 pairs were straight wires. The tile's
-clock pin is fed from the top's trunk (see Clock), and its M5 supply straps are joined from the
-top's M6 straps.
+the same y. The top joins every pair by a single straight M4 wire across the channel, which
+holds no cells. On the working build of commit 0d77a52 ``layout_facts.txt`` counts 791 nets
+between neighbours (113 in each of the 7 channels), every one a single M4 segment from pin to
+pin with no y offset, so no cell of the top sits on any of them. The layout flow holds these
+nets from timing repair, which would otherwise buffer the scan enable between the tiles. The
+tile's clock pin is fed from the top's trunk (see Clock), and its M5 supply straps are joined
+from the top's M6 straps.
 
 The top expects every tile unrotated and unmirrored. Mirrored about the y axis a tile would have
 its inputs on the east edge, and mirrored about the x axis its pins would lose their partners'
@@ -208,22 +208,24 @@ delay, and bring the eight tile clock pins within 10 ps of each other. Setup is 
 corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with 5% on-chip variation.
 
 The figures below come from ``make check-clock-top`` (runs: Top clock insertion and skew), run on
-the working build of commit ef3a4e6 and on release 1.1's top in the build of commit db937fd, with
+the working build of commit 0d77a52 and on release 1.1's top in the build of commit db937fd, with
 the tiles' flops read flat from their routed netlists. Arrivals are from the top's clock pin. The
 SRAM macros' clock pins are listed apart and count in neither insertion nor skew. In release 2.0
-they lie behind their own clock gates and arrive 21 to 27 ps later at SS than in release 1.1. The
+they lie behind their own clock gates and arrive 34 to 45 ps later at SS than in release 1.1. The
 tile's own tree is that of the tile's clock check at SS, from its clock pin (runs: Tile power below
-2.38 mW).
+2.38 mW). The skew at SS uses 92.9 ps of its 100 ps limit. The clock tree step matches the mean
+arrival of the tiles' flops to that of the top's registers, so the tiles' latest flops set the
+insertion (runs: release 2.0 power against release 1.1, Margin that the change cost).
 
 =================================  =====================  =====================
 figure                             release 2.0            release 1.1
 =================================  =====================  =====================
-insertion, SS / FF                 383.1 / 227.1 ps       377.4 / 228.3 ps
-skew, SS / FF                      58.5 / 19.7 ps         61.1 / 22.9 ps
-tile clock pins, SS                228.3 to 229.2 ps      216.1 to 220.8 ps
-tile clock pins, FF                137.3 to 138.1 ps      131.4 to 134.3 ps
-SRAM clock pins, SS                382.0 to 392.4 ps      360.5 to 365.3 ps
-SRAM clock pins, FF                236.2 to 239.2 ps      227.6 to 232.5 ps
+insertion, SS / FF                 425.6 / 249.9 ps       377.4 / 228.3 ps
+skew, SS / FF                      92.9 / 33.5 ps         61.1 / 22.9 ps
+tile clock pins, SS                268.3 to 271.7 ps      216.1 to 220.8 ps
+tile clock pins, FF                161.6 to 163.4 ps      131.4 to 134.3 ps
+SRAM clock pins, SS                394.6 to 410.3 ps      360.5 to 365.3 ps
+SRAM clock pins, FF                248.8 to 260.1 ps      227.6 to 232.5 ps
 tile's own tree, SS                166.6 ps, skew 14.7    168.0 ps, skew 21.4
 =================================  =====================  =====================
 
@@ -261,14 +263,14 @@ not on a chain      the three reset synchronizers
 ==================  ============================================================================
 
 Chains are stitched by location after placement, so the RTL ties ``scan_out`` low. The lengths are
-those of the stitch reports of the working build of commit ef3a4e6
+those of the stitch reports of the working build of commit 0d77a52
 (``build/mseg/reports/scan_chains.txt`` and the tile's). Each chain holds 2,300 flops of the west
 bay, where release 1.1 had 2,480 to 2,489, because the triad solver's output registers and the
 sequencer's copy of the refit sums are gone. Release 1.1's chains held 7,062, 7,064, 7,064 and 7,080
 flops, and the tile's chains are unchanged. ``make scan-shift-tile`` shifts through the tile's
 chains at SS and FF, and ``make scan-shift-top`` through the top's, tiles included, with a full load
 of each chain and 256 bits out of it (runs: top-level scan shift). On the working build of commit
-ef3a4e6 the top's shift passed at SS and FF through all four chains.
+0d77a52 the top's shift passed at SS and FF through all four chains.
 
 Power
 -----
@@ -299,8 +301,8 @@ power of the 256x32 macro               its typical Liberty power plus 2 mW
 ======================================  ===========================================================
 
 The drop figures come from the sign-off runs of both levels on the working build of commit
-ef3a4e6, whose drop and power checks passed. The top's run as a whole did not pass (see Rate).
-The top's figure rests on the SRAM macros' stated power and is an estimate.
+0d77a52, both of which passed. The top's figure rests on the SRAM macros' stated power and is an
+estimate.
 
 Port budgets
 ------------
@@ -361,7 +363,7 @@ hold the port at 0 as before, since that leaves the rising arc in place.
 
 With these files every register clock pin sees the rising edge in OpenSTA 3.1.0 and in OpenROAD
 26Q2, and the port budgets are timed in both modes. The shift figures below are OpenSTA's in
-``make check-handoff`` on the working build of commit ef3a4e6 (the check is described in runs:
+``make check-handoff`` on the working build of commit 0d77a52 (the check is described in runs:
 stand-alone hand-off constraints, Output delays from the ideal edge). Before the change to the
 scan enable, 2,046 of the tile's and 9,501 of the top's clock pins saw no rising edge (release
 1.0's layouts).
@@ -372,8 +374,8 @@ level      corner  clock pins without a  setup in / out (ps)  hold in / out (ps)
 =========  ======  ====================  ===================  ==================
 mseg_tile  SS      0 of 2,073            +9003.2 / +4142.8    +89.4 / +170.0
 mseg_tile  FF      0 of 2,073            +9170.7 / +4264.7    +7.1 / +129.2
-mseg       SS      0 of 10,972           +452.6 / +9175.0     +41.6 / +82.0
-mseg       FF      0 of 10,972           +688.5 / +9334.7     +15.0 / +37.4
+mseg       SS      0 of 10,972           +476.4 / +9227.4     +41.9 / +69.7
+mseg       FF      0 of 10,972           +697.5 / +9357.4     +10.3 / +31.7
 =========  ======  ====================  ===================  ==================
 
 The output delays count from the ideal clock edge, not from the reference pin. In an output check
@@ -381,46 +383,48 @@ that pin's clock stands for the outside register's, so it is a capture clock. Th
 takes its early arrival for setup and its late arrival for hold, and gives back the pessimism of
 the tree that the pin shares with the launching register. OpenSTA takes the late arrival for
 setup and the early one for hold with no credit, and with the pin in the files it read output
-slacks 12 to 28 ps too high in the tile and 17 to 52 ps too high at the top. Each file therefore
-takes the pin's latency at its own corner, as the layout tool counts it, off the output budget.
+slacks 12 to 28 ps too high in the tile and 17 to 52 ps too high at the top (runs: stand-alone
+hand-off constraints). Each file therefore takes the pin's latency at its own corner, as the
+layout tool counts it, off the output budget.
 
 =========  ======  ==================================  ==================  ==================
 level      corner  ports                               ``-max`` latency    ``-min`` latency
 =========  ======  ==================================  ==================  ==================
 mseg_tile  SS      ``east_*``                          153.855 ps          171.155 ps
 mseg_tile  FF      ``east_*``                          85.687 ps           94.042 ps
-mseg       SS      ``out_valid``, ``out_data``,        326.468 ps          369.976 ps
+mseg       SS      ``out_valid``, ``out_data``,        353.479 ps          379.137 ps
                    ``scan_out``
-mseg       SS      ``in_ready``                        336.572 ps          359.872 ps
-mseg       FF      ``out_valid``, ``out_data``,        204.217 ps          230.865 ps
+mseg       SS      ``in_ready``                        363.126 ps          369.490 ps
+mseg       FF      ``out_valid``, ``out_data``,        223.082 ps          238.863 ps
                    ``scan_out``
-mseg       FF      ``in_ready``                        211.256 ps          223.826 ps
+mseg       FF      ``in_ready``                        229.605 ps          232.340 ps
 =========  ======  ==================================  ==================  ==================
 
 For example, the tile's 600 ps setup budget becomes ``set_output_delay -clock clk -max 446.145``
 in ``mseg_tile_func_SS.sdc``. The tile's scan outputs leave through lockup latches and share less
 of the tree with the pin, so the shift files give them 150.775 and 174.236 ps at SS and 84.403
-and 95.326 ps at FF. The figures are those of the working build, and a comment above the port
-delays in each file gives its own. With these files the layout tool reads the same slacks as
-with the source constraints, and in OpenSTA no output of either level, in either mode or at
-either corner, reads more than 0.3 ps better than that, so no correction is needed. ``make
-check-handoff`` fails where an output reads more than 1 ps better in OpenSTA. Read each file at
-its own corner, because the latencies of SS and FF differ by 66 to 79 ps in the tile and by 122
-to 139 ps at the top.
+and 95.326 ps at FF. The figures are those of the working build of commit 0d77a52, and a
+comment above the port delays in each file gives its own. With these files the layout tool reads
+the same slacks as with the source constraints, and in OpenSTA no output of either level, in
+either mode or at either corner, reads more than 0.2 ps better than that, so no correction is
+needed. ``make check-handoff`` fails where an output reads more than 1 ps better in OpenSTA.
+Read each file at its own corner, because the latencies of SS and FF differ by 66 to 79 ps in
+the tile and by 130 to 140 ps at the top.
 
 The input delays keep the reference pin, because there it launches the data and both tools take
-its clock alike. Some inputs of the top still read better in OpenSTA by more than 1 ps: 12
-checks at SS and 10 at FF, among them ``in_data[4]``, ``[5]``, ``[7]``, ``[124]`` and ``[125]``.
-The largest is the hold of ``in_data[7]``, +61.0 ps against the layout tool's +51.5 ps at SS and
-+24.7 against +19.6 ps at FF. In release 1.1 three such inputs ended in an
-``AO332x1_ASAP7_75t_SL``, whose state-dependent arcs the two tools take differently, so the
-constraints were not the cause. The cells on release 2.0's paths were not looked at. Use the
-layout tool's hold figures for these inputs.
+its clock alike. Three inputs of the top still read better in OpenSTA by more than 1 ps, the
+holds of ``in_data[0]``, ``[6]`` and ``[8]`` in both modes and at both corners. The largest is
+``in_data[6]``, +73.4 ps against the layout tool's +65.9 ps at SS and +28.2 against +24.7 ps at
+FF. In release 1.1 three such inputs ended in an ``AO332x1_ASAP7_75t_SL``, whose
+state-dependent arcs the two tools take differently, so the constraints were not the cause. The
+cells on release 2.0's paths were not looked at. Use the layout tool's hold figures for these
+inputs.
 
 In the shift files, OpenSTA's ``check_setup`` lists the pins that only the scan enable port reaches
-as unconstrained: the clock gates' SE pins (12 in the tile, 85 at release 1.1's top) and the tile's
-``east_scan_en``. The source constraints hold those pins constant, so nothing that sign-off times is
-left out. The clock gates' enables are timed in both files.
+as unconstrained: the clock gates' SE pins and the tile's ``east_scan_en``. The list was read on
+release 1.1's layouts, with 12 clock gates in the tile and 85 at the top. Release 2.0's top has
+82 clock gates, and its list was not read. The source constraints hold those pins constant, so
+nothing that sign-off times is left out. The clock gates' enables are timed in both files.
 
 Rate
 ----
@@ -452,14 +456,15 @@ points, paced by the sampler               7.70 ms                   ``FRAME_CAS
                                                                      ``frame_time_sampler``
                                                                      (runs: frame time)
 scan shift of one pattern, top             6,891 cycles, 68.9 us     stitch reports of the
-                                                                     working build of ef3a4e6,
+                                                                     working build of 0d77a52,
                                                                      longest chain at 100 MHz
 scan shift of one pattern, tile alone      519 cycles, 5.2 us        the same
-power of a tile at TT                      2.327 mW                  tile sign-off, working
-                                                                     build of ef3a4e6 (runs:
-                                                                     Tile power below 2.38 mW)
-power of the top with its tiles at TT      49.0 mW (estimate)        top sign-off, working build
-                                                                     of ef3a4e6
+power of a tile at TT                      2.314 mW                  tile sign-off, working
+                                                                     build of 0d77a52 (runs:
+                                                                     release 2.0 power against
+                                                                     release 1.1)
+power of the top with its tiles at TT      48.20 mW (estimate)       top sign-off, working build
+                                                                     of 0d77a52 (the same)
 =========================================  ========================  ===========================
 
 The measured frame is 0.9% longer than the schedule, almost all of it in the last object's
@@ -476,18 +481,17 @@ pattern unloads the last, so a test of P patterns takes about (P + 1) x 68.9 us 
 top. The pattern count is not known, since no test patterns have been generated.
 
 Both power figures are at the activity of the workload run. The top's includes the eight tiles
-at 2.327 mW each (18.6 mW) and 6.8 mW in its own standard cells. The SRAM macros count with their
-typical Liberty power at the workload's activity (3.6 mW in all, against 11.3 mW in release 1.1,
-whose macro clocks ran every cycle) and, added to it, with the 6 mW and 2 mW that the
-specification states for each instance, so about 24 mW of the top's figure rests on the macros'
-typical views and stated power. If the stated figures are meant as each macro's whole power, the
-top is about 3.6 mW lower. Release 1.1 gave 2.51 mW for the tile and 57.6 mW for the top. The
-longest frame's own activity was not used for power.
+at 2.314 mW each (18.51 mW) and 6.09 mW in its own standard cells. The SRAM macros count with
+their typical Liberty power at the workload's activity (3.60 mW in all, against 11.31 mW in
+release 1.1, whose macro clocks ran every cycle) and, added to it, with the 6 mW and 2 mW that
+the specification states for each instance (20 mW), so about 24 mW of the top's figure rests on
+the macros' typical views and stated power. If the stated figures are meant as each macro's
+whole power, the top is about 3.6 mW lower. Release 1.1 gave 2.51 mW for the tile and 57.6 mW
+for the top. The longest frame's own activity was not used for power.
 
-The top's sign-off run on the working build passed its power and drop checks and the power goal
-(56.1 mW), but the run as a whole failed. Its logic cells (38,013) exceed the goal of 37,747, and
-the tile's sign-off record that it reads predates later changes to RTL files of the top, none of
-which the tile uses. The README gives the status of the release run.
+The top's sign-off run on the working build of commit 0d77a52 passed, with 48.20 mW against the
+power goal of 56.1 mW, 37,609 logic cells against the goal of 37,747 and 10,960 registers against
+10,960. The release run repeats it from a clean checkout (runs: release 2.0 sign-off).
 
 Sign-off
 --------
