@@ -72,7 +72,7 @@ step puts delay cells on the tiles' trunk until the mean arrival of the tiles' f
 of the top's registers. With the new tile's clock tree it stopped at five cells with the tiles
 6.1 ps after the top's mean (release 1.1: three cells, 10.7 ps before), so the tiles' latest
 flops set the top's insertion. A trunk aimed at the extremes rather than the means would win
-back most of it. We did not try that in this release. The SRAM clock pins arrive 21 to 27 ps
+back most of it. We did not try that in this release. The SRAM clock pins arrive 34 to 45 ps
 later behind their gates, and the hold at the macro pins stayed at least 36.1 ps against the
 10 ps margin (release 1.1: 33.0 ps).
 
