@@ -982,7 +982,7 @@ top, own logic, REFIT_LANES = 2            39,531    same
 top, own logic, REFIT_LANES = 3            41,247    same
 top, logic cells, release 1.1              38,747    flat synthesis of commit a840d85, counted by
                                                      sign-off's size check
-top, logic cells, release 2.0              37,449    the same for commit dd65371
+top, logic cells, release 2.0              37,609    the same for commit 0d77a52
 whole block, synthesized                   112,518   top and eight tiles, SRAMs not counted
 whole block, placed                        119,390   placed top (42,126) and eight placed tiles
 =========================================  ========  ============================================
@@ -991,11 +991,10 @@ Every lane count is far above 16,000, so ``REFIT_LANES`` is 1, the nearest. A re
 takes nine cycles a point, which leaves the scoring passes unchanged. Four lanes would take as
 many cycles a point as three (finding R8).
 
-The two release rows count the flat netlist of ``make sizes-units`` (the same synthesis as
-``make synth-top``, at ``REFIT_LANES`` = 1), with ``signoff run signoff/mseg.toml --only size``
-on it. Its ``logic_cells`` leaves out buffers and tie cells, and its ``synth_cells`` is 37,455
-for release 2.0 (38,753 for release 1.1). Both syntheses ran with the routed tile views of
-release 1.1.
+The two release rows are the sign-off's ``logic_cells`` of each release's synthesized top
+(``make synth-top``, at ``REFIT_LANES`` = 1), which leaves out buffers and tie cells. Its
+``synth_cells`` is 37,615 for release 2.0 (38,753 for release 1.1). Release 2.0's count
+includes the four SRAM clock gates.
 
 By unit
 ~~~~~~~
@@ -1006,65 +1005,65 @@ below add up exactly to the flat netlist of the flow, and the target fails if th
 is an instance of the top. The clock gates and reset synchronizers are counted in rows of their
 own wherever they are instantiated. Area is cell area in um2, macros included. The register
 contents are read from the RTL, in bits. The counts of release 1.1 are those of commit a840d85,
-and those of release 2.0 of commit dd65371, each from its own ``make sizes-units``.
+and those of release 2.0 of commit 0d77a52, each from its own ``make sizes-units``.
 
 =====================  ======  ======  =========  =========  ========  ==================================
 unit                   cells   cells   registers  registers  area      what the registers hold
                        1.1     2.0     1.1        2.0        2.0
 =====================  ======  ======  =========  =========  ========  ==================================
-stream input           530     532     297        297        107.2     input beat (128), frame settings
+stream input           530     533     297        297        107.1     input beat (128), frame settings
                                                                        (125), point count, index and
                                                                        packet error counters (39),
                                                                        control (5)
-sequencer              9,964   9,288   5,113      4,537      1,770.4   two banks of eight hypotheses
+sequencer              9,964   9,350   5,113      4,537      1,770.5   two banks of eight hypotheses
                                                                        (16 x 156 and 16 enables), best
                                                                        hypothesis (157), eight object
                                                                        records (8 x 168), beat into tile
                                                                        0 (99), output beat (66), pass
                                                                        control and figures (359)
-point store            1,667   1,625   564        564        286.0     address and data registers at the
+point store            1,667   1,667   564        564        286.4     address and data registers at the
                                                                        four macros (347), label
                                                                        read-modify-write words and hit
                                                                        mask queue (139), ECC counters
                                                                        (38), control (40)
-sampler                1,281   1,269   438        438        219.9     three sampled point pairs
+sampler                1,281   1,245   438        438        219.6     three sampled point pairs
                                                                        (3 x 96), LFSR (32), index
                                                                        multiply (59), drawn indices (33),
                                                                        control (26)
-triad solver           6,629   6,271   1,593      1,437      965.6     unit-vector slots (18 x 22), u and
+triad solver           6,629   6,309   1,593      1,437      966.7     unit-vector slots (18 x 22), u and
                                                                        w of p and q (4 x 51), p1 and q1
                                                                        (96), n of p and q (3 x 35), R and
                                                                        t (156), multiply-accumulate
                                                                        (186), square root (96), divider
                                                                        (71), lengths and reciprocal (55),
                                                                        schedule (72)
-refit accumulator      3,886   3,838   752        752        535.8     n, Sp, Sq and Spq (12 + 2 x 84 +
+refit accumulator      3,886   3,851   752        752        534.7     n, Sp, Sq and Spq (12 + 2 x 84 +
                                                                        9 x 44), held point (96), one lane
                                                                        (74), control (6)
-SVD unit               10,678  10,535  1,784      1,784      1,440.4   register file of H, V, Sp, Sq and
+SVD unit               10,678  10,538  1,784      1,784      1,438.6   register file of H, V, Sp, Sq and
                                                                        n (756), sweep and scaling terms
                                                                        (375), multiply-accumulate (190),
                                                                        square root (76), divider (84),
                                                                        output R and t (156),
                                                                        microprogram (147)
-collector              961     946     193        193        137.5     return bus beat (71), counts and
+collector              961     953     193        193        137.3     return bus beat (71), counts and
                                                                        tile numbers of the best-of-eight
                                                                        compare (90), hit mask (18),
                                                                        control (14)
-stream output          982     980     598        598        218.5     eight-beat FIFO (8 x 65), output
+stream output          982     979     598        598        218.3     eight-beat FIFO (8 x 65), output
                                                                        register (64), pointers and flags
                                                                        (14)
-long-wire stages       663     691     354        354        118.0     label data (3 x 66), return bus
+long-wire stages       663     667     354        354        116.9     label data (3 x 66), return bus
                                                                        (2 x 71), label requests, pass
                                                                        kinds and reset (14)
-clock gates            151     138     0          0          26.9      none (ICG cells and their enable
+clock gates            151     139     0          0          27.8      none (ICG cells and their enable
                                                                        gates)
 reset synchronizers    9       9       6          6          1.9       three two-flop synchronizers
 SRAM macros            202     202     0          0          10,414.2  none (four macros and 198
                                                                        inverters)
-scoring tiles          8       8       0          0          13,791.4  none (eight hard macros)
-top level              1,154   1,135   0          0          97.4      none (logic between units)
-total                  38,765  37,467  11,692     10,960     30,131.2
+scoring tiles          8       8       0          0          13,370.1  none (eight hard macros)
+top level              1,154   1,177   0          0          98.5      none (logic between units)
+total                  38,765  37,627  11,692     10,960     29,708.6
 =====================  ======  ======  =========  =========  ========  ==================================
 
 Two rows hold cells that belong to units by the RTL. The 198 inverters in the SRAM row restore
@@ -1075,7 +1074,7 @@ The top is 2.3 times its estimate for three reasons. The storage that the plan a
 and the sequencer's hypothesis banks and records alone are 3,840 flops. Every register maps to
 DFFHQN and keeps the RTL's polarity, so about half of them need an inverter on their output (in
 release 1.0, 5,548 of the top's 8,558 inverters were driven straight from a flop). And the SVD
-unit and the triad solver together are 16,806 cells, of which 3,221 are flops and the rest their
+unit and the triad solver together are 16,847 cells, of which 3,221 are flops and the rest their
 datapaths and operand selection.
 
 Release 2.0 removes two stores that served no function of the top. The triad solver kept R and
@@ -1087,11 +1086,11 @@ nine return beats, and in the SVD unit's register file, which took them all at `
 SVD unit now loads its register file from the return bus a beat at a time, and holds n, Sp and
 Sq, which only the first three beats carry, behind clock gates of their own (section SVD
 arithmetic, Ports). Together that removes 732 flops, 156 from the solver and 576 from the
-sequencer. The solver's row falls by 358 cells, less than the 469 of the old output stage,
-because only 81 of its 156 inverters go. The working registers now drive the sequencer's banks
-as well as the datapath. The other rows move by up to 45 cells because the synthesis
-optimizes the whole top afresh. The top's logic cells fall by 1,298, from 38,747 to 37,449, or
-3.4%.
+sequencer. The solver's row falls by 320 cells, less than the 469 of the old output stage,
+because only part of its 156 inverters go. The working registers now drive the sequencer's banks
+as well as the datapath. The other rows move by up to 36 cells because the synthesis
+optimizes the whole top afresh. The top's logic cells fall by 1,138, from 38,747 to 37,609, or
+2.9%, with the four SRAM clock gates added.
 
 RTL freeze
 ----------
