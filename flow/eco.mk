@@ -66,7 +66,7 @@ $(eco_build)/eco_plan.sha: $(ECO_START)/1_synth.v $(eco_build)/1_synth.v $(ECO_S
 
 $(eco_build)/eco_plan.tcl: $(eco_build)/eco_plan.sha
 	python3 flow/eco_cones.py $(ECO_START)/1_synth.v $(eco_build)/1_synth.v $(ECO_START)/6_final.v \
-	    $(eco_lef_views) $(eco_liberty_views) --plan $@ --report $(eco_build)/eco_cones.txt
+	    $(eco_lef_views) $(eco_liberty_views) --prefix $(ECO_NAME)_ --plan $@ --report $(eco_build)/eco_cones.txt
 
 # The ECO stage: the plan's cells on the routed release, placed, routed and
 # filled around its locked cells, with the release's final outputs

@@ -312,7 +312,7 @@ def main():
     parser.add_argument('--plan', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--macros', default='mseg_tile fakeram7_2048x39 fakeram7_256x32')
-    parser.add_argument('--prefix', default='eco1_')
+    parser.add_argument('--prefix', default='eco_')
     parser.add_argument('--port-buffer', default='BUFx2_ASAP7_75t_R')
     arguments = parser.parse_args()
 

@@ -1,0 +1,12 @@
+Functional ECOs
+===============
+
+A functional change to a frozen release goes in here as a patch to its RTL, model, cases and
+testbench (``eco/NAME.patch``), with its own sign-off configuration
+(``signoff/mseg_NAME.toml``, including the locked limits, a ``[frozen]`` table and the ECO's
+goals). ``make eco ECO_PATCH=eco/NAME.patch ECO_NAME=NAME`` applies the patch to a copy of the
+sources in ``build/NAME/``, synthesizes it, plans the cells that the routed top in ``ECO_START``
+(default ``build/mseg``) lacks and adds them on that database in ``build/mseg_NAME/``.
+``make gds-eco``, ``make signoff-eco`` and ``make own-checks-eco`` follow with the same
+variables. Release 1.1's ECO 1 (the frame tag) is the example: its patch and configuration are
+in commit db937fd.
