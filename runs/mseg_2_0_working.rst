@@ -44,3 +44,9 @@ abutting tiles from repair (791 nets), and all 791 are again single M4 wires.
 
 Run 4 passed with setup +44.7 ps, hold +9.9 ps, power 48.20 mW, skew 92.9 ps of 100 and flat
 setup into tile 0 of +6.8 ps. Its figures are in runs/power_2_0.rst and the README.
+
+ECO stage with make variables. A trial patch that sets header bits 55:53 to 5 was run with
+``make eco ECO_PATCH=... ECO_NAME=smoke`` on the routed top of 0d77a52 (not kept): the plan
+found 2 changed registers and no added one, the stage added 6 cells, removed 5 and rerouted 28
+nets in 29 s, and its own paths met with setup +159.1 ps and hold +96.2 ps on extracted wires.
+No sign-off was run on it.
