@@ -71,8 +71,8 @@ limit of 100 ps. The tile's clock pins now arrive at 268 to 272 ps, 52 ps later 
 step puts delay cells on the tiles' trunk until the mean arrival of the tiles' flops meets that
 of the top's registers. With the new tile's clock tree it stopped at five cells with the tiles
 6.1 ps after the top's mean (release 1.1: three cells, 10.7 ps before), so the tiles' latest
-flops set the top's insertion. A trunk aimed at the extremes rather than the means would win
-back most of it. We did not try that in this release. The SRAM clock pins arrive 34 to 45 ps
+flops set the top's insertion. A trunk aimed at the extremes rather than the means might win
+back part of it, but that was not tried in this release. The SRAM clock pins arrive 34 to 45 ps
 later behind their gates, and the hold at the macro pins stayed at least 36.1 ps against the
 10 ps margin (release 1.1: 33.0 ps).
 
