@@ -70,8 +70,8 @@ Known limits
 ~~~~~~~~~~~~
 
 The skew over the top's and the tiles' registers is 92.9 ps against 100 ps, 31.8 ps more than
-in release 1.1, because the tiles' clock trunk is balanced on the mean arrivals and the new
-tile's tree is faster inside. Flat timing into tile 0 has +6.8 ps of setup. The limits of
+in release 1.1, because the tiles' clock trunk is balanced on arrivals estimated at placement,
+and the new tile moved them. Flat timing into tile 0 has +6.8 ps of setup. The limits of
 release 1.0 below still hold, except the one on shift-mode constraints, which release 1.1
 removed.
 

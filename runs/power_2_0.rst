@@ -68,11 +68,13 @@ Margin that the change cost
 The skew over the top's and the tiles' registers rose from 61.1 to 92.9 ps at SS, against the
 limit of 100 ps. The tile's clock pins now arrive at 268 to 272 ps, 52 ps later than in release
 1.1, while the top's earliest register (``u_return_pipe0``) arrives at 332.7 ps. The clock tree
-step puts delay cells on the tiles' trunk until the mean arrival of the tiles' flops meets that
-of the top's registers. With the new tile's clock tree it stopped at five cells with the tiles
-6.1 ps after the top's mean (release 1.1: three cells, 10.7 ps before), so the tiles' latest
-flops set the top's insertion. A trunk aimed at the extremes rather than the means might win
-back part of it, but that was not tried in this release. The SRAM clock pins arrive 34 to 45 ps
+step puts delay cells on the tiles' trunk until the middle of the tiles' flops' arrivals meets
+the middle of the top's registers' range, both estimated on the placed wires. With the new tile
+it stopped at five cells with the tiles estimated 6.1 ps after the top's middle (release 1.1:
+three cells, 10.7 ps before). On the routed layout the tiles' latest flops set the top's
+insertion and the top's earliest register the other end of the skew. Balancing the trunk on
+routed rather than estimated arrivals might win back part of it, but that was not tried in this
+release. The SRAM clock pins arrive 34 to 45 ps
 later behind their gates, and the hold at the macro pins stayed at least 36.1 ps against the
 10 ps margin (release 1.1: 33.0 ps).
 

@@ -101,8 +101,8 @@ listed in `tb/pending`.
 
 Open, none of which fails a check:
 
-- The top's skew is 92.9 ps against 100 ps, since the tiles' trunk is balanced on mean arrivals
-  (runs/power_2_0.rst). Flat timing into tile 0 has +6.8 ps of setup.
+- The top's skew is 92.9 ps against 100 ps, since the tiles' trunk is balanced on arrivals
+  estimated at placement (runs/power_2_0.rst). Flat timing into tile 0 has +6.8 ps of setup.
 - The tile's margins stay thin (+4.4 ps setup, +6.6 ps hold). Both bind on the west inputs.
 - Three mutants survive at the top: 24 (an issue index changed only while it is not valid) and
   6 (a clock gate's reset opening held off, in front of registers that have no reset and are
