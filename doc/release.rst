@@ -35,7 +35,24 @@ its size and the start of its SHA-256 checksum in ``build/handoff.txt``. The rel
 
 ::
 
-HANDOFF_LIST
+        12351536  13a9c6050cd0aee4  build/mseg_tile/6_final.gds
+           37726  57c96db8d42dea65  build/mseg_tile/mseg_tile.lef
+          713782  c48da1608dc26aec  build/mseg_tile/mseg_tile_SS.lib
+          680208  958591628d33e503  build/mseg_tile/mseg_tile_TT.lib
+          669681  6f4289b9fd8c02e0  build/mseg_tile/mseg_tile_FF.lib
+         1271527  c5de356b9fea5b2c  build/mseg_tile/6_final.v
+         8702222  fe39526080897798  build/mseg_tile/6_final.spef
+            2981  4b61c3e781f8b027  build/mseg_tile/handoff/mseg_tile_func_SS.sdc
+            2975  4fc5bff282d80d9c  build/mseg_tile/handoff/mseg_tile_func_FF.sdc
+           86673  06d148f81e1c19b7  build/mseg_tile/handoff/mseg_tile_shift_SS.sdc
+           86664  569301871d83e73c  build/mseg_tile/handoff/mseg_tile_shift_FF.sdc
+       144572180  16038b5f934cff34  build/mseg/6_final.gds
+         5607132  034d3f21ce521cf5  build/mseg/6_final.v
+        58294327  4e5af72c1439d16d  build/mseg/6_final.spef
+            4593  98ca1d9d6c91ff2d  build/mseg/handoff/mseg_func_SS.sdc
+            4595  37c692bcdfc7a6cd  build/mseg/handoff/mseg_func_FF.sdc
+          518419  a17a9ac7c153d0a3  build/mseg/handoff/mseg_shift_SS.sdc
+          518421  2bfe3ada9aaf1d88  build/mseg/handoff/mseg_shift_FF.sdc
 
 The views are those of release 1.1 in kind and place, except that the top's now come from
 ``build/mseg/`` and the constraints come as one file for each mode and corner
@@ -51,7 +68,7 @@ Sign-off
 ==============================  ===========================  ===========================
 figure                          top, release 1.1             top, release 2.0
 ==============================  ===========================  ===========================
-verdict                         SIGNOFF PASS (31)            SIGNOFF PASS (29)
+verdict                         SIGNOFF PASS (31)            SIGNOFF PASS (30)
 setup at SS, func               +31.2 ps                     +44.7 ps
 hold at FF                      +9.6 ps                      +9.9 ps
 setup at SS, shift              +490.7 ps                    +486.4 ps
@@ -63,8 +80,8 @@ mutants, own bench              28 of 30, 19 of 20           28 of 30, 19 of 20
 coverage                        99.9% / 99.5%                99.9% / 99.5%
 ==============================  ===========================  ===========================
 
-Release 1.1's top had 31 checks, the two more being those of its ECO configuration. The tile
-gave SIGNOFF PASS with setup +4.4 ps and hold +6.6 ps (release 1.1: +4.3 and +2.7 ps).
+Release 1.1's top had one check more, the frozen check of its ECO configuration. The tile gave
+SIGNOFF PASS (28) with setup +4.4 ps and hold +6.6 ps (release 1.1: +4.3 and +2.7 ps).
 
 Known limits
 ~~~~~~~~~~~~

@@ -59,3 +59,5 @@ final,mseg,func,52.5,0.0,10.3,0,0,7331.9,0d77a52
 signoff,mseg_tile,func,4.4,0.0,6.6,,0,1671.3,0d77a52
 signoff,mseg,func,44.7,0.0,9.9,,0,7331.9,0d77a52
 signoff,mseg,shift,486.4,0.0,9.9,,0,7331.9,0d77a52
+signoff,mseg_tile,func,4.4,0.0,6.6,,0,1671.3,0d77a52
+signoff,mseg,func,44.7,0.0,9.9,,0,7331.9,0d77a52
