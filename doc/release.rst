@@ -15,7 +15,9 @@ stores (specification, Triad solver and SVD unit), and the change was reviewed b
 
 Release 2.0 was signed off on commit 0d77a52 from a clean checkout, with ``--release`` and
 ``make handoff``: the tile and the top gave SIGNOFF PASS, and every own check passed (runs:
-release 2.0 sign-off). Later commits add only documents and run records.
+release 2.0 sign-off). Later commits change documents, run records and make
+targets outside those two commands (the ECO stage's cell names, the power record's settings),
+so they rebuild the same views.
 
 Power
 ~~~~~

@@ -29,7 +29,8 @@ compare and count green.
 RTL.** In a fresh clone of that commit, built into an empty folder,
 `make signoff SIGNOFF_FLAGS=--release` and `make handoff` gave SIGNOFF PASS for the tile and for
 the top, both reports with `"release": true`, and every own check passed (runs/release_2_0.rst).
-Later commits add only documents and run records.
+Later commits change documents, run records and make targets outside those two commands (the
+ECO stage's cell names, the power record's settings), so they rebuild the same views.
 
 Release 2.0 changes nothing at the ports. The frame tag of release 1.1 is now part of the RTL,
 model, cases and testbench. The top no longer holds the triad solver's output registers or the
