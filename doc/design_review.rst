@@ -388,3 +388,15 @@ The cases below were found safe:
      - A make target runs both unit benches with their vectors, and the CI script calls it.
      - ``make unit-benches`` as a CI step, every unit bench on freshly generated vectors (runs:
        unit benches in make and CI); the whole CI not yet run
+
+Every finding was closed before the release run of commit 0d77a52. R2-1, R2-2, R2-3 and R2-8:
+the specification gives the new port rules, the hold of R and t through cycle 141 of the next
+hypothesis and the new sizes (commits 1d5ae4f and e923eaf), and the unit benches follow the
+rules (commit c2adf23). R2-4: the sequencer takes the SVD unit's loads in the refit phase alone
+(commit 45504c1), and the testbench's twelve runs and the unit benches pass with it. R2-5 and
+R2-6: the specification's text (commit 9fef2c9). R2-7: on the release layout the macro pins
+keep at least 36.1 ps of hold against the 10 ps margin, and the sign-off's slack check, which
+times the clock gates' enables, passed (runs: release 2.0 sign-off). R2-9 and R2-10: ``make
+unit-benches`` runs the SRAM wrapper bench and the other unit benches in CI (commit ef101bc),
+and CI passed with it. The sign-off's mutant draw on the release RTL did not land on an SRAM
+gate, and its three survivors are listed in the README.
