@@ -10,6 +10,12 @@ export THREADS
 .SECONDARY:
 .PHONY: signoff handoff FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
 
+# Functional clock period (ns), read from the one file that holds the periods
+FUNC_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "func_period_ps" {printf "%.3f", $$3 / 1000}' constraints/periods.tcl)
+ifeq ($(FUNC_PERIOD_NS),)
+$(error constraints/periods.tcl gives no func_period_ps)
+endif
+
 # Sources of each level
 mseg_tile_RTL := rtl/mseg_tile.v rtl/mseg_clock_gate.v
 mseg_RTL := $(filter-out $(mseg_tile_RTL),$(wildcard rtl/*.v)) $(mseg_tile_RTL)
@@ -182,7 +188,7 @@ frame-time: $(mseg_RTL) tb/mseg_tb.sv model/frame_time.py tests/cases/$(FRAME_CA
 	python3 model/frame_time.py --case tests/cases/$(FRAME_CASE) --sampler >> $(frame_time_dir)/model.txt
 	cat $(frame_time_dir)/model.txt
 	$(sim_bench_run) tb/unit/ICGx1_ASAP7_75t_R.sv tb/unit/models/fakeram7_*.v $(mseg_RTL) tb/mseg_tb.sv \
-	    +test=workload +case=$(FRAME_CASE) +period_ns=1.0 > $(frame_time_dir)/bench.log 2>&1; \
+	    +test=workload +case=$(FRAME_CASE) +period_ns=$(FUNC_PERIOD_NS) > $(frame_time_dir)/bench.log 2>&1; \
 	    status=$$?; grep -E '^(test|frame|compared|FIGURE|ERROR|BENCH)' $(frame_time_dir)/bench.log; \
 	    grep -qx 'BENCH PASS' $(frame_time_dir)/bench.log || status=1; exit $$status
 

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff \
+.PHONY: check-periods check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff \
     own-checks scan-shift-top own-checks-eco
 
 # The routed top that the top's checks read, their output folder and the
@@ -21,6 +21,10 @@ TOP_STAGE ?= $(basename $(notdir $(firstword $(wildcard \
 # its result lines.
 own_check = mkdir -p $(checks_dir)/logs && $(2) $(call pnr_run,scripts/$(1).tcl,$(checks_dir)/logs/$(1).log); \
     status=$$?; grep -E '^(pass|FAIL|note|$(1)|Error)' $(checks_dir)/logs/$(1).log; exit $$status
+
+# The periods of the design descriptions and limits against constraints/periods.tcl
+check-periods:
+	python3 scripts/check_periods.py
 
 check-vt-share:
 	$(call own_check,check_vt_share)
@@ -112,7 +116,7 @@ scan-shift-top: $(top_build)/6_final.v $(top_build)/6_final_shift_SS.sdf $(top_b
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	status=0; \
-	for check in check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins \
+	for check in check-periods check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins \
 	    scan-shift-top check-handoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -13,7 +13,7 @@ power_record_dir = build/power_record
 $(power_record_dir)/bench.log: $(mseg_RTL) tb/mseg_tb.sv tests/cases/workload/in.hex scripts/power_record_monitor.sv
 	mkdir -p $(power_record_dir)
 	$(sim_power_record_run) tb/unit/ICGx1_ASAP7_75t_R.sv tb/unit/models/fakeram7_*.v $(mseg_RTL) tb/mseg_tb.sv \
-	    scripts/power_record_monitor.sv +test=workload +period_ns=1.0 > $@.part 2>&1; \
+	    scripts/power_record_monitor.sv +test=workload +period_ns=$(FUNC_PERIOD_NS) > $@.part 2>&1; \
 	    status=$$?; grep -qx 'BENCH PASS' $@.part || status=1; \
 	    if [ $$status -ne 0 ]; then tail -5 $@.part; exit 1; fi; mv $@.part $@
 

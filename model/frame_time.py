@@ -10,7 +10,20 @@ sys.path.insert(0, HERE)
 
 import mseg_model as model  # noqa: E402
 
-CLOCK_GHZ = 1.0
+
+
+def functional_period_ps():
+    """The functional clock period from the constraints' file of periods."""
+    path = os.path.join(HERE, "..", "constraints", "periods.tcl")
+    with open(path) as periods:
+        for line in periods:
+            words = line.split()
+            if words[:2] == ["set", "func_period_ps"]:
+                return float(words[2])
+    raise SystemExit(f"frame_time: {path} gives no func_period_ps")
+
+
+PERIOD_PS = functional_period_ps()
 ROUNDS_MAX = 255
 
 # Passes
@@ -198,7 +211,7 @@ def case_frames(folder, lanes=1):
 
 
 def print_total(name, total):
-    print(f"  {name:50s} {total:10,d}  ({total / CLOCK_GHZ / 1000:,.1f} us at {CLOCK_GHZ:.1f} GHz)")
+    print(f"  {name:50s} {total:10,d}  ({total * PERIOD_PS / 1e6:,.1f} us at {PERIOD_PS:.0f} ps)")
 
 
 def print_terms(title, terms):

@@ -45,6 +45,7 @@ step tile_function signoff run signoff/mseg_tile.toml -j "$threads" \
 step top_function signoff run signoff/mseg.toml -j "$threads" \
     --only lock,design,bench,coverage,mutants --out "$logs/top_function"
 step sampler python3 tests/sampler_starvation.py
+step periods make check-periods
 step unit_benches make unit-benches
 
 # Tile through placement and scan stitching, from an empty build folder

@@ -30,7 +30,8 @@ set tree_built [expr {[string index $stage 0] >= 4}]
 read_db $top_build/$stage.odb
 foreach lib [liberty_files SS $pnr_vts] { read_liberty $lib }
 foreach lib [macro_liberty_files SS] { read_liberty $lib }
-create_clock -name clk -period 1000 [get_ports clk]
+source constraints/periods.tcl
+create_clock -name clk -period $func_period_ps [get_ports clk]
 if {$tree_built} { set_propagated_clock [all_clocks] }
 source $rc_tcl
 set routed 0

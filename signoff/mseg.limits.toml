@@ -1,4 +1,6 @@
-# Segmenter top level: limits from the statement of work
+# Segmenter top level: limits from the statement of work, at the 1.2 GHz
+# speed grade (833 ps in the functional mode); the stream budgets keep their
+# 450 ps and 400 ps
 kind = "block"
 kit = "asap7"
 cells = 32000                  # twice the top's own 16,000-cell estimate
@@ -16,7 +18,7 @@ macro_mw = { fakeram7_2048x39 = 6.0, fakeram7_256x32 = 2.0 }
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -75,19 +75,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each west-bay chain segment enters tile 0 through a negative-level lockup latch, so shift into the tile holds whatever the skew between the top's flops and the tile's"
 
-# Release 2.0 goals against release 1.1 (commit db937fd): power at TT on the
-# workload, tiles and SRAMs included, 1.5 mW below release 1.1's 57.60 mW; and
-# the two stores that serve no function of the top gone, which are 732
-# registers and over 1,000 cells of release 1.1's synthesized netlist (38,747
-# logic cells, 11,692 registers).
+# Goal of the 1.2 GHz speed grade: energy per cycle at most 15% above release
+# 2.0's (commit 0d77a52), at TT on the workload. Release 2.0 drew 48.20 mW at
+# 1,000 ps, of which the SRAMs' stated 20 mW is taken as fixed, so the rest
+# (28.2 mW) may grow with the clock (x 1.2) and by 15%: 20 + 28.2 x 1.2 x 1.15
+# = 58.9 mW. Cells and registers have no goal in this release; the registers
+# that the speed grade adds are counted by unit in the specification's Sizes.
 [[goal]]
 figure = "power_mw"
-max = 56.1
-
-[[goal]]
-figure = "logic_cells"
-max = 37747
-
-[[goal]]
-figure = "registers"
-max = 10960
+max = 58.9

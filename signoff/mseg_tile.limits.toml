@@ -1,4 +1,5 @@
-# Scoring tile (hard macro): limits from the statement of work
+# Scoring tile (hard macro): limits from the statement of work, at the
+# 1.2 GHz speed grade (833 ps in the functional mode)
 kind = "block"
 kit = "asap7"
 cells = 44000                  # twice the 22,000-cell estimate
@@ -13,7 +14,7 @@ top_supply_layer = "M5"
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -21,9 +22,3 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
-
-# Outline at RTL freeze: the synthesized cell area with every flop counted as its
-# scan twin (1,543.9 um2) at the specified 58% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 2662

@@ -38,8 +38,8 @@ plusargs = ["+test=directed", "+test=traffic"]
 # Neighbour tiles on both sides, as the tile constraints budget them
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.095, 0.6]
-output_ns = [0.095, 0.6]
+input_ns = [-0.095, 0.5]
+output_ns = [0.095, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -53,7 +53,9 @@ what = "unread_input"
 names = ["west_inlier[7]"]
 reason = "the inlier vector moves up one place in every tile, so its top bit leaves the chain here; the pin stays so that east and west pins pair up for abutment"
 
-# Power at TT on the workload, 5% below release 1.1's 2.51 mW
+# Goal of the 1.2 GHz speed grade: energy per cycle at most 15% above release
+# 2.0's (commit 0d77a52) at TT on the workload, 2.314 mW at 1,000 ps:
+# 2.314 x 1.2 x 1.15 = 3.19 mW at 833 ps.
 [[goal]]
 figure = "power_mw"
-max = 2.38
+max = 3.19

@@ -58,7 +58,7 @@ set_output_delay {*}$outside -min 0 $east_outputs
 # (u_stream_in.u_port_reset_sync, u_stream_out.u_port_reset_sync, about 850 um
 # away). Its wire to each first stage is held within one period, so that an
 # assertion reaches all three in the same cycle or the next.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $func_period_ps -from [get_ports rst_n]
 # No hold check on rst_n: its edges are asynchronous to clk and the
 # synchronizers, not a hold margin, protect the first stages.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,4 +1,5 @@
 # Segmenter top level, scan shift mode
-set clock_period 10000
+source constraints/periods.tcl
+set clock_period $shift_period_ps
 set scan_enable_level 1
 source constraints/mseg/mseg.sdc

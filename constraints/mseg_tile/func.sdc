@@ -1,4 +1,5 @@
 # Scoring tile, functional mode
-set clock_period 1000
+source constraints/periods.tcl
+set clock_period $func_period_ps
 set scan_enable_level 0
 source constraints/mseg_tile/tile.sdc

@@ -33,9 +33,10 @@ set_load 5 $east_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Each side gets 600 ps of the period outside the tile.
-set_input_delay {*}$outside -max 600 $west_inputs
-set_output_delay {*}$outside -max 600 $east_outputs
+# Each side gets 500 ps of the 833 ps period outside the tile: 60% of it, the
+# share that release 2.0 gave at 1,000 ps.
+set_input_delay {*}$outside -max 500 $west_inputs
+set_output_delay {*}$outside -max 500 $east_outputs
 
 # Hold across an abutment is budgeted once, at the receiving west pins. The
 # neighbour's launching register may be clocked 100 ps before ours (the top's
