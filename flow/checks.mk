@@ -70,6 +70,13 @@ path-classes-%: build/%/6_final.odb build/%/6_final.spef
 	    tail -1 $(checks_dir)/logs/path_classes_$*_$$corner.log; \
 	done
 
+# The same for a placed level, setup at SS on wires estimated from placement
+path-classes-placed-%: build/%/3_2_detail_place.odb
+	mkdir -p $(checks_dir)/logs
+	LEVEL=$* PATH_CORNER=SS PATH_STAGE=3_2_detail_place PATH_OUT=$(checks_dir)/path_classes \
+	    $(call pnr_run,scripts/path_classes.tcl,$(checks_dir)/logs/path_classes_placed_$*.log) || exit 1; \
+	tail -1 $(checks_dir)/logs/path_classes_placed_$*.log
+
 # The hand-off constraints read alone, against the source constraints and
 # their slacks on the same routed layouts. Those are read first, one level a
 # session, because they load the sign-off's SDC procedures that the check must not see.

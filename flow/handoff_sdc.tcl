@@ -261,7 +261,10 @@ proc resolve_command {command} {
     }
 
     if {[regexp {^set\s+(\w+)\s+(.+)$} $command -> name value]} {
-        dict set values $name [substitute $value]
+        set value [substitute $value]
+        # A budget worked out from the period is written as its number.
+        if {[regexp {^\[expr \{([-+*/ .0-9()]+)\}\]$} $value -> formula]} { set value [expr $formula] }
+        dict set values $name $value
         return
     }
 

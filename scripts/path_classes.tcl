@@ -1,6 +1,9 @@
-# Worst paths of a routed level grouped by class: the register groups at each
-# end, cell against wire delay, clock skew and clock gates. One corner a
-# session: setup at SS, hold at FF, in the functional mode.
+# Worst paths of a level grouped by class: the register groups at each end,
+# cell against wire delay, clock skew and clock gates. One corner a session:
+# setup at SS, hold at FF, in the functional mode. The routed level is read
+# with its extracted parasitics; an earlier stage (PATH_STAGE, such as
+# 3_2_detail_place) is read on wires estimated from placement, with the clock
+# ideal before the tree.
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
@@ -9,23 +12,34 @@ set level $::env(LEVEL)
 set corner $::env(PATH_CORNER)
 set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 200}]
 set out [expr {[info exists ::env(PATH_OUT)] ? $::env(PATH_OUT) : "build/own_checks/path_classes"}]
+set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "6_final"}]
+set routed [expr {$stage eq "6_final"}]
 set side [dict get {SS max FF min} $corner]
 file mkdir $out
 
-foreach file [list build/$level/6_final.odb build/$level/6_final.spef] {
+set inputs [list build/$level/$stage.odb]
+if {$routed} { lappend inputs build/$level/6_final.spef }
+foreach file $inputs {
     if {![file exists $file]} {
         puts "path_classes: no $file"
         exit 1
     }
 }
-read_db build/$level/6_final.odb
+read_db build/$level/$stage.odb
 foreach lib [liberty_files $corner $pnr_vts] { read_liberty $lib }
 if {[llength [info procs macro_liberty_files]]} {
     foreach lib [macro_liberty_files $corner] { read_liberty $lib }
 }
-read_spef build/$level/6_final.spef
-set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+if {$routed} {
+    read_spef build/$level/6_final.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/$level/func.sdc
+} else {
+    set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+    read_sdc constraints/$level/func.sdc
+    source $rc_tcl
+    estimate_parasitics -placement
+}
 
 # A register's group is its name without bit index and flop suffix
 proc group_of {pin} {
@@ -52,7 +66,8 @@ if {![llength $ends]} {
     exit 1
 }
 
-set rows [open $out/${level}_$corner.tsv w]
+set tag [expr {$routed ? "" : "_$stage"}]
+set rows [open $out/${level}${tag}_$corner.tsv w]
 puts $rows [join {slack_ps start end start_group end_group cell_ps wire_ps skew_ps start_gated end_gated} \t]
 set groups {}
 foreach end $ends {
@@ -91,7 +106,7 @@ foreach end $ends {
 close $rows
 
 # One line a class, worst first
-set summary [open $out/${level}_${corner}_classes.txt w]
+set summary [open $out/${level}${tag}_${corner}_classes.txt w]
 puts $summary [format "%-8s %5s %8s %8s %8s %8s %6s  %s" check ends worst_ps cell_ps wire_ps skew_ps gated class]
 set lines {}
 dict for {key members} $groups {
@@ -107,4 +122,4 @@ dict for {key members} $groups {
 }
 foreach line [lsort -real -index 0 $lines] { puts $summary [lindex $line 1] }
 close $summary
-puts "path_classes: $level $corner, [llength $ends] endpoints, worst [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]] ps"
+puts "path_classes: $level $stage $corner, [llength $ends] endpoints, worst [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]] ps"

@@ -38,8 +38,8 @@ plusargs = ["+test=directed", "+test=traffic"]
 # Neighbour tiles on both sides, as the tile constraints budget them
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.095, 0.5]
-output_ns = [0.095, 0.5]
+input_ns = [-0.095, 0.37]
+output_ns = [0.095, 0.583]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -33,10 +33,15 @@ set_load 5 $east_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Each side gets 500 ps of the 833 ps period outside the tile: 60% of it, the
-# share that release 2.0 gave at 1,000 ps.
-set_input_delay {*}$outside -max 500 $west_inputs
-set_output_delay {*}$outside -max 500 $east_outputs
+# An east output must leave within 250 ps of our mean clock arrival at SS. The
+# placed tile's latest output (east_rst_n, from the reset register) left at
+# 230 ps. The neighbour's launching register may be clocked 117.5 ps later than
+# ours (the top's skew limit and 5% of a 350 ps unshared tree, as for hold
+# below), so a west input may arrive 250 + 117.5 ps after our mean arrival,
+# rounded to 370 ps.
+set east_output_budget [expr {$clock_period - 250}]
+set_input_delay {*}$outside -max 370 $west_inputs
+set_output_delay {*}$outside -max $east_output_budget $east_outputs
 
 # Hold across an abutment is budgeted once, at the receiving west pins. The
 # neighbour's launching register may be clocked 100 ps before ours (the top's
