@@ -39,7 +39,7 @@ set outside [at_mean_arrival clk]
 # ours (the top's skew limit and 5% of a 350 ps unshared tree, as for hold
 # below), so a west input may arrive 250 + 117.5 ps after our mean arrival,
 # rounded to 370 ps.
-set east_output_budget [expr {$clock_period - 250}]
+set east_output_budget [expr {$func_period_ps - 250}]
 set_input_delay {*}$outside -max 370 $west_inputs
 set_output_delay {*}$outside -max $east_output_budget $east_outputs
 
