@@ -43,7 +43,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The mode constraints read the periods from constraints/periods.tcl.
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
 synthesize -effort $synth_effort
 
