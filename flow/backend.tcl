@@ -174,3 +174,109 @@ proc report_tile_clock {file} {
     }
     close $out
 }
+
+# Tile trunk against the top's registers
+# The tiles' flops should be clocked at the middle of the top's own flops
+# (the SRAMs' clock pins, which come later through their gates, left out).
+# The clock tree step sets the trunk's delay cells on placement estimates,
+# which read the top's tree 50 ps slower than extraction and the trunk 16 ps
+# slower, so release 2.0's routed top clocked the tiles' flops 59 ps after
+# that middle, and the two together spread over 92.9 of the 100 ps allowed.
+# Once routed and extracted, the trunk loses, or gains, the delay cells that
+# bring the tiles' flops nearest the middle.
+proc slow_arrival {pin} { expr {[get_property $pin arrival_max_rise] / 1.05} }
+
+proc trunk_gap {tiles} {
+    global sram_masters
+    set registers {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[string match u_tile* [get_full_name $pin]]} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
+        lappend registers [slow_arrival $pin]
+    }
+    set registers_mid [expr {([tcl::mathfunc::min {*}$registers] + [tcl::mathfunc::max {*}$registers]) / 2}]
+    set sum 0.0
+    foreach tile $tiles {
+        set pin [get_pins [$tile getName]/clk]
+        lassign [tile_tree SS [get_property $pin slew_max_rise]] earliest latest
+        set sum [expr {$sum + [slow_arrival $pin] + ($earliest + $latest) / 2}]
+    }
+    expr {$registers_mid - $sum / [llength $tiles]}
+}
+
+# Changes the trunk's delay cells on the routed top, with its parasitics
+# read, and returns the number of cells added (negative: removed). The
+# caller routes the touched nets again.
+proc balance_tile_trunk {} {
+    global hard_blocks trunk_delay_buffer
+    set block [ord::get_db_block]
+    set tiles {}
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $hard_blocks} { lappend tiles $inst }
+        if {[regexp {^tile_trunk_delay_(\d+)$} [$inst getName] -> index]} { lappend delays [list $index $inst] }
+    }
+    # The cell nearest the port was put in last.
+    set delays [lmap entry [lsort -integer -decreasing -index 0 $delays] { lindex $entry 1 }]
+    set port_net [[$block findBTerm clk] getNet]
+    set root [$block findInst tile_trunk_root]
+    if {$root eq "NULL" || ![llength $tiles]} { error "route: no tile trunk to balance" }
+
+    set gap [trunk_gap $tiles]
+    set head [expr {[llength $delays] ? [lindex $delays 0] : $root}]
+    if {[llength $delays]} {
+        set step [expr {[slow_arrival [get_pins [$head getName]/Y]] - [slow_arrival [get_pins [$head getName]/A]]}]
+    } else {
+        set step 25.0
+    }
+    set change [expr {round($gap / $step)}]
+    puts [format "route: tiles' flops %.1f ps before the top's with %d delay cells of %.1f ps, %+d cells" \
+        $gap [llength $delays] $step $change]
+    if {$change == 0} { return 0 }
+
+    set done 0
+    set master [[ord::get_db] findMaster $trunk_delay_buffer]
+    foreach net [list $port_net [[$head findITerm A] getNet]] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    while {$done > $change && [llength $delays]} {
+        set head [lindex $delays 0]
+        set delays [lrange $delays 1 end]
+        set next [expr {[llength $delays] ? [lindex $delays 0] : $root}]
+        set net [[$head findITerm Y] getNet]
+        # The trunk's cells and nets are held from repair, and a held cell
+        # can't change.
+        foreach object [list $head $net $next] { $object setDoNotTouch 0 }
+        [$next findITerm A] disconnect
+        [$next findITerm A] connect $port_net
+        $next setDoNotTouch 1
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $net
+        incr done -1
+    }
+    while {$done < $change} {
+        set head [expr {[llength $delays] ? [lindex $delays 0] : $root}]
+        set index 0
+        while {[$block findInst tile_trunk_delay_$index] ne "NULL"} { incr index }
+        set name tile_trunk_delay_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation {*}[$head getLocation]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        set held_net [[$head findITerm A] getNet]
+        foreach object [list $head $held_net] { $object setDoNotTouch 0 }
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $net
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        $head setDoNotTouch 1
+        if {$held_net ne $port_net} { $held_net setDoNotTouch 1 }
+        assign_ndr -ndr tile_trunk -net ${name}_clock
+        $buffer setDoNotTouch 1
+        $net setDoNotTouch 1
+        set delays [linsert $delays 0 $buffer]
+        incr done
+    }
+    return $done
+}

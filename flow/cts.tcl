@@ -288,8 +288,7 @@ if {[info exists hard_blocks]} {
     }
 
     # Arrivals of the rising edge at the slow corner, late, with the 5% derate
-    # taken out again
-    proc slow_arrival {pin} { expr {[get_property $pin arrival_max_rise] / 1.05} }
+    # taken out again (slow_arrival)
     proc tile_flops_mid {} {
         global tiles
         set sum 0.0
@@ -304,7 +303,9 @@ if {[info exists hard_blocks]} {
     estimate_parasitics -placement
     set registers {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
-        if {![string match u_tile* [get_full_name $pin]]} { lappend registers [slow_arrival $pin] }
+        if {[string match u_tile* [get_full_name $pin]]} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
+        lappend registers [slow_arrival $pin]
     }
     set registers_mid [expr {([tcl::mathfunc::min {*}$registers] + [tcl::mathfunc::max {*}$registers]) / 2}]
 

@@ -37,4 +37,26 @@ if {$setup_slack < -$route_slack_guard || $hold_slack < -$route_slack_guard} {
 # Detailed route
 detailed_route -output_drc $build/reports/route_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
+# Tile trunk on the routed top
+if {[info exists hard_blocks]} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/trunk.spef
+    read_spef $build/trunk.spef
+    global_route -start_incremental
+    set change [balance_tile_trunk]
+    detailed_placement
+    global_route -end_incremental
+    if {$change != 0} {
+        detailed_route -output_drc $build/reports/route_drc.rpt \
+            -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $build/trunk.spef
+        read_spef $build/trunk.spef
+        set tiles [lmap inst [[ord::get_db_block] getInsts] {
+            expr {[[$inst getMaster] getName] in $hard_blocks ? $inst : [continue]}
+        }]
+        puts [format "route: tiles' flops %.1f ps before the top's once routed again" [trunk_gap $tiles]]
+    }
+}
 save_stage 5_2_route

@@ -14,6 +14,9 @@ set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set insertion_limit 595
 set skew_limit 100
 set tile_pin_limit 10
+# The 1.2 GHz speed grade's own goal at SS, with the tile trunk balanced on
+# the routed top
+set skew_goal_ss 70
 
 # The flat netlist and parasitics come from the flat timing run, which names
 # the top's stage that it read.
@@ -90,6 +93,9 @@ foreach corner {SS FF} {
         [format "%.1f ps at %s, limit %d" $latest $latest_pin $insertion_limit]
     judge [expr {$skew <= $skew_limit}] skew_$corner \
         [format "%.1f ps (%.1f to %.1f, earliest %s), limit %d" $skew $earliest $latest $earliest_pin $skew_limit]
+    if {$corner eq "SS"} {
+        judge [expr {$skew <= $skew_goal_ss}] skew_goal_SS [format "%.1f ps, goal %d" $skew $skew_goal_ss]
+    }
 
     set macro_arrivals [lsort -real -index 0 $macro_arrivals]
     puts [format "note %-20s %.1f to %.1f ps at %d SRAM clock pins" sram_$corner \
