@@ -4,7 +4,7 @@ cutia-mseg specification
 cutia-mseg groups up to 2,048 tracked 3D point pairs of a stereo camera frame into at most eight
 rigidly moving objects. A frame arrives on a 128-bit stream from the feature tracker, and the
 result (one motion and inlier count for each object, and a 4-bit label for each point) leaves on
-a 64-bit stream to the object tracker. The block runs on one clock, ``clk``, at 1.0 GHz in ASAP7.
+a 64-bit stream to the object tracker. The block runs on one clock, ``clk``, at 1.2 GHz (833 ps) in ASAP7.
 
 We find each object by RANSAC. In a round the sampler draws three unassigned points for each of
 eight hypotheses, the triad solver turns each triple into a motion, and one scoring pass streams
@@ -41,7 +41,7 @@ scaling), as their sections state.
 Clock and reset
 ---------------
 
-There is one clock, ``clk``. In functional mode (``func``) it runs at 1.0 GHz and ``scan_en``
+There is one clock, ``clk``. In functional mode (``func``) it runs at 1.2 GHz (833 ps) and ``scan_en``
 is held low. In scan shift mode (``shift``) it runs at 100 MHz and ``scan_en`` is held high.
 
 ``rst_n`` is asynchronous and active low. A two-flop synchronizer (``mseg_reset_sync``, not on
@@ -886,7 +886,7 @@ the interface description.
 Timing budgets
 --------------
 
-The period is 1,000 ps at the slow corner (SS, 0.63 V, 100 C), with 30 ps of setup and 8 ps of
+The period is 833 ps at the slow corner (SS, 0.63 V, 100 C), with 30 ps of setup and 8 ps of
 hold uncertainty and 5% on-chip variation, early and late, on cells and nets. Hold is closed at
 the fast corner (FF) too. The SRAM macros have only a typical view (218 ps clock to output), so
 every path into and out of them is derated by 10%.
@@ -907,9 +907,11 @@ About 500 ps is left inside, so every port goes straight to or from a register. 
 ``out_valid`` leave their registers through one AND gate with the port's own reset synchronizer
 (see Clock and reset).
 
-Tile boundary. Every west input feeds a register and every east output comes from one. The tile
-constraints give each side 600 ps outside the tile, so 600 + 600 - 1,000 = 200 ps covers the
-channel and the skew between neighbours. Hold across an abutment is budgeted once, at the
+Tile boundary. Every west input feeds a register and every east output comes from one. An east
+output must leave within 250 ps of the tile's mean clock arrival at SS, so its output delay is the
+period less 250 ps (583 ps). A west input may arrive 250 + 117.5 ps after the mean arrival, the
+neighbour's latest output plus the clock offset that the hold budget below also allows, rounded
+to 370 ps. The two budgets are derived in the section Speed grade. Hold across an abutment is budgeted once, at the
 receiving tile's west pins. The top allows 100 ps of skew between any two flops, so the
 neighbour's launching register may be clocked up to 100 ps before the receiving tile's mean
 arrival, and 5% variation on a 350 ps unshared tree moves it a further 17.5 ps earlier. The
@@ -936,6 +938,132 @@ arcs come from a model with the tile's own 5% derates, late on the data inside a
 capture tree for setup, the reverse for hold, as flat timing derates them. Its delay arcs
 (clock to output, feed-throughs) come from a model without derates, and the top derates them as
 its own cells. The top's constraints put no derate on the tiles' check arcs.
+
+Speed grade
+-----------
+
+Release 3.0 runs the block at 1.2 GHz, a functional period of 833 ps at SS, with every other
+target unchanged. The stream budgets stay at 450 and 400 ps, so they now leave 383 and 433 ps
+inside the block rather than 550 and 600. We ran release 2.0's RTL at 833 ps through placement
+first (runs: speed-grade baseline). The tile met the period as it stood, and the top missed by
+up to 60 ps in seven units, so the changes below are confined to those units, the tile's port
+budgets and the clock plan.
+
+Synthesis builds every timed path to its own estimate of the layout and trades the time that is
+left for area, so a path that meets the estimate lands 35 to 60 ps above zero at placement
+whatever its depth. A stage is therefore added only where a path misses because of its logic
+depth, and the register goes where that logic is deepest.
+
+Units
+~~~~~
+
+=====================  ===============================================  ==============================================
+unit                   release 2.0                                      release 3.0
+=====================  ===============================================  ==============================================
+stream input           port decode (type, mode, count) in front of the  ``in_data`` goes straight into the beat
+                       frame state registers (-60.4 ps)                 register, and the frame state steps on the
+                                                                        registered beat; ``in_ready`` looks only at
+                                                                        ``in_valid`` and the type bits
+SEC-DED encoder        overall parity formed from the check bits        overall parity formed straight from the data
+                       (-15.8 ps into the write data register)          bits, a shallower tree
+point store read       macro, read register, decoder into the pass      a decode register after the three decoders;
+                       issue and the sampler (-4.1 ps)                  point reads take 4 cycles instead of 3
+sequencer              3-stage command delay line, 16:1 hypothesis      4-stage delay line to match the point read,
+                       read selected through logic                      the read select and the label-word count
+                                                                        registered
+sampler                four 4x12 products summed into the index         two pair sums registered, one more cycle a draw
+                       (-17.6 ps)
+refit accumulator      16x16 lane product in one stage, 28-bit sums     two 16x8 half products registered, sums in a
+                       in one add (-43.4 and -10.5 ps)                  16-bit and a 12-bit add a cycle apart, the
+                                                                        clear from a register
+east-bay reset         central synchronizer, 200 ps of wire             tile 7's ``east_rst_n``, registered beside the
+                       (-14.9 ps)                                       east bay
+triad solver           3-stage multiply-accumulate, 17-bit              select stage, 4-stage multiply-accumulate
+                       differences, 45-bit degeneracy compare           (operand B in 6, 6, 5, 5 bits), differences in
+                       after the sum (-52.6 ps)                         two halves, compare flags registered,
+                                                                        normalizer magnitude registered,
+                                                                        non-restoring square root
+SVD unit               32x9 products and a 58-bit accumulate in         operand B in three 6-bit slices merged by a
+                       series, divider start compare (-51.5, -47.9 ps)  carry-save adder with one carry add, divider
+                                                                        width test moved to its first step, column
+                                                                        order and width compares registered
+tile                   8 stages                                         8 stages (unchanged); see Tile below
+=====================  ===============================================  ==============================================
+
+Every added register is an ordinary flop that the flow swaps for a scan flop, behind the clock
+gate of its unit or stage, and no clock gate is added. Valid bits and control registers of the
+added stages are reset with their unit, and data registers are written before they are read.
+The registers that each unit adds, with their reasons, are counted in Sizes.
+
+Cycle counts
+~~~~~~~~~~~~
+
+=============================================  ==============  ==============  =======================
+count                                          release 2.0     release 3.0     bound
+=============================================  ==============  ==============  =======================
+tile latency L                                 8               8               at most 10
+scoring pass, 2,048 points                     2,156           2,157           2,200
+triad solver, start to done                    179             183             260 (back-to-back passes)
+SVD unit, start to done                        2,611           about 2,693     none (eight runs a frame)
+point read, issue to decoded data              3               4               none
+sampler draw                                   9               10              none
+=============================================  ==============  ==============  =======================
+
+The sequencer counts no tile, solver or SVD cycles: it follows the report's return, the solver's
+``done`` and the SVD unit's ``done``. Its command delay line grows by one stage with the point
+read, and it registers its first load command five cycles, instead of four, before the first
+load beat reaches tile 0. The refit's sums complete two cycles later after the last inlier, and
+the collector already waits on the accumulator's busy flag before it sends the nine sums beats,
+so the SVD schedule (``start`` two cycles after beat 8, no pass until ``done``, the label pass
+after ``done``) is unchanged. The longest frame at ``REFIT_LANES`` = 1 is counted by
+``make frame-time`` on both RTLs (runs: frame time).
+
+Tile
+~~~~
+
+The tile met 833 ps with release 2.0's RTL: +44.7 ps at placement, +22.9 ps setup and +8.1 ps
+hold routed. Three restructurings at L = 8 and a candidate at L = 10 were placed, and none raised
+the worst class clearly, since synthesis spends a lighter stage on smaller adders. The tile keeps
+its eight stages and release 2.0's RTL, so the commit marks, reset and report beat behave as the
+section Scoring chain gives them.
+
+Its port budgets at the abutment were re-derived at 833 ps from the placed tile's measured clock
+to output. The latest east output, ``east_rst_n`` from the reset register, left 230 ps after the
+mean clock arrival at SS, so an east output must leave within 250 ps (output delay 583 ps). The
+neighbour's register may be clocked 117.5 ps after ours (the top's 100 ps skew limit and 5% of a
+350 ps unshared tree), so a west input may arrive 370 ps after our mean arrival. That leaves 433
+ps for the west inputs' hold padding and the first stage, which the padding's 300 ps at SS fits.
+With release 2.0's 500 and 500 ps the west inputs missed at the clock-tree stage by 3.7 ps of
+setup and 17.2 ps of hold. The hold budget of -95 ps is unchanged.
+
+Clock plan
+~~~~~~~~~~
+
+The tile's tree is unchanged: 350 ps insertion and 80 ps skew at most, aims of 250 and 40. At
+the top the tiles hang on their own trunk above the array, a binary tree with delay cells
+between the clock port and its root, and the SRAM gates on the nearest free register leaf. The
+trunk's delay is now set on the routed top: the route stage extracts the parasitics, compares the
+middle of the tiles' flops with the middle of the top's own flops at SS (the SRAMs' clock pins,
+which come later through their gates, left out) and takes out or puts in the delay cells that
+bring them nearest, then routes the touched nets again. Placement estimates read the top's tree
+50 ps slower than extraction and the trunk 16 ps slower, which is why release 2.0's routed top
+clocked the tiles' flops 59 ps late and spread its flops over 92.9 ps. On that database the
+routed balance took two delay cells out and brought the spread to 53.4 ps. The goal is at most
+70 ps at SS over the top's and the tiles' flops, against the limit of 100.
+
+Moving the tiles' clock after the repair steps changes the slack of the paths between the top
+and the tiles by the same amount. Those paths have over 150 ps of setup slack at placement (runs:
+speed-grade baseline), and their hold is judged at sign-off and by flat timing.
+
+Scan link into tile 0
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 the top's chains entered tile 0 through a select that passed ``scan_in`` to the
+tile outside shift, so in the functional mode a path ran from the ``scan_in`` ports into tile 0's
+scan flops, whose Liberty times SI whatever SE holds (+6.8 ps at 1,000 ps in flat timing). The
+RTL now feeds tile 0 ``scan_in`` gated by ``scan_en``, and the stitched select keeps that gate's
+output outside shift, so the functional mode's case analysis on ``scan_en`` holds tile 0's scan
+inputs low and the timing tool removes the path.
 
 Floorplan
 ---------
