@@ -280,3 +280,14 @@ proc balance_tile_trunk {} {
     }
     return $done
 }
+
+# Worst hold at any corner of the paths that the tiles launch and the top
+# captures, which lose what the trunk's delay cells give up (ps)
+proc tile_output_hold {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == mseg_tile" *] -filter "direction == output"]
+    set worst 1e9
+    foreach path [find_timing_paths -from $pins -path_delay min -group_path_count 1] {
+        set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+    return $worst
+}

@@ -43,6 +43,7 @@ if {[info exists hard_blocks]} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build/trunk.spef
     read_spef $build/trunk.spef
+    set hold_before [tile_output_hold]
     global_route -start_incremental
     set change [balance_tile_trunk]
     detailed_placement
@@ -57,6 +58,23 @@ if {[info exists hard_blocks]} {
             expr {[[$inst getMaster] getName] in $hard_blocks ? $inst : [continue]}
         }]
         puts [format "route: tiles' flops %.1f ps before the top's once routed again" [trunk_gap $tiles]]
+
+        # The hold repair ran before the change, so paths from the tiles get
+        # another round if the change took them under the margin.
+        set hold_after [tile_output_hold]
+        puts [format "route: hold from the tiles %.1f ps before the change, %.1f ps after" $hold_before $hold_after]
+        if {$hold_after < $hold_margin} {
+            global_route -start_incremental
+            repair_hold
+            detailed_placement
+            global_route -end_incremental
+            detailed_route -output_drc $build/reports/route_drc.rpt \
+                -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+            extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+            write_spef $build/trunk.spef
+            read_spef $build/trunk.spef
+            puts [format "route: hold from the tiles %.1f ps after its repair" [tile_output_hold]]
+        }
     }
 }
 save_stage 5_2_route
