@@ -69,7 +69,10 @@ set clock_max_slew 60
 set scene_corners {SS FF}
 
 # Timing repair (ps)
-set setup_margin 10
+# Setup is repaired to 50 ps, not 10, because synthesis builds each stage just
+# to its own estimate and leaves the routed tile about 20 ps at 833 ps. The
+# wider margin costs under 1% of the tile's power.
+set setup_margin 50
 set hold_margin 8
 
 # Hold repair pads with SLVT delay cells, then trims with the smallest SLVT
