@@ -59,3 +59,11 @@ reason = "the inlier vector moves up one place in every tile, so its top bit lea
 [[goal]]
 figure = "power_mw"
 max = 3.19
+
+# Outline at RTL freeze of the 1.2 GHz speed grade: the tile's RTL is release
+# 2.0's, synthesized for 833 ps, and its cells with every flop counted as its
+# scan twin take 1,600.88 um2. At the specified 58% starting utilization and
+# 1.6:1, on the site and track grids, that is 41.472 x 66.960 um (2,776.97 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 2777
