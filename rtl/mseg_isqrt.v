@@ -59,14 +59,20 @@ module mseg_isqrt #(
         .gated_clk   (work_clk)
     );
 
-    // one root bit: bring down two radicand bits and try root * 4 + 1
-    wire [ROOT_WIDTH+3:0] widened;
-    wire [ROOT_WIDTH+4:0] difference;
-    wire fits;
+    // One root bit by the non-restoring step: bring down two radicand bits, then
+    // subtract root * 4 + 1 from a remainder that is not negative, or add
+    // root * 4 + 3 to one that is. The root bit is 1 where the new remainder is not
+    // negative. The sign that picks the step comes from the register, not from
+    // this cycle's carry chain, and the root is the same as by the restoring step.
+    wire negative;
+    wire [ROOT_WIDTH+1:0] widened;
+    wire [ROOT_WIDTH+1:0] trial;
+    wire [ROOT_WIDTH+1:0] stepped;
 
-    assign widened = {remainder, pending[2*ROOT_WIDTH-1 -: 2]};
-    assign difference = {1'b0, widened} - {3'b000, root, 2'b01};
-    assign fits = ~difference[ROOT_WIDTH+4];
+    assign negative = remainder[ROOT_WIDTH+1];
+    assign widened = {remainder[ROOT_WIDTH-1:0], pending[2*ROOT_WIDTH-1 -: 2]};
+    assign trial = negative ? {root, 2'b11} : ~{root, 2'b01};
+    assign stepped = widened + trial + {{(ROOT_WIDTH+1){1'b0}}, ~negative};
 
     always @(posedge work_clk) begin
         if (start) begin
@@ -75,8 +81,8 @@ module mseg_isqrt #(
             root <= {ROOT_WIDTH{1'b0}};
         end else begin
             pending <= {pending[2*ROOT_WIDTH-3:0], 2'b00};
-            remainder <= fits ? difference[ROOT_WIDTH+1:0] : widened[ROOT_WIDTH+1:0];
-            root <= {root[ROOT_WIDTH-2:0], fits};
+            remainder <= stepped;
+            root <= {root[ROOT_WIDTH-2:0], ~stepped[ROOT_WIDTH+1]};
         end
     end
 
