@@ -1,9 +1,11 @@
-// Block normalization of an integer vector. The exponent cycle takes the bit length
-// of the widest component, and the next three cycles scale one component each to
-// RNE(v * 2^21, exponent), clipped to 22 bits. The source must hold for all four.
+// Block normalization of an integer vector. The start cycle merges the magnitudes
+// of the three components, the exponent cycle takes the bit length of that merged
+// word, and the next three cycles scale one component each to
+// RNE(v * 2^21, exponent), clipped to 22 bits. The source must hold for all five.
 module mseg_triad_normalizer (
     input  wire               clk,
     input  wire               reset,
+    input  wire               test_enable,
     input  wire               start,
     input  wire signed [34:0] source_x,
     input  wire signed [34:0] source_y,
@@ -13,28 +15,28 @@ module mseg_triad_normalizer (
     output reg  signed [21:0] scaled
 );
 
-    // phase 0 idle, 1 to 3 scaling component 0 to 2
-    reg [1:0] phase;
+    // phase 0 idle, 1 exponent, 2 to 4 scaling component 0 to 2
+    reg [2:0] phase;
 
     always @(posedge clk) begin
         if (reset)
-            phase <= 2'd0;
+            phase <= 3'd0;
         else if (start)
-            phase <= 2'd1;
-        else if (phase == 2'd3)
-            phase <= 2'd0;
-        else if (phase != 2'd0)
-            phase <= phase + 2'd1;
+            phase <= 3'd1;
+        else if (phase == 3'd4)
+            phase <= 3'd0;
+        else if (phase != 3'd0)
+            phase <= phase + 3'd1;
     end
 
-    assign write = (phase != 2'd0);
-    assign component = phase - 2'd1;
+    assign write = (phase >= 3'd2);
+    assign component = phase[1:0] - 2'd2;
 
     // exponent
     wire [34:0] magnitude_x;
     wire [34:0] magnitude_y;
     wire [34:0] magnitude_z;
-    wire [34:0] merged;
+    reg [34:0] merged;
     reg [5:0] length;
     reg [5:0] exponent;
     integer bit_index;
@@ -42,7 +44,22 @@ module mseg_triad_normalizer (
     assign magnitude_x = source_x ^ {35{source_x[34]}};
     assign magnitude_y = source_y ^ {35{source_y[34]}};
     assign magnitude_z = source_z ^ {35{source_z[34]}};
-    assign merged = magnitude_x | magnitude_y | magnitude_z;
+
+    // The merged word is registered, which keeps the source multiplexers of the
+    // solver and the leading-one search in different cycles.
+    wire merge_clk;
+
+    mseg_clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (start),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (merge_clk)
+    );
+
+    always @(posedge merge_clk) begin
+        merged <= magnitude_x | magnitude_y | magnitude_z;
+    end
 
     always @* begin
         length = 6'd0;
@@ -53,7 +70,7 @@ module mseg_triad_normalizer (
     end
 
     always @(posedge clk) begin
-        if (start)
+        if (phase == 3'd1)
             exponent <= length;
     end
 

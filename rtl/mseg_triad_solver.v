@@ -1,5 +1,5 @@
 // Triad solver. It turns three point pairs into the motion that carries the triad of
-// the p points onto that of the q points, on a fixed schedule of 179 cycles. One
+// the p points onto that of the q points, on a fixed schedule of 183 cycles. One
 // multiply-accumulate unit works through a table of jobs (squares, cross products,
 // unit-vector scaling, then R and t), while the square root and the divider turn the
 // squared lengths of the scaled u and n of both triples into reciprocals.
@@ -18,7 +18,7 @@ module mseg_triad_solver (
     output wire [47:0]  translation
 );
 
-    localparam [7:0] LAST_STEP = 8'd178;
+    localparam [7:0] LAST_STEP = 8'd182;
 
     localparam [2:0] KIND_LENGTH_U = 3'd0;
     localparam [2:0] KIND_NORMAL = 3'd1;
@@ -64,19 +64,24 @@ module mseg_triad_solver (
     // Every register group below has its own clock gate, open only in the cycles that
     // write it, so no register needs a hold mux and all clocks stop while idle.
 
-    // sampled points; points 2 and 3 turn into u and w in place at step 1
-    wire prepare;
+    // Sampled points. Points 2 and 3 turn into u and w in place, the low 9 bits of
+    // each 17-bit difference in step 1 and the high 8 bits with the borrow in step 2,
+    // which keeps the carry chain of one cycle short.
+    wire prepare_low;
+    wire prepare_high;
     wire first_clk;
-    wire difference_clk;
+    wire low_clk;
+    wire high_clk;
     reg [47:0] point_p1;
     reg [47:0] point_q1;
-    reg [50:0] difference_up;
-    reg [50:0] difference_wp;
-    reg [50:0] difference_uq;
-    reg [50:0] difference_wq;
+    wire [50:0] difference_up;
+    wire [50:0] difference_wp;
+    wire [50:0] difference_uq;
+    wire [50:0] difference_wq;
     genvar axis;
 
-    assign prepare = busy & (step == 8'd1);
+    assign prepare_low = busy & (step == 8'd1);
+    assign prepare_high = busy & (step == 8'd2);
 
     mseg_clock_gate u_first_gate (
         .clk         (clk),
@@ -86,12 +91,20 @@ module mseg_triad_solver (
         .gated_clk   (first_clk)
     );
 
-    mseg_clock_gate u_difference_gate (
+    mseg_clock_gate u_low_gate (
         .clk         (clk),
-        .enable      (start_accept | prepare),
+        .enable      (start_accept | prepare_low),
         .force_open  (reset),
         .test_enable (test_enable),
-        .gated_clk   (difference_clk)
+        .gated_clk   (low_clk)
+    );
+
+    mseg_clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (start_accept | prepare_high),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (high_clk)
     );
 
     always @(posedge first_clk) begin
@@ -102,35 +115,96 @@ module mseg_triad_solver (
     // u and w of p and q, one 17-bit difference for each axis
     wire [50:0] first_p;
     wire [50:0] first_q;
-    wire [50:0] prepared_up;
-    wire [50:0] prepared_wp;
-    wire [50:0] prepared_uq;
-    wire [50:0] prepared_wq;
+    wire [50:0] loaded_u_p;
+    wire [50:0] loaded_w_p;
+    wire [50:0] loaded_u_q;
+    wire [50:0] loaded_w_q;
+
+    assign loaded_u_p = {point2[47], point2[47:32], point2[31], point2[31:16], point2[15], point2[15:0]};
+    assign loaded_w_p = {point3[47], point3[47:32], point3[31], point3[31:16], point3[15], point3[15:0]};
+    assign loaded_u_q = {point2[95], point2[95:80], point2[79], point2[79:64], point2[63], point2[63:48]};
+    assign loaded_w_q = {point3[95], point3[95:80], point3[79], point3[79:64], point3[63], point3[63:48]};
 
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : g_axis
+            reg [8:0] up_low;
+            reg [8:0] wp_low;
+            reg [8:0] uq_low;
+            reg [8:0] wq_low;
+            reg [7:0] up_high;
+            reg [7:0] wp_high;
+            reg [7:0] uq_high;
+            reg [7:0] wq_high;
+            reg up_borrow;
+            reg wp_borrow;
+            reg uq_borrow;
+            reg wq_borrow;
+            wire [9:0] up_low_next;
+            wire [9:0] wp_low_next;
+            wire [9:0] uq_low_next;
+            wire [9:0] wq_low_next;
+            wire [7:0] up_high_next;
+            wire [7:0] wp_high_next;
+            wire [7:0] uq_high_next;
+            wire [7:0] wq_high_next;
+
             assign first_p[17*axis +: 17] = {point_p1[16*axis+15], point_p1[16*axis +: 16]};
             assign first_q[17*axis +: 17] = {point_q1[16*axis+15], point_q1[16*axis +: 16]};
-            assign prepared_up[17*axis +: 17] = difference_up[17*axis +: 17] - first_p[17*axis +: 17];
-            assign prepared_wp[17*axis +: 17] = difference_wp[17*axis +: 17] - first_p[17*axis +: 17];
-            assign prepared_uq[17*axis +: 17] = difference_uq[17*axis +: 17] - first_q[17*axis +: 17];
-            assign prepared_wq[17*axis +: 17] = difference_wq[17*axis +: 17] - first_q[17*axis +: 17];
+
+            // low halves with their borrow out
+            assign up_low_next = {1'b0, up_low} - {1'b0, first_p[17*axis +: 9]};
+            assign wp_low_next = {1'b0, wp_low} - {1'b0, first_p[17*axis +: 9]};
+            assign uq_low_next = {1'b0, uq_low} - {1'b0, first_q[17*axis +: 9]};
+            assign wq_low_next = {1'b0, wq_low} - {1'b0, first_q[17*axis +: 9]};
+
+            // high halves with the borrow in
+            assign up_high_next = up_high - first_p[17*axis+9 +: 8] - {7'b0, up_borrow};
+            assign wp_high_next = wp_high - first_p[17*axis+9 +: 8] - {7'b0, wp_borrow};
+            assign uq_high_next = uq_high - first_q[17*axis+9 +: 8] - {7'b0, uq_borrow};
+            assign wq_high_next = wq_high - first_q[17*axis+9 +: 8] - {7'b0, wq_borrow};
+
+            always @(posedge low_clk) begin
+                if (start_accept) begin
+                    up_low <= loaded_u_p[17*axis +: 9];
+                    wp_low <= loaded_w_p[17*axis +: 9];
+                    uq_low <= loaded_u_q[17*axis +: 9];
+                    wq_low <= loaded_w_q[17*axis +: 9];
+                end else begin
+                    up_low <= up_low_next[8:0];
+                    wp_low <= wp_low_next[8:0];
+                    uq_low <= uq_low_next[8:0];
+                    wq_low <= wq_low_next[8:0];
+                end
+            end
+
+            // The borrows are only read in step 2, after step 1 has written them.
+            always @(posedge low_clk) begin
+                up_borrow <= up_low_next[9];
+                wp_borrow <= wp_low_next[9];
+                uq_borrow <= uq_low_next[9];
+                wq_borrow <= wq_low_next[9];
+            end
+
+            always @(posedge high_clk) begin
+                if (start_accept) begin
+                    up_high <= loaded_u_p[17*axis+9 +: 8];
+                    wp_high <= loaded_w_p[17*axis+9 +: 8];
+                    uq_high <= loaded_u_q[17*axis+9 +: 8];
+                    wq_high <= loaded_w_q[17*axis+9 +: 8];
+                end else begin
+                    up_high <= up_high_next;
+                    wp_high <= wp_high_next;
+                    uq_high <= uq_high_next;
+                    wq_high <= wq_high_next;
+                end
+            end
+
+            assign difference_up[17*axis +: 17] = {up_high, up_low};
+            assign difference_wp[17*axis +: 17] = {wp_high, wp_low};
+            assign difference_uq[17*axis +: 17] = {uq_high, uq_low};
+            assign difference_wq[17*axis +: 17] = {wq_high, wq_low};
         end
     endgenerate
-
-    always @(posedge difference_clk) begin
-        if (start_accept) begin
-            difference_up <= {point2[47], point2[47:32], point2[31], point2[31:16], point2[15], point2[15:0]};
-            difference_wp <= {point3[47], point3[47:32], point3[31], point3[31:16], point3[15], point3[15:0]};
-            difference_uq <= {point2[95], point2[95:80], point2[79], point2[79:64], point2[63], point2[63:48]};
-            difference_wq <= {point3[95], point3[95:80], point3[79], point3[79:64], point3[63], point3[63:48]};
-        end else begin
-            difference_up <= prepared_up;
-            difference_wp <= prepared_wp;
-            difference_uq <= prepared_uq;
-            difference_wq <= prepared_wq;
-        end
-    end
 
     // Job table: issue step, kind, side (0 p, 1 q) and slot. The entry after the last
     // job has a step that is never reached.
@@ -146,21 +220,21 @@ module mseg_triad_solver (
             5'd0: job_entry = {8'd2, KIND_LENGTH_U, 1'b0, 3'd0};
             5'd1: job_entry = {8'd5, KIND_SCALED_LENGTH, 1'b0, SLOT_UP};
             5'd2: job_entry = {8'd8, KIND_NORMAL, 1'b0, 3'd0};
-            5'd3: job_entry = {8'd17, KIND_LENGTH_N, 1'b0, 3'd0};
-            5'd4: job_entry = {8'd20, KIND_LENGTH_U, 1'b1, 3'd0};
+            5'd3: job_entry = {8'd16, KIND_LENGTH_N, 1'b0, 3'd0};
+            5'd4: job_entry = {8'd19, KIND_LENGTH_U, 1'b1, 3'd0};
             5'd5: job_entry = {8'd28, KIND_SCALED_LENGTH, 1'b1, SLOT_UQ};
             5'd6: job_entry = {8'd31, KIND_NORMAL, 1'b1, 3'd0};
-            5'd7: job_entry = {8'd40, KIND_LENGTH_N, 1'b1, 3'd0};
+            5'd7: job_entry = {8'd39, KIND_LENGTH_N, 1'b1, 3'd0};
             5'd8: job_entry = {8'd51, KIND_SCALED_LENGTH, 1'b0, SLOT_NP};
-            5'd9: job_entry = {8'd56, KIND_SCALE, 1'b0, SLOT_UP};
+            5'd9: job_entry = {8'd57, KIND_SCALE, 1'b0, SLOT_UP};
             5'd10: job_entry = {8'd74, KIND_SCALED_LENGTH, 1'b1, SLOT_NQ};
-            5'd11: job_entry = {8'd79, KIND_SCALE, 1'b1, SLOT_UQ};
-            5'd12: job_entry = {8'd102, KIND_SCALE, 1'b0, SLOT_NP};
-            5'd13: job_entry = {8'd107, KIND_SECOND, 1'b0, 3'd0};
-            5'd14: job_entry = {8'd125, KIND_SCALE, 1'b1, SLOT_NQ};
-            5'd15: job_entry = {8'd130, KIND_SECOND, 1'b1, 3'd0};
-            5'd16: job_entry = {8'd136, KIND_ROTATION, 1'b0, 3'd0};
-            5'd17: job_entry = {8'd163, KIND_TRANSLATION, 1'b0, 3'd0};
+            5'd11: job_entry = {8'd80, KIND_SCALE, 1'b1, SLOT_UQ};
+            5'd12: job_entry = {8'd103, KIND_SCALE, 1'b0, SLOT_NP};
+            5'd13: job_entry = {8'd109, KIND_SECOND, 1'b0, 3'd0};
+            5'd14: job_entry = {8'd126, KIND_SCALE, 1'b1, SLOT_NQ};
+            5'd15: job_entry = {8'd132, KIND_SECOND, 1'b1, 3'd0};
+            5'd16: job_entry = {8'd138, KIND_ROTATION, 1'b0, 3'd0};
+            5'd17: job_entry = {8'd165, KIND_TRANSLATION, 1'b0, 3'd0};
             default: job_entry = {8'd255, KIND_LENGTH_U, 1'b0, 3'd0};
         endcase
     end
@@ -231,32 +305,17 @@ module mseg_triad_solver (
     wire [107:0] rotation_work;
     wire [47:0] translation_work;
 
-    // operand selection
+    // operand addresses
     wire [1:0] column_next;
     wire [1:0] column_previous;
-    wire [1:0] inner_previous;
     reg [4:0] read_a;
     reg [4:0] read_b;
-    wire signed [21:0] vector_a;
-    wire signed [21:0] vector_b;
-    wire [50:0] difference_u;
-    wire [50:0] difference_w;
     wire [1:0] pick_u;
     wire [1:0] pick_w;
-    wire signed [21:0] selected_u;
-    wire signed [21:0] selected_w;
-    wire [34:0] selected_normal;
-    reg signed [21:0] clipped_normal;
-    wire signed [21:0] selected_q1;
-    wire signed [21:0] selected_p1;
-    wire signed [21:0] selected_rotation;
-    reg signed [21:0] operand_a;
-    reg signed [21:0] operand_b;
     wire negate;
 
     assign column_next = (column == 2'd2) ? 2'd0 : column + 2'd1;
     assign column_previous = (column == 2'd0) ? 2'd2 : column - 2'd1;
-    assign inner_previous = inner - 2'd1;
 
     // Port a reads every slot but e2 of p, and port b only the triad of p and e1 of q,
     // because squares take both operands from port a.
@@ -281,19 +340,89 @@ module mseg_triad_solver (
         endcase
     end
 
-    assign vector_a = vectors[22*read_a +: 22];
-    assign vector_b = vectors[22*read_b +: 22];
-
     // u and w components of the cross product n = u x w
-    assign difference_u = job_side ? difference_uq : difference_up;
-    assign difference_w = job_side ? difference_wq : difference_wp;
     assign pick_u = (job_kind == KIND_NORMAL) ? (inner[0] ? column_previous : column_next) : inner;
     assign pick_w = inner[0] ? column_next : column_previous;
-    assign selected_u = {{5{difference_u[17*pick_u+16]}}, difference_u[17*pick_u +: 17]};
-    assign selected_w = {{5{difference_w[17*pick_w+16]}}, difference_w[17*pick_w +: 17]};
+
+    // The second product of a cross product and the R p1 products of t are subtracted.
+    assign negate = ((job_kind == KIND_NORMAL) | (job_kind == KIND_SECOND)) ? inner[0] : ((job_kind == KIND_TRANSLATION) & (inner != 2'd0));
+
+    // Select stage. The decoded addresses are registered, and the operand
+    // multiplexers run from them in the next cycle, so a term reads its operands
+    // one cycle after it issues.
+    wire select_clk;
+    reg select_issue;
+    reg select_result;
+    reg [2:0] select_kind;
+    reg select_side;
+    reg [2:0] select_slot;
+    reg [1:0] select_inner;
+    reg [1:0] select_column;
+    reg [1:0] select_row;
+    reg [4:0] select_a;
+    reg [4:0] select_b;
+    reg [1:0] select_u;
+    reg [1:0] select_w;
+    reg select_negate;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            select_issue <= 1'b0;
+            select_result <= 1'b0;
+        end else begin
+            select_issue <= issue;
+            select_result <= result_term;
+        end
+    end
+
+    mseg_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .force_open  (reset),
+        .test_enable (test_enable),
+        .gated_clk   (select_clk)
+    );
+
+    always @(posedge select_clk) begin
+        select_kind <= job_kind;
+        select_side <= job_side;
+        select_slot <= job_slot;
+        select_inner <= inner;
+        select_column <= column;
+        select_row <= row;
+        select_a <= read_a;
+        select_b <= read_b;
+        select_u <= pick_u;
+        select_w <= pick_w;
+        select_negate <= negate;
+    end
+
+    // operand selection
+    wire [1:0] inner_previous;
+    wire signed [21:0] vector_a;
+    wire signed [21:0] vector_b;
+    wire [50:0] difference_u;
+    wire [50:0] difference_w;
+    wire signed [21:0] selected_u;
+    wire signed [21:0] selected_w;
+    wire [34:0] selected_normal;
+    reg signed [21:0] clipped_normal;
+    wire signed [21:0] selected_q1;
+    wire signed [21:0] selected_p1;
+    wire signed [21:0] selected_rotation;
+    reg signed [21:0] operand_a;
+    reg signed [21:0] operand_b;
+
+    assign inner_previous = select_inner - 2'd1;
+    assign vector_a = vectors[22*select_a +: 22];
+    assign vector_b = vectors[22*select_b +: 22];
+    assign difference_u = select_side ? difference_uq : difference_up;
+    assign difference_w = select_side ? difference_wq : difference_wp;
+    assign selected_u = {{5{difference_u[17*select_u+16]}}, difference_u[17*select_u +: 17]};
+    assign selected_w = {{5{difference_w[17*select_w+16]}}, difference_w[17*select_w +: 17]};
 
     // Ln takes n clipped to 22 bits, which leaves the degeneracy test exact.
-    assign selected_normal = normal[35*inner +: 35];
+    assign selected_normal = normal[35*select_inner +: 35];
 
     always @* begin
         if (selected_normal[34:21] == {14{selected_normal[34]}})
@@ -304,12 +433,12 @@ module mseg_triad_solver (
             clipped_normal = 22'h1FFFFF;
     end
 
-    assign selected_q1 = {{6{point_q1[16*row+15]}}, point_q1[16*row +: 16]};
+    assign selected_q1 = {{6{point_q1[16*select_row+15]}}, point_q1[16*select_row +: 16]};
     assign selected_p1 = {{6{point_p1[16*inner_previous+15]}}, point_p1[16*inner_previous +: 16]};
-    assign selected_rotation = {{10{rotation_work[36*row+12*inner_previous+11]}}, rotation_work[36*row+12*inner_previous +: 12]};
+    assign selected_rotation = {{10{rotation_work[36*select_row+12*inner_previous+11]}}, rotation_work[36*select_row+12*inner_previous +: 12]};
 
     always @* begin
-        case (job_kind)
+        case (select_kind)
             KIND_LENGTH_U: begin
                 operand_a = selected_u;
                 operand_b = selected_u;
@@ -331,8 +460,8 @@ module mseg_triad_solver (
                 operand_b = {1'b0, reciprocal};
             end
             KIND_TRANSLATION: begin
-                operand_a = (inner == 2'd0) ? selected_q1 : selected_rotation;
-                operand_b = (inner == 2'd0) ? 22'sd1024 : selected_p1;
+                operand_a = (select_inner == 2'd0) ? selected_q1 : selected_rotation;
+                operand_b = (select_inner == 2'd0) ? 22'sd1024 : selected_p1;
             end
             default: begin
                 operand_a = vector_a;
@@ -341,51 +470,49 @@ module mseg_triad_solver (
         endcase
     end
 
-    // The second product of a cross product and the R p1 products of t are subtracted.
-    assign negate = ((job_kind == KIND_NORMAL) | (job_kind == KIND_SECOND)) ? inner[0] : ((job_kind == KIND_TRANSLATION) & (inner != 2'd0));
-
     // multiply-accumulate
     wire signed [45:0] sum;
 
     mseg_multiply_accumulate #(
         .A_WIDTH   (22),
         .B_WIDTH   (22),
-        .B_LOW     (8),
-        .B_MIDDLE  (7),
+        .B_LOW     (6),
+        .B_MIDDLE  (6),
+        .B_UPPER   (5),
         .SUM_WIDTH (46)
     ) u_multiply_accumulate (
         .clk         (clk),
         .reset       (reset),
         .test_enable (test_enable),
-        .issue       (issue),
-        .first       (inner == 2'd0),
-        .subtract    (negate),
+        .issue       (select_issue),
+        .first       (select_inner == 2'd0),
+        .subtract    (select_negate),
         .operand_a   (operand_a),
         .operand_b   (operand_b),
         .sum         (sum)
     );
 
-    // result tracking, three stages to match the sum
-    reg [2:0] track_result;
-    reg [8:0] track_kind;
-    reg [2:0] track_side;
-    reg [8:0] track_slot;
-    reg [5:0] track_column;
-    reg [5:0] track_row;
+    // result tracking from the select stage, four stages to match the sum
+    reg [3:0] track_result;
+    reg [11:0] track_kind;
+    reg [3:0] track_side;
+    reg [11:0] track_slot;
+    reg [7:0] track_column;
+    reg [7:0] track_row;
 
     always @(posedge clk) begin
         if (reset)
-            track_result <= 3'b000;
+            track_result <= 4'b0000;
         else
-            track_result <= {track_result[1:0], result_term};
+            track_result <= {track_result[2:0], select_result};
     end
 
     always @(posedge clk) begin
-        track_kind <= {track_kind[5:0], job_kind};
-        track_side <= {track_side[1:0], job_side};
-        track_slot <= {track_slot[5:0], job_slot};
-        track_column <= {track_column[3:0], column};
-        track_row <= {track_row[3:0], row};
+        track_kind <= {track_kind[8:0], select_kind};
+        track_side <= {track_side[2:0], select_side};
+        track_slot <= {track_slot[8:0], select_slot};
+        track_column <= {track_column[5:0], select_column};
+        track_row <= {track_row[5:0], select_row};
     end
 
     // results
@@ -403,12 +530,12 @@ module mseg_triad_solver (
     reg signed [15:0] clipped_translation;
     wire [4:0] post_entry;
 
-    assign post = track_result[2];
-    assign post_kind = track_kind[8:6];
-    assign post_column = track_column[5:4];
-    assign post_row = track_row[5:4];
-    assign post_side = track_side[2];
-    assign post_slot = track_slot[8:6];
+    assign post = track_result[3];
+    assign post_kind = track_kind[11:9];
+    assign post_column = track_column[7:6];
+    assign post_row = track_row[7:6];
+    assign post_side = track_side[3];
+    assign post_slot = track_slot[11:9];
 
     // RNE at 10 (t), 20 (unit vectors) or 30 (R) fraction bits
     always @* begin
@@ -466,12 +593,34 @@ module mseg_triad_solver (
         length_u <= sum[33:0];
     end
 
+    // Compare stage. The tests are registered first, the compare of Ln with 256 Lu
+    // in two halves split at bit 22, and degenerate takes them a cycle later.
+    reg short_length;
+    reg compare_normal;
+    reg normal_high_less;
+    reg normal_high_equal;
+    reg normal_low_less;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            short_length <= 1'b0;
+            compare_normal <= 1'b0;
+        end else begin
+            short_length <= length_write & (sum[45:8] == 38'd0);
+            compare_normal <= post & (post_kind == KIND_LENGTH_N);
+        end
+    end
+
+    always @(posedge clk) begin
+        normal_high_less <= sum[44:22] < {3'b000, length_u[33:14]};
+        normal_high_equal <= sum[44:22] == {3'b000, length_u[33:14]};
+        normal_low_less <= sum[21:0] < {length_u[13:0], 8'b0};
+    end
+
     always @(posedge clk) begin
         if (start_accept)
             degenerate <= 1'b0;
-        else if (length_write && (sum[45:8] == 38'd0))
-            degenerate <= 1'b1;
-        else if (post && (post_kind == KIND_LENGTH_N) && (sum[44:0] < {3'b000, length_u, 8'b0}))
+        else if (short_length | (compare_normal & (normal_high_less | (normal_high_equal & normal_low_less))))
             degenerate <= 1'b1;
     end
 
@@ -551,7 +700,8 @@ module mseg_triad_solver (
     wire [2:0] normalize_slot;
     wire [50:0] normalize_u;
 
-    // The source and slot are decoded a cycle ahead, off the path through the shifter.
+    // The source and slot are decoded a cycle ahead, off the path through the
+    // normalizer.
     wire [7:0] step_next;
     reg from_uq;
     reg from_normal;
@@ -560,12 +710,12 @@ module mseg_triad_solver (
     assign step_next = start_accept ? 8'd1 : step + 8'd1;
 
     always @(posedge clk) begin
-        from_uq <= (step_next > 8'd5);
-        from_normal <= (step_next > 8'd9);
-        slot_held <= (step_next <= 8'd5) ? SLOT_UP : (step_next <= 8'd9) ? SLOT_UQ : (step_next <= 8'd20) ? SLOT_NP : SLOT_NQ;
+        from_uq <= (step_next > 8'd7);
+        from_normal <= (step_next > 8'd12);
+        slot_held <= (step_next <= 8'd7) ? SLOT_UP : (step_next <= 8'd12) ? SLOT_UQ : (step_next <= 8'd23) ? SLOT_NP : SLOT_NQ;
     end
 
-    assign normalize_start = busy & ((step == 8'd2) | (step == 8'd6) | (step == 8'd17) | (step == 8'd40));
+    assign normalize_start = busy & ((step == 8'd3) | (step == 8'd8) | (step == 8'd19) | (step == 8'd42));
     assign normalize_u = from_uq ? difference_uq : difference_up;
     assign source_x = from_normal ? normal[34:0] : {{18{normalize_u[16]}}, normalize_u[16:0]};
     assign source_y = from_normal ? normal[69:35] : {{18{normalize_u[33]}}, normalize_u[33:17]};
@@ -573,15 +723,16 @@ module mseg_triad_solver (
     assign normalize_slot = slot_held;
 
     mseg_triad_normalizer u_normalizer (
-        .clk       (clk),
-        .reset     (reset),
-        .start     (normalize_start),
-        .source_x  (source_x),
-        .source_y  (source_y),
-        .source_z  (source_z),
-        .write     (normalize_write),
-        .component (normalize_component),
-        .scaled    (normalized)
+        .clk         (clk),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .start       (normalize_start),
+        .source_x    (source_x),
+        .source_y    (source_y),
+        .source_z    (source_z),
+        .write       (normalize_write),
+        .component   (normalize_component),
+        .scaled      (normalized)
     );
 
     // vector slots, written by the normalizer or by a unit-vector result

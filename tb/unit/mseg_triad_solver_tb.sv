@@ -4,10 +4,10 @@
 module mseg_triad_solver_tb;
 
     localparam integer DEPTH = 1024;
-    localparam integer LATENCY = 179;
+    localparam integer LATENCY = 183;
     localparam integer LATENCY_LIMIT = 260;
-    // R and t hold through cycle 141 of the next run, counting its start cycle as 0
-    localparam integer HOLD_CYCLES = 142;
+    // R and t hold through cycle 145 of the next run, counting its start cycle as 0
+    localparam integer HOLD_CYCLES = 146;
     localparam integer WATCHDOG_CYCLES = 400000;
     localparam integer ERROR_LIMIT = 10;
 
