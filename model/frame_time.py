@@ -34,7 +34,7 @@ COMMAND_LEAD = 4
 CHAIN_CYCLES = 8 * model.TILES - 1
 
 # Units
-SOLVER_CYCLES = 179
+SOLVER_CYCLES = 183
 SVD_CYCLES = 2611
 
 # Return bus, from a report on tile 7's east pins
