@@ -476,9 +476,6 @@ module mseg_triad_solver (
     mseg_multiply_accumulate #(
         .A_WIDTH   (22),
         .B_WIDTH   (22),
-        .B_LOW     (6),
-        .B_MIDDLE  (6),
-        .B_UPPER   (5),
         .SUM_WIDTH (46)
     ) u_multiply_accumulate (
         .clk         (clk),
