@@ -1,6 +1,7 @@
-# Unit benches of the solver, SVD unit, refit accumulator, tile chain, top and
-# SRAM wrappers, on vectors that the model's generators write into the build
-# folder. make unit-benches unit_rtl_dir=DIR runs them on a copy of rtl/.
+# Unit benches of the solver and its multiply-accumulate unit, SVD unit, refit
+# accumulator, tile chain, top and SRAM wrappers, on vectors that the model's
+# generators write into the build folder. make unit-benches unit_rtl_dir=DIR runs
+# them on a copy of rtl/.
 
 include tools/unit.mk
 
@@ -33,12 +34,14 @@ $(unit_tile) &: tb/unit/tile_vectors.py
 	    || { tail -5 $(unit_dir)/logs/vectors_tile.log; exit 1; }
 
 # Runs: the bench of each and its plusargs
-unit_runs = triad triad_reset svd refit tile smoke sram_gate_1 sram_gate_2
+unit_runs = triad triad_reset multiply svd refit tile smoke sram_gate_1 sram_gate_2
 
 unit_top_triad = mseg_triad_solver_tb
 unit_args_triad = +test=vectors +vectors=$(unit_triad)
 unit_top_triad_reset = mseg_triad_solver_tb
 unit_args_triad_reset = +test=reset +seed=2 +vectors=$(unit_triad)
+unit_top_multiply = mseg_multiply_accumulate_tb
+unit_args_multiply = +seed=1
 unit_top_svd = mseg_svd_tb
 unit_args_svd = +vectors=$(unit_vectors)/svd/svd_cases.hex
 unit_top_refit = mseg_refit_tb
