@@ -1,7 +1,8 @@
 // West stream input: frame state, packet decode and the frame's settings.
-// in_ready is worked out at the port edge from the beat on offer, so that it
-// falls in the cycle right after the last point of a frame has been taken.
-// Accepted beats are registered and decoded one cycle later.
+// Accepted beats are registered straight from the port and decoded one cycle
+// later, where the frame state steps on them. in_ready looks one beat ahead of
+// that state, so that it still falls in the cycle right after the last point
+// of a frame has been taken.
 module mseg_stream_in (
     input  wire         clk,
     input  wire         reset,
@@ -47,35 +48,55 @@ module mseg_stream_in (
     localparam [3:0] PACKET_CONFIG = 4'd1;
     localparam [3:0] PACKET_POINT = 4'd2;
 
-    // port side
+    // accepted beat
+    // The port goes straight into these registers, and the beat is decoded
+    // from them in the next cycle.
+    reg beat_valid;
+    reg [127:0] beat_data;
+    wire accept;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= accept;
+        end
+    end
+
+    always @(posedge clk) begin
+        beat_data <= in_data;
+    end
+
+    // beat decode
+    // The frame state steps on the registered beat, so it runs one beat
+    // behind the port.
     reg [1:0] mode;
     reg [11:0] remaining;
     reg last_point;
     reg [1:0] next_mode;
-    wire accept;
-    wire [3:0] offered_type;
-    wire [11:0] offered_count;
+    reg next_last_point;
+    wire [3:0] beat_type;
+    wire [11:0] beat_count;
     wire count_in_range;
-    wire frame_start;
-    wire point_taken;
+    wire beat_start;
+    wire beat_point;
 
-    assign accept = in_valid & in_ready;
-    assign offered_type = in_data[127:124];
-    assign offered_count = in_data[11:0];
-    assign count_in_range = (offered_count != 12'd0) & (~offered_count[11] | (offered_count[10:0] == 11'd0));
-    assign frame_start = accept & (mode == MODE_IDLE) & (offered_type == PACKET_CONFIG) & count_in_range;
-    assign point_taken = accept & (mode == MODE_LOAD) & (offered_type == PACKET_POINT);
+    assign beat_type = beat_data[127:124];
+    assign beat_count = beat_data[11:0];
+    assign count_in_range = (beat_count != 12'd0) & (~beat_count[11] | (beat_count[10:0] == 11'd0));
+    assign beat_start = beat_valid & (mode == MODE_IDLE) & (beat_type == PACKET_CONFIG) & count_in_range;
+    assign beat_point = beat_valid & (mode == MODE_LOAD) & (beat_type == PACKET_POINT);
 
     always @(*) begin
         next_mode = mode;
         case (mode)
             MODE_IDLE: begin
-                if (frame_start) begin
+                if (beat_start) begin
                     next_mode = MODE_LOAD;
                 end
             end
             MODE_LOAD: begin
-                if (point_taken & last_point) begin
+                if (beat_point & last_point) begin
                     next_mode = MODE_BUSY;
                 end
             end
@@ -87,62 +108,64 @@ module mseg_stream_in (
         endcase
     end
 
+    always @(*) begin
+        next_last_point = last_point;
+        if (beat_start) begin
+            next_last_point = beat_count == 12'd1;
+        end else if (beat_point) begin
+            next_last_point = remaining == 12'd2;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            mode <= MODE_IDLE;
+        end else begin
+            mode <= next_mode;
+        end
+    end
+
+    always @(posedge clk) begin
+        last_point <= next_last_point;
+        if (beat_start) begin
+            remaining <= beat_count;
+        end else if (beat_point) begin
+            remaining <= remaining - 12'd1;
+        end
+    end
+
+    // port side
+    reg ready;
+    wire port_open;
+    wire ready_stays;
+    wire closing_point;
+    wire offered_point;
+
     // The port closes at the first edge at which the logic behind it is in
     // reset. A synchronizer of its own sits beside the port, because the
     // reset net of the logic is too slow to reach it within the port budget.
-    reg ready;
-    wire port_open;
-
     mseg_reset_sync u_port_reset_sync (
         .clk         (clk),
         .async_rst_n (async_rst_n),
         .sync_rst_n  (port_open)
     );
 
+    // in_ready falls in the cycle right after the last point of a frame has
+    // been taken. The state after the registered beat is known early in the
+    // cycle, so only the type bits of the beat on offer and in_valid reach
+    // the ready register.
     assign in_ready = ready & port_open;
+    assign accept = in_valid & in_ready;
+    assign ready_stays = tiles_ready & (next_mode != MODE_BUSY);
+    assign closing_point = in_ready & (next_mode == MODE_LOAD) & next_last_point;
+    assign offered_point = in_valid & (in_data[127:124] == PACKET_POINT);
 
     always @(posedge clk) begin
         if (reset) begin
-            mode <= MODE_IDLE;
             ready <= 1'b0;
         end else begin
-            mode <= next_mode;
-            ready <= tiles_ready & (next_mode != MODE_BUSY);
+            ready <= ready_stays & ~(closing_point & offered_point);
         end
-    end
-
-    always @(posedge clk) begin
-        if (frame_start) begin
-            remaining <= offered_count;
-            last_point <= offered_count == 12'd1;
-        end else if (point_taken) begin
-            remaining <= remaining - 12'd1;
-            last_point <= remaining == 12'd2;
-        end
-    end
-
-    // accepted beat
-    reg beat_valid;
-    reg beat_start;
-    reg beat_point;
-    reg beat_last;
-    reg [127:0] beat_data;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            beat_valid <= 1'b0;
-            beat_start <= 1'b0;
-            beat_point <= 1'b0;
-        end else begin
-            beat_valid <= accept;
-            beat_start <= frame_start;
-            beat_point <= point_taken;
-        end
-    end
-
-    always @(posedge clk) begin
-        beat_last <= last_point;
-        beat_data <= in_data;
     end
 
     // frame settings
@@ -190,7 +213,7 @@ module mseg_stream_in (
             frame_loaded <= 1'b0;
         end else begin
             seed_load <= beat_start;
-            frame_loaded <= beat_point & beat_last;
+            frame_loaded <= beat_point & last_point;
         end
     end
 
