@@ -13,6 +13,11 @@ module mseg_secded_encoder (
     localparam [31:0] CHECK_MASK_4 = 32'h03FFF800;
     localparam [31:0] CHECK_MASK_5 = 32'hFC000000;
 
+    // Data bits of the overall parity: those that sit in an even number of
+    // check groups, since the others cancel with the check bits. The parity is
+    // taken straight from the data so that it is not a tree behind the checks.
+    localparam [31:0] PARITY_MASK = 32'h2DA65CB7;
+
     wire [5:0] checks;
     wire overall_parity;
 
@@ -22,7 +27,7 @@ module mseg_secded_encoder (
     assign checks[3] = ^(data & CHECK_MASK_3);
     assign checks[4] = ^(data & CHECK_MASK_4);
     assign checks[5] = ^(data & CHECK_MASK_5);
-    assign overall_parity = ^{checks, data};
+    assign overall_parity = ^(data & PARITY_MASK);
 
     assign codeword = {overall_parity, checks, data};
 
