@@ -3,6 +3,8 @@
 // error injection), pass issue reads, sampler reads, label read-modify-writes
 // from the return bus and output reads are arbitrated here, each macro's pins
 // are registered beside it, and read words are registered before decoding.
+// Decoded points are registered once more before the pass issue and the
+// sampler take them, so a point read returns four cycles after its request.
 module mseg_point_store (
     input  wire        clk,
     input  wire        reset,
@@ -315,9 +317,10 @@ module mseg_point_store (
         label_wd <= label_clear ? 32'd0 : modify_word;
     end
 
-    // read pipeline tags: macro pins, macro output, read register
-    reg [3:1] tag_issue;
-    reg [3:1] tag_sample_point;
+    // read pipeline tags: macro pins, macro output, read register, and for
+    // point reads the decode register
+    reg [4:1] tag_issue;
+    reg [4:1] tag_sample_point;
     reg [3:1] tag_issue_label;
     reg [3:1] tag_modify;
     reg [3:1] tag_sample_label;
@@ -331,15 +334,15 @@ module mseg_point_store (
 
     always @(posedge clk) begin
         if (reset) begin
-            tag_issue <= 3'd0;
-            tag_sample_point <= 3'd0;
+            tag_issue <= 4'd0;
+            tag_sample_point <= 4'd0;
             tag_issue_label <= 3'd0;
             tag_modify <= 3'd0;
             tag_sample_label <= 3'd0;
             tag_output <= 3'd0;
         end else begin
-            tag_issue <= {tag_issue[2:1], point_issue};
-            tag_sample_point <= {tag_sample_point[2:1], point_sample};
+            tag_issue <= {tag_issue[3:1], point_issue};
+            tag_sample_point <= {tag_sample_point[3:1], point_sample};
             tag_issue_label <= {tag_issue_label[2:1], label_issue};
             tag_modify <= {tag_modify[2:1], modify_read_grant};
             tag_sample_label <= {tag_sample_label[2:1], label_sample};
@@ -407,29 +410,28 @@ module mseg_point_store (
     assign sample_label_valid = tag_sample_label[3];
     assign sample_label_assigned = sampled_label != 4'd0;
 
-    // decoded results, straight from the read registers
-    assign read_point = decoded_point;
-    assign issue_result_excluded = (word_detected != 3'd0) | (current_label != 4'd0);
-    assign sample_point_valid = tag_sample_point[3];
-    assign sample_point_double = word_detected != 3'd0;
-
-    // error counts
-    reg decoded;
+    // decode register
+    reg [95:0] decoded_point_q;
     reg [2:0] corrected_words;
     reg [2:0] detected_words;
+    reg issue_assigned;
 
     always @(posedge clk) begin
-        if (reset) begin
-            decoded <= 1'b0;
-        end else begin
-            decoded <= tag_issue[3] | tag_sample_point[3];
-        end
-    end
-
-    always @(posedge clk) begin
+        decoded_point_q <= decoded_point;
         corrected_words <= word_corrected;
         detected_words <= word_detected;
+        issue_assigned <= current_label != 4'd0;
     end
+
+    assign read_point = decoded_point_q;
+    assign issue_result_excluded = (detected_words != 3'd0) | issue_assigned;
+    assign sample_point_valid = tag_sample_point[4];
+    assign sample_point_double = detected_words != 3'd0;
+
+    // error counts
+    wire decoded;
+
+    assign decoded = tag_issue[4] | tag_sample_point[4];
 
     wire [1:0] corrected_increment;
     wire [1:0] detected_increment;

@@ -373,7 +373,7 @@ module mseg_sequencer #(
     // pass issue
     // A command is one beat into the chain: a load beat, a point read or the
     // report. Point reads go to the memory controller at once; the other
-    // commands wait three cycles so that all beats reach tile 0 in order.
+    // commands wait four cycles so that all beats reach tile 0 in order.
     reg [3:0] load_count;
     reg [11:0] point_index;
     reg [3:0] spacing;
@@ -493,19 +493,19 @@ module mseg_sequencer #(
         endcase
     end
 
-    // command delay, matching the read path of the memory controller
-    reg [3:1] delay_valid;
-    reg [1:0] delay_type [1:3];
-    reg delay_half [1:3];
-    reg [2:0] delay_hypothesis [1:3];
-    reg [1:0] delay_source [1:3];
+    // command delay, matching the point read path of the memory controller
+    reg [4:1] delay_valid;
+    reg [1:0] delay_type [1:4];
+    reg delay_half [1:4];
+    reg [2:0] delay_hypothesis [1:4];
+    reg [1:0] delay_source [1:4];
     integer stage;
 
     always @(posedge clk) begin
         if (reset) begin
-            delay_valid <= 3'd0;
+            delay_valid <= 4'd0;
         end else begin
-            delay_valid <= {delay_valid[2:1], command_valid};
+            delay_valid <= {delay_valid[3:1], command_valid};
         end
     end
 
@@ -514,7 +514,7 @@ module mseg_sequencer #(
         delay_half[1] <= command_half;
         delay_hypothesis[1] <= command_hypothesis;
         delay_source[1] <= command_source;
-        for (stage = 2; stage <= 3; stage = stage + 1) begin
+        for (stage = 2; stage <= 4; stage = stage + 1) begin
             delay_type[stage] <= delay_type[stage-1];
             delay_half[stage] <= delay_half[stage-1];
             delay_hypothesis[stage] <= delay_hypothesis[stage-1];
@@ -527,21 +527,30 @@ module mseg_sequencer #(
     // free, the capture of a returned best hypothesis.
     reg [156:0] best;
     wire [155:0] motion;
-    wire bank_load;
+    reg bank_load;
     wire [3:0] read_slot;
     wire [155:0] bank_hypothesis;
     wire read_enable;
     reg [156:0] load_hypothesis;
     wire [188:0] load_value;
 
-    assign bank_load = delay_valid[3] & (delay_type[3] == BEAT_LOAD) & ~delay_source[3][1];
+    // The port's select is registered from the stage before, so the read
+    // multiplexer starts at a register.
+    always @(posedge clk) begin
+        if (reset) begin
+            bank_load <= 1'b0;
+        end else begin
+            bank_load <= delay_valid[3] & (delay_type[3] == BEAT_LOAD) & ~delay_source[3][1];
+        end
+    end
+
     assign capture_ready = ~bank_load;
-    assign read_slot = bank_load ? {delay_source[3][0], delay_hypothesis[3]} : {return_bank, score_tile};
+    assign read_slot = bank_load ? {delay_source[4][0], delay_hypothesis[4]} : {return_bank, score_tile};
     assign bank_hypothesis = hypothesis[read_slot];
     assign read_enable = hypothesis_enable[read_slot];
 
     always @(*) begin
-        case (delay_source[3])
+        case (delay_source[4])
             SOURCE_BEST: load_hypothesis = best;
             SOURCE_MOTION: load_hypothesis = {1'b1, motion};
             default: load_hypothesis = {read_enable, bank_hypothesis};
@@ -574,15 +583,15 @@ module mseg_sequencer #(
         if (reset) begin
             chain_valid <= 1'b0;
         end else begin
-            chain_valid <= delay_valid[3];
+            chain_valid <= delay_valid[4];
         end
     end
 
     always @(posedge clk) begin
-        case (delay_type[3])
+        case (delay_type[4])
             BEAT_LOAD: begin
                 chain_kind <= BEAT_LOAD;
-                chain_payload <= delay_half[3] ? load_value[95:0] : {3'b000, load_value[188:96]};
+                chain_payload <= delay_half[4] ? load_value[95:0] : {3'b000, load_value[188:96]};
             end
             BEAT_REPORT: begin
                 chain_kind <= BEAT_REPORT;
