@@ -698,6 +698,7 @@ module mseg_sequencer #(
     reg [8:0] word_returned;
     wire credit_available;
     wire beat_send;
+    reg [7:0] label_pairs;
     wire [8:0] label_words;
     wire [11:0] label_span;
     wire [191:0] record_value;
@@ -708,7 +709,7 @@ module mseg_sequencer #(
     assign credit_available = credits != 4'd0;
     assign label_span = point_count + 12'd15;
     assign beat_send = (credit_available & ((phase == PHASE_HEADER) | (phase == PHASE_RECORD) | (phase == PHASE_STATUS0) | (phase == PHASE_STATUS1))) | (output_label_grant & ~word_read[0]);
-    assign label_words = {label_span[11:4], 1'b0};
+    assign label_words = {label_pairs, 1'b0};
     assign record_value = {24'd0, record[0]};
     assign record_chunk = (record_beat == 2'd0) ? record_value[63:0] : ((record_beat == 2'd1) ? record_value[127:64] : record_value[191:128]);
     assign record_shift = ((phase == PHASE_ALIGN) & (align_count != 4'd0)) | ((phase == PHASE_RECORD) & credit_available & (record_beat == 2'd2));
@@ -719,6 +720,12 @@ module mseg_sequencer #(
     assign output_label_request = (phase == PHASE_LABELS) & reads_left & (word_read[0] | credit_available);
     assign output_label_word = word_read[7:0];
     assign high_word_used = {word_returned, 3'd0} < point_count;
+
+    // The label word count is registered from the frame's point count, so
+    // that the read requests of the label phase start at registers.
+    always @(posedge clk) begin
+        label_pairs <= label_span[11:4];
+    end
 
 
     // phases
