@@ -48,8 +48,8 @@ module mseg_sampler (
     localparam [3:0] STATE_IDLE = 4'd0;
     localparam [3:0] STATE_HYPOTHESIS = 4'd1;
     localparam [3:0] STATE_CHECK = 4'd2;
-    localparam [3:0] STATE_STEP = 4'd3;
-    localparam [3:0] STATE_PRODUCT = 4'd4;
+    localparam [3:0] STATE_PRODUCT = 4'd3;
+    localparam [3:0] STATE_SUM = 4'd4;
     localparam [3:0] STATE_INDEX = 4'd5;
     localparam [3:0] STATE_FILTER = 4'd6;
     localparam [3:0] STATE_LABEL = 4'd7;
@@ -73,38 +73,47 @@ module mseg_sampler (
 
     reg [3:0] state;
     reg [31:0] lfsr;
+    reg [1:0] accepted;
+    reg [6:0] draws;
+    reg [4:0] reads;
+    wire draw;
+
+    // The check that starts a draw steps the LFSR at once.
+    assign draw = (state == STATE_CHECK) & (accepted != 2'd3) & (draws != DRAW_LIMIT) & (reads != READ_BUDGET);
 
     always @(posedge clk) begin
         if (seed_load) begin
             lfsr <= seed;
-        end else if (state == STATE_STEP) begin
+        end else if (draw) begin
             lfsr <= advance(lfsr);
         end
     end
 
     // index = (lfsr[15:0] * point_count) >> 16, from four 4 x 12 products
+    // summed in pairs, a stage each
     reg [15:0] product [0:3];
+    reg [19:0] pair_low;
+    reg [19:0] pair_high;
     reg [10:0] index;
     wire [27:0] scaled;
     integer nibble;
 
-    assign scaled = {product[3], 12'd0} + {4'd0, product[2], 8'd0} + {8'd0, product[1], 4'd0} + {12'd0, product[0]};
+    assign scaled = {pair_high, 8'd0} + {8'd0, pair_low};
 
     always @(posedge clk) begin
         for (nibble = 0; nibble < 4; nibble = nibble + 1) begin
             product[nibble] <= lfsr[4*nibble +: 4] * point_count;
         end
+        pair_low <= {product[1], 4'd0} + {4'd0, product[0]};
+        pair_high <= {product[3], 4'd0} + {4'd0, product[2]};
         if (state == STATE_INDEX) begin
             index <= scaled[26:16];
         end
     end
 
     // accepted points
-    reg [1:0] accepted;
     reg [10:0] accepted_index0;
     reg [10:0] accepted_index1;
-    reg [6:0] draws;
-    reg [4:0] reads;
     reg [2:0] hypothesis;
     wire repeat_index;
     wire point_accept;
@@ -194,14 +203,14 @@ module mseg_sampler (
                     end else if ((draws == DRAW_LIMIT) | (reads == READ_BUDGET)) begin
                         state <= STATE_NEXT;
                     end else begin
-                        state <= STATE_STEP;
+                        draws <= draws + 7'd1;
+                        state <= STATE_PRODUCT;
                     end
                 end
-                STATE_STEP: begin
-                    draws <= draws + 7'd1;
-                    state <= STATE_PRODUCT;
-                end
                 STATE_PRODUCT: begin
+                    state <= STATE_SUM;
+                end
+                STATE_SUM: begin
                     state <= STATE_INDEX;
                 end
                 STATE_INDEX: begin
