@@ -1,7 +1,8 @@
 // Refit accumulator. Over the inlier points of a refit pass it counts the points and sums p,
 // q and the nine products p_r q_c. A point is held for ceil(9 / REFIT_LANES) cycles while the
-// lanes take its products one group a cycle, and each product reaches its sum three cycles
-// after its group was chosen. A clear drops any point still in progress.
+// lanes take its products one group a cycle, and each product reaches its sum four cycles
+// after its group was chosen. The sums of p and q add their upper 12 bits a cycle after the
+// lower 16. A clear drops any point still in progress.
 module mseg_refit #(
     parameter REFIT_LANES = 3
 ) (
@@ -28,20 +29,24 @@ module mseg_refit #(
     reg        held_valid;
     reg [3:0]  group;
     reg        select_active;
+    reg        carry_pending;
     wire       lanes_busy;
+    wire       half_busy;
     wire       operand_busy;
     wire       last_group;
 
     assign last_group = (group == LAST_GROUP);
-    assign busy = held_valid | select_active | operand_busy | lanes_busy;
+    assign busy = held_valid | carry_pending | select_active | operand_busy | half_busy | lanes_busy;
 
     always @(posedge clk) begin
         if (reset) begin
             held_valid <= 1'b0;
+            carry_pending <= 1'b0;
             select_active <= 1'b0;
             group <= 4'd0;
         end else begin
             held_valid <= point_valid;
+            carry_pending <= held_valid & ~clear;
             if (point_valid) begin
                 select_active <= 1'b1;
                 group <= 4'd0;
@@ -84,22 +89,53 @@ module mseg_refit #(
             held_point <= point;
     end
 
+    // A coordinate's lower 16 bits are added first. Its carry and sign wait a
+    // cycle and are then added into the upper 12 bits, which stand still while
+    // both are zero.
+    reg [2:0] carry_p;
+    reg [2:0] carry_q;
+    reg [2:0] sign_p;
+    reg [2:0] sign_q;
+    wire [50:0] low_p;
+    wire [50:0] low_q;
     integer axis;
+
+    genvar coordinate;
+
+    generate
+        for (coordinate = 0; coordinate < 3; coordinate = coordinate + 1) begin : g_low
+            assign low_p[17*coordinate +: 17] = {1'b0, sum_p[28*coordinate +: 16]} + {1'b0, held_point[16*coordinate +: 16]};
+            assign low_q[17*coordinate +: 17] = {1'b0, sum_q[28*coordinate +: 16]} + {1'b0, held_point[16*coordinate+48 +: 16]};
+        end
+    endgenerate
 
     always @(posedge datapath_clk) begin
         for (axis = 0; axis < 3; axis = axis + 1) begin
             if (clear) begin
                 sum_p[28*axis +: 28] <= 28'd0;
                 sum_q[28*axis +: 28] <= 28'd0;
-            end else if (held_valid) begin
-                sum_p[28*axis +: 28] <= sum_p[28*axis +: 28] + {{12{held_point[16*axis+15]}}, held_point[16*axis +: 16]};
-                sum_q[28*axis +: 28] <= sum_q[28*axis +: 28] + {{12{held_point[16*axis+63]}}, held_point[16*axis+48 +: 16]};
+                carry_p[axis] <= 1'b0;
+                carry_q[axis] <= 1'b0;
+                sign_p[axis] <= 1'b0;
+                sign_q[axis] <= 1'b0;
+            end else begin
+                sum_p[28*axis+16 +: 12] <= sum_p[28*axis+16 +: 12] + {12{sign_p[axis]}} + {11'd0, carry_p[axis]};
+                sum_q[28*axis+16 +: 12] <= sum_q[28*axis+16 +: 12] + {12{sign_q[axis]}} + {11'd0, carry_q[axis]};
+                if (held_valid) begin
+                    sum_p[28*axis +: 16] <= low_p[17*axis +: 16];
+                    sum_q[28*axis +: 16] <= low_q[17*axis +: 16];
+                end
+                carry_p[axis] <= held_valid & low_p[17*axis+16];
+                carry_q[axis] <= held_valid & low_q[17*axis+16];
+                sign_p[axis] <= held_valid & held_point[16*axis+15];
+                sign_q[axis] <= held_valid & held_point[16*axis+63];
             end
         end
     end
 
     // lanes: operand select, multiply, sum
     wire [LANES-1:0]    lane_operand_valid;
+    wire [LANES-1:0]    lane_half_valid;
     wire [LANES-1:0]    lane_valid;
     wire [4*LANES-1:0]  lane_group;
     wire [44*LANES-1:0] lane_sum;
@@ -125,23 +161,30 @@ module mseg_refit #(
             assign column = residue[1:0];
 
             reg        operand_valid;
+            reg        half_valid;
             reg        product_valid;
             reg signed [15:0] operand_p;
             reg signed [15:0] operand_q;
             reg [3:0]  operand_group;
+            reg signed [23:0] half_low;
+            reg signed [23:0] half_high;
+            reg [3:0]  half_group;
             reg signed [31:0] product;
             reg [3:0]  product_group;
 
             always @(posedge clk) begin
                 if (reset | clear) begin
                     operand_valid <= 1'b0;
+                    half_valid <= 1'b0;
                     product_valid <= 1'b0;
                 end else begin
                     operand_valid <= index_valid;
-                    product_valid <= operand_valid;
+                    half_valid <= operand_valid;
+                    product_valid <= half_valid;
                 end
             end
 
+            // p q in two stages: p times each byte of q, then their sum
             always @(posedge datapath_clk) begin
                 if (index_valid) begin
                     operand_p <= held_point[16*row +: 16];
@@ -149,8 +192,13 @@ module mseg_refit #(
                     operand_group <= group;
                 end
                 if (operand_valid) begin
-                    product <= operand_p * operand_q;
-                    product_group <= operand_group;
+                    half_low <= operand_p * $signed({1'b0, operand_q[7:0]});
+                    half_high <= operand_p * $signed(operand_q[15:8]);
+                    half_group <= operand_group;
+                end
+                if (half_valid) begin
+                    product <= {half_high, 8'd0} + {{8{half_low[23]}}, half_low};
+                    product_group <= half_group;
                 end
             end
 
@@ -167,6 +215,7 @@ module mseg_refit #(
             end
 
             assign lane_operand_valid[lane] = operand_valid;
+            assign lane_half_valid[lane] = half_valid;
             assign lane_valid[lane] = product_valid;
             assign lane_group[4*lane +: 4] = product_group;
             assign lane_sum[44*lane +: 44] = current + {{12{product[31]}}, product};
@@ -174,6 +223,7 @@ module mseg_refit #(
     endgenerate
 
     assign operand_busy = |lane_operand_valid;
+    assign half_busy = |lane_half_valid;
     assign lanes_busy = |lane_valid;
 
     integer entry;
