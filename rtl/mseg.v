@@ -618,7 +618,7 @@ module mseg #(
 
     // pass kinds to the collector
     wire [2:0] forward_stage;
-    wire [2:0] forward_east;
+    wire [3:0] forward_east;
 
     mseg_pipe #(
         .WIDTH (3)
@@ -629,10 +629,10 @@ module mseg #(
     );
 
     mseg_pipe #(
-        .WIDTH (3)
+        .WIDTH (4)
     ) u_forward_pipe1 (
         .clk      (clk),
-        .data_in  (forward_stage),
+        .data_in  ({forward_stage[2] & (forward_stage[1:0] == 2'd1), forward_stage}),
         .data_out (forward_east)
     );
 
@@ -659,6 +659,7 @@ module mseg #(
         .chain_inlier      (tile7_inlier),
         .forward_valid     (forward_east[2]),
         .forward_kind      (forward_east[1:0]),
+        .forward_refit     (forward_east[3]),
         .refit_clear       (refit_clear),
         .refit_point_valid (refit_point_valid),
         .refit_point       (refit_point),

@@ -17,6 +17,7 @@ module mseg_collector (
     // pass kinds from the sequencer
     input  wire         forward_valid,
     input  wire [1:0]   forward_kind,
+    input  wire         forward_refit,
 
     // refit accumulator
     output wire         refit_clear,
@@ -154,7 +155,9 @@ module mseg_collector (
     assign best_tile = (half_count0 >= half_count1) ? half_tile0 : half_tile1;
 
     // refit feed
-    assign refit_clear = forward_valid & (forward_kind == PASS_REFIT);
+    // The start of a refit pass comes decoded from the last forward stage,
+    // because the clear fans out to every sum register.
+    assign refit_clear = forward_refit;
     assign refit_point_valid = beat_valid & (beat_kind == BEAT_POINT) & beat_hit & (head_kind == PASS_REFIT);
     assign refit_point = beat_payload;
 
