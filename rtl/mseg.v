@@ -31,6 +31,11 @@ module mseg #(
 
     assign reset = ~sync_rst_n;
 
+    // The east bay takes its reset from tile 7, beside it, and so enters and
+    // leaves reset eight cycles after the west bay. The central net would have
+    // to cross the array within a cycle.
+    wire east_reset;
+
     // Chains are stitched after placement.
     assign scan_out = 4'b0000;
 
@@ -597,6 +602,8 @@ module mseg #(
         .east_scan_out (tile7_scan_out)
     );
 
+    assign east_reset = ~tile7_rst_n;
+
     // tile 7's reset back to the west bay
     wire reset_stage;
 
@@ -652,7 +659,7 @@ module mseg #(
 
     mseg_collector u_collector (
         .clk               (clk),
-        .reset             (reset),
+        .reset             (east_reset),
         .chain_valid       (tile7_valid),
         .chain_kind        (tile7_kind),
         .chain_payload     (tile7_payload),
@@ -678,7 +685,7 @@ module mseg #(
         .REFIT_LANES (REFIT_LANES)
     ) u_refit (
         .clk         (clk),
-        .reset       (reset),
+        .reset       (east_reset),
         .test_enable (scan_en),
         .clear       (refit_clear),
         .point_valid (refit_point_valid),
@@ -744,7 +751,7 @@ module mseg #(
 
     mseg_stream_out u_stream_out (
         .clk           (clk),
-        .reset         (reset),
+        .reset         (east_reset),
         .test_enable   (scan_en),
         .async_rst_n   (rst_n),
         .beat_valid    (label_data_east[65]),
