@@ -30,7 +30,7 @@ ROUNDS_MAX = 255
 LOAD_BEATS = 16
 REPORT_BEATS = 1
 BUBBLE_CAP = 24
-COMMAND_LEAD = 4
+COMMAND_LEAD = 5
 CHAIN_CYCLES = 8 * model.TILES - 1
 
 # Units
@@ -39,18 +39,18 @@ SVD_CYCLES = 2611
 
 # Return bus, from a report on tile 7's east pins
 SCORE_RETURN = 5
-SUMS_RETURN = 6
+SUMS_RETURN = 7
 SUMS_BEATS = 9
 LABEL_END_RETURN = 3
 
 # Sampler and sequencer as built, since the specification gives no cycles a draw. A draw
 # steps the LFSR, forms the index, filters repeats and reads the label (three cycles), and
-# an accepted point adds a bubble in the pass and its own three-cycle read. Label reads that
+# an accepted point adds a bubble in the pass and its own four-cycle read. Label reads that
 # wait for the pass issue are left out, so the waits come out slightly low.
 ROUND_START_CYCLES = 2
 HYPOTHESIS_CYCLES = 2
 DRAW_CYCLES = 9
-POINT_READ_CYCLES = 5
+POINT_READ_CYCLES = 6
 DISPATCH_CYCLES = 1
 NEXT_CYCLES = 1
 READY_CYCLES = 1
