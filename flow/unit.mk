@@ -1,7 +1,7 @@
 # Unit benches of the solver and its multiply-accumulate unit, SVD unit, refit
-# accumulator, tile chain, top and SRAM wrappers, on vectors that the model's
-# generators write into the build folder. make unit-benches unit_rtl_dir=DIR runs
-# them on a copy of rtl/.
+# accumulator, sampler, tile chain, top and SRAM wrappers, on vectors that the
+# model's generators write into the build folder. make unit-benches
+# unit_rtl_dir=DIR runs them on a copy of rtl/.
 
 include tools/unit.mk
 
@@ -34,7 +34,7 @@ $(unit_tile) &: tb/unit/tile_vectors.py
 	    || { tail -5 $(unit_dir)/logs/vectors_tile.log; exit 1; }
 
 # Runs: the bench of each and its plusargs
-unit_runs = triad triad_reset multiply svd refit tile smoke sram_gate_1 sram_gate_2
+unit_runs = triad triad_reset multiply svd refit sampler_1 sampler_2 tile smoke sram_gate_1 sram_gate_2
 
 unit_top_triad = mseg_triad_solver_tb
 unit_args_triad = +test=vectors +vectors=$(unit_triad)
@@ -46,6 +46,10 @@ unit_top_svd = mseg_svd_tb
 unit_args_svd = +vectors=$(unit_vectors)/svd/svd_cases.hex
 unit_top_refit = mseg_refit_tb
 unit_args_refit = +points=$(unit_vectors)/svd/refit_points.hex +sums=$(unit_vectors)/svd/refit_sums.hex
+unit_top_sampler_1 = mseg_sampler_tb
+unit_args_sampler_1 = +seed=1
+unit_top_sampler_2 = mseg_sampler_tb
+unit_args_sampler_2 = +seed=2
 unit_top_tile = mseg_tile_tb
 unit_args_tile = +case=$(unit_vectors)/tile
 unit_top_smoke = mseg_smoke_tb
