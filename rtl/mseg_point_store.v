@@ -121,16 +121,43 @@ module mseg_point_store (
         .codeword (encoded2)
     );
 
+    // write stage
+    // Encoded words are registered here and reach the macros' pins a cycle
+    // later, because the check trees and the wires to the channels do not fit
+    // in one cycle together.
+    reg write_staged;
+    reg [10:0] staged_index;
+    reg [38:0] staged_word0;
+    reg [38:0] staged_word1;
+    reg [38:0] staged_word2;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_staged <= 1'b0;
+        end else begin
+            write_staged <= write_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_valid) begin
+            staged_index <= write_index;
+            staged_word0 <= encoded0 ^ (flip_word[0] ? flip_pattern : 39'd0);
+            staged_word1 <= encoded1 ^ (flip_word[1] ? flip_pattern : 39'd0);
+            staged_word2 <= encoded2 ^ (flip_word[2] ? flip_pattern : 39'd0);
+        end
+    end
+
     // point macro arbitration: input writes, then pass issue, then sampler
     wire point_issue;
     wire point_sample;
     wire point_access;
     wire [10:0] point_address;
 
-    assign point_issue = ~write_valid & issue_valid;
-    assign point_sample = ~write_valid & ~issue_valid & sample_point_request;
-    assign point_access = write_valid | issue_valid | sample_point_request;
-    assign point_address = write_valid ? write_index : (issue_valid ? issue_index : sample_point_index);
+    assign point_issue = ~write_staged & issue_valid;
+    assign point_sample = ~write_staged & ~issue_valid & sample_point_request;
+    assign point_access = write_staged | issue_valid | sample_point_request;
+    assign point_address = write_staged ? staged_index : (issue_valid ? issue_index : sample_point_index);
     assign sample_point_grant = point_sample;
 
     // The three macros take the same address and enables, but each keeps its
@@ -148,15 +175,15 @@ module mseg_point_store (
     end
 
     always @(posedge clk) begin
-        point0_we <= write_valid;
-        point1_we <= write_valid;
-        point2_we <= write_valid;
+        point0_we <= write_staged;
+        point1_we <= write_staged;
+        point2_we <= write_staged;
         point0_addr <= point_address;
         point1_addr <= point_address;
         point2_addr <= point_address;
-        point0_wd <= encoded0 ^ (flip_word[0] ? flip_pattern : 39'd0);
-        point1_wd <= encoded1 ^ (flip_word[1] ? flip_pattern : 39'd0);
-        point2_wd <= encoded2 ^ (flip_word[2] ? flip_pattern : 39'd0);
+        point0_wd <= staged_word0;
+        point1_wd <= staged_word1;
+        point2_wd <= staged_word2;
     end
 
     // read registers
@@ -279,7 +306,7 @@ module mseg_point_store (
     wire label_busy_2;
     wire label_busy_3;
 
-    assign label_clear = write_valid & (write_index[2:0] == 3'd0);
+    assign label_clear = write_staged & (staged_index[2:0] == 3'd0);
     assign label_issue = issue_valid & (issue_index[2:0] == 3'd0);
     assign label_busy_1 = label_clear | label_issue;
     assign label_modify = ~label_busy_1 & ((modify_state == MODIFY_READ) | (modify_state == MODIFY_WRITE));
@@ -304,7 +331,7 @@ module mseg_point_store (
     always @(posedge clk) begin
         label_we <= label_clear | modify_write_grant;
         if (label_clear) begin
-            label_addr <= write_index[10:3];
+            label_addr <= staged_index[10:3];
         end else if (label_issue) begin
             label_addr <= issue_index[10:3];
         end else if (label_modify) begin
