@@ -164,6 +164,7 @@ module mseg_refit #(
             reg        half_valid;
             reg        product_valid;
             reg signed [15:0] operand_p;
+            reg signed [15:0] operand_p_copy;
             reg signed [15:0] operand_q;
             reg [3:0]  operand_group;
             reg signed [23:0] half_low;
@@ -184,16 +185,18 @@ module mseg_refit #(
                 end
             end
 
-            // p q in two stages: p times each byte of q, then their sum
+            // p q in two stages: p times each byte of q, then their sum. Each
+            // half product has its own copy of p, which halves the load on p.
             always @(posedge datapath_clk) begin
                 if (index_valid) begin
                     operand_p <= held_point[16*row +: 16];
+                    operand_p_copy <= held_point[16*row +: 16];
                     operand_q <= held_point[48+16*column +: 16];
                     operand_group <= group;
                 end
                 if (operand_valid) begin
                     half_low <= operand_p * $signed({1'b0, operand_q[7:0]});
-                    half_high <= operand_p * $signed(operand_q[15:8]);
+                    half_high <= operand_p_copy * $signed(operand_q[15:8]);
                     half_group <= operand_group;
                 end
                 if (half_valid) begin
