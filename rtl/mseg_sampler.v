@@ -90,7 +90,10 @@ module mseg_sampler (
     end
 
     // index = (lfsr[15:0] * point_count) >> 16, from four 4 x 12 products
-    // summed in pairs, a stage each
+    // summed in pairs, a stage each. A product adds two multiples of the count
+    // chosen by two bits each, and three times the count is kept in a register
+    // for that, since the count stands still through a frame.
+    reg [13:0] triple_count;
     reg [15:0] product [0:3];
     reg [19:0] pair_low;
     reg [19:0] pair_high;
@@ -98,11 +101,30 @@ module mseg_sampler (
     wire [27:0] scaled;
     integer nibble;
 
+    function [13:0] multiple;
+        input [1:0] digit;
+        input [11:0] count;
+        input [13:0] triple;
+        begin
+            case (digit)
+                2'd0: multiple = 14'd0;
+                2'd1: multiple = {2'd0, count};
+                2'd2: multiple = {1'b0, count, 1'b0};
+                default: multiple = triple;
+            endcase
+        end
+    endfunction
+
     assign scaled = {pair_high, 8'd0} + {8'd0, pair_low};
 
     always @(posedge clk) begin
+        triple_count <= {1'b0, point_count, 1'b0} + {2'd0, point_count};
+    end
+
+    always @(posedge clk) begin
         for (nibble = 0; nibble < 4; nibble = nibble + 1) begin
-            product[nibble] <= lfsr[4*nibble +: 4] * point_count;
+            product[nibble] <= {multiple(lfsr[4*nibble+2 +: 2], point_count, triple_count), 2'd0}
+                + {2'd0, multiple(lfsr[4*nibble +: 2], point_count, triple_count)};
         end
         pair_low <= {product[1], 4'd0} + {4'd0, product[0]};
         pair_high <= {product[3], 4'd0} + {4'd0, product[2]};
