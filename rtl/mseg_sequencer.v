@@ -528,14 +528,17 @@ module mseg_sequencer #(
     reg [156:0] best;
     wire [155:0] motion;
     reg bank_load;
+    reg load_best;
+    reg load_motion;
     wire [3:0] read_slot;
     wire [155:0] bank_hypothesis;
     wire read_enable;
     reg [156:0] load_hypothesis;
     wire [188:0] load_value;
 
-    // The port's select is registered from the stage before, so the read
-    // multiplexer starts at a register.
+    // The port's select and the choice of source are registered from the
+    // stage before, so the multiplexers into the chain payload start at
+    // registers.
     always @(posedge clk) begin
         if (reset) begin
             bank_load <= 1'b0;
@@ -544,17 +547,24 @@ module mseg_sequencer #(
         end
     end
 
+    always @(posedge clk) begin
+        load_best <= delay_source[3] == SOURCE_BEST;
+        load_motion <= delay_source[3] == SOURCE_MOTION;
+    end
+
     assign capture_ready = ~bank_load;
     assign read_slot = bank_load ? {delay_source[4][0], delay_hypothesis[4]} : {return_bank, score_tile};
     assign bank_hypothesis = hypothesis[read_slot];
     assign read_enable = hypothesis_enable[read_slot];
 
     always @(*) begin
-        case (delay_source[4])
-            SOURCE_BEST: load_hypothesis = best;
-            SOURCE_MOTION: load_hypothesis = {1'b1, motion};
-            default: load_hypothesis = {read_enable, bank_hypothesis};
-        endcase
+        if (load_best) begin
+            load_hypothesis = best;
+        end else if (load_motion) begin
+            load_hypothesis = {1'b1, motion};
+        end else begin
+            load_hypothesis = {read_enable, bank_hypothesis};
+        end
     end
 
     // A disabled hypothesis is sent as all zeros, its threshold too.
