@@ -194,11 +194,11 @@ if {![info exists hard_blocks]} {
         set out_pin [$last_tile findITerm ${tile_scan_out}\[$chain\]]
 
         # West bay
-        # The input port's buffer, which the RTL wired straight to tile 0,
-        # now starts the chain.
+        # The RTL's gate of the scan input with the scan enable, which fed
+        # tile 0, now starts the chain.
         set first_net [$in_pin getNet]
         if {$first_net eq "NULL" || [[$block findBTerm ${scan_in_port}\[$chain\]] getNet] eq $first_net} {
-            error "${scan_in_port}\[$chain\] reaches tile 0 without its port buffer"
+            error "${scan_in_port}\[$chain\] reaches tile 0 without its gate"
         }
         $in_pin disconnect
         set previous [stitch $first_net $west_order]
@@ -216,9 +216,9 @@ if {![info exists hard_blocks]} {
         [$latch findITerm Q] connect $latch_net
 
         # Scan entry select
-        # The RTL wires scan_in straight to tile 0, so outside shift the tile
-        # keeps that input, and the top's chain reaches it only under scan
-        # enable.
+        # The RTL feeds tile 0 the scan input gated by the scan enable, so
+        # outside shift the tile keeps that low input, and the top's chain
+        # reaches it only under scan enable.
         set select [new_cell $scan_entry_select scan_entry_$chain \
             [expr {[$pin_box xMin] - round($lockup_offset * $dbu)}] [$pin_box yMin]]
         [$select findITerm A1] connect $latch_net

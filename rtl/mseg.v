@@ -458,6 +458,13 @@ module mseg #(
     wire tile7_scan_en;
     wire [3:0] tile7_scan_out;
 
+    // Scan data enters tile 0 only under scan enable, so in the functional
+    // mode the mode's case analysis holds the tile's scan inputs low and no
+    // path ends there.
+    wire [3:0] tile0_scan_in;
+
+    assign tile0_scan_in = scan_in & {4{scan_en}};
+
     mseg_tile u_tile0 (
         .clk           (clk),
         .west_rst_n    (sync_rst_n),
@@ -466,7 +473,7 @@ module mseg #(
         .west_payload  (chain_payload),
         .west_inlier   (8'd0),
         .west_scan_en  (scan_en),
-        .west_scan_in  (scan_in),
+        .west_scan_in  (tile0_scan_in),
         .east_rst_n    (tile0_rst_n),
         .east_valid    (tile0_valid),
         .east_kind     (tile0_kind),
