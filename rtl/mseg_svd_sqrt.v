@@ -27,13 +27,14 @@ module mseg_svd_sqrt (
     reg [19:0] remainder;
     reg [16:0] partial;
 
+    // the borrow of the trial subtraction is the fit test
     wire [19:0] shifted;
-    wire [19:0] trial;
+    wire [20:0] difference;
     wire        fits;
 
     assign shifted = {remainder[17:0], pending[33:32]};
-    assign trial = {1'b0, partial, 2'b01};
-    assign fits = (shifted >= trial);
+    assign difference = {1'b0, shifted} - {2'b0, partial, 2'b01};
+    assign fits = !difference[20];
 
     always @(posedge datapath_clk) begin
         if (start) begin
@@ -42,7 +43,7 @@ module mseg_svd_sqrt (
             partial <= 17'd0;
         end else if (busy) begin
             pending <= {pending[31:0], 2'b00};
-            remainder <= fits ? shifted - trial : shifted;
+            remainder <= fits ? difference[19:0] : shifted;
             partial <= {partial[15:0], fits};
         end
     end
