@@ -151,6 +151,10 @@ module mseg_svd (
     reg        running;
     reg [6:0]  pc;
     reg [3:0]  k;
+    reg [1:0]  k_row;
+    reg [1:0]  k_column;
+    reg        k_at_2;
+    reg        k_at_8;
     reg [1:0]  pair;
     reg [1:0]  sweep;
     reg        tail;
@@ -170,8 +174,8 @@ module mseg_svd (
     reg [6:0] u_target;
     reg       u_limit8;
     reg [3:0] u_src;
-    reg [2:0] u_row;
-    reg [3:0] u_col;
+    reg [4:0] u_row_kind;
+    reg [10:0] u_col_kind;
     reg [1:0] u_mode;
     reg       u_tail_zero;
     reg [4:0] u_b;
@@ -183,929 +187,932 @@ module mseg_svd (
     reg [3:0] u_dst_col;
     reg [2:0] u_z;
     reg [1:0] u_imm;
-    wire [6:0] fetch_pc;
 
-    // microprogram
-    reg [3:0] f_op;
-    reg [2:0] f_flow;
-    reg [6:0] f_target;
-    reg       f_limit8;
-    reg [3:0] f_src;
-    reg [2:0] f_row;
-    reg [3:0] f_col;
-    reg [1:0] f_mode;
-    reg       f_tail_zero;
-    reg [4:0] f_b;
-    reg [2:0] f_acc;
-    reg [2:0] f_wb;
-    reg       f_last_only;
-    reg [2:0] f_dst;
-    reg [2:0] f_dst_row;
-    reg [3:0] f_dst_col;
-    reg [2:0] f_z;
-    reg [1:0] f_imm;
-
-    always @(*) begin
-        f_op = OP_NOP;
-        f_flow = FLOW_NEXT;
-        f_target = 7'd0;
-        f_limit8 = 1'b0;
-        f_src = SRC_NONE;
-        f_row = ROW_0;
-        f_col = COL_0;
-        f_mode = MODE_RAW;
-        f_tail_zero = 1'b0;
-        f_b = B_NONE;
-        f_acc = ACC_LOAD;
-        f_wb = WB_NONE;
-        f_last_only = 1'b0;
-        f_dst = DST_MAT;
-        f_dst_row = ROW_0;
-        f_dst_col = COL_0;
-        f_z = Z_0;
-        f_imm = 2'd0;
-        case (fetch_pc)
-            // H = n Spq - Sp Sq^T from 16-bit halves, first for the widest entry
-            7'd0: begin
-                f_op = OP_CLEAR;
-            end
-            7'd1: begin
-                f_op = OP_MUL;
-                f_src = SRC_SPQ;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_mode = MODE_HIGH;
-                f_b = B_COUNT;
-            end
-            7'd2: begin
-                f_op = OP_MUL;
-                f_src = SRC_SP;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_b = B_SQHIGH;
-                f_acc = ACC_SUB;
-            end
-            7'd3: begin
-                f_op = OP_MUL;
-                f_src = SRC_SPQ;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_mode = MODE_LOW;
-                f_b = B_COUNT;
-                f_acc = ACC_SHIFT;
-            end
-            7'd4: begin
-                f_op = OP_MUL;
-                f_src = SRC_SP;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_b = B_SQLOW;
-                f_acc = ACC_SUB;
-                f_wb = WB_MASK;
-                f_flow = FLOW_LOOP;
-                f_limit8 = 1'b1;
-                f_target = L_H_MASK;
-            end
-            7'd5: begin
-                f_op = OP_SETE;
-                f_imm = IMM_SCALE;
-            end
-            // H again, scaled into W
-            7'd6: begin
-                f_op = OP_MUL;
-                f_src = SRC_SPQ;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_mode = MODE_HIGH;
-                f_b = B_COUNT;
-            end
-            7'd7: begin
-                f_op = OP_MUL;
-                f_src = SRC_SP;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_b = B_SQHIGH;
-                f_acc = ACC_SUB;
-            end
-            7'd8: begin
-                f_op = OP_MUL;
-                f_src = SRC_SPQ;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_mode = MODE_LOW;
-                f_b = B_COUNT;
-                f_acc = ACC_SHIFT;
-            end
-            7'd9: begin
-                f_op = OP_MUL;
-                f_src = SRC_SP;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_b = B_SQLOW;
-                f_acc = ACC_SUB;
-                f_wb = WB_SCALE;
-                f_dst = DST_MAT;
-                f_dst_row = ROW_KD;
-                f_dst_col = COL_KM;
-                f_flow = FLOW_LOOP;
-                f_limit8 = 1'b1;
-                f_target = L_H_SCALE;
-            end
-            // four sweeps of pairs (0,1), (0,2), (1,2)
-            7'd10: begin
-                f_flow = FLOW_CALL;
-                f_target = L_JACOBI;
-            end
-            7'd11: begin
-                f_flow = FLOW_STEP;
-                f_target = L_SWEEP;
-            end
-            // column order by length
-            7'd12: begin
-                f_op = OP_CLEAR;
-            end
-            7'd13: begin
-                f_op = OP_SCAN;
-                f_src = SRC_MAT;
-                f_row = ROW_KD;
-                f_col = COL_KM;
-                f_flow = FLOW_LOOP;
-                f_limit8 = 1'b1;
-                f_target = L_ORDER;
-            end
-            7'd14: begin
-                f_op = OP_SETE;
-                f_imm = IMM_WIDTH18;
-            end
-            7'd15: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_0;
-                f_mode = MODE_SHIFT;
-                f_b = B_SAME;
-                f_acc = ACC_KADD;
-                f_wb = WB_FULL;
-                f_last_only = 1'b1;
-                f_dst = DST_NRM0;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd15;
-            end
-            7'd16: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_1;
-                f_mode = MODE_SHIFT;
-                f_b = B_SAME;
-                f_acc = ACC_KADD;
-                f_wb = WB_FULL;
-                f_last_only = 1'b1;
-                f_dst = DST_NRM1;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd16;
-            end
-            7'd17: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_2;
-                f_mode = MODE_SHIFT;
-                f_b = B_SAME;
-                f_acc = ACC_KADD;
-                f_wb = WB_FULL;
-                f_last_only = 1'b1;
-                f_dst = DST_NRM2;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd17;
-            end
-            7'd18: begin
-                f_op = OP_ORDER;
-            end
-            // G1 from rows 0 and 1 of the largest column
-            7'd19: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_0;
-                f_col = COL_B;
-                f_b = B_ONE;
-                f_wb = WB_FULL;
-                f_dst = DST_XR;
-            end
-            7'd20: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_1;
-                f_col = COL_B;
-                f_b = B_ONE;
-                f_wb = WB_FULL;
-                f_dst = DST_YR;
-            end
-            7'd21: begin
-                f_flow = FLOW_CALL;
-                f_target = L_GIVENS;
-            end
-            7'd22: begin
-                f_op = OP_SAVE;
-                f_imm = IMM_FIRST;
-            end
-            7'd23: begin
-                f_op = OP_NOP;
-            end
-            // rows 0 and 1 of every column by G1
-            7'd24: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_0;
-                f_col = COL_K;
-                f_b = B_CR;
-            end
-            7'd25: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_1;
-                f_col = COL_K;
-                f_b = B_SR;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_MAT;
-                f_dst_row = ROW_0;
-                f_dst_col = COL_K;
-            end
-            7'd26: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_0;
-                f_col = COL_K;
-                f_b = B_SR;
-                f_acc = ACC_LOADN;
-            end
-            7'd27: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_1;
-                f_col = COL_K;
-                f_b = B_CR;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_MAT;
-                f_dst_row = ROW_1;
-                f_dst_col = COL_K;
-                f_flow = FLOW_LOOP;
-                f_target = L_ROW01;
-            end
-            // G2 from rows 0 and 2 of the largest column
-            7'd28: begin
-                f_op = OP_NOP;
-            end
-            7'd29: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_0;
-                f_col = COL_B;
-                f_b = B_ONE;
-                f_wb = WB_FULL;
-                f_dst = DST_XR;
-            end
-            7'd30: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_2;
-                f_col = COL_B;
-                f_b = B_ONE;
-                f_wb = WB_FULL;
-                f_dst = DST_YR;
-            end
-            7'd31: begin
-                f_flow = FLOW_CALL;
-                f_target = L_GIVENS;
-            end
-            7'd32: begin
-                f_op = OP_SAVE;
-                f_imm = IMM_SECOND;
-            end
-            // rows 0 and 2 of every column by G2
-            7'd33: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_0;
-                f_col = COL_K;
-                f_b = B_CR;
-            end
-            7'd34: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_2;
-                f_col = COL_K;
-                f_b = B_SR;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_MAT;
-                f_dst_row = ROW_0;
-                f_dst_col = COL_K;
-            end
-            7'd35: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_0;
-                f_col = COL_K;
-                f_b = B_SR;
-                f_acc = ACC_LOADN;
-            end
-            7'd36: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_2;
-                f_col = COL_K;
-                f_b = B_CR;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_MAT;
-                f_dst_row = ROW_2;
-                f_dst_col = COL_K;
-                f_flow = FLOW_LOOP;
-                f_target = L_ROW02;
-            end
-            // tail: one Jacobi step on (mid, small) over rows 1 and 2
-            7'd37: begin
-                f_op = OP_PLANE;
-            end
-            7'd38: begin
-                f_flow = FLOW_CALL;
-                f_target = L_JACOBI;
-            end
-            7'd39: begin
-                f_op = OP_SCAN;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_M;
-                f_tail_zero = 1'b1;
-            end
-            7'd40: begin
-                f_op = OP_SCAN;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_L;
-                f_tail_zero = 1'b1;
-                f_flow = FLOW_LOOP;
-                f_target = L_TAIL;
-            end
-            7'd41: begin
-                f_op = OP_SETE;
-                f_imm = IMM_WIDTH18;
-            end
-            7'd42: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_M;
-                f_mode = MODE_SHIFT;
-                f_tail_zero = 1'b1;
-                f_b = B_SAME;
-                f_acc = ACC_KADD;
-                f_wb = WB_FULL;
-                f_last_only = 1'b1;
-                f_dst = DST_NRM0;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd42;
-            end
-            7'd43: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_L;
-                f_mode = MODE_SHIFT;
-                f_tail_zero = 1'b1;
-                f_b = B_SAME;
-                f_acc = ACC_KADD;
-                f_wb = WB_FULL;
-                f_last_only = 1'b1;
-                f_dst = DST_NRM1;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd43;
-            end
-            7'd44: begin
-                f_op = OP_TAIL;
-            end
-            // G3 from rows 1 and 2 of the middle column
-            7'd45: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_1;
-                f_col = COL_M;
-                f_b = B_ONE;
-                f_wb = WB_FULL;
-                f_dst = DST_XR;
-            end
-            7'd46: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_2;
-                f_col = COL_M;
-                f_b = B_ONE;
-                f_wb = WB_FULL;
-                f_dst = DST_YR;
-            end
-            7'd47: begin
-                f_flow = FLOW_CALL;
-                f_target = L_GIVENS;
-            end
-            7'd48: begin
-                f_op = OP_NOP;
-            end
-            // sign fix: column small of V times -1 for an odd order
-            7'd49: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_L;
-                f_b = B_PARITY;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_L;
-                f_flow = FLOW_LOOP;
-                f_target = L_FLIP;
-            end
-            7'd50: begin
-                f_op = OP_NOP;
-            end
-            // V by G3 on (mid, small)
-            7'd51: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_M;
-                f_b = B_CR;
-            end
-            7'd52: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_L;
-                f_b = B_SR;
-                f_acc = ACC_SUB;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_M;
-            end
-            7'd53: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_M;
-                f_b = B_SR;
-            end
-            7'd54: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_L;
-                f_b = B_CR;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_L;
-                f_flow = FLOW_LOOP;
-                f_target = L_COL_ML;
-            end
-            7'd55: begin
-                f_op = OP_NOP;
-            end
-            // V by G2 on (big, small)
-            7'd56: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_B;
-                f_b = B_C2;
-            end
-            7'd57: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_L;
-                f_b = B_S2;
-                f_acc = ACC_SUB;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_B;
-            end
-            7'd58: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_B;
-                f_b = B_S2;
-            end
-            7'd59: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_L;
-                f_b = B_C2;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_L;
-                f_flow = FLOW_LOOP;
-                f_target = L_COL_BL;
-            end
-            7'd60: begin
-                f_op = OP_NOP;
-            end
-            // V by G1 on (big, mid)
-            7'd61: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_B;
-                f_b = B_C1;
-            end
-            7'd62: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_M;
-                f_b = B_S1;
-                f_acc = ACC_SUB;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_B;
-            end
-            7'd63: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_B;
-                f_b = B_S1;
-            end
-            7'd64: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_M;
-                f_b = B_C1;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_M;
-                f_flow = FLOW_LOOP;
-                f_target = L_COL_BM;
-            end
-            // R, with its columns in the order (big, mid, small)
-            7'd65: begin
-                f_op = OP_OUT;
-                f_src = SRC_VEC;
-                f_row = ROW_KD;
-                f_col = COL_KO;
-                f_flow = FLOW_LOOP;
-                f_limit8 = 1'b1;
-                f_target = L_OUT;
-            end
-            // t = (1024 Sq - R Sp) / (1024 n)
-            7'd66: begin
-                f_op = OP_MUL;
-                f_src = SRC_SQ;
-                f_row = ROW_K;
-                f_b = B_1024;
-            end
-            7'd67: begin
-                f_op = OP_MUL;
-                f_src = SRC_SP;
-                f_row = ROW_0;
-                f_b = B_ROT0;
-                f_acc = ACC_SUB;
-            end
-            7'd68: begin
-                f_op = OP_MUL;
-                f_src = SRC_SP;
-                f_row = ROW_1;
-                f_b = B_ROT1;
-                f_acc = ACC_SUB;
-            end
-            7'd69: begin
-                f_op = OP_MUL;
-                f_src = SRC_SP;
-                f_row = ROW_2;
-                f_b = B_ROT2;
-                f_acc = ACC_SUB;
-                f_wb = WB_FULL;
-                f_dst = DST_XR;
-            end
-            7'd70: begin
-                f_op = OP_TDIV;
-                f_flow = FLOW_LOOP;
-                f_target = L_TRANS;
-            end
-            7'd71: begin
-                f_op = OP_DONE;
-            end
-            // Jacobi step on the pair (i, j)
-            7'd80: begin
-                f_op = OP_CLEAR;
-            end
-            7'd81: begin
-                f_op = OP_SCAN;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_I;
-                f_tail_zero = 1'b1;
-            end
-            7'd82: begin
-                f_op = OP_SCAN;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_J;
-                f_tail_zero = 1'b1;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd81;
-            end
-            7'd83: begin
-                f_op = OP_SETE;
-                f_imm = IMM_WIDTH18;
-            end
-            7'd84: begin
-                f_op = OP_NORM;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_J;
-                f_mode = MODE_SHIFT;
-                f_tail_zero = 1'b1;
-                f_z = Z_K;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd84;
-            end
-            7'd85: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_J;
-                f_mode = MODE_SHIFT;
-                f_tail_zero = 1'b1;
-                f_b = B_SAME;
-                f_acc = ACC_KADD;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd85;
-            end
-            7'd86: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_I;
-                f_mode = MODE_SHIFT;
-                f_tail_zero = 1'b1;
-                f_b = B_SAME;
-                f_acc = ACC_SUB;
-                f_wb = WB_FULL;
-                f_last_only = 1'b1;
-                f_dst = DST_XR;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd86;
-            end
-            7'd87: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_I;
-                f_mode = MODE_SHIFT;
-                f_tail_zero = 1'b1;
-                f_b = B_Z;
-                f_z = Z_K;
-                f_acc = ACC_KADD;
-            end
-            7'd88: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_I;
-                f_mode = MODE_SHIFT;
-                f_tail_zero = 1'b1;
-                f_b = B_Z;
-                f_z = Z_K;
-                f_acc = ACC_ADD;
-                f_wb = WB_FULL;
-                f_last_only = 1'b1;
-                f_dst = DST_YR;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd87;
-            end
-            7'd89: begin
-                f_op = OP_CLEAR;
-            end
-            7'd90: begin
-                f_op = OP_SCAN;
-                f_src = SRC_XR;
-            end
-            7'd91: begin
-                f_op = OP_SCAN;
-                f_src = SRC_YR;
-            end
-            7'd92: begin
-                f_op = OP_SETE;
-                f_imm = IMM_WIDTH17;
-            end
-            7'd93: begin
-                f_op = OP_NORM;
-                f_src = SRC_XR;
-                f_mode = MODE_SHIFT;
-                f_z = Z_0;
-            end
-            7'd94: begin
-                f_op = OP_NORM;
-                f_src = SRC_YR;
-                f_mode = MODE_SHIFT;
-                f_z = Z_1;
-            end
-            7'd95: begin
-                f_op = OP_MUL;
-                f_src = SRC_Z;
-                f_z = Z_0;
-                f_b = B_SAME;
-            end
-            7'd96: begin
-                f_op = OP_MUL;
-                f_src = SRC_Z;
-                f_z = Z_1;
-                f_b = B_SAME;
-                f_acc = ACC_ADD;
-            end
-            7'd97: begin
-                f_op = OP_SQRT;
-            end
-            7'd98: begin
-                f_op = OP_MUL;
-                f_src = SRC_RT;
-                f_b = B_ONE;
-            end
-            7'd99: begin
-                f_op = OP_MUL;
-                f_src = SRC_Z;
-                f_z = Z_0;
-                f_b = B_SIGN;
-                f_acc = ACC_ADD;
-                f_wb = WB_FULL;
-                f_dst = DST_XR;
-            end
-            7'd100: begin
-                f_op = OP_MUL;
-                f_src = SRC_Z;
-                f_z = Z_1;
-                f_b = B_SIGN;
-                f_wb = WB_FULL;
-                f_dst = DST_YR;
-            end
-            7'd101: begin
-                f_flow = FLOW_CALL;
-                f_target = L_GIVENS;
-            end
-            7'd102: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_I;
-                f_b = B_CR;
-            end
-            7'd103: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_J;
-                f_b = B_SR;
-                f_acc = ACC_SUB;
-                f_wb = WB_RNE;
-                f_dst = DST_MAT;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_I;
-            end
-            7'd104: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_I;
-                f_b = B_SR;
-            end
-            7'd105: begin
-                f_op = OP_MUL;
-                f_src = SRC_MAT;
-                f_row = ROW_K;
-                f_col = COL_J;
-                f_b = B_CR;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_MAT;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_J;
-            end
-            7'd106: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_I;
-                f_b = B_CR;
-            end
-            7'd107: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_J;
-                f_b = B_SR;
-                f_acc = ACC_SUB;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_I;
-            end
-            7'd108: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_I;
-                f_b = B_SR;
-            end
-            7'd109: begin
-                f_op = OP_MUL;
-                f_src = SRC_VEC;
-                f_row = ROW_K;
-                f_col = COL_J;
-                f_b = B_CR;
-                f_acc = ACC_ADD;
-                f_wb = WB_RNE;
-                f_dst = DST_VEC;
-                f_dst_row = ROW_K;
-                f_dst_col = COL_J;
-                f_flow = FLOW_LOOP;
-                f_target = 7'd102;
-            end
-            7'd110: begin
-                f_flow = FLOW_RET;
-            end
-            // Givens factors of (xr, yr) into (cr, sr)
-            7'd112: begin
-                f_op = OP_CLEAR;
-            end
-            7'd113: begin
-                f_op = OP_SCAN;
-                f_src = SRC_XR;
-            end
-            7'd114: begin
-                f_op = OP_SCAN;
-                f_src = SRC_YR;
-            end
-            7'd115: begin
-                f_op = OP_SETE;
-                f_imm = IMM_WIDTH17;
-            end
-            7'd116: begin
-                f_op = OP_NORM;
-                f_src = SRC_XR;
-                f_mode = MODE_SHIFT;
-                f_z = Z_2;
-            end
-            7'd117: begin
-                f_op = OP_NORM;
-                f_src = SRC_YR;
-                f_mode = MODE_SHIFT;
-                f_z = Z_3;
-            end
-            7'd118: begin
-                f_op = OP_MUL;
-                f_src = SRC_Z;
-                f_z = Z_2;
-                f_b = B_SAME;
-            end
-            7'd119: begin
-                f_op = OP_MUL;
-                f_src = SRC_Z;
-                f_z = Z_3;
-                f_b = B_SAME;
-                f_acc = ACC_ADD;
-            end
-            7'd120: begin
-                f_op = OP_SQRT;
-            end
-            7'd121: begin
-                f_op = OP_DIV;
-                f_z = Z_2;
-                f_imm = IMM_COS;
-            end
-            7'd122: begin
-                f_op = OP_DIV;
-                f_z = Z_3;
-                f_imm = IMM_SIN;
-                f_flow = FLOW_RET;
-            end
-            default: begin
-                f_op = OP_DONE;
-            end
-        endcase
-    end
+    // Microprogram, one word an address. The row and column of the A operand are
+    // given one-hot, so that their selects are an AND-OR of registered bits.
+    function [64:0] microword;
+        input [6:0] address;
+        reg [3:0] f_op;
+        reg [2:0] f_flow;
+        reg [6:0] f_target;
+        reg       f_limit8;
+        reg [3:0] f_src;
+        reg [2:0] f_row;
+        reg [3:0] f_col;
+        reg [1:0] f_mode;
+        reg       f_tail_zero;
+        reg [4:0] f_b;
+        reg [2:0] f_acc;
+        reg [2:0] f_wb;
+        reg       f_last_only;
+        reg [2:0] f_dst;
+        reg [2:0] f_dst_row;
+        reg [3:0] f_dst_col;
+        reg [2:0] f_z;
+        reg [1:0] f_imm;
+        begin
+            f_op = OP_NOP;
+            f_flow = FLOW_NEXT;
+            f_target = 7'd0;
+            f_limit8 = 1'b0;
+            f_src = SRC_NONE;
+            f_row = ROW_0;
+            f_col = COL_0;
+            f_mode = MODE_RAW;
+            f_tail_zero = 1'b0;
+            f_b = B_NONE;
+            f_acc = ACC_LOAD;
+            f_wb = WB_NONE;
+            f_last_only = 1'b0;
+            f_dst = DST_MAT;
+            f_dst_row = ROW_0;
+            f_dst_col = COL_0;
+            f_z = Z_0;
+            f_imm = 2'd0;
+            case (address)
+                // H = n Spq - Sp Sq^T from 16-bit halves, first for the widest entry
+                7'd0: begin
+                    f_op = OP_CLEAR;
+                end
+                7'd1: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SPQ;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_mode = MODE_HIGH;
+                    f_b = B_COUNT;
+                end
+                7'd2: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SP;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_b = B_SQHIGH;
+                    f_acc = ACC_SUB;
+                end
+                7'd3: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SPQ;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_mode = MODE_LOW;
+                    f_b = B_COUNT;
+                    f_acc = ACC_SHIFT;
+                end
+                7'd4: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SP;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_b = B_SQLOW;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_MASK;
+                    f_flow = FLOW_LOOP;
+                    f_limit8 = 1'b1;
+                    f_target = L_H_MASK;
+                end
+                7'd5: begin
+                    f_op = OP_SETE;
+                    f_imm = IMM_SCALE;
+                end
+                // H again, scaled into W
+                7'd6: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SPQ;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_mode = MODE_HIGH;
+                    f_b = B_COUNT;
+                end
+                7'd7: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SP;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_b = B_SQHIGH;
+                    f_acc = ACC_SUB;
+                end
+                7'd8: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SPQ;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_mode = MODE_LOW;
+                    f_b = B_COUNT;
+                    f_acc = ACC_SHIFT;
+                end
+                7'd9: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SP;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_b = B_SQLOW;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_SCALE;
+                    f_dst = DST_MAT;
+                    f_dst_row = ROW_KD;
+                    f_dst_col = COL_KM;
+                    f_flow = FLOW_LOOP;
+                    f_limit8 = 1'b1;
+                    f_target = L_H_SCALE;
+                end
+                // four sweeps of pairs (0,1), (0,2), (1,2)
+                7'd10: begin
+                    f_flow = FLOW_CALL;
+                    f_target = L_JACOBI;
+                end
+                7'd11: begin
+                    f_flow = FLOW_STEP;
+                    f_target = L_SWEEP;
+                end
+                // column order by length
+                7'd12: begin
+                    f_op = OP_CLEAR;
+                end
+                7'd13: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_MAT;
+                    f_row = ROW_KD;
+                    f_col = COL_KM;
+                    f_flow = FLOW_LOOP;
+                    f_limit8 = 1'b1;
+                    f_target = L_ORDER;
+                end
+                7'd14: begin
+                    f_op = OP_SETE;
+                    f_imm = IMM_WIDTH18;
+                end
+                7'd15: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_0;
+                    f_mode = MODE_SHIFT;
+                    f_b = B_SAME;
+                    f_acc = ACC_KADD;
+                    f_wb = WB_FULL;
+                    f_last_only = 1'b1;
+                    f_dst = DST_NRM0;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd15;
+                end
+                7'd16: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_1;
+                    f_mode = MODE_SHIFT;
+                    f_b = B_SAME;
+                    f_acc = ACC_KADD;
+                    f_wb = WB_FULL;
+                    f_last_only = 1'b1;
+                    f_dst = DST_NRM1;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd16;
+                end
+                7'd17: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_2;
+                    f_mode = MODE_SHIFT;
+                    f_b = B_SAME;
+                    f_acc = ACC_KADD;
+                    f_wb = WB_FULL;
+                    f_last_only = 1'b1;
+                    f_dst = DST_NRM2;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd17;
+                end
+                7'd18: begin
+                    f_op = OP_ORDER;
+                end
+                // G1 from rows 0 and 1 of the largest column
+                7'd19: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_0;
+                    f_col = COL_B;
+                    f_b = B_ONE;
+                    f_wb = WB_FULL;
+                    f_dst = DST_XR;
+                end
+                7'd20: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_1;
+                    f_col = COL_B;
+                    f_b = B_ONE;
+                    f_wb = WB_FULL;
+                    f_dst = DST_YR;
+                end
+                7'd21: begin
+                    f_flow = FLOW_CALL;
+                    f_target = L_GIVENS;
+                end
+                7'd22: begin
+                    f_op = OP_SAVE;
+                    f_imm = IMM_FIRST;
+                end
+                7'd23: begin
+                    f_op = OP_NOP;
+                end
+                // rows 0 and 1 of every column by G1
+                7'd24: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_0;
+                    f_col = COL_K;
+                    f_b = B_CR;
+                end
+                7'd25: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_1;
+                    f_col = COL_K;
+                    f_b = B_SR;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_MAT;
+                    f_dst_row = ROW_0;
+                    f_dst_col = COL_K;
+                end
+                7'd26: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_0;
+                    f_col = COL_K;
+                    f_b = B_SR;
+                    f_acc = ACC_LOADN;
+                end
+                7'd27: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_1;
+                    f_col = COL_K;
+                    f_b = B_CR;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_MAT;
+                    f_dst_row = ROW_1;
+                    f_dst_col = COL_K;
+                    f_flow = FLOW_LOOP;
+                    f_target = L_ROW01;
+                end
+                // G2 from rows 0 and 2 of the largest column
+                7'd28: begin
+                    f_op = OP_NOP;
+                end
+                7'd29: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_0;
+                    f_col = COL_B;
+                    f_b = B_ONE;
+                    f_wb = WB_FULL;
+                    f_dst = DST_XR;
+                end
+                7'd30: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_2;
+                    f_col = COL_B;
+                    f_b = B_ONE;
+                    f_wb = WB_FULL;
+                    f_dst = DST_YR;
+                end
+                7'd31: begin
+                    f_flow = FLOW_CALL;
+                    f_target = L_GIVENS;
+                end
+                7'd32: begin
+                    f_op = OP_SAVE;
+                    f_imm = IMM_SECOND;
+                end
+                // rows 0 and 2 of every column by G2
+                7'd33: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_0;
+                    f_col = COL_K;
+                    f_b = B_CR;
+                end
+                7'd34: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_2;
+                    f_col = COL_K;
+                    f_b = B_SR;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_MAT;
+                    f_dst_row = ROW_0;
+                    f_dst_col = COL_K;
+                end
+                7'd35: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_0;
+                    f_col = COL_K;
+                    f_b = B_SR;
+                    f_acc = ACC_LOADN;
+                end
+                7'd36: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_2;
+                    f_col = COL_K;
+                    f_b = B_CR;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_MAT;
+                    f_dst_row = ROW_2;
+                    f_dst_col = COL_K;
+                    f_flow = FLOW_LOOP;
+                    f_target = L_ROW02;
+                end
+                // tail: one Jacobi step on (mid, small) over rows 1 and 2
+                7'd37: begin
+                    f_op = OP_PLANE;
+                end
+                7'd38: begin
+                    f_flow = FLOW_CALL;
+                    f_target = L_JACOBI;
+                end
+                7'd39: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_M;
+                    f_tail_zero = 1'b1;
+                end
+                7'd40: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_L;
+                    f_tail_zero = 1'b1;
+                    f_flow = FLOW_LOOP;
+                    f_target = L_TAIL;
+                end
+                7'd41: begin
+                    f_op = OP_SETE;
+                    f_imm = IMM_WIDTH18;
+                end
+                7'd42: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_M;
+                    f_mode = MODE_SHIFT;
+                    f_tail_zero = 1'b1;
+                    f_b = B_SAME;
+                    f_acc = ACC_KADD;
+                    f_wb = WB_FULL;
+                    f_last_only = 1'b1;
+                    f_dst = DST_NRM0;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd42;
+                end
+                7'd43: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_L;
+                    f_mode = MODE_SHIFT;
+                    f_tail_zero = 1'b1;
+                    f_b = B_SAME;
+                    f_acc = ACC_KADD;
+                    f_wb = WB_FULL;
+                    f_last_only = 1'b1;
+                    f_dst = DST_NRM1;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd43;
+                end
+                7'd44: begin
+                    f_op = OP_TAIL;
+                end
+                // G3 from rows 1 and 2 of the middle column
+                7'd45: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_1;
+                    f_col = COL_M;
+                    f_b = B_ONE;
+                    f_wb = WB_FULL;
+                    f_dst = DST_XR;
+                end
+                7'd46: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_2;
+                    f_col = COL_M;
+                    f_b = B_ONE;
+                    f_wb = WB_FULL;
+                    f_dst = DST_YR;
+                end
+                7'd47: begin
+                    f_flow = FLOW_CALL;
+                    f_target = L_GIVENS;
+                end
+                7'd48: begin
+                    f_op = OP_NOP;
+                end
+                // sign fix: column small of V times -1 for an odd order
+                7'd49: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_L;
+                    f_b = B_PARITY;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_L;
+                    f_flow = FLOW_LOOP;
+                    f_target = L_FLIP;
+                end
+                7'd50: begin
+                    f_op = OP_NOP;
+                end
+                // V by G3 on (mid, small)
+                7'd51: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_M;
+                    f_b = B_CR;
+                end
+                7'd52: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_L;
+                    f_b = B_SR;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_M;
+                end
+                7'd53: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_M;
+                    f_b = B_SR;
+                end
+                7'd54: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_L;
+                    f_b = B_CR;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_L;
+                    f_flow = FLOW_LOOP;
+                    f_target = L_COL_ML;
+                end
+                7'd55: begin
+                    f_op = OP_NOP;
+                end
+                // V by G2 on (big, small)
+                7'd56: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_B;
+                    f_b = B_C2;
+                end
+                7'd57: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_L;
+                    f_b = B_S2;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_B;
+                end
+                7'd58: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_B;
+                    f_b = B_S2;
+                end
+                7'd59: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_L;
+                    f_b = B_C2;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_L;
+                    f_flow = FLOW_LOOP;
+                    f_target = L_COL_BL;
+                end
+                7'd60: begin
+                    f_op = OP_NOP;
+                end
+                // V by G1 on (big, mid)
+                7'd61: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_B;
+                    f_b = B_C1;
+                end
+                7'd62: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_M;
+                    f_b = B_S1;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_B;
+                end
+                7'd63: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_B;
+                    f_b = B_S1;
+                end
+                7'd64: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_M;
+                    f_b = B_C1;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_M;
+                    f_flow = FLOW_LOOP;
+                    f_target = L_COL_BM;
+                end
+                // R, with its columns in the order (big, mid, small)
+                7'd65: begin
+                    f_op = OP_OUT;
+                    f_src = SRC_VEC;
+                    f_row = ROW_KD;
+                    f_col = COL_KO;
+                    f_flow = FLOW_LOOP;
+                    f_limit8 = 1'b1;
+                    f_target = L_OUT;
+                end
+                // t = (1024 Sq - R Sp) / (1024 n)
+                7'd66: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SQ;
+                    f_row = ROW_K;
+                    f_b = B_1024;
+                end
+                7'd67: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SP;
+                    f_row = ROW_0;
+                    f_b = B_ROT0;
+                    f_acc = ACC_SUB;
+                end
+                7'd68: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SP;
+                    f_row = ROW_1;
+                    f_b = B_ROT1;
+                    f_acc = ACC_SUB;
+                end
+                7'd69: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_SP;
+                    f_row = ROW_2;
+                    f_b = B_ROT2;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_FULL;
+                    f_dst = DST_XR;
+                end
+                7'd70: begin
+                    f_op = OP_TDIV;
+                    f_flow = FLOW_LOOP;
+                    f_target = L_TRANS;
+                end
+                7'd71: begin
+                    f_op = OP_DONE;
+                end
+                // Jacobi step on the pair (i, j)
+                7'd80: begin
+                    f_op = OP_CLEAR;
+                end
+                7'd81: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_I;
+                    f_tail_zero = 1'b1;
+                end
+                7'd82: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_J;
+                    f_tail_zero = 1'b1;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd81;
+                end
+                7'd83: begin
+                    f_op = OP_SETE;
+                    f_imm = IMM_WIDTH18;
+                end
+                7'd84: begin
+                    f_op = OP_NORM;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_J;
+                    f_mode = MODE_SHIFT;
+                    f_tail_zero = 1'b1;
+                    f_z = Z_K;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd84;
+                end
+                7'd85: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_J;
+                    f_mode = MODE_SHIFT;
+                    f_tail_zero = 1'b1;
+                    f_b = B_SAME;
+                    f_acc = ACC_KADD;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd85;
+                end
+                7'd86: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_I;
+                    f_mode = MODE_SHIFT;
+                    f_tail_zero = 1'b1;
+                    f_b = B_SAME;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_FULL;
+                    f_last_only = 1'b1;
+                    f_dst = DST_XR;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd86;
+                end
+                7'd87: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_I;
+                    f_mode = MODE_SHIFT;
+                    f_tail_zero = 1'b1;
+                    f_b = B_Z;
+                    f_z = Z_K;
+                    f_acc = ACC_KADD;
+                end
+                7'd88: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_I;
+                    f_mode = MODE_SHIFT;
+                    f_tail_zero = 1'b1;
+                    f_b = B_Z;
+                    f_z = Z_K;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_FULL;
+                    f_last_only = 1'b1;
+                    f_dst = DST_YR;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd87;
+                end
+                7'd89: begin
+                    f_op = OP_CLEAR;
+                end
+                7'd90: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_XR;
+                end
+                7'd91: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_YR;
+                end
+                7'd92: begin
+                    f_op = OP_SETE;
+                    f_imm = IMM_WIDTH17;
+                end
+                7'd93: begin
+                    f_op = OP_NORM;
+                    f_src = SRC_XR;
+                    f_mode = MODE_SHIFT;
+                    f_z = Z_0;
+                end
+                7'd94: begin
+                    f_op = OP_NORM;
+                    f_src = SRC_YR;
+                    f_mode = MODE_SHIFT;
+                    f_z = Z_1;
+                end
+                7'd95: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_Z;
+                    f_z = Z_0;
+                    f_b = B_SAME;
+                end
+                7'd96: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_Z;
+                    f_z = Z_1;
+                    f_b = B_SAME;
+                    f_acc = ACC_ADD;
+                end
+                7'd97: begin
+                    f_op = OP_SQRT;
+                end
+                7'd98: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_RT;
+                    f_b = B_ONE;
+                end
+                7'd99: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_Z;
+                    f_z = Z_0;
+                    f_b = B_SIGN;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_FULL;
+                    f_dst = DST_XR;
+                end
+                7'd100: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_Z;
+                    f_z = Z_1;
+                    f_b = B_SIGN;
+                    f_wb = WB_FULL;
+                    f_dst = DST_YR;
+                end
+                7'd101: begin
+                    f_flow = FLOW_CALL;
+                    f_target = L_GIVENS;
+                end
+                7'd102: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_I;
+                    f_b = B_CR;
+                end
+                7'd103: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_J;
+                    f_b = B_SR;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_RNE;
+                    f_dst = DST_MAT;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_I;
+                end
+                7'd104: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_I;
+                    f_b = B_SR;
+                end
+                7'd105: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_MAT;
+                    f_row = ROW_K;
+                    f_col = COL_J;
+                    f_b = B_CR;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_MAT;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_J;
+                end
+                7'd106: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_I;
+                    f_b = B_CR;
+                end
+                7'd107: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_J;
+                    f_b = B_SR;
+                    f_acc = ACC_SUB;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_I;
+                end
+                7'd108: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_I;
+                    f_b = B_SR;
+                end
+                7'd109: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_VEC;
+                    f_row = ROW_K;
+                    f_col = COL_J;
+                    f_b = B_CR;
+                    f_acc = ACC_ADD;
+                    f_wb = WB_RNE;
+                    f_dst = DST_VEC;
+                    f_dst_row = ROW_K;
+                    f_dst_col = COL_J;
+                    f_flow = FLOW_LOOP;
+                    f_target = 7'd102;
+                end
+                7'd110: begin
+                    f_flow = FLOW_RET;
+                end
+                // Givens factors of (xr, yr) into (cr, sr)
+                7'd112: begin
+                    f_op = OP_CLEAR;
+                end
+                7'd113: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_XR;
+                end
+                7'd114: begin
+                    f_op = OP_SCAN;
+                    f_src = SRC_YR;
+                end
+                7'd115: begin
+                    f_op = OP_SETE;
+                    f_imm = IMM_WIDTH17;
+                end
+                7'd116: begin
+                    f_op = OP_NORM;
+                    f_src = SRC_XR;
+                    f_mode = MODE_SHIFT;
+                    f_z = Z_2;
+                end
+                7'd117: begin
+                    f_op = OP_NORM;
+                    f_src = SRC_YR;
+                    f_mode = MODE_SHIFT;
+                    f_z = Z_3;
+                end
+                7'd118: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_Z;
+                    f_z = Z_2;
+                    f_b = B_SAME;
+                end
+                7'd119: begin
+                    f_op = OP_MUL;
+                    f_src = SRC_Z;
+                    f_z = Z_3;
+                    f_b = B_SAME;
+                    f_acc = ACC_ADD;
+                end
+                7'd120: begin
+                    f_op = OP_SQRT;
+                end
+                7'd121: begin
+                    f_op = OP_DIV;
+                    f_z = Z_2;
+                    f_imm = IMM_COS;
+                end
+                7'd122: begin
+                    f_op = OP_DIV;
+                    f_z = Z_3;
+                    f_imm = IMM_SIN;
+                    f_flow = FLOW_RET;
+                end
+                default: begin
+                    f_op = OP_DONE;
+                end
+            endcase
+            microword = {f_op, f_flow, f_target, f_limit8, f_src, 5'd1 << f_row, 11'd1 << f_col, f_mode, f_tail_zero, f_b, f_acc, f_wb, f_last_only, f_dst, f_dst_row, f_dst_col, f_z, f_imm};
+        end
+    endfunction
 
     // datapath clock
     wire datapath_clk;
@@ -1142,15 +1149,11 @@ module mseg_svd (
     // index resolution
     wire [1:0] pair_i;
     wire [1:0] pair_j;
-    wire [1:0] k_div3;
-    wire [1:0] k_mod3;
     wire [1:0] k_order;
 
     assign pair_i = tail ? order_mid : (pair == 2'd2) ? 2'd1 : 2'd0;
     assign pair_j = tail ? order_small : (pair == 2'd0) ? 2'd1 : 2'd2;
-    assign k_div3 = (k >= 4'd6) ? 2'd2 : (k >= 4'd3) ? 2'd1 : 2'd0;
-    assign k_mod3 = (k >= 4'd6) ? k[1:0] - 2'd2 : (k >= 4'd3) ? k[1:0] - 2'd3 : k[1:0];
-    assign k_order = (k_mod3 == 2'd0) ? order_big : (k_mod3 == 2'd1) ? order_mid : order_small;
+    assign k_order = (k_column == 2'd0) ? order_big : (k_column == 2'd1) ? order_mid : order_small;
 
     function [1:0] resolve_row;
         input [2:0] spec;
@@ -1194,41 +1197,52 @@ module mseg_svd (
         end
     endfunction
 
-    wire [1:0] a_row;
-    wire [1:0] a_col;
-    wire [3:0] a_index;
     wire [1:0] d_row;
     wire [1:0] d_col;
     wire [3:0] d_index;
     wire [1:0] z_index;
 
-    assign a_row = resolve_row(u_row, k, k_div3);
-    assign a_col = resolve_col(u_col, pair_i, pair_j, order_big, order_mid, order_small, k, k_mod3, k_order);
-    assign a_index = 4'd3 * {2'd0, a_row} + {2'd0, a_col};
-    assign d_row = resolve_row(u_dst_row, k, k_div3);
-    assign d_col = resolve_col(u_dst_col, pair_i, pair_j, order_big, order_mid, order_small, k, k_mod3, k_order);
+    assign d_row = resolve_row(u_dst_row, k, k_row);
+    assign d_col = resolve_col(u_dst_col, pair_i, pair_j, order_big, order_mid, order_small, k, k_column, k_order);
     assign d_index = 4'd3 * {2'd0, d_row} + {2'd0, d_col};
     assign z_index = (u_z == Z_K) ? k[1:0] : u_z[1:0];
 
-    // A path: source, tail zero, then the mode's shift
+    // A path: source, tail zero, then the mode's shift. The register file is read
+    // through one-hot row and column selects, as an AND-OR of the nine entries.
     reg signed [31:0] mat_entry;
     reg signed [31:0] vec_entry;
     reg signed [27:0] sp_entry;
     reg signed [27:0] sq_entry;
     reg signed [43:0] a_source;
+    reg [2:0]         row_select;
+    reg [2:0]         column_select;
     integer           entry;
+    integer           line;
 
     always @(*) begin
-        mat_entry = mat[8];
-        vec_entry = vec[8];
-        for (entry = 0; entry < 8; entry = entry + 1) begin
-            if (a_index == entry[3:0]) begin
-                mat_entry = mat[entry];
-                vec_entry = vec[entry];
-            end
+        for (line = 0; line < 3; line = line + 1) begin
+            row_select[line] = u_row_kind[line] | (u_row_kind[ROW_K] & (k[1:0] == line[1:0])) | (u_row_kind[ROW_KD] & (k_row == line[1:0]));
+            column_select[line] = u_col_kind[line]
+                | (u_col_kind[COL_I] & (pair_i == line[1:0]))
+                | (u_col_kind[COL_J] & (pair_j == line[1:0]))
+                | (u_col_kind[COL_B] & (order_big == line[1:0]))
+                | (u_col_kind[COL_M] & (order_mid == line[1:0]))
+                | (u_col_kind[COL_L] & (order_small == line[1:0]))
+                | (u_col_kind[COL_K] & (k[1:0] == line[1:0]))
+                | (u_col_kind[COL_KM] & (k_column == line[1:0]))
+                | (u_col_kind[COL_KO] & (k_order == line[1:0]));
         end
-        sp_entry = (a_row == 2'd0) ? sp[0] : (a_row == 2'd1) ? sp[1] : sp[2];
-        sq_entry = (a_row == 2'd0) ? sq[0] : (a_row == 2'd1) ? sq[1] : sq[2];
+    end
+
+    always @(*) begin
+        mat_entry = 32'sd0;
+        vec_entry = 32'sd0;
+        for (entry = 0; entry < 9; entry = entry + 1) begin
+            mat_entry = mat_entry | ({32{row_select[entry / 3] & column_select[entry % 3]}} & mat[entry]);
+            vec_entry = vec_entry | ({32{row_select[entry / 3] & column_select[entry % 3]}} & vec[entry]);
+        end
+        sp_entry = row_select[0] ? sp[0] : row_select[1] ? sp[1] : sp[2];
+        sq_entry = row_select[0] ? sq[0] : row_select[1] ? sq[1] : sq[2];
     end
 
     always @(*) begin
@@ -1249,15 +1263,18 @@ module mseg_svd (
     wire signed [43:0] a_value;
     reg signed [43:0]  a_moded;
 
-    assign a_value = (u_tail_zero && tail && a_row == 2'd0) ? 44'sd0 : a_source;
+    assign a_value = (u_tail_zero && tail && row_select[0]) ? 44'sd0 : a_source;
+
+    // one shifter, its amount from registers alone
+    wire [4:0] shift_amount;
+
+    assign shift_amount = (u_mode == MODE_SHIFT) ? shift : (u_mode == MODE_HIGH) ? 5'd16 : 5'd0;
 
     always @(*) begin
-        case (u_mode)
-            MODE_SHIFT: a_moded = a_value >>> shift;
-            MODE_HIGH: a_moded = a_value >>> 16;
-            MODE_LOW: a_moded = {28'd0, a_value[15:0]};
-            default: a_moded = a_value;
-        endcase
+        if (u_mode == MODE_LOW)
+            a_moded = {28'd0, a_value[15:0]};
+        else
+            a_moded = a_value >>> shift_amount;
     end
 
     // B path
@@ -1270,7 +1287,7 @@ module mseg_svd (
 
     assign sq_column = (b_col == 2'd0) ? sq[0] : (b_col == 2'd1) ? sq[1] : sq[2];
 
-    assign b_col = k_mod3;
+    assign b_col = k_column;
     assign rotation_row = (k[1:0] == 2'd0) ? rotation[35:0] : (k[1:0] == 2'd1) ? rotation[71:36] : rotation[107:72];
     assign odd_order = (order_big == 2'd0 && order_mid == 2'd2) | (order_big == 2'd1 && order_mid == 2'd0) | (order_big == 2'd2 && order_mid == 2'd1);
 
@@ -1304,38 +1321,52 @@ module mseg_svd (
     wire divider_busy;
     wire is_mul;
     wire is_unit;
+    wire is_settle;
     wire unit_busy;
     wire loop_end;
     wire last_sweep;
     wire advance;
     wire issue;
 
+    // ORDER, TAIL and SETE read compares and a width that are registered a cycle after
+    // their inputs settle, so they wait one cycle with the pipeline empty, as units do.
     assign is_mul = (u_op == OP_MUL);
     assign is_unit = (u_op == OP_SQRT) | (u_op == OP_DIV) | (u_op == OP_TDIV);
+    assign is_settle = (u_op == OP_ORDER) | (u_op == OP_TAIL) | (u_op == OP_SETE);
     assign unit_busy = sqrt_busy | divider_busy;
-    assign loop_end = u_limit8 ? (k == 4'd8) : (k == 4'd2);
+    assign loop_end = u_limit8 ? k_at_8 : k_at_2;
     assign last_sweep = (sweep == 2'd3) && (pair == 2'd2);
-    assign advance = running && !done && (is_mul || (!pipe_busy && (!is_unit || (launched && !unit_busy))));
+    assign advance = running && !done && (is_mul || (!pipe_busy && (!(is_unit || is_settle) || (launched && !unit_busy))));
     assign issue = running && is_mul;
 
-    reg [6:0] next_pc;
+    // next address, decoded on both arms of the branch before the branch is known
+    // Next address. The words at the three possible addresses are decoded in
+    // parallel, and the branch picks one of them at the end of the cycle.
+    wire       returning;
+    wire       taken;
+    wire [6:0] sequential_pc;
+    wire [6:0] return_pc;
+    wire [6:0] next_pc;
 
-    always @(*) begin
-        case (u_flow)
-            FLOW_LOOP: next_pc = loop_end ? pc + 7'd1 : u_target;
-            FLOW_CALL: next_pc = u_target;
-            FLOW_RET: next_pc = (return_inner != 7'd0) ? return_inner : return_outer;
-            FLOW_STEP: next_pc = last_sweep ? pc + 7'd1 : u_target;
-            default: next_pc = (u_op == OP_DONE) ? pc : pc + 7'd1;
-        endcase
-    end
+    assign returning = (u_flow == FLOW_RET);
+    assign taken = (u_flow == FLOW_CALL) | returning | ((u_flow == FLOW_LOOP) && !loop_end) | ((u_flow == FLOW_STEP) && !last_sweep);
+    assign sequential_pc = (u_flow == FLOW_NEXT && u_op == OP_DONE) ? pc : pc + 7'd1;
+    assign return_pc = (return_inner != 7'd0) ? return_inner : return_outer;
+    assign next_pc = !taken ? sequential_pc : returning ? return_pc : u_target;
 
     wire launch;
     wire fetch;
+    wire [64:0] sequential_word;
+    wire [64:0] target_word;
+    wire [64:0] return_word;
+    wire [64:0] fetched_word;
 
     assign launch = start && !running;
     assign fetch = launch || advance;
-    assign fetch_pc = launch ? 7'd0 : next_pc;
+    assign sequential_word = microword(sequential_pc);
+    assign target_word = microword(u_target);
+    assign return_word = microword(return_pc);
+    assign fetched_word = launch ? microword(7'd0) : !taken ? sequential_word : returning ? return_word : target_word;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -1343,6 +1374,10 @@ module mseg_svd (
             done <= 1'b0;
             pc <= 7'd0;
             k <= 4'd0;
+            k_row <= 2'd0;
+            k_column <= 2'd0;
+            k_at_2 <= 1'b0;
+            k_at_8 <= 1'b0;
             pair <= 2'd0;
             sweep <= 2'd0;
             tail <= 1'b0;
@@ -1355,6 +1390,10 @@ module mseg_svd (
             done <= 1'b0;
             pc <= 7'd0;
             k <= 4'd0;
+            k_row <= 2'd0;
+            k_column <= 2'd0;
+            k_at_2 <= 1'b0;
+            k_at_8 <= 1'b0;
             pair <= 2'd0;
             sweep <= 2'd0;
             tail <= 1'b0;
@@ -1365,7 +1404,7 @@ module mseg_svd (
             done <= 1'b0;
             running <= 1'b0;
         end else if (running) begin
-            if (is_unit && !pipe_busy && !launched)
+            if ((is_unit || is_settle) && !pipe_busy && !launched)
                 launched <= 1'b1;
             if (advance) begin
                 pc <= next_pc;
@@ -1374,8 +1413,15 @@ module mseg_svd (
                     done <= 1'b1;
                 if (u_op == OP_PLANE)
                     tail <= 1'b1;
-                if (u_flow == FLOW_LOOP)
+                // k counts a loop; its row and column in a 3 x 3 loop and its two
+                // loop ends are kept beside it, so that no select decodes k
+                if (u_flow == FLOW_LOOP) begin
                     k <= loop_end ? 4'd0 : k + 4'd1;
+                    k_row <= loop_end ? 2'd0 : (k_column == 2'd2) ? k_row + 2'd1 : k_row;
+                    k_column <= (loop_end || k_column == 2'd2) ? 2'd0 : k_column + 2'd1;
+                    k_at_2 <= !loop_end && (k == 4'd1);
+                    k_at_8 <= !loop_end && (k == 4'd7);
+                end
                 if (u_flow == FLOW_CALL) begin
                     nested <= 1'b1;
                     if (nested)
@@ -1396,45 +1442,12 @@ module mseg_svd (
     end
 
     always @(posedge clk) begin
-        if (reset) begin
-            u_op <= OP_NOP;
-            u_flow <= FLOW_NEXT;
-            u_target <= 7'd0;
-            u_limit8 <= 1'b0;
-            u_src <= SRC_NONE;
-            u_row <= ROW_0;
-            u_col <= COL_0;
-            u_mode <= MODE_RAW;
-            u_tail_zero <= 1'b0;
-            u_b <= B_NONE;
-            u_acc <= ACC_LOAD;
-            u_wb <= WB_NONE;
-            u_last_only <= 1'b0;
-            u_dst <= DST_MAT;
-            u_dst_row <= ROW_0;
-            u_dst_col <= COL_0;
-            u_z <= Z_0;
-            u_imm <= 2'd0;
-        end else if (fetch) begin
-            u_op <= f_op;
-            u_flow <= f_flow;
-            u_target <= f_target;
-            u_limit8 <= f_limit8;
-            u_src <= f_src;
-            u_row <= f_row;
-            u_col <= f_col;
-            u_mode <= f_mode;
-            u_tail_zero <= f_tail_zero;
-            u_b <= f_b;
-            u_acc <= f_acc;
-            u_wb <= f_wb;
-            u_last_only <= f_last_only;
-            u_dst <= f_dst;
-            u_dst_row <= f_dst_row;
-            u_dst_col <= f_dst_col;
-            u_z <= f_z;
-            u_imm <= f_imm;
-        end
+        if (reset)
+            {u_op, u_flow, u_target, u_limit8, u_src, u_row_kind, u_col_kind, u_mode, u_tail_zero,
+             u_b, u_acc, u_wb, u_last_only, u_dst, u_dst_row, u_dst_col, u_z, u_imm} <= 65'd0;
+        else if (fetch)
+            {u_op, u_flow, u_target, u_limit8, u_src, u_row_kind, u_col_kind, u_mode, u_tail_zero,
+             u_b, u_acc, u_wb, u_last_only, u_dst, u_dst_row, u_dst_col, u_z, u_imm} <= fetched_word;
     end
 
     // column order
@@ -1447,9 +1460,23 @@ module mseg_svd (
 
     assign nrm0 = xr[37:0];
     assign nrm1 = yr;
-    assign before_01 = (nrm0 >= nrm1);
-    assign before_02 = (nrm0 >= nrm2);
-    assign before_12 = (nrm1 >= nrm2);
+
+    // Each 38-bit compare is registered as two 19-bit halves, since one compare
+    // with the order logic behind it does not fit a cycle. ORDER and TAIL wait
+    // their settle cycle, so the halves are those of the norms as written.
+    reg [2:0] high_greater;
+    reg [2:0] high_equal;
+    reg [2:0] low_not_less;
+
+    always @(posedge datapath_clk) begin
+        high_greater <= {nrm1[37:19] > nrm2[37:19], nrm0[37:19] > nrm2[37:19], nrm0[37:19] > nrm1[37:19]};
+        high_equal <= {nrm1[37:19] == nrm2[37:19], nrm0[37:19] == nrm2[37:19], nrm0[37:19] == nrm1[37:19]};
+        low_not_less <= {nrm1[18:0] >= nrm2[18:0], nrm0[18:0] >= nrm2[18:0], nrm0[18:0] >= nrm1[18:0]};
+    end
+
+    assign before_01 = high_greater[0] | (high_equal[0] & low_not_less[0]);
+    assign before_02 = high_greater[1] | (high_equal[1] & low_not_less[1]);
+    assign before_12 = high_greater[2] | (high_equal[2] & low_not_less[2]);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -1460,7 +1487,7 @@ module mseg_svd (
             order_big <= (before_01 && before_02) ? 2'd0 : (!before_01 && before_12) ? 2'd1 : 2'd2;
             order_mid <= (before_01 && before_02) ? (before_12 ? 2'd1 : 2'd2) : (!before_01 && before_12) ? (before_02 ? 2'd0 : 2'd2) : (before_01 ? 2'd0 : 2'd1);
             order_small <= (before_01 && before_02) ? (before_12 ? 2'd2 : 2'd1) : (!before_01 && before_12) ? (before_02 ? 2'd2 : 2'd0) : (before_01 ? 2'd1 : 2'd0);
-        end else if (running && advance && u_op == OP_TAIL && nrm1 > nrm0) begin
+        end else if (running && advance && u_op == OP_TAIL && !before_01) begin
             order_mid <= order_small;
             order_small <= order_mid;
         end
@@ -1476,8 +1503,8 @@ module mseg_svd (
     reg [2:0]         operand_wb;
     reg [2:0]         operand_dst;
     reg [3:0]         operand_index;
-    reg signed [40:0] product_low;
-    reg signed [40:0] product_high;
+    reg [57:0]        product_sum;
+    reg [57:1]        product_carry;
     reg [2:0]         product_acc;
     reg [2:0]         product_wb;
     reg [2:0]         product_dst;
@@ -1506,25 +1533,88 @@ module mseg_svd (
         end
     end
 
-    wire signed [57:0] product_wide;
-    reg signed [57:0]  sum_next;
+    // The product is kept in carry-save form: 19 partial-product rows reduced by six
+    // levels of 3:2 compressors, so the carry add is done once, in the sum stage. The
+    // signs are handled by inverting the top bit of each row (and all of the row of
+    // operand_b's sign bit) and adding one constant, all modulo 2^58.
+    localparam [57:0] ROW_CONSTANT = 58'h3fe000080020000;
 
-    wire signed [9:0]  operand_b_low;
-    wire signed [8:0]  operand_b_high;
+    function [115:0] compress;
+        input [57:0] first;
+        input [57:0] second;
+        input [57:0] third;
+        begin
+            compress = {(first[56:0] & second[56:0]) | (first[56:0] & third[56:0]) | (second[56:0] & third[56:0]), 1'b0, first ^ second ^ third};
+        end
+    endfunction
 
-    assign operand_b_low = {1'b0, operand_b[8:0]};
-    assign operand_b_high = operand_b[17:9];
-    assign product_wide = {{8{product_high[40]}}, product_high, 9'd0} + {{17{product_low[40]}}, product_low};
+    wire [57:0] row [0:18];
+    genvar      row_index;
+
+    generate
+        for (row_index = 0; row_index < 17; row_index = row_index + 1) begin : g_rows
+            assign row[row_index] = {26'd0, !(operand_b[row_index] & operand_a[31]), operand_a[30:0] & {31{operand_b[row_index]}}} << row_index;
+        end
+    endgenerate
+
+    assign row[17] = {10'd0, ~(operand_a[30:0] & {31{operand_b[17]}}), 17'd0};
+    assign row[18] = ROW_CONSTANT | {9'd0, operand_b[17] & operand_a[31], 48'd0};
+
+    wire [57:0] level1 [0:12];
+    wire [57:0] level2 [0:8];
+    wire [57:0] level3 [0:5];
+    wire [57:0] level4 [0:3];
+    wire [57:0] level5 [0:2];
+    wire [57:0] level6 [0:1];
+
+    generate
+        for (row_index = 0; row_index < 6; row_index = row_index + 1) begin : g_level1
+            assign {level1[2*row_index+1], level1[2*row_index]} = compress(row[3*row_index], row[3*row_index+1], row[3*row_index+2]);
+        end
+        for (row_index = 0; row_index < 4; row_index = row_index + 1) begin : g_level2
+            assign {level2[2*row_index+1], level2[2*row_index]} = compress(level1[3*row_index], level1[3*row_index+1], level1[3*row_index+2]);
+        end
+        for (row_index = 0; row_index < 3; row_index = row_index + 1) begin : g_level3
+            assign {level3[2*row_index+1], level3[2*row_index]} = compress(level2[3*row_index], level2[3*row_index+1], level2[3*row_index+2]);
+        end
+        for (row_index = 0; row_index < 2; row_index = row_index + 1) begin : g_level4
+            assign {level4[2*row_index+1], level4[2*row_index]} = compress(level3[3*row_index], level3[3*row_index+1], level3[3*row_index+2]);
+        end
+    endgenerate
+
+    assign level1[12] = row[18];
+    assign level2[8] = level1[12];
+    assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    assign level5[2] = level4[3];
+    assign {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+
+    // The accumulator meets the carry-save product in one more 3:2 level. A
+    // subtraction inverts both halves of the product and adds 2, one in the free
+    // low bit and one as carry-in.
+    wire        negate;
+    reg  [57:0] base;
+    wire [57:0] merge_a;
+    wire [57:0] merge_b;
+    wire [57:0] merge_sum;
+    wire [57:0] merge_carry;
+    wire [57:0] sum_next;
+
+    assign negate = (product_acc == ACC_LOADN) | (product_acc == ACC_SUB);
 
     always @(*) begin
         case (product_acc)
-            ACC_LOADN: sum_next = -product_wide;
-            ACC_ADD: sum_next = sum + product_wide;
-            ACC_SUB: sum_next = sum - product_wide;
-            ACC_SHIFT: sum_next = (sum <<< 16) + product_wide;
-            default: sum_next = product_wide;
+            ACC_ADD: base = sum;
+            ACC_SUB: base = sum;
+            ACC_SHIFT: base = {sum[41:0], 16'd0};
+            default: base = 58'd0;
         endcase
     end
+
+    assign merge_a = product_sum ^ {58{negate}};
+    assign merge_b = {product_carry, 1'b0} ^ {58{negate}};
+    assign merge_sum = base ^ merge_a ^ merge_b;
+    assign merge_carry = {(base[56:0] & merge_a[56:0]) | (base[56:0] & merge_b[56:0]) | (merge_a[56:0] & merge_b[56:0]), negate};
+    assign sum_next = merge_sum + merge_carry + {57'd0, negate};
 
     always @(posedge datapath_clk) begin
         if (issue) begin
@@ -1536,8 +1626,8 @@ module mseg_svd (
             operand_index <= d_index;
         end
         if (operand_valid) begin
-            product_low <= operand_a * operand_b_low;
-            product_high <= operand_a * operand_b_high;
+            product_sum <= level6[0];
+            product_carry <= level6[1][57:1];
             product_acc <= operand_acc;
             product_wb <= operand_wb;
             product_dst <= operand_dst;
@@ -1592,8 +1682,11 @@ module mseg_svd (
     wire [5:0]  excess17;
     wire [5:0]  excess18;
 
-    assign excess17 = mask_length - 6'd16;
-    assign excess18 = mask_length - 6'd17;
+    // SETE reads the width a cycle late, in its settle cycle
+    reg [5:0]   mask_width;
+
+    assign excess17 = mask_width - 6'd16;
+    assign excess18 = mask_width - 6'd17;
     assign scan_bits = {{14{a_value[43]}}, a_value} ^ {58{a_value[43]}};
     assign mask_next = mask | scan_bits;
 
@@ -1603,6 +1696,10 @@ module mseg_svd (
             if (mask[bit_index])
                 mask_length = bit_index[5:0] + 6'd1;
         end
+    end
+
+    always @(posedge datapath_clk) begin
+        mask_width <= mask_length;
     end
 
     // square root and divider
@@ -1768,11 +1865,11 @@ module mseg_svd (
 
         if (finish && u_op == OP_SETE) begin
             if (u_imm == IMM_SCALE)
-                scale <= {1'b0, mask_length} - 7'sd29;
+                scale <= {1'b0, mask_width} - 7'sd29;
             else if (u_imm == IMM_WIDTH17)
-                shift <= (mask_length > 6'd16) ? excess17[4:0] : 5'd0;
+                shift <= (mask_width > 6'd16) ? excess17[4:0] : 5'd0;
             else
-                shift <= (mask_length > 6'd17) ? excess18[4:0] : 5'd0;
+                shift <= (mask_width > 6'd17) ? excess18[4:0] : 5'd0;
         end
 
         if (finish && u_op == OP_NORM)
