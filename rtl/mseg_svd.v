@@ -149,7 +149,6 @@ module mseg_svd (
 
     // control state
     reg        running;
-    reg [6:0]  pc;
     reg [3:0]  k;
     reg [1:0]  k_row;
     reg [1:0]  k_column;
@@ -158,8 +157,11 @@ module mseg_svd (
     reg [1:0]  pair;
     reg [1:0]  sweep;
     reg        tail;
+    reg [6:0]  pc_after;
     reg [6:0]  return_inner;
     reg [6:0]  return_outer;
+    reg [6:0]  return_target;
+    reg        last_sweep;
     reg        nested;
     reg        launched;
     reg [1:0]  order_big;
@@ -1261,43 +1263,59 @@ module mseg_svd (
     end
 
     wire signed [43:0] a_value;
-    reg signed [43:0]  a_moded;
 
     assign a_value = (u_tail_zero && tail && row_select[0]) ? 44'sd0 : a_source;
 
-    // one shifter, its amount from registers alone
-    wire [4:0] shift_amount;
+    // Read stage. The A value and the selects that the B path takes from the loop
+    // state are registered in the cycle of the read, and the shift, the B path and
+    // SCAN, NORM and OUT work from these registers a cycle later.
+    reg signed [43:0] read_value;
+    reg [1:0]         read_mode;
+    reg [4:0]         read_b;
+    reg [1:0]         read_z_index;
+    reg [1:0]         read_column;
+    reg [1:0]         read_row;
 
-    assign shift_amount = (u_mode == MODE_SHIFT) ? shift : (u_mode == MODE_HIGH) ? 5'd16 : 5'd0;
+    always @(posedge datapath_clk) begin
+        read_value <= a_value;
+        read_mode <= u_mode;
+        read_b <= u_b;
+        read_z_index <= z_index;
+        read_column <= k_column;
+        read_row <= k[1:0];
+    end
+
+    // one shifter, its amount from registers alone
+    wire [4:0]        shift_amount;
+    reg signed [43:0] a_moded;
+
+    assign shift_amount = (read_mode == MODE_SHIFT) ? shift : (read_mode == MODE_HIGH) ? 5'd16 : 5'd0;
 
     always @(*) begin
-        if (u_mode == MODE_LOW)
-            a_moded = {28'd0, a_value[15:0]};
+        if (read_mode == MODE_LOW)
+            a_moded = {28'd0, read_value[15:0]};
         else
-            a_moded = a_value >>> shift_amount;
+            a_moded = read_value >>> shift_amount;
     end
 
     // B path
-    wire [1:0]  b_col;
     wire        odd_order;
     reg signed [17:0] b_value;
 
     wire [35:0] rotation_row;
     wire [27:0] sq_column;
 
-    assign sq_column = (b_col == 2'd0) ? sq[0] : (b_col == 2'd1) ? sq[1] : sq[2];
-
-    assign b_col = k_column;
-    assign rotation_row = (k[1:0] == 2'd0) ? rotation[35:0] : (k[1:0] == 2'd1) ? rotation[71:36] : rotation[107:72];
+    assign sq_column = (read_column == 2'd0) ? sq[0] : (read_column == 2'd1) ? sq[1] : sq[2];
+    assign rotation_row = (read_row == 2'd0) ? rotation[35:0] : (read_row == 2'd1) ? rotation[71:36] : rotation[107:72];
     assign odd_order = (order_big == 2'd0 && order_mid == 2'd2) | (order_big == 2'd1 && order_mid == 2'd0) | (order_big == 2'd2 && order_mid == 2'd1);
 
     always @(*) begin
-        case (u_b)
+        case (read_b)
             B_COUNT: b_value = {6'd0, points};
             B_SQHIGH: b_value = {{6{sq_column[27]}}, sq_column[27:16]};
             B_SQLOW: b_value = {2'd0, sq_column[15:0]};
             B_SAME: b_value = a_moded[17:0];
-            B_Z: b_value = z[z_index];
+            B_Z: b_value = z[read_z_index];
             B_CR: b_value = cr;
             B_SR: b_value = sr;
             B_C1: b_value = c1;
@@ -1324,35 +1342,32 @@ module mseg_svd (
     wire is_settle;
     wire unit_busy;
     wire loop_end;
-    wire last_sweep;
     wire advance;
     wire issue;
 
-    // ORDER, TAIL and SETE read compares and a width that are registered a cycle after
-    // their inputs settle, so they wait one cycle with the pipeline empty, as units do.
+    // ORDER, TAIL and SETE read compares and a width, and SCAN, NORM and OUT the A
+    // value, that are registered a cycle after their inputs settle, so they wait one
+    // cycle with the pipeline empty, as units do.
     assign is_mul = (u_op == OP_MUL);
     assign is_unit = (u_op == OP_SQRT) | (u_op == OP_DIV) | (u_op == OP_TDIV);
-    assign is_settle = (u_op == OP_ORDER) | (u_op == OP_TAIL) | (u_op == OP_SETE);
+    assign is_settle = (u_op == OP_ORDER) | (u_op == OP_TAIL) | (u_op == OP_SETE) | (u_op == OP_SCAN) | (u_op == OP_NORM) | (u_op == OP_OUT);
     assign unit_busy = sqrt_busy | divider_busy;
     assign loop_end = u_limit8 ? k_at_8 : k_at_2;
-    assign last_sweep = (sweep == 2'd3) && (pair == 2'd2);
     assign advance = running && !done && (is_mul || (!pipe_busy && (!(is_unit || is_settle) || (launched && !unit_busy))));
     assign issue = running && is_mul;
 
     // next address, decoded on both arms of the branch before the branch is known
-    // Next address. The words at the three possible addresses are decoded in
-    // parallel, and the branch picks one of them at the end of the cycle.
+    // Next address. The words at the three possible addresses, each held in a
+    // register (pc_after, u_target, return_target), are decoded in parallel, and the
+    // branch picks one of them at the end of the cycle. DONE is followed by the
+    // default word, which is DONE again.
     wire       returning;
     wire       taken;
-    wire [6:0] sequential_pc;
-    wire [6:0] return_pc;
     wire [6:0] next_pc;
 
     assign returning = (u_flow == FLOW_RET);
     assign taken = (u_flow == FLOW_CALL) | returning | ((u_flow == FLOW_LOOP) && !loop_end) | ((u_flow == FLOW_STEP) && !last_sweep);
-    assign sequential_pc = (u_flow == FLOW_NEXT && u_op == OP_DONE) ? pc : pc + 7'd1;
-    assign return_pc = (return_inner != 7'd0) ? return_inner : return_outer;
-    assign next_pc = !taken ? sequential_pc : returning ? return_pc : u_target;
+    assign next_pc = !taken ? pc_after : returning ? return_target : u_target;
 
     wire launch;
     wire fetch;
@@ -1363,16 +1378,16 @@ module mseg_svd (
 
     assign launch = start && !running;
     assign fetch = launch || advance;
-    assign sequential_word = microword(sequential_pc);
+    assign sequential_word = microword(pc_after);
     assign target_word = microword(u_target);
-    assign return_word = microword(return_pc);
+    assign return_word = microword(return_target);
     assign fetched_word = launch ? microword(7'd0) : !taken ? sequential_word : returning ? return_word : target_word;
 
     always @(posedge clk) begin
         if (reset) begin
             running <= 1'b0;
             done <= 1'b0;
-            pc <= 7'd0;
+            pc_after <= 7'd1;
             k <= 4'd0;
             k_row <= 2'd0;
             k_column <= 2'd0;
@@ -1380,15 +1395,17 @@ module mseg_svd (
             k_at_8 <= 1'b0;
             pair <= 2'd0;
             sweep <= 2'd0;
+            last_sweep <= 1'b0;
             tail <= 1'b0;
             return_inner <= 7'd0;
             return_outer <= 7'd0;
+            return_target <= 7'd0;
             nested <= 1'b0;
             launched <= 1'b0;
         end else if (launch) begin
             running <= 1'b1;
             done <= 1'b0;
-            pc <= 7'd0;
+            pc_after <= 7'd1;
             k <= 4'd0;
             k_row <= 2'd0;
             k_column <= 2'd0;
@@ -1396,6 +1413,7 @@ module mseg_svd (
             k_at_8 <= 1'b0;
             pair <= 2'd0;
             sweep <= 2'd0;
+            last_sweep <= 1'b0;
             tail <= 1'b0;
             return_inner <= 7'd0;
             nested <= 1'b0;
@@ -1407,7 +1425,7 @@ module mseg_svd (
             if ((is_unit || is_settle) && !pipe_busy && !launched)
                 launched <= 1'b1;
             if (advance) begin
-                pc <= next_pc;
+                pc_after <= next_pc + 7'd1;
                 launched <= 1'b0;
                 if (u_op == OP_DONE)
                     done <= 1'b1;
@@ -1422,20 +1440,25 @@ module mseg_svd (
                     k_at_2 <= !loop_end && (k == 4'd1);
                     k_at_8 <= !loop_end && (k == 4'd7);
                 end
+                // return_target is where the next RET goes: the latest call's
+                // successor, or after an inner return the outer one
                 if (u_flow == FLOW_CALL) begin
                     nested <= 1'b1;
+                    return_target <= pc_after;
                     if (nested)
-                        return_inner <= pc + 7'd1;
+                        return_inner <= pc_after;
                     else
-                        return_outer <= pc + 7'd1;
+                        return_outer <= pc_after;
                 end
                 if (u_flow == FLOW_RET) begin
                     return_inner <= 7'd0;
+                    return_target <= return_outer;
                     nested <= (return_inner != 7'd0);
                 end
                 if (u_flow == FLOW_STEP) begin
                     pair <= (pair == 2'd2) ? 2'd0 : pair + 2'd1;
                     sweep <= (pair == 2'd2) ? sweep + 2'd1 : sweep;
+                    last_sweep <= (pair == 2'd1) && (sweep == 2'd3);
                 end
             end
         end
@@ -1493,8 +1516,14 @@ module mseg_svd (
         end
     end
 
-    // multiply-accumulate pipeline: operands, product, sum, write-back
+    // multiply-accumulate pipeline: read, operands, partial products, product, sum, write-back
+    reg               read_valid;
+    reg [2:0]         read_acc;
+    reg [2:0]         read_wb;
+    reg [2:0]         read_dst;
+    reg [3:0]         read_index;
     reg               operand_valid;
+    reg               tree_valid;
     reg               product_valid;
     reg               sum_valid;
     reg signed [31:0] operand_a;
@@ -1503,9 +1532,19 @@ module mseg_svd (
     reg [2:0]         operand_wb;
     reg [2:0]         operand_dst;
     reg [3:0]         operand_index;
+    reg [57:0]        tree_sum [0:1];
+    reg [57:1]        tree_carry [0:1];
+    reg               tree_negate;
+    reg               tree_add;
+    reg               tree_add_shifted;
+    reg [2:0]         tree_wb;
+    reg [2:0]         tree_dst;
+    reg [3:0]         tree_index;
     reg [57:0]        product_sum;
-    reg [57:1]        product_carry;
-    reg [2:0]         product_acc;
+    reg [57:0]        product_carry;
+    reg               product_negate;
+    reg               product_add;
+    reg               product_add_shifted;
     reg [2:0]         product_wb;
     reg [2:0]         product_dst;
     reg [3:0]         product_index;
@@ -1517,26 +1556,31 @@ module mseg_svd (
     wire [2:0] issue_acc;
     wire [2:0] issue_wb;
 
-    assign pipe_busy = operand_valid | product_valid | sum_valid;
+    assign pipe_busy = read_valid | operand_valid | tree_valid | product_valid | sum_valid;
     assign issue_acc = (u_acc == ACC_KADD) ? ((k == 4'd0) ? ACC_LOAD : ACC_ADD) : u_acc;
     assign issue_wb = (u_last_only && !loop_end) ? WB_NONE : u_wb;
 
     always @(posedge clk) begin
         if (reset) begin
+            read_valid <= 1'b0;
             operand_valid <= 1'b0;
+            tree_valid <= 1'b0;
             product_valid <= 1'b0;
             sum_valid <= 1'b0;
         end else begin
-            operand_valid <= issue;
-            product_valid <= operand_valid;
+            read_valid <= issue;
+            operand_valid <= read_valid;
+            tree_valid <= operand_valid;
+            product_valid <= tree_valid;
             sum_valid <= product_valid;
         end
     end
 
     // The product is kept in carry-save form: 19 partial-product rows reduced by six
-    // levels of 3:2 compressors, so the carry add is done once, in the sum stage. The
-    // signs are handled by inverting the top bit of each row (and all of the row of
-    // operand_b's sign bit) and adding one constant, all modulo 2^58.
+    // levels of 3:2 compressors, four in the partial-product stage and two in the
+    // product stage, so the carry add is done once, in the sum stage. The signs are
+    // handled by inverting the top bit of each row (and all of the row of operand_b's
+    // sign bit) and adding one constant, all modulo 2^58.
     localparam [57:0] ROW_CONSTANT = 58'h3fe000080020000;
 
     function [115:0] compress;
@@ -1584,54 +1628,64 @@ module mseg_svd (
 
     assign level1[12] = row[18];
     assign level2[8] = level1[12];
-    assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
-    assign level5[2] = level4[3];
+    assign {level5[1], level5[0]} = compress(tree_sum[0], {tree_carry[0], 1'b0}, tree_sum[1]);
+    assign level5[2] = {tree_carry[1], 1'b0};
     assign {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
 
     // The accumulator meets the carry-save product in one more 3:2 level. A
-    // subtraction inverts both halves of the product and adds 2, one in the free
-    // low bit and one as carry-in.
-    wire        negate;
-    reg  [57:0] base;
+    // subtraction inverts both halves of the product (in the product stage) and
+    // adds 2, one in the free low bit and one as carry-in.
+    wire [57:0] base;
     wire [57:0] merge_a;
     wire [57:0] merge_b;
     wire [57:0] merge_sum;
     wire [57:0] merge_carry;
     wire [57:0] sum_next;
 
-    assign negate = (product_acc == ACC_LOADN) | (product_acc == ACC_SUB);
+    assign base = ({58{product_add}} & sum) | ({58{product_add_shifted}} & {sum[41:0], 16'd0});
 
-    always @(*) begin
-        case (product_acc)
-            ACC_ADD: base = sum;
-            ACC_SUB: base = sum;
-            ACC_SHIFT: base = {sum[41:0], 16'd0};
-            default: base = 58'd0;
-        endcase
-    end
-
-    assign merge_a = product_sum ^ {58{negate}};
-    assign merge_b = {product_carry, 1'b0} ^ {58{negate}};
+    assign merge_a = product_sum;
+    assign merge_b = product_carry;
     assign merge_sum = base ^ merge_a ^ merge_b;
-    assign merge_carry = {(base[56:0] & merge_a[56:0]) | (base[56:0] & merge_b[56:0]) | (merge_a[56:0] & merge_b[56:0]), negate};
-    assign sum_next = merge_sum + merge_carry + {57'd0, negate};
+    assign merge_carry = {(base[56:0] & merge_a[56:0]) | (base[56:0] & merge_b[56:0]) | (merge_a[56:0] & merge_b[56:0]), product_negate};
+    assign sum_next = merge_sum + merge_carry + {57'd0, product_negate};
 
     always @(posedge datapath_clk) begin
         if (issue) begin
+            read_acc <= issue_acc;
+            read_wb <= issue_wb;
+            read_dst <= u_dst;
+            read_index <= d_index;
+        end
+        if (read_valid) begin
             operand_a <= a_moded[31:0];
             operand_b <= b_value;
-            operand_acc <= issue_acc;
-            operand_wb <= issue_wb;
-            operand_dst <= u_dst;
-            operand_index <= d_index;
+            operand_acc <= read_acc;
+            operand_wb <= read_wb;
+            operand_dst <= read_dst;
+            operand_index <= read_index;
         end
         if (operand_valid) begin
-            product_sum <= level6[0];
-            product_carry <= level6[1][57:1];
-            product_acc <= operand_acc;
-            product_wb <= operand_wb;
-            product_dst <= operand_dst;
-            product_index <= operand_index;
+            tree_sum[0] <= level4[0];
+            tree_carry[0] <= level4[1][57:1];
+            tree_sum[1] <= level4[2];
+            tree_carry[1] <= level4[3][57:1];
+            tree_negate <= (operand_acc == ACC_LOADN) | (operand_acc == ACC_SUB);
+            tree_add <= (operand_acc == ACC_ADD) | (operand_acc == ACC_SUB);
+            tree_add_shifted <= (operand_acc == ACC_SHIFT);
+            tree_wb <= operand_wb;
+            tree_dst <= operand_dst;
+            tree_index <= operand_index;
+        end
+        if (tree_valid) begin
+            product_sum <= level6[0] ^ {58{tree_negate}};
+            product_carry <= level6[1] ^ {58{tree_negate}};
+            product_negate <= tree_negate;
+            product_add <= tree_add;
+            product_add_shifted <= tree_add_shifted;
+            product_wb <= tree_wb;
+            product_dst <= tree_dst;
+            product_index <= tree_index;
         end
         if (product_valid) begin
             sum <= sum_next;
@@ -1687,7 +1741,7 @@ module mseg_svd (
 
     assign excess17 = mask_width - 6'd16;
     assign excess18 = mask_width - 6'd17;
-    assign scan_bits = {{14{a_value[43]}}, a_value} ^ {58{a_value[43]}};
+    assign scan_bits = {{14{read_value[43]}}, read_value} ^ {58{read_value[43]}};
     assign mask_next = mask | scan_bits;
 
     always @(*) begin
@@ -1769,9 +1823,9 @@ module mseg_svd (
     wire signed [12:0] entry_rounded;
     wire [11:0]        entry_value;
 
-    assign entry_fraction = a_value[19:0];
-    assign entry_round = entry_fraction[19] & ((|entry_fraction[18:0]) | a_value[20]);
-    assign entry_rounded = a_value[32:20] + {12'd0, entry_round};
+    assign entry_fraction = read_value[19:0];
+    assign entry_round = entry_fraction[19] & ((|entry_fraction[18:0]) | read_value[20]);
+    assign entry_rounded = read_value[32:20] + {12'd0, entry_round};
     assign entry_value = (entry_rounded > 13'sd2047) ? 12'h7ff : (entry_rounded < -13'sd2048) ? 12'h800 : entry_rounded[11:0];
 
     // register file writes
