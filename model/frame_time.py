@@ -35,7 +35,7 @@ CHAIN_CYCLES = 8 * model.TILES - 1
 
 # Units
 SOLVER_CYCLES = 183
-SVD_CYCLES = 2611
+SVD_CYCLES = 3118
 
 # Return bus, from a report on tile 7's east pins
 SCORE_RETURN = 5
