@@ -1209,7 +1209,7 @@ module mseg_svd (
     assign d_index = 4'd3 * {2'd0, d_row} + {2'd0, d_col};
     assign z_index = (u_z == Z_K) ? k[1:0] : u_z[1:0];
 
-    // A path: source, tail zero, then the mode's shift. The register file is read
+    // A path: register-file read, source and tail zero. The register file is read
     // through one-hot row and column selects, as an AND-OR of the nine entries.
     reg signed [31:0] mat_entry;
     reg signed [31:0] vec_entry;
