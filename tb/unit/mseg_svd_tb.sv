@@ -3,7 +3,7 @@
 
 module mseg_svd_tb;
 
-    localparam CASES = 400;
+    localparam CASES = 401;
     localparam WATCHDOG = 6000;
 
     reg clk = 1'b0;

@@ -112,6 +112,17 @@ def svd_cases(rng, count):
             add_points(rigid_points(rng, points, extent, noise, reflect=True))
         else:
             add_points(rigid_points(rng, points, extent, noise))
+
+    # Later directed cases go after the drawn ones, so that the random draws, and the
+    # refit vectors after them, keep their values. Here 2,048 points of a cluster at the
+    # cube's corner are turned onto the -x axis: t_x is about 88,000, the translation
+    # divider flags its quotient as too wide and t_x saturates. The numerator is above
+    # 2^37, where the quotient bits that the divider would give without the flag are
+    # not all ones.
+    add_points([(32767, 32767, 32767, 31246, 0, 0), (31867, 32767, 32767, 31766, -520, -520),
+                (32767, 31867, 32767, 31766, -190, 710), (32767, 32767, 31867, 31766, 710, -190),
+                (31867, 31867, 32767, 32285, -710, 190), (32267, 32567, 31967, 32112, 300, -300),
+                (32667, 32067, 32467, 31881, 31, 431), (31967, 31967, 31967, 32632, 0, 0)] * 256)
     return cases
 
 
@@ -214,7 +225,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "..",
                                                       "tests", "cases", "svd"))
-    parser.add_argument("--cases", type=int, default=400)
+    parser.add_argument("--cases", type=int, default=400, help="drawn and corner cases, before the directed ones")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--accuracy", type=int, metavar="N",
                         help="run the accuracy study on N rigid motions instead")
