@@ -1181,11 +1181,8 @@ module mseg_svd (
         input [1:0] small_column;
         input [3:0] loop_index;
         input [1:0] loop_mod3;
-        input [1:0] loop_order;
         begin
             case (spec)
-                COL_1: resolve_col = 2'd1;
-                COL_2: resolve_col = 2'd2;
                 COL_I: resolve_col = i;
                 COL_J: resolve_col = j;
                 COL_B: resolve_col = big_column;
@@ -1193,7 +1190,6 @@ module mseg_svd (
                 COL_L: resolve_col = small_column;
                 COL_K: resolve_col = loop_index[1:0];
                 COL_KM: resolve_col = loop_mod3;
-                COL_KO: resolve_col = loop_order;
                 default: resolve_col = 2'd0;
             endcase
         end
@@ -1205,7 +1201,7 @@ module mseg_svd (
     wire [1:0] z_index;
 
     assign d_row = resolve_row(u_dst_row, k, k_row);
-    assign d_col = resolve_col(u_dst_col, pair_i, pair_j, order_big, order_mid, order_small, k, k_column, k_order);
+    assign d_col = resolve_col(u_dst_col, pair_i, pair_j, order_big, order_mid, order_small, k, k_column);
     assign d_index = 4'd3 * {2'd0, d_row} + {2'd0, d_col};
     assign z_index = (u_z == Z_K) ? k[1:0] : u_z[1:0];
 
