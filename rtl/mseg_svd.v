@@ -1528,16 +1528,19 @@ module mseg_svd (
     reg [2:0]         operand_wb;
     reg [2:0]         operand_dst;
     reg [3:0]         operand_index;
-    reg [57:0]        tree_sum [0:1];
-    reg [57:1]        tree_carry [0:1];
+    reg [45:0]        tree_sum0;
+    reg [40:5]        tree_carry0;
+    reg [48:10]       tree_sum1;
+    reg [49:15]       tree_carry1;
+    reg               tree_sign;
     reg               tree_negate;
     reg               tree_add;
     reg               tree_add_shifted;
     reg [2:0]         tree_wb;
     reg [2:0]         tree_dst;
     reg [3:0]         tree_index;
-    reg [57:0]        product_sum;
-    reg [57:0]        product_carry;
+    reg [50:0]        product_sum;
+    reg [50:8]        product_carry;
     reg               product_negate;
     reg               product_add;
     reg               product_add_shifted;
@@ -1572,11 +1575,12 @@ module mseg_svd (
         end
     end
 
-    // The product is kept in carry-save form: 19 partial-product rows reduced by six
-    // levels of 3:2 compressors, four in the partial-product stage and two in the
-    // product stage, so the carry add is done once, in the sum stage. The signs are
-    // handled by inverting the top bit of each row (and all of the row of operand_b's
-    // sign bit) and adding one constant, all modulo 2^58.
+    // The product is kept in carry-save form: 18 partial-product rows reduced by four
+    // levels of 3:2 compressors in the partial-product stage, and three more levels in
+    // the product stage, which also add the sign correction, so the carry add is done
+    // once, in the sum stage. The signs are handled by inverting the top bit of each
+    // row (and all of the row of operand_b's sign bit) and adding one constant, all
+    // modulo 2^58.
     localparam [57:0] ROW_CONSTANT = 58'h3fe000080020000;
 
     function [115:0] compress;
@@ -1588,7 +1592,7 @@ module mseg_svd (
         end
     endfunction
 
-    wire [57:0] row [0:18];
+    wire [57:0] row [0:17];
     genvar      row_index;
 
     generate
@@ -1598,14 +1602,14 @@ module mseg_svd (
     endgenerate
 
     assign row[17] = {10'd0, ~(operand_a[30:0] & {31{operand_b[17]}}), 17'd0};
-    assign row[18] = ROW_CONSTANT | {9'd0, operand_b[17] & operand_a[31], 48'd0};
 
-    wire [57:0] level1 [0:12];
-    wire [57:0] level2 [0:8];
+    wire [57:0] level1 [0:11];
+    wire [57:0] level2 [0:7];
     wire [57:0] level3 [0:5];
     wire [57:0] level4 [0:3];
-    wire [57:0] level5 [0:2];
-    wire [57:0] level6 [0:1];
+    wire [57:0] level5 [0:3];
+    wire [57:0] level6 [0:2];
+    wire [57:0] level7 [0:1];
 
     generate
         for (row_index = 0; row_index < 6; row_index = row_index + 1) begin : g_level1
@@ -1614,7 +1618,7 @@ module mseg_svd (
         for (row_index = 0; row_index < 4; row_index = row_index + 1) begin : g_level2
             assign {level2[2*row_index+1], level2[2*row_index]} = compress(level1[3*row_index], level1[3*row_index+1], level1[3*row_index+2]);
         end
-        for (row_index = 0; row_index < 3; row_index = row_index + 1) begin : g_level3
+        for (row_index = 0; row_index < 2; row_index = row_index + 1) begin : g_level3
             assign {level3[2*row_index+1], level3[2*row_index]} = compress(level2[3*row_index], level2[3*row_index+1], level2[3*row_index+2]);
         end
         for (row_index = 0; row_index < 2; row_index = row_index + 1) begin : g_level4
@@ -1622,11 +1626,17 @@ module mseg_svd (
         end
     endgenerate
 
-    assign level1[12] = row[18];
-    assign level2[8] = level1[12];
-    assign {level5[1], level5[0]} = compress(tree_sum[0], {tree_carry[0], 1'b0}, tree_sum[1]);
-    assign level5[2] = {tree_carry[1], 1'b0};
+    assign level3[4] = level2[6];
+    assign level3[5] = level2[7];
+    // Only the bits of the partial products that can change are held: the others are
+    // zero, and above bit 50 the product's sum bits all equal bit 50 and its carry
+    // bits, like its bits 7 to 0, all equal the subtraction flag.
+    assign {level5[1], level5[0]} = compress({12'd0, tree_sum0}, {17'd0, tree_carry0, 5'd0}, {9'd0, tree_sum1, 10'd0});
+    assign level5[2] = {8'd0, tree_carry1, 15'd0};
+    assign level5[3] = ROW_CONSTANT | {9'd0, tree_sign, 48'd0};
     assign {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+    assign level6[2] = level5[3];
+    assign {level7[1], level7[0]} = compress(level6[0], level6[1], level6[2]);
 
     // The accumulator meets the carry-save product in one more 3:2 level. A
     // subtraction inverts both halves of the product (in the product stage) and
@@ -1640,8 +1650,8 @@ module mseg_svd (
 
     assign base = ({58{product_add}} & sum) | ({58{product_add_shifted}} & {sum[41:0], 16'd0});
 
-    assign merge_a = product_sum;
-    assign merge_b = product_carry;
+    assign merge_a = {{7{product_sum[50]}}, product_sum};
+    assign merge_b = {{7{product_negate}}, product_carry, {8{product_negate}}};
     assign merge_sum = base ^ merge_a ^ merge_b;
     assign merge_carry = {(base[56:0] & merge_a[56:0]) | (base[56:0] & merge_b[56:0]) | (merge_a[56:0] & merge_b[56:0]), product_negate};
     assign sum_next = merge_sum + merge_carry + {57'd0, product_negate};
@@ -1662,10 +1672,11 @@ module mseg_svd (
             operand_index <= read_index;
         end
         if (operand_valid) begin
-            tree_sum[0] <= level4[0];
-            tree_carry[0] <= level4[1][57:1];
-            tree_sum[1] <= level4[2];
-            tree_carry[1] <= level4[3][57:1];
+            tree_sum0 <= level4[0][45:0];
+            tree_carry0 <= level4[1][40:5];
+            tree_sum1 <= level4[2][48:10];
+            tree_carry1 <= level4[3][49:15];
+            tree_sign <= operand_b[17] & operand_a[31];
             tree_negate <= (operand_acc == ACC_LOADN) | (operand_acc == ACC_SUB);
             tree_add <= (operand_acc == ACC_ADD) | (operand_acc == ACC_SUB);
             tree_add_shifted <= (operand_acc == ACC_SHIFT);
@@ -1674,8 +1685,8 @@ module mseg_svd (
             tree_index <= operand_index;
         end
         if (tree_valid) begin
-            product_sum <= level6[0] ^ {58{tree_negate}};
-            product_carry <= level6[1] ^ {58{tree_negate}};
+            product_sum <= level7[0][50:0] ^ {51{tree_negate}};
+            product_carry <= level7[1][50:8] ^ {43{tree_negate}};
             product_negate <= tree_negate;
             product_add <= tree_add;
             product_add_shifted <= tree_add_shifted;
