@@ -291,3 +291,22 @@ proc tile_output_hold {} {
     }
     return $worst
 }
+
+# Scan enable nets
+# Every mode holds the scan enable constant, so timing sees no edge and no slew
+# on its nets, and repair left one of them driven by an INVx1 with 369 ps of
+# slew at SS against the 320 ps limit. Its nets are repaired with the hold
+# lifted in each mode, and the hold then goes back.
+proc repair_scan_enable {} {
+    global modes scan_enable_port
+    set levels {func 0 shift 1}
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports $scan_enable_port]
+    }
+    repair_design
+    foreach mode $modes {
+        set_mode $mode
+        set_case_analysis [dict get $levels $mode] [get_ports $scan_enable_port]
+    }
+}
