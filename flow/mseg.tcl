@@ -166,7 +166,10 @@ set clock_max_skew 40
 set scene_corners {SS FF}
 
 # Timing repair (ps)
-set setup_margin 10
+# Setup is repaired to 40 ps, as the tile's to 50: synthesis builds each path
+# just to its own estimate, and at 833 ps the routed top kept only +13.4 ps with
+# repair to 10.
+set setup_margin 40
 set hold_margin 8
 set hold_buffers {BUFx2_ASAP7_75t_L}
 
