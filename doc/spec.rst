@@ -942,17 +942,18 @@ its own cells. The top's constraints put no derate on the tiles' check arcs.
 Speed grade
 -----------
 
-Release 3.0 runs the block at 1.2 GHz, a functional period of 833 ps at SS, with every other
-target unchanged. The stream budgets stay at 450 and 400 ps, so they now leave 383 and 433 ps
-inside the block rather than 550 and 600. We ran release 2.0's RTL at 833 ps through placement
-first (runs: speed-grade baseline). The tile met the period as it stood, and the top missed by
-up to 60 ps in seven units, so the changes below are confined to those units, the tile's port
-budgets and the clock plan.
+Release 3.0 runs the block at 1.2 GHz, a functional period of 833 ps at SS. The timing budgets
+of the section Timing budgets, the pass and solver bounds and the tile latency bound are those of
+release 2.0, and the goals that change are listed at the end of this section. We ran release
+2.0's RTL at 833 ps through placement first (runs: speed-grade baseline). The tile met the
+period as it stood, and the top missed by up to 60 ps in seven units, so the changes below are
+confined to those units, the tile's flow and port budgets, and the clock plan.
 
 Synthesis builds every timed path to its own estimate of the layout and trades the time that is
 left for area, so a path that meets the estimate lands 35 to 60 ps above zero at placement
 whatever its depth. A stage is therefore added only where a path misses because of its logic
-depth, and the register goes where that logic is deepest.
+depth, and the register goes where that logic is deepest. The figures in brackets are the worst
+slacks of the baseline.
 
 Units
 ~~~~~
@@ -962,38 +963,118 @@ unit                   release 2.0                                      release 
 =====================  ===============================================  ==============================================
 stream input           port decode (type, mode, count) in front of the  ``in_data`` goes straight into the beat
                        frame state registers (-60.4 ps)                 register, and the frame state steps on the
-                                                                        registered beat; ``in_ready`` looks only at
-                                                                        ``in_valid`` and the type bits
+                                                                        registered beat. ``in_ready`` looks one beat
+                                                                        ahead of that state, and takes only
+                                                                        ``in_valid`` and the type bits from the port.
 SEC-DED encoder        overall parity formed from the check bits        overall parity formed straight from the data
-                       (-15.8 ps into the write data register)          bits, a shallower tree
-point store read       macro, read register, decoder into the pass      a decode register after the three decoders;
-                       issue and the sampler (-4.1 ps)                  point reads take 4 cycles instead of 3
-sequencer              3-stage command delay line, 16:1 hypothesis      4-stage delay line to match the point read,
-                       read selected through logic                      the read select and the label-word count
-                                                                        registered
-sampler                four 4x12 products summed into the index         two pair sums registered, one more cycle a draw
-                       (-17.6 ps)
-refit accumulator      16x16 lane product in one stage, 28-bit sums     two 16x8 half products registered, sums in a
-                       in one add (-43.4 and -10.5 ps)                  16-bit and a 12-bit add a cycle apart, the
-                                                                        clear from a register
+                                                                        bits (mask 32'h2DA65CB7), a shallower tree
+point store write      encoded and flipped words straight into the      a write stage registers the encoded words,
+                       macros' pin registers (-15.8 ps)                 index and valid beside the stream input, and
+                                                                        the pin registers take them a cycle later
+point store read       macro, read register, decoder into the pass      a decode register after the three decoders,
+                       issue and the sampler (-4.1 ps)                  so point reads take 4 cycles instead of 3.
+                                                                        Label reads keep 3.
+sequencer              3-stage command delay line, 16:1 hypothesis      4-stage delay line to match the point read.
+                       read selected through logic                      The read select, the load beat's source
+                                                                        selects and the label word count are
+                                                                        registered.
+sampler                four 4x12 products summed into the index         each product is the sum of two multiples of N
+                       (-17.6 ps)                                       (0, N, 2N or 3N, with 3N held in a register),
+                                                                        and the products are added in two registered
+                                                                        pair sums and a final add
+refit accumulator      16x16 lane product in one stage, 28-bit sums     p times each byte of q, registered with a copy
+                       in one add (-43.4 and -10.5 ps)                  of p for each, then their sum. The sums of p
+                                                                        and q add their lower 16 bits, and the carry
+                                                                        and sign into the upper 12 a cycle later. The
+                                                                        clear comes decoded from a register.
 east-bay reset         central synchronizer, 200 ps of wire             tile 7's ``east_rst_n``, registered beside the
-                       (-14.9 ps)                                       east bay
-triad solver           3-stage multiply-accumulate, 17-bit              select stage, 4-stage multiply-accumulate
-                       differences, 45-bit degeneracy compare           (operand B in 6, 6, 5, 5 bits), differences in
-                       after the sum (-52.6 ps)                         two halves, compare flags registered,
-                                                                        normalizer magnitude registered,
-                                                                        non-restoring square root
-SVD unit               32x9 products and a 58-bit accumulate in         operand B in three 6-bit slices merged by a
-                       series, divider start compare (-51.5, -47.9 ps)  carry-save adder with one carry add, divider
-                                                                        width test moved to its first step, column
-                                                                        order and width compares registered
-tile                   8 stages                                         8 stages (unchanged); see Tile below
+                       (-14.9 ps)                                       east bay (section Clock and reset)
+triad solver           3-stage multiply-accumulate, 17-bit              select stage, 4-stage multiply-accumulate with
+                       differences, 45-bit degeneracy compare           B as radix-4 Booth digits, differences in two
+                       after the sum, job decode and operand select     halves, compare flags registered, normalizer
+                       in one cycle (-52.6 ps)                          magnitude registered, non-restoring square
+                                                                        root (section Triad solver arithmetic)
+SVD unit               fetch behind the next-address select, 32x9       next address decoded in parallel, read stage
+                       products and a 58-bit accumulate in series,      with one-hot selects, carry-save products
+                       divider width compare at start (-51.5 and        with four compressor levels registered,
+                       -47.9 ps)                                        divider width test in its first step, order
+                                                                        compares and scan width registered (section
+                                                                        SVD arithmetic)
+tile                   8 stages, setup repaired to 10 ps                8 stages and release 2.0's RTL, setup repaired
+                                                                        to 50 ps (see Tile below)
 =====================  ===============================================  ==============================================
 
-Every added register is an ordinary flop that the flow swaps for a scan flop, behind the clock
-gate of its unit or stage, and no clock gate is added. Valid bits and control registers of the
+The sampler's LFSR now steps in the check that starts a draw, where release 2.0 spent a cycle of
+its own on it, so the pair sums take that cycle and a draw still takes nine. Input writes reach
+the macros' pins a cycle later, but ``frame_loaded`` is not delayed. Writes have the first claim
+on the macros, and the first label check of a frame reaches the pins several cycles after the
+last write.
+
+Every added register is an ordinary flop that the flow swaps for a scan flop, on the free clock
+or behind a clock gate whose test enable is ``scan_en``. Valid bits and control registers of the
 added stages are reset with their unit, and data registers are written before they are read.
-The registers that each unit adds, with their reasons, are counted in Sizes.
+The triad solver adds four clock gates, each forced open in reset like the others, and no other
+unit adds one. Sizes counts them in its row of clock gates.
+
+=================  ============================  ===============================  ============================
+gate               module                        enable                           registers
+=================  ============================  ===============================  ============================
+``u_term_gate``    ``mseg_multiply_accumulate``  the partial products' valid bit  the term (the exact product)
+``u_merge_gate``   ``mseg_triad_normalizer``     ``start``                        the merged magnitude
+``u_high_gate``    ``mseg_triad_solver``         start, and cycle 2 of a run      the upper 8 bits of u and w
+``u_select_gate``  ``mseg_triad_solver``         ``issue``                        the select stage
+=================  ============================  ===============================  ============================
+
+Each gate's enable is checked at the gate's clock pin, ahead of the flops it feeds, so the
+placement's path classes include these checks at 833 ps. A gate whose enable sticks at 1 changes
+no output, so the testbench can't catch such a fault.
+
+Added registers
+~~~~~~~~~~~~~~~
+
+Each unit adds the registers below, counted in the RTL at ``REFIT_LANES`` = 1. The column
+synthesized is the difference of the two releases' rows in Sizes, where synthesis drops
+registers that are constant or equal.
+
+=================  ====  ===========  ===============================================================
+unit               RTL   synthesized  registers and reasons
+=================  ====  ===========  ===============================================================
+stream input       -3    +1           The start, point and last-point registers of the decode go,
+                                      since the decode is formed from the beat register.
+point store        +227  +227         Write stage of 129 (three 39-bit words, index and valid), so
+                                      that the check trees and the wires to the macros take a
+                                      cycle each. Decode register of 96, the issued point's label
+                                      bit and two read tags, less the old count enable, so that the
+                                      decoders and the pass issue take a cycle each.
+sequencer          +20   +19          A fourth delay stage (9) to match the point read, the read
+                                      port's select (1) and the source selects (2) of the load beat,
+                                      so that the multiplexers into the chain payload start at
+                                      registers, and the label word count (8), registered once a
+                                      frame.
+sampler            +54   +45          Two 20-bit pair sums, which split the index sum, and 3N (14).
+                                      Synthesis drops constant top bits of the pair sums.
+refit accumulator  +82   +82          Half products (48), their group (4) and valid bit (1), a copy
+                                      of p (16) that halves its load, carries and signs of the split
+                                      sums (12) and the pending bit (1) that keeps ``busy`` high for
+                                      the last carry.
+top                +1    +1           The refit clear, decoded before the last forward stage, so
+                                      its fanout to every sum starts at a register.
+triad solver       +172  +169         Borrows of the split differences (12), select stage (30),
+                                      multiply-accumulate from 186 to 263 (77), compare flags and
+                                      their valid bit (5), merged magnitude and a phase bit (36),
+                                      one more stage of result tracking (12).
+SVD unit           +295  +295         Partial-product stage (171), read stage (71), product
+                                      registers (12), one-hot row and column kinds (9), halves of
+                                      the order compares (9), return address (7), scan width (6),
+                                      loop position and ends (7), divider (3).
+total              +848  +839
+=================  ====  ===========  ===============================================================
+
+The added registers are about 7.7% of release 2.0's 10,960 at the top, and most of them are
+idle most of the time. The write stage is written only in load. The refit's registers sit behind
+its gate, which opens only in refit passes, and the SVD unit's behind a gate that is open for
+about 25,000 cycles of the longest frame. All but 19 of the solver's sit behind gates that open
+only in the cycles that write them.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -1002,30 +1083,52 @@ Cycle counts
 count                                          release 2.0     release 3.0     bound
 =============================================  ==============  ==============  =======================
 tile latency L                                 8               8               at most 10
+first load command to load beat on tile 0      4               5               none
 scoring pass, 2,048 points                     2,156           2,157           2,200
 triad solver, start to done                    179             183             260 (back-to-back passes)
-SVD unit, start to done                        2,611           about 2,693     none (eight runs a frame)
-point read, issue to decoded data              3               4               none
-sampler draw                                   9               10              none
+SVD unit, start to done                        2,611           3,118           none (eight runs a frame)
+point read, request to decoded data            3               4               none
+label read, request to data                    3               3               none
+sampler draw                                   9               9               none
+refit, last point to ``busy`` low              ceil(9/L) + 3   ceil(9/L) + 4   none
 =============================================  ==============  ==============  =======================
 
-The sequencer counts no tile, solver or SVD cycles: it follows the report's return, the solver's
+The sequencer counts no tile, solver or SVD cycles. It follows the report's return, the solver's
 ``done`` and the SVD unit's ``done``. Its command delay line grows by one stage with the point
-read, and it registers its first load command five cycles, instead of four, before the first
-load beat reaches tile 0. The refit's sums complete two cycles later after the last inlier, and
-the collector already waits on the accumulator's busy flag before it sends the nine sums beats,
+read, so it registers its first load command five cycles, instead of four, before the first
+load beat reaches tile 0. The refit's sums complete one cycle later after the last inlier, and
+the collector already waits on the accumulator's ``busy`` before it sends the nine sums beats,
 so the SVD schedule (``start`` two cycles after beat 8, no pass until ``done``, the label pass
-after ``done``) is unchanged. The longest frame at ``REFIT_LANES`` = 1 is counted by
-``make frame-time`` on both RTLs (runs: frame time).
+after ``done``) is unchanged. The solver's R and t hold to cycle 145 of the next run, and the
+sequencer still takes them in the cycle of ``done``.
+
+The longest frame at ``REFIT_LANES`` = 1 (case ``frame_time``) takes 4,511,880 cycles in the
+simulator, or 3,758 us at 833 ps, against 4,503,928 on release 2.0's RTL (``make frame-time`` on
+commit 9e2dc76, runs: frame time). The count of the schedule with the sampler's waits is
+4,508,565. The ``workload`` run reports 2,157 cycles for its longest pass.
+
+Goals
+~~~~~
+
+Release 3.0 keeps release 2.0's power goals as energy per cycle, with 15% more allowed. At TT on
+the workload that is at most 3.19 mW for the tile (2.314 mW at 1,000 ps, times 1.2 and 1.15) and
+58.9 mW for the top. For the top, the SRAMs' stated 20 mW is held fixed and the other 28.2 mW of
+release 2.0's 48.20 mW is scaled the same way. The goals for the top's synthesized logic cells
+(37,747) and registers (10,960) are dropped. The registers that each unit adds are counted with
+their reasons above instead, and Sizes holds the by-unit counts of releases 2.0 and 3.0. The tile's
+outline goal is 2,777 um2 (section Floorplan).
 
 Tile
 ~~~~
 
-The tile met 833 ps with release 2.0's RTL: +44.7 ps at placement, +22.9 ps setup and +8.1 ps
-hold routed. Three restructurings at L = 8 and a candidate at L = 10 were placed, and none raised
-the worst class clearly, since synthesis spends a lighter stage on smaller adders. The tile keeps
-its eight stages and release 2.0's RTL, so the commit marks, reset and report beat behave as the
-section Scoring chain gives them.
+The tile met 833 ps with release 2.0's RTL (+44.7 ps at placement, +22.9 ps setup and +8.1 ps
+hold routed, with setup repaired to 10 ps). Three restructurings at L = 8 and a candidate at
+L = 10 were placed, and none raised the worst class clearly, since synthesis spends a lighter
+stage on smaller adders. The tile keeps its eight stages and release 2.0's RTL, so the commit
+marks, reset and report beat behave as the section Scoring chain gives them. Instead, the
+tile's flow repairs setup to 50 ps after the clock tree and after routing, where the margin is
+lost, which gives +54.9 ps setup at SS and +8.8 ps hold at FF in the routed tile's report
+(the tile's flow on commit 9e2dc76, run by ``make sizes-units``).
 
 Its port budgets at the abutment were re-derived at 833 ps from the placed tile's measured clock
 to output. The latest east output, ``east_rst_n`` from the reset register, left 230 ps after the
