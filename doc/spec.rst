@@ -45,16 +45,30 @@ There is one clock, ``clk``. In functional mode (``func``) it runs at 1.2 GHz (8
 is held low. In scan shift mode (``shift``) it runs at 100 MHz and ``scan_en`` is held high.
 
 ``rst_n`` is asynchronous and active low. A two-flop synchronizer (``mseg_reset_sync``, not on
-a scan chain) turns it into the synchronous reset of the top level, both on assertion and on
+a scan chain) turns it into the synchronous reset of the west bay, both on assertion and on
 release. The reset then passes through the tiles, one register in each tile (``west_rst_n`` to
-``east_rst_n``), and returns from tile 7 to the west bay. Datapath registers have no reset.
-Valid bits, counters, state machines and hypothesis enables do. The long-wire register
+``east_rst_n``), and returns from tile 7 to the west bay. The east bay (the collector, the refit
+accumulator and the output formatter) takes its reset from tile 7's ``east_rst_n``, which is
+registered beside it, because the central net would have to cross the array within a cycle. So
+the east bay enters and leaves reset eight cycles after the west bay. Datapath registers have no
+reset. Valid bits, counters, state machines and hypothesis enables do. The long-wire register
 stages (``mseg_pipe``) carry valid bits without a reset of their own, and are cleared within
-three cycles by the reset of the units that feed them, well inside the minimum reset.
+three cycles by the reset of the units that feed them.
 
-The minimum reset is 16 cycles of ``clk`` with ``rst_n`` low. That covers the two synchronizer
-stages, the eight tile registers and the return of tile 7's reset to the west bay (13 cycles),
-with margin, so every pipeline and handshake of the block is cleared.
+Counting edge 1 as the first edge that samples ``rst_n`` low, the west bay is in reset from edge
+3 and the east bay from edge 11. In the eight cycles between, the east bay keeps working. The
+collector can still send sums beats on the return bus, and the output formatter, whose port is
+already closed, keeps popping its FIFO and returns a credit for every beat it pops. These reach
+the west bay while it is in reset, where they are dropped. The sequencer's phase is held at idle,
+so ``svd_load`` is low, and its credit count is held at eight. The last return beat arrives by edge
+12 and the last credit by edge 13.
+
+The minimum reset is 16 cycles of ``clk`` with ``rst_n`` low, which holds the west bay in reset
+through edge 18. That covers the two synchronizer stages, the eight tile registers and the
+return of tile 7's reset to the west bay (13 cycles), and the last beat and credit from the east
+bay, with five cycles of margin, so every pipeline and handshake of the block is cleared. No
+beat reaches the east bay before it leaves reset, because ``in_ready`` waits for tile 7's reset
+to return west.
 
 Because of the synchronizer, the logic behind the ports is still running at the first two
 rising edges of ``clk`` after ``rst_n`` falls. A transfer on either stream that completes at
