@@ -321,7 +321,7 @@ t = q1 - R p1, computed with the rounded R. A triple is degenerate if |u|^2 < 25
 for q. A degenerate triple gives a disabled hypothesis.
 
 The fixed-point steps are given in the section Triad solver arithmetic below, and
-``model/triad.py`` computes them. The solver takes 179 cycles for a hypothesis, within the 260
+``model/triad.py`` computes them. The solver takes 183 cycles for a hypothesis, within the 260
 that back-to-back passes allow.
 
 Scoring chain
@@ -400,7 +400,7 @@ sweeps, and returns R = V D U^T with D = diag(1, 1, d), where d = +1 or -1 makes
 (the sign goes on the column of the smallest singular value). R is rounded to 12 bits. The
 translation is t_r = sat16(RNE((1024 Sq_r - sum_c R[r][c] Sp_c) / (1024 n), 0)) with the rounded
 R. The fixed-point steps are given in the section SVD arithmetic below, and ``model/svd.py``
-computes them. The SVD unit takes 2,611 cycles.
+computes them. The SVD unit takes 3,118 cycles.
 
 The refit of an object runs in a fixed order. Once the refit pass's report has left tile 7
 and the accumulator is idle, the collector sends the sums as nine return beats on consecutive
@@ -525,26 +525,35 @@ Datapath and schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
 The solver has one 22 x 22 signed multiply-accumulate unit (``mseg_multiply_accumulate``) with
-a 46-bit sum, a normalizer, an integer square root that forms one root bit a cycle (22 cycles,
-``mseg_isqrt``) and a restoring divider that forms one quotient bit a cycle (21 cycles,
-``mseg_divider``). The multiplier cuts operand B into three parts, registers the three partial
-products and adds them to the sum in the next cycle, so a product issued in cycle c is in the
-sum at the end of cycle c + 2 and its rounded result is stored at the end of cycle c + 3. The
-normalizer takes one cycle for the exponent and one for each component. The square roots of
-the scaled u_p, u_q, n_p and n_q run back to back, one every 23 cycles, and each division
-overlaps the next square root.
+a 46-bit sum, a normalizer, an integer square root that forms one root bit a cycle by the
+non-restoring step (22 cycles, ``mseg_isqrt``) and a restoring divider that forms one quotient
+bit a cycle (21 cycles, ``mseg_divider``).
 
-At start the solver samples the three point pairs. Points 2 and 3 are replaced by u and w in
-cycle 1, and the jobs below follow on a fixed schedule, so every hypothesis takes the same
-time, degenerate or not. With start high in cycle 0, ``ready`` is low from cycle 1 to 178 and
-``done`` is high in cycle 179, within the 260 cycles that the section Triad solver allows.
+The multiply-accumulate unit has four register stages. The operand stage holds A and takes B as
+eleven radix-4 Booth digits, whose signs also carry the subtract of a term. The partial-product
+stage adds the eleven rows in four groups of at most three, the term stage adds the four groups
+into the exact 44-bit product, and the sum stage adds that product to the running sum, or to
+zero for the first term of a sum. A select stage in front of the unit registers the job's
+operand addresses and picks. So a product issued in cycle c reads its operands in cycle c + 1,
+is in the sum at the end of cycle c + 4, and its rounded result is stored at the end of cycle
+c + 5. The normalizer takes one cycle to merge the magnitudes of the three components, one for
+the exponent and one for each component. The square roots of the scaled u_p, u_q, n_p and n_q
+run back to back, one every 23 cycles, and each division overlaps the next square root. The
+degeneracy test registers its compare of Ln with 256 Lu in two halves and sets the flag a cycle
+after the Ln result.
+
+At start the solver samples the three point pairs. Points 2 and 3 are replaced by u and w in two
+steps, the low 9 bits of each difference in cycle 1 and the high 8 bits with the borrow in cycle
+2. The jobs below follow on a fixed schedule, so every hypothesis takes the same time,
+degenerate or not. With start high in cycle 0, ``ready`` is low from cycle 1 to 182 and
+``done`` is high in cycle 183, within the 260 cycles that the section Triad solver allows.
 ``ready`` is high again in the cycle of ``done``, so the next start can come in that cycle.
 ``enable`` changes only at the edge that raises ``done`` and holds until the next ``done``.
 ``rotation`` and ``translation`` are the registers that the R and t jobs write, with no
 output copy. They are valid from the cycle of ``done`` until the R job of the next
-hypothesis writes its first entry, at the edge that ends cycle 141 of that hypothesis (its
+hypothesis writes its first entry, at the edge that ends cycle 145 of that hypothesis (its
 start cycle counting as cycle 0). So a reader can take them in any cycle from ``done`` up to
-cycle 141 of the next hypothesis, and while no next start has come. They mean something only
+cycle 145 of the next hypothesis, and while no next start has come. They mean something only
 when ``enable`` is 1, because a degenerate triple still runs every job and leaves whatever those
 jobs formed. A start while
 ``ready`` is low is ignored, and so is a start during reset. A reset in the middle of a
@@ -554,31 +563,31 @@ hypothesis drops it without a ``done`` and clears ``enable``, but leaves ``rotat
 The sequencer is the only reader. It writes ``rotation``, ``translation`` and ``enable`` into
 its hypothesis bank at the edge that ends the cycle of ``done``. The sampler may start the next
 hypothesis in that same cycle, which changes no output of the solver before the edge that
-ends cycle 141 of the new run. A disabled hypothesis leaves its R and t in the bank, but the sequencer sends it
+ends cycle 145 of the new run. A disabled hypothesis leaves its R and t in the bank, but the sequencer sends it
 to the tiles as all zeros, and it never becomes the best hypothesis because it scores no
 inlier.
 
 ========  ======  ==========================================================
 job       cycle   products
 ========  ======  ==========================================================
-Lu of p   2       3 squares of u_p (u_p is scaled from cycle 2, u_q from 6)
-S of u_p  5       3 squares of u_p scaled; its root starts in cycle 10
+Lu of p   2       3 squares of u_p (u_p is scaled from cycle 3, u_q from 8)
+S of u_p  5       3 squares of u_p scaled; its root starts in cycle 12
 n of p    8       6 products, 2 for each component
-Ln of p   17      3 squares of n_p clipped; n_p is scaled from cycle 17
-Lu of q   20      3 squares of u_q
-S of u_q  28      root starts in cycle 33
+Ln of p   16      3 squares of n_p clipped; n_p is scaled from cycle 19
+Lu of q   19      3 squares of u_q
+S of u_q  28      root starts in cycle 35
 n of q    31      6 products
-Ln of q   40      3 squares; n_q is scaled from cycle 40
-S of n_p  51      root starts in cycle 56
-e1 of p   56      3 products by the reciprocal of u_p
-S of n_q  74      root starts in cycle 79
-e1 of q   79      3 products
-e3 of p   102     3 products
-e2 of p   107     6 products
-e3 of q   125     3 products
-e2 of q   130     6 products
-R         136     27 products, 3 for each entry
-t         163     12 products, 4 for each component
+Ln of q   39      3 squares; n_q is scaled from cycle 42
+S of n_p  51      root starts in cycle 58
+e1 of p   57      3 products by the reciprocal of u_p
+S of n_q  74      root starts in cycle 81
+e1 of q   80      3 products
+e3 of p   103     3 products
+e2 of p   109     6 products
+e3 of q   126     3 products
+e2 of q   132     6 products
+R         138     27 products, 3 for each entry
+t         165     12 products, 4 for each component
 ========  ======  ==========================================================
 
 Each register group of the datapath has its own clock gate (``mseg_clock_gate``), open only in
@@ -729,22 +738,46 @@ pipeline, a square-root unit (two radicand bits a cycle) and a divider (one quot
 cycle). H is formed twice from the 16-bit halves of the sums, first to find its widest entry and
 then to scale it into W, so the unit never holds H itself. No step depends on the data for its
 length, so every run takes the same time. Counting the cycle in which ``start`` is sampled as
-cycle 0, ``done`` is high in cycle 2,611.
+cycle 0, ``done`` is high in cycle 3,118.
+
+The microprogram is decoded at the next, the target and the return address in parallel, each
+held in a register, and the branch picks one of the three words at the end of the cycle. A
+product passes six stages:
+
+=================  ==============================================================================
+stage              work
+=================  ==============================================================================
+read               register file through one-hot row and column selects, source select and tail
+                   zero, with the selects of the B path
+operand            shift of A, select of B
+partial products   18 rows of an AND array, reduced by four levels of 3:2 compressors into two
+                   carry-save pairs
+product            three more 3:2 levels, with the sign correction and a subtraction's inversion
+sum                one 3:2 level against the accumulator and one 58-bit carry add
+write-back         rounding and the register-file write
+=================  ==============================================================================
+
+Every step other than a product waits until the pipeline is empty. The steps that read a column
+compare, a signed width or the A value directly (the orders, the scans and normalizations, and
+the rounding of R) wait one cycle more, because these are registered. The divider decides a too-wide quotient in its first
+step and rounds in a step of its own after the last quotient bit. The phases were counted in the
+simulator from the unit bench on commit 9e2dc76, by the cycle in which the first word of each
+phase is in flight:
 
 ==============================================  ==========
 phase                                           cycles
 ==============================================  ==========
-start cycle and H, two passes                   78
-12 Jacobi steps (4 sweeps), about 161 each      1,935
-column order                                    24
-G1 and G2 with their row rotations              179
-tail Jacobi step                                164
-tail order                                      17
-G3                                              75
-sign fix and the three rotations of V           51
-R rounded and saturated                         12
-translation, three divisions                    76
-total, ``start`` to ``done``                    2,611
+start cycle and H, two passes                   81
+12 Jacobi steps (4 sweeps), about 193 each      2,321
+column order                                    37
+G1 and G2 with their row rotations              203
+tail Jacobi step                                198
+tail order                                      27
+G3                                              86
+sign fix and the three rotations of V           57
+R rounded and saturated                         23
+translation, three divisions                    85
+total, ``start`` to ``done``                    3,118
 ==============================================  ==========
 
 Ports
@@ -762,15 +795,16 @@ raises ``load`` for sums beats in its refit phase alone, which also keeps out be
 reset leaves in the return stages.
 
 ``ready`` is low from the cycle after ``start`` until the cycle after ``done``, and while
-``reset`` is high. ``rotation`` and ``translation`` are written in the last 90 cycles before
-``done`` and hold until the next run reaches that point, so they are valid from ``done`` to at
-least 2,500 cycles after the next ``start``. A reset in mid-run abandons the run. The reset
+``reset`` is high. ``rotation`` and ``translation`` are written in the last 101 cycles before
+``done``, the rotation from the edge that ends cycle 3,016 and the translation from the edge that
+ends cycle 3,060. They hold until the next run reaches that point, so they are valid from
+``done`` to at least 3,000 cycles after the next ``start``. A reset in mid-run abandons the run. The reset
 does not clear the register file, so a reset while beats are being loaded leaves some sums old
 and some new, and all nine must be loaded again before the next ``start``.
 
 The refit accumulator takes a point in any cycle with ``point_valid`` high, at most one every
 ceil(9 / REFIT_LANES) cycles (9, 5 or 3), and adds it to ``count`` at once. Its sums are
-complete when ``busy`` is low, at most ceil(9 / REFIT_LANES) + 3 cycles after the last point.
+complete when ``busy`` is low, at most ceil(9 / REFIT_LANES) + 4 cycles after the last point.
 ``clear`` zeroes the count and the sums and drops a point whose products are still in flight.
 A point given in the same cycle as ``clear`` is the first point of the new pass.
 
