@@ -906,12 +906,14 @@ The three error counts saturate at 65,535. They clear when the sequencer issues 
 from the previous status beat (packet errors in idle count toward the next frame).
 
 A scoring pass lasts from the cycle in which the sequencer registers its first load command,
-four cycles before the first load beat is on tile 0's west pins, to the cycle in which its report beat
+five cycles before the first load beat is on tile 0's west pins, to the cycle in which its report beat
 leaves tile 7. Status 1 gives the longest scoring pass of the frame (the first one of equal
 length), the number of point beats in it, which is N, and the number of scoring passes. Only the
 passes of RANSAC rounds are scoring passes, and refit and label passes are not counted. A frame
 with no scoring pass reports 0 in all three fields.
-The locked goals hold the longest pass to at most 2,200 cycles with at least 2,048 points.
+The locked goals hold the longest pass to at most 2,200 cycles with at least 2,048 points. The
+``workload`` run reports 2,157 cycles for its longest pass of 2,048 points (the simulator on
+commit 9e2dc76).
 
 Scan and clock gating
 ---------------------
@@ -951,7 +953,9 @@ pin margins). Paths that start at the read data pins keep the clock's own margin
 
 Top ports. The ``in_`` ports have 450 ps of input and output delay and the ``out_`` ports 400
 ps, against the mean clock arrival at the port registers, with a BUFx4 driver and a 5 fF load.
-About 500 ps is left inside, so every port goes straight to or from a register. ``in_ready`` and
+That leaves 383 ps inside for an input and 433 ps for an output. Every port goes straight to or
+from a register, except that ``in_valid`` and the four type bits of ``in_data`` also reach
+``in_ready``'s register through a few gates. ``in_ready`` and
 ``out_valid`` leave their registers through one AND gate with the port's own reset synchronizer
 (see Clock and reset).
 
