@@ -1225,9 +1225,11 @@ Floorplan
 
 Tile. The outline comes from the synthesized cell area, with every flop counted at the size of
 its scan twin, at 58% utilization and 1.6 times as tall as wide, on the site and track grids.
-The first synthesis gives 1,543.9 um2 of cells, so the tile is 40.608 x 64.800 um. The chain pins
-sit on M4 along the west and east edges, spread over the height in the order of the port table,
-each east pin at exactly its west pin's y. ``clk`` sits on M5 at the middle of the north edge.
+Synthesized for 833 ps, the tile's cells take 1,600.88 um2 with their scan twins, so the tile
+is 41.472 x 66.960 um (2,777 um2), the outline that the floorplan of commit 9e2dc76 gives and the
+goal of release 3.0. Releases 1.0 to 2.0 kept the 40.608 x 64.800 um of the first synthesis
+(1,543.9 um2). The chain pins sit on M4 along the west and east edges, spread over the height in
+the order of the port table, each east pin at exactly its west pin's y. ``clk`` sits on M5 at the middle of the north edge.
 Signals route on M2 to M5, and VDD and VSS are M5 straps that are also the tile's supply pins.
 
 Top. The 2048x39 macro is 166.6 um tall with all its pins on one long edge, so it sets the die's
@@ -1266,6 +1268,9 @@ top, own logic, REFIT_LANES = 3            41,247    same
 top, logic cells, release 1.1              38,747    flat synthesis of commit a840d85, counted by
                                                      sign-off's size check
 top, logic cells, release 2.0              37,609    the same for commit 0d77a52
+top, own logic, release 3.0                41,008    ``make sizes-units`` on commit 9e2dc76 at
+                                                     ``REFIT_LANES`` = 1, less the 12 macros
+tile, release 3.0                          9,745     tile synthesis for 833 ps, same run
 whole block, synthesized                   112,518   top and eight tiles, SRAMs not counted
 whole block, placed                        119,390   placed top (42,126) and eight placed tiles
 =========================================  ========  ============================================
@@ -1287,67 +1292,68 @@ still optimized across the module borders and only then grouped into the modules
 below add up exactly to the flat netlist of the flow, and the target fails if they do not. A unit
 is an instance of the top. The clock gates and reset synchronizers are counted in rows of their
 own wherever they are instantiated. Area is cell area in um2, macros included. The register
-contents are read from the RTL, in bits. The counts of release 1.1 are those of commit a840d85,
-and those of release 2.0 of commit 0d77a52, each from its own ``make sizes-units``.
+contents are read from release 2.0's RTL, in bits, and the section Speed grade lists what release
+3.0 adds. The counts of release 1.1 are those of commit a840d85, those of release 2.0 of commit
+0d77a52 and those of release 3.0 of commit 9e2dc76, each from its own ``make sizes-units``.
 
-=====================  ======  ======  =========  =========  ========  ==================================
-unit                   cells   cells   registers  registers  area      what the registers hold
-                       1.1     2.0     1.1        2.0        2.0
-=====================  ======  ======  =========  =========  ========  ==================================
-stream input           530     533     297        297        107.1     input beat (128), frame settings
-                                                                       (125), point count, index and
-                                                                       packet error counters (39),
-                                                                       control (5)
-sequencer              9,964   9,350   5,113      4,537      1,770.5   two banks of eight hypotheses
-                                                                       (16 x 156 and 16 enables), best
-                                                                       hypothesis (157), eight object
-                                                                       records (8 x 168), beat into tile
-                                                                       0 (99), output beat (66), pass
-                                                                       control and figures (359)
-point store            1,667   1,667   564        564        286.4     address and data registers at the
-                                                                       four macros (347), label
-                                                                       read-modify-write words and hit
-                                                                       mask queue (139), ECC counters
-                                                                       (38), control (40)
-sampler                1,281   1,245   438        438        219.6     three sampled point pairs
-                                                                       (3 x 96), LFSR (32), index
-                                                                       multiply (59), drawn indices (33),
-                                                                       control (26)
-triad solver           6,629   6,309   1,593      1,437      966.7     unit-vector slots (18 x 22), u and
-                                                                       w of p and q (4 x 51), p1 and q1
-                                                                       (96), n of p and q (3 x 35), R and
-                                                                       t (156), multiply-accumulate
-                                                                       (186), square root (96), divider
-                                                                       (71), lengths and reciprocal (55),
-                                                                       schedule (72)
-refit accumulator      3,886   3,851   752        752        534.7     n, Sp, Sq and Spq (12 + 2 x 84 +
-                                                                       9 x 44), held point (96), one lane
-                                                                       (74), control (6)
-SVD unit               10,678  10,538  1,784      1,784      1,438.6   register file of H, V, Sp, Sq and
-                                                                       n (756), sweep and scaling terms
-                                                                       (375), multiply-accumulate (190),
-                                                                       square root (76), divider (84),
-                                                                       output R and t (156),
-                                                                       microprogram (147)
-collector              961     953     193        193        137.3     return bus beat (71), counts and
-                                                                       tile numbers of the best-of-eight
-                                                                       compare (90), hit mask (18),
-                                                                       control (14)
-stream output          982     979     598        598        218.3     eight-beat FIFO (8 x 65), output
-                                                                       register (64), pointers and flags
-                                                                       (14)
-long-wire stages       663     667     354        354        116.9     label data (3 x 66), return bus
-                                                                       (2 x 71), label requests, pass
-                                                                       kinds and reset (14)
-clock gates            151     139     0          0          27.8      none (ICG cells and their enable
-                                                                       gates)
-reset synchronizers    9       9       6          6          1.9       three two-flop synchronizers
-SRAM macros            202     202     0          0          10,414.2  none (four macros and 198
-                                                                       inverters)
-scoring tiles          8       8       0          0          13,370.1  none (eight hard macros)
-top level              1,154   1,177   0          0          98.5      none (logic between units)
-total                  38,765  37,627  11,692     10,960     29,708.6
-=====================  ======  ======  =========  =========  ========  ==================================
+=====================  ======  ======  ======  =========  =========  =========  ========  ========  ==================================
+unit                   cells   cells   cells   registers  registers  registers  area      area      what the registers hold
+                       1.1     2.0     3.0     1.1        2.0        3.0        2.0       3.0
+=====================  ======  ======  ======  =========  =========  =========  ========  ========  ==================================
+stream input           530     533     529     297        297        298        107.1     107.4     input beat (128), frame settings
+                                                                                                    (125), point count, index and
+                                                                                                    packet error counters (39),
+                                                                                                    control (5)
+sequencer              9,964   9,350   9,332   5,113      4,537      4,556      1,770.5   1,775.8   two banks of eight hypotheses
+                                                                                                    (16 x 156 and 16 enables), best
+                                                                                                    hypothesis (157), eight object
+                                                                                                    records (8 x 168), beat into tile
+                                                                                                    0 (99), output beat (66), pass
+                                                                                                    control and figures (359)
+point store            1,667   1,667   2,614   564        564        791        286.4     433.4     address and data registers at the
+                                                                                                    four macros (347), label
+                                                                                                    read-modify-write words and hit
+                                                                                                    mask queue (139), ECC counters
+                                                                                                    (38), control (40)
+sampler                1,281   1,245   1,364   438        438        483        219.6     234.0     three sampled point pairs
+                                                                                                    (3 x 96), LFSR (32), index
+                                                                                                    multiply (59), drawn indices (33),
+                                                                                                    control (26)
+triad solver           6,629   6,309   7,066   1,593      1,437      1,606      966.7     1,076.9   unit-vector slots (18 x 22), u and
+                                                                                                    w of p and q (4 x 51), p1 and q1
+                                                                                                    (96), n of p and q (3 x 35), R and
+                                                                                                    t (156), multiply-accumulate
+                                                                                                    (186), square root (96), divider
+                                                                                                    (71), lengths and reciprocal (55),
+                                                                                                    schedule (72)
+refit accumulator      3,886   3,851   4,148   752        752        834        534.7     584.2     n, Sp, Sq and Spq (12 + 2 x 84 +
+                                                                                                    9 x 44), held point (96), one lane
+                                                                                                    (74), control (6)
+SVD unit               10,678  10,538  12,341  1,784      1,784      2,079      1,438.6   1,673.1   register file of H, V, Sp, Sq and
+                                                                                                    n (756), sweep and scaling terms
+                                                                                                    (375), multiply-accumulate (190),
+                                                                                                    square root (76), divider (84),
+                                                                                                    output R and t (156),
+                                                                                                    microprogram (147)
+collector              961     953     958     193        193        193        137.3     137.4     return bus beat (71), counts and
+                                                                                                    tile numbers of the best-of-eight
+                                                                                                    compare (90), hit mask (18),
+                                                                                                    control (14)
+stream output          982     979     974     598        598        598        218.3     217.9     eight-beat FIFO (8 x 65), output
+                                                                                                    register (64), pointers and flags
+                                                                                                    (14)
+long-wire stages       663     667     693     354        354        355        116.9     118.4     label data (3 x 66), return bus
+                                                                                                    (2 x 71), label requests, pass
+                                                                                                    kinds and reset (14)
+clock gates            151     139     150     0          0          0          27.8      29.0      none (ICG cells and their enable
+                                                                                                    gates)
+reset synchronizers    9       9       9       6          6          6          1.9       1.9       three two-flop synchronizers
+SRAM macros            202     202     202     0          0          0          10,414.2  10,414.2  none (four macros and 198
+                                                                                                    inverters)
+scoring tiles          8       8       8       0          0          0          13,370.1  13,846.6  none (eight hard macros)
+top level              1,154   1,177   632     0          0          0          98.5      32.5      none (logic between units)
+total                  38,765  37,627  41,020  11,692     10,960     11,799     29,708.6  30,682.5
+=====================  ======  ======  ======  =========  =========  =========  ========  ========  ==================================
 
 Two rows hold cells that belong to units by the RTL. The 198 inverters in the SRAM row restore
 the polarity of the point store's registers at the macro pins, and the cells of the top level
@@ -1374,6 +1380,12 @@ because only part of its 156 inverters go. The working registers now drive the s
 as well as the datapath. The other rows move by up to 36 cells because the synthesis
 optimizes the whole top afresh. The top's logic cells fall by 1,138, from 38,747 to 37,609, or
 2.9%, with the four SRAM clock gates added.
+
+Release 3.0 adds 3,393 cells (9.0%) and 839 registers to the top's own logic, whose area grows by
+497 um2 (8.4%) to 6,421.7 um2 without the macros and tiles. The SVD unit takes 1,803 of the cells,
+the point store 947, the triad solver 757 and the refit accumulator 297. The point store grows
+most for its size (57%), with its write stage and decode register (225 bits). The top-level row
+falls by 545 cells. The tiles' row follows the tile synthesized for 833 ps.
 
 RTL freeze
 ----------
