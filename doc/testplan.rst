@@ -196,13 +196,60 @@ fails if it compared no tag other than 0. On the release 1.0 RTL both runs fail 
 E1 to E3).
 
 Release 2.0 adds the case ``single_errors``, played by the ``inject`` run after its own case,
-which catches a decoder mutant that survived release 1.1. Its unit benches (``make
-unit-benches``, runs: unit benches) check the triad solver's and the SVD unit's new port rules
-and the SRAM wrappers' clock gates, which no run of this bench can see.
+which catches a decoder mutant that survived release 1.1. Its unit benches (section Unit
+benches, runs: unit benches) check the triad solver's and the SVD unit's new port rules and the
+SRAM wrappers' clock gates, which no run of this bench can see.
 
 Findings R3, R6, R8, R10 and R14 are answered by timing, floorplan and power runs, not by this
 bench. Gate-level runs from random and all-ones starts, coverage and mutants reuse these runs
 through sign-off.
+
+Unit benches
+------------
+
+``make unit-benches`` runs the benches of ``tb/unit/`` on the RTL, and CI runs it as a step of
+its own. They check what the top-level bench can't see from the ports: the cycle counts and port
+rules of single units, and arithmetic that the cases seldom drive to its edges. A run passes
+only when the simulator exits 0, its last line starts with ``BENCH PASS`` and no line says
+``BENCH FAIL``. Release 3.0 adds the benches of the solver's multiply-accumulate unit and of the
+sampler, and the solver's and SVD unit's benches take the new cycle counts.
+
+==============  ==================================  ============================================================
+run             bench                               checks
+==============  ==================================  ============================================================
+multiply        ``mseg_multiply_accumulate_tb``     100,000 terms with random gaps, ``first`` and ``subtract``,
+                                                    with a third of the operands drawn from the extremes and small
+                                                    values (-2^21, 2^21 - 1, -1, 0, 1 and 1,024). In every cycle
+                                                    the sum must equal a 64-bit model wrapped to 46 bits, four
+                                                    cycles after each issue, and hold while no term comes.
+sampler_1,      ``mseg_sampler_tb``, seeds 1 and 2  24 frames of three rounds, with N of 1 to 3, 4 to 64, 65 to
+sampler_2                                           2,047 and 2,048, random shares of labelled and double-error
+                                                    points, and a stand-in memory controller that answers label
+                                                    reads after three cycles and point reads after four, with
+                                                    either port busy a quarter of the time. Every label check,
+                                                    point read and solver start must come in the order of the
+                                                    draws of the section Sampler of the specification, and every
+                                                    round must end.
+triad,          ``mseg_triad_solver_tb``            478 vectors of the model bit for bit, ``done`` exactly 183
+triad_reset                                         cycles after start, and R and t held through cycle 145 of the
+                                                    next run. The reset run resets the solver in mid-solve.
+svd             ``mseg_svd_tb``                     401 cases of the model bit for bit, each run 3,118 cycles,
+                                                    including a case whose translation overflows the divider.
+==============  ==================================  ============================================================
+
+On commit 9e2dc76 ``make unit-benches`` passed all 12 of its checks (the sampler runs checked
+9,385 and 8,267 events), and each new bench was seen to fail on a fault put into a copy of its
+unit. The sampler bench reported 426 mismatches at seed 1 with bit 14 of the first product held
+at 0 in the pair sum. The top-level bench can miss such a fault, because a different sample
+often ends in the same objects. The multiply-accumulate bench failed at once with the subtract
+left out of the top Booth digit.
+
+Two rules of release 3.0 have no bench. The refit bench waits on ``busy`` under a watchdog and
+does not check the bound of ceil(9 / REFIT_LANES) + 4 cycles after the last point. A monitor
+bound to that bench on commit 9e2dc76, not kept in the repository, measured 13, 9 and 7 cycles
+at 1, 2 and 3 lanes. No bench checks
+that a stage of the solver takes no clock edge without its valid bit, so a gate enable stuck at
+1 goes unseen.
 
 Running
 -------
