@@ -9,9 +9,9 @@ single-ported SRAM macros and the return bus are shared by several units, and th
 say who wins wherever two of them can meet. Packet and beat layouts are given in the
 specification (sections Input stream and Output stream) and are not repeated here.
 
-All figures on this page are for the RTL as built at commit 97049a1. Where the specification
-gives a limit, the limit is named as well, and a bench should check the limit rather than the
-figure as built.
+The figures on this page are for the RTL as built at commit 97049a1, and those that release 3.0
+changes are for commit 9e2dc76. Where the specification gives a limit, the limit is named as
+well, and a bench should check the limit rather than the figure as built.
 
 Counting cycles
 ---------------
@@ -27,9 +27,9 @@ Ports
 =============  =====  ==========================  ===================================================
 port           dir    value from edge 3 of reset  rule
 =============  =====  ==========================  ===================================================
-clk            in                                 1.0 GHz in functional mode, 100 MHz in shift. It
-                                                  must run while ``rst_n`` is low, because the reset
-                                                  is synchronous inside.
+clk            in                                 1.2 GHz (833 ps) in functional mode, 100 MHz in
+                                                  shift. It must run while ``rst_n`` is low,
+                                                  because the reset is synchronous inside.
 rst_n          in                                 Asynchronous and active low, at least 16 cycles
                                                   low.
 in_valid       in     ignored                     May rise and fall in any cycle. Only a transfer
@@ -130,15 +130,16 @@ reported.
 
 A scoring pass is counted from the cycle in which the sequencer registers its first load command
 to the cycle in which the pass's report beat is on tile 7's east pins. As built, the first load
-beat is on tile 0's west pins four cycles after the start. Tile 0 then gets 16 load beats, N point
-beats, b bubbles and the report on consecutive cycles, and the report needs 64 cycles through the
-eight tiles. A pass therefore lasts N + b + 84 cycles. The bubbles are the sampler's point reads
-that meet the pass's point reads (see Point macros), so b is 0 to 24. A bench that sees only the
-ports can check N + 84 <= cycles <= N + 108 in every status 1 with a scoring pass.
+beat is on tile 0's west pins five cycles after the start (four in release 2.0, whose point read
+was a cycle shorter). Tile 0 then gets 16 load beats, N point beats, b bubbles and the report on
+consecutive cycles, and the report needs 64 cycles through the eight tiles. A pass therefore
+lasts N + b + 85 cycles. The bubbles are the sampler's point reads that meet the pass's point
+reads (see Point macros), so b is 0 to 24. A bench that sees only the ports can check
+N + 85 <= cycles <= N + 109 in every status 1 with a scoring pass.
 
-At N = 2,048 the longest possible pass is 2,156 cycles, inside the specification's limit of
+At N = 2,048 the longest possible pass is 2,157 cycles, inside the specification's limit of
 2,200. The workload run of the top-level testbench (``tb/mseg_tb.sv``, ``+test=workload``) prints
-``FIGURE pass_cycles 2156`` and ``FIGURE pass_points 2048``.
+``FIGURE pass_cycles 2157`` and ``FIGURE pass_points 2048`` (the simulator on commit 9e2dc76).
 
 Settings and counters
 ---------------------
@@ -214,8 +215,10 @@ A pass overlaps the sampling of one round at most, because a bank is refilled on
 best of the pass that scored it has returned. A round reads at most 24 points, so a scoring pass
 holds at most 24 bubbles. Refit and label passes never meet the sampler, which is idle then.
 
-A read takes three cycles from the request to the decoded word. Every pass reads and decodes all
-three words of every point, and each decoded word adds to the error counts.
+A point read takes four cycles from the request to the decoded word, which is registered after
+the decoders. Every pass reads and decodes all three words of every point, and each decoded word
+adds to the error counts. An input write reaches the macros' pins two cycles after its beat is
+decoded, through a write stage beside the stream input.
 
 Label macro
 ~~~~~~~~~~~
@@ -266,8 +269,8 @@ output has been taken. Issue, sampler and output requests only read. One label p
 time, and nothing starts before its last write.
 
 A label pass also reads each word itself, at the word's first point, to send already labelled
-points as kind 1. That read comes 78 cycles before the word's mask returns (seven more points,
-four cycles to tile 0, 64 through the tiles and three on the return bus), and issue reads rise
+points as kind 1. That read comes 79 cycles before the word's mask returns (seven more points,
+five cycles to tile 0, 64 through the tiles and three on the return bus), and issue reads rise
 through the words and never go back. So a pass reads only labels of earlier objects, and a point
 that was labelled before is never labelled again.
 
@@ -343,12 +346,15 @@ pass kinds (collector)        A two-entry queue. A scoring pass starts only afte
 Reset
 -----
 
-``rst_n`` goes through a two-flop synchronizer to the synchronous reset of the top level. Each
+``rst_n`` goes through a two-flop synchronizer to the synchronous reset of the west bay. Each
 stream port has a two-flop synchronizer of its own beside it, which closes the port, because the
 central reset net is too slow to reach the east edge within the port budget. The reset then runs
 through the eight tiles, one register in each, and returns from tile 7 to the west bay through
-two wire stages. The minimum reset is 16 cycles of ``clk`` with ``rst_n`` low, which covers the 13
-cycles of this path with margin.
+two wire stages. The east bay (collector, refit accumulator and output formatter) takes tile 7's
+``east_rst_n``, so it is reset in the same cycles as tile 7. The minimum reset is 16 cycles of
+``clk`` with ``rst_n`` low, which covers the 13 cycles of this path with margin, and also the
+return beats and credits that the east bay sends before its own reset (specification, section
+Clock and reset).
 
 Entry, counting edge 1 as the first edge that samples ``rst_n`` low:
 
@@ -356,9 +362,14 @@ Entry, counting edge 1 as the first edge that samples ``rst_n`` low:
 edge         ``in_ready``, ``out_valid``   block
 ===========  ============================  ========================================================
 1, 2         as before                     running. A transfer on either stream can still complete.
-3 on         0                             the top level is in reset
+3 on         0                             the west bay is in reset
 4 + k        0                             tile k is in reset as well (k = 0 to 7)
+11 on        0                             the east bay is in reset as well
 ===========  ============================  ========================================================
+
+From edge 3 to edge 10 the east bay still runs behind its closed port. Any return beat or credit
+that it sends then reaches the west bay by edge 13, while the west bay is in reset, and is
+dropped.
 
 An input beat taken at edge 1 or 2 is discarded with the frame. An output beat taken at edge 1 or
 2 has reached the object tracker, and the rest of that frame's output is lost.
@@ -368,9 +379,10 @@ Exit, counting edge 1 as the first edge that samples ``rst_n`` high:
 ===========  ============================  ========================================================
 edge         ``in_ready``                  block
 ===========  ============================  ========================================================
-1, 2         0                             the top level is still in reset
-3            0                             the top level runs
+1, 2         0                             the west bay is still in reset
+3            0                             the west bay runs
 4 + k        0                             tile k runs (k = 0 to 7)
+11           0                             the east bay runs
 13           0                             tile 7's reset has returned to the stream input
 14           1                             the first beat can be taken
 ===========  ============================  ========================================================
