@@ -55,20 +55,20 @@ reset. Valid bits, counters, state machines and hypothesis enables do. The long-
 stages (``mseg_pipe``) carry valid bits without a reset of their own, and are cleared within
 three cycles by the reset of the units that feed them.
 
-Counting edge 1 as the first edge that samples ``rst_n`` low, the west bay is in reset from edge
-3 and the east bay from edge 11. In the eight cycles between, the east bay keeps working. The
+Counting edge 1 as the first edge that samples ``rst_n`` low, the west bay is in reset from edge 3
+and the east bay from edge 11. In the eight cycles between, the east bay keeps working. The
 collector can still send sums beats on the return bus, and the output formatter, whose port is
-already closed, keeps popping its FIFO and returns a credit for every beat it pops. These reach
-the west bay while it is in reset, where they are dropped. The sequencer's phase is held at idle,
-so ``svd_load`` is low, and its credit count is held at eight. The last return beat arrives by edge
-12 and the last credit by edge 13.
+already closed, keeps popping its FIFO and returns a credit for every beat it pops. These reach the
+west bay while it is in reset, where they are dropped. The sequencer's phase is held at idle, so
+``svd_load`` is low, and its credit count is held at eight. The last return beat arrives by edge 12
+and the last credit by edge 13.
 
 The minimum reset is 16 cycles of ``clk`` with ``rst_n`` low, which holds the west bay in reset
-through edge 18. That covers the two synchronizer stages, the eight tile registers and the
-return of tile 7's reset to the west bay (13 cycles), and the last beat and credit from the east
-bay, with five cycles of margin, so every pipeline and handshake of the block is cleared. No
-beat reaches the east bay before it leaves reset, because ``in_ready`` waits for tile 7's reset
-to return west.
+through edge 18. That covers the two synchronizer stages, the eight tile registers and the return
+of tile 7's reset to the west bay (13 cycles), and the east bay's last credit arrives five edges
+before the west bay leaves reset, so every pipeline and handshake of the block is cleared. No beat
+reaches the east bay before it leaves reset, because ``in_ready`` waits for tile 7's reset to
+return west.
 
 Because of the synchronizer, the logic behind the ports is still running at the first two
 rising edges of ``clk`` after ``rst_n`` falls. A transfer on either stream that completes at
@@ -758,11 +758,11 @@ write-back         rounding and the register-file write
 =================  ==============================================================================
 
 Every step other than a product waits until the pipeline is empty. The steps that read a column
-compare, a signed width or the A value directly (the orders, the scans and normalizations, and
-the rounding of R) wait one cycle more, because these are registered. The divider decides a too-wide quotient in its first
-step and rounds in a step of its own after the last quotient bit. The phases were counted in the
-simulator from the unit bench on commit 9e2dc76, by the cycle in which the first word of each
-phase is in flight:
+compare, a signed width or the A value directly (the orders, the scans and normalizations, and the
+rounding of R) wait one cycle more, because these are registered. The divider decides a too-wide
+quotient in its first step and rounds in a step of its own after the last quotient bit. The phases
+were counted in the simulator from the unit bench on commit 9e2dc76, by the cycle in which the
+first word of each phase is in flight:
 
 ==============================================  ==========
 phase                                           cycles
@@ -794,13 +794,13 @@ The unit does not check this. A beat that arrives during a run corrupts it, so t
 raises ``load`` for sums beats in its refit phase alone, which also keeps out beats that a
 reset leaves in the return stages.
 
-``ready`` is low from the cycle after ``start`` until the cycle after ``done``, and while
-``reset`` is high. ``rotation`` and ``translation`` are written in the last 101 cycles before
-``done``, the rotation from the edge that ends cycle 3,016 and the translation from the edge that
-ends cycle 3,060. They hold until the next run reaches that point, so they are valid from
-``done`` to at least 3,000 cycles after the next ``start``. A reset in mid-run abandons the run. The reset
-does not clear the register file, so a reset while beats are being loaded leaves some sums old
-and some new, and all nine must be loaded again before the next ``start``.
+``ready`` is low from the cycle after ``start`` until the cycle after ``done``, and while ``reset``
+is high. ``rotation`` and ``translation`` are written in the last 101 cycles before ``done``, the
+rotation from the edge that ends cycle 3,016 and the translation from the edge that ends cycle
+3,060. They hold until the next run reaches that point, so they are valid from ``done`` to at least
+3,000 cycles after the next ``start``. A reset in mid-run abandons the run. The reset does not
+clear the register file, so a reset while beats are being loaded leaves some sums old and some new,
+and all nine must be loaded again before the next ``start``.
 
 The refit accumulator takes a point in any cycle with ``point_valid`` high, at most one every
 ceil(9 / REFIT_LANES) cycles (9, 5 or 3), and adds it to ``count`` at once. Its sums are
@@ -1155,9 +1155,9 @@ after ``done``) is unchanged. The solver's R and t hold to cycle 145 of the next
 sequencer still takes them in the cycle of ``done``.
 
 The longest frame at ``REFIT_LANES`` = 1 (case ``frame_time``) takes 4,511,880 cycles in the
-simulator, or 3,758 us at 833 ps, against 4,503,928 on release 2.0's RTL (``make frame-time`` on
-commit 9e2dc76, runs: frame time). The count of the schedule with the sampler's waits is
-4,508,565. The ``workload`` run reports 2,157 cycles for its longest pass.
+simulator, or 3,758 us at 833 ps (``make frame-time`` on commit 9e2dc76), against 4,503,928 on
+release 2.0's RTL (runs: frame time). The count of the schedule with the sampler's waits is
+4,508,565 in the same run. The ``workload`` run reports 2,157 cycles for its longest pass.
 
 Goals
 ~~~~~
