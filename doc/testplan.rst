@@ -208,8 +208,8 @@ Unit benches
 ------------
 
 ``make unit-benches`` runs the benches of ``tb/unit/`` on the RTL, and CI runs it as a step of
-its own. They check what the top-level bench can't see from the ports: the cycle counts and port
-rules of single units, and arithmetic that the cases seldom drive to its edges. A run passes
+its own. They check what the top-level bench can't see from the ports, such as the cycle counts
+and port rules of single units and arithmetic that the cases seldom drive to its edges. A run passes
 only when the simulator exits 0, its last line starts with ``BENCH PASS`` and no line says
 ``BENCH FAIL``. Release 3.0 adds the benches of the solver's multiply-accumulate unit and of the
 sampler, and the solver's and SVD unit's benches take the new cycle counts.
