@@ -1077,9 +1077,9 @@ gate               module                        enable                         
 ``u_select_gate``  ``mseg_triad_solver``         ``issue``                        the select stage
 =================  ============================  ===============================  ============================
 
-Each gate's enable is checked at the gate's clock pin, ahead of the flops it feeds, so the
-placement's path classes include these checks at 833 ps. A gate whose enable sticks at 1 changes
-no output, so the testbench can't catch such a fault.
+Each gate's enable is timed at the gate's clock pin, a leaf ahead of the flops it feeds, so the
+enable path must meet 833 ps there. A gate whose enable sticks at 1 changes no output, so the
+testbench can't catch such a fault.
 
 Added registers
 ~~~~~~~~~~~~~~~
