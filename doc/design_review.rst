@@ -400,3 +400,235 @@ times the clock gates' enables, passed (runs: release 2.0 sign-off). R2-9 and R2
 unit-benches`` runs the SRAM wrapper bench and the other unit benches in CI (commit ef101bc),
 and CI passed with it. The sign-off's mutant draw on the release RTL did not land on an SRAM
 gate, and its three survivors are listed in the README.
+
+Review of release 3.0, the 1.2 GHz speed grade
+-----------------------------------------------
+
+Release 3.0 runs the block at 833 ps, as the section Speed grade of the specification plans it
+(commit a344714). The review worked the limits, errors and mode changes of that plan through
+the specification, the speed-grade baseline, and the RTL in progress for the stream input,
+SEC-DED encoder, point store, sequencer, sampler, refit accumulator and east-bay reset (commit
+17c2409), the triad solver (commit 850ce7f) and the SVD unit (commit d77577f). The tile keeps
+release 2.0's RTL, and a candidate at L = 10 was read as well.
+
+The runs were these. The top-level testbench ran in the simulator on commit 17c2409 with a
+monitor bound into ``mseg`` that counted return-bus beats and credits reaching the west bay in
+and after its reset, the cycle in which each bay entered reset, and the cycles from the last
+refit point to ``busy`` falling. The runs ``reset_traffic``, ``reset_alone`` and
+``small_objects`` with seeds 1 to 10, and ``label_stall``, all passed. A directed run forced
+``rst_n`` low for 16 cycles at each of cycles 8,150 to 8,172 of ``small_objects``, around the
+first sums beat of its first refit (cycle 8,163). The testbench's own checks fail after such a
+reset, since it does not expect it, so only the monitor's counts were used. The same testbench
+and monitor ran ``small_objects`` on main. On release 2.0's routed top (the release build of
+commit 0d77a52) the path classes were taken at FF over 20,000 endpoints with main's
+constraints, and the arrivals across the tile trunk's delay cells were read at SS and FF. The
+non-restoring square root of the solver was run as a bit-level model of its RTL over 600,047
+radicands (every r^2 - 1, r^2 and r^2 + 2r for 200,000 random roots, the roots at the widths'
+limits and 3 x 2^42), and the encoder's parity mask was recomputed from the Hamming positions.
+None of these runs is part of the repository. No synthesis, layout, equivalence, coverage,
+mutant, scan shift or four-state run was made, the routed trunk balance itself was not run,
+and the unit benches were not rerun (their logs on the three branches were read).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The route stage changes the tile trunk's delay cells after the last hold repair (at
+       global route), and no step repairs or reports hold after it. Moving the tiles earlier
+       takes the same amount off the hold of every path that a tile launches and the top
+       captures. On release 2.0's routed top at FF the closest such class is
+       ``u_tile7 -> u_refit.held_point`` (45 endpoints, +50.1 ps). On its worst path the clock
+       reaches tile 7's pin at 149.9 ps, after five trunk delay cells of 13.3 to 14.9 ps each,
+       and the data arrive at 309.7 ps against 259.6 ps required (``u_tile7 -> u_collector.pair_count`` +59.3 ps is
+       next). The balance took two delay cells out of a copy of that database, which takes
+       about 27 ps off at FF and leaves about 23 ps, and it is judged at SS alone (25.5 to
+       30.7 ps a cell). With the east bay's reset taken from tile 7's ``east_rst_n``, the whole
+       east bay's reset also sits on tile-launched paths. The abutment and the SRAM pins do
+       not move, because the delay cells sit between the clock port and the trunk root, and
+       the macros hang on the top's own tree.
+     - minor
+     - The route stage runs the hold repair again on the extracted parasitics after the trunk
+       change (with the SRAM pin margins) and routes what it adds, or the clock-tree stage
+       applies the known offset of estimates against extraction before the repairs. The
+       route log reports the worst FF hold of the tile-to-top and top-to-tile classes before
+       and after the change.
+     - path classes at FF on the routed top, flat timing, sign-off slack
+   * - R3-2
+     - The section Speed grade says that no clock gate is added, and rests its scan and reset
+       statements on that. Commit 850ce7f adds four to the triad solver:
+       ``u_term_gate`` in ``mseg_multiply_accumulate`` (enable ``partial_valid``),
+       ``u_merge_gate`` in ``mseg_triad_normalizer`` (``start``), ``u_high_gate`` for the
+       upper halves of the differences (``start_accept | prepare_high``) and
+       ``u_select_gate`` (``issue``, a compare of ``step`` with the job table's step). Each
+       is forced open in reset and opened by ``scan_en``, so shift and capture behave as at
+       the other gates. But each enable is checked at the gate's clock pin, a leaf ahead of
+       the flops it feeds, and a gate whose enable sticks at 1 changes no output, so such a
+       mutant survives the testbench (as R2-9 found at the SRAM gates). The L = 10 candidate
+       adds one in the tile as well (``u_gate_square``, for its third working copy).
+     - minor
+     - The units table names the added gates with their enables, and Sizes counts them. The
+       placement's path classes report the solver's gate enable checks at 833 ps. The
+       solver's unit bench checks that no stage register takes a clock edge in a cycle
+       without its valid bit.
+     - path classes at placement, solver unit bench, mutant check
+   * - R3-3
+     - The section Clock and reset still has the reset return from tile 7 to the west bay
+       only, with the long-wire stages cleared within three cycles by the reset of the units
+       that feed them. At commit 17c2409 the collector, the refit accumulator and the output
+       formatter take tile 7's ``east_rst_n``. With ``rst_n`` low from before edge 1, the
+       west bay is reset from edge 3 and the east bay from edge 11, and the east bay is
+       released eight edges after the west bay. In those eight cycles the east bay keeps
+       working. With a 16-cycle reset placed at each of cycles 8,150 to 8,172 of
+       ``small_objects``, the collector still sent up to all nine sums beats, which reached
+       the west bay in its reset, the last one 6 cycles before the reset ended and none
+       after it. The output formatter, whose port is closed from edge 3, keeps popping its
+       FIFO (``out_valid`` is forced low, so ``pop`` is ``~fifo_empty``) and returns a credit
+       for each beat. In ``reset_traffic`` 8 such credits reached the sequencer in its reset,
+       the last 9 cycles before the end, and the three credit stages allow 5 at worst.
+       Nothing of this shows at the ports, but the 16-cycle minimum now rests on these
+       margins, which the specification does not derive.
+     - minor
+     - Clock and reset gives the east bay's reset (tile 7's register, entered and left eight
+       cycles after the west bay), says what the east bay does in those cycles, and recounts
+       the minimum reset: east bay in reset at edge 11, its last return beat at the west bay
+       by edge 12 and its last credit by edge 13, the west bay released after edge 18.
+     - an assertion bound into ``mseg`` in the top-level runs (no return beat or credit
+       reaches the west bay from the end of its reset to the next pass), and directed
+       16-cycle resets at every cycle around the sums beats and in the output phase
+   * - R3-4
+     - The section Speed grade says that the refit's sums complete two cycles later after the
+       last inlier, and the Ports section of SVD arithmetic still bounds ``busy`` at
+       ceil(9 / REFIT_LANES) + 3 cycles after the last point. At commit 17c2409 the half
+       products add one cycle, and the upper 12 bits of Sp and Sq, one cycle behind the lower
+       16, finish long before the last product. In ``small_objects`` at ``REFIT_LANES`` = 1,
+       ``busy`` falls 13 cycles after the last point, against 12 on main. The collector waits
+       on ``busy``, so no output changes. The refit unit bench only waits for ``busy`` under
+       a watchdog, so no bench checks the stated bound.
+     - text
+     - The Ports section gives ceil(9 / REFIT_LANES) + 4, and the section Speed grade one
+       cycle.
+     - refit unit bench, checking ``busy`` against the stated bound at 1, 2 and 3 lanes
+   * - R3-5
+     - The section Speed grade changes counts and rules that other sections still give with
+       release 2.0's values. The Triad solver section and Datapath and schedule give 179
+       cycles, ``ready`` low from cycle 1 to 178, results held to cycle 141, a multiplier
+       that cuts operand B into three parts with a product in the sum at c + 2, and release
+       2.0's job table. SVD arithmetic gives 2,611 cycles and its phase table. Output stream
+       counts a pass from four cycles before the first load beat, which is five now (the
+       ``workload`` run reports 2,157). Timing budgets says that about 500 ps is left inside
+       at the stream ports, which is now 383 and 433 ps. Sizes has no release 3.0 figures,
+       although the section Speed grade refers to them. A verifier reading the solver's
+       section would expect ``done`` in cycle 179.
+     - text
+     - Each section gives its own release 3.0 figures (183 cycles, hold to cycle 145, the new
+       job table, the measured 2,693 and its phases, five cycles), and the section Speed
+       grade keeps only the reasons for the changes.
+     - solver unit bench (183 cycles, outputs held to cycle 145), SVD unit bench (2,693),
+       ``workload`` run, document change
+   * - R3-6
+     - The section Speed grade keeps every other target unchanged, but the targets table of
+       the README also holds release 2.0's goals for power at TT (tile 2.38 mW, top 56.1 mW),
+       logic cells (37,747) and registers (10,960). At 833 ps the same activity draws 1.2
+       times the dynamic power, so the tile's 2.314 mW becomes about 2.78 mW, and the added
+       stages bring a few hundred registers (at commit 17c2409 the point store's decode
+       register and tags alone add about 100, and each refit lane 53). The top's drop
+       analysis also loads each tile with the tile's own power, which changes with the
+       period.
+     - minor
+     - The specification says which of release 2.0's goals release 3.0 keeps and restates
+       them at 833 ps. The tile's power and the top's drop analysis are run again at 833 ps.
+     - power runs of both levels at 833 ps, top sign-off drop analysis
+
+The six cases that the plan was asked to survive came out as follows.
+
+1. Two commit marks three cycles apart, and a load beat right behind a marked point. No
+   fault. Every pass starts with 16 load beats, so marks are at least 17 cycles apart at any
+   depth, against the three that the cascade needs (two for the L = 10 candidate, whose copies
+   at stages 2, 4, 6 and 8 each read the copy two stages back). At L = 8 the first copy is
+   taken as the marked point leaves stage 1, and the load beat behind it shifts the shadow only
+   at the next edge, so it belongs to the next commit. At the top the command delay line and
+   the point read both grow to four cycles (``delay_valid[4]``, ``tag_issue[4]``), so beats
+   reach tile 0 in the order issued.
+2. A tile reset with beats in the added stages. No fault. The tile adds no stage at L = 8, and
+   the L = 10 candidate clears all ten valid bits and six marks with ``reset_n``. At the top
+   every added valid bit is reset (``tag_issue[4]``, ``tag_sample_point[4]``,
+   ``delay_valid[4]``, ``bank_load``, the refit's ``half_valid`` and ``carry_pending``, the
+   solver's select, term and compare valids), and the added data registers are read only under
+   them. The solver's unit bench log on its branch shows every vector passing with 212 resets
+   in mid-solve (read, not rerun).
+3. A frame that ends or errors while the return path holds refit beats. No fault, with text
+   and margin in R3-3 and R3-4. ``in_ready`` is low from the last point until status 1 is
+   taken, so no packet is taken during a refit, and a double error only leaves a point out of
+   the sums. Only a reset cuts a refit short, and the directed resets show sums beats reaching
+   the west bay only while it is in reset, where ``svd_load`` is low because the sequencer's
+   phase is reset. The split sums add each carry in the cycle after its point, which ``busy``
+   covers and ``clear`` cancels.
+4. The sequencer's waits against the new depths. No fault in the RTL, text in R3-4 and R3-5.
+   The sequencer counts no tile, solver or SVD cycles, and ``REPORT_LATENCY`` covers only the
+   collector's compare levels and the two return stages, which do not change. The sampler
+   waits on the point store's tags, the collector on ``busy``, and the SVD unit's start still
+   comes two cycles after beat 8. The solver's R and t hold to cycle 145 of the next run and
+   are taken in the cycle of ``done``. With 24 sampler bubbles a pass of 2,048 points takes
+   2,157 cycles at L = 8 and would take 2,173 at L = 10, within the 2,200 of the goal.
+5. Scan shift and capture through the added stages and gates. No fault, text in R3-2. Every
+   added register is a plain flop on the free clock or behind a gate whose test enable is
+   ``scan_en``, including the four new gates of the solver, so shift reaches them all. The east
+   bay's reset now comes from a scan flop in tile 7, so in capture it takes the shifted value,
+   which only adds control. The scan link into tile 0 (``scan_in & scan_en``) starts the
+   west-bay chains from the gate's output, which passes ``scan_in`` in shift and holds 0 in the
+   functional mode.
+6. Hold on the abutment and at the SRAM pins after the clock-tree change. No fault at either,
+   but a margin in R3-1. The delay cells sit between the clock port and the trunk root, so the
+   eight tiles move together and the abutment keeps its skew. The macros' gates hang on the
+   top's own tree. The paths between the top and the tiles lose hold after the last repair.
+
+These were found safe as well:
+
+* The stream input's registered decode. The frame state now steps on the registered beat, and
+  ``in_ready``'s next value uses the state after that beat (``next_mode``,
+  ``next_last_point``) with only ``in_valid`` and the type bits of the offered beat. The last
+  point of a frame (including N = 1, whose point can follow the configuration packet at once)
+  still drops ``in_ready`` in the next cycle, a non-point beat in that cycle leaves it high,
+  packet errors are counted in the same cycle as before, and a beat accepted at the
+  second edge of a reset is decoded in the reset's first cycle, as in release 2.0. Read,
+  and the testbench runs above.
+* The east bay's reset against the port rules. ``in_ready`` still waits for tile 7's reset to
+  return west, so it rises within 24 cycles (the runs above check it), and no beat reaches the
+  east bay before its release. ``out_valid`` is closed by the port's own synchronizer from
+  edge 3 while the formatter runs to edge 10, so no transfer completes while it is in reset.
+  Release 2.0 relied on ``rst_n`` reaching that synchronizer in the same cycle as the central
+  one, and the constraints allow a cycle more, which the later east-bay reset now covers.
+* The point store's four-cycle read. Label reads, the label read-modify-write and the
+  sampler's label checks keep three cycles, and the label bit of an issued point is registered
+  with the decoded point, so the two stay aligned. No label write happens in a scoring pass,
+  and the masks of a label pass return long after their word was issued.
+* The SEC-DED encoder's parity. The mask 32'h2DA65CB7 is exactly the data bits whose Hamming
+  position has an even number of ones, so the overall parity is unchanged.
+* The bit-exactness of the solver and the SVD unit. The non-restoring root equals
+  ``isqrt`` on every radicand of the model run above, and its 24-bit remainder is exact modulo
+  2^24 because the stored remainder always fits. The split differences are exact modulo 2^17.
+  The SVD divider decides ``too_wide`` on the value held before its first step and rounds on the
+  final remainder. The solver's unit bench (478 vectors, 183 cycles) and the SVD unit's (400
+  cases including the extremes, 2,693 cycles) pass in their branches' logs (read, not
+  rerun).
+* The tile's port budgets. 250 ps out, 117.5 ps of skew and variation, 30 ps of uncertainty
+  and 433 ps in make up the 833 ps period once 367.5 is rounded to 370, and the -95 ps hold
+  budget is unchanged because neither the skew limit nor the fastest launching register moves.
+
+How the findings were closed. R3-1: the route stage reports the worst hold of the paths that
+the tiles launch before and after the trunk change, and repairs hold on the extracted wires if
+the change takes it under the margin (commit 85d8fcf). On the first full layout at 833 ps the
+balance took one delay cell out, and hold from the tiles went from +44.4 to +31.0 ps, so no
+repair was needed; sign-off's hold and flat timing across the tile boundaries passed there.
+R3-2: the section Speed grade names the solver's four added gates with their enables (commit
+57c21fd). R3-3: Clock and reset gives the east bay's reset and recounts the minimum reset
+(commit 1697754). R3-4 and R3-5: the solver, SVD, Output stream and Timing budgets sections give
+release 3.0's figures (commits eade314 and f184d20). R3-6: the section Speed grade says which
+goals release 3.0 keeps, and the tile's power and the top's drop analysis were run again at 833
+ps in the sign-off runs.
