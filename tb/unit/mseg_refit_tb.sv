@@ -1,4 +1,4 @@
-// Unit bench of the refit accumulator at 1, 2 and 3 lanes against the reference model's sums
+// Unit bench of the refit accumulator at 1, 2 and 3 lanes against the reference model's sums and the bound on busy
 `timescale 1ns / 1ps
 
 module mseg_refit_tb;
@@ -45,6 +45,7 @@ module mseg_refit_tb;
     generate
         for (lanes = 1; lanes <= 3; lanes = lanes + 1) begin : g_dut
             localparam SPACING = (9 + lanes - 1) / lanes;
+            localparam BUSY_BOUND = SPACING + 4;
 
             reg         reset = 1'b1;
             reg         clear = 1'b0;
@@ -71,6 +72,29 @@ module mseg_refit_tb;
                 .sum_q       (sum_q),
                 .sum_pq      (sum_pq)
             );
+
+            // busy after the latest point, counting its cycle as 0
+            integer edges = 0;
+            integer last_point = -1;
+            integer slowest = 0;
+
+            always @(posedge clk) begin
+                edges = edges + 1;
+                if (reset) begin
+                    last_point = -1;
+                end else if (point_valid) begin
+                    last_point = edges;
+                end else if (last_point >= 0 && !busy) begin
+                    if (edges - last_point > slowest)
+                        slowest = edges - last_point;
+                    if (edges - last_point > BUSY_BOUND) begin
+                        $display("BENCH FAIL lanes %0d: busy low %0d cycles after the last point, bound %0d",
+                                 lanes, edges - last_point, BUSY_BOUND);
+                        failures = failures + 1;
+                    end
+                    last_point = -1;
+                end
+            end
 
             integer pass;
             integer next;
@@ -168,6 +192,12 @@ module mseg_refit_tb;
                 end
                 check(passes - 1);
 
+                if (slowest == 0) begin
+                    $display("BENCH FAIL lanes %0d: busy never seen to fall after a point", lanes);
+                    failures = failures + 1;
+                end
+                $display("lanes %0d: busy low at most %0d cycles after the last point, bound %0d",
+                         lanes, slowest, BUSY_BOUND);
                 finished = finished + 1;
             end
         end
