@@ -49,6 +49,46 @@ module mseg_triad_solver_tb;
         .translation (translation)
     );
 
+    // added clock gates against their enables
+    wire [3:0] gate_fault;
+    wire [3:0] gate_seen;
+
+    mseg_gate_monitor #(.NAME("u_term_gate")) u_term_monitor (
+        .clk       (clk),
+        .reset     (reset),
+        .enable    (dut.u_multiply_accumulate.partial_valid),
+        .gated_clk (dut.u_multiply_accumulate.term_clk),
+        .fault     (gate_fault[0]),
+        .seen      (gate_seen[0])
+    );
+
+    mseg_gate_monitor #(.NAME("u_merge_gate")) u_merge_monitor (
+        .clk       (clk),
+        .reset     (reset),
+        .enable    (dut.u_normalizer.start),
+        .gated_clk (dut.u_normalizer.merge_clk),
+        .fault     (gate_fault[1]),
+        .seen      (gate_seen[1])
+    );
+
+    mseg_gate_monitor #(.NAME("u_high_gate")) u_high_monitor (
+        .clk       (clk),
+        .reset     (reset),
+        .enable    (dut.start_accept | dut.prepare_high),
+        .gated_clk (dut.high_clk),
+        .fault     (gate_fault[2]),
+        .seen      (gate_seen[2])
+    );
+
+    mseg_gate_monitor #(.NAME("u_select_gate")) u_select_monitor (
+        .clk       (clk),
+        .reset     (reset),
+        .enable    (dut.issue),
+        .gated_clk (dut.select_clk),
+        .fault     (gate_fault[3]),
+        .seen      (gate_seen[3])
+    );
+
     // vectors: tag, point1, point2, point3, enable, rotation, translation
     reg [451:0] vectors [0:DEPTH-1];
     integer vector_count;
@@ -245,11 +285,76 @@ module mseg_triad_solver_tb;
 
         $display("%0d vectors: %0d solved, %0d degenerate, %0d resets mid-solve", vector_count, solved, degenerate, resets);
         $display("FIGURE triad_cycles %0d", longest);
+        u_term_monitor.summary();
+        u_merge_monitor.summary();
+        u_high_monitor.summary();
+        u_select_monitor.summary();
+        if (gate_fault != 4'd0 || gate_seen != 4'hF)
+            fail($sformatf("clock gates: faults %b, both states seen %b", gate_fault, gate_seen));
         if (errors == 0 && solved + degenerate == vector_count)
             $display("BENCH PASS");
         else
             $display("BENCH FAIL");
         $finish;
     end
+
+endmodule
+
+// A gate with test_enable low may pass the clock only in a cycle whose enable or reset is high.
+// The enable is taken from the signal that the gate should follow, so a copy with the gate's
+// own enable pin tied high still fails here.
+module mseg_gate_monitor #(
+    parameter string NAME = "gate"
+) (
+    input  wire clk,
+    input  wire reset,
+    input  wire enable,
+    input  wire gated_clk,
+    output reg  fault,
+    output reg  seen
+);
+
+    reg     open = 1'b0;
+    integer edges = 0;
+    integer open_cycles = 0;
+    integer closed_cycles = 0;
+    integer stray = 0;
+    integer missed = 0;
+
+    initial begin
+        fault = 1'b0;
+        seen = 1'b0;
+    end
+
+    always @(posedge clk)
+        open <= enable | reset;
+
+    always @(posedge gated_clk)
+        edges = edges + 1;
+
+    always @(negedge clk) begin
+        if (open)
+            open_cycles = open_cycles + 1;
+        else
+            closed_cycles = closed_cycles + 1;
+        if (edges > 0 && !open) begin
+            stray = stray + 1;
+            if (stray <= 3)
+                $display("ERROR at %0t: %s passed an edge with its enable low", $time, NAME);
+        end
+        if (edges == 0 && open) begin
+            missed = missed + 1;
+            if (missed <= 3)
+                $display("ERROR at %0t: %s held an edge with its enable high", $time, NAME);
+        end
+        edges = 0;
+        fault = stray > 0 || missed > 0;
+        seen = open_cycles > 0 && closed_cycles > 0;
+    end
+
+    task summary();
+        $display("%s: %0d cycles open, %0d closed, %0d stray edges, %0d held", NAME,
+                 open_cycles, closed_cycles, stray, missed);
+    endtask
 
 endmodule
