@@ -1,5 +1,5 @@
 # Unit benches of the solver and its multiply-accumulate unit, SVD unit, refit
-# accumulator, sampler, tile chain, top and SRAM wrappers, on vectors that the
+# accumulator, sampler, tile chain, top, top in reset and SRAM wrappers, on vectors that the
 # model's generators write into the build folder. make unit-benches
 # unit_rtl_dir=DIR runs them on a copy of rtl/.
 
@@ -34,7 +34,7 @@ $(unit_tile) &: tb/unit/tile_vectors.py
 	    || { tail -5 $(unit_dir)/logs/vectors_tile.log; exit 1; }
 
 # Runs: the bench of each and its plusargs
-unit_runs = triad triad_reset multiply svd refit sampler_1 sampler_2 tile smoke sram_gate_1 sram_gate_2
+unit_runs = triad triad_reset multiply svd refit sampler_1 sampler_2 tile smoke reset sram_gate_1 sram_gate_2
 
 unit_top_triad = mseg_triad_solver_tb
 unit_args_triad = +test=vectors +vectors=$(unit_triad)
@@ -54,6 +54,8 @@ unit_top_tile = mseg_tile_tb
 unit_args_tile = +case=$(unit_vectors)/tile
 unit_top_smoke = mseg_smoke_tb
 unit_args_smoke = +case=tests/cases/back_to_back
+unit_top_reset = mseg_reset_tb
+unit_args_reset = +case=tests/cases/small_objects
 unit_top_sram_gate_1 = mseg_sram_gate_tb
 unit_args_sram_gate_1 = +seed=1
 unit_top_sram_gate_2 = mseg_sram_gate_tb
