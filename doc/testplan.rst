@@ -211,8 +211,9 @@ Unit benches
 its own. They check what the top-level bench can't see from the ports, such as the cycle counts
 and port rules of single units and arithmetic that the cases seldom drive to its edges. A run passes
 only when the simulator exits 0, its last line starts with ``BENCH PASS`` and no line says
-``BENCH FAIL``. Release 3.0 adds the benches of the solver's multiply-accumulate unit and of the
-sampler, and the solver's and SVD unit's benches take the new cycle counts.
+``BENCH FAIL``. Release 3.0 adds the benches of the solver's multiply-accumulate unit, of the
+sampler and of the top level in reset, and the solver's and SVD unit's benches take the new cycle
+counts.
 
 ==============  ==================================  ============================================================
 run             bench                               checks
@@ -232,9 +233,29 @@ sampler_2                                           2,047 and 2,048, random shar
                                                     round must end.
 triad,          ``mseg_triad_solver_tb``            478 vectors of the model bit for bit, ``done`` exactly 183
 triad_reset                                         cycles after start, and R and t held through cycle 145 of the
-                                                    next run. The reset run resets the solver in mid-solve.
+                                                    next run. The reset run resets the solver in mid-solve. Each
+                                                    of the gates ``u_term_gate``, ``u_merge_gate``,
+                                                    ``u_high_gate`` and ``u_select_gate`` must pass a clock edge
+                                                    in exactly the cycles whose enable or reset is high. The
+                                                    enable is read from the signal that the gate should follow
+                                                    (``partial_valid``, the normalizer's ``start``,
+                                                    ``start_accept | prepare_high`` and ``issue``), not from the
+                                                    gate's pin.
+refit           ``mseg_refit_tb``                   13 passes of the model's sums at 1, 2 and 3 lanes, with
+                                                    random gaps, clears and a reset in mid-pass. ``busy`` must be
+                                                    low ceil(9 / REFIT_LANES) + 4 cycles after the latest point
+                                                    (13, 9 and 7), counting the point's cycle as 0.
 svd             ``mseg_svd_tb``                     401 cases of the model bit for bit, each run 3,118 cycles,
                                                     including a case whose translation overflows the divider.
+reset           ``mseg_reset_tb``                   ``small_objects`` cut by a 16-cycle reset at every cycle from
+                                                    6 before to 16 after its first sums beat, and at 16
+                                                    successive cycles from its first output beat with
+                                                    ``out_ready`` held low, so the output FIFO is full when the
+                                                    reset comes. From the end of the west bay's reset to the
+                                                    sequencer's next scoring pass, no return beat, credit or end
+                                                    of output may reach the west bay. Some of each must have
+                                                    arrived during a reset, and a last uncut run must give every
+                                                    output beat of the case.
 ==============  ==================================  ============================================================
 
 On commit 9e2dc76 ``make unit-benches`` passed all 12 of its checks (the sampler runs checked
@@ -244,12 +265,20 @@ at 0 in the pair sum. The top-level bench can miss such a fault, because a diffe
 often ends in the same objects. The multiply-accumulate bench failed at once with the subtract
 left out of the top Booth digit.
 
-Two rules of release 3.0 have no bench. The refit bench waits on ``busy`` under a watchdog and
-does not check the bound of ceil(9 / REFIT_LANES) + 4 cycles after the last point. A monitor
-bound to that bench on commit 9e2dc76, not kept in the repository, measured 13, 9 and 7 cycles
-at 1, 2 and 3 lanes. No bench checks
-that a stage of the solver takes no clock edge without its valid bit, so a gate enable stuck at
-1 goes unseen.
+On commit 3dbe057 ``make unit-benches`` passed all 13 of its checks. The refit bench measured
+``busy`` low at most 13, 9 and 7 cycles after the last point at 1, 2 and 3 lanes, which is the
+bound at each. It failed at every lane count on a copy of the accumulator whose ``busy`` is held a
+cycle longer. The solver bench failed in both runs on each of four copies with one of the four
+gates' enables tied to 1. Only the copy with ``u_high_gate`` always open also gave wrong R and t
+and wrong beats in the smoke run. On the other three copies no other unit bench failed (the
+top-level bench was not run on them).
+
+The reset bench applied 41 resets, 39 of them cuts. Over all of them, 89 return beats and 127
+credits reached the west bay while it was in reset. Counting edge 1 as the first edge that samples
+``rst_n`` low, the latest return beat was taken at edge 13 and the latest credit at edge 14, while
+the west bay is held in reset through edge 18. The same bench with cuts of 4, 8, 10 and 11 cycles
+(``+reset_length``) failed with return beats or credits after the west bay's release, and passed
+with 12 and 13. So a 16-cycle reset has four cycles of margin on the east bay's returns.
 
 Running
 -------
