@@ -627,8 +627,17 @@ the change takes it under the margin (commit 85d8fcf). On the first full layout 
 balance took one delay cell out, and hold from the tiles went from +44.4 to +31.0 ps, so no
 repair was needed; sign-off's hold and flat timing across the tile boundaries passed there.
 R3-2: the section Speed grade names the solver's four added gates with their enables (commit
-57c21fd). R3-3: Clock and reset gives the east bay's reset and recounts the minimum reset
-(commit 1697754). R3-4 and R3-5: the solver, SVD, Output stream and Timing budgets sections give
-release 3.0's figures (commits eade314 and f184d20). R3-6: the section Speed grade says which
+57c21fd), and the solver's unit bench checks that each passes an edge exactly in the cycles
+whose enable or reset is high (commit d0295d3), seen failing on copies with each enable tied
+high. One of them, ``u_high_gate``, does change R and t when held open, so the row's statement
+that a stuck gate changes no output holds for the other three only. R3-3: Clock and reset gives
+the east bay's reset and recounts the minimum reset (commit 1697754), and a top-level reset
+bench cuts a frame with 16-cycle resets at 41 points around the sums beats and in a stalled
+output phase and finds no return beat or credit at the west bay after its release (commit
+e49a8ba); resets of 11 cycles or fewer fail it, so the minimum keeps about four cycles of
+margin. R3-4 and R3-5: the solver, SVD, Output stream and Timing budgets sections give release
+3.0's figures (commits eade314 and f184d20), and the refit unit bench holds busy to
+ceil(9 / REFIT_LANES) + 4 cycles at 1, 2 and 3 lanes (commit d2760e9), which it meets with no
+cycle to spare. R3-6: the section Speed grade says which
 goals release 3.0 keeps, and the tile's power and the top's drop analysis were run again at 833
 ps in the sign-off runs.

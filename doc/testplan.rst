@@ -265,7 +265,7 @@ at 0 in the pair sum. The top-level bench can miss such a fault, because a diffe
 often ends in the same objects. The multiply-accumulate bench failed at once with the subtract
 left out of the top Booth digit.
 
-On commit 3dbe057 ``make unit-benches`` passed all 13 of its checks. The refit bench measured
+On commit e49a8ba ``make unit-benches`` passed all 13 of its checks. The refit bench measured
 ``busy`` low at most 13, 9 and 7 cycles after the last point at 1, 2 and 3 lanes, which is the
 bound at each. It failed at every lane count on a copy of the accumulator whose ``busy`` is held a
 cycle longer. The solver bench failed in both runs on each of four copies with one of the four
