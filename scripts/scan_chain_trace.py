@@ -77,6 +77,19 @@ def read_netlist(path, module):
     return cells, drivers
 
 
+def reaches(cells, drivers, net, start):
+    """Whether buffers alone join net to the input port start."""
+    while net != start:
+        if net not in drivers:
+            return False
+        name, _ = drivers[net]
+        cell, pins = cells[name]
+        if not cell.startswith(("BUF", "HB")):
+            return False
+        net = pins["A"]
+    return True
+
+
 def trace(cells, drivers, net, start, tile_chain):
     """Flops and inversions from net back to the input port start."""
     flops = inversions = 0
@@ -102,6 +115,11 @@ def trace(cells, drivers, net, start, tile_chain):
             net = pins["A"]
         elif cell.startswith("AO22") and name.startswith("scan_entry_"):
             net = pins["A1"]
+        elif cell.startswith("AND2") and reaches(cells, drivers, pins["A"], start) != reaches(cells, drivers, pins["B"], start):
+            # The RTL's gate of scan_in with scan_en in front of tile 0 starts
+            # the west-bay chain: the way on is the input that buffers alone
+            # join to the port.
+            net = pins["A"] if reaches(cells, drivers, pins["A"], start) else pins["B"]
         elif cell == "mseg_tile" and pin.startswith("east_scan_out["):
             bit = pin[len("east_scan_out["):-1]
             tile_flops, tile_inversions = tile_chain(int(bit))
