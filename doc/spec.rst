@@ -1188,8 +1188,9 @@ mean clock arrival at SS, so an east output must leave within 250 ps (output del
 neighbour's register may be clocked 117.5 ps after ours (the top's 100 ps skew limit and 5% of a
 350 ps unshared tree), so a west input may arrive 370 ps after our mean arrival. That leaves 433
 ps for the west inputs' hold padding and the first stage, which the padding's 300 ps at SS fits.
-With release 2.0's 500 and 500 ps the west inputs missed at the clock-tree stage by 3.7 ps of
-setup and 17.2 ps of hold. The hold budget of -95 ps is unchanged.
+With release 2.0's share of the period on each side (600 of 1,000 ps, so 500 of 833) the west
+inputs missed at the clock-tree stage by 3.7 ps of setup and 17.2 ps of hold. The hold budget of
+-95 ps is unchanged.
 
 Clock plan
 ~~~~~~~~~~

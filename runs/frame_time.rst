@@ -185,3 +185,26 @@ figures (``bench_pass_cycles=2156``). The new cases run only from ``make frame-t
 sign-off, which allows twelve bench runs. The frames were run on the RTL alone, at
 ``REFIT_LANES`` = 1, with no stalls on either stream. Back-pressure on ``out_ready`` and the
 netlists were not run, and no frame with still fewer unassigned points was built.
+
+Release 2.0 and release 3.0
+---------------------------
+
+The speed grade asks for the longest frame at ``REFIT_LANES`` = 1 to be at least 15% shorter in
+time than release 2.0's. ``make THREADS=4 frame-time`` ran on release 2.0's RTL (commit e40c3aa,
+whose RTL is release 2.0's, with the bench's clock already at 833 ps) and on release 3.0's RTL
+(commit 66c4831). The cycles do not depend on the simulated clock.
+
+=============================================  ==============  ==============
+figure                                         release 2.0     release 3.0
+=============================================  ==============  ==============
+schedule, worst case (model)                   4,461,944       4,466,288
+frame, first input beat to last output beat    4,503,928       4,511,880
+period                                         1,000 ps        833 ps
+frame time                                     4,503.9 us      3,758.4 us
+=============================================  ==============  ==============
+
+Release 3.0's frame takes 7,952 cycles more (0.18%), from the triad solver's four more cycles a
+hypothesis in each object's first round, the SVD unit's 3,118 cycles against 2,611, one more
+cycle of point read and command lead in each pass, and the refit's extra stage. In time it is
+16.6% shorter, against the 15% asked. Release 2.0's count equals release 1.0's above, since its
+schedule did not change.
