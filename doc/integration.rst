@@ -8,20 +8,24 @@ stream, a 64-bit output stream and four scan chains. Inside are eight copies of 
 ``fakeram7_2048x39`` and one ``fakeram7_256x32``). The handshake and reset behaviour at the
 ports is given in the Interface page, and the formats in the specification.
 
-In release 2.0 both levels are laid out again with the same ports. The top is built from RTL
-that holds the frame tag, which returns configuration bits 123:119 in bits 52:48 of the frame's
-header (specification, Input stream and Output stream), and each SRAM macro's clock passes its
-own clock gate. The tile is laid out again for power, with SLVT delay cells for its hold
-padding and a clock tree of smaller buffers (runs: Tile power below 2.38 mW).
+Release 3.0 is the 1.2 GHz speed grade of the block. ``clk`` runs at 833 ps in the functional
+mode, against 1.0 ns in release 2.0, and the scan shift clock stays at 10 ns. The ports keep
+their function, their cycle rules and their pins, and only their timing changes. A scoring pass
+of 2,048 points now takes 2,157 cycles instead of 2,156, because a point read takes one cycle
+more, and the tile latency stays at 8. The tile keeps release 2.0's RTL and is laid out again on
+a larger outline, 41.472 x 66.960 um, with new port budgets at the abutment. At the top, the
+east bay now takes its reset from tile 7, tile 0's scan inputs are gated by the scan enable,
+and the tiles' clock trunk is balanced on the routed top. The specification's section Speed
+grade gives the changes unit by unit.
 
 The layout figures in the next four sections and the supply straps under Power were read from
 the routed databases of both levels by ``make layout-facts``, which writes
 ``build/LEVEL/layout_facts.txt`` (LEVEL is ``mseg_tile`` or ``mseg``), on the working build of
-commit 0d77a52, which the release run repeats. The same script was run on release 1.1's
-databases (ECO 1's top and its tile, built from commit db937fd). The outline, pins, supply
-straps, macro places, keep-outs, routing layers and nets between the tiles of both levels are
-unchanged against release 1.1, and only the signal wire lengths by layer differ. Coordinates are
-in um from the lower left corner of the level, and a pin's place is the centre of its shape.
+commit e27c360. Against release 2.0 (commit 0d77a52), the top's outline, pins, supply straps,
+SRAM macro places and routing layers are unchanged. The tile's outline, pins, straps and clock
+pin moved with its new outline, and so did the tiles' places in the top, the blockages between
+them and the nets across the channels. Coordinates are in um from the lower left corner of the
+level, and a pin's place is the centre of its shape.
 
 Outline and layers
 ------------------
@@ -29,7 +33,7 @@ Outline and layers
 ======================  ===========================  ===========================
 item                    top (``mseg``)               tile (``mseg_tile``)
 ======================  ===========================  ===========================
-outline                 885.600 x 177.120 um         40.608 x 64.800 um
+outline                 885.600 x 177.120 um         41.472 x 66.960 um
 shape                   5.0 times as wide as tall    1.6 times as tall as wide
 signal routing          M2 to M7                     M2 to M5
 supply routing          M1 and M2 rails, M5 to M7    M1 and M2 rails, M5 straps
@@ -44,6 +48,11 @@ Power). The hand-off has no abstract of the top, so the SoC's own abstract of ``
 to M7 over the whole outline. Over each tile the top routes on M6 and M7 alone, because the tile's
 abstract blocks M1 to M5 over its outline. Over the SRAM macros it routes on M5 to M7, since the
 macros block M1 to M4.
+
+The tile grew from release 2.0's 40.608 x 64.800 um by 0.864 um in width and 2.160 um (eight
+rows) in height, because its cells were synthesized again for 833 ps. The outline is set by
+the cell area at 58% utilization, as the specification's section Floorplan derives it, and the
+routed tile fills 63.0% of it (``make check-vt-share``).
 
 Pins
 ----
@@ -73,20 +82,21 @@ tracks are kept free over them for the stream input. Pin shapes are 0.070 x 0.03
 0.032 x 0.070 um on M7 and 0.084 x 0.024 um on M4.
 
 The tile's chain pins are all on M4, spread over the height in the order below from the north
-end, 0.528 um apart, each east pin at exactly its west pin's y and the highest bit of each bus
-northernmost. The tile's ``clk`` is on M5 at the middle of its north edge.
+end, 0.576 um apart (0.528 um in release 2.0), each east pin at exactly its west pin's y and the
+highest bit of each bus northernmost. The tile's ``clk`` is on M5 at the middle of its north
+edge, and its shape is 0.024 x 0.084 um.
 
 =======================  ========================  =====  =====================
 west (in)                east (out)                pins   y (um)
 =======================  ========================  =====  =====================
-``west_rst_n``           ``east_rst_n``            1      62.796
-``west_scan_en``         ``east_scan_en``          1      62.268
-``west_valid``           ``east_valid``            1      61.740
-``west_kind[1:0]``       ``east_kind[1:0]``        2      60.684 to 61.212
-``west_inlier[7:0]``     ``east_inlier[7:0]``      8      56.460 to 60.156
-``west_payload[95:0]``   ``east_payload[95:0]``    96     5.772 to 55.932
-``west_scan_in[3:0]``    ``east_scan_out[3:0]``    4      3.660 to 5.244
-``clk``                                            1      x 20.316, north edge
+``west_rst_n``           ``east_rst_n``            1      64.956
+``west_scan_en``         ``east_scan_en``          1      64.380
+``west_valid``           ``east_valid``            1      63.804
+``west_kind[1:0]``       ``east_kind[1:0]``        2      62.652 to 63.228
+``west_inlier[7:0]``     ``east_inlier[7:0]``      8      58.044 to 62.076
+``west_payload[95:0]``   ``east_payload[95:0]``    96     2.748 to 57.468
+``west_scan_in[3:0]``    ``east_scan_out[3:0]``    4      0.444 to 2.172
+``clk``                                            1      x 20.748, north edge
 =======================  ========================  =====  =====================
 
 Macros and keep-outs
@@ -99,8 +109,8 @@ instance                     macro               orient  lower left (um)        
 ``u_point_mem1.u_ram``       fakeram7_2048x39    R0      46.656, 5.280           20.330 x 166.600
 ``u_point_mem2.u_ram``       fakeram7_2048x39    MY      68.688, 5.280           20.330 x 166.600
 ``u_label_mem.u_ram``        fakeram7_256x32     R0      115.344, 67.584         8.360 x 42.000
-``u_tile0``                  mseg_tile           R0      203.904, 56.160         40.608 x 64.800
-``u_tile1`` to ``u_tile7``   mseg_tile           R0      each 45.792 east of     40.608 x 64.800
+``u_tile0``                  mseg_tile           R0      203.904, 56.160         41.472 x 66.960
+``u_tile1`` to ``u_tile7``   mseg_tile           R0      each 46.656 east of     41.472 x 66.960
                                                          the one before
 ===========================  ==================  ======  ======================  ==================
 
@@ -110,7 +120,7 @@ No instance carries a halo. The keep-outs are cuts in the cell rows and placemen
   macro, 5.184 to 5.484 um around the label macro, and 5.184 um west of tile 0, east of tile 7
   and 5.4 um north and south of the tile row. The point macros fill the die's height but for
   5.28 um below and 5.24 um above, which hold no rows.
-* Seven hard placement blockages of 5.184 x 64.800 um fill the channels between the tiles.
+* Seven hard placement blockages of 5.184 x 66.960 um fill the channels between the tiles.
 * The final database holds no routing blockage. The macros' own obstructions block M1 to M4
   over each SRAM and M1 to M5 over each tile.
 
@@ -120,10 +130,11 @@ there. Nothing else of the block's own comes closer to the outline than its pins
 Tile abutment
 -------------
 
-The eight tiles stand in one row with their lower edges at y = 56.160 um, all in R0, 5.184 um
-apart. Between two neighbours, each east output faces the west input of the same name at exactly
+The eight tiles stand in one row from x = 203.904 to 571.968 um, with their lower edges at
+y = 56.160 um and their upper edges at 123.120 um, all in R0, 5.184 um apart. Tile 0 keeps its
+release 2.0 place, so the row now ends 6.912 um further east. Between two neighbours, each east output faces the west input of the same name at exactly
 the same y. The top joins every pair by a single straight M4 wire across the channel, which
-holds no cells. On the working build of commit 0d77a52 ``layout_facts.txt`` counts 791 nets
+holds no cells. On the working build of commit e27c360 ``layout_facts.txt`` counts 791 nets
 between neighbours (113 in each of the 7 channels), every one a single M4 segment from pin to
 pin with no y offset, so no cell of the top sits on any of them. The layout flow holds these
 nets from timing repair, which would otherwise buffer the scan enable between the tiles. The
