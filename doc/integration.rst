@@ -150,7 +150,7 @@ check-pins-tile`` holds the tile's LEF to the pairing above.
 Hand-off views
 --------------
 
-The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds release 2.0's
+The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds release 3.0's
 views of both levels from the RTL and lists every file with its size and checksum in
 ``build/handoff.txt``.
 
@@ -193,24 +193,27 @@ no derate on its check arcs, as the top's constraints do. The SRAM macros stay b
 top's GDS, and the kit's views of them are not part of the hand-off.
 
 Earlier releases are rebuilt from their own commits with ``make handoff``: release 1.0 from
-commit c296259 and release 1.1 from commit db937fd. Release 1.1 is ECO 1 on release 1.0's routed
-top with release 1.0's tile, and its top views are written into ``build/mseg_eco1/``. Its
-outline, pins and supply straps are those above.
+commit c296259, release 1.1 from commit db937fd and release 2.0 from commit 0d77a52. Release 1.1
+is ECO 1 on release 1.0's routed top with release 1.0's tile, and its top views are written into
+``build/mseg_eco1/``. The three earlier releases share the top's outline, pins and supply straps
+above, and their tile is the 40.608 x 64.800 um one, whose pins and places are not those above.
+A release 2.0 tile view therefore can't be placed in a release 3.0 top, nor the reverse.
 
 Clock
 -----
 
-There is one clock, ``clk``. The top's limit of 595 ps from the clock pin to any flop matches
-the insertion delay of the two neighbours, so both streams are timed between matched trees.
+There is one clock, ``clk``, at 1.2 GHz (833 ps) in the functional mode. The top's limit of
+595 ps from the clock pin to any flop matches the insertion delay of the two neighbours, so both
+streams are timed between matched trees.
 
 ==========================  =================================  ================================
 target                      top (``mseg``)                     tile (``mseg_tile``)
 ==========================  =================================  ================================
 clock pin                   middle of the north edge, on M7    middle of the north edge, on M5
-period                      1.0 ns functional, 10 ns shift     the same
+period                      833 ps functional, 10 ns shift     the same
 insertion delay             at most 595 ps from the root to    at most 350 ps from the clock
                             any flop, the tiles' included      pin to any flop
-skew                        100 ps                             80 ps
+skew                        100 ps, goal 70 ps at SS           80 ps
 uncertainty                 30 ps setup, 8 ps hold             the same
 ==========================  =================================  ================================
 
@@ -218,27 +221,40 @@ The top tree must reach each tile's clock pin no later than 595 ps less the tile
 delay, and bring the eight tile clock pins within 10 ps of each other. Setup is timed at the slow
 corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with 5% on-chip variation.
 
-The figures below come from ``make check-clock-top`` (runs: Top clock insertion and skew), run on
-the working build of commit 0d77a52 and on release 1.1's top in the build of commit db937fd, with
-the tiles' flops read flat from their routed netlists. Arrivals are from the top's clock pin. The
-SRAM macros' clock pins are listed apart and count in neither insertion nor skew. In release 2.0
-they lie behind their own clock gates and arrive 34 to 45 ps later at SS than in release 1.1. The
-tile's own tree is that of the tile's clock check at SS, from its clock pin (runs: Tile power below
-2.38 mW). The skew at SS uses 92.9 ps of its 100 ps limit. The clock tree step matches the mean
-arrival of the tiles' flops to that of the top's registers, so the tiles' latest flops set the
-insertion (runs: release 2.0 power against release 1.1, Margin that the change cost).
+The tiles hang on a trunk of their own above the array, with delay cells between the clock port
+and its root. In release 2.0 the clock tree step set that delay from arrivals estimated on the
+placed wires, which read the top's tree slower than extraction, so the routed top clocked the
+tiles' flops late and spread its flops over 92.9 ps. In release 3.0 the route stage extracts the
+routed top, compares the middle of the tiles' flop arrivals with the middle of the top's own at
+SS (the SRAM clock pins left out), takes out or puts in trunk delay cells to bring them
+together, and routes the touched nets again. Because that moves every path between a tile and
+the top after the last hold repair, the route stage then reports hold on those paths and
+repairs it where it falls under the margin.
+
+The figures below come from ``make check-clock-top`` on the working build of commit e27c360,
+with the tiles' flops read flat from their routed netlists, and the release 2.0 column from the
+same check on the working build of commit 0d77a52. Arrivals are from the top's clock pin. The
+SRAM macros' clock pins lie behind their own clock gates, are listed apart and count in neither
+insertion nor skew. The tile's own tree is that of the tile's clock check (``check_clock`` in
+the tile's flow, extracted wires), from its clock pin.
 
 =================================  =====================  =====================
-figure                             release 2.0            release 1.1
+figure                             release 3.0            release 2.0
 =================================  =====================  =====================
-insertion, SS / FF                 425.6 / 249.9 ps       377.4 / 228.3 ps
-skew, SS / FF                      92.9 / 33.5 ps         61.1 / 22.9 ps
-tile clock pins, SS                268.3 to 271.7 ps      216.1 to 220.8 ps
-tile clock pins, FF                161.6 to 163.4 ps      131.4 to 134.3 ps
-SRAM clock pins, SS                394.6 to 410.3 ps      360.5 to 365.3 ps
-SRAM clock pins, FF                248.8 to 260.1 ps      227.6 to 232.5 ps
-tile's own tree, SS                166.6 ps, skew 14.7    168.0 ps, skew 21.4
+insertion, SS / FF                 354.4 / 227.1 ps       425.6 / 249.9 ps
+skew, SS / FF                      35.9 / 27.5 ps         92.9 / 33.5 ps
+tile clock pins, SS                193.6 to 195.5 ps      268.3 to 271.7 ps
+tile clock pins, FF                119.2 to 120.8 ps      161.6 to 163.4 ps
+SRAM clock pins, SS                374.3 to 386.3 ps      394.6 to 410.3 ps
+SRAM clock pins, FF                239.8 to 245.8 ps      248.8 to 260.1 ps
+tile's own tree, SS                172.1 ps, skew 20.0    166.6 ps, skew 14.7
 =================================  =====================  =====================
+
+The skew at SS uses 35.9 ps of the 70 ps goal, and its ends are the tile flop
+``u_tile0/compare_enable`` at 354.4 ps and the top's ``u_refit.held_valid`` at 318.5 ps. The
+tile pins sit within 2.0 ps of each other at SS, tile 7 earliest. The SRAM clock pins arrive 20
+to 32 ps after the latest flop at SS. At FF the tile's own tree reaches 96.2 ps with 9.6 ps of
+skew.
 
 Reset
 -----
@@ -246,12 +262,21 @@ Reset
 ``rst_n`` is asynchronous and active low. It must stay low for at least 16 cycles of ``clk``, and
 ``clk`` must run during that time, because every register is reset synchronously. Inside,
 ``rst_n`` feeds three two-flop synchronizers: the central one and one beside each stream port,
-the east one at the far edge of the block. Its wire is held to 1,000 ps from the pin, so an
-assertion reaches each synchronizer within one period, and it has no hold check.
+the east one at the far edge of the block. Its wire is held to one functional period (833 ps)
+from the pin, so an assertion reaches each synchronizer within one period, and it has no hold
+check.
 
-A transfer can still complete on either stream at the first two rising edges after ``rst_n``
-falls, and the reset then discards it. After ``rst_n`` rises, ``in_ready`` rises within the
-specification's limit of 24 cycles (13 as built). The Interface page gives the edges in full.
+The central synchronizer resets the west bay. The reset then passes through the tiles, one
+register in each, and the east bay (collector, refit accumulator and output formatter) takes
+tile 7's ``east_rst_n``, registered beside it. In release 2.0 the central net reached the east
+bay directly, which at 833 ps would have to cross the array within a cycle. The east bay
+therefore enters and leaves reset eight cycles after the west bay. This is internal to the
+block, and the 16-cycle minimum covers it (specification, Clock and reset).
+
+The rules at the ports are those of release 2.0. A transfer can still complete on either stream
+at the first two rising edges after ``rst_n`` falls, and the reset then discards it. After
+``rst_n`` rises, ``in_ready`` rises within the specification's limit of 24 cycles, and a beat
+offered in its first cycle high is taken. The Interface page gives the edges in full.
 
 Scan
 ----
@@ -263,10 +288,10 @@ chains              four, from ``scan_in[3:0]`` on the west edge to ``scan_out[3
                     edge
 order               a quarter of the west bay's flops, all eight tiles, a quarter of the east
                     bay's flops
-length              6,882, 6,883, 6,882 and 6,891 flops at the top, each with 518 or 519 in
+length              7,092, 7,092, 7,092 and 7,101 flops at the top, each with 518 or 519 in
                     every tile
 enable              ``scan_en``, high for shift and low in functional mode. It also drives the
-                    test enable of every clock gate.
+                    test enable of every clock gate and gates ``scan_in`` into tile 0.
 shift clock         ``clk`` at 100 MHz
 lockup latches      negative-level, at the exit of each tile chain and of each west-bay segment
                     before tile 0
@@ -274,14 +299,24 @@ not on a chain      the three reset synchronizers
 ==================  ============================================================================
 
 Chains are stitched by location after placement, so the RTL ties ``scan_out`` low. The lengths are
-those of the stitch reports of the working build of commit 0d77a52
-(``build/mseg/reports/scan_chains.txt`` and the tile's). Each chain holds 2,300 flops of the west
-bay, where release 1.1 had 2,480 to 2,489, because the triad solver's output registers and the
-sequencer's copy of the refit sums are gone. Release 1.1's chains held 7,062, 7,064, 7,064 and 7,080
-flops, and the tile's chains are unchanged. ``make scan-shift-tile`` shifts through the tile's
-chains at SS and FF, and ``make scan-shift-top`` through the top's, tiles included, with a full load
-of each chain and 256 bits out of it (runs: top-level scan shift). On the working build of commit
-0d77a52 the top's shift passed at SS and FF through all four chains.
+those of the stitch reports of the working build of commit e27c360
+(``build/mseg/reports/scan_chains.txt`` and the tile's). Each chain holds 2,489 flops of the west
+bay and 459 or 460 of the east bay. Release 2.0's chains held 6,882, 6,883, 6,882 and 6,891
+flops, with 2,300 of the west bay each, and the 839 registers that release 3.0 adds at the top
+are all on the chains. The tile's chains are unchanged.
+
+Tile 0's scan inputs now come from ``scan_in`` through an AND with ``scan_en``. In release 2.0 a
+select passed ``scan_in`` to tile 0 outside shift as well, so in the functional mode a path ran
+from the ``scan_in`` ports into tile 0's scan flops, whose Liberty times SI whatever SE holds.
+With the gate, the functional mode's constant on ``scan_en`` holds tile 0's scan inputs low, and
+that path is no longer timed. The shift mode is unchanged.
+
+``make scan-shift-tile`` shifts through the tile's chains at SS and FF, and ``make
+scan-shift-top`` through the top's, tiles included, with a full load of each chain and 256 bits
+out of it (runs: top-level scan shift). On the working build of commit e27c360 the tile's shift
+passed at SS and FF through all four chains. The top's shift was still running on that build
+when these notes were written, and its result is not given here. On release 2.0 (commit
+0d77a52) it passed at SS and FF.
 
 Power
 -----
