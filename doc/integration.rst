@@ -328,12 +328,13 @@ level    net     layer  straps  width (um)    pitch (um)  first and last x (um)
 =======  ======  =====  ======  ============  ==========  ==========================
 top      VDD     M7     82      0.544         10.800      5.704 to 880.504
 top      VSS     M7     82      0.544         10.800      4.616 to 879.416
-tile     VDD     M5     8       0.120         5.400       1.452 to 39.252
-tile     VSS     M5     8       0.120         5.400       1.260 to 39.060
+tile     VDD     M5     8       0.120         5.400       1.884 to 39.684
+tile     VSS     M5     8       0.120         5.400       1.692 to 39.492
 =======  ======  =====  ======  ============  ==========  ==========================
 
 The SoC's upper grid feeds the top on its M7 straps, for example by M8 straps across them. Inside,
-the top joins each tile's M5 straps from its M6 straps.
+the top joins each tile's M5 straps from its M6 straps. The tile's straps kept their count, width
+and pitch and moved 0.432 um east with its wider outline.
 
 ======================================  ===========================================================
 item                                    value
@@ -353,8 +354,11 @@ estimate.
 Port budgets
 ------------
 
-Each port goes straight to or from a register, and ``in_ready`` and ``out_valid`` pass one AND
-gate with their port's reset synchronizer. About 500 ps of the period is left inside.
+The port budgets are those of release 2.0, so at 833 ps less of the period is left inside: 383
+ps for an input and 433 ps for an output. Each port goes straight to or from a register, and
+``in_ready`` and ``out_valid`` pass one AND gate with their port's reset synchronizer. The
+exception is ``in_valid`` with the four type bits of ``in_data``, which also reach ``in_ready``'s
+register through a few gates, since ``in_ready`` looks one beat ahead of the frame state.
 
 ======================================================  ===========  ============
 ports                                                   input delay  output delay
@@ -367,6 +371,26 @@ ports                                                   input delay  output dela
 
 The delays are maximum figures against the mean clock arrival at the port registers, with a
 minimum of 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+The tile's budgets at the abutment were derived again for 833 ps from the placed tile's clock to
+output (specification, Timing budgets). An east output must leave within 250 ps of the tile's
+mean clock arrival at SS, and a west input may arrive 370 ps after it, the neighbour's 250 ps
+plus the 117.5 ps by which the neighbour's register may be clocked later, rounded. Hold across
+an abutment is budgeted once, at the receiving west pins, and the east outputs give the same 95
+ps back, so the two budgets of one abutment add up to zero.
+
+=====================  ==================  ==================  ==================
+ports                  delay               release 3.0         release 2.0
+=====================  ==================  ==================  ==================
+``west_*``             input, max          370 ps              600 ps
+``east_*``             output, max         583 ps              600 ps
+``west_*``             input, min          -95 ps              -95 ps
+``east_*``             output, min         95 ps               95 ps
+=====================  ==================  ==================  ==================
+
+Release 2.0's figures are those of its constraints at commit 0d77a52, at 1.0 ns. The tile's
+budgets are set against its own mean clock arrival, so they hold only while the top
+brings the eight tile clock pins within 10 ps of each other and keeps its skew within 100 ps.
 
 Constraints
 -----------
