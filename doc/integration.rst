@@ -433,7 +433,7 @@ hold the port at 0 as before, since that leaves the rising arc in place.
 
 With these files every register clock pin sees the rising edge in OpenSTA 3.1.0 and in OpenROAD
 26Q2, and the port budgets are timed in both modes. The shift figures below are OpenSTA's in
-``make check-handoff`` on the working build of commit 0d77a52 (the check is described in runs:
+``make check-handoff`` on the working build of commit e27c360 (the check is described in runs:
 stand-alone hand-off constraints, Output delays from the ideal edge). Before the change to the
 scan enable, 2,046 of the tile's and 9,501 of the top's clock pins saw no rising edge (release
 1.0's layouts).
@@ -442,10 +442,10 @@ scan enable, 2,046 of the tile's and 9,501 of the top's clock pins saw no rising
 level      corner  clock pins without a  setup in / out (ps)  hold in / out (ps)
                    rising edge
 =========  ======  ====================  ===================  ==================
-mseg_tile  SS      0 of 2,073            +9003.2 / +4142.8    +89.4 / +170.0
-mseg_tile  FF      0 of 2,073            +9170.7 / +4264.7    +7.1 / +129.2
-mseg       SS      0 of 10,972           +476.4 / +9227.4     +41.9 / +69.7
-mseg       FF      0 of 10,972           +697.5 / +9357.4     +10.3 / +31.7
+mseg_tile  SS      0 of 2,073            +9217.7 / +4157.5    +95.4 / +151.3
+mseg_tile  FF      0 of 2,073            +9397.6 / +4280.5    +13.1 / +124.4
+mseg       SS      0 of 11,811           +470.6 / +9308.2     +19.9 / +69.0
+mseg       FF      0 of 11,811           +594.3 / +9398.6     +5.3 / +25.2
 =========  ======  ====================  ===================  ==================
 
 The output delays count from the ideal clock edge, not from the reference pin. In an output check
@@ -453,47 +453,45 @@ that pin's clock stands for the outside register's, so it is a capture clock. Th
 takes its early arrival for setup and its late arrival for hold, and gives back the pessimism of
 the tree that the pin shares with the launching register. OpenSTA takes the late arrival for
 setup and the early one for hold with no credit, and with the pin in the files it read output
-slacks 12 to 28 ps too high in the tile and 17 to 52 ps too high at the top (runs: stand-alone
-hand-off constraints). Each file therefore takes the pin's latency at its own corner, as the
+slacks 12 to 28 ps too high in the tile and 17 to 52 ps too high at the top on release 1.1's
+layouts (runs: stand-alone hand-off constraints). Each file therefore takes the pin's latency at its own corner, as the
 layout tool counts it, off the output budget.
 
 =========  ======  ==================================  ==================  ==================
 level      corner  ports                               ``-max`` latency    ``-min`` latency
 =========  ======  ==================================  ==================  ==================
-mseg_tile  SS      ``east_*``                          153.855 ps          171.155 ps
-mseg_tile  FF      ``east_*``                          85.687 ps           94.042 ps
-mseg       SS      ``out_valid``, ``out_data``,        353.479 ps          379.137 ps
+mseg_tile  SS      ``east_*``                          158.359 ps          174.153 ps
+mseg_tile  FF      ``east_*``                          87.735 ps           95.925 ps
+mseg       SS      ``out_valid``, ``out_data``,        315.869 ps          359.744 ps
                    ``scan_out``
-mseg       SS      ``in_ready``                        363.126 ps          369.490 ps
-mseg       FF      ``out_valid``, ``out_data``,        223.082 ps          238.863 ps
+mseg       SS      ``in_ready``                        339.518 ps          336.096 ps
+mseg       FF      ``out_valid``, ``out_data``,        199.080 ps          226.012 ps
                    ``scan_out``
-mseg       FF      ``in_ready``                        229.605 ps          232.340 ps
+mseg       FF      ``in_ready``                        214.915 ps          210.177 ps
 =========  ======  ==================================  ==================  ==================
 
-For example, the tile's 600 ps setup budget becomes ``set_output_delay -clock clk -max 446.145``
+For example, the tile's 583 ps setup budget becomes ``set_output_delay -clock clk -max 424.641``
 in ``mseg_tile_func_SS.sdc``. The tile's scan outputs leave through lockup latches and share less
-of the tree with the pin, so the shift files give them 150.775 and 174.236 ps at SS and 84.403
-and 95.326 ps at FF. The figures are those of the working build of commit 0d77a52, and a
+of the tree with the pin, so the shift files give them 154.856 and 177.656 ps at SS and 86.367
+and 97.292 ps at FF. The figures are those of the working build of commit e27c360, and a
 comment above the port delays in each file gives its own. With these files the layout tool reads
 the same slacks as with the source constraints, and in OpenSTA no output of either level, in
 either mode or at either corner, reads more than 0.2 ps better than that, so no correction is
 needed. ``make check-handoff`` fails where an output reads more than 1 ps better in OpenSTA.
-Read each file at its own corner, because the latencies of SS and FF differ by 66 to 79 ps in
-the tile and by 130 to 140 ps at the top.
+Read each file at its own corner, because the latencies of SS and FF differ by 71 to 78 ps in
+the tile and by 117 to 134 ps at the top.
 
 The input delays keep the reference pin, because there it launches the data and both tools take
-its clock alike. Three inputs of the top still read better in OpenSTA by more than 1 ps, the
-holds of ``in_data[0]``, ``[6]`` and ``[8]`` in both modes and at both corners. The largest is
-``in_data[6]``, +73.4 ps against the layout tool's +65.9 ps at SS and +28.2 against +24.7 ps at
-FF. In release 1.1 three such inputs ended in an ``AO332x1_ASAP7_75t_SL``, whose
-state-dependent arcs the two tools take differently, so the constraints were not the cause. The
-cells on release 2.0's paths were not looked at. Use the layout tool's hold figures for these
-inputs.
+its clock alike. On the working build of commit e27c360 no input of either level reads more than
+0.4 ps better in OpenSTA (the hold of ``out_ready`` at SS). In release 2.0 the holds of
+``in_data[0]``, ``[6]`` and ``[8]`` read up to 7.5 ps better, on paths through state-dependent
+arcs that the two tools take differently. Release 3.0's stream input takes ``in_data`` straight
+into the beat register, and the check finds no such input.
 
 In the shift files, OpenSTA's ``check_setup`` lists the pins that only the scan enable port reaches
 as unconstrained: the clock gates' SE pins and the tile's ``east_scan_en``. The list was read on
-release 1.1's layouts, with 12 clock gates in the tile and 85 at the top. Release 2.0's top has
-82 clock gates, and its list was not read. The source constraints hold those pins constant, so
+release 1.1's layouts, with 12 clock gates in the tile and 85 at the top. The list of release
+3.0's top, whose triad solver adds four clock gates, was not read. The source constraints hold those pins constant, so
 nothing that sign-off times is left out. The clock gates' enables are timed in both files.
 
 Rate
