@@ -256,6 +256,45 @@ tile pins sit within 2.0 ps of each other at SS, tile 7 earliest. The SRAM clock
 to 32 ps after the latest flop at SS. At FF the tile's own tree reaches 96.2 ps with 9.6 ps of
 skew.
 
+Timing inside the block
+-----------------------
+
+Three checks of our own time what the sign-off does not see whole: the SRAM pins, whose margins
+rest on the macros' typical view, the paths between the tiles and the top with the tiles read
+flat, and the tile's timing views against that flat netlist. The figures are those of ``make
+check-sram-pins``, ``make flat-timing`` and ``make model-to-flat`` on the working build of
+commit e27c360, all of which passed, in the functional mode.
+
+The SRAM input pins keep at least 20 ps of setup slack at SS and 10 ps of hold slack at FF
+(specification, Timing budgets). The worst setup is at ``u_point_mem2`` and the worst hold at
+``u_point_mem0``'s write data.
+
+==========================  ==================  ==================  ==================
+SRAM pins                   address             write data          enables
+==========================  ==================  ==================  ==================
+setup at SS, worst macro    340.2 ps            342.6 ps            411.7 ps
+hold at FF, worst macro     45.7 ps             32.4 ps             47.2 ps
+==========================  ==================  ==================  ==================
+
+In release 2.0 the hold at these pins stayed at least 36.1 ps. The trunk balance does not move
+them, because the macros' gates hang on the top's own tree.
+
+Flat timing reads the routed top with every tile's routed netlist and parasitics in place of
+its timing view, and times each crossing of a tile edge:
+
+==============================  ==================  ==================
+crossing                        setup at SS         hold at FF
+==============================  ==================  ==================
+top into tile 0                 +180.1 ps           +152.5 ps
+tile to tile, worst of seven    +310.8 ps           +148.7 ps
+tile 7 into the top             +129.3 ps           +30.8 ps
+==============================  ==================  ==================
+
+The closest crossing is the hold from tile 7 into the east bay (``u_tile7/east_payload[22]``),
+the class that the trunk balance shortens. Against the flat run, the tile's Liberty views read
+the tile pins' slacks within 7.6 ps for setup at SS and 0.4 ps for hold at FF, over 950 pins,
+with none more than 10 ps apart.
+
 Reset
 -----
 
