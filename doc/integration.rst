@@ -538,67 +538,55 @@ Rate
 
 A frame is loaded at one beat a cycle, and the block then runs its object loop with ``in_ready``
 low. Each round of an object is one scoring pass of 16 load beats, the N points, up to 24
-bubbles for the sampler and a report, so a round of 2,048 points takes 2,089 cycles while the
-sampler keeps up. Each object found then takes a refit pass at nine cycles a point, the SVD and
-a label pass. While the sampler keeps up, a frame of N points with K objects found and R rounds
-takes about N + K (R (N + 41) + 10 N + 4,276) cycles, plus about two cycles for each label beat of
-the output. For example, 2,048 points with four objects of three rounds give about 126,400
-cycles, and the second frame of the workload run took 126,852 (runs: frame time).
+bubbles for the sampler and a report, and while the sampler keeps up the schedule starts a pass
+every N + 41 cycles, as in release 2.0. Each object found then takes a refit pass at nine cycles
+a point, the SVD and a label pass. While the sampler keeps up, a frame of N points with K
+objects found and R rounds takes about N + K (R (N + 41) + 10 N + 4,819) cycles, plus about two
+cycles for each label beat of the output. The constant was 4,276 in release 2.0. It grows by 543
+cycles an object, mostly from the SVD unit's 3,118 cycles against 2,611 and the triad solver's
+four more cycles a hypothesis in each object's first round, and with it the formula gives the
+schedule's count of the longest frame below. For example, 2,048 points with four objects of
+three rounds give about 128,600 cycles, and the second frame of the workload run took 129,033
+(the top's sign-off testbench run on the working build of commit e27c360).
 
 The longest frame that the configuration allows has 2,048 points and eight objects of 255
-rounds. With ``REFIT_LANES`` = 1 it was counted by the schedule and measured on the RTL, once
-with the sampler keeping up and once with the sampler pacing objects 2 to 8.
+rounds. With ``REFIT_LANES`` = 1 it was counted by the schedule and measured on the RTL of both
+releases with ``make frame-time`` (runs: frame time, Release 2.0 and release 3.0). The cycles do
+not depend on the simulated clock, so the time is the cycles at each release's period.
 
-=========================================  ========================  ===========================
-figure                                     value                     run
-=========================================  ========================  ===========================
-scoring pass, 2,048 points                 2,156 cycles              workload run of the bench
-                                                                     (``FIGURE pass_cycles``)
-longest frame, by the schedule             4,461,944 cycles,         ``make frame-time``
-                                           4.46 ms at 1.0 GHz        (runs: frame time)
-longest frame, measured on the RTL         4,503,928 cycles,         the same
-                                           4.50 ms
-objects 2 to 8 among 7% to 2% of the       7,699,283 cycles,         ``make frame-time`` with
-points, paced by the sampler               7.70 ms                   ``FRAME_CASE=``
-                                                                     ``frame_time_sampler``
-                                                                     (runs: frame time)
-scan shift of one pattern, top             6,891 cycles, 68.9 us     stitch reports of the
-                                                                     working build of 0d77a52,
-                                                                     longest chain at 100 MHz
-scan shift of one pattern, tile alone      519 cycles, 5.2 us        the same
-power of a tile at TT                      2.314 mW                  tile sign-off, working
-                                                                     build of 0d77a52 (runs:
-                                                                     release 2.0 power against
-                                                                     release 1.1)
-power of the top with its tiles at TT      48.20 mW (estimate)       top sign-off, working build
-                                                                     of 0d77a52 (the same)
-=========================================  ========================  ===========================
+=========================================  ========================  ========================
+figure                                     release 3.0               release 2.0
+=========================================  ========================  ========================
+scoring pass, 2,048 points                 2,157 cycles              2,156 cycles
+longest frame, by the schedule             4,466,288 cycles          4,461,944 cycles
+longest frame, measured on the RTL         4,511,880 cycles          4,503,928 cycles
+period                                     833 ps                    1,000 ps
+longest frame, time                        3,758.4 us                4,503.9 us
+objects 2 to 8 paced by the sampler        not run                   7,699,283 cycles
+scan shift of one pattern, top             7,101 cycles, 71.0 us     6,891 cycles, 68.9 us
+scan shift of one pattern, tile alone      519 cycles, 5.2 us        519 cycles, 5.2 us
+=========================================  ========================  ========================
 
-The measured frame is 0.9% longer than the schedule, almost all of it in the last object's
-rounds. Most points were labelled by then, and the sampler, which rejects a labelled point after
-a label read, could not draw the next round's hypotheses within one pass. The specification
-bounds the sampler's draws (64 a hypothesis) but not their cycles, about nine a draw as built.
-A frame whose later objects are searched among few points is paced by the sampler. In the case
-that was run, the first object took 93% of the points and objects 2 to 8 were searched among
-7.0% down to 2.0%. The frame took 7,699,283 cycles, 1.71 times the longest frame whose sampler
-keeps up. A frame with still fewer unassigned points waits longer and was not run.
+The scoring pass is the longest of the ``workload`` run (``FIGURE pass_cycles``), in the tile's
+and the top's sign-off runs on the working build of commit e27c360 for release 3.0. The frame
+figures of release 3.0 come from commit 66c4831, and those of release 2.0 from commit e40c3aa,
+whose RTL is release 2.0's. The scan shift figures are the longest chain of the stitch reports at
+100 MHz.
+
+Release 3.0's longest frame takes 7,952 cycles more than release 2.0's (0.18%), but at 833 ps it
+is 16.6% shorter in time. The measured frame is 1.0% longer than the schedule, almost all of it
+in the last objects' rounds. Most points were labelled by then, and the sampler, which rejects a
+labelled point after a label read, could not draw the next round's hypotheses within one pass.
+The specification bounds the sampler's draws (64 a hypothesis) but not their cycles, about nine
+a draw as built. A frame whose later objects are searched among few points is paced by the
+sampler. In the case that was run on release 2.0, the first object took 93% of the points and
+objects 2 to 8 were searched among 7.0% down to 2.0%, and the frame took 1.71 times the longest
+frame whose sampler keeps up. The sampler draws in nine cycles in both releases, but this case
+was not run on release 3.0, and a frame with still fewer unassigned points was not run at all.
 
 A scan pattern shifts for as many cycles as the longest chain holds flops, and loading the next
-pattern unloads the last, so a test of P patterns takes about (P + 1) x 68.9 us of shift at the
+pattern unloads the last, so a test of P patterns takes about (P + 1) x 71.0 us of shift at the
 top. The pattern count is not known, since no test patterns have been generated.
-
-Both power figures are at the activity of the workload run. The top's includes the eight tiles
-at 2.314 mW each (18.51 mW) and 6.09 mW in its own standard cells. The SRAM macros count with
-their typical Liberty power at the workload's activity (3.60 mW in all, against 11.31 mW in
-release 1.1, whose macro clocks ran every cycle) and, added to it, with the 6 mW and 2 mW that
-the specification states for each instance (20 mW), so about 24 mW of the top's figure rests on
-the macros' typical views and stated power. If the stated figures are meant as each macro's
-whole power, the top is about 3.6 mW lower. Release 1.1 gave 2.51 mW for the tile and 57.6 mW
-for the top. The longest frame's own activity was not used for power.
-
-The top's sign-off run on the working build of commit 0d77a52 passed, with 48.20 mW against the
-power goal of 56.1 mW, 37,609 logic cells against the goal of 37,747 and 10,960 registers against
-10,960. The release run repeats it from a clean checkout (runs: release 2.0 sign-off).
 
 Sign-off
 --------
