@@ -588,6 +588,80 @@ A scan pattern shifts for as many cycles as the longest chain holds flops, and l
 pattern unloads the last, so a test of P patterns takes about (P + 1) x 71.0 us of shift at the
 top. The pattern count is not known, since no test patterns have been generated.
 
+Power at the workload
+---------------------
+
+Power is given at TT on the activity of the ``workload`` run, with ``clk`` at 833 ps. The tile's
+figures are those of its sign-off run on the working build of commit e27c360 (SIGNOFF PASS),
+and release 2.0's those of its sign-off runs at 1.0 ns (runs: release 2.0 power against release
+1.1).
+
+=============================  ==============  ==============
+tile (``mseg_tile``)           release 3.0     release 2.0
+=============================  ==============  ==============
+power                          2.872 mW        2.314 mW
+clock network                  0.504 mW        0.398 mW
+registers                      1.300 mW        1.104 mW
+combinational                  1.067 mW        0.812 mW
+leakage                        0.017 mW        0.009 mW
+energy a cycle                 2.39 pJ         2.31 pJ
+=============================  ==============  ==============
+
+The tile stays under release 3.0's goal of 3.19 mW, which is release 2.0's energy a cycle at
+833 ps with 15% more allowed (specification, Speed grade). Its energy a cycle rose by 3.4%. The tile's
+cells were synthesized again for 833 ps (9,745 against 9,185) and its flow now repairs setup to
+50 ps, and how the rise divides between the two was not measured.
+
+The top's figure adds four parts: its own standard cells and the SRAM macros' typical Liberty
+power at the workload's activity, both from the instance power of the top's sign-off run on the
+working build of commit e27c360, the eight tiles at their own run's power, and the 6 mW and 2 mW
+that the specification states for each SRAM instance.
+
+=====================================  ==============  ==============
+top (``mseg``)                         release 3.0     release 2.0
+=====================================  ==============  ==============
+own standard cells                     8.28 mW         6.09 mW
+SRAM macros, typical Liberty power     4.15 mW         3.60 mW
+tiles, 8 x own run                     22.97 mW        18.51 mW
+SRAM macros, stated                    20.00 mW        20.00 mW
+sum                                    55.41 mW        48.20 mW
+=====================================  ==============  ==============
+
+The sum is ours, from the sign-off's table of instance power (``power/instances.tsv`` of that
+run) and the tile's report. The top's sign-off run had not written its report when these notes
+were written, so neither its own total nor its split of the top's cells by group is given here,
+and the sum has not been compared with the report's. The goal at the top is 58.9 mW, and about
+24 mW of the figure rests on the macros' typical views and stated power. If the stated figures
+are meant as each macro's whole power, the top is about 4.2 mW lower.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Since release 2.0 each SRAM macro's clock passes a clock gate that is open only in the cycles
+whose ``ce_in`` is high. Release 2.0 counted 7.7 mW saved by these gates at 1.0 GHz (runs:
+release 2.0 power against release 1.1, and the top's table of release 1.1 power by group and
+unit, section SRAM clock gating). Almost all of that is a property of the kit's typical view of the macros, not of the
+gates, and a production macro would not give it.
+
+The typical view charges 1.345 pJ of internal energy inside the macro on every clock edge, two
+edges a cycle, whether or not the macro is accessed. Over the cycles without an access (0.6435
+of cycles for each point macro and 0.9333 for the label macro in the workload run) that is
+1.345 pJ x 2 x 1 GHz x 0.6435 = 1.731 mW at each point macro and 2.511 mW at the label macro,
+7.70 mW in all. A production macro that gates its own clock internally on its chip enable does
+not charge this energy in a cycle without access, so with such a macro our gates save none of
+these 7.70 mW.
+
+What the gates save outside the macro is the switching of each macro's clock pin, of its wire
+and of the clock buffer that drives it. The pin is 25 fF in the macros' Liberty, so at 0.7 V
+(TT) it takes 25 fF x (0.7 V)^2 = 12.25 fJ a cycle, about 12 uW a macro at 1 GHz at full rate.
+At release 2.0's shares of cycles without access that gives 12.25 uW x (3 x 0.6435 + 0.9333) =
+35 uW, roughly 0.035 mW for the four pins. The wires and buffers add to it, and were not
+separated from the rest of the tree. The gates draw power of their own, 4.1 uW for the four in
+the top's sign-off power run of release 3.0 at 833 ps, which comes off the saving. So against a
+production macro the gates are worth a few tens of uW, and the 7.70 mW should not be counted as
+a saving of the block's. The top's figures above rest on the typical view with the gates in
+place.
+
 Sign-off
 --------
 
