@@ -380,15 +380,18 @@ item                                    value
 ======================================  ===========================================================
 static IR drop limit                    3% per rail, shared as 2.0% at the top and 1.0% inside a
                                         tile
-static IR drop                          0.78% (VDD) at the top and 0.14% in a tile, at the
-                                        workload's activity (release 1.1: 1.63% and 0.15%)
+static IR drop                          0.91% (VDD) at the top and 0.22% (VSS) in a tile, at
+                                        the workload's activity at 833 ps (release 2.0: 0.78%
+                                        and 0.14%)
 power of each 2048x39 macro             its typical Liberty power plus 6 mW
 power of the 256x32 macro               its typical Liberty power plus 2 mW
 ======================================  ===========================================================
 
 The drop figures come from the sign-off runs of both levels on the working build of commit
-0d77a52, both of which passed. The top's figure rests on the SRAM macros' stated power and is an
-estimate.
+e27c360. The tile's run passed (0.19% on VDD, 0.22% on VSS, limit 1.0%). Of the top's run only
+the VDD analysis had finished when these notes were written, with a worst drop of 6.36 mV, and
+its VSS analysis and verdict are not given here. The top's figure rests on the SRAM macros'
+stated power and on each tile drawing its own run's power, and is an estimate.
 
 Port budgets
 ------------
