@@ -671,3 +671,11 @@ Sign-off
 ``make signoff`` runs the sign-off command on the tile and then on the top, and the checks of our
 own that it leaves to us. The README gives the status of each level and the figures with the
 commit and run that made them.
+
+On the working build of commit e27c360 the tile's sign-off run passed at 833 ps, with +52.6 ps
+of setup at SS and +8.0 ps of hold at FF, 9,745 synthesized cells and 2,073 registers, 2.872 mW
+against 3.19 mW, and an outline of 2,777 um2 against its goal of 2,777 um2. The top's sign-off
+run on that build was still running its design rule check when these notes were written, so
+the top's verdict, slacks and power total are not given here. Its own checks above (clock,
+SRAM pins, flat timing, the tile views against the flat run and the hand-off constraints) all
+passed on that build.
