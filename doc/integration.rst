@@ -259,15 +259,15 @@ skew.
 Timing inside the block
 -----------------------
 
-Three checks of our own time what the sign-off does not see whole: the SRAM pins, whose margins
-rest on the macros' typical view, the paths between the tiles and the top with the tiles read
-flat, and the tile's timing views against that flat netlist. The figures are those of ``make
+Three checks of our own cover timing that the sign-off does not see whole. They look at the SRAM
+pins, whose margins rest on the macros' typical view, at the paths between the tiles and the top
+with the tiles read flat, and at the tile's timing views against that flat netlist. The figures are those of ``make
 check-sram-pins``, ``make flat-timing`` and ``make model-to-flat`` on the working build of
 commit e27c360, all of which passed, in the functional mode.
 
-The SRAM input pins keep at least 20 ps of setup slack at SS and 10 ps of hold slack at FF
+The SRAM input pins must keep at least 20 ps of setup slack at SS and 10 ps of hold slack at FF
 (specification, Timing budgets). The worst setup is at ``u_point_mem2`` and the worst hold at
-``u_point_mem0``'s write data.
+``u_point_mem0``'s write data, each the worst of its class over the four macros below.
 
 ==========================  ==================  ==================  ==================
 SRAM pins                   address             write data          enables
