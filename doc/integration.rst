@@ -353,9 +353,8 @@ that path is no longer timed. The shift mode is unchanged.
 ``make scan-shift-tile`` shifts through the tile's chains at SS and FF, and ``make
 scan-shift-top`` through the top's, tiles included, with a full load of each chain and 256 bits
 out of it (runs: top-level scan shift). On the working build of commit e27c360 the tile's shift
-passed at SS and FF through all four chains. The top's shift was still running on that build
-when these notes were written, and its result is not given here. On release 2.0 (commit
-0d77a52) it passed at SS and FF.
+passed at SS and FF through all four chains, and so did the top's, through chains of 7,092 to
+7,101 flops (``make scan-shift-top``, 26 minutes for both corners).
 
 Power
 -----
@@ -631,10 +630,10 @@ sum                                    55.41 mW        48.20 mW
 =====================================  ==============  ==============
 
 The sum is ours, from the sign-off's table of instance power (``power/instances.tsv`` of that
-run) and the tile's report. The top's sign-off run had not written its report when these notes
-were written, so neither its own total nor its split of the top's cells by group is given here,
-and the sum has not been compared with the report's. The goal at the top is 58.9 mW, and about
-24 mW of the figure rests on the macros' typical views and stated power. If the stated figures
+run) and the tile's report, and it equals the top's sign-off figure of 55.41 mW (``power_mw``
+55.407; clock network 3.084 mW, registers 4.315 mW, combinational 0.883 mW, macros 47.125
+mW). The goal at the top is 58.9 mW, and about 24 mW of the figure rests on the macros'
+typical views and stated power. If the stated figures
 are meant as each macro's whole power, the top is about 4.2 mW lower.
 
 SRAM clock gating
@@ -675,7 +674,8 @@ commit and run that made them.
 On the working build of commit e27c360 the tile's sign-off run passed at 833 ps, with +52.6 ps
 of setup at SS and +8.0 ps of hold at FF, 9,745 synthesized cells and 2,073 registers, 2.872 mW
 against 3.19 mW, and an outline of 2,777 um2 against its goal of 2,777 um2. The top's sign-off
-run on that build was still running its design rule check when these notes were written, so
-the top's verdict, slacks and power total are not given here. Its own checks above (clock,
-SRAM pins, flat timing, the tile views against the flat run and the hand-off constraints) all
-passed on that build.
+run on that build passed too (29 checks, the record check not compared in a recording run),
+with +60.2 ps of setup at SS, +4.6 ps of hold at FF, +463.8 ps of shift setup, 0.91% of static
+drop on VDD, and 55.41 mW against 58.9 mW. Its own checks above (clock, SRAM pins, flat timing,
+the tile views against the flat run, the hand-off constraints and scan shift) all passed on that
+build.

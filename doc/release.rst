@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz speed grade of the block: a functional clock of 833 ps at SS, with
+every other target of release 2.0 unchanged. Nothing changes at the ports but their timing. The
+pins, the beats, the cycles of ``in_ready`` and every output bit of every case are release
+2.0's, and the tile keeps its latency of eight cycles. A scoring pass of 2,048 points takes
+2,157 cycles (2,156 in release 2.0), since the point read has one more stage, and the longest
+frame at ``REFIT_LANES`` = 1 takes 4,511,880 cycles, 3,758.4 us at 833 ps against release 2.0's
+4,503.9 us (runs: frame time). Inside, the stream input, point store, sampler, refit
+accumulator, sequencer, triad solver and SVD unit have added registers where their logic missed
+833 ps, the east bay takes its reset from tile 7, and tile 0's scan inputs are gated by the scan
+enable (specification, Speed grade). The tile's RTL is release 2.0's, laid out for 833 ps in a
+larger outline. The change was reviewed before the RTL landed (design review, R3-1 to R3-6).
+
+For the integrator. The block's clock is 833 ps in the functional mode and 10 ns in shift, the
+stream budgets stay 450 ps (west) and 400 ps (east), and the hand-off constraints are one file
+for each mode and corner as in release 2.0. The tile's outline is now 41.472 x 66.960 um, so its
+pins and its places in the top move, and its abutment budgets are 370 ps in and 583 ps out
+(maximum) with the same -95 and +95 ps minimum. The top's outline, pins and macro places are
+release 2.0's (integration notes).
+
+Power
+~~~~~
+
+At TT on the workload run at 833 ps, the top draws 55.41 mW with its tiles and SRAMs (release
+2.0: 48.20 mW at 1,000 ps; goal 58.9 mW) and a tile 2.872 mW (release 2.0: 2.314 mW; goal
+3.19 mW). Per cycle that is 46.2 pJ and 2.39 pJ, against 48.2 and 2.31 pJ. The figures count
+the SRAMs at their typical view and the 20 mW that the specification states for them, so they
+are estimates. Of the 7.7 mW that release 2.0's SRAM clock gates saved, 7.70 mW is the typical
+view's 1.345 pJ charged inside each macro on every clock edge, which a production macro that
+gates its clock on its chip enable would not charge. Only the macros' clock pins, wires and gate
+buffers are saved outside the macro, about 0.035 mW at release 2.0's rate (integration notes,
+Power at the workload).
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 3.0's views from the RTL into ``build/`` and lists each file with
+its size and the start of its SHA-256 checksum in ``build/handoff.txt``. On the working build of
+commit e27c360 it listed:
+
+::
+
+        12909378  d9bf8e2c480806d6  build/mseg_tile/6_final.gds
+           37747  08638a3792073e74  build/mseg_tile/mseg_tile.lef
+          702475  c5b86388f8fd65d3  build/mseg_tile/mseg_tile_SS.lib
+          678699  c61440ff4356ade1  build/mseg_tile/mseg_tile_TT.lib
+          664829  ddd9d015f6e6b3bd  build/mseg_tile/mseg_tile_FF.lib
+         1313670  1db116f397c7e2cc  build/mseg_tile/6_final.v
+         9153869  6a0cf5737fa40792  build/mseg_tile/6_final.spef
+            3661  eb40366b0b3f3b0a  build/mseg_tile/handoff/mseg_tile_func_SS.sdc
+            3656  ee17d2b5e7aec7b9  build/mseg_tile/handoff/mseg_tile_func_FF.sdc
+           87354  623ade5b0febb1fa  build/mseg_tile/handoff/mseg_tile_shift_SS.sdc
+           87346  27bd593169f7a2cc  build/mseg_tile/handoff/mseg_tile_shift_FF.sdc
+       148494798  7affa5b21f3843d2  build/mseg/6_final.gds
+         6137839  131ffd1a39bab64c  build/mseg/6_final.v
+        60577079  96d2db1a9f895a2d  build/mseg/6_final.spef
+            4876  ff56fe3f3ca77d1a  build/mseg/handoff/mseg_func_SS.sdc
+            4877  f48cdb2b7e5a74c6  build/mseg/handoff/mseg_func_FF.sdc
+          558549  687d82077d9f2d9c  build/mseg/handoff/mseg_shift_SS.sdc
+          558550  44666931f58cb9ae  build/mseg/handoff/mseg_shift_FF.sdc
+
+The views are those of release 2.0 in kind and place.
+
+Sign-off
+~~~~~~~~
+
+==============================  ===========================  ===========================
+figure                          top, release 2.0             top, release 3.0
+==============================  ===========================  ===========================
+verdict                         SIGNOFF PASS (30)            SIGNOFF PASS (29)
+period                          1,000 ps                     833 ps
+setup at SS, func               +44.7 ps                     +60.2 ps
+hold at FF                      +9.9 ps                      +4.6 ps
+setup at SS, shift              +486.4 ps                    +463.8 ps
+static IR drop, VDD             0.78%                        0.91% VDD
+power at TT, workload           48.20 mW with tiles          55.41 mW with tiles
+clock insertion / skew at SS    425.6 / 92.9 ps              354.4 / 35.9 ps
+logic cells, registers          37,609, 10,960               41,002, 11,799
+mutants, own bench              28 of 30, 19 of 20           26 of 30, 17 of 20
+coverage                        99.9% / 99.5%                100.0% / 99.4%
+==============================  ===========================  ===========================
+
+The tile gave SIGNOFF PASS (27) with setup +52.6 ps and hold +8.0 ps (release 2.0: +4.4
+and +6.6 ps at 1,000 ps).
+
+Known limits
+~~~~~~~~~~~~
+
+Margins come from the layout's repair steps rather than from the RTL alone, since synthesis
+builds each path just to its own estimate (runs: speed grade 3.0). Hold at FF is +4.6 ps at the top (release 2.0: +9.9 ps), on the west stream's inputs, whose ``in_data`` now enters the beat register with no logic in between, and +8.0 ps in the tile. The limits of
+release 2.0 below still hold, except its skew of 92.9 ps, which release 3.0 takes to 35.9 ps.
+
 Release 2.0
 -----------
 

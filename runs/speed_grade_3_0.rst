@@ -86,3 +86,44 @@ Flow changes
   and, under the margin, repairs hold from the tiles after the change (commits 84a24e3, 85d8fcf).
 * Tile 0's scan inputs are gated by the scan enable in the RTL (commit 659c74e), so the
   functional mode's case analysis removes the scan link into tile 0 from timing.
+
+Before and after
+----------------
+
+Release 2.0 is its release run on commit 0d77a52 at 1,000 ps (runs: release 2.0 sign-off, power
+of release 2.0); release 3.0 is ``make signoff-tile`` and ``make signoff-top`` with ``--record``
+on the working build of commit e27c360 at 833 ps (both SIGNOFF PASS), with ``make own-checks``
+and ``make frame-time`` on the same build. Power is at TT on the workload run, the tiles' own
+runs and the SRAMs' stated 20 mW included in the top's macro group.
+
+======================================  ==============  ==============  ================  ================
+figure                                  tile 2.0        tile 3.0        top 2.0           top 3.0
+======================================  ==============  ==============  ================  ================
+period                                  1,000 ps        833 ps          1,000 ps          833 ps
+setup at SS                             +4.4 ps         +52.6 ps        +44.7 ps          +60.2 ps
+hold at FF                              +6.6 ps         +8.0 ps         +9.9 ps           +4.6 ps
+shift setup at SS                       +4,170.3 ps     +4,188.5 ps     +486.4 ps         +463.8 ps
+clock insertion at SS                   166.6 ps        172.1 ps        425.6 ps          354.4 ps
+skew at SS (top: with the tiles')       14.7 ps         20.0 ps         92.9 ps           35.9 ps
+power, total                            2.314 mW        2.872 mW        48.20 mW          55.41 mW
+power, clock network                    0.398 mW        0.504 mW        2.309 mW          3.084 mW
+power, registers                        1.104 mW        1.300 mW        3.064 mW          4.315 mW
+power, combinational                    0.812 mW        1.067 mW        0.721 mW          0.883 mW
+power, macros (tiles and SRAMs)         -               -               42.108 mW         47.125 mW
+energy per cycle                        2.31 pJ         2.39 pJ         48.2 pJ           46.2 pJ
+logic cells, synthesized                9,185           9,739           37,609            41,002
+registers                               2,073           2,073           10,960            11,799
+outline                                 2,631.4 um2     2,777.0 um2     156,857.5 um2     156,857.5 um2
+SLVT share                              12.3%           20.0%           14.8%             11.5%
+static IR drop, VDD                     0.14%           0.22%           0.78%             0.91%
+scoring pass, 2,048 points              2,156           2,157           2,156             2,157
+longest frame, REFIT_LANES = 1          -               -               4,503.9 us        3,758.4 us
+======================================  ==============  ==============  ================  ================
+
+Energy per cycle rose 3.5% in the tile and fell 4% at the top, against the 15% allowed. The top's
+fell because the SRAMs' stated 20 mW does not grow with the clock. Its own cells and the SRAMs'
+typical view (8.28 and 4.15 mW) rose from 9.69 to 12.43 mW, or from 9.69 to 10.35 pJ a cycle,
+7% more. The tile's synthesis for 833 ps took more SLVT cells and larger ones (9,185 to 9,739
+logic cells), which set its larger outline. The top's skew fell from 92.9 to 35.9 ps once the
+trunk was balanced on extracted arrivals, and its hold at FF fell to +4.6 ps on the west
+stream's inputs, whose ``in_data`` now enters the beat register with no logic in between.
