@@ -60,13 +60,16 @@ and the east bay from edge 11. In the eight cycles between, the east bay keeps w
 collector can still send sums beats on the return bus, and the output formatter, whose port is
 already closed, keeps popping its FIFO and returns a credit for every beat it pops. These reach the
 west bay while it is in reset, where they are dropped. The sequencer's phase is held at idle, so
-``svd_load`` is low, and its credit count is held at eight. The last return beat arrives by edge 12
-and the last credit by edge 13.
+``svd_load`` is low, and its credit count is held at eight. The west bay takes the last return
+beat at edge 13 at the latest and the last credit at edge 14 (the top's reset unit bench, 41
+resets of 16 cycles).
 
 The minimum reset is 16 cycles of ``clk`` with ``rst_n`` low, which holds the west bay in reset
 through edge 18. That covers the two synchronizer stages, the eight tile registers and the return
-of tile 7's reset to the west bay (13 cycles), and the east bay's last credit arrives five edges
-before the west bay leaves reset, so every pipeline and handshake of the block is cleared. No beat
+of tile 7's reset to the west bay (13 cycles), and the east bay's last credit is taken four
+edges before the west bay leaves reset, so every pipeline and handshake of the block is cleared.
+In the same bench, resets of 12 and 13 cycles still passed and resets of 11 cycles or fewer let
+a beat or credit through after the west bay's release. No beat
 reaches the east bay before it leaves reset, because ``in_ready`` waits for tile 7's reset to
 return west.
 
