@@ -16,6 +16,11 @@ accumulator, sequencer, triad solver and SVD unit have added registers where the
 enable (specification, Speed grade). The tile's RTL is release 2.0's, laid out for 833 ps in a
 larger outline. The change was reviewed before the RTL landed (design review, R3-1 to R3-6).
 
+Release 3.0 was signed off on commit 323c51c from a clean checkout, with ``--release`` and
+``make handoff``: the tile and the top gave SIGNOFF PASS, every own check passed, and every
+hand-off file below equals the working build's (runs: release 3.0 sign-off). Later commits
+change documents and run records only, so they rebuild the same views.
+
 For the integrator. The block's clock is 833 ps in the functional mode and 10 ns in shift, the
 stream budgets stay 450 ps (west) and 400 ps (east), and the hand-off constraints are one file
 for each mode and corner as in release 2.0. The tile's outline is now 41.472 x 66.960 um, so its
@@ -41,7 +46,7 @@ Delivered views
 
 ``make handoff`` builds release 3.0's views from the RTL into ``build/`` and lists each file with
 its size and the start of its SHA-256 checksum in ``build/handoff.txt``. On the working build of
-commit e27c360 it listed:
+commit e27c360 it listed the files below, and the release run the same:
 
 ::
 
@@ -72,7 +77,7 @@ Sign-off
 ==============================  ===========================  ===========================
 figure                          top, release 2.0             top, release 3.0
 ==============================  ===========================  ===========================
-verdict                         SIGNOFF PASS (30)            SIGNOFF PASS (29)
+verdict                         SIGNOFF PASS (30)            SIGNOFF PASS (30)
 period                          1,000 ps                     833 ps
 setup at SS, func               +44.7 ps                     +60.2 ps
 hold at FF                      +9.9 ps                      +4.6 ps
@@ -85,7 +90,7 @@ mutants, own bench              28 of 30, 19 of 20           26 of 30, 17 of 20
 coverage                        99.9% / 99.5%                100.0% / 99.4%
 ==============================  ===========================  ===========================
 
-The tile gave SIGNOFF PASS (27) with setup +52.6 ps and hold +8.0 ps (release 2.0: +4.4
+The tile gave SIGNOFF PASS (28) with setup +52.6 ps and hold +8.0 ps (release 2.0: +4.4
 and +6.6 ps at 1,000 ps).
 
 Known limits

@@ -26,10 +26,13 @@ compare and count green.
 
 ## Status
 
-**Release 3.0, the 1.2 GHz speed grade: closed at 833 ps with every other target unchanged.**
-The figures below come from the sign-off runs and own checks on the working build of commit
-e27c360 (runs/speed_grade_3_0.rst). The release run from a clean checkout is recorded in
-runs/release_3_0.rst, and the status line here names its verdicts once it has run.
+**Release 3.0, signed off on commit 323c51c: the 1.2 GHz speed grade, closed at 833 ps with
+every other target unchanged.** In a fresh clone of that commit, built into an empty folder,
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff` gave SIGNOFF PASS for the tile (28) and
+for the top (30), both reports with `"release": true`, and every own check passed
+(runs/release_3_0.rst). Its figures and hand-off files equal those of the working build of
+commit e27c360 that the figures below come from (runs/speed_grade_3_0.rst). Later commits change
+documents and run records only.
 
 Release 3.0 changes nothing at the ports but their timing: the same pins, beats, cycles of
 `in_ready` and outputs, with the clock at 833 ps. A scoring pass of 2,048 points takes 2,157
@@ -87,7 +90,7 @@ estimates there.
 | hand-off constraints read alone | same constraints and slacks; OpenSTA outputs no more than 1 ps better | 0.000 ps, OpenSTA within 0.2 ps | 0.000 ps, OpenSTA within 0.4 ps | 0.000 ps, OpenSTA within 0.2 ps | 0.001 ps, OpenSTA within 0.4 ps (check_handoff_sdc) |
 | scan chains | 4, balanced within 10% | 518 to 519 flops | same | 6,882 to 6,891 flops | 7,092 to 7,101 flops (0.13%); shift passes at SS and FF (scan_shift_top) |
 | four-state, no control output unknown after reset | none | pass | pass | pass | pass (sim_four_state) |
-| mutants, by the top-level bench alone | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 28 of 30, 19 of 20 | 26 of 30, 17 of 20 |
+| mutants, by the top-level bench alone | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 (18 with the single-tile bench) | 29 of 30, 15 of 20 (18 with the single-tile bench) | 28 of 30, 19 of 20 | 26 of 30, 17 of 20 |
 | coverage, lines / branches | 90% | 100% / 100% | 100.0% / 100.0% | 99.9% / 99.5% | 100.0% / 99.4% |
 
 Energy per cycle is power over the clock frequency at the same workload. Release 3.0's goals on
