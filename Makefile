@@ -70,7 +70,13 @@ build/%/3_1_global_place.sha: build/%/2_3_power.odb flow/global_place.tcl $$(lay
 build/%/3_1_global_place.odb: build/%/3_1_global_place.sha
 	$(call layout_stage,global_place)
 
-build/%/3_2_detail_place.sha: build/%/3_1_global_place.odb flow/detail_place.tcl $$(layout_inputs) FORCE
+build/%/3_1_spares.sha: build/%/3_1_global_place.odb flow/spares.tcl flow/spare_island.txt $$(layout_inputs) FORCE
+	@$(stamp)
+
+build/%/3_1_spares.odb: build/%/3_1_spares.sha
+	$(call layout_stage,spares)
+
+build/%/3_2_detail_place.sha: build/%/3_1_spares.odb flow/detail_place.tcl $$(layout_inputs) FORCE
 	@$(stamp)
 
 build/%/3_2_detail_place.odb: build/%/3_2_detail_place.sha

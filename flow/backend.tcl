@@ -107,6 +107,29 @@ proc pad_gate_enables {} {
     puts "gate enables: $padded delay cells"
 }
 
+# The west stream's registers take their clock about 36 ps after the arrival
+# against which the ports are timed at the fast corner, so their hold rests
+# on where they sit in the tree. With hundreds of picoseconds of setup room,
+# each such end gets delay cells up to a margin of its own, three at most.
+proc pad_port_inputs {} {
+    global port_hold_margin port_hold_ports hold_buffers setup_margin
+    if {![info exists port_hold_margin]} return
+    set padded 0
+    set ends [all_fanout -from [get_ports -filter "direction == input" $port_hold_ports] -endpoints_only -flat]
+    foreach pin $ends {
+        set name [get_full_name $pin]
+        for {set cells 0} {$cells < 3} {incr cells} {
+            set pin [get_pins $name]
+            if {[get_property $pin slack_min] >= $port_hold_margin} break
+            if {[get_property $pin slack_max] < $setup_margin + 50} break
+            insert_buffer -buffer_cell [lindex $hold_buffers 0] -load_pins $name \
+                -buffer_name port_hold -net_name port_hold
+            incr padded
+        }
+    }
+    puts "port inputs: $padded delay cells on [llength $ends] ends"
+}
+
 # The tile's own tree, clock pin to its earliest and latest flop, from
 # its view at a corner, at the slew that reaches the pin
 proc tile_tree {corner slew} {

@@ -97,7 +97,7 @@ if {[info exists hard_blocks]} {
     set free_registers {}
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+        if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
         set net [$clock_pin getNet]
         if {$net ne "NULL" && [free_running $net]} { lappend free_registers [list {*}[centre [$inst getBBox]] $net] }
     }
@@ -336,6 +336,11 @@ if {[info exists hard_blocks]} {
         if {[string match tile_trunk_* [$inst getName]]} { set_dont_touch [$inst getName] }
     }
     detailed_placement
+}
+
+# Spare flops stay free until the tree has taken them as sinks.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_sdff [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
 # Constraints again, now with the tree

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_stage 3_1_global_place
+read_stage 3_1_spares
 read_mode func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

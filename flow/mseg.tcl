@@ -156,6 +156,9 @@ set mesh_cut_pitch 0.078
 # regions push its buffers, which join no group, out of the bays. The top is
 # placed for wire length, and repair follows once the regions are gone.
 set place_density 0.70
+
+# Spare islands: no standard cell farther than this from one (Manhattan, um)
+set spare_reach 30
 set place_timing_driven 0
 
 # Clock tree (ps)
@@ -172,6 +175,11 @@ set scene_corners {SS FF}
 set setup_margin 40
 set hold_margin 8
 set hold_buffers {BUFx2_ASAP7_75t_L}
+
+# The west stream's registers get hold to 16 ps in the flow, for 10 ps at
+# sign-off: the routed top read 3.4 ps less than the estimate behind repair.
+set port_hold_ports {in_*}
+set port_hold_margin 16
 
 # SRAM macro pins (specification, Timing): sign-off must leave 20 ps of setup
 # and 10 ps of hold at the macros' inputs. Repair times them with these clock

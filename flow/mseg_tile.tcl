@@ -48,6 +48,9 @@ set strap_pitch 5.4
 # Placement
 set place_density 0.70
 
+# Spare islands: no standard cell farther than this from one (Manhattan, um)
+set spare_reach 15
+
 # Scan chains
 set scan_chains 4
 set scan_in_port west_scan_in

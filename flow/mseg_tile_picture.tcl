@@ -2,6 +2,8 @@
 # colour, without labels
 
 set picture_wire_color #404040
+set picture_spare_color indigo
+set picture_spare_size 20
 
 set picture_units {
     payload   purple  none {stage?_payload* stage?_kind* stage?_inlier*}

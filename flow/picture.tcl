@@ -53,6 +53,7 @@ proc highlight_group {color} {
 }
 
 set others {}
+set islands {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -63,6 +64,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    if {[regexp {^spare_(\d+)_} $name -> number]} {
+        dict lappend islands $number $inst
+        continue
+    }
     foreach {unit color anchor patterns} $picture_units {
         if {1 in [lmap pattern $patterns { string match $pattern $name }]} {
             set group($name) [highlight_group $color]
@@ -179,6 +184,24 @@ foreach {name text} $picture_macro_labels {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     add_label -position [list $x $y] -anchor center -color white -size $picture_label_size $text
 }
+
+# Spare islands
+# An island is a few microns wide, so each also gets a marker at its middle.
+set spare_group [highlight_group $picture_spare_color]
+dict for {number insts} $islands {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        gui::highlight_inst [$inst getName] $spare_group
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    add_label -position [list $x $y] -anchor center -color white -size $picture_spare_size +
+}
+puts "picture: [dict size $islands] spare islands"
 
 # The GUI only warns when it can't write the image.
 set die [$block getDieArea]

@@ -19,6 +19,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+pad_port_inputs
 repair_scan_enable
 detailed_placement
 global_route -end_incremental -verbose

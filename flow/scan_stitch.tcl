@@ -33,7 +33,8 @@ proc new_cell {master name x y} {
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm SI] ne "NULL"} { lappend flops [list {*}[centre $inst] $inst] }
+        if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
+        lappend flops [list {*}[centre $inst] $inst]
     }
     lsort -integer -index 1 [lsort -integer -index 0 $flops]
 }
