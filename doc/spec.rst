@@ -1253,6 +1253,84 @@ for the 256x32 macro, and for each tile the power of the tile's own sign-off run
 workload's activity, applied at the tile's M5 supply pins. An analysis in which a tile draws no
 current fails (finding R14).
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells in their base layers, so that a small functional fix
+after tape-out needs new metal and via masks only. The islands go in after global placement and
+stay where they are put.
+
+What an ECO needs. The units are register pipelines with narrow control around them: counters
+and flags in the west bay, selects and enables into wide beat registers, compares and adders in
+the tile stages. A fix there is an extra term in an enable or select, a flag from a counter, an
+inverted or swapped bit, or one more register stage on a few bits. ECO 1 (the frame tag, release
+1.1) is the one measured case. Its 25 gates were OA332, AO32, OR2, inverters and buffers in front
+of 10 new registers, because the beat register lacked five bits and the tag needed five more. We
+therefore expect a small ECO to need a few two-input gates, an AND-OR or OR-AND of two pairs for a
+select, an XOR for a bit fix or a compare, buffers for a long wire, and a flop for each new
+register bit.
+
+Island. Every island holds the same 16 cells, listed in ``flow/spare_island.txt``:
+
+=========================  =====  ================================================================
+cell                       count  use
+=========================  =====  ================================================================
+NAND2xp5, NOR2xp33         2, 2   any function, in trees
+INVx1                      2      polarity
+AOI22xp5, OAI22xp5         1, 1   select or enable terms, or a NOR2 or NAND2 with one pin per pair tied
+AO22x1                     1      a two-way select, since the kit has no multiplexer cell
+XOR2xp5, XNOR2xp5          1, 1   bit fixes, compares, parity
+BUFx2, BUFx4f              1, 1   long wires and hold
+SDFHx1                     1      a new register bit, with scan
+TIELOx1, TIEHIx1           1, 1   the island's tie-low net and a tie-high source for an ECO
+=========================  =====  ================================================================
+
+The logic cells are LVT, so that an ECO path is no slower than the cells around it, and the flop
+is the design's own RVT scan flop. An island is 5.7 um wide and one row high (1.53 um2).
+
+Pitch. A gate taken from the island nearest its sink adds at most twice the island distance R of
+wire to a path. At the slow corner a 0.5x gate of the island pays about 7.6 ps per fF, and the
+wire costs 0.173 fF per um (the kit's estimate), so each micron costs about 1.3 ps, and 0.22 ps
+behind the island's BUFx4f. At the top, R = 30 um gives about 80 ps for the whole detour from a
+0.5x gate and 13 ps behind the buffer. The top's control registers, which a small ECO touches,
+leave that much room at 833 ps. In the tile every stage fills most of the cycle (release 3.0's
+worst setup slack is +52.6 ps), so R = 15 um, about 39 ps unbuffered and 7 ps buffered. No point
+of the standard-cell area may lie farther than R from an island, measured as wire runs (the sum
+of the x and y distances to the island's box).
+
+Insertion. The stage ``flow/spares.tcl`` takes the rows of the placed level and cuts out the
+blocks with their halos, the blockages (the channels between tiles) and the fixed cells, which
+leaves the standard-cell area. It seeds islands on a diamond lattice of pitch R less 2 um, whose
+cells of radius R tile the plane, and then adds an island at each sample point (every micron
+along about one row in four) that is still farther than R less 1 um from one. Each island takes
+the free stretch of a row nearest its target, within six rows, with two sites clear on either
+side, and is placed FIRM. Instances are named ``spare_NNN_KIND`` and the island's tie net
+``spare_NNN_tie_lo``, so that an ECO and the checks find them by name. The spare area must stay
+within 3% of the level's cell area. The commit that added the stage gave the tile 14 islands
+(21.4 um2, 1.29% of 1,659.8 um2 placed) and the top 130 islands (199.0 um2, 2.54% of
+7,832.9 um2).
+
+Ties. Every input of a spare logic cell and the flop's D, SI and SE sit on the island's tie-low
+net, driven by its TIELO cell, never on a rail. An ECO cuts a pin off that net with a via or a
+short M2 segment and joins it to its own net. The TIEHI cell's output is left open for an ECO
+that needs a high pin, such as an AOI22 used as a NOR2.
+
+Flops. The spare flop's clock pin is on the clock net before the tree is built, so the tree takes
+it as a sink and clocks it like any register. Its outputs are open, and it is in no scan chain,
+so chain lengths are those of the design. An ECO that uses a spare flop also stitches it into the
+nearest chain with metal: the flop's SI takes the net of the chain flop before the insertion
+point, and its QN drives the SI that net fed. That chain grows by one flop, and the chains stay
+within 0.3% of each other.
+
+Protection. Spare logic cells, ties and tie nets are dont_touch from insertion. The flops are
+dont_touch once the tree has taken them, since the tree builder stops at a dont_touch sink.
+Setup and hold repair, sizing and Vt swaps act only on cells in timing paths, and a spare has
+none, because its inputs are constant and its outputs open. The flow runs no power recovery, and
+dont_touch would keep a spare from one. Scan stitching and the SRAM clock feed skip cells named
+``spare_*``. The own check ``make check-spares`` reads the final layout of each level and fails
+where a kind is missing from an island, a point of the standard-cell area is out of reach, a
+spare input is off a tie net, a spare output drives a net or a spare flop is off the tree.
+
 Sizes
 -----
 
