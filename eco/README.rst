@@ -10,3 +10,9 @@ sources in ``build/NAME/``, synthesizes it, plans the cells that the routed top 
 ``make gds-eco``, ``make signoff-eco`` and ``make own-checks-eco`` follow with the same
 variables. Release 1.1's ECO 1 (the frame tag) is the example: its patch and configuration are
 in commit db937fd.
+
+An ECO that connects spare cells lists them in ``build/mseg_NAME/spares_used.txt``, one instance
+name at the start of each line (``#`` starts a comment, and an empty table is allowed). The spare
+check of ``make own-checks-eco`` then requires of a listed spare only that it stands where it
+stood in ``ECO_START``'s layout, and holds every other spare to the release's rules. Without the
+table the check fails.

@@ -3,10 +3,11 @@
 include tools/checks.mk
 
 .PHONY: check-periods check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff \
-    own-checks scan-shift-top own-checks-eco
+    check-spares own-checks scan-shift-top own-checks-eco
 
 # The routed top that the top's checks read, their output folder and the
-# top's RTL. The ECO twins below set all three.
+# top's RTL. The ECO twins below set all three, and the spares that the ECO
+# used.
 top_build = build/mseg
 checks_dir = build/own_checks
 top_rtl = $(mseg_RTL)
@@ -110,6 +111,33 @@ check-handoff: $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
 	$(call handoff_opensta,mseg,mseg); \
 	exit $$status
 
+# Spare islands of both routed levels: every kind in each island, the
+# distance from the standard-cell area to the nearest island, tied inputs,
+# free outputs and flops on the clock tree. After an ECO, the spares that it
+# connected are listed in spares_used and checked only for their place in
+# the layout that it started from (spares_base).
+spare_reach_mseg_tile = 15
+spare_reach_mseg = 30
+spares_used =
+spares_base =
+spare_lef_views = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach sram,fakeram7_2048x39 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+check_spares = python3 scripts/check_spares.py --kinds flow/spare_island.txt
+
+check-spares: build/mseg_tile/6_final.def $(top_build)/6_final.def build/mseg_tile/mseg_tile.lef \
+    flow/spare_island.txt scripts/check_spares.py
+	mkdir -p $(checks_dir)/logs
+	status=0; \
+	$(check_spares) --def build/mseg_tile/6_final.def --reach $(spare_reach_mseg_tile) --lef $(spare_lef_views) \
+	    > $(checks_dir)/logs/check_spares_mseg_tile.log 2>&1 || status=1; \
+	$(check_spares) --def $(top_build)/6_final.def --reach $(spare_reach_mseg) \
+	    --lef $(spare_lef_views) build/mseg_tile/mseg_tile.lef \
+	    $(if $(spares_used),--used $(spares_used) --base $(spares_base)) \
+	    > $(checks_dir)/logs/check_spares_mseg.log 2>&1 || status=1; \
+	grep -hEv '^pass clock' $(checks_dir)/logs/check_spares_mseg_tile.log $(checks_dir)/logs/check_spares_mseg.log; \
+	exit $$status
+
 # Scan shift of the routed top through every chain, with the tiles' own
 # netlist and delays, at SS and FF. Each chain is loaded in full and then
 # gives 256 more bits of random data, not a full unload, because a corner
@@ -123,7 +151,7 @@ scan-shift-top: $(top_build)/6_final.v $(top_build)/6_final_shift_SS.sdf $(top_b
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	status=0; \
-	for check in check-periods check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins \
+	for check in check-periods check-spares check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins \
 	    scan-shift-top check-handoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -134,4 +162,5 @@ own-checks:
 # own, e.g. make own-checks-eco ECO_NAME=NAME
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks top_build=build/mseg_$(ECO_NAME) checks_dir=build/own_checks_$(ECO_NAME) \
-	    top_rtl="$(patsubst rtl/%,build/$(ECO_NAME)/rtl/%,$(mseg_RTL))"
+	    top_rtl="$(patsubst rtl/%,build/$(ECO_NAME)/rtl/%,$(mseg_RTL))" \
+	    spares_used=build/mseg_$(ECO_NAME)/spares_used.txt spares_base=$(ECO_START)/6_final.def

@@ -151,7 +151,7 @@ Everything is rebuilt from committed files into `build/`.
 | `make unit-benches` | the unit benches of the triad solver and its multiply-accumulate unit, SVD unit, refit accumulator, sampler, tile, SRAM wrappers and the top's reset |
 | `make power-record` | the power of a signed-off build by group, unit, clock gate and hold buffer, and the SRAM accesses by frame phase |
 | `make sizes-top`, `make sizes-units` | the top's cell count at each refit lane count, and its cells, registers and area by unit |
-| `make check-sram-pins`, `make check-handoff`, `make scan-shift-top` | the SRAM pin margins, the hand-off constraints in the layout tool and OpenSTA, and the top's scan shift (all part of `make own-checks`) |
+| `make check-sram-pins`, `make check-handoff`, `make scan-shift-top`, `make check-spares` | the SRAM pin margins, the hand-off constraints in the layout tool and OpenSTA, the top's scan shift, and the spare islands of both levels (all part of `make own-checks`) |
 | `make path-classes-LEVEL`, `make path-classes-placed-LEVEL`, `make layout-facts`, `make frame-time` | the worst paths of a routed level by class (and of a placed level on estimated wires), the routed outline, pins, supplies and keep-outs of both levels, and the longest frame counted and simulated |
 
 The test command of the project is `bash scripts/ci.sh`; `.ci/run` installs what it needs and
