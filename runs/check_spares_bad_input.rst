@@ -1,7 +1,7 @@
 Spare check on bad input
 ========================
 
-``scripts/check_spares.py`` (commit 40b770d) was run before the spare stage had produced a
+``scripts/check_spares.py`` (commit 43037f1) was run before the spare stage had produced a
 layout. We took a copy of release 3.0's routed tile (``build/mseg_tile/6_final.def`` of commit
 323c51c, which has no spares) and let ``scripts/check_spares_inputs.py`` add 15 islands on a
 14 um lattice, each cell in the filler space nearest its lattice point, every input on the
@@ -71,7 +71,7 @@ Top
 
 The same script put 238 islands on a 26 um lattice into release 3.0's routed top (145 MB of
 DEF). The check passed with a worst point 26.082 um from an island (421,508 points) and 0.32%
-of 112,570.49 um2 of standard-cell area, in 3 to 4.5 s and 288 MB per run. Removing island 000
+of 112,570.49 um2 of standard-cell area (the measure of the area limit at that commit), in 3 to 4.5 s and 288 MB per run. Removing island 000
 there leaves no point beyond 30 um, because that island stands at the east edge of
 ``u_point_mem0`` and the rows that it served lie within 30 um of its neighbours. The other four broken copies failed as in
 the tile. Release 3.0's layouts themselves fail at both levels (``FAIL kinds: no spare
@@ -83,3 +83,6 @@ Not checked
 The check does not look at the spares' dont_touch and placement status beyond PLACED or FIXED,
 because the DEF does not carry dont_touch. Clock-tree cells are recognised by name (BUF, INV,
 CKINV, ICG), and soft or partial placement blockages count as standard-cell area.
+
+The area limit has since moved from the standard-cell area to the level's other cells, as the
+specification's Spare cells section defines it. The standard-cell share is now a note.

@@ -575,26 +575,26 @@ def main():
             island_boxes.append((min(c[0] for c in corners), min(c[1] for c in corners),
                                  max(c[2] for c in corners), max(c[3] for c in corners), number))
 
-    # Spare area
+    # Spare area, against the level's other cells (fill and decaps left out)
     spare_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
-    if standard_area:
-        share = 100.0 * spare_area / standard_area
-        text = (f"{len(islands)} islands, {spare_area / dbu ** 2:.2f} um2 of spares, {share:.2f}% of "
-                f"{standard_area / dbu ** 2:.2f} um2 of standard-cell area, limit 3%")
-        if share > 3.0:
-            report.fail("area", text)
-        else:
-            report.passed("area", text)
-
-    # The spare stage's own measure, against the cells themselves
     placed_area = 0
     for name, component in layout.components.items():
         macro = macros[component.master]
         if name not in spares and not macro.kind.startswith("BLOCK") and not component.master.startswith(FILLERS):
             placed_area += round(macro.size[0] * dbu) * round(macro.size[1] * dbu)
-    if placed_area:
-        report.note("area", f"spares are {100.0 * spare_area / placed_area:.2f}% of the {placed_area / dbu ** 2:.2f} um2 "
-                    "of other cells, fillers and decaps left out")
+    if not placed_area:
+        report.fail("area", "no cells other than spares")
+    else:
+        share = 100.0 * spare_area / placed_area
+        text = (f"{len(islands)} islands, {spare_area / dbu ** 2:.2f} um2 of spares, {share:.2f}% of the "
+                f"{placed_area / dbu ** 2:.2f} um2 of other cells, limit 3%")
+        if share > 3.0:
+            report.fail("area", text)
+        else:
+            report.passed("area", text)
+    if standard_area:
+        report.note("area", f"spares take {100.0 * spare_area / standard_area:.2f}% of the "
+                    f"{standard_area / dbu ** 2:.2f} um2 of standard-cell area")
 
     # Reach: Manhattan distance from sample points of the standard-cell area
     # to the nearest island's box. Along a line of constant y the distance to
