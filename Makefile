@@ -210,6 +210,9 @@ include flow/checks.mk
 # Functional ECOs on the routed top
 include flow/eco.mk
 
+# ECO 2's error flags on its patched copy
+include flow/eco2.mk
+
 # Whole sign-off: both levels from their RTL to GDS, the sign-off command on
 # each (tile first, since the top's run needs the tile's), and the own checks
 signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
