@@ -10,8 +10,9 @@ say who wins wherever two of them can meet. Packet and beat layouts are given in
 specification (sections Input stream and Output stream) and are not repeated here.
 
 The figures on this page are for the RTL as built at commit 97049a1, and those that release 3.0
-changes are for commit 9e2dc76. Where the specification gives a limit, the limit is named as
-well, and a bench should check the limit rather than the figure as built.
+changes are for commit 9e2dc76. The header error flags are release 3.1's, from ECO 2's patch
+(``eco/eco2.patch``), and their figures are for its RTL. Where the specification gives a limit,
+the limit is named as well, and a bench should check the limit rather than the figure as built.
 
 Counting cycles
 ---------------
@@ -156,11 +157,13 @@ frame tag                      with the frame settings            not reset     
 LFSR                           loaded with the seed at the same   not reset     records and labels
                                time, then runs on across rounds
                                and objects
-packet error count             one for each dropped packet,       0             status 0
-                               saturating at 65,535
-corrected and detected counts  one for each decoded word with a   0             status 0
-                               single or double error,
-                               saturating at 65,535
+packet error count             one for each dropped packet,       0             status 0, and
+                               saturating at 65,535                             header bit 54 from
+                                                                                release 3.1
+corrected and detected counts  one for each decoded word with a   0             status 0, and the
+                               single or double error,                          detected count in
+                               saturating at 65,535                             header bit 53 from
+                                                                                release 3.1
 scoring pass figures           when a scoring pass's result       0             status 1
                                returns, cleared in idle
 labels in the label macro      cleared word by word in load,      not reset     label beats
@@ -175,6 +178,74 @@ Settings, the frame tag and labels need no reset. Every frame starts with a conf
 packet, whose settings and tag are written before its header can be formed, and every
 label word that a frame uses was cleared while its points were loaded. The output sends zeros in
 place of a label word past the last point's word.
+
+Header error flags
+------------------
+
+From release 3.1 (ECO 2) the header says whether points of the frame were lost to double errors
+or dropped packets, so the object tracker knows it before the records and labels arrive.
+Release 3.0 sends 0 in all three bits.
+
+=====  ========================================================================================
+bit    value in the header
+=====  ========================================================================================
+55     0
+54     1 when the packet error count that the same frame's status 0 reports is not zero
+53     1 when the detected count that the same frame's status 0 reports is not zero
+=====  ========================================================================================
+
+The corrected count sets no flag, because a corrected word loses no point. For example, a frame
+whose status 0 reports 3 packet errors, 0 detected and 40 corrected words has bit 54 set and
+bit 53 clear.
+
+The sequencer forms the header at the edge H at which it leaves the header phase, which is the
+first edge of that phase with an output credit, and status 0 at a later edge S. Both take the
+two counts at their edge, and between H and S nothing can count:
+
+- A word is counted as the memory controller decodes it, a few cycles after its point read,
+  and every read of a frame belongs to one of its passes or to the sampler of one of its rounds.
+  A round is sampled before its scoring pass starts, and the object loop ends only after its
+  last pass has come back from tile 7 (a scoring pass's best, or a label pass's last label
+  write), so no read is left when the header is formed.
+- A packet error is counted at the edge after its beat is taken. ``in_ready`` is low from the
+  edge after the N-th point until status 1 has been taken, and a packet error in load is
+  decoded before the N-th point, whose decode starts the object loop. The latest count comes
+  from a packet error right before the N-th point of a frame that runs no pass, 13 edges
+  before H.
+
+Status 0 also clears the counts. Its ``count_clear`` register is set at S and the counts are
+cleared at edge S + 1. Status 1 is formed at S + 1 at the earliest and taken at edge S + 7 at
+the earliest, ``in_ready`` is high 6 edges later, and the next frame's first packet error is
+counted at edge S + 14. So the clear never meets a count, and frames back to back keep their
+errors apart.
+
+=================================  ================================================================
+case                               counts and flags
+=================================  ================================================================
+packet errors in idle before the   Counted toward the frame that the configuration packet starts,
+configuration packet               from edge S + 1 of the frame before, or from the end of reset.
+                                   Bit 54 is 1.
+packet error in load               Counted as in idle, so bit 54 is 1. A configuration packet in
+                                   load is one too.
+double error in a scoring pass     Each pass that reads the word adds 1, and so does each sampler
+                                   read of it. Bit 53 is 1.
+double errors in a frame with no   Nothing is read when N is below 3 or the object limit is 0, so
+pass                               the detected count stays 0 and bit 53 is 0, although the stored
+                                   words are bad.
+counts saturated at 65,535         A count stays at 65,535 until status 0 clears it, and 65,536
+                                   errors give 65,535, not 0. The flag is 1.
+reset in mid-frame                 The reset clears both counts and discards the frame. A header
+                                   already taken keeps the flags it had, and its frame sends no
+                                   status 0. The next frame counts from the end of reset.
+frames back to back                The clear acts 13 edges before the next frame's first count at
+                                   the earliest, as above.
+=================================  ================================================================
+
+The edge counts above follow from the RTL, and ``make eco2-flag-margins ECO_PATCH=eco/eco2.patch
+ECO_NAME=eco2`` (commit 0ccfd35) measured them. It runs every run of ECO 2's patched testbench
+with a monitor beside it that fails if a count changes between H and S. Over all twelve runs
+the least margins were 13 edges from the last count to H, 82 edges from the last detected
+word to H, and 13 edges from the clear to the next count.
 
 Shared macros and resources
 ---------------------------

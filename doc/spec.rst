@@ -890,7 +890,8 @@ When the loop ends the output formatter (``mseg_stream_out``) sends, in this ord
 beat                count                   contents
 ==================  ======================  ======================================================
 header              1                       bits 63:56 = 8'hA5, 52:48 = tag, 43:32 = N, 3:0 = K
-                                            (objects found)
+                                            (objects found), and from release 3.1 bit 54 =
+                                            packet errors not 0, bit 53 = detected not 0
 object record       3 for each object       192-bit record V, sent as V[63:0], V[127:64], V[191:128]
 labels              ceil(N / 16)            label of point 16b+m in bits 4m+3:4m of beat b
 status 0            1                       63:56 = 8'h5A, 47:32 packet errors, 31:16 detected,
@@ -907,6 +908,10 @@ registers is about 800 um each way, and ``out_ready`` can fall at any time.
 
 The three error counts saturate at 65,535. They clear when the sequencer issues status 0, so they count
 from the previous status beat (packet errors in idle count toward the next frame).
+From release 3.1 (ECO 2) the header also tells whether the packet error and detected counts
+that the frame's status 0 reports are zero. The sequencer reads the counts as it forms the
+header, and they cannot change between the header and status 0 (Interface, section Header
+error flags). Release 3.0 sends 0 in header bits 55:53.
 
 A scoring pass lasts from the cycle in which the sequencer registers its first load command,
 five cycles before the first load beat is on tile 0's west pins, to the cycle in which its report beat

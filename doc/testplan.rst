@@ -200,6 +200,49 @@ which catches a decoder mutant that survived release 1.1. Its unit benches (sect
 benches, runs: unit benches) check the triad solver's and the SVD unit's new port rules and the
 SRAM wrappers' clock gates, which no run of this bench can see.
 
+Header error flags (ECO 2)
+--------------------------
+
+Release 3.1's ECO 2 sets header bits 54 and 53 when the frame's packet error and detected
+counts are not zero (Interface, section Header error flags). Main keeps release 3.0's RTL, so
+the model, the cases and the bench of ECO 2 live in its patch (``eco/eco2.patch``), which
+``make eco-sources ECO_PATCH=eco/eco2.patch ECO_NAME=eco2`` applies to a copy in
+``build/eco2/``. The patched model sets the flags from the counts that it puts into status 0,
+and the cases whose headers change are regenerated with it: ``inject``, ``packets``,
+``reset_alone``, ``reset_traffic``, ``tags`` and ``unsampleable``.
+
+The patched bench checks every header against its own frame's status 0, apart from the beat
+comparison with the model. Bit 55 must be 0, bit 54 must be 1 exactly when status 0 reports
+packet errors, and bit 53 exactly when it reports detected words. A status 0 with no header
+before it fails, and a reset drops a header whose status 0 has not come. Every run prints how
+many headers it compared in each of the four combinations, and fails if it compared none.
+
+An input line of a case may now start with four more hex digits, the number of further copies
+of its beat, so that a case can send 65,536 packet errors in one line. ``model/gen_cases.py``
+writes a run of equal beats without flags that way, and every older case reads as before.
+
+The case ``error_flags`` (34 frames in seven segments) has:
+
+- a frame after 2^(15 - k) packet errors with 2^k detected words, for k = 0 to 15, so each bit
+  of each count is once the only bit set,
+- packet errors in idle alone, a configuration packet and junk in load, a packet error right
+  before the last point of a frame that runs no pass, and a double error found in one scoring
+  pass and nowhere else,
+- single errors alone, and bad words in frames of two points and of object limit 0, which read
+  nothing, so both flags stay 0,
+- 65,536 packet errors and 65,536 detected words in one frame, which both stop at 65,535,
+- a reset in output, in load and in processing of a frame with both flags, each followed by a
+  frame with no flag or one.
+
+The sign-off allows twelve runs, so ``error_flags`` is played by the ``packets`` run after that
+run's own case (``+case=packets,error_flags``). A run that plays it fails unless it saw all four
+combinations of the flags, every bit of each count alone, and both counts at 65,535. Two more
+targets run on the patched copy outside sign-off. ``make eco2-flag-bits`` runs that run on 32
+copies of the sequencer, each with one count bit left out of its flag, and fails unless every
+copy fails and the patched sequencer passes. ``make eco2-flag-margins`` runs all twelve runs with
+a monitor that fails if a count changes between the header and status 0. Their results and the
+runs on release 3.0's RTL are in the run record (runs: ECO 2 function).
+
 Findings R3, R6, R8, R10 and R14 are answered by timing, floorplan and power runs, not by this
 bench. Gate-level runs from random and all-ones starts, coverage and mutants reuse these runs
 through sign-off.
