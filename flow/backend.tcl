@@ -115,7 +115,7 @@ proc pad_port_inputs {} {
     global port_hold_margin port_hold_ports hold_buffers setup_margin
     if {![info exists port_hold_margin]} return
     set padded 0
-    set ends [all_fanout -from [get_ports -filter "direction == input" $port_hold_ports] -endpoints_only -flat]
+    set ends [get_fanout -from [get_ports -filter "direction == input" $port_hold_ports] -endpoints_only -flat]
     foreach pin $ends {
         set name [get_full_name $pin]
         for {set cells 0} {$cells < 3} {incr cells} {
