@@ -641,3 +641,195 @@ ceil(9 / REFIT_LANES) + 4 cycles at 1, 2 and 3 lanes (commit d2760e9), which it 
 cycle to spare. R3-6: the section Speed grade says which
 goals release 3.0 keeps, and the tile's power and the top's drop analysis were run again at 833
 ps in the sign-off runs.
+
+Review of release 3.1, spare cells and ECO 2
+--------------------------------------------
+
+Release 3.1 places islands of spare cells in the base layers of both levels (the section Spare
+cells of the specification, the stage ``flow/spares.tcl`` with its table
+``flow/spare_island.txt``, and ``scripts/check_spares.py``). ECO 2 then sets the header's error
+flags of the interface description's section Header error flags as a change of metal and vias
+alone on the base's routed top. The review read the plan, ECO 2's patch applied to a copy
+(``make eco-sources ECO_PATCH=eco/eco2.patch ECO_NAME=eco2``), its run record ECO 2 function,
+and the routed base in the working build of commit fd4e313, the commit that added the spare
+stage. That is ``build/mseg/6_final.def`` with 130 islands and ``build/mseg_tile/6_final.def``
+with 14, their spare, clock and final reports, the tile's sign-off run
+(``build/signoff_runs/tile_full``, PASS) and the top's (``build/signoff_runs/top_full``, which
+fails only its comparison with the recorded figures of release 3.0).
+
+The runs were these. The routed top was timed in OpenSTA with its extracted parasitics and the
+project's functional and shift constraints at SS and FF. This gave the clock arrival at every
+register, the arrivals at the QN pins of the 32 count registers, and the required times at
+``u_sequencer.beat_data[53]`` and ``[54]``. The routed tile was timed the same way for its clock
+arrivals. The ECO's paths were estimated on small netlists of spare cells whose wires were six
+RC sections with the kit's M2 and M3 figures (about 41 ohm and 0.169 fF per um), timed in OpenSTA
+with the kit's Liberty and the 5% derate. Short scripts read the two DEF files (islands near the
+ECO's registers, the layers of the tie nets, clock leaves that drive spare flops only) and the
+sign-off power tables. None of these runs is part of the repository. No synthesis, layout, ECO,
+simulation, equivalence or sign-off run was made, and the RTL cases below were worked by reading
+the patched sequencer, stream input and point store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - ECO 2 needs about 32 two-input functions (15 for each 16-bit zero test and one or two to
+       join each flag to the header term) and a few inverters. Five islands lie within 30 um of
+       one of the 34 registers involved (``u_point_store.detected_count``,
+       ``u_stream_in.packet_errors``, ``beat_data[53]`` and ``[54]``): 014, 017, 018, 021 and
+       024. Together they hold 35 cells that give a two-input AND or OR (two NAND2, two NOR2,
+       AOI22, OAI22 and AO22 each). The first tree level alone takes 16 of them, nearly all those
+       of islands 014, 017, 018 and 021, so the later levels and the joins land on island 024 or
+       020, and the trees hop 112 um from islands 014 and 018 to island 024. The longest path is
+       about 170 um. Driving that hop on M2 and M3 at SS, a NAND2xp5 gives an edge of about 370
+       ps and a NOR2xp33 one of 530 to 690 ps, against the library's 320 ps limit at the next
+       input. With the count QN at up to 490.8 ps and
+       1,103.0 ps required at the header register, the estimated slack is about +50 ps with the
+       join at island 024 and about -45 ps with it at island 020.
+     - serious
+     - The ECO's mapping places the trees level by level, and the island's BUFx4f or BUFx2
+       drives every hop longer than about 65 um from a NOR2xp33 or 95 um from a NAND2xp5 (with
+       the buffer on the 112 um hop the estimate is about +275 ps). The ECO's timing report
+       lists the worst edge on its nets. The plan sizes the west bay's islands for a cone of
+       this size (ECO 1 took 25 gates, ECO 2 about 35), for example with more islands between
+       the macros and tile 0, for which the top has room for about 23 within its 3%.
+     - none yet
+   * - R4-2
+     - The section Spare cells prices a wire at 1.3 ps per um behind a 0.5x gate and 0.22 ps
+       behind the BUFx4f, which allows 39 ps for the tile's detour of 2R against its worst setup
+       slack of +52.6 ps. Timed with the kit's wire figures at SS, with the slower edge at the
+       next input counted, 30 um costs 65 ps behind a NAND2xp5 and 88 ps behind a NOR2xp33, and
+       60 um costs 126 and 173 ps. Behind the BUFx4f 60 um costs 36 ps, plus about 20 ps for the
+       buffer. A NOR-type fix from an island at the tile's full reach therefore does not fit its
+       worst stage, and at the top a NOR2xp33 driving 60 um leaves a 289 ps edge. The spare
+       NAND2, NOR2, AOI22, OAI22, XOR2 and XNOR2 are also the xp sizes that the flow's own list of
+       unused cells bars, so an ECO path is slower than the cells around it, which the section
+       says it is not.
+     - moderate
+     - The pitch is derived from the weakest kind with the next input's edge, and the section
+       gives the longest wire that each kind may drive before the island's buffer takes over.
+       In the tile, either R shrinks or a fix on a stage with less than about 90 ps of slack
+       goes through the buffer. The section says why the islands use the barred sizes (the x1
+       sizes make an island 6.86 um wide, which puts the top at 3.1% by the stage's measure).
+     - none yet
+   * - R4-3
+     - The section Spare cells stitches a used spare flop into a chain by its SI and QN alone.
+       Its SE stays on the island's tie-low net, so in shift the flop takes D, and every bit
+       shifted through it is lost. The scan shift check, which compares the netlist's chains
+       with the stitch report, also fails unless the ECO writes its own report. For 69 of the
+       top's 130 spare flops, whose leaves drive spare flops only, both new scan links cross
+       clock leaves, and a metal-only change can pad their hold at FF with the island's two
+       buffers only.
+     - moderate
+     - The section lists three pins to cut from the tie net (D, SI and SE) and joins SE to the
+       nearest scan enable net. An ECO that uses a flop writes its own chain report, and its
+       timing covers shift hold at FF on the two new links.
+     - scan shift check of the ECO layout (``make own-checks-eco``), not yet run on an ECO that
+       uses a flop
+   * - R4-4
+     - The section Spare cells speaks of new metal and via masks but names none, and ECO 2's
+       sign-off configuration has no ``[frozen]`` table, so nothing fails if the change reaches a
+       layer that should be held. At the top a change can stay on M2 and M3 with V1 and V2,
+       leaving the M1 pins and rails, M4 and the M5 to M7 straps as they are, but only where no
+       tile or macro stands between its ends. Over a tile the top routes on M6 and M7 only, so
+       an M2 or M3 path between the strips above and below the array goes round one of its
+       ends, up to about 180 um from its middle. A 2048x39 macro blocks M1 to M4 over 166.6 um
+       of the die's 177.12 um, which leaves the 5 um strips above and below it. The tie nets
+       reach M4 as well. Each of the 130 at the top and 13 of the 14 in the tile climb to an M4
+       jog of 0.18 to 0.58 um with two V3 vias over the spare flop's inputs, so freeing those
+       inputs by removing their branch changes M4. The plan says nothing of a net that does not
+       fit the allowed layers.
+     - moderate
+     - The section names the masks of a metal ECO (V1, M2, V2 and M3 at both levels) and the
+       order of remedies for a net that does not fit (other islands first, then M4 and V3 with
+       a written reason). A pin is freed by removing its V1 or V2, leaving held metal in place.
+       ECO 2's configuration gets a ``[frozen]`` table that keeps the base layers and holds M1,
+       M4 and every layer above.
+     - sign-off frozen check of ECO 2 (table not yet written)
+   * - R4-5
+     - The tree takes every spare flop as a sink, and lone ones get leaves of their own. At the
+       top 34 of the 486 leaf buffers (12 BUFx4, 18 BUFx8 and 4 BUFx12f) drive spare flops only,
+       in the tile 3 of 113. In the sign-off power tables these leaves and the flops draw 254 and
+       190 uW at the top and 14.5 and 20.5 uW in each tile, about 0.72 mW over the block, which
+       is half of the 1.38 mW by which the base's 56.78 mW exceeds release 3.0's 55.41 mW. The
+       spare flops are also the earliest sinks. The top's skew is 48.8 ps at SS and 35.2 ps at
+       FF with them (earliest ``spare_062_sdff``, alone on a BUFx8 leaf), and 44.9 and 28.8 ps
+       without. The route stage's trunk balance counts them in the middle of the top's flops.
+       The tile's skew moves from 15.0 to 15.2 ps. Insertion is set by design flops at both
+       levels.
+     - minor
+     - The specification gives this cost with the power goal and the clock figures. The trunk
+       balance and both clock checks take the design's registers, and report the spare flops
+       apart, since no path starts or ends at an unused one.
+     - clock checks of both levels, top sign-off power (none yet for the split)
+   * - R4-6
+     - The section Floorplan sizes the tile from 1,600.88 um2 of synthesized cells at 58%,
+       which gives the 2,777 um2 goal, and leaves the spares out. With the 14 islands (21.43
+       um2) the starting utilization is 58.4%, and the 58% rule would ask for 2,797 um2. The
+       floorplan check measures before the spare stage, so it never sees them. The 3% share is
+       also measured three ways. The stage takes the cells at global placement (tile 1.29%, top
+       2.55% of 7,804.91 um2), the check the final cells without fill (1.23% and 2.39% of
+       8,315.83 um2), and the specification quotes 2.54% of 7,832.9 um2.
+     - minor
+     - The section Floorplan says that the outline stays at 2,777 um2 with the islands in it
+       (0.77% of the tile's standard-cell area, 58.4% at the start, within the check's 3 points
+       of 58%). The section Spare cells gives one base for the 3% that the stage and the check
+       both use, with the figures of the build that it quotes.
+     - ``make check-spares``, floorplan check
+
+The five cases that the plan was asked to survive came out as follows.
+
+1. ECO 2's flags against status 0. No fault. The sequencer forms the header at the first edge
+   H of the header phase with a credit, and status 0 at a later edge S, both from the count
+   registers themselves. Packet errors made in idle before the configuration packet count from
+   the previous frame's clear (edge S + 1) or from the end of reset, so they show in both beats.
+   A packet error in load is decoded before the N-th point. The latest one, right before the
+   N-th point of a frame that runs no pass, is counted at edge P, the point's ``frame_loaded``
+   is set at P + 1, the object phase starts at P + 2, the alignment takes nine edges, and H is
+   P + 13. A double error is counted when the point store decodes a pass's or a sampler's read
+   (``tag_issue[4]``, ``tag_sample_point[4]``), and the sampler starts a round only while
+   ``rounds_started`` is below ``rounds``, so no read is outstanding when the object loop ends.
+   Both counts saturate at 65,535 and each flag is the OR of all 16 bits, so a saturated count
+   sets its flag as its status 0 shows it. A reset clears both counts ahead of any increment. A
+   header taken before it keeps its flags, and its frame sends no status 0, as the interface
+   states. In frames back to back, ``count_clear`` is set at S and the counts clear at S + 1,
+   status 1 is taken at S + 7 at the earliest, ``in_ready`` rises six edges later, and the next
+   frame's first count comes at S + 14. The clear outranks an increment in both counters, so a
+   count in its cycle would be lost, but none can arrive there.
+2. The ECO cone's reach at 833 ps. Fault R4-1, and the pitch behind it in R4-2. Hold needs no
+   new cell (see below).
+3. Spare flops on the tree and in scan. Faults R4-3 and R4-5.
+4. A route that needs a held layer. Fault R4-4.
+5. The tile's spares against its outline. Text in R4-6. The islands fit the 41.472 x 66.960 um
+   outline, the tile's sign-off passes with 0 DRC markers at 63.7% utilization, and the tile's
+   tree is unchanged within 0.2 ps.
+
+These were found safe as well:
+
+* Hold of ECO 2's paths with spares only. At FF the count registers' QN is at 241.8 ps at the
+  earliest, and the header registers need their data after 240.4 ps (their own path through two
+  hold buffers keeps 45.5 ps). The two tree levels of each kind and the join add at least 43 ps
+  with no wire at all, and about 115 ps with the shortest wires that the islands allow, so the
+  flags keep about 45 ps of hold or more wherever they join. If the join bypasses the two hold
+  buffers, the existing path still keeps about 26 ps.
+* The count registers' own paths. They keep 185 to 268 ps of setup slack at SS, more than the
+  ECO's branch on a QN net costs (about 45 ps for 33 um of wire).
+* Reach, contents and ties of the base. The spare check passes at both levels (rerun with the
+  arguments of ``make check-spares``). At the top the worst point is 27.81 um from an island
+  (limit 30), in the tile 12.96 um (limit 15), every island holds all 16 kinds, 4,030 and 434
+  inputs sit on their own island's tie net, and no unused spare drives a net. On island 017
+  every logic input hangs from an M2 trunk along the island through a V1 of its own, so removing
+  that V1 frees it.
+* Insertion delay. The latest sinks at both levels are design registers (362.4 ps at the top,
+  169.2 ps in the tile at SS), and the spare flops end between 313.6 and 350.6 ps at the top.
+
+No ECO layout was built, so the mapping, routing, DRC and timing of ECO 2 on the spares rest on
+the estimates above, which use lumped wires without coupling. The congestion of M2 and M3 around
+the cone was not measured. Shift-mode hold of a stitched spare flop was not timed, and no
+simulation or equivalence run was made on the patched RTL.
