@@ -1237,7 +1237,9 @@ its scan twin, at 58% utilization and 1.6 times as tall as wide, on the site and
 Synthesized for 833 ps, the tile's cells take 1,600.88 um2 with their scan twins, so the tile
 is 41.472 x 66.960 um (2,777 um2), the outline that the floorplan of commit 9e2dc76 gives and the
 goal of release 3.0. Releases 1.0 to 2.0 kept the 40.608 x 64.800 um of the first synthesis
-(1,543.9 um2). The chain pins sit on M4 along the west and east edges, spread over the height in
+(1,543.9 um2). Release 3.1 keeps the outline with 14 spare islands (21.43 um2) in it, which
+start placement at 58.4%. The floorplan check measures before the spare stage and does not count
+them. The chain pins sit on M4 along the west and east edges, spread over the height in
 the order of the port table, each east pin at exactly its west pin's y. ``clk`` sits on M5 at the middle of the north edge.
 Signals route on M2 to M5, and VDD and VSS are M5 straps that are also the tile's supply pins.
 
@@ -1294,14 +1296,23 @@ The logic cells are LVT, so that an ECO path is no slower than the cells around 
 is the design's own RVT scan flop. An island is 5.7 um wide and one row high (1.53 um2).
 
 Pitch. A gate taken from the island nearest its sink adds at most twice the island distance R of
-wire to a path. At the slow corner a 0.5x gate of the island pays about 7.6 ps per fF, and the
-wire costs 0.173 fF per um (the kit's estimate), so each micron costs about 1.3 ps, and 0.22 ps
-behind the island's BUFx4f. At the top, R = 30 um gives about 80 ps for the whole detour from a
-0.5x gate and 13 ps behind the buffer. The top's control registers, which a small ECO touches,
-leave that much room at 833 ps. In the tile every stage fills most of the cycle (release 3.0's
-worst setup slack is +52.6 ps), so R = 15 um, about 39 ps unbuffered and 7 ps buffered. No point
-of the standard-cell area may lie farther than R from an island, measured as wire runs (the sum
-of the x and y distances to the island's box).
+wire to a path. Timed at the slow corner with the kit's M2 and M3 wire figures, and with the
+slower edge at the next input counted, 30 um of wire costs about 65 ps behind a NAND2xp5 and
+88 ps behind a NOR2xp33, and 60 um costs 126 and 173 ps. Behind the island's BUFx4f, 60 um costs
+36 ps plus about 20 ps for the buffer. A NOR2xp33 may drive at most about 65 um and a NAND2xp5
+about 95 um before its edge passes the library's 320 ps limit, so an ECO puts the island's
+buffer on every longer hop. At the top, R = 30 um keeps the whole detour within about 175 ps
+unbuffered and 60 ps buffered, which the top's control registers (the ones that a small ECO
+touches) have to spare at 833 ps. In the tile every stage fills most of the cycle (release
+3.0's worst setup slack is +52.6 ps), so R = 15 um, and a fix on a stage with less than about
+90 ps of slack goes through the buffer. No point of the standard-cell area may lie farther than
+R from an island, measured as wire runs (the sum of the x and y distances to the island's box).
+
+The logic cells are the kit's smallest drives, which the flow's list of unused cells bars
+because they crowd pins in dense logic. An island leaves two free sites on either side of its
+row, so its pins can be reached, and the x1 sizes would make an island 6.86 um wide and put the
+top at 3.1%, over the limit. An ECO path on these cells is therefore slower than the logic
+around it, and the buffers make up for it.
 
 Insertion. The stage ``flow/spares.tcl`` takes the rows of the placed level and cuts out the
 blocks with their halos, the blockages (the channels between tiles) and the fixed cells, which
@@ -1311,9 +1322,13 @@ along about one row in four) that is still farther than R less 1 um from one. Ea
 the free stretch of a row nearest its target, within six rows, with two sites clear on either
 side, and is placed FIRM. Instances are named ``spare_NNN_KIND`` and the island's tie net
 ``spare_NNN_tie_lo``, so that an ECO and the checks find them by name. The spare area must stay
-within 3% of the level's cell area. The commit that added the stage gave the tile 14 islands
-(21.4 um2, 1.29% of 1,659.8 um2 placed) and the top 130 islands (199.0 um2, 2.54% of
-7,832.9 um2).
+within 3% of the level's cell area. The 3% is taken against the level's
+other cells in the final layout, fill and decaps left out, which is what ``make check-spares``
+measures. The stage prints its own share at global placement, before the tree and repair add
+cells. On the base (commit c1408d6) the tile has 14 islands, 21.43 um2 or 1.23% of 1,748.17 um2,
+and the top 130 islands, 199.02 um2 or 2.39% of 8,315.83 um2. The tile's outline stays at
+41.472 x 66.960 um (2,777 um2) with its islands in it, which starts placement at 58.4% rather
+than 58%.
 
 Ties. Every input of a spare logic cell and the flop's D, SI and SE sit on the island's tie-low
 net, driven by its TIELO cell, never on a rail. An ECO cuts a pin off that net with a via or a
@@ -1322,10 +1337,28 @@ that needs a high pin, such as an AOI22 used as a NOR2.
 
 Flops. The spare flop's clock pin is on the clock net before the tree is built, so the tree takes
 it as a sink and clocks it like any register. Its outputs are open, and it is in no scan chain,
-so chain lengths are those of the design. An ECO that uses a spare flop also stitches it into the
-nearest chain with metal: the flop's SI takes the net of the chain flop before the insertion
-point, and its QN drives the SI that net fed. That chain grows by one flop, and the chains stay
-within 0.3% of each other.
+so chain lengths are those of the design. An ECO that uses a spare flop cuts D, SI and SE off
+the tie net, joins SE to the nearest scan enable net and stitches the flop into the nearest
+chain: SI takes the net of the chain flop before the insertion point, and QN drives the SI that
+net fed. That chain grows by one flop, and the chains stay within 0.3% of each other. The ECO
+writes its own chain report for the scan shift check, and its timing covers hold at FF on the
+two new links in shift. Of the top's 130 spare flops, 69 sit on leaves that clock spare flops
+only, so both new links cross clock leaves there.
+
+The tree's cost is small but not zero. At the top 34 of the 486 leaf buffers drive spare flops
+only (3 of 113 in the tile). In the base's sign-off these leaves and the flops draw about
+0.72 mW over the block, and the spare flops are the earliest sinks: the top's skew is 48.8 ps
+at SS with them and 44.9 ps without (goal 70 ps), and the tile's moves from 15.0 to 15.2 ps.
+Insertion is set by design registers at both levels.
+
+Masks. A metal ECO changes V1, M2, V2 and M3 at both levels and holds M1, M4 and every layer
+above. A pin leaves its tie net when its V1 or V2 is removed, and the held metal stays. At the
+top, an M2 or M3 path between the strips above and below the tile array goes round one end of
+the array (up to about 180 um from its middle), and the 2048x39 macros leave only 5 um strips
+above and below them on M1 to M4. A net that does not fit the allowed layers takes another
+island first. Only then may it use V3 and M4, with the reason written in the ECO record and
+the layer taken out of the held list. The tie nets climb to M4 over each spare flop's inputs,
+so an ECO that uses a spare flop frees its pins at V1 or V2 and leaves that M4 jog in place.
 
 Protection. Spare logic cells, ties and tie nets are dont_touch from insertion. The flops are
 dont_touch once the tree has taken them, since the tree builder stops at a dont_touch sink.
