@@ -1,16 +1,16 @@
 name,figure,value
 mseg,bench_pass_cycles,2157
 mseg,bench_pass_points,2048
-mseg,cell_area_um2,8017.13
+mseg,cell_area_um2,8180.39
 mseg,core_area_um2,152333
 mseg,die_area_um2,156857
 mseg,excepted_endpoints,12
 mseg,exceptions,5
-mseg,hold_slack_ns,0.004637
+mseg,hold_slack_ns,0.011916
 mseg,max_delays_ns,0.833
 mseg,period_ns,0.833
-mseg,power_mw,55.4067
-mseg,setup_slack_ns,0.060216
+mseg,power_mw,56.7825
+mseg,setup_slack_ns,0.042395
 mseg,synth_cells,41008
 mseg,timed_endpoints,49602
 mseg,wire_length_um,462037
@@ -31,15 +31,15 @@ mseg_eco1,timed_endpoints,49184
 mseg_eco1,wire_length_um,469527
 mseg_tile,bench_pass_cycles,2157
 mseg_tile,bench_pass_points,2048
-mseg_tile,cell_area_um2,1730.82
+mseg_tile,cell_area_um2,1751.5
 mseg_tile,core_area_um2,2776.97
 mseg_tile,die_area_um2,2776.97
 mseg_tile,excepted_endpoints,0
 mseg_tile,exceptions,1
-mseg_tile,hold_slack_ns,0.007994
+mseg_tile,hold_slack_ns,0.007789
 mseg_tile,period_ns,0.833
-mseg_tile,power_mw,2.87172
-mseg_tile,setup_slack_ns,0.052553
+mseg_tile,power_mw,2.90567
+mseg_tile,setup_slack_ns,0.052676
 mseg_tile,synth_cells,9745
 mseg_tile,timed_endpoints,8532
 mseg_tile,wire_length_um,41399
