@@ -7,16 +7,17 @@ register. A net's key is its logic structure back to registers, macros and
 ports, with drive strength and threshold flavour left out, so the two
 syntheses agree wherever the logic is the same, whatever the gates are
 called. A register whose D or clock key differs, or that is new, gets its
-cone from the patched netlist. Each net of that cone whose key the release
-netlist also has is taken from the routed database by the release net's
-name, so only the logic that the change makes new is copied.
+cone from the patched netlist. Each net of that cone whose key a net of the
+routed netlist also has is taken from the routed database, so only the
+logic that the change makes new is copied.
 
-usage: eco_cones.py RELEASE_SYNTH PATCHED_SYNTH ROUTED_NETLIST LEF... --plan PLAN.tcl --report REPORT.txt
+usage: eco_cones.py RELEASE_SYNTH PATCHED_SYNTH ROUTED_NETLIST LEF... --plan PLAN.tcl --report REPORT.txt [--json PLAN.json]
 """
 
 import argparse
 import gzip
 import hashlib
+import json
 import random
 import re
 import sys
@@ -311,6 +312,7 @@ def main():
     parser.add_argument('views', nargs='+', help='LEF and Liberty files')
     parser.add_argument('--plan', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--json', help='the plan again, for the spare mapping')
     parser.add_argument('--macros', default='mseg_tile fakeram7_2048x39 fakeram7_256x32')
     parser.add_argument('--prefix', default='eco_')
     parser.add_argument('--port-buffer', default='BUFx2_ASAP7_75t_R')
@@ -342,11 +344,19 @@ def main():
                 changed.append(name)
                 break
 
-    # release nets by key, for the nets that the routed database still has
+    # Nets of the routed database by key. Layout repair can move a
+    # synthesized net's name onto other logic (a rebuffered inverter left
+    # _14570_ holding the complement of its synthesized value), so a name
+    # alone is not enough: the routed netlist is simulated as well. Constant
+    # nets are left out, since a tie net could lie anywhere on the die. Of
+    # several routed nets with one key (a net and its buffers), one that keeps
+    # its synthesized name is taken.
+    routed_keys = Signatures(routed, macros, functions)
     release_by_key = {}
-    for net in release.driver:
-        if net in routed.driver:
-            release_by_key.setdefault(release_keys.key(net), net)
+    for net in sorted(routed.driver, key=lambda name: name not in release.driver):
+        key = routed_keys.key(net)
+        if key not in (0, MASK):
+            release_by_key.setdefault(key, net)
 
     # port buffers of the routed database: port net -> buffer output net
     port_buffer = {}
@@ -485,6 +495,19 @@ def main():
             f'    {{{tcl_word(r)} {m} {tcl_word(d)} {tcl_word(q or "")} {{{" ".join(tcl_word(n) for n in nb)}}}}}\n'
             for r, m, d, q, nb in new_registers) + '}\n')
         plan.write('set eco_removed_registers {\n' + ''.join(f'    {tcl_word(r)}\n' for r in removed) + '}\n')
+
+    if arguments.json:
+        with open(arguments.json, 'w') as handle:
+            json.dump({
+                'prefix': arguments.prefix,
+                'new_nets': sorted(new_nets),
+                'cells': [{'name': n, 'master': m, 'pins': c} for n, m, c in cells],
+                'port_buffers': [{'name': b, 'port': p} for b, p in new_port_buffers],
+                'reconnect': [{'register': r, 'pin': p, 'net': n} for r, p, n in reconnect],
+                'new_registers': [{'name': r, 'master': m, 'data': d, 'output': q, 'neighbours': nb}
+                                  for r, m, d, q, nb in new_registers],
+                'removed_registers': removed,
+            }, handle, indent=1, sort_keys=True)
 
     print(f'eco_cones: {len(added)} registers added, {len(removed)} removed, {len(changed)} changed, '
           f'{len(cells)} cells copied, {len(new_port_buffers)} port buffers')
