@@ -1,18 +1,24 @@
 # Functional ECO on the routed top
 # A change to a frozen release goes in as a patch to its RTL, model, cases and
 # bench. Make applies the patch to a copy of the sources, synthesizes the copy,
-# plans the cells that the routed top lacks and adds them on that database:
+# plans the logic that the routed top lacks and builds it on that database:
 #
 #     make eco ECO_PATCH=eco/NAME.patch [ECO_NAME=NAME] [ECO_START=build/mseg]
 #
 # ECO_START is the folder of the routed top that the ECO starts from, which
 # make builds from the committed sources. The ECO's sign-off configuration,
-# with its [frozen] table and goals, is ECO_CONFIG.
+# with its [frozen] table and goals, is ECO_CONFIG. ECO_STAGE chooses how:
+# cells adds new cells around the locked layout (release 1.1), and metal
+# builds the logic from the base's spare cells and changes wires alone
+# (release 3.1). make eco-metal is make eco with ECO_STAGE=metal.
 
-.PHONY: eco-sources synth-eco eco gds-eco signoff-eco
+.PHONY: eco-sources synth-eco eco eco-metal gds-eco signoff-eco
 
 ECO_NAME ?= eco
 ECO_START ?= build/mseg
+# Release 3.1's ECO 2 is a metal change on a base with spare cells.
+eco_stage_eco2 := metal
+ECO_STAGE ?= $(or $(eco_stage_$(ECO_NAME)),cells)
 ECO_CONFIG ?= signoff/mseg_$(ECO_NAME).toml
 eco_dir := build/$(ECO_NAME)
 eco_build := build/mseg_$(ECO_NAME)
@@ -64,10 +70,72 @@ $(eco_build)/eco_plan.sha: $(ECO_START)/1_synth.v $(eco_build)/1_synth.v $(ECO_S
     $(mseg_tile_views) FORCE
 	@$(stamp)
 
-$(eco_build)/eco_plan.tcl: $(eco_build)/eco_plan.sha
+$(eco_build)/eco_plan.tcl $(eco_build)/eco_plan.json &: $(eco_build)/eco_plan.sha
 	python3 flow/eco_cones.py $(ECO_START)/1_synth.v $(eco_build)/1_synth.v $(ECO_START)/6_final.v \
-	    $(eco_lef_views) $(eco_liberty_views) --prefix $(ECO_NAME)_ --plan $@ --report $(eco_build)/eco_cones.txt
+	    $(eco_lef_views) $(eco_liberty_views) --prefix $(ECO_NAME)_ --plan $(eco_build)/eco_plan.tcl \
+	    --json $(eco_build)/eco_plan.json --report $(eco_build)/eco_cones.txt
 
+ifeq ($(ECO_STAGE),metal)
+# The metal stage: the plan's logic on free spare cells of the base, and only
+# the wires that their pins need, routed with every other wire held
+#
+# 1. eco_spares.py maps the new logic onto the spares and writes the pin
+#    edits and the spares' table.
+# 2. Each round prunes the branches of the nets that lose pins, routes the
+#    new nets and the taps of the nets that gain pins in a scratch session,
+#    joins their wiring into the base's DEF and checks the design rules. A
+#    marker beside a pruned net sends that net, or the tie net of the island
+#    beside it, to be routed in full in the next round.
+# 3. The final session writes the database's hand-off files and times the
+#    ECO's paths, and eco_compare.py simulates the layout's netlist against
+#    the patched synthesis ahead of sign-off's proofs.
+#
+# The new wires keep to ECO_BOTTOM_LAYER to ECO_TOP_LAYER, which leaves every
+# mask above as the base has it. M2 and M3 carried the two header flags.
+ECO_BOTTOM_LAYER ?= M2
+ECO_TOP_LAYER ?= M3
+ECO_ROUNDS ?= 3
+eco_metal_env = LEVEL=mseg LEVEL_BUILD=$(eco_build) ECO_EDITS=$(eco_build)/eco_spares.tcl
+eco_metal_views = $(eco_lef_views) $(eco_liberty_views)
+
+$(eco_build)/6_final.sha: $(eco_build)/eco_plan.json $(ECO_START)/6_final.def flow/eco_spares.py flow/eco_splice.py \
+    flow/eco_compare.py flow/eco_metal.tcl flow/eco_final.tcl flow/backend.tcl flow/common.tcl flow/platform.tcl flow/mseg.tcl \
+    $(wildcard constraints/mseg/*.sdc) FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) threads $(ECO_THREADS) layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) rounds $(ECO_ROUNDS)" \
+	    $(filter-out FORCE,$^)
+
+$(eco_build)/6_final.odb: $(eco_build)/6_final.sha
+	mkdir -p $(eco_build)/logs $(eco_build)/reports
+	python3 flow/eco_spares.py $(eco_build)/eco_plan.json $(ECO_START)/6_final.def $(eco_metal_views) \
+	    --edits $(eco_build)/eco_spares.tcl --json $(eco_build)/eco_spares.json --report $(eco_build)/eco_spares.txt
+	: > $(eco_build)/eco_reroute.txt
+	round=1; while :; do \
+	    echo "metal ECO round $$round"; \
+	    python3 flow/eco_splice.py prune $(ECO_START)/6_final.def $(eco_build)/eco_spares.json $(eco_lef_views) \
+	        --reroute-file $(eco_build)/eco_reroute.txt --out $(eco_build)/eco_pruned.def \
+	        --report $(eco_build)/reports/eco_prune.txt || exit 1; \
+	    $(eco_metal_env) ECO_DEF=$(eco_build)/eco_pruned.def ECO_PRUNE_REPORT=$(eco_build)/reports/eco_prune.txt \
+	        ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	        $(call eco_pnr_run,flow/eco_metal.tcl,$(eco_build)/logs/eco_metal.log) \
+	        || { tail -20 $(eco_build)/logs/eco_metal.log; exit 1; }; \
+	    python3 flow/eco_splice.py join $(ECO_START)/6_final.def $(eco_build)/eco_pruned.def $(eco_build)/eco_scratch.def \
+	        $(eco_build)/reports/eco_metal.txt $(eco_build)/eco_spares.json $(eco_lef_views) \
+	        --out $(eco_build)/6_final.def --report $(eco_build)/reports/eco_splice.txt || exit 1; \
+	    $(eco_metal_env) ECO_FINAL_STEP=database $(call eco_pnr_run,flow/eco_final.tcl,$(eco_build)/logs/eco_database.log) \
+	        || { tail -20 $(eco_build)/logs/eco_database.log; exit 1; }; \
+	    python3 flow/eco_splice.py retry $(eco_build)/reports/final_drc.rpt $(eco_build)/eco_spares.json \
+	        --reroute-file $(eco_build)/eco_reroute.txt; status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	    [ $$status -eq 1 ] && [ $$round -lt $(ECO_ROUNDS) ] || exit 1; \
+	    round=$$((round + 1)); \
+	done
+	$(eco_metal_env) ECO_FINAL_STEP=final $(call eco_pnr_run,flow/eco_final.tcl,$(eco_build)/logs/eco_final.log) \
+	    || { tail -20 $(eco_build)/logs/eco_final.log; exit 1; }
+	python3 flow/eco_compare.py $(eco_build)/1_synth.v $(eco_build)/6_final.v $(eco_metal_views) \
+	    --report $(eco_build)/reports/eco_compare.txt
+	cat $(eco_build)/reports/eco_final.txt
+
+else
 # The ECO stage: the plan's cells on the routed release, placed, routed and
 # filled around its locked cells, with the release's final outputs
 $(eco_build)/6_final.sha: $(eco_build)/eco_plan.tcl $(ECO_START)/6_final.odb flow/eco.tcl flow/backend.tcl \
@@ -78,6 +146,7 @@ $(eco_build)/6_final.odb: $(eco_build)/6_final.sha
 	mkdir -p $(eco_build)/logs
 	LEVEL=mseg LEVEL_BUILD=$(eco_build) ECO_START=$(ECO_START) ECO_PLAN=$(eco_build)/eco_plan.tcl \
 	    $(call pnr_run,flow/eco.tcl,$(eco_build)/logs/eco.log) || { tail -30 $(eco_build)/logs/eco.log; exit 1; }
+endif
 
 $(eco_build)/6_final.def $(eco_build)/6_final.v $(eco_build)/6_final.spef $(eco_build)/6_final_func.sdc \
     $(eco_build)/6_final_shift.sdc $(eco_build)/6_final_shift_SS.sdf $(eco_build)/6_final_shift_FF.sdf: \
@@ -89,6 +158,9 @@ $(eco_build)/6_final.gds: $(eco_build)/6_final.def flow/merge_gds.py flow/platfo
 
 eco: $(eco_build)/6_final.odb
 gds-eco: $(eco_build)/6_final.gds
+
+eco-metal:
+	$(MAKE) eco ECO_STAGE=metal
 
 # Sign-off of the ECO layout, which reads the tile's run as the top's does
 signoff-eco: $(eco_build)/6_final.gds $(eco_build)/6_final.def $(eco_build)/1_synth.v $(eco_dir)/applied
