@@ -18,7 +18,7 @@ pnr_run = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1
 # The metal ECO stage routes a few nets beside other work, on a thread count
 # of its own, which its stamp holds.
 ECO_THREADS := 4
-eco_pnr_run = $(PNR) -exit -no_init -no_splash -threads $(ECO_THREADS) $(1) > $(2) 2>&1
+eco_pnr_command = $(PNR) -exit -no_init -no_splash -threads $(ECO_THREADS)
 
 # Simulation
 SIM := poppy
