@@ -20,7 +20,9 @@ import hashlib
 import json
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 PORT = re.compile(r'^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;')
@@ -247,7 +249,124 @@ def read_liberty_functions(paths):
                 match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
                 if match and cell and pin:
                     functions.setdefault(cell, {})[pin] = compile_function(match.group(1))
+                    FUNCTION_TEXT[(cell, pin)] = match.group(1)
     return functions
+
+
+FUNCTION_TEXT = {}
+
+
+def smt_function(text, values):
+    """A Liberty function as an SMT-LIB term over the terms of its pins."""
+    tokens = LIBERTY_TOKEN.findall(text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == '!':
+            value = f'(not {primary()})'
+        elif token == '(':
+            value = expression()
+            take()
+        elif token in ('0', '1'):
+            value = 'true' if token == '1' else 'false'
+        else:
+            value = values[token]
+        while peek() == "'":
+            take()
+            value = f'(not {value})'
+        return value
+
+    def term():
+        value = primary()
+        while peek() is not None and peek() not in ('+', '|', '^', ')'):
+            if peek() in ('*', '&'):
+                take()
+            value = f'(and {value} {primary()})'
+        return value
+
+    def xor_term():
+        value = term()
+        while peek() == '^':
+            take()
+            value = f'(xor {value} {term()})'
+        return value
+
+    def expression():
+        value = xor_term()
+        while peek() in ('+', '|'):
+            take()
+            value = f'(or {value} {xor_term()})'
+        return value
+
+    return expression()
+
+
+def cone_smt(keys, net, prefix, leaves, lines, held=('scan_en',)):
+    """Defines net and its fan-in cone back to registers, macros and ports
+    as SMT-LIB terms; returns the net's term. Leaves are shared by name."""
+    netlist = keys.netlist
+    names = {}
+    stack = [net]
+    while stack:
+        top = stack[-1]
+        if top in names:
+            stack.pop()
+            continue
+        leaf = keys.leaf(top)
+        if leaf is not None:
+            # The scan enable is held low, as in the functional mode, and an
+            # undriven net reads 0.
+            if leaf.startswith('port:') and leaf[5:] in held:
+                names[top] = 'false'
+            elif leaf.startswith('undriven:'):
+                names[top] = 'false'
+            else:
+                if leaf not in leaves:
+                    leaves[leaf] = f'l{len(leaves)}'
+                    lines.append(f'(declare-const {leaves[leaf]} Bool)')
+                names[top] = leaves[leaf]
+            stack.pop()
+            continue
+        instance, pin = netlist.driver[top]
+        master, pins = netlist.cells[instance]
+        inputs = [(p, n) for p, n in pins.items() if netlist.driver.get(n) != (instance, p)]
+        missing = [n for _, n in inputs if n not in names]
+        if missing:
+            stack.extend(missing)
+            continue
+        term = smt_function(FUNCTION_TEXT[(master, pin)], {p: names[n] for p, n in inputs})
+        names[top] = f'{prefix}{len(names)}'
+        lines.append(f'(define-fun {names[top]} () Bool {term})')
+        stack.pop()
+    return names[net]
+
+
+def prove_equal(first, first_net, second, second_net, seconds=60):
+    """True where a solver proves the two nets equal for every value of
+    their registers, macros and ports; a disproof or no answer is False."""
+    lines = []
+    leaves = {}
+    a = cone_smt(first, first_net, 'a', leaves, lines)
+    b = cone_smt(second, second_net, 'b', leaves, lines)
+    lines.append(f'(assert (not (= {a} {b})))')
+    lines.append('(check-sat)')
+    with tempfile.NamedTemporaryFile('w', suffix='.smt2') as handle:
+        handle.write('\n'.join(lines) + '\n')
+        handle.flush()
+        try:
+            result = subprocess.run(['z3', f'-T:{seconds}', handle.name], capture_output=True, text=True)
+        except FileNotFoundError:
+            raise SystemExit('eco_cones: the solver z3 is not installed')
+    return result.stdout.strip() == 'unsat'
 
 
 class Signatures:
@@ -352,11 +471,24 @@ def main():
     # several routed nets with one key (a net and its buffers), one that keeps
     # its synthesized name is taken.
     routed_keys = Signatures(routed, macros, functions)
-    release_by_key = {}
+    release_by_key = defaultdict(list)
     for net in sorted(routed.driver, key=lambda name: name not in release.driver):
         key = routed_keys.key(net)
         if key not in (0, MASK):
-            release_by_key.setdefault(key, net)
+            release_by_key[key].append(net)
+    proofs = {'proved': 0, 'refuted': 0}
+
+    def proven_match(net):
+        """The first routed net with the patched net's key that a solver
+        proves equal to it. Random values agree on rare conditions, such as a
+        header that needs one phase and one credit count, and a match taken on
+        them alone left a trial layout differing from the synthesis."""
+        for candidate in release_by_key.get(patched_keys.key(net), []):
+            if prove_equal(patched_keys, net, routed_keys, candidate):
+                proofs['proved'] += 1
+                return candidate
+            proofs['refuted'] += 1
+        return None
 
     # port buffers of the routed database: port net -> buffer output net
     port_buffer = {}
@@ -414,7 +546,7 @@ def main():
                 continue
             # Constants get cells of their own, since a shared tie net could lie
             # anywhere on the die.
-            match = None if function(master).startswith('TIE') else release_by_key.get(patched_keys.key(top))
+            match = None if function(master).startswith('TIE') else proven_match(top)
             if match is not None:
                 resolved[top] = match
                 stack.pop()
@@ -469,6 +601,8 @@ def main():
         report.write(f'registers_changed {len(changed)}\n')
         report.write(f'cells_copied {len(cells)}\n')
         report.write(f'port_buffers {len(new_port_buffers)}\n')
+        report.write(f'matches_proved {proofs["proved"]}\n')
+        report.write(f'matches_refuted {proofs["refuted"]}\n')
         for name in added:
             report.write(f'added {name}\n')
         for name in removed:
