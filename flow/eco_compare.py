@@ -3,17 +3,21 @@
 register, before sign-off's proofs: every input of every register of the
 synthesis must carry the same values in the layout over the plan's random
 vectors (flow/eco_cones.py). Scan pins, which the synthesis lacks, are left
-out, and the scan enable is held at 0. Exits 1 on any difference.
+out, and the scan enable is held at 0. The register pins that the plan
+moves are also proved equal by a solver, since random values can miss a
+rare condition. Exits 1 on any difference or missing proof.
 
-usage: eco_compare.py PATCHED_SYNTH ECO_NETLIST LEF... LIBERTY... --report REPORT.txt
+usage: eco_compare.py PATCHED_SYNTH ECO_NETLIST LEF... LIBERTY... --plan PLAN.json --report REPORT.txt
 """
 
 import argparse
+import json
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_cones import Netlist, Signatures, compared_pins, is_register, read_lef_directions, read_liberty_functions  # noqa: E402
+from eco_cones import (Netlist, Signatures, compared_pins, is_register, prove_equal, read_lef_directions,  # noqa: E402
+                       read_liberty_functions)
 
 
 def main():
@@ -22,6 +26,7 @@ def main():
     parser.add_argument('layout')
     parser.add_argument('views', nargs='+', help='LEF and Liberty files')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--plan', required=True)
     parser.add_argument('--macros', default='mseg_tile fakeram7_2048x39 fakeram7_256x32')
     parser.add_argument('--hold', default='scan_en', help='input ports held at 0, as in the functional mode')
     arguments = parser.parse_args()
@@ -52,7 +57,19 @@ def main():
             if pin not in layout_pins or patched_keys.key(pins[pin]) != layout_keys.key(layout_pins[pin]):
                 differing.append(f'{name}/{pin}')
 
+    with open(arguments.plan) as handle:
+        plan = json.load(handle)
+    unproved = []
+    for change in plan['reconnect']:
+        name, pin = change['register'], change['pin']
+        if name not in layout.cells or not prove_equal(patched_keys, patched.cells[name][1][pin],
+                                                        layout_keys, layout.cells[name][1][pin]):
+            unproved.append(f'{name}/{pin}')
+
     with open(arguments.report, 'w') as report:
+        report.write(f'pins_proved {len(plan["reconnect"]) - len(unproved)} of {len(plan["reconnect"])}\n')
+        for pin in unproved:
+            report.write(f'unproved {pin}\n')
         report.write(f'pins_compared {compared}\n')
         report.write(f'pins_differing {len(differing)}\n')
         report.write(f'registers_missing {len(missing)}\n')
@@ -61,8 +78,9 @@ def main():
         for name in missing:
             report.write(f'missing {name}\n')
     print(f'eco_compare: {compared} register and macro input pins compared, {len(differing)} differ, '
-          f'{len(missing)} registers missing')
-    return 1 if differing or missing else 0
+          f'{len(missing)} registers missing; {len(plan["reconnect"]) - len(unproved)} of {len(plan["reconnect"])} '
+          f'moved pins proved')
+    return 1 if differing or missing or unproved else 0
 
 
 if __name__ == '__main__':
