@@ -76,64 +76,42 @@ $(eco_build)/eco_plan.tcl $(eco_build)/eco_plan.json &: $(eco_build)/eco_plan.sh
 	    --json $(eco_build)/eco_plan.json --report $(eco_build)/eco_cones.txt
 
 ifeq ($(ECO_STAGE),metal)
-# The metal stage: the plan's logic on free spare cells of the base, and only
-# the wires that their pins need, routed with every other wire held
+# The metal stage (flow/eco_metal.sh): the plan's logic on free spare cells
+# of the base, and only the wires that their pins need, routed with every
+# other wire held
 #
 # 1. eco_spares.py maps the new logic onto the spares and writes the pin
 #    edits and the spares' table.
-# 2. Each round prunes the branches of the nets that lose pins, routes the
-#    new nets and the taps of the nets that gain pins in a scratch session,
-#    joins their wiring into the base's DEF and checks the design rules. A
-#    marker beside a pruned net sends that net, or the tie net of the island
-#    beside it, to be routed in full in the next round.
+# 2. Each round prunes the branches of the nets that lose pins (a net on M3
+#    and below is routed again in full instead), routes the new nets and the
+#    taps of the nets that gain pins in a scratch session, joins their wiring
+#    into the base's DEF and checks the design rules. A marker beside a
+#    pruned net, or a spare pin that held metal shuts in, sends that net, or
+#    the tie net of the island, to be routed in full in the next round.
 # 3. The final session writes the database's hand-off files and times the
-#    ECO's paths, and eco_compare.py simulates the layout's netlist against
-#    the patched synthesis ahead of sign-off's proofs.
+#    ECO's paths. A miss maps the logic again with the arrivals of the nets
+#    that it reads, at most ECO_TIMING_ROUNDS times. eco_compare.py then
+#    checks the layout's netlist against the patched synthesis ahead of
+#    sign-off's proofs.
 #
 # The new wires keep to ECO_BOTTOM_LAYER to ECO_TOP_LAYER, which leaves every
-# mask above as the base has it. M2 and M3 carried the two header flags.
+# mask above as the base has it.
 ECO_BOTTOM_LAYER ?= M2
 ECO_TOP_LAYER ?= M3
-ECO_ROUNDS ?= 3
-eco_metal_env = LEVEL=mseg LEVEL_BUILD=$(eco_build) ECO_EDITS=$(eco_build)/eco_spares.tcl
+ECO_ROUNDS ?= 4
+ECO_TIMING_ROUNDS ?= 3
 eco_metal_views = $(eco_lef_views) $(eco_liberty_views)
 
-$(eco_build)/6_final.sha: $(eco_build)/eco_plan.json $(ECO_START)/6_final.def flow/eco_spares.py flow/eco_splice.py \
-    flow/eco_compare.py flow/eco_metal.tcl flow/eco_final.tcl flow/backend.tcl flow/common.tcl flow/platform.tcl flow/mseg.tcl \
-    $(wildcard constraints/mseg/*.sdc) FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS) threads $(ECO_THREADS) layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) rounds $(ECO_ROUNDS)" \
+$(eco_build)/6_final.sha: $(eco_build)/eco_plan.json $(ECO_START)/6_final.def flow/eco_metal.sh flow/eco_spares.py \
+    flow/eco_splice.py flow/eco_compare.py flow/eco_metal.tcl flow/eco_final.tcl flow/backend.tcl flow/common.tcl \
+    flow/platform.tcl flow/mseg.tcl $(wildcard constraints/mseg/*.sdc) FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) threads $(ECO_THREADS) layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) rounds $(ECO_ROUNDS) $(ECO_TIMING_ROUNDS)" \
 	    $(filter-out FORCE,$^)
 
 $(eco_build)/6_final.odb: $(eco_build)/6_final.sha
-	mkdir -p $(eco_build)/logs $(eco_build)/reports
-	python3 flow/eco_spares.py $(eco_build)/eco_plan.json $(ECO_START)/6_final.def $(eco_metal_views) \
-	    --edits $(eco_build)/eco_spares.tcl --json $(eco_build)/eco_spares.json --report $(eco_build)/eco_spares.txt
-	: > $(eco_build)/eco_reroute.txt
-	round=1; while :; do \
-	    echo "metal ECO round $$round"; \
-	    python3 flow/eco_splice.py prune $(ECO_START)/6_final.def $(eco_build)/eco_spares.json $(eco_lef_views) \
-	        --reroute-file $(eco_build)/eco_reroute.txt --out $(eco_build)/eco_pruned.def \
-	        --report $(eco_build)/reports/eco_prune.txt || exit 1; \
-	    $(eco_metal_env) ECO_DEF=$(eco_build)/eco_pruned.def ECO_PRUNE_REPORT=$(eco_build)/reports/eco_prune.txt \
-	        ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
-	        $(call eco_pnr_run,flow/eco_metal.tcl,$(eco_build)/logs/eco_metal.log) \
-	        || { tail -20 $(eco_build)/logs/eco_metal.log; exit 1; }; \
-	    python3 flow/eco_splice.py join $(ECO_START)/6_final.def $(eco_build)/eco_pruned.def $(eco_build)/eco_scratch.def \
-	        $(eco_build)/reports/eco_metal.txt $(eco_build)/eco_spares.json $(eco_lef_views) \
-	        --out $(eco_build)/6_final.def --report $(eco_build)/reports/eco_splice.txt || exit 1; \
-	    $(eco_metal_env) ECO_FINAL_STEP=database $(call eco_pnr_run,flow/eco_final.tcl,$(eco_build)/logs/eco_database.log) \
-	        || { tail -20 $(eco_build)/logs/eco_database.log; exit 1; }; \
-	    python3 flow/eco_splice.py retry $(eco_build)/reports/final_drc.rpt $(eco_build)/eco_spares.json \
-	        --reroute-file $(eco_build)/eco_reroute.txt; status=$$?; \
-	    [ $$status -eq 0 ] && break; \
-	    [ $$status -eq 1 ] && [ $$round -lt $(ECO_ROUNDS) ] || exit 1; \
-	    round=$$((round + 1)); \
-	done
-	$(eco_metal_env) ECO_FINAL_STEP=final $(call eco_pnr_run,flow/eco_final.tcl,$(eco_build)/logs/eco_final.log) \
-	    || { tail -20 $(eco_build)/logs/eco_final.log; exit 1; }
-	python3 flow/eco_compare.py $(eco_build)/1_synth.v $(eco_build)/6_final.v $(eco_metal_views) \
-	    --report $(eco_build)/reports/eco_compare.txt
-	cat $(eco_build)/reports/eco_final.txt
+	ECO_BUILD=$(eco_build) ECO_START=$(ECO_START) ECO_LEFS="$(eco_lef_views)" ECO_VIEWS="$(eco_metal_views)" \
+	    ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUNDS=$(ECO_ROUNDS) \
+	    ECO_TIMING_ROUNDS=$(ECO_TIMING_ROUNDS) ECO_PNR="$(eco_pnr_command)" flow/eco_metal.sh
 
 else
 # The ECO stage: the plan's cells on the routed release, placed, routed and

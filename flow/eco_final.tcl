@@ -112,6 +112,23 @@ foreach row $eco_spares {
     puts $table [format "%-24s %-6s %-8s %-10s %12.2f %14.1f %13.1f" $inst_name $island $kind $use $distance $setup $hold]
 }
 close $table
+# Latest arrival of each release net that the spares read, at the slow
+# corner, for the next mapping when the ECO's paths miss
+set arrivals [open $build/reports/eco_arrivals.txt w]
+set listed {}
+foreach edit $eco_edits {
+    lassign $edit inst_name pin net_name
+    if {![string match spare_* $inst_name] || $net_name in $eco_new_nets || $net_name in $listed} continue
+    lappend listed $net_name
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [expr {max([get_property $driver arrival_max_rise], [get_property $driver arrival_max_fall])}]
+        puts $arrivals [format "%s %.1f" $net_name $arrival]
+    }
+}
+close $arrivals
+
 set setup [worst_slack_through $eco_pins max]
 set hold [worst_slack_through $eco_pins min]
 set summary [open $build/reports/eco_final.txt w]
@@ -119,5 +136,21 @@ puts $summary [format "eco_paths setup_ps %.1f hold_ps %.1f" $setup $hold]
 puts $summary "spares_used [llength $eco_spares]"
 puts $summary "drc_markers $markers"
 close $summary
+# The new loads on release nets can slow paths that the ECO does not own,
+# so the whole design is held to the same bar.
+set design_setup 1e9
+set design_hold 1e9
+foreach mode $modes {
+    foreach corner $scene_corners {
+        set design_setup [expr {min($design_setup, [worst_slack -max -scene ${mode}_$corner])}]
+        set design_hold [expr {min($design_hold, [worst_slack -min -scene ${mode}_$corner])}]
+    }
+}
+set summary [open $build/reports/eco_final.txt a]
+puts $summary [format "design setup_ps %.1f hold_ps %.1f" $design_setup $design_hold]
+close $summary
 if {$setup < 0 || $hold < 0} { error "eco_final: the ECO's paths miss on extracted wires (setup $setup ps, hold $hold ps)" }
+if {$design_setup < 0 || $design_hold < 0} {
+    error "eco_final: the design's paths miss on extracted wires (setup $design_setup ps, hold $design_hold ps)"
+}
 if {$markers} { error "eco_final: $markers DRC markers on the final layout (reports/final_drc.rpt)" }

@@ -33,6 +33,12 @@ proc find_iterm {inst_name pin} {
 # its wiring and is tapped.
 set rerouted {}
 set tapped {}
+set tap_moves {}
+set moves [open $::env(ECO_REROUTE)]
+foreach line [split [read $moves] \n] {
+    if {[lindex $line 0] eq "tap"} { lappend tap_moves [lindex $line 1] }
+}
+close $moves
 set prune_report [open $::env(ECO_PRUNE_REPORT)]
 foreach line [split [read $prune_report] \n] {
     if {[lindex $line 0] eq "reroute"} { lappend rerouted [lindex $line 1] }
@@ -73,7 +79,7 @@ proc eco_layer {layer} {
 # leave a net free to move. A tapped net keeps all its metal but one segment
 # near its new pins, which becomes the pin of a scratch net that carries the
 # new connections.
-proc hold_net {net {tap_near {}}} {
+proc hold_net {net {tap_near {}} {tap_rank 0}} {
     global block tech
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -112,9 +118,12 @@ proc hold_net {net {tap_near {}}} {
             set dx [expr {$px < $x1 ? $x1 - $px : ($px > $x2 ? $px - $x2 : 0)}]
             set dy [expr {$py < $y1 ? $y1 - $py : ($py > $y2 ? $py - $y2 : 0)}]
             set score [expr {$dx + $dy + ($length < 2 * $margin + 4 * [$layer getWidth] ? 20000 : 0)}]
-            if {![llength $best] || $score < [lindex $best 0]} { set best [list $score $i] }
+            lappend best [list $score $i]
         }
         if {![llength $best]} { error "eco_metal: [$net getName] has no segment on the ECO's layers to tap" }
+        # A tap that left markers in an earlier round gives way to the next
+        # segment.
+        set best [lindex [lsort -integer -index 0 $best] [expr {min($tap_rank, [llength $best] - 1)}]]
         lassign [lindex $shapes [lindex $best 1]] kind layer x1 y1 x2 y2
         set shapes [lreplace $shapes [lindex $best 1] [lindex $best 1]]
         set margin [expr {3 * [$layer getPitch]}]
@@ -167,7 +176,7 @@ foreach net [$block getNets] {
             lappend ys $y
         }
         set near [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-        dict set taps $name [hold_net $net $near]
+        dict set taps $name [hold_net $net $near [llength [lsearch -all -exact $tap_moves $name]]]
     } else {
         hold_net $net
     }
@@ -213,8 +222,15 @@ global_route -end_incremental
 
 # Antennas are not cured here, since a cure may add a diode cell. The final
 # database's antenna check counts them.
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer $eco_bottom_layer \
-    -top_routing_layer $eco_top_layer -skip_antennas -no_timing
+# A spare pin that held metal shuts in stops the route (DRT-0073), and its
+# island's tie net is then routed in full in the next round.
+if {[catch {detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer $eco_bottom_layer \
+    -top_routing_layer $eco_top_layer -skip_antennas -no_timing} message]} {
+    if {[string match *DRT-0073* $message]} {
+        error "eco_metal: a spare pin has no way in; its island's tie net is routed again in the next round"
+    }
+    error $message
+}
 
 # A tap leaves marks between the held net and its scratch net, which are
 # one net again once spliced, and marks among held wires alone were there

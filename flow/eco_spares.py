@@ -338,6 +338,61 @@ def decompose(graph, table, literals):
     return graph.disjunction(graph.conjunction(select, high_literal), graph.conjunction(select ^ 1, low_literal))
 
 
+def balance(graph, outputs, arrivals=None, level_ps=50.0):
+    """The graph again with each tree of AND nodes (an AND or an OR of many
+    inputs, which the patch's gates build as chains) rebuilt as a tree of
+    least depth, shallowest inputs joined first. Given the arrival of each
+    input (ps), a late input counts as that many gate levels deep, so it
+    joins near the output."""
+    arrivals = arrivals or {}
+    earliest = min(arrivals.values(), default=0.0)
+    fanout = defaultdict(int)
+    for node in graph.nodes[1:]:
+        if node[0] == 'and':
+            fanout[node[1] >> 1] += 1
+            fanout[node[2] >> 1] += 1
+    for literal in outputs.values():
+        fanout[literal >> 1] += 1
+    balanced = Graph()
+    made = {0: (0, 0)}                 # old node -> (new literal, depth)
+
+    def rebuild(node):
+        stack = [node]
+        while stack:
+            top = stack[-1]
+            if top in made:
+                stack.pop()
+                continue
+            if graph.nodes[top][0] == 'input':
+                net = graph.nodes[top][1]
+                made[top] = (balanced.input(net), (arrivals.get(net, earliest) - earliest) / level_ps)
+                stack.pop()
+                continue
+            leaves = []
+            frontier = [graph.nodes[top][1], graph.nodes[top][2]]
+            while frontier:
+                literal = frontier.pop()
+                child = literal >> 1
+                if not literal & 1 and graph.nodes[child][0] == 'and' and fanout[child] == 1:
+                    frontier.extend(graph.nodes[child][1:])
+                else:
+                    leaves.append(literal)
+            missing = [l >> 1 for l in leaves if l >> 1 not in made]
+            if missing:
+                stack.extend(missing)
+                continue
+            queue = sorted((made[l >> 1][1], made[l >> 1][0] ^ (l & 1)) for l in leaves)
+            while len(queue) > 1:
+                (d1, a), (d2, b) = queue[0], queue[1]
+                queue = sorted(queue[2:] + [(max(d1, d2) + 1, balanced.conjunction(a, b))])
+            made[top] = (queue[0][1], queue[0][0])
+            stack.pop()
+        return made[node][0]
+
+    results = {net: rebuild(literal >> 1) ^ (literal & 1) for net, literal in outputs.items()}
+    return balanced, results
+
+
 def variable_table(index, size):
     return sum(1 << row for row in range(1 << size) if row >> index & 1)
 
@@ -370,7 +425,8 @@ class Library:
     """Every function that a spare master gives with its inputs used, on
     tie-low or on tie-high, by (input count, truth table)."""
 
-    def __init__(self, masters, liberty):
+    def __init__(self, masters, liberty, counts):
+        most = max(counts.values())
         self.entries = defaultdict(list)   # (k, table) -> [(cost, master, pins, permutation, negations)]
         self.exact = defaultdict(list)     # (k, table) -> [(cost, master, pins)] with inputs in order
         for master in masters:
@@ -393,7 +449,10 @@ class Library:
                 if not all(depends(table, i, size) for i in range(size)):
                     continue
                 ties = {pin: use for pin, use in zip(inputs, setting) if use != 'signal'}
-                cost = 1.0 + 0.1 * sum(1 for use in ties.values() if use == 1)
+                # A tie-high pin costs a wire to the island's tie cell, and a
+                # kind that islands hold fewer of is kept for the functions
+                # only it gives.
+                cost = 1.0 + 0.1 * sum(1 for use in ties.values() if use == 1) + 0.05 * (most / counts[master] - 1)
                 pins = {'signals': signals, 'ties': ties, 'output': output}
                 for permutation in itertools.permutations(range(size)):
                     for negations in range(1 << size):
@@ -574,6 +633,12 @@ def main():
     parser.add_argument('--json', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--passes', type=int, default=4)
+    parser.add_argument('--arrivals', help='latest arrival (ps) of each release net, from an earlier round')
+    parser.add_argument('--gate-ps', type=float, default=100.0, help='estimated delay of a spare gate and its wire')
+    parser.add_argument('--window-ps', type=float, default=300.0, help='how late in the cone a wire weighs more')
+    parser.add_argument('--buffer-um', type=float, default=15.0, help='longest hop (um) that a spare gate drives alone')
+    parser.add_argument('--isolate-um', type=float, default=10.0,
+                        help='farthest (um) that a release net reaches its new loads without a buffer')
     parser.add_argument('--verify', action='store_true',
                         help='check the edits of --json against the plan and map nothing')
     arguments = parser.parse_args()
@@ -623,7 +688,10 @@ def main():
         if all(pins.get(p) == tie for p in inputs) and not any(p in pins for p in outputs):
             free[name] = spare
     logic_masters = sorted({s['master'] for s in free.values() if s['kind'] != 'sdff'})
-    library = Library(logic_masters, liberty)
+    counts = defaultdict(int)
+    for spare in free.values():
+        counts[spare['master']] += 1
+    library = Library(logic_masters, liberty, counts)
 
     # The new cone as one graph
     graph = Graph()
@@ -670,6 +738,13 @@ def main():
     if plan['new_registers']:
         fail('the plan adds registers; spare flops are not mapped by this stage yet')
     outputs = {net: literal_of(net) for _, _, net in sinks}
+    arrivals = {}
+    if arguments.arrivals:
+        with open(arguments.arrivals) as handle:
+            for line in handle:
+                net, value = line.split()
+                arrivals[net] = max(arrivals.get(net, 0.0), float(value))
+    graph, outputs = balance(graph, outputs, arrivals, arguments.gate_ps)
     gates, results = map_graph(graph, outputs, library)
 
     # Places of the fixed ends
@@ -697,8 +772,6 @@ def main():
         return min(abs(x - fx) + abs(y - fy) for fx, fy in fixed)
 
     # Nets of the mapped gates, and what each gate connects
-    gate_net = {i: f'{prefix}spare_{i}' for i in range(len(gates))}
-
     def source_net(source):
         if isinstance(source, tuple):
             return gate_net[source[1]]
@@ -730,6 +803,25 @@ def main():
 
     assigned = {}
 
+    # Estimated arrival of each gate's output: the release nets' arrivals
+    # where an earlier round measured them, and a gate level each after. A
+    # wire that carries a signal late in the cone weighs up to ten times
+    # as much, so the gates near the registers and the late nets sit close.
+    earliest = min(arrivals.values(), default=0.0)
+
+    def input_arrival(source):
+        if isinstance(source, tuple):
+            return arrival[source[1]]
+        return arrivals.get(graph.nodes[source >> 1][1], earliest)
+
+    arrival = {}
+    for j, (_, _, sources) in enumerate(gates):
+        arrival[j] = max(input_arrival(source) for source in sources) + arguments.gate_ps
+    latest = max(arrival.values(), default=0.0)
+
+    def weight(time):
+        return 1.0 + 9.0 * min(1.0, max(0.0, (time - latest) / arguments.window_ps + 1.0))
+
     def gate_point(j):
         return (spares[assigned[j]]['x'], spares[assigned[j]]['y']) if j in assigned else None
 
@@ -737,24 +829,24 @@ def main():
         points = []
         for kind, item in loads[j]:
             if kind == 'register':
-                points.append(centre(item))
+                points.append((centre(item), weight(arrival[j])))
             elif item in assigned:
-                points.append(gate_point(item))
+                points.append((gate_point(item), weight(arrival[j])))
         for source in gates[j][2]:
             if isinstance(source, tuple):
                 if source[1] in assigned:
-                    points.append(gate_point(source[1]))
+                    points.append((gate_point(source[1]), weight(arrival[source[1]])))
             else:
                 own = gate_point(j)
                 candidates_points = net_points(graph.nodes[source >> 1][1])
                 if own:
                     candidates_points.sort(key=lambda p: abs(p[0] - own[0]) + abs(p[1] - own[1]))
-                points.append(candidates_points[0])
+                points.append((candidates_points[0], weight(input_arrival(source))))
         return points
 
     def wire_cost(j, spare):
         x, y = spares[spare]['x'], spares[spare]['y']
-        return sum(abs(x - px) + abs(y - py) for px, py in neighbour_points(j))
+        return sum(w * (abs(x - px) + abs(y - py)) for (px, py), w in neighbour_points(j))
 
     def choose(j):
         taken = set(assigned.values()) - ({assigned[j]} if j in assigned else set())
@@ -776,6 +868,78 @@ def main():
     for _ in range(arguments.passes):
         for j in order:
             choose(j)
+
+    # A release net that logic drives, or whose new loads lie farther than
+    # --isolate-um from its own pins, feeds them through a buffer beside its
+    # wiring, so that its own paths see one small input and not the new
+    # wire. On the first base a tap on an inverter's output took 65 ps from
+    # the header's own paths. A register's output feeds a tree that starts
+    # beside it.
+    buffer_masters = {master for _, master, _, _ in library.exact.get((1, 0b10), [])
+                      if not any(pins['ties'] for _, m, pins, _ in library.exact[(1, 0b10)] if m == master)}
+    buffer_options = {m: next((c, pins, perm) for c, mm, pins, perm in library.exact[(1, 0b10)] if mm == m)
+                      for m in buffer_masters}
+
+    def nearest_buffer(point, reach):
+        taken = set(assigned.values())
+        # the nearest, and of two in one island the stronger (BUFx4f)
+        options = sorted((abs(point[0] - spare['x']) + abs(point[1] - spare['y']), -len(spare['master']), name)
+                         for name, spare in free.items() if name not in taken and spare['master'] in buffer_masters)
+        return options[0][2] if options and options[0][0] <= reach else None
+
+    isolated = []
+    for literal in sorted({source for _, _, sources in gates for source in sources if not isinstance(source, tuple)}):
+        net = graph.nodes[literal >> 1][1]
+        users = [k for k, (_, _, sources) in enumerate(gates) if literal in sources]
+        points = net_points(net)
+        logic = not any(pin == 'QN' for _, pin in nets[net])
+        far = [k for k in users if logic or min(abs(gate_point(k)[0] - px) + abs(gate_point(k)[1] - py)
+                                                for px, py in points) > arguments.isolate_um]
+        if not far:
+            continue
+        ux = sum(gate_point(k)[0] for k in far) / len(far)
+        uy = sum(gate_point(k)[1] for k in far) / len(far)
+        anchor = min(points, key=lambda p: abs(p[0] - ux) + abs(p[1] - uy))
+        spare_name = nearest_buffer(anchor, arguments.isolate_um)
+        if spare_name is None:
+            continue
+        b = len(gates)
+        gates.append((1, 0b10, [literal]))
+        candidates[b] = buffer_options
+        assigned[b] = spare_name
+        for k in far:
+            size, table, sources = gates[k]
+            gates[k] = (size, table, [('gate', b) if source == literal else source for source in sources])
+            loads[b].append(('gate', k))
+        isolated.append((net, b))
+
+    # A gate whose output runs farther than --buffer-um drives it through a
+    # buffer of its own island or the nearest one, since the spare logic
+    # cells are the kit's smallest drives (specification, Spare cells).
+    buffered = []
+    for j in range(len(gates)):
+        if any(j == b for _, b in isolated):
+            continue
+        x, y = gate_point(j)
+        ends = [centre(item) if kind == 'register' else gate_point(item) for kind, item in loads[j]]
+        if not ends or max(abs(x - ex) + abs(y - ey) for ex, ey in ends) <= arguments.buffer_um:
+            continue
+        spare_name = nearest_buffer((x, y), arguments.buffer_um)
+        if spare_name is None:
+            continue
+        b = len(gates)
+        gates.append((1, 0b10, [('gate', j)]))
+        candidates[b] = buffer_options
+        assigned[b] = spare_name
+        for k, (size, table, sources) in enumerate(gates[:b]):
+            gates[k] = (size, table, [('gate', b) if source == ('gate', j) else source for source in sources])
+        for net, result in results.items():
+            if result == ('gate', j):
+                results[net] = ('gate', b)
+        loads[b] = loads[j]
+        loads[j] = [('gate', b)]
+        buffered.append((j, b))
+    gate_net = {i: f'{prefix}spare_{i}' for i in range(len(gates))}
 
     # Edits: spare inputs, tie-high pins and outputs, then the registers
     edits = []
@@ -840,6 +1004,8 @@ def main():
         handle.write(f'cone_and_nodes {sum(1 for n in graph.nodes[1:] if n[0] == "and")}\n')
         handle.write(f'plan_cells {len(plan["cells"])}\n')
         handle.write(f'spare_gates {len(gates)}\n')
+        handle.write(f'buffers {len(buffered)}\n')
+        handle.write(f'isolating_buffers {len(isolated)}\n')
         handle.write(f'free_spares {len(free)} of {len(spares)}\n')
         handle.write(f'cone_box_um {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}\n')
         for j, (size, table, sources) in enumerate(gates):

@@ -3,7 +3,8 @@
 
 prune: each net that loses pins keeps its wiring but the branches that
 served those pins, so that its other masks stay as they are. A net whose
-remaining pins would no longer be joined is routed again instead.
+remaining pins would no longer be joined is routed again instead, and so is
+one whose wiring lies on the layers that the change redraws anyway.
 
 join: the nets that the scratch session routed go into the pruned DEF. A
 tapped net keeps its own wiring and gains that of its scratch net, whose pin
@@ -12,7 +13,7 @@ was a segment of its wiring. Every other line of the base stays as it is.
 retry: after design-rule markers on the joined layout, the nets to route
 again in full in the next round.
 
-usage: eco_splice.py prune BASE.def EDITS.json LEF... --out PRUNED.def --report PRUNE.txt [--reroute-file LIST]
+usage: eco_splice.py prune BASE.def EDITS.json LEF... --out PRUNED.def --report PRUNE.txt [--reroute-file LIST] [--reroute-within METAL]
        eco_splice.py join BASE.def PRUNED.def SCRATCH.def ROUTE.txt EDITS.json LEF... --out FINAL.def --report SPLICE.txt
        eco_splice.py retry DRC.rpt EDITS.json --reroute-file LIST
 """
@@ -454,6 +455,15 @@ def absolute(clause):
     return ' '.join(out)
 
 
+def within(layer, top):
+    """Whether a metal or cut layer lies at or below the metal layer top."""
+    level = int(top[1:])
+    match = re.match(r'^([MV])(\d+)$', layer)
+    if not match:
+        return False
+    return int(match.group(2)) <= level if match.group(1) == 'M' else int(match.group(2)) < level
+
+
 def units_of(head):
     for line in head:
         if line.startswith('UNITS DISTANCE MICRONS'):
@@ -473,13 +483,20 @@ def prune(arguments):
     reroute = set()
     if arguments.reroute_file:
         with open(arguments.reroute_file) as handle:
-            reroute = set(handle.read().split())
+            reroute = {line.strip() for line in handle if len(line.split()) == 1}
     report = open(arguments.report, 'w')
     for net, pins in sorted(lost.items()):
         if net not in entries:
             fail(f'no net {net} in the base')
+        net_clauses = split_entry(entries[net])[3]
         if net in reroute:
             kept, note = None, 'is routed again after design-rule markers beside it'
+        elif arguments.reroute_within and all(
+                within(layer, arguments.reroute_within) for clause in net_clauses for layer in clause_layers(clause, views)):
+            # Its wiring lies on layers that the change redraws anyway, so
+            # it is routed again in full with the new nets, which gives the
+            # router the room around the pins it leaves.
+            kept, note = None, f'lies on {arguments.reroute_within} and below'
         else:
             kept, note = prune_net(entries[net], pins, views, components)
         name, connections, properties, _ = split_entry(entries[net])
@@ -570,8 +587,9 @@ def join(arguments):
 def retry(arguments):
     """Exit 0 without design-rule markers. With markers, the pruned nets
     beside them and the tie nets of the islands whose spares they touch are
-    added to the list to route again in full, and the exit is 1, or 2 where
-    nothing is left to add."""
+    added to the list to route again in full, and a tapped net beside them
+    is to take its next segment as tap. The exit is then 1, or 2 where
+    nothing is left to change."""
     with open(arguments.drc) as handle:
         text = handle.read()
     records = text.split('violation type:')[1:]
@@ -580,37 +598,38 @@ def retry(arguments):
         return 0
     with open(arguments.edits) as handle:
         edits = json.load(handle)
-    reroute = set()
+    lines = []
     try:
         with open(arguments.reroute_file) as handle:
-            reroute = set(handle.read().split())
+            lines = [line.strip() for line in handle if line.strip()]
     except FileNotFoundError:
         pass
     pruned = {net for _, _, net in edits['lost']}
+    gained = {net for _, _, net in edits['edits']} - set(edits['new_nets'])
     spare_island = {}
-    for instance, _, net in edits['edits']:
+    for instance, _, net in edits['edits'] + edits['lost']:
         match = re.match(r'^spare_(\d{3})_', instance)
         if match:
             spare_island.setdefault(net, set()).add(match.group(1))
-    for instance, _, net in edits['lost']:
-        match = re.match(r'^spare_(\d{3})_', instance)
-        if match:
-            spare_island.setdefault(net, set()).add(match.group(1))
-    added = set()
+    added = []
     for record in records:
         for net in re.findall(r'net:(\S+)', record):
+            changes = []
             if net in pruned:
-                added.add(net)
+                changes.append(net)
             for island in spare_island.get(net, ()):
-                tie = f'spare_{island}_tie_lo'
-                if tie in pruned:
-                    added.add(tie)
-    added -= reroute
-    print(f'eco_splice: {len(records)} design-rule markers; routing again in full: {" ".join(sorted(added)) or "nothing new"}')
+                if f'spare_{island}_tie_lo' in pruned:
+                    changes.append(f'spare_{island}_tie_lo')
+            if net in gained and net not in pruned and f'tap {net}' not in added and lines.count(f'tap {net}') < 3:
+                changes.append(f'tap {net}')
+            for change in changes:
+                if change not in added and (change.startswith('tap ') or change not in lines):
+                    added.append(change)
+    print(f'eco_splice: {len(records)} design-rule markers; next round: {", ".join(added) or "nothing new"}')
     if not added:
         return 2
     with open(arguments.reroute_file, 'w') as handle:
-        handle.write(''.join(f'{net}\n' for net in sorted(reroute | added)))
+        handle.write(''.join(f'{line}\n' for line in lines + added))
     return 1
 
 
@@ -624,6 +643,7 @@ def main():
     first.add_argument('--out', required=True)
     first.add_argument('--report', required=True)
     first.add_argument('--reroute-file', help='nets to route again in full, one a line')
+    first.add_argument('--reroute-within', help='route again in full a net whose wiring stays at or below this metal')
     second = commands.add_parser('join')
     second.add_argument('base')
     second.add_argument('pruned')
