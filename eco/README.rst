@@ -24,3 +24,36 @@ name at the start of each line (``#`` starts a comment, and an empty table is al
 check of ``make own-checks-eco`` then requires of a listed spare only that it stands where it
 stood in ``ECO_START``'s layout, and holds every other spare to the release's rules. Without the
 table the check fails.
+
+Metal ECOs
+----------
+
+From release 3.1 the base layers of both levels carry spare islands, and a change is made from
+them with wires alone (``ECO_STAGE=metal``, the default for ``ECO_NAME=eco2``, or
+``make eco-metal``). The plan's new gates are mapped again onto what the islands can give:
+
+=========  ==================================================================================
+kind       functions (an input left on the island's tie-low net, or moved to its tie-high)
+=========  ==================================================================================
+nand2      NAND2, and an inverter with one input high
+nor2       NOR2, and an inverter with one input low
+inv        INV
+aoi22      AOI22, NAND2 with one pair low, AOI21 or NOR2 with inputs high
+oai22      OAI22, OAI21 or NAND2 with inputs low, NOR2 with one pair high
+ao22       AO22, AND2 with one pair low, AO21 or OR2 with inputs high
+xor2       XOR2, a buffer with one input low and an inverter with one input high
+xnor2      XNOR2, and an inverter with one input low
+buf2, buf4 buffers
+=========  ==================================================================================
+
+Each mapped gate takes the nearest free spare that gives its function, from the registers back,
+with late wires weighted, and a hop over 15 um or a tap on a release net that logic drives goes
+through an island buffer where one is near. Nets that lose pins keep their wiring less the branches to those pins
+(or are routed again in full where they lie on M3 and below), and nets that gain pins keep theirs
+and gain a branch. The new wires run on ``ECO_BOTTOM_LAYER`` to ``ECO_TOP_LAYER`` (M2 and M3) with
+every other wire held. Rounds follow until the design rules hold, and a timing miss maps the
+logic again with the arrivals that the layout gave. The stage writes the spares that it used,
+with their island, distance from the cone and slack, to ``build/mseg_NAME/spares_used.txt``. A
+patch that adds registers is refused: the stage does not yet take spare flops. ECO 2 of release
+3.1 (the header's two error flags) is the first use, in runs/mseg_eco2.rst. On the base it
+routes clean and proves equal, but misses setup by 34.6 ps.

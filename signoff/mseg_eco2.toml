@@ -84,3 +84,39 @@ reason = "each west-bay chain segment enters tile 0 through a negative-level loc
 [[goal]]
 figure = "power_mw"
 max = 58.9
+
+# ECO 2 is made on the base's routed top from spare cells and wires alone
+# (make eco-metal): every cell, fill cell and pin stays as it is, and so does
+# the clock tree, since no spare flop is used. The new wires run on M2 and
+# M3. The tie nets of the islands beside design-rule markers are routed again
+# in full, which redraws their M1 wires and the M4 jogs over the spare flops'
+# inputs, so M1 to M4 and V1 to V3 change and M5 up are held.
+[frozen]
+start = "build/mseg/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+
+# Goals of the metal change: no cell is added, removed, resized or moved.
+# The plan's nets bound the rerouted ones: an output net for each spare gate
+# (54 with their buffers), each release net that the new logic reads (46,
+# tapped), the tie-low and tie-high nets of each island used (2 x 9) and the
+# two header registers' old data nets, 120 in all.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
