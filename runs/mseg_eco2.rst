@@ -11,7 +11,7 @@ The runs
 --------
 
 All runs below are on the base of main's build at commit 71b5f39 (the top with 130 islands, copied
-with its tile before the runs), with ECO 2's patch of commit ad13431 (sha256 64080690...), and
+with its tile before the runs), with ECO 2's patch as main holds it since commit a95e089 (sha256 64080690...), and
 the stage of this branch. The layout tool ran on 4 threads. The command
 was ``make eco ECO_STAGE=metal ECO_PATCH=... ECO_NAME=eco2 ECO_START=...``, with ``-o`` on the
 tile's files, because the base's stamps did not match the sources (see below).
