@@ -4,9 +4,11 @@
 The plan (eco_cones.py --json) names the gates that the patched synthesis
 adds and the release nets that they read. Their logic is rebuilt as one
 and-inverter graph and mapped again onto the functions that the spare
-islands can give: each spare master with every input either used, left on
-its island's tie-low net, or moved to its island's tie-high cell. A gate
-that no island holds is so broken into the ones it does. Each mapped gate
+islands can give: each spare master with every input either used or left on
+its island's tie-low net. A gate that no island holds is so broken into the
+ones it does. No pin is tied high: the tie-high cells' outputs are open in
+the base, and sign-off's frozen check counts a cell that gains its first
+connection as added. Each mapped gate
 then takes the nearest free spare that can give its function, from the
 registers' side back, and a few passes move gates toward the spares nearest
 their neighbours. New registers take spare flops, which join the scan chain
@@ -422,8 +424,8 @@ def depends(table, index, size):
 # Spare functions
 
 class Library:
-    """Every function that a spare master gives with its inputs used, on
-    tie-low or on tie-high, by (input count, truth table)."""
+    """Every function that a spare master gives with its inputs used or
+    left on tie-low, by (input count, truth table)."""
 
     def __init__(self, masters, liberty, counts):
         most = max(counts.values())
@@ -435,7 +437,7 @@ class Library:
                 continue
             output, tree = next(iter(cell['outputs'].items()))
             inputs = cell['inputs']
-            for setting in itertools.product(('signal', 0, 1), repeat=len(inputs)):
+            for setting in itertools.product(('signal', 0), repeat=len(inputs)):
                 signals = [pin for pin, use in zip(inputs, setting) if use == 'signal']
                 size = len(signals)
                 if not size or size > MAX_CUT:
@@ -449,10 +451,9 @@ class Library:
                 if not all(depends(table, i, size) for i in range(size)):
                     continue
                 ties = {pin: use for pin, use in zip(inputs, setting) if use != 'signal'}
-                # A tie-high pin costs a wire to the island's tie cell, and a
-                # kind that islands hold fewer of is kept for the functions
+                # A kind that islands hold fewer of is kept for the functions
                 # only it gives.
-                cost = 1.0 + 0.1 * sum(1 for use in ties.values() if use == 1) + 0.05 * (most / counts[master] - 1)
+                cost = 1.0 + 0.05 * (most / counts[master] - 1)
                 pins = {'signals': signals, 'ties': ties, 'output': output}
                 for permutation in itertools.permutations(range(size)):
                     for negations in range(1 << size):
@@ -653,14 +654,12 @@ def main():
 
     # Spares and whether each is free
     spares = {}
-    islands = defaultdict(dict)
     for name, (master, x, y, orient) in components.items():
         match = SPARE.match(name)
         if match:
             island, kind = match.groups()
             width, height = sizes[master]
             spares[name] = {'island': island, 'kind': kind, 'master': master, 'x': x + width / 2, 'y': y + height / 2}
-            islands[island][kind] = name
     if not spares:
         fail(f'{arguments.base_def} holds no spare cells')
 
@@ -941,7 +940,7 @@ def main():
         buffered.append((j, b))
     gate_net = {i: f'{prefix}spare_{i}' for i in range(len(gates))}
 
-    # Edits: spare inputs, tie-high pins and outputs, then the registers
+    # Edits: spare inputs and outputs, then the registers
     edits = []
     new_nets = set()
     table_rows = []
@@ -951,20 +950,9 @@ def main():
         _, pins, permutation = candidates[j][spare['master']]
         for leaf, source in enumerate(sources):
             edits.append((spare_name, pins['signals'][permutation[leaf]], source_net(source)))
-        for pin, level in pins['ties'].items():
-            if level == 1:
-                tie_high = f'spare_{spare["island"]}_tie_hi'
-                high_cell = islands[spare['island']].get('tiehi')
-                if not high_cell:
-                    fail(f'island {spare["island"]} has no tie-high cell')
-                if tie_high not in nets and tie_high not in new_nets:
-                    new_nets.add(tie_high)
-                    edits.append((high_cell, next(iter(liberty[components[high_cell][0]]['outputs'])), tie_high))
-                edits.append((spare_name, pin, tie_high))
         edits.append((spare_name, pins['output'], gate_net[j]))
         new_nets.add(gate_net[j])
-        ties = [f'{pin}={level}' for pin, level in sorted(pins['ties'].items()) if level == 1]
-        use = NAMES.get((size, table)) or ':'.join([spare['kind'].upper()] + ties)
+        use = NAMES.get((size, table)) or spare['kind'].upper()
         table_rows.append((spare_name, spare['island'], spare['kind'], use,
                            distance_to_cone((spare['x'], spare['y']))))
     for register, pin, net in sinks:
