@@ -101,9 +101,12 @@ ECO_TOP_LAYER ?= M3
 ECO_ROUNDS ?= 4
 ECO_TIMING_ROUNDS ?= 3
 eco_metal_views = $(eco_lef_views) $(eco_liberty_views)
+# The final parasitics come from OpenROAD's extraction with sign-off's
+# settings, since the layout tool's own read 36 ps of slack away on ECO 2.
+eco_extract_command = $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS)
 
 $(eco_build)/6_final.sha: $(eco_build)/eco_plan.json $(ECO_START)/6_final.def flow/eco_metal.sh flow/eco_spares.py \
-    flow/eco_splice.py flow/eco_compare.py flow/eco_metal.tcl flow/eco_final.tcl flow/backend.tcl flow/common.tcl \
+    flow/eco_splice.py flow/eco_compare.py flow/eco_metal.tcl flow/eco_final.tcl flow/eco_extract.tcl flow/backend.tcl flow/common.tcl \
     flow/platform.tcl flow/mseg.tcl $(wildcard constraints/mseg/*.sdc) FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS) threads $(ECO_THREADS) layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) rounds $(ECO_ROUNDS) $(ECO_TIMING_ROUNDS)" \
 	    $(filter-out FORCE,$^)
@@ -111,7 +114,8 @@ $(eco_build)/6_final.sha: $(eco_build)/eco_plan.json $(ECO_START)/6_final.def fl
 $(eco_build)/6_final.odb: $(eco_build)/6_final.sha
 	ECO_BUILD=$(eco_build) ECO_START=$(ECO_START) ECO_LEFS="$(eco_lef_views)" ECO_VIEWS="$(eco_metal_views)" \
 	    ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUNDS=$(ECO_ROUNDS) \
-	    ECO_TIMING_ROUNDS=$(ECO_TIMING_ROUNDS) ECO_PNR="$(eco_pnr_command)" flow/eco_metal.sh
+	    ECO_TIMING_ROUNDS=$(ECO_TIMING_ROUNDS) ECO_PNR="$(eco_pnr_command)" ECO_EXTRACT="$(eco_extract_command)" \
+	    flow/eco_metal.sh
 
 else
 # The ECO stage: the plan's cells on the routed release, placed, routed and

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Metal ECO stage, run by make (flow/eco.mk) with its settings in the
 # environment: ECO_BUILD, ECO_START, ECO_LEFS, ECO_VIEWS, ECO_BOTTOM_LAYER,
-# ECO_TOP_LAYER, ECO_ROUNDS, ECO_TIMING_ROUNDS and ECO_PNR, the layout tool's
-# command line.
+# ECO_TOP_LAYER, ECO_ROUNDS, ECO_TIMING_ROUNDS, ECO_PNR, the layout tool's
+# command line, and ECO_EXTRACT, the extraction's.
 
 build=$ECO_BUILD
 start=$ECO_START/6_final.def
@@ -51,8 +51,10 @@ while :; do
         round=$((round + 1))
     done
 
-    # Timing. A miss maps the logic again with the arrivals that the layout
-    # gave, so that late nets join the cone near its registers.
+    # Timing, on parasitics extracted as sign-off extracts them. A miss maps
+    # the logic again with the arrivals that the layout gave, so that late
+    # nets join the cone near its registers.
+    $ECO_EXTRACT flow/eco_extract.tcl > $build/logs/eco_extract.log 2>&1 || { tail -5 $build/logs/eco_extract.log; exit 1; }
     if ECO_FINAL_STEP=final layout flow/eco_final.tcl eco_final; then
         break
     fi
