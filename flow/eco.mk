@@ -100,19 +100,29 @@ ECO_BOTTOM_LAYER ?= M2
 ECO_TOP_LAYER ?= M3
 ECO_ROUNDS ?= 4
 ECO_TIMING_ROUNDS ?= 3
+
+# A join file (eco/NAME.join) rewrites the plan so that each changed register
+# keeps its old data net and gains one early term (flow/eco_join.py).
+ECO_JOIN ?= $(wildcard eco/$(ECO_NAME).join)
+eco_metal_plan = $(if $(ECO_JOIN),$(eco_build)/eco_joined.json,$(eco_build)/eco_plan.json)
+
+$(eco_build)/eco_joined.json: $(eco_build)/eco_plan.json $(ECO_START)/6_final.v $(ECO_JOIN) flow/eco_join.py
+	python3 flow/eco_join.py $(eco_build)/eco_plan.json $(ECO_START)/6_final.v $(ECO_JOIN) --bypass-buffers --out $@ \
+	    --report $(eco_build)/eco_join.txt
 eco_metal_views = $(eco_lef_views) $(eco_liberty_views)
 # The final parasitics come from OpenROAD's extraction with sign-off's
 # settings, since the layout tool's own read 36 ps of slack away on ECO 2.
 eco_extract_command = $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS)
 
-$(eco_build)/6_final.sha: $(eco_build)/eco_plan.json $(ECO_START)/6_final.def flow/eco_metal.sh flow/eco_spares.py \
+$(eco_build)/6_final.sha: $(eco_metal_plan) $(ECO_START)/6_final.def flow/eco_metal.sh flow/eco_spares.py \
     flow/eco_splice.py flow/eco_compare.py flow/eco_metal.tcl flow/eco_final.tcl flow/eco_extract.tcl flow/backend.tcl flow/common.tcl \
     flow/platform.tcl flow/mseg.tcl $(wildcard constraints/mseg/*.sdc) FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS) threads $(ECO_THREADS) layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) rounds $(ECO_ROUNDS) $(ECO_TIMING_ROUNDS)" \
 	    $(filter-out FORCE,$^)
 
 $(eco_build)/6_final.odb: $(eco_build)/6_final.sha
-	ECO_BUILD=$(eco_build) ECO_START=$(ECO_START) ECO_LEFS="$(eco_lef_views)" ECO_VIEWS="$(eco_metal_views)" \
+	ECO_BUILD=$(eco_build) ECO_START=$(ECO_START) ECO_PLAN=$(eco_metal_plan) ECO_LEFS="$(eco_lef_views)" \
+	    ECO_VIEWS="$(eco_metal_views)" \
 	    ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUNDS=$(ECO_ROUNDS) \
 	    ECO_TIMING_ROUNDS=$(ECO_TIMING_ROUNDS) ECO_PNR="$(eco_pnr_command)" ECO_EXTRACT="$(eco_extract_command)" \
 	    flow/eco_metal.sh

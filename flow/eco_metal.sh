@@ -1,6 +1,6 @@
 #!/bin/sh
 # Metal ECO stage, run by make (flow/eco.mk) with its settings in the
-# environment: ECO_BUILD, ECO_START, ECO_LEFS, ECO_VIEWS, ECO_BOTTOM_LAYER,
+# environment: ECO_BUILD, ECO_START, ECO_PLAN, ECO_LEFS, ECO_VIEWS, ECO_BOTTOM_LAYER,
 # ECO_TOP_LAYER, ECO_ROUNDS, ECO_TIMING_ROUNDS, ECO_PNR, the layout tool's
 # command line, and ECO_EXTRACT, the extraction's.
 
@@ -19,7 +19,7 @@ while :; do
     echo "metal ECO mapping $timing"
     arrivals=
     [ -f $build/eco_arrivals_in.txt ] && arrivals="--arrivals $build/eco_arrivals_in.txt"
-    python3 flow/eco_spares.py $build/eco_plan.json $start $ECO_VIEWS $arrivals \
+    python3 flow/eco_spares.py $ECO_PLAN $start $ECO_VIEWS $arrivals \
         --edits $build/eco_spares.tcl --json $build/eco_spares.json --report $build/eco_spares.txt || exit 1
 
     # Routing rounds, until the design rules hold
@@ -65,5 +65,5 @@ while :; do
 done
 
 python3 flow/eco_compare.py $build/1_synth.v $build/6_final.v $ECO_VIEWS \
-    --plan $build/eco_plan.json --report $build/reports/eco_compare.txt || exit 1
+    --plan $ECO_PLAN --report $build/reports/eco_compare.txt || exit 1
 cat $build/reports/eco_final.txt

@@ -638,6 +638,8 @@ def main():
     parser.add_argument('--gate-ps', type=float, default=100.0, help='estimated delay of a spare gate and its wire')
     parser.add_argument('--window-ps', type=float, default=300.0, help='how late in the cone a wire weighs more')
     parser.add_argument('--buffer-um', type=float, default=15.0, help='longest hop (um) that a spare gate drives alone')
+    parser.add_argument('--tap-weight', type=float, default=4.0,
+                        help='weight of a wire from a release net, whose own paths carry its new load')
     parser.add_argument('--isolate-um', type=float, default=10.0,
                         help='farthest (um) that a release net reaches its new loads without a buffer')
     parser.add_argument('--verify', action='store_true',
@@ -840,7 +842,7 @@ def main():
                 candidates_points = net_points(graph.nodes[source >> 1][1])
                 if own:
                     candidates_points.sort(key=lambda p: abs(p[0] - own[0]) + abs(p[1] - own[1]))
-                points.append((candidates_points[0], weight(input_arrival(source))))
+                points.append((candidates_points[0], arguments.tap_weight * weight(input_arrival(source))))
         return points
 
     def wire_cost(j, spare):
@@ -861,7 +863,10 @@ def main():
             fail(f'no free spare left for gate {j} ({function_name(*gates[j][:2])})')
         assigned[j] = best[1]
 
-    order = list(range(len(gates) - 1, -1, -1))
+    # The latest gates choose first, so that the nearest islands go to the
+    # paths with the least time. The registers' side comes first among
+    # equals.
+    order = sorted(range(len(gates)), key=lambda j: (-arrival[j], -j))
     for j in order:
         choose(j)
     for _ in range(arguments.passes):
