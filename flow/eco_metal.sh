@@ -14,42 +14,57 @@ layout() {
     $ECO_PNR $1 > $build/logs/$2.log 2>&1
 }
 
+# Spares beside design-rule markers are left free in the next mapping,
+# since routing their island's tie net again would redraw its held M4.
+: > $build/eco_avoid.txt
 timing=1
+remaps=0
 while :; do
-    echo "metal ECO mapping $timing"
+    echo "metal ECO mapping $timing, $(wc -l < $build/eco_avoid.txt) spares avoided"
     arrivals=
     [ -f $build/eco_arrivals_in.txt ] && arrivals="--arrivals $build/eco_arrivals_in.txt"
-    python3 flow/eco_spares.py $ECO_PLAN $start $ECO_VIEWS $arrivals \
+    python3 flow/eco_spares.py $ECO_PLAN $start $ECO_VIEWS $arrivals --avoid $build/eco_avoid.txt \
         --edits $build/eco_spares.tcl --json $build/eco_spares.json --report $build/eco_spares.txt || exit 1
 
     # Routing rounds, until the design rules hold
     : > $build/eco_reroute.txt
     round=1
+    remap=0
     while :; do
         echo "metal ECO round $round"
         python3 flow/eco_splice.py prune $start $build/eco_spares.json $ECO_LEFS \
-            --reroute-file $build/eco_reroute.txt --reroute-within $ECO_TOP_LAYER \
+            --reroute-file $build/eco_reroute.txt --layers $ECO_BOTTOM_LAYER $ECO_TOP_LAYER \
             --out $build/eco_pruned.def --report $build/reports/eco_prune.txt || exit 1
         if ! ECO_DEF=$build/eco_pruned.def ECO_PRUNE_REPORT=$build/reports/eco_prune.txt \
             ECO_REROUTE=$build/eco_reroute.txt layout flow/eco_metal.tcl eco_metal; then
             tail -3 $build/logs/eco_metal.log
-            grep -q 'routed again in the next round' $build/logs/eco_metal.log && [ $round -lt $ECO_ROUNDS ] || exit 1
-            grep -o 'No access point for spare_[0-9]*' $build/logs/eco_metal.log \
-                | sed 's/.* \(spare_[0-9]*\)/\1_tie_lo/' >> $build/eco_reroute.txt
-            round=$((round + 1))
-            continue
+            grep -q 'avoided in the next mapping' $build/logs/eco_metal.log && [ $remaps -lt $ECO_ROUNDS ] || exit 1
+            grep -o 'No access point for spare_[0-9]*_[a-z0-9_]*' $build/logs/eco_metal.log \
+                | sed 's/.* //' | sort -u >> $build/eco_avoid.txt
+            remap=1
+            break
         fi
         python3 flow/eco_splice.py join $start $build/eco_pruned.def $build/eco_scratch.def \
             $build/reports/eco_metal.txt $build/eco_spares.json $ECO_LEFS \
             --out $build/6_final.def --report $build/reports/eco_splice.txt || exit 1
         ECO_FINAL_STEP=database layout flow/eco_final.tcl eco_database || { tail -20 $build/logs/eco_database.log; exit 1; }
-        python3 flow/eco_splice.py retry $build/reports/final_drc.rpt $build/eco_spares.json \
-            --reroute-file $build/eco_reroute.txt
+        cp $build/reports/final_drc.rpt $build/reports/final_drc_${timing}_$round.rpt
+        python3 flow/eco_splice.py retry $build/reports/final_drc.rpt $build/eco_spares.json $start \
+            --reroute-file $build/eco_reroute.txt --avoid-file $build/eco_avoid.txt
         status=$?
         [ $status -eq 0 ] && break
+        if [ $status -eq 3 ]; then
+            [ $remaps -lt $ECO_ROUNDS ] || exit 1
+            remap=1
+            break
+        fi
         [ $status -eq 1 ] && [ $round -lt $ECO_ROUNDS ] || exit 1
         round=$((round + 1))
     done
+    if [ $remap -eq 1 ]; then
+        remaps=$((remaps + 1))
+        continue
+    fi
 
     # Timing, on parasitics extracted as sign-off extracts them. A miss maps
     # the logic again with the arrivals that the layout gave, so that late

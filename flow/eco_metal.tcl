@@ -223,11 +223,11 @@ global_route -end_incremental
 # Antennas are not cured here, since a cure may add a diode cell. The final
 # database's antenna check counts them.
 # A spare pin that held metal shuts in stops the route (DRT-0073), and its
-# island's tie net is then routed in full in the next round.
+# spare is then left free in the next mapping.
 if {[catch {detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer $eco_bottom_layer \
     -top_routing_layer $eco_top_layer -skip_antennas -no_timing} message]} {
     if {[string match *DRT-0073* $message]} {
-        error "eco_metal: a spare pin has no way in; its island's tie net is routed again in the next round"
+        error "eco_metal: a spare pin has no way in; its spare is avoided in the next mapping"
     }
     error $message
 }

@@ -642,6 +642,7 @@ def main():
                         help='weight of a wire from a release net, whose own paths carry its new load')
     parser.add_argument('--isolate-um', type=float, default=10.0,
                         help='farthest (um) that a release net reaches its new loads without a buffer')
+    parser.add_argument('--avoid', help='spares to leave free, one a line, after design-rule markers beside them')
     parser.add_argument('--verify', action='store_true',
                         help='check the edits of --json against the plan and map nothing')
     arguments = parser.parse_args()
@@ -677,9 +678,13 @@ def main():
         print(f'eco_spares: the edits of {arguments.json} give the plan at every moved register pin')
         return 0
 
+    avoided = set()
+    if arguments.avoid:
+        with open(arguments.avoid) as handle:
+            avoided = {line.strip() for line in handle if line.strip()}
     free = {}
     for name, spare in spares.items():
-        if spare['kind'] in ('tielo', 'tiehi'):
+        if spare['kind'] in ('tielo', 'tiehi') or name in avoided:
             continue
         tie = f'spare_{spare["island"]}_tie_lo'
         cell = liberty[spare['master']]
@@ -1000,6 +1005,7 @@ def main():
         handle.write(f'buffers {len(buffered)}\n')
         handle.write(f'isolating_buffers {len(isolated)}\n')
         handle.write(f'free_spares {len(free)} of {len(spares)}\n')
+        handle.write(f'avoided_spares {len(avoided)}\n')
         handle.write(f'cone_box_um {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}\n')
         for j, (size, table, sources) in enumerate(gates):
             handle.write(f'gate {j} {function_name(size, table)} ({", ".join(source_net(s) for s in sources)}) '

@@ -11,11 +11,12 @@ tapped net keeps its own wiring and gains that of its scratch net, whose pin
 was a segment of its wiring. Every other line of the base stays as it is.
 
 retry: after design-rule markers on the joined layout, the nets to route
-again in full in the next round.
+again in full in the next round, or the spares to leave free in the next
+mapping.
 
-usage: eco_splice.py prune BASE.def EDITS.json LEF... --out PRUNED.def --report PRUNE.txt [--reroute-file LIST] [--reroute-within METAL]
+usage: eco_splice.py prune BASE.def EDITS.json LEF... --out PRUNED.def --report PRUNE.txt --layers BOTTOM TOP [--reroute-file LIST]
        eco_splice.py join BASE.def PRUNED.def SCRATCH.def ROUTE.txt EDITS.json LEF... --out FINAL.def --report SPLICE.txt
-       eco_splice.py retry DRC.rpt EDITS.json --reroute-file LIST
+       eco_splice.py retry DRC.rpt EDITS.json BASE.def --reroute-file LIST --avoid-file LIST
 """
 
 import argparse
@@ -354,9 +355,11 @@ def components_of(nodes, shapes):
     return list(groups.values())
 
 
-def prune_net(entry, lost, views, components):
+def prune_net(entry, lost, views, components, layers):
     """(kept clauses, note) for a net that loses the pins in lost; kept is
-    None where the net must be routed again."""
+    None where the net must be routed again. Only clauses on the ECO's masks
+    (layers, the bottom and top metals) are removed, so a pin leaves through
+    its via and held wiring stays, dead ends too."""
     name, connections, properties, clauses = split_entry(entry)
     rule = re.search(r'\+ NONDEFAULTRULE (\S+)', properties)
     rule = rule.group(1) if rule else None
@@ -378,8 +381,11 @@ def prune_net(entry, lost, views, components):
     if len(kept_pins) < 2:
         return [], 'joins nothing once its pins are gone'
     alive = {k for k in shapes if k[0] == 'clause'}
+    held = {k for k in alive if not all(within(layer, *layers) for layer in clause_layers(clauses[k[1]], views))}
     for key in list(alive):
         if any(touch(s, t) for s in shapes[key] for lost_key in lost_keys for t in shapes[lost_key]):
+            if key in held:
+                return None, f'reaches a pin it loses on a held mask ({clauses[key[1]][:40]})'
             alive.discard(key)
 
     # Dead ends go, back to where the wiring still joins kept pins: a wire
@@ -406,7 +412,7 @@ def prune_net(entry, lost, views, components):
                 dead = any(not neighbours(key, layer) for layer in metals)
             else:
                 dead = not on_pin and len(neighbours(key)) <= 1
-            if dead:
+            if dead and key not in held:
                 alive.discard(key)
                 removed = True
         if not removed:
@@ -424,11 +430,14 @@ def via_layers(views, name):
 
 
 def clause_layers(clause, views):
+    """The masks that a clause draws: its wire's metal, where it has a wire,
+    and the cut layer of each via. A via's enclosures sit on the metals that
+    it joins and count with the cut."""
     words = clause.split()
-    found = {words[0]}
+    found = {words[0]} if clause.count('(') > 1 or ' RECT ' in f' {clause} ' else set()
     for word in words[1:]:
         if word in views.vias:
-            found |= via_layers(views, word)
+            found |= via_layers(views, word) & views.cut
     return found
 
 
@@ -455,13 +464,16 @@ def absolute(clause):
     return ' '.join(out)
 
 
-def within(layer, top):
-    """Whether a metal or cut layer lies at or below the metal layer top."""
-    level = int(top[1:])
+def within(layer, bottom, top):
+    """Whether a metal or cut layer lies between the metal layers bottom and
+    top, with the cuts that join them and the cut below bottom."""
     match = re.match(r'^([MV])(\d+)$', layer)
     if not match:
         return False
-    return int(match.group(2)) <= level if match.group(1) == 'M' else int(match.group(2)) < level
+    level = int(match.group(2))
+    if match.group(1) == 'M':
+        return int(bottom[1:]) <= level <= int(top[1:])
+    return int(bottom[1:]) - 1 <= level < int(top[1:])
 
 
 def units_of(head):
@@ -491,14 +503,15 @@ def prune(arguments):
         net_clauses = split_entry(entries[net])[3]
         if net in reroute:
             kept, note = None, 'is routed again after design-rule markers beside it'
-        elif arguments.reroute_within and all(
-                within(layer, arguments.reroute_within) for clause in net_clauses for layer in clause_layers(clause, views)):
-            # Its wiring lies on layers that the change redraws anyway, so
+        elif all(
+                within(layer, *arguments.layers) for clause in net_clauses
+                for layer in clause_layers(clause, views)):
+            # Its wiring lies on the masks that the change redraws anyway, so
             # it is routed again in full with the new nets, which gives the
             # router the room around the pins it leaves.
-            kept, note = None, f'lies on {arguments.reroute_within} and below'
+            kept, note = None, f'lies on {" to ".join(arguments.layers)}'
         else:
-            kept, note = prune_net(entries[net], pins, views, components)
+            kept, note = prune_net(entries[net], pins, views, components, arguments.layers)
         name, connections, properties, _ = split_entry(entries[net])
         if kept is None:
             entries[net] = join_entry(name, connections, properties, [])
@@ -586,10 +599,13 @@ def join(arguments):
 
 def retry(arguments):
     """Exit 0 without design-rule markers. With markers, the pruned nets
-    beside them and the tie nets of the islands whose spares they touch are
-    added to the list to route again in full, and a tapped net beside them
-    is to take its next segment as tap. The exit is then 1, or 2 where
-    nothing is left to change."""
+    beside them are added to the list to route again in full, and a tapped
+    net beside them is to take its next segment as tap (exit 1). A marker
+    beside a spare that the edits use, on a net of that spare, puts the
+    spare on the avoid list instead (exit 3, to map again): the new nets are
+    routed again every round and would meet the same way, and routing the
+    island's tie net again would redraw its M4. The exit is 2 where nothing
+    is left to change."""
     with open(arguments.drc) as handle:
         text = handle.read()
     records = text.split('violation type:')[1:]
@@ -604,27 +620,47 @@ def retry(arguments):
             lines = [line.strip() for line in handle if line.strip()]
     except FileNotFoundError:
         pass
+    components = read_components(arguments.base)
+    with open(arguments.base) as handle:
+        units = units_of(line for line in handle if line.startswith('UNITS'))
     pruned = {net for _, _, net in edits['lost']}
     gained = {net for _, _, net in edits['edits']} - set(edits['new_nets'])
-    spare_island = {}
-    for instance, _, net in edits['edits'] + edits['lost']:
-        match = re.match(r'^spare_(\d{3})_', instance)
-        if match:
-            spare_island.setdefault(net, set()).add(match.group(1))
+    spare_nets = defaultdict(set)
+    for instance, _, net in edits['edits']:
+        if instance.startswith('spare_'):
+            spare_nets[instance].add(net)
     added = []
+    avoided = []
     for record in records:
-        for net in re.findall(r'net:(\S+)', record):
+        names = set(re.findall(r'net:(\S+)', record))
+        box = re.search(r'bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\)', record)
+        if not box:
+            fail(f'unparsed design-rule marker: {record.strip()[:80]}')
+        x1, y1, x2, y2 = (float(v) * units for v in box.groups())
+
+        def distance(instance):
+            _, x, y, _ = components[instance]
+            return max(x1 - x, x - x2, 0) + max(y1 - y, y - y2, 0)
+
+        near = sorted(instance for instance, nets in spare_nets.items()
+                      if nets & names and distance(instance) <= arguments.spare_reach * units)
+        if near:
+            avoided += [instance for instance in near if instance not in avoided]
+            continue
+        for net in sorted(names):
             changes = []
             if net in pruned:
                 changes.append(net)
-            for island in spare_island.get(net, ()):
-                if f'spare_{island}_tie_lo' in pruned:
-                    changes.append(f'spare_{island}_tie_lo')
             if net in gained and net not in pruned and f'tap {net}' not in added and lines.count(f'tap {net}') < 3:
                 changes.append(f'tap {net}')
             for change in changes:
                 if change not in added and (change.startswith('tap ') or change not in lines):
                     added.append(change)
+    if avoided:
+        print(f'eco_splice: {len(records)} design-rule markers; spares to avoid: {", ".join(avoided)}')
+        with open(arguments.avoid_file, 'a') as handle:
+            handle.write(''.join(f'{name}\n' for name in avoided))
+        return 3
     print(f'eco_splice: {len(records)} design-rule markers; next round: {", ".join(added) or "nothing new"}')
     if not added:
         return 2
@@ -643,7 +679,9 @@ def main():
     first.add_argument('--out', required=True)
     first.add_argument('--report', required=True)
     first.add_argument('--reroute-file', help='nets to route again in full, one a line')
-    first.add_argument('--reroute-within', help='route again in full a net whose wiring stays at or below this metal')
+    first.add_argument('--layers', nargs=2, metavar=('BOTTOM', 'TOP'), required=True,
+                       help="the ECO's metals: a net whose wiring stays on them and the cuts below and between is "
+                            'routed again in full, and no other mask loses a shape')
     second = commands.add_parser('join')
     second.add_argument('base')
     second.add_argument('pruned')
@@ -656,7 +694,11 @@ def main():
     third = commands.add_parser('retry')
     third.add_argument('drc')
     third.add_argument('edits')
+    third.add_argument('base', help='the base DEF, for the places of the spares')
+    third.add_argument('--spare-reach', type=float, default=3.0,
+                       help='farthest (um) from a marker that a spare on its nets is avoided')
     third.add_argument('--reroute-file', required=True)
+    third.add_argument('--avoid-file', required=True, help='spares for the next mapping to leave free, one a line')
     arguments = parser.parse_args()
     if arguments.command == 'prune':
         return prune(arguments)
