@@ -81,4 +81,7 @@ done
 
 python3 flow/eco_compare.py $build/1_synth.v $build/6_final.v $ECO_VIEWS \
     --plan $ECO_PLAN --report $build/reports/eco_compare.txt || exit 1
+
+# The stage uses no spare flop, so the scan chains are the base's.
+cp $ECO_START/reports/scan_chains.txt $build/reports/scan_chains.txt
 cat $build/reports/eco_final.txt
