@@ -1351,14 +1351,16 @@ only (3 of 113 in the tile). In the base's sign-off these leaves and the flops d
 at SS with them and 44.9 ps without (goal 70 ps), and the tile's moves from 15.0 to 15.2 ps.
 Insertion is set by design registers at both levels.
 
-Masks. A metal ECO changes V1, M2, V2 and M3 at both levels and holds M1, M4 and every layer
-above. A pin leaves its tie net when its V1 or V2 is removed, and the held metal stays. At the
-top, an M2 or M3 path between the strips above and below the tile array goes round one end of
-the array (up to about 180 um from its middle), and the 2048x39 macros leave only 5 um strips
-above and below them on M1 to M4. A net that does not fit the allowed layers takes another
-island first. Only then may it use V3 and M4, with the reason written in the ECO record and
-the layer taken out of the held list. The tie nets climb to M4 over each spare flop's inputs,
-so an ECO that uses a spare flop frees its pins at V1 or V2 and leaves that M4 jog in place.
+Masks. A metal ECO changes V1, M2, V2 and M3 at both levels and holds every M1 wire, M4 and every
+layer above. Each V1 that it adds or removes at a cell pin has an enclosure on M1, and sign-off's
+frozen check counts it as an M1 change too, so the ECO's sign-off configuration holds V3 and M4 up
+but not M1. A pin leaves its tie net when its V1 or V2 is removed, and the held metal stays. At the
+top, an M2 or M3 path between the strips above and below the tile array goes round one end of the
+array (up to about 180 um from its middle), and the 2048x39 macros leave only 5 um strips above and
+below them on M1 to M4. A net that does not fit the allowed layers takes another island first. Only
+then may it use V3 and M4, with the reason written in the ECO record and the layer taken out of the
+held list. The tie nets climb to M4 over each spare flop's inputs, so an ECO that uses a spare flop
+frees its pins at V1 or V2 and leaves that M4 jog in place.
 
 Protection. Spare logic cells, ties and tie nets are dont_touch from insertion. The flops are
 dont_touch once the tree has taken them, since the tree builder stops at a dont_touch sink.

@@ -30,30 +30,43 @@ Metal ECOs
 
 From release 3.1 the base layers of both levels carry spare islands, and a change is made from
 them with wires alone (``ECO_STAGE=metal``, the default for ``ECO_NAME=eco2``, or
-``make eco-metal``). The plan's new gates are mapped again onto what the islands can give:
+``make eco-metal``). The plan's new gates are mapped again onto what the islands can give. An
+unused input stays on the island's tie-low net. No input is tied high, because the tie-high
+cells' outputs are open in the base and sign-off's frozen check counts a cell that gains its
+first connection as added.
 
 =========  ==================================================================================
-kind       functions (an input left on the island's tie-low net, or moved to its tie-high)
+kind       functions
 =========  ==================================================================================
-nand2      NAND2, and an inverter with one input high
+nand2      NAND2
 nor2       NOR2, and an inverter with one input low
 inv        INV
-aoi22      AOI22, NAND2 with one pair low, AOI21 or NOR2 with inputs high
-oai22      OAI22, OAI21 or NAND2 with inputs low, NOR2 with one pair high
-ao22       AO22, AND2 with one pair low, AO21 or OR2 with inputs high
-xor2       XOR2, a buffer with one input low and an inverter with one input high
+aoi22      AOI22, and NAND2 with one pair low
+oai22      OAI22, and OAI21 or NAND2 with inputs low
+ao22       AO22, and AND2 with one pair low
+xor2       XOR2, and a buffer with one input low
 xnor2      XNOR2, and an inverter with one input low
 buf2, buf4 buffers
 =========  ==================================================================================
 
-Each mapped gate takes the nearest free spare that gives its function, from the registers back,
-with late wires weighted, and a hop over 15 um or a tap on a release net that logic drives goes
-through an island buffer where one is near. Nets that lose pins keep their wiring less the branches to those pins
-(or are routed again in full where they lie on M3 and below), and nets that gain pins keep theirs
-and gain a branch. The new wires run on ``ECO_BOTTOM_LAYER`` to ``ECO_TOP_LAYER`` (M2 and M3) with
-every other wire held. Rounds follow until the design rules hold, and a timing miss maps the
-logic again with the arrivals that the layout gave. The stage writes the spares that it used,
-with their island, distance from the cone and slack, to ``build/mseg_NAME/spares_used.txt``. A
-patch that adds registers is refused: the stage does not yet take spare flops. ECO 2 of release
-3.1 (the header's two error flags) is the first use, in runs/mseg_eco2.rst. On the base it
-routes clean and proves equal, but misses setup by 34.6 ps.
+A join file (``eco/NAME.join``) can rewrite the plan first (``flow/eco_join.py``). It suits a
+patch that sets a register bit where the release loads 0 under a condition that registers give
+early: the new data net is then the old one OR'd with one term, and the late logic before the
+register keeps its loads. The old data net is taken ahead of any buffers that drive the
+register pin alone. ECO 2's file writes header bits 53 and 54 as the old data OR'd with (not
+reset, phase HEADER, a credit left, count not zero).
+
+Each mapped gate takes the nearest free spare that gives its function, the latest gates first,
+with late wires and wires from release nets weighted, and a hop over 15 um or a tap on a release
+net that logic drives goes through an island buffer where one is near. A net that loses pins
+keeps its wiring less the shapes that served those pins on the ECO's masks (a spare pin leaves
+its tie net by its V1 alone), or is routed again in full where all its wiring lies on M2 and M3.
+Nets that gain pins keep their wiring and gain a branch. The new wires run on
+``ECO_BOTTOM_LAYER`` to ``ECO_TOP_LAYER`` (M2 and M3) with every other wire held. A design-rule
+marker beside a used spare puts that spare on an avoid list, and the logic is mapped again. A
+timing miss maps it again with the arrivals that the layout gave. The final timing reads
+parasitics that OpenROAD extracts from the final DEF with sign-off's settings. The stage writes
+the spares that it used, with their island, distance from the cone and slack, to
+``build/mseg_NAME/spares_used.txt``. A patch that adds registers is refused: the stage does not
+yet take spare flops. ECO 2 of release 3.1 (the header's two error flags) is the first use, and
+its run record, "ECO 2: the header's error flags from spare cells", gives the figures.

@@ -88,19 +88,22 @@ max = 58.9
 # ECO 2 is made on the base's routed top from spare cells and wires alone
 # (make eco-metal): every cell, fill cell and pin stays as it is, and so does
 # the clock tree, since no spare flop is used. The new wires run on M2 and
-# M3. The tie nets of the islands beside design-rule markers are routed again
-# in full, which redraws their M1 wires and the M4 jogs over the spare flops'
-# inputs, so M1 to M4 and V1 to V3 change and M5 up are held.
+# M3, and a spare pin leaves its island's tie net by losing its V1, so the
+# tie net keeps its M2 to M4 metal. M1 is not held: every pin that gains or
+# loses a net does so through a VIA12, whose enclosure this check counts on
+# M1 as well as V1, although no M1 wire changes. V3 and M4 up are held.
 [frozen]
 start = "build/mseg/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Goals of the metal change: no cell is added, removed, resized or moved.
 # The plan's nets bound the rerouted ones: an output net for each spare gate
-# (54 with their buffers), each release net that the new logic reads (46,
-# tapped), the tie-low and tie-high nets of each island used (2 x 9) and the
-# two header registers' old data nets, 120 in all.
+# (59 with their buffers), each release net that the join's terms read (43,
+# tapped: the reset, four phase and four credit bits, 32 count bits and the
+# two old data nets), the tie-low net of each island used (9) and the two
+# hold buffers' nets that lose their registers, 113. The goal leaves room
+# for a mapping with one more island and a few more buffers.
 [[goal]]
 figure = "cells_added"
 max = 0
