@@ -19,6 +19,7 @@ layout() {
 : > $build/eco_avoid.txt
 timing=1
 remaps=0
+routes=0
 while :; do
     echo "metal ECO mapping $timing, $(wc -l < $build/eco_avoid.txt) spares avoided"
     arrivals=
@@ -32,6 +33,7 @@ while :; do
     remap=0
     while :; do
         echo "metal ECO round $round"
+        routes=$((routes + 1))
         python3 flow/eco_splice.py prune $start $build/eco_spares.json $ECO_LEFS \
             --reroute-file $build/eco_reroute.txt --layers $ECO_BOTTOM_LAYER $ECO_TOP_LAYER \
             --out $build/eco_pruned.def --report $build/reports/eco_prune.txt || exit 1
@@ -48,7 +50,7 @@ while :; do
             $build/reports/eco_metal.txt $build/eco_spares.json $ECO_LEFS \
             --out $build/6_final.def --report $build/reports/eco_splice.txt || exit 1
         ECO_FINAL_STEP=database layout flow/eco_final.tcl eco_database || { tail -20 $build/logs/eco_database.log; exit 1; }
-        cp $build/reports/final_drc.rpt $build/reports/final_drc_${timing}_$round.rpt
+        cp $build/reports/final_drc.rpt $build/reports/final_drc_$routes.rpt
         python3 flow/eco_splice.py retry $build/reports/final_drc.rpt $build/eco_spares.json $start \
             --reroute-file $build/eco_reroute.txt --avoid-file $build/eco_avoid.txt
         status=$?
