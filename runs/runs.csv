@@ -61,3 +61,7 @@ signoff,mseg,func,44.7,0.0,9.9,,0,7331.9,0d77a52
 signoff,mseg,shift,486.4,0.0,9.9,,0,7331.9,0d77a52
 signoff,mseg_tile,func,4.4,0.0,6.6,,0,1671.3,0d77a52
 signoff,mseg,func,44.7,0.0,9.9,,0,7331.9,0d77a52
+eco,mseg_eco2,func,5.2,0.0,13.5,,0,8180.4,53c260d
+eco,mseg_eco2,shift,433.7,0.0,13.5,,0,8180.4,53c260d
+signoff,mseg_eco2,func,5.1,0.0,12.9,,,8180.4,53c260d
+signoff,mseg_eco2,shift,433.4,0.0,12.9,,,8180.4,53c260d
