@@ -82,17 +82,18 @@ ifeq ($(ECO_STAGE),metal)
 #
 # 1. eco_spares.py maps the new logic onto the spares and writes the pin
 #    edits and the spares' table.
-# 2. Each round prunes the branches of the nets that lose pins (a net on M3
-#    and below is routed again in full instead), routes the new nets and the
-#    taps of the nets that gain pins in a scratch session, joins their wiring
-#    into the base's DEF and checks the design rules. A marker beside a
-#    pruned net, or a spare pin that held metal shuts in, sends that net, or
-#    the tie net of the island, to be routed in full in the next round.
-# 3. The final session writes the database's hand-off files and times the
-#    ECO's paths. A miss maps the logic again with the arrivals of the nets
-#    that it reads, at most ECO_TIMING_ROUNDS times. eco_compare.py then
-#    checks the layout's netlist against the patched synthesis ahead of
-#    sign-off's proofs.
+# 2. Each round prunes the shapes that served the pins that nets lose, on
+#    the ECO's masks only (a net wholly on M2 and M3 is routed again in full
+#    instead), routes the new nets and the taps of the nets that gain pins in
+#    a scratch session, joins their wiring into the base's DEF and checks the
+#    design rules. A marker beside a used spare, or a spare pin that held
+#    metal shuts in, leaves that spare free in a new mapping, and a marker
+#    beside a pruned net sends it to be routed in full in the next round.
+# 3. OpenROAD extracts the final DEF as sign-off does, and the final session
+#    writes the database's hand-off files and times the ECO's paths. A miss
+#    maps the logic again with the arrivals of the nets that it reads, at
+#    most ECO_TIMING_ROUNDS times. eco_compare.py then checks the layout's
+#    netlist against the patched synthesis ahead of sign-off's proofs.
 #
 # The new wires keep to ECO_BOTTOM_LAYER to ECO_TOP_LAYER, which leaves every
 # mask above as the base has it.
@@ -109,6 +110,7 @@ eco_metal_plan = $(if $(ECO_JOIN),$(eco_build)/eco_joined.json,$(eco_build)/eco_
 $(eco_build)/eco_joined.json: $(eco_build)/eco_plan.json $(ECO_START)/6_final.v $(ECO_JOIN) flow/eco_join.py
 	python3 flow/eco_join.py $(eco_build)/eco_plan.json $(ECO_START)/6_final.v $(ECO_JOIN) --bypass-buffers --out $@ \
 	    --report $(eco_build)/eco_join.txt
+
 eco_metal_views = $(eco_lef_views) $(eco_liberty_views)
 # The final parasitics come from OpenROAD's extraction with sign-off's
 # settings, since the layout tool's own read 36 ps of slack away on ECO 2.

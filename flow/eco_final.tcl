@@ -32,7 +32,7 @@ write_verilog -remove_cells $physical_cells $build/6_final.v
 
 # Parasitics, constraints and delays
 # The parasitics come from flow/eco_extract.tcl. The layout tool's own
-# extraction read 10 to 14% more capacitance on the ECO's nets than sign-off's
+# extraction read 7 to 11% more capacitance on the ECO's nets than sign-off's
 # and put its slack 36 ps under sign-off's on the same DEF.
 read_spef $build/6_final.spef
 foreach mode $modes {
