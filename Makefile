@@ -231,15 +231,35 @@ layout-facts: build/mseg_tile/layout_facts.txt build/mseg/layout_facts.txt
 # Hand-off views (doc/integration.rst), listed with their sizes and checksums
 handoff_tile = build/mseg_tile/6_final.gds $(mseg_tile_views) build/mseg_tile/6_final.v build/mseg_tile/6_final.spef \
     $(call handoff_sdc,mseg_tile)
-handoff_files = $(handoff_tile) build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef \
-    $(call handoff_sdc,mseg)
+handoff_base = build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef $(call handoff_sdc,mseg)
+
+# Release 3.1 hands off ECO 2's top, made by metal on the base, with the
+# base's tile. The ECO's constraints come from its own routed database.
+release_eco = ECO_PATCH=eco/eco2.patch ECO_NAME=eco2 ECO_START=build/mseg
+handoff_sdc_eco2 = $(foreach mode,func shift,$(foreach corner,SS FF,build/mseg_eco2/handoff/mseg_$(mode)_$(corner).sdc))
+handoff_files = $(handoff_tile) build/mseg_eco2/6_final.gds build/mseg_eco2/6_final.v build/mseg_eco2/6_final.spef \
+    $(handoff_sdc_eco2)
+
+$(handoff_sdc_eco2) &: build/mseg_eco2/6_final.odb build/mseg_eco2/6_final.spef flow/handoff_sdc.tcl flow/backend.tcl \
+    flow/common.tcl flow/platform.tcl flow/mseg.tcl $(wildcard constraints/mseg/*.sdc) $(mseg_MACRO_VIEWS)
+	mkdir -p build/mseg_eco2/logs && LEVEL=mseg LEVEL_BUILD=build/mseg_eco2 \
+	    $(call pnr_run,flow/handoff_sdc.tcl,build/mseg_eco2/logs/handoff_sdc.log) \
+	    || { tail -20 build/mseg_eco2/logs/handoff_sdc.log; exit 1; }
 
 list_files = for file in $(1); do \
     printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16) $$file; \
     done > $(2); cat $(2)
 
-handoff: $(handoff_files)
+handoff:
+	$(MAKE) --no-print-directory $(release_eco) handoff-files
+
+.PHONY: handoff-files handoff-base
+handoff-files: $(handoff_files)
 	$(call list_files,$(handoff_files),build/handoff.txt)
+
+# The base's top, whose masks ECO 2 keeps but for V1, M2, V2 and M3
+handoff-base: $(handoff_base)
+	$(call list_files,$(handoff_base),build/handoff_base.txt)
 
 signoff:
 	status=0; \
