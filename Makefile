@@ -253,6 +253,14 @@ list_files = for file in $(1); do \
 handoff:
 	$(MAKE) --no-print-directory $(release_eco) handoff-files
 
+# ECO 2's layout, with the spares that it used
+runs/mseg_eco2_layout.png: build/mseg_eco2/6_final.def build/mseg_eco2/spares_used.txt flow/picture.tcl flow/platform.tcl \
+    flow/mseg.tcl flow/mseg_picture.tcl
+	LEVEL=mseg PICTURE_DEF=$< PICTURE=build/mseg_eco2/layout.png PICTURE_SPARES_USED=build/mseg_eco2/spares_used.txt \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -no_splash flow/picture.tcl \
+	    > build/mseg_eco2/logs/picture.log 2>&1 || { tail -20 build/mseg_eco2/logs/picture.log; exit 1; }
+	$(MAGICK) build/mseg_eco2/layout.png -colors 64 -define png:exclude-chunks=date,time PNG8:$@
+
 .PHONY: handoff-files handoff-base
 handoff-files: $(handoff_files)
 	$(call list_files,$(handoff_files),build/handoff.txt)

@@ -5,6 +5,7 @@ set picture_label_size 16
 set picture_wire_color #404040
 set picture_spare_color indigo
 set picture_spare_size 14
+set picture_used_color purple
 
 set picture_units {
     {stream input}     cyan       center         u_stream_in.*

@@ -203,6 +203,23 @@ dict for {number insts} $islands {
 }
 puts "picture: [dict size $islands] spare islands"
 
+# Spares that an ECO used, in a colour of their own
+if {[info exists ::env(PICTURE_SPARES_USED)]} {
+    set used_group [highlight_group $picture_used_color]
+    set used 0
+    foreach line [split [read [open $::env(PICTURE_SPARES_USED)]] \n] {
+        if {![regexp {^(spare_\d+_\w+)} $line -> name]} continue
+        if {[$block findInst $name] eq "NULL"} { error "picture: no spare $name" }
+        gui::highlight_inst $name $used_group
+        incr used
+        set box [[$block findInst $name] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        add_label -position [list $x $y] -anchor center -color red -size $picture_spare_size o
+    }
+    puts "picture: $used spares in use"
+}
+
 # The GUI only warns when it can't write the image.
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
