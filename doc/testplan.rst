@@ -131,7 +131,10 @@ unsampleable      N = 1, 2 and 3, seed 0, minimum 0, rounds 0,  R5, R13
                   count of 2 with minimum 0, frames with most
                   points labelled so that hypotheses meet the
                   64-draw limit, and a frame whose every point
-                  has a double error
+                  has a double error, then the case
+                  ``draws``: 1,100 points with a seed at which
+                  a draw that lost bit 14 of its lowest
+                  partial product changes the object
 label_stall       frames of 700 and 300 points with             R7       four stalls of 64 to 320
                   ``out_ready`` low 40% of the time and long             cycles in labels
                   stalls in the label beats
@@ -199,6 +202,12 @@ Release 2.0 adds the case ``single_errors``, played by the ``inject`` run after 
 which catches a decoder mutant that survived release 1.1. Its unit benches (section Unit
 benches, runs: unit benches) check the triad solver's and the SVD unit's new port rules and the
 SRAM wrappers' clock gates, which no run of this bench can see.
+
+The case ``draws`` comes after release 3.0. The sampler scales a draw from four 4 x 12 partial
+products, and the lowest reaches bit 14 only with counts over 1,092, which no other case combines
+with a result that depends on the exact point drawn. The generator searches a seed at which the
+model's output changes when every draw loses that bit, and the ``unsampleable`` run plays the case
+after its own (``+case=unsampleable,draws``).
 
 Header error flags (ECO 2)
 --------------------------

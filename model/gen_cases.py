@@ -105,6 +105,33 @@ def decisive_seed(rng, pairs, name, other, **settings):
     raise RuntimeError(f"no seed found at which {name} decides the result")
 
 
+class ShortDraw(model.Lfsr):
+    """A draw whose lowest 4 x 12 partial product, (state & 0xF) * count, loses bit 14."""
+
+    def draw(self, count):
+        for _ in range(model.LFSR_STEPS_PER_DRAW):
+            self.step()
+        low = self.state & 0xFFFF
+        scaled = low * count - (((low & 0xF) * count) & 0x4000)
+        return scaled >> 16
+
+
+def decisive_draw_seed(rng, pairs, **settings):
+    """A seed at which the model's output changes when every draw is made as ShortDraw's."""
+    for _ in range(200):
+        seed = rng.getrandbits(32)
+        beats = frame_beats(rng, pairs, seed=seed, **settings)
+        kept = model.Lfsr
+        outputs = []
+        for lfsr in (kept, ShortDraw):
+            model.Lfsr = lfsr
+            outputs.append(model.Segmenter().run(beats)[1])
+        model.Lfsr = kept
+        if outputs[0] != outputs[1]:
+            return seed
+    raise RuntimeError("no seed found at which the draw's bit 14 decides the result")
+
+
 # Cases
 
 def case_workload(rng):
@@ -414,6 +441,16 @@ def case_single_errors(rng):
     return [(beats, COMPLETE)]
 
 
+def case_draws(rng):
+    # The draw's lowest partial product reaches bit 14 only with counts over 1,092, and a
+    # draw that lost it could take the point before. One round of one object, with a seed
+    # at which that changes the object.
+    pairs = scene(rng, 1100, [0.3, 0.2, 0.1], extent=(200, 600))
+    settings = dict(threshold=300, rounds=1, objects=1, minimum=3)
+    seed = decisive_draw_seed(rng, pairs, **settings)
+    return [(frame_beats(rng, pairs, seed=seed, **settings), COMPLETE)]
+
+
 CASES_BY_NAME = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
@@ -431,6 +468,7 @@ CASES_BY_NAME = {
     "frame_time_sampler": case_frame_time_sampler,
     "tags": case_tags,
     "single_errors": case_single_errors,
+    "draws": case_draws,
 }
 
 
