@@ -204,6 +204,9 @@ include flow/power_record.mk
 # Unit benches
 include flow/unit.mk
 
+# Proofs of the top's mutant survivors
+include flow/mutants.mk
+
 # Own checks that the sign-off command does not make
 include flow/checks.mk
 

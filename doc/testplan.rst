@@ -344,6 +344,39 @@ bench, and the behavioural models of the kit's clock gate and macros in ``tb/uni
 the kit's own macro model ORs a write into the old word. The simulator is named in
 ``tools/tools.mk``.
 
+Mutant proofs
+-------------
+
+A survivor of the top's mutant check that no case can kill is proved instead. ``make
+mutant-proofs`` takes each survivor of ``tb/mutants/survivors.toml`` as one edit of the RTL,
+elaborates the unit that holds it twice in Yosys, and has ABC prove that the two copies give the
+same outputs from a start of zeros, a 16-cycle reset and then any inputs, with the scan enable
+at 0. Every register of the mutated copy that the entry does not list as unshared reads the
+original's register of the same name, and its next value must equal the original's, which
+keeps the proof small. A counterexample, an undecided engine or a time-out fails the target, and ``make mutant-proofs MUTANTS=19`` (a mutant
+that the ``thresholds`` run catches) shows it failing. The results and what each proof leaves
+out are in the run record (runs: mutant survivors). The proofs are not part of CI.
+
+===============  ==========================================================================
+key              meaning
+===============  ==========================================================================
+number           the mutant's number in the sign-off run's ``mutants.csv``
+file, find,      the edit: ``find`` must occur exactly once in ``file``
+replace
+unit, cut        the module proved, or the instances of ``mseg`` cut out of the flat top,
+                 with every bit that crosses the cut as a port; ``files`` adds harness modules
+reset            the unit's reset port and its active level
+constants        inputs tied in both copies, such as the scan enable
+inputs           inputs driven by a Verilog expression of the free inputs, for a stated bound
+qualify          outputs compared only while the original's named output is high
+unshared         patterns of register names kept in two copies (``*`` is the only wildcard)
+probes, helpers  nets of the paired copies, and invariants over them and the outputs that are
+                 proved in the same run
+engine           ABC's commands: ``pdr``, or ``bmc3 -F k; ind -F k`` for k-induction
+default          false for an entry that runs only when named: a caught mutant, or a survivor
+                 whose proof is open
+===============  ==========================================================================
+
 Rules the cases depend on
 -------------------------
 
