@@ -115,16 +115,15 @@ Open, none of which fails a check:
   repair steps (setup repaired to 50 ps in the tile and 40 ps at the top), and one class moves by
   30 to 100 ps between two syntheses of almost the same RTL (runs/speed_grade_3_0.rst). The triad
   solver's partial-product stage placed at -40.2 ps on its own run and is closed by repair.
-- Mutants: the top's check caught 26 of 30 (the bar is 26) and 17 of 20 in control. Of its
-  survivors, 24 (an issue index changed only while it is not valid), 6 (a gate's reset opening
-  in front of registers written before they are read), 94 (a tile stage's gate held open, power
-  only), 30 (the SVD unit's microword held in reset) and 103 (the SVD divider's first-step flag
-  inverted, which cannot change a quotient) do nothing that an output shows. 10 (a bit of the
-  sampler's pair sum) is caught by the sampler's unit bench, while in the top-level bench the
-  changed draws still find the same objects. 90 (the SVD divider's leading bit loaded outside its
-  start) is caught by the SVD unit's bench on sums that no real points give (a numerator over
-  2^38). The check runs the top-level bench alone, and its draw lands on more new logic than
-  release 2.0's did, so the top's score sits on its bar.
+- Mutants: release 3.0's top-level check caught 26 of 30 (the bar is 26) and 17 of 20 in
+  control. Since then the case `draws` in the `unsampleable` run kills survivor 10 (a bit of the
+  sampler's lowest partial product, which only point counts over 1,092 reach), and the check
+  catches 27 of 30. `make mutant-proofs` proves on the units that survivors 24 and 30 change no
+  output, that 94 changes no beat with `east_valid` high, that 90 acts only on a long-mode
+  dividend of 2^38 or more, and that 103 changes nothing that the SVD unit reads of its divider.
+  Survivor 6 (a gate's reset opening in front of vector slot 10) stays open, since a reset in
+  mid-solve carries the slot's value into the multiply-accumulate unit and no proof closed
+  (runs/mutant_survivors.rst). The sign-off still counts all six as survivors.
 - The SRAM macros have typical views only, so every figure at an SRAM pin is an estimate. Of
   release 2.0's 7.7 mW saving from the SRAM clock gates, 7.70 mW is the typical view's energy
   charged inside the macro on every edge, which a production macro with an internal gate would
@@ -149,6 +148,7 @@ Everything is rebuilt from committed files into `build/`.
 | `make handoff` | every hand-off view of both levels, listed with sizes and checksums in `build/handoff.txt` |
 | `make eco ECO_PATCH=... [ECO_NAME=...] [ECO_START=...]`, `make gds-eco`, `make signoff-eco`, `make own-checks-eco` | a functional ECO on the routed top, its GDS, its sign-off (`ECO_CONFIG`) and the own checks on its layout |
 | `make unit-benches` | the unit benches of the triad solver and its multiply-accumulate unit, SVD unit, refit accumulator, sampler, tile, SRAM wrappers and the top's reset |
+| `make mutant-proofs` | the proofs of the top's mutant survivors (`MUTANTS="24 30"` for some of them), in Yosys and ABC |
 | `make power-record` | the power of a signed-off build by group, unit, clock gate and hold buffer, and the SRAM accesses by frame phase |
 | `make sizes-top`, `make sizes-units` | the top's cell count at each refit lane count, and its cells, registers and area by unit |
 | `make check-sram-pins`, `make check-handoff`, `make scan-shift-top`, `make check-spares` | the SRAM pin margins, the hand-off constraints in the layout tool and OpenSTA, the top's scan shift, and the spare islands of both levels (all part of `make own-checks`) |
