@@ -293,6 +293,9 @@ def pair_copies(folder, unshared, probes):
         if any(fnmatch.fnmatchcase(alias, pattern.replace("[", "[[]")) for alias in aliases for pattern in unshared):
             continue
         gold_cell, gold_position, _ = gold_registers[key]
+        # Only a plain flip-flop's next value is all of its D input.
+        if gate["cells"][cell_name]["type"] != "$dff" or gold["cells"][gold_cell]["type"] != "$dff":
+            raise ProofError(f"register {key[0]} has an asynchronous control, which pairing does not handle")
         gold_pins = gold["cells"][gold_cell]["connections"]
         pins = cells["gate." + cell_name]["connections"]
         replace[pins["Q"][position]] = gold_pins["Q"][gold_position]
