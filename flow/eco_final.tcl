@@ -150,7 +150,16 @@ foreach mode $modes {
 set summary [open $build/reports/eco_final.txt a]
 puts $summary [format "design setup_ps %.1f hold_ps %.1f" $design_setup $design_hold]
 close $summary
+# The spares are the kit's smallest drives, so their wires are held to the
+# slew and capacitance limits here as sign-off holds them.
+set electrical [regexp -all {\(VIOLATED\)} [read [open $build/reports/final_electrical.txt]]]
+set summary [open $build/reports/eco_final.txt a]
+puts $summary "electrical_violations $electrical"
+close $summary
 if {$setup < 0 || $hold < 0} { error "eco_final: the ECO's paths miss on extracted wires (setup $setup ps, hold $hold ps)" }
+if {$electrical} {
+    error "eco_final: $electrical slew or capacitance limits miss on extracted wires (reports/final_electrical.txt)"
+}
 if {$design_setup < 0 || $design_hold < 0} {
     error "eco_final: the design's paths miss on extracted wires (setup $design_setup ps, hold $design_hold ps)"
 }

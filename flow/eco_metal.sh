@@ -76,7 +76,7 @@ while :; do
         break
     fi
     tail -3 $build/logs/eco_final.log
-    grep -q 'paths miss on extracted wires' $build/logs/eco_final.log && [ $timing -lt $ECO_TIMING_ROUNDS ] || exit 1
+    grep -q 'miss on extracted wires' $build/logs/eco_final.log && [ $timing -lt $ECO_TIMING_ROUNDS ] || exit 1
     cp $build/reports/eco_arrivals.txt $build/eco_arrivals_in.txt
     timing=$((timing + 1))
 done

@@ -638,6 +638,12 @@ def main():
     parser.add_argument('--gate-ps', type=float, default=100.0, help='estimated delay of a spare gate and its wire')
     parser.add_argument('--window-ps', type=float, default=300.0, help='how late in the cone a wire weighs more')
     parser.add_argument('--buffer-um', type=float, default=15.0, help='longest hop (um) that a spare gate drives alone')
+    parser.add_argument('--weak-reach-um', type=float, default=40.0,
+                        help='longest wire (um) that an xp33 spare drives, twice that for xp5')
+    parser.add_argument('--tap-reach-um', type=float, default=20.0,
+                        help='longest new wire (um) on a release net, whose own paths carry its load')
+    parser.add_argument('--reach-weight', type=float, default=10.0,
+                        help='cost of each um that a spare drives past its reach')
     parser.add_argument('--tap-weight', type=float, default=4.0,
                         help='weight of a wire from a release net, whose own paths carry its new load')
     parser.add_argument('--isolate-um', type=float, default=10.0,
@@ -831,28 +837,63 @@ def main():
     def gate_point(j):
         return (spares[assigned[j]]['x'], spares[assigned[j]]['y']) if j in assigned else None
 
+    # A wire weighs more where a weak spare drives it, so that the smallest
+    # drives (NOR2xp33 above all) sit near their loads and long wires fall to
+    # stronger cells: a NOR2xp33 over 56 um broke the slew limit.
+    def drive(master):
+        return 3.0 if 'xp33' in master else 1.5 if 'xp5' in master else 1.0
+
     def neighbour_points(j):
+        """(point, weight, driven by j) of each end of gate j's wires."""
         points = []
         for kind, item in loads[j]:
             if kind == 'register':
-                points.append((centre(item), weight(arrival[j])))
+                points.append((centre(item), weight(arrival[j]), True))
             elif item in assigned:
-                points.append((gate_point(item), weight(arrival[j])))
+                points.append((gate_point(item), weight(arrival[j]), True))
         for source in gates[j][2]:
             if isinstance(source, tuple):
                 if source[1] in assigned:
-                    points.append((gate_point(source[1]), weight(arrival[source[1]])))
+                    driver = spares[assigned[source[1]]]['master']
+                    points.append((gate_point(source[1]), drive(driver) * weight(arrival[source[1]]), False))
             else:
                 own = gate_point(j)
                 candidates_points = net_points(graph.nodes[source >> 1][1])
                 if own:
                     candidates_points.sort(key=lambda p: abs(p[0] - own[0]) + abs(p[1] - own[1]))
-                points.append((candidates_points[0], arguments.tap_weight * weight(input_arrival(source))))
+                points.append((candidates_points[0], arguments.tap_weight * weight(input_arrival(source)), False))
         return points
 
     def wire_cost(j, spare):
         x, y = spares[spare]['x'], spares[spare]['y']
-        return sum(w * (abs(x - px) + abs(y - py)) for (px, py), w in neighbour_points(j))
+        own = drive(spares[spare]['master'])
+        return sum(w * (own if driven else 1.0) * (abs(x - px) + abs(y - py))
+                   for (px, py), w, driven in neighbour_points(j))
+
+    # Longest wire (um) that each drive takes within the slew limit of the
+    # constraints, from the sign-off of ECO 2's first closed layout: a
+    # NOR2xp33 broke 320 ps over 56 um, and xp5 cells held it over 62 um. A
+    # release net's new wire is kept short too, since its own paths carry it.
+    def reach(master):
+        return arguments.weak_reach_um if 'xp33' in master else 2 * arguments.weak_reach_um if 'xp5' in master \
+            else 1e9
+
+    def overreach(j, spare):
+        x, y = spares[spare]['x'], spares[spare]['y']
+        own = reach(spares[spare]['master'])
+        over = 0.0
+        for (px, py), _, driven in neighbour_points(j):
+            if driven:
+                over += max(0.0, abs(x - px) + abs(y - py) - own)
+        for source in gates[j][2]:
+            if isinstance(source, tuple):
+                if source[1] in assigned:
+                    sx, sy = gate_point(source[1])
+                    over += max(0.0, abs(x - sx) + abs(y - sy) - reach(spares[assigned[source[1]]]['master']))
+            else:
+                tap = min(abs(x - px) + abs(y - py) for px, py in net_points(graph.nodes[source >> 1][1]))
+                over += max(0.0, tap - arguments.tap_reach_um)
+        return over
 
     def choose(j):
         taken = set(assigned.values()) - ({assigned[j]} if j in assigned else set())
@@ -861,7 +902,7 @@ def main():
             if name in taken or spare['master'] not in candidates[j]:
                 continue
             cost = candidates[j][spare['master']][0]
-            score = wire_cost(j, name) + 2.0 * (cost - 1.0) * 10
+            score = wire_cost(j, name) + 2.0 * (cost - 1.0) * 10 + arguments.reach_weight * overreach(j, name)
             if best is None or score < best[0]:
                 best = (score, name)
         if best is None:
@@ -888,6 +929,11 @@ def main():
                       if not any(pins['ties'] for _, m, pins, _ in library.exact[(1, 0b10)] if m == master)}
     buffer_options = {m: next((c, pins, perm) for c, mm, pins, perm in library.exact[(1, 0b10)] if mm == m)
                       for m in buffer_masters}
+    # A hop may also take a cell that buffers with an input on tie-low (the
+    # XOR2xp5), which drives twice as far as a NOR2xp33.
+    hop_masters = {master for _, master, _, _ in library.exact.get((1, 0b10), [])}
+    hop_options = {m: next((c, pins, perm) for c, mm, pins, perm in library.exact[(1, 0b10)] if mm == m)
+                   for m in hop_masters}
 
     def nearest_buffer(point, reach):
         taken = set(assigned.values())
@@ -926,19 +972,53 @@ def main():
     # buffer of its own island or the nearest one, since the spare logic
     # cells are the kit's smallest drives (specification, Spare cells).
     buffered = []
-    for j in range(len(gates)):
-        if any(j == b for _, b in isolated):
-            continue
+
+    def ends_of(j):
+        return [centre(item) if kind == 'register' else gate_point(item) for kind, item in loads[j]]
+
+    def hop(j):
         x, y = gate_point(j)
-        ends = [centre(item) if kind == 'register' else gate_point(item) for kind, item in loads[j]]
-        if not ends or max(abs(x - ex) + abs(y - ey) for ex, ey in ends) <= arguments.buffer_um:
+        return max((abs(x - ex) + abs(y - ey) for ex, ey in ends_of(j)), default=0.0)
+
+    def hop_buffer(j):
+        """The free buffer that best splits gate j's hop: the nearest within
+        --buffer-um, or else the one that leaves the gate and the buffer the
+        shortest longer wire, where that wire is at most three quarters of the
+        hop."""
+        x, y = gate_point(j)
+        near = nearest_buffer((x, y), arguments.buffer_um)
+        if near:
+            return near
+        taken = set(assigned.values())
+        own = drive(spares[assigned[j]]['master'])
+        local = sorted((abs(x - spare['x']) + abs(y - spare['y']), name) for name, spare in free.items()
+                       if name not in taken and spare['master'] in hop_masters and drive(spare['master']) < own)
+        if local and local[0][0] <= arguments.buffer_um:
+            return local[0][1]
+        ends = ends_of(j)
+        options = []
+        for name, spare in free.items():
+            if name in taken or spare['master'] not in buffer_masters:
+                continue
+            bx, by = spare['x'], spare['y']
+            longer = max(abs(x - bx) + abs(y - by), max(abs(bx - ex) + abs(by - ey) for ex, ey in ends))
+            options.append((longer, -len(spare['master']), name))
+        if not options or min(options)[0] > 0.75 * hop(j):
+            return None
+        return min(options)[2]
+
+    # The hops that most overreach their gate's drive take the buffers first,
+    # since the spare gates are the kit's smallest drives and a NOR2xp33 over
+    # 56 um broke the slew limit.
+    for j in sorted(range(len(gates)), key=lambda j: -(hop(j) - reach(spares[assigned[j]]['master']))):
+        if any(j == b for _, b in isolated) or hop(j) <= arguments.buffer_um:
             continue
-        spare_name = nearest_buffer((x, y), arguments.buffer_um)
+        spare_name = hop_buffer(j)
         if spare_name is None:
             continue
         b = len(gates)
         gates.append((1, 0b10, [('gate', j)]))
-        candidates[b] = buffer_options
+        candidates[b] = hop_options
         assigned[b] = spare_name
         for k, (size, table, sources) in enumerate(gates[:b]):
             gates[k] = (size, table, [('gate', b) if source == ('gate', j) else source for source in sources])
