@@ -99,11 +99,11 @@ layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"
 
 # Goals of the metal change: no cell is added, removed, resized or moved.
 # The plan's nets bound the rerouted ones: an output net for each spare gate
-# (59 with their buffers), each release net that the join's terms read (43,
+# (62 with their buffers), each release net that the join's terms read (43,
 # tapped: the reset, four phase and four credit bits, 32 count bits and the
-# two old data nets), the tie-low net of each island used (9) and the two
-# hold buffers' nets that lose their registers, 113. The goal leaves room
-# for a mapping with one more island and a few more buffers.
+# two old data nets), the tie-low net of each island used (10) and the two
+# hold buffers' nets that lose their registers, 117. The goal leaves room
+# for one more island and two more buffers.
 [[goal]]
 figure = "cells_added"
 max = 0
