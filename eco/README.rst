@@ -57,15 +57,19 @@ register pin alone. ECO 2's file writes header bits 53 and 54 as the old data OR
 reset, phase HEADER, a credit left, count not zero).
 
 Each mapped gate takes the nearest free spare that gives its function, the latest gates first,
-with late wires and wires from release nets weighted, and a hop over 15 um or a tap on a release
-net that logic drives goes through an island buffer where one is near. A net that loses pins
+with late wires, wires from release nets and wires from weak drives weighted. Each drive has a
+reach (40 um for the xp33 cells, 80 um for the xp5 cells, 20 um for a new wire on a release
+net), and a wire past it costs more. A hop over 15 um or a tap on a release net that logic
+drives goes through an island buffer where one is near, or through an XOR2 with one input low
+in a weak gate's own island. A net that loses pins
 keeps its wiring less the shapes that served those pins on the ECO's masks (a spare pin leaves
 its tie net by its V1 alone), or is routed again in full where all its wiring lies on M2 and M3.
 Nets that gain pins keep their wiring and gain a branch. The new wires run on
 ``ECO_BOTTOM_LAYER`` to ``ECO_TOP_LAYER`` (M2 and M3) with every other wire held. A design-rule
 marker beside a used spare puts that spare on an avoid list, and the logic is mapped again. A
-timing miss maps it again with the arrivals that the layout gave. The final timing reads
-parasitics that OpenROAD extracts from the final DEF with sign-off's settings. The stage writes
+timing miss, or a slew or capacitance violation, maps it again with the arrivals that the layout
+gave. The final timing reads parasitics that OpenROAD extracts from the final DEF with
+sign-off's settings. The stage writes
 the spares that it used, with their island, distance from the cone and slack, to
 ``build/mseg_NAME/spares_used.txt``. A patch that adds registers is refused: the stage does not
 yet take spare flops. ECO 2 of release 3.1 (the header's two error flags) is the first use, and
