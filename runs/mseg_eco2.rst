@@ -120,7 +120,10 @@ session now fails on any slew or capacitance violation (it counts 5 on that repo
 the logic again. The mapping gives each drive a reach (40 um for xp33 cells, 80 um for xp5 cells,
 20 um for a new wire on a release net) and charges each micron past it, weighs a wire by the
 drive that feeds it, buffers first the hops that most overreach, and lets a tie-low XOR2 buffer
-a weak hop in its own island. The closed run's first mapping had no violation. Its worst path is
+a weak hop in its own island. The specification's Pitch paragraph estimates that a NOR2xp33
+drives about 65 um and a NAND2xp5 about 95 um before the limit. Here a NOR2xp33 broke it at 55 um
+of Manhattan distance between the cells, since the routed wire is longer, so the reaches are
+set lower. The closed run's first mapping had no violation. Its worst path is
 now the old data path of bit 54 (``phase[2]`` through the header select, ``_44637_`` and
 ``spare_024_nor2_0``, ``spare_024_nand2_0`` and ``spare_024_buf4``, +18.0 ps), and the taps put
 11.4 fF on ``phase[2]`` (5.2 fF in the base).
