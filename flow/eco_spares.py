@@ -8,11 +8,10 @@ islands can give: each spare master with every input either used or left on
 its island's tie-low net. A gate that no island holds is so broken into the
 ones it does. No pin is tied high: the tie-high cells' outputs are open in
 the base, and sign-off's frozen check counts a cell that gains its first
-connection as added. Each mapped gate
-then takes the nearest free spare that can give its function, from the
-registers' side back, and a few passes move gates toward the spares nearest
-their neighbours. New registers take spare flops, which join the scan chain
-of the nearest chain flop.
+connection as added. Each mapped gate then takes the nearest free spare that
+can give its function, the latest gates first, and a few passes move gates
+toward the spares nearest their neighbours. A plan that adds registers is
+refused, since spare flops are not mapped yet.
 
 usage: eco_spares.py PLAN.json BASE.def LEF... LIBERTY... --edits EDITS.tcl --json EDITS.json --report MAP.txt
 """
