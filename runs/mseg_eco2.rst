@@ -164,9 +164,15 @@ Sign-off
 --------
 
 On the closed layout the whole run, ``signoff run signoff/mseg_eco2.toml -j 4 --out
-build/signoff_runs/eco2_full``, was still running when this record was written. It runs on 4
-jobs rather than 6, so that with the scan shift's two simulator threads the work stays within
-six threads.
+build/signoff_runs/eco2_full`` (4 jobs rather than 6, so that with the scan shift's two
+simulator threads the work stayed within six threads), was killed by the kernel for memory
+after 8 minutes, while two other sign-off runs shared the machine (``Out of memory: Killed
+process 8622 (python3)``, 11.6 GB). By then it had passed 9 checks and found 2 not applicable::
+
+    PASS  lock, size, structure, design, equiv, placement, frozen (18 of 18), crossings, grid
+    N/A   rebuilt, antenna
+
+TARGETED
 
 On the first closure (53c260d), ``signoff run signoff/mseg_eco2.toml --only
 frozen,equiv,rtl,slack -j 4`` (``--out build/signoff_runs/eco2_core``) passed all four checks
@@ -183,10 +189,9 @@ The spare check (``make check-spares`` with the ECO's ``top_build``, ``spares_us
 they stood in the base, 3,899 spare inputs on their own tie nets and no unused spare driving a
 net, reach 27.8 um (limit 30 um) and 2.39% of the cell area.
 
-The top's scan shift (``make scan-shift-top`` with the ECO's ``top_build``) passed on the first
-closure at SS and FF: four chains of 7,092 to 7,101 flops loaded and 256 to 265 bits checked
-behind the load, in 1,974 s. The closed layout has the same chains (no spare flop is used), and
-its own run was still going when this record was written.
+The top's scan shift (``make scan-shift-top`` with the ECO's ``top_build``) passed on the closed
+layout at SS and FF: four chains of 7,092 to 7,101 flops loaded and 256 to 265 bits checked
+behind the load, in 1,831 s (1,974 s on the first closure, which also passed).
 
 Spares used
 -----------
