@@ -172,7 +172,23 @@ process 8622 (python3)``, 11.6 GB). By then it had passed 9 checks and found 2 n
     PASS  lock, size, structure, design, equiv, placement, frozen (18 of 18), crossings, grid
     N/A   rebuilt, antenna
 
-TARGETED
+A run of ``--only frozen,parasitics,electrical,slack,corners,rtl,routing,drc,lvs,goals -j 3``
+(``--out build/signoff_runs/eco2_final``) was killed the same way after frozen had passed again
+(18 of 18). A lighter run, ``--only parasitics,electrical,slack -j 2`` (``--out
+build/signoff_runs/eco2_slack``), then passed:
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 374 s
+    PASS  electrical   13 of 13 items passed, 374 s
+    PASS  slack        36 of 36 items passed, 375 s
+    figures: period_ns=0.833 setup_slack_ns=0.018372 hold_slack_ns=0.013574
+
+The worst setup path at SS is the ECO's, ``phase[2]`` into ``beat_data[54]`` at +18.4 ps (the
+stage read +18.0 ps), then ``beat_data[53]`` at +32.6 ps. Hold at FF is +13.6 ps (stage +13.5
+ps). The frozen figures of the closed layout were not printed, since neither run that passed
+frozen on it finished, so ``cells_added`` and ``nets_rerouted`` (117 by the stage's count) were
+not read from sign-off on it, and the goals check did not run.
 
 On the first closure (53c260d), ``signoff run signoff/mseg_eco2.toml --only
 frozen,equiv,rtl,slack -j 4`` (``--out build/signoff_runs/eco2_core``) passed all four checks
@@ -270,6 +286,14 @@ spare_024_buf4     024     BUF      24.49          18.0        60.3
 What was not run or checked
 ---------------------------
 
+* On the closed layout sign-off's rtl, routing, drc, gatesim, mutants, bench, coverage, power,
+  ir, corners, clocks, sdc, constrained, exceptions, macros, levels, goals, faults and record
+  checks did not run to the end, because the runs were killed for memory. Of these, rtl,
+  corners, clocks, sdc, constrained, exceptions, power, lvs, bench, coverage and macros passed
+  on the first closure, whose logic is the same join, and drc, routing, gatesim, mutants, ir,
+  levels, goals and record have not reported on any ECO 2 layout of this stage.
+* The stage was not run again after its last change to the mapping's opening notes (0b5acb8).
+  Make hashes the script, so it would run the stage again.
 * The own checks other than the spare check and the top's scan shift (flat timing,
   model-to-flat, the four-state simulation and the rest of ``make own-checks-eco``) were not run
   on the ECO layout.

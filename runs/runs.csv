@@ -67,3 +67,5 @@ signoff,mseg_eco2,func,5.1,0.0,12.9,,,8180.4,53c260d
 signoff,mseg_eco2,shift,433.4,0.0,12.9,,,8180.4,53c260d
 eco,mseg_eco2,func,18.0,0.0,13.5,,0,8180.4,81cf12e
 eco,mseg_eco2,shift,433.7,0.0,13.5,,0,8180.4,81cf12e
+signoff,mseg_eco2,func,18.4,0.0,13.6,,,8180.4,81cf12e
+signoff,mseg_eco2,shift,433.4,0.0,13.6,,,8180.4,81cf12e
