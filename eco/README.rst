@@ -35,19 +35,19 @@ unused input stays on the island's tie-low net. No input is tied high, because t
 cells' outputs are open in the base and sign-off's frozen check counts a cell that gains its
 first connection as added.
 
-=========  ==================================================================================
-kind       functions
-=========  ==================================================================================
-nand2      NAND2
-nor2       NOR2, and an inverter with one input low
-inv        INV
-aoi22      AOI22, and NAND2 with one pair low
-oai22      OAI22, and OAI21 or NAND2 with inputs low
-ao22       AO22, and AND2 with one pair low
-xor2       XOR2, and a buffer with one input low
-xnor2      XNOR2, and an inverter with one input low
-buf2, buf4 buffers
-=========  ==================================================================================
+==========  ==================================================================================
+kind        functions
+==========  ==================================================================================
+nand2       NAND2
+nor2        NOR2, and an inverter with one input low
+inv         INV
+aoi22       AOI22, and NAND2 with one pair low
+oai22       OAI22, and OAI21 or NAND2 with inputs low
+ao22        AO22, and AND2 with one pair low
+xor2        XOR2, and a buffer with one input low
+xnor2       XNOR2, and an inverter with one input low
+buf2, buf4  buffers
+==========  ==================================================================================
 
 A join file (``eco/NAME.join``) can rewrite the plan first (``flow/eco_join.py``). It suits a
 patch that sets a register bit where the release loads 0 under a condition that registers give
