@@ -29,6 +29,21 @@ mseg_eco1,setup_slack_ns,0.031189
 mseg_eco1,synth_cells,38753
 mseg_eco1,timed_endpoints,49184
 mseg_eco1,wire_length_um,469527
+mseg_eco2,bench_pass_cycles,2157
+mseg_eco2,bench_pass_points,2048
+mseg_eco2,cell_area_um2,8180.39
+mseg_eco2,core_area_um2,152333
+mseg_eco2,die_area_um2,156857
+mseg_eco2,excepted_endpoints,12
+mseg_eco2,exceptions,5
+mseg_eco2,hold_slack_ns,0.01286
+mseg_eco2,max_delays_ns,0.833
+mseg_eco2,period_ns,0.833
+mseg_eco2,power_mw,56.7839
+mseg_eco2,setup_slack_ns,0.005053
+mseg_eco2,synth_cells,40793
+mseg_eco2,timed_endpoints,49602
+mseg_eco2,wire_length_um,468363
 mseg_tile,bench_pass_cycles,2157
 mseg_tile,bench_pass_points,2048
 mseg_tile,cell_area_um2,1751.5
