@@ -13,7 +13,9 @@ The runs
 
 Every run below is on a copy of main's base at commit 56622ac (``build/mseg_tile``,
 ``build/mseg`` and the tile's sign-off run), whose stamps match that commit's sources, with ECO
-2's patch as main holds it (``eco/eco2.patch``, sha256 64080690...). The command was::
+2's patch as main held it then (``eco/eco2.patch``, sha256 64080690...). Commit cf2ae26 later
+regenerated the patch's ``error_flags`` case for the case ``draws`` (sha256 8886e3e8...), with the
+RTL hunk unchanged, so the layout is the same. The command was::
 
     make eco gds-eco ECO_STAGE=metal ECO_PATCH=eco/eco2.patch ECO_NAME=eco2 ECO_START=build/mseg
 
