@@ -833,3 +833,28 @@ No ECO layout was built, so the mapping, routing, DRC and timing of ECO 2 on the
 the estimates above, which use lumped wires without coupling. The congestion of M2 and M3 around
 the cone was not measured. Shift-mode hold of a stitched spare flop was not timed, and no
 simulation or equivalence run was made on the patched RTL.
+
+How the findings were closed. R4-1: the metal ECO stage builds each header bit as its old data
+net OR'd with a term of register outputs (not reset, phase HEADER, a credit left, count not
+zero), so no late select net of the header gains a load, and the island's buffers drive every
+hop beyond a drive's reach (40 um from a 0.33x cell, 80 um from a 0.5x cell). The stage fails on
+any slew or capacitance violation and maps again. ECO 2 took 62 spares in 10 islands, and the
+sign-off runs on its layout read setup +18.4 ps and hold +13.6 ps with no electrical violation
+(runs: ECO 2). An earlier mapping without the reaches passed slack at +5.1 ps and failed
+electrical on five spare inputs (353 to 555 ps against 320 ps), which is what the finding
+predicted. The base was not changed. The islands of the west bay carried the cone, but only
+with spares up to 69 um away, so the plan's next revision adds islands between the macros and
+tile 0, as the finding proposes. R4-2: the section Spare cells now prices the wire with the
+next input's edge and gives each drive's longest hop (commit d4e9f5c). The stage's reaches are
+shorter than that estimate (a NOR2xp33 failed at 55 um), and the record gives both. R4-3: the
+section lists D, SI and SE to cut and the chain report to write (commit d4e9f5c). The stage
+still refuses a patch that adds registers, so no ECO has used a spare flop, and the scan shift
+check has run only on ECO 2's layout, which has none. This stays open. R4-4: the section names
+the masks of a metal ECO (commit d4e9f5c), ECO 2's configuration holds V3 and M4 to M9 in its
+frozen table, and the frozen check passes. M1 is not in the list, because the check counts the
+M1 enclosure of every new VIA12 at a cell pin as an M1 change, although no M1 wire changes. No
+net needed V3 or M4. R4-5: the section gives the tree's cost (0.72 mW, skew 48.8 ps against
+44.9 ps without the spare flops). The clock checks still count the spare flops with the
+design's registers, and the trunk balance takes them in its mean, which we accept within the
+70 ps skew goal. R4-6: the sections Floorplan and Spare cells now give the islands inside the
+tile's 2,777 um2 and one base for the 3%, the one that ``make check-spares`` measures.
