@@ -169,8 +169,11 @@ select and operand registers open, and the slot's differing value reaches
 solve should write it before it reads it. With the multiply-accumulate unit and the compare
 registers behind it unshared as well, ``bmc3`` found no difference within its limit of 25
 minutes but did not finish 100 cycles, and ``pdr`` was stopped at frame 4 after 15 minutes.
-Closing the proof would need invariants that tie the stale values to the solver's step, which
-we did not write. The mutant stays a survivor.
+A ``bmc3`` of the two whole copies, every output compared in every cycle, did not finish 70
+cycles in 40 minutes, so we do not know whether the solver's ``rotation`` and ``translation``
+take the stale value in the reset's forced clocks, where the sequencer would not read them
+before the next ``done``. Closing the proof would need invariants that tie the stale values to
+the solver's step, which we did not write. The mutant stays a survivor.
 
 Checks of the check
 -------------------
