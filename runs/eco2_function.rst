@@ -97,3 +97,11 @@ check: both belong to the ECO's layout stage. That the counts stand still betwee
 and status 0 rests on the reasoning of the interface notes and on the monitor's runs, not on a
 proof. The whole case set was regenerated from the patched model, and every file but the
 headers of six cases and the new case came out byte for byte as before.
+
+The case ``draws`` later joined main's generator, and ECO 2's patch was made again on top of it
+(commit cf2ae26). ``error_flags`` now follows ``draws`` in the generator's table, so ``draws``
+keeps its random stream in the patched copy and ``error_flags`` is generated from a new seed: the
+same 34 frames with other random values. Its run checks the same things, and on the patched copy
+``signoff run signoff/mseg_eco2.toml --only lock,design,bench,coverage,mutants`` passed again
+(every bench run, lines 100%, branches 99.51%, mutants 26 of 30 and 17 of 20), and
+``make eco2-flag-bits`` gave ``flag_bits: 32 copies, 0 wrong``. The RTL hunk is unchanged.
