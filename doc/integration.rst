@@ -147,6 +147,24 @@ y and its clock pin would face south. A new tile view keeps the abutment only if
 where they are, and any change of outline or pin place needs a new top floorplan. ``make
 check-pins-tile`` holds the tile's LEF to the pairing above.
 
+Spare cells
+-----------
+
+From release 3.1 both levels carry islands of spare cells in their base layers (specification,
+Spare cells): 14 in each tile, no standard cell farther than 15 um from one, and 130 in the top,
+within 30 um. An island holds two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an AO22,
+an XOR2, an XNOR2, a BUFx2, a BUFx4f, a scan flop and a tie-low and a tie-high cell, named
+``spare_NNN_KIND``. The tile's spares are inside the hard macro and change none of its views'
+ports, pins, outline or budgets: its LEF lists the same pins in the same places, and its Liberty
+the same arcs and budgets. The spare flops are sinks of each level's clock tree and are in no
+scan chain, so the chain lengths are unchanged.
+
+A later fix by metal changes V1, M2, V2 and M3 at either level and holds M1, M4 and every layer
+above, so the tile's M5 straps, the top's M5 to M7 straps, the pins and the abutment stay as
+they are. Release 3.1's ECO 2 is such a change on the top, and its masks against the base's are
+listed in the release notes. A chip-level ECO that wants the top's spares finds every island in
+the routed DEF by name, with its inputs on the island's ``spare_NNN_tie_lo`` net.
+
 Hand-off views
 --------------
 
