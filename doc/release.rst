@@ -1,6 +1,104 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in the base layers of both levels and one functional
+change made by metal alone. Header bit 53 is now 1 when the frame's status 0 reports a detected
+(double-error) count that is not zero, and bit 54 when it reports packet errors. Bit 55 stays 0.
+The object tracker so knows at the header that points of the frame were lost (interface, Header
+error flags). Nothing else changes at the ports: the pins, the beats, the cycles and every other
+output bit are release 3.0's, and a scoring pass of 2,048 points still takes 2,157 cycles.
+
+The base is release 3.0's RTL laid out again with islands of 16 spare cells (specification,
+Spare cells): 14 in each tile and 130 in the top, so that no standard cell lies farther than
+15 um (tile) or 30 um (top) from one. ECO 2 was then made on the base's routed top from 59 of the
+spares, with new shapes on V1, M2, V2 and M3 only. The tile is not touched by the ECO, and its
+views in the ECO's top are the base's, byte for byte.
+
+For the integrator. The tile keeps its ports, pins, outline (41.472 x 66.960 um) and budgets
+(370 ps in and 583 ps out, -95 and +95 ps minimum), and its Liberty has the same arcs. The top's
+outline, pins and macro places are release 3.0's. The clocks are 833 ps in the functional mode and
+10 ns in shift, and the stream budgets stay 450 ps (west) and 400 ps (east).
+
+Release 3.1 was signed off in two steps from one fresh clone and an empty build folder. On commit
+56622ac, ``make signoff SIGNOFF_FLAGS=--release`` (1 h 42 min 28 s) gave SIGNOFF PASS for the tile
+(28) and the base's top (30), both with ``"release": true``, and every own check passed, the
+spare check included. The clone then moved to commit cf2ae26, which adds the ECO stage, the
+case ``draws`` and documents without touching the base's inputs, and built ECO 2 on that base
+(``make eco gds-eco ECO_PATCH=eco/eco2.patch ECO_NAME=eco2``, 3 min 2 s). ``make signoff-eco ECO_PATCH=eco/eco2.patch ECO_NAME=eco2
+SIGNOFF_FLAGS=--release`` (42 min 20 s) then gave SIGNOFF PASS (31) with ``"release": true``, and
+``make own-checks-eco`` and ``make handoff`` passed (runs:
+release 3.1 sign-off).
+
+Masks
+~~~~~
+
+ECO 2 keeps every cell of the base where it is, with its fill, and adds no cell. Against the base,
+its top has new or removed shapes on V1, M2, V2 and M3 only, on 117 nets (62 new, 43 tapped, 10 tie
+nets and 2 nets of hold buffers that the ECO leaves driving nothing). M1 wires, V3, M4 and every
+layer above are the base's, which sign-off's frozen check holds for V3 and M4 up. A via on M1 pins
+is counted as an M1 change by that check, so M1 is outside its list. The tile's GDS, LEF and
+Liberty in ECO 2's top are the base's, byte for byte.
+
+Power
+~~~~~
+
+At TT on the workload at 833 ps, ECO 2's top draws 56.78 mW with its tiles and SRAMs (goal
+58.9 mW; release 3.0: 55.41 mW) and a tile 2.906 mW (goal 3.19 mW; release 3.0: 2.872 mW). The
+base draws the same to 0.01 mW, since the ECO's gates switch only with the counts and the header.
+Of the top's 1.37 mW rise, about 0.72 mW is the spare flops and the 34 leaf buffers of the tree
+that clock only them. The SRAM figures are typical-view estimates, as in release 3.0.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 3.1's views from the RTL into ``build/``: the tile's, and ECO 2's
+top, which it makes on the base. It lists each file with its size and the start of its SHA-256
+checksum in ``build/handoff.txt``. ``make handoff-base`` lists the base's top in the same way. The
+release run's files:
+
+::
+
+        12993282  d8f353bf25033539  build/mseg_tile/6_final.gds
+           37747  08638a3792073e74  build/mseg_tile/mseg_tile.lef
+          717407  ae92590077258510  build/mseg_tile/mseg_tile_SS.lib
+          680662  1a7629d1d3944552  build/mseg_tile/mseg_tile_TT.lib
+          657994  b7dbeb73154d84da  build/mseg_tile/mseg_tile_FF.lib
+         1336533  69568aaa263ad008  build/mseg_tile/6_final.v
+         9103841  bc9e5e9f33a70eb1  build/mseg_tile/6_final.spef
+            3695  d9bcf344e059803b  build/mseg_tile/handoff/mseg_tile_func_SS.sdc
+            3690  92bc3d901a9de5b5  build/mseg_tile/handoff/mseg_tile_func_FF.sdc
+           87388  20fca8e655919a04  build/mseg_tile/handoff/mseg_tile_shift_SS.sdc
+           87380  2a25fd88d67c2a1f  build/mseg_tile/handoff/mseg_tile_shift_FF.sdc
+       150213482  c4b106055c489ddc  build/mseg_eco2/6_final.gds
+         6324389  9711670eade0bd91  build/mseg_eco2/6_final.v
+        83544787  22f6d0c667823d36  build/mseg_eco2/6_final.spef
+            4901  4761e5f2349504d0  build/mseg_eco2/handoff/mseg_func_SS.sdc
+            4902  a535d99459d59994  build/mseg_eco2/handoff/mseg_func_FF.sdc
+          558574  1ade9506cc171a17  build/mseg_eco2/handoff/mseg_shift_SS.sdc
+          558575  3449b8aa2b58f239  build/mseg_eco2/handoff/mseg_shift_FF.sdc
+
+``make handoff-base`` listed the base's top::
+
+        150032846  23437af6fe1486f4  build/mseg/6_final.gds
+          6322249  ee1734f33394ac05  build/mseg/6_final.v
+         60140791  f89baef410c55233  build/mseg/6_final.spef
+
+The tile's files are the base's. ECO 2's GDS differs from the base's on V1, M2, V2 and M3 only (see
+Masks). Its parasitics file is larger because the metal stage extracts its final layout in
+OpenROAD, as sign-off does.
+
+Known limits
+~~~~~~~~~~~~
+
+- The spare flops are sinks of the tree and in no chain. No ECO has used one yet: the metal stage
+  refuses a patch that adds registers, so their scan stitching is written down but untried.
+- ECO 2 used spares up to 69 um from its cone, with the island buffers on the long hops, and its
+  worst path has +18.4 ps of setup. A larger change in the west bay would need more islands there.
+- The SRAM figures are typical-view estimates, as in release 3.0.
+
 Release 3.0
 -----------
 
