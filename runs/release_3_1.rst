@@ -64,3 +64,7 @@ the final sources, ``signoff run signoff/mseg.toml --only lock,design,bench,cove
 (not a release run, since ``--release`` runs every check) passed with every bench run, lines
 100%, branches 99.41%, and mutants 27 of 30 and 17 of 20 (8 min 48 s).
 
+ECO 2's rows in runs/signoff.csv come from a ``--record`` run on the layout of an earlier mapping
+(commit 53c260d's stage, setup +5.1 ps, which failed electrical on five spare inputs). The release
+run's record check compared the final layout with them and passed all 17 items, the setup slack
+of +18.4 ps lying within 2% of the period of the recorded one. The rows were not written again.
