@@ -213,9 +213,6 @@ include flow/checks.mk
 # Functional ECOs on the routed top
 include flow/eco.mk
 
-# ECO 2's error flags on its patched copy
-include flow/eco2.mk
-
 # Whole sign-off: both levels from their RTL to GDS, the sign-off command on
 # each (tile first, since the top's run needs the tile's), and the own checks
 signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
@@ -236,41 +233,17 @@ handoff_tile = build/mseg_tile/6_final.gds $(mseg_tile_views) build/mseg_tile/6_
     $(call handoff_sdc,mseg_tile)
 handoff_base = build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef $(call handoff_sdc,mseg)
 
-# Release 3.1 hands off ECO 2's top, made by metal on the base, with the
-# base's tile. The ECO's constraints come from its own routed database.
-release_eco = ECO_PATCH=eco/eco2.patch ECO_NAME=eco2 ECO_START=build/mseg
-handoff_sdc_eco2 = $(foreach mode,func shift,$(foreach corner,SS FF,build/mseg_eco2/handoff/mseg_$(mode)_$(corner).sdc))
-handoff_files = $(handoff_tile) build/mseg_eco2/6_final.gds build/mseg_eco2/6_final.v build/mseg_eco2/6_final.spef \
-    $(handoff_sdc_eco2)
-
-$(handoff_sdc_eco2) &: build/mseg_eco2/6_final.odb build/mseg_eco2/6_final.spef flow/handoff_sdc.tcl flow/backend.tcl \
-    flow/common.tcl flow/platform.tcl flow/mseg.tcl $(wildcard constraints/mseg/*.sdc) $(mseg_MACRO_VIEWS)
-	mkdir -p build/mseg_eco2/logs && LEVEL=mseg LEVEL_BUILD=build/mseg_eco2 \
-	    $(call pnr_run,flow/handoff_sdc.tcl,build/mseg_eco2/logs/handoff_sdc.log) \
-	    || { tail -20 build/mseg_eco2/logs/handoff_sdc.log; exit 1; }
-
 list_files = for file in $(1); do \
     printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16) $$file; \
     done > $(2); cat $(2)
 
-handoff:
-	$(MAKE) --no-print-directory $(release_eco) handoff-files
+# Release 4.0 hands off the tile and both tops, each with its own routed
+# views and constraints.
+handoff_files = $(handoff_tile) $(handoff_base)
 
-# ECO 2's layout, with the spares that it used
-runs/mseg_eco2_layout.png: build/mseg_eco2/6_final.def build/mseg_eco2/spares_used.txt flow/picture.tcl flow/platform.tcl \
-    flow/mseg.tcl flow/mseg_picture.tcl
-	LEVEL=mseg PICTURE_DEF=$< PICTURE=build/mseg_eco2/layout.png PICTURE_SPARES_USED=build/mseg_eco2/spares_used.txt \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -no_splash flow/picture.tcl \
-	    > build/mseg_eco2/logs/picture.log 2>&1 || { tail -20 build/mseg_eco2/logs/picture.log; exit 1; }
-	$(MAGICK) build/mseg_eco2/layout.png -colors 64 -define png:exclude-chunks=date,time PNG8:$@
-
-.PHONY: handoff-files handoff-base
-handoff-files: $(handoff_files)
+.PHONY: handoff
+handoff: $(handoff_files)
 	$(call list_files,$(handoff_files),build/handoff.txt)
-
-# The base's top, whose masks ECO 2 keeps but for V1, M2, V2 and M3
-handoff-base: $(handoff_base)
-	$(call list_files,$(handoff_base),build/handoff_base.txt)
 
 signoff:
 	status=0; \

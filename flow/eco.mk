@@ -16,9 +16,7 @@
 
 ECO_NAME ?= eco
 ECO_START ?= build/mseg
-# Release 3.1's ECO 2 is a metal change on a base with spare cells.
-eco_stage_eco2 := metal
-ECO_STAGE ?= $(or $(eco_stage_$(ECO_NAME)),cells)
+ECO_STAGE ?= cells
 ECO_CONFIG ?= signoff/mseg_$(ECO_NAME).toml
 eco_dir := build/$(ECO_NAME)
 eco_build := build/mseg_$(ECO_NAME)

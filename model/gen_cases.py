@@ -23,6 +23,9 @@ RESET_IN_PROCESSING = 2
 RESET_IN_OUTPUT = 3
 RESET_ANYWHERE = 4
 
+# Copies of an input beat that one line can add
+REPEAT_MAX = 0xFFFF
+
 # Watchdog terms, in cycles, generous on purpose: they bound a hang, not a pass
 SOLVER_CYCLES = 260
 SVD_CYCLES = 6000
@@ -451,6 +454,87 @@ def case_draws(rng):
     return [(frame_beats(rng, pairs, seed=seed, **settings), COMPLETE)]
 
 
+def flagged_frame(rng, count, packet_errors=0, detected=None, rounds=1, objects=1, minimum=3,
+                  flips=None, junk_in_load=0):
+    """A frame after packet_errors copies of one junk beat, with its flips chosen so that
+    the model's detected count equals detected when it is given."""
+    pairs = scene(rng, count, [0.6], extent=(200, 600))
+    settings = dict(threshold=300, rounds=rounds, objects=objects, minimum=minimum)
+    if flips:
+        settings.update(flip_on=1, **flips)
+    junk = [junk_beat(rng, rng.choice([0, 3, 5, 9, 15]))] * packet_errors
+    for _ in range(200):
+        frame = frame_beats(rng, pairs, seed=rng.getrandbits(32), **settings)
+        for _ in range(junk_in_load):
+            frame.insert(rng.randint(2, count - 1), junk_beat(rng, rng.choice([0, 1, 6, 14])))
+        segmenter = model.Segmenter()
+        segmenter.run(junk + frame)
+        if detected is None or segmenter.frames[0].detected == detected:
+            return junk + frame
+    raise RuntimeError(f"no seed gives {detected} detected words in a frame of {count} points")
+
+
+# Every point of one macro flipped twice
+ALL_DOUBLE = dict(flip_mem=1, flip_a=6, flip_b=29, flip_step=0)
+
+
+def detected_frame(rng, target, packet_errors=0):
+    """A frame whose detected count is target, a power of two."""
+    if target >= 32:
+        # Every point bad: a round reads N words in its pass and 24 in the sampler
+        per_round = min(target, 256)
+        return flagged_frame(rng, per_round - model.READS_PER_ROUND, packet_errors, target,
+                             rounds=target // per_round, flips=ALL_DOUBLE)
+    # Fewer points bad, at multiples of 2^step, in one scoring pass with no refit, and a seed
+    # at which the sampler reads none of them
+    count, step = {1: (20, 5), 2: (40, 5), 4: (64, 4), 8: (64, 3), 16: (128, 3)}[target]
+    return flagged_frame(rng, count, packet_errors, target, minimum=4095,
+                         flips=dict(flip_mem=2, flip_a=2, flip_b=37, flip_step=step))
+
+
+def case_error_flags(rng):
+    # Each bit of each count alone: a frame after 2^(15-k) packet errors with 2^k detected words
+    segment = flagged_frame(rng, 24)
+    for bit in range(16):
+        segment += detected_frame(rng, 1 << bit, packet_errors=1 << (15 - bit))
+
+    # One flag at a time: errors in idle, a configuration and junk in load, a double error in a
+    # scoring pass, single errors alone, and bad words in frames that run no pass
+    segment += flagged_frame(rng, 30, packet_errors=3)
+    segment += [model.config_beat(0, 300, 1, 1, 3, 1), model.config_beat(2049, 300, 1, 1, 3, 1),
+                model.point_beat((1, 2, 3), (4, 5, 6))]
+    segment += flagged_frame(rng, 30)
+    segment += flagged_frame(rng, 40, junk_in_load=2)
+    # A packet error right before the last point of a frame that runs no pass: the count
+    # changes as late before the header as it can
+    frame = flagged_frame(rng, 20, objects=0)
+    frame.insert(len(frame) - 1, junk_beat(rng, 7))
+    segment += frame
+    segment += detected_frame(rng, 1)
+    segment += flagged_frame(rng, 64, rounds=2, objects=2,
+                             flips=dict(flip_mem=0, flip_a=3, flip_b=20, flip_step=3))
+    segment += flagged_frame(rng, 48, rounds=2, objects=2,
+                             flips=dict(flip_mem=0, flip_a=7, flip_b=63, flip_step=0))
+    segment += flagged_frame(rng, 2, flips=ALL_DOUBLE)
+    segment += flagged_frame(rng, 30, objects=0, flips=ALL_DOUBLE)
+
+    # Both counts one past 65,535, where they stay
+    segment += flagged_frame(rng, 1000, packet_errors=65536, rounds=64, flips=ALL_DOUBLE)
+    segment += flagged_frame(rng, 24)
+    segments = [(segment, COMPLETE)]
+
+    # A reset in each phase of a frame with both flags, and a frame after it that has none or one
+    segments.append((flagged_frame(rng, 60, packet_errors=5, rounds=2, flips=ALL_DOUBLE),
+                     RESET_IN_OUTPUT))
+    segments.append((flagged_frame(rng, 24), COMPLETE))
+    segments.append((flagged_frame(rng, 60, packet_errors=5, flips=ALL_DOUBLE), RESET_IN_LOAD))
+    segments.append((detected_frame(rng, 2), COMPLETE))
+    segments.append((flagged_frame(rng, 100, packet_errors=5, rounds=8, flips=ALL_DOUBLE),
+                     RESET_IN_PROCESSING))
+    segments.append((flagged_frame(rng, 24, packet_errors=1), COMPLETE))
+    return segments
+
+
 CASES_BY_NAME = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
@@ -469,6 +553,7 @@ CASES_BY_NAME = {
     "tags": case_tags,
     "single_errors": case_single_errors,
     "draws": case_draws,
+    "error_flags": case_error_flags,
 }
 
 
@@ -483,6 +568,23 @@ def processing_bound(frame):
     return 2 * (scoring + refit + label) + 20000
 
 
+def input_lines(input_flags, beats):
+    """One line a beat, but a run of equal beats without flags shares one line, which then
+    starts with the number of copies after the first."""
+    lines = []
+    index = 0
+    while index < len(beats):
+        flags, beat = input_flags[index], beats[index]
+        copies = 1
+        while (flags == 0 and index + copies < len(beats) and copies <= REPEAT_MAX
+               and beats[index + copies] == beat and input_flags[index + copies] == 0):
+            copies += 1
+        repeat = f"{copies - 1:04x}" if copies > 1 else ""
+        lines.append(f"{repeat}{flags:01x}{beat:032x}")
+        index += copies
+    return lines
+
+
 def write_case(name, segments, summary):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
@@ -493,8 +595,9 @@ def write_case(name, segments, summary):
         segmenter = model.Segmenter()
         input_flags, outputs = segmenter.run(beats)
         bound = max([processing_bound(frame) for frame in segmenter.frames] + [20000])
-        info += [len(in_lines), len(beats), len(out_lines), len(outputs), end, bound]
-        in_lines += [f"{flags:01x}{beat:032x}" for flags, beat in zip(input_flags, beats)]
+        lines = input_lines(input_flags, beats)
+        info += [len(in_lines), len(lines), len(out_lines), len(outputs), end, bound]
+        in_lines += lines
         out_lines += [f"{flags:01x}{beat:016x}" for beat, flags in outputs]
         for frame in segmenter.frames:
             found = [count for _, _, count in frame.objects]

@@ -19,6 +19,10 @@ HEADER_TAG = 0xA5
 STATUS0_TAG = 0x5A
 STATUS1_TAG = 0xC3
 
+# Header bits of the error flags
+HEADER_DETECTED = 53
+HEADER_PACKET_ERRORS = 54
+
 # Output beat flags, kept beside each expected beat
 FLAG_HEADER = 1
 FLAG_LABEL = 2
@@ -402,6 +406,9 @@ class Segmenter:
         beats = []
         header = (HEADER_TAG << 56) | (frame.fields["tag"] << 48) | (frame.count << 32)
         header |= len(frame.objects)
+        # Error flags: the counts that status 0 reports below, not zero
+        header |= (self.packet_errors != 0) << HEADER_PACKET_ERRORS
+        header |= (self.detected != 0) << HEADER_DETECTED
         beats.append((header, FLAG_HEADER))
         for rotation, translation, count in frame.objects:
             beats.extend((word, 0) for word in record_words(rotation, translation, count))

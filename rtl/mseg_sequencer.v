@@ -737,6 +737,16 @@ module mseg_sequencer #(
         label_pairs <= label_span[11:4];
     end
 
+    // header error flags
+    // The counts are read as the header is formed. By then the frame's last
+    // point read has been decoded and the input is closed, so they hold until
+    // status 0 reports and clears them.
+    wire detected_flag;
+    wire packet_error_flag;
+
+    assign detected_flag = detected_count != 16'd0;
+    assign packet_error_flag = packet_errors != 16'd0;
+
 
     // phases
     always @(posedge clk) begin
@@ -839,7 +849,7 @@ module mseg_sequencer #(
                     if (credit_available) begin
                         beat_valid <= 1'b1;
                         beat_last <= 1'b0;
-                        beat_data <= {8'hA5, 3'd0, frame_tag, 4'd0, point_count, 28'd0, found};
+                        beat_data <= {8'hA5, 1'b0, packet_error_flag, detected_flag, frame_tag, 4'd0, point_count, 28'd0, found};
                         phase <= (found == 4'd0) ? PHASE_LABELS : PHASE_RECORD;
                     end
                 end

@@ -48,12 +48,6 @@ step sampler python3 tests/sampler_starvation.py
 step periods make check-periods
 step unit_benches make unit-benches
 
-# Release 3.1's ECO 2: the patched copy of the sources, and its bench, coverage
-# and mutants on the patched RTL
-step eco2_sources make THREADS="$threads" eco-sources ECO_PATCH=eco/eco2.patch ECO_NAME=eco2
-step eco2_function signoff run signoff/mseg_eco2.toml -j "$threads" \
-    --only lock,design,bench,coverage,mutants --out "$logs/eco2_function"
-
 # Tile through placement and scan stitching, from an empty build folder
 step tile_place make THREADS="$threads" timing-tile scan-tile
 step tile_floorplan make THREADS="$threads" check-tile

@@ -68,7 +68,8 @@ module mseg_tb;
   bit print_figures;
   real period_ns;
 
-  logic [131:0] in_beats [IN_DEPTH];
+  // An input line may start with the number of further copies of its beat (bits 147:132).
+  logic [147:0] in_beats [IN_DEPTH];
   logic [67:0] out_beats [OUT_DEPTH];
   logic [31:0] info [INFO_DEPTH];
   logic [31:0] case_info [INFO_DEPTH];
@@ -116,6 +117,7 @@ module mseg_tb;
   int in_start = 0;
   int in_end = 0;
   int in_pointer = 0;
+  int repeats_left = 0;
   int out_start = 0;
   int out_end = 0;
   int out_pointer = 0;
@@ -164,6 +166,19 @@ module mseg_tb;
   int long_stalls_done = 0;
   int backpressure_cycles = 0;
   int ready_rises = 0;
+
+  // Header error flags, each checked against its frame's own status 0
+  bit header_pending = 1'b0;
+  logic [2:0] header_flags;
+  int flags_compared = 0;
+  int flags_detected_only = 0;
+  int flags_packet_only = 0;
+  int flags_both = 0;
+  int flags_neither = 0;
+  logic [15:0] packet_bits_alone = '0;
+  logic [15:0] detected_bits_alone = '0;
+  bit packet_saturated = 1'b0;
+  bit detected_saturated = 1'b0;
 
   // Cycle of each frame's first input beat, in runs that print figures
   longint frame_starts [$];
@@ -365,7 +380,9 @@ module mseg_tb;
     if (in_end > IN_DEPTH || out_end > OUT_DEPTH)
       fail($sformatf("segment %0d does not fit the bench's arrays", number));
     in_pointer = in_start;
+    repeats_left = (in_start < in_end) ? int'(in_beats[in_start][132 +: 16]) : 0;
     out_pointer = out_start;
+    header_pending = 1'b0;
     frames_due = 0;
     ready_seen = 1'b0;
     segment_done = 1'b0;
@@ -433,7 +450,14 @@ module mseg_tb;
       if (out_data[52:48] !== expected[52:48])
         fail($sformatf("frame tag %h in output beat %0d of segment %0d, expected %h",
                        out_data[52:48], out_pointer - out_start, segment, expected[52:48]));
+      if (out_data[55] !== 1'b0)
+        fail($sformatf("header bit 55 is %b in segment %0d", out_data[55], segment));
+      header_flags = out_data[55:53];
+      header_pending = 1'b1;
     end
+    // Status 0 is the beat before status 1.
+    if (out_pointer + 1 < out_end && has_flag(out_beats[out_pointer + 1][64 +: 4], STATUS1_BEAT))
+      check_error_flags();
     if (has_flag(flags, STATUS1_BEAT)) begin
       passes = int'(out_data[47:32]);
       points = int'(out_data[31:16]);
@@ -451,6 +475,40 @@ module mseg_tb;
                  status1_seen, cycle - frame_starts.pop_front());
     end
     out_pointer++;
+  endtask
+
+  // Header bits 54 and 53 say whether status 0's packet error and detected counts are not zero
+  task automatic check_error_flags();
+    logic [15:0] packet_errors;
+    logic [15:0] detected;
+    packet_errors = out_data[47:32];
+    detected = out_data[31:16];
+    if (!header_pending) begin
+      fail($sformatf("status 0 %h of segment %0d follows no header", out_data, segment));
+      return;
+    end
+    header_pending = 1'b0;
+    flags_compared++;
+    if (header_flags[1] !== (packet_errors != 16'd0))
+      fail($sformatf("header bit 54 is %b, but status 0 reports %0d packet errors",
+                     header_flags[1], packet_errors));
+    if (header_flags[0] !== (detected != 16'd0))
+      fail($sformatf("header bit 53 is %b, but status 0 reports %0d detected words",
+                     header_flags[0], detected));
+    case ({packet_errors != 16'd0, detected != 16'd0})
+      2'b01: flags_detected_only++;
+      2'b10: flags_packet_only++;
+      2'b11: flags_both++;
+      default: flags_neither++;
+    endcase
+    if ($countones(packet_errors) == 1)
+      packet_bits_alone |= packet_errors;
+    if ($countones(detected) == 1)
+      detected_bits_alone |= detected;
+    if (packet_errors == 16'hFFFF)
+      packet_saturated = 1'b1;
+    if (detected == 16'hFFFF)
+      detected_saturated = 1'b1;
   endtask
 
   // Every rising edge: checks first, then the next cycle's stimulus
@@ -541,7 +599,12 @@ module mseg_tb;
           abort_armed = 1'b0;
           request_reset();
         end
-        in_pointer++;
+        if (repeats_left > 0) begin
+          repeats_left--;
+        end else begin
+          in_pointer++;
+          repeats_left = (in_pointer < in_end) ? int'(in_beats[in_pointer][132 +: 16]) : 0;
+        end
       end
       if (out_transfer) begin
         idle_cycles = 0;
@@ -670,9 +733,23 @@ module mseg_tb;
     foreach (case_names[c])
       if (case_names[c] == "tags" && tags_nonzero == 0)
         fail("no header with a frame tag other than 0 was compared");
+    if (flags_compared == 0)
+      fail("no header was compared with its status 0");
+    foreach (case_names[c])
+      if (case_names[c] == "error_flags") begin
+        if (flags_detected_only == 0 || flags_packet_only == 0 || flags_both == 0 || flags_neither == 0)
+          fail("the error flags were not seen in all four combinations");
+        if (packet_bits_alone != 16'hFFFF || detected_bits_alone != 16'hFFFF)
+          fail($sformatf("count bits seen alone: packet errors %h, detected %h", packet_bits_alone,
+                         detected_bits_alone));
+        if (!packet_saturated || !detected_saturated)
+          fail("a count was never seen saturated");
+      end
     $display("compared %0d output beats, %0d frames, %0d resets, %0d cycles",
              beats_compared, status1_seen, aborts_done + segment_count, cycle);
     $display("tags compared %0d, %0d of them not 0", tags_compared, tags_nonzero);
+    $display("error flags compared %0d: %0d detected only, %0d packet errors only, %0d both, %0d neither",
+             flags_compared, flags_detected_only, flags_packet_only, flags_both, flags_neither);
     if (print_figures) begin
       $display("FIGURE pass_cycles %0d", longest_pass);
       $display("FIGURE pass_points %0d", longest_pass_points);
