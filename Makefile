@@ -8,7 +8,8 @@ export THREADS
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: signoff handoff FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top
+.PHONY: signoff handoff FORCE synth-tile place-tile timing-tile check-tile views-tile synth-top place-top timing-top check-top picture-top clean-tile clean-top \
+    place-compact timing-compact check-compact
 
 # Functional clock period (ns), read from the one file that holds the periods
 FUNC_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "func_period_ps" {printf "%.3f", $$3 / 1000}' constraints/periods.tcl)
@@ -129,6 +130,7 @@ check-top: build/mseg/3_2_detail_place.odb
 OPENROAD ?= openroad
 MAGICK ?= magick
 picture_resolution_mseg := 0.25
+picture_resolution_mseg_compact := 0.25
 picture_resolution_mseg_tile := 0.04
 
 runs/%_placed.png: build/%/3_2_detail_place.odb flow/picture_placed.tcl
@@ -138,6 +140,19 @@ runs/%_placed.png: build/%/3_2_detail_place.odb flow/picture_placed.tcl
 	$(MAGICK) build/$*/placed.png -resize 50% -colors 32 PNG8:$@
 
 picture-top: runs/mseg_placed.png runs/mseg_tile_placed.png
+
+# Compact top: the top's own netlist in an outline of its own
+mseg_compact_MACRO_VIEWS = $(mseg_tile_views)
+
+build/mseg_compact/1_synth.v: build/mseg/1_synth.v
+	mkdir -p build/mseg_compact
+	cp $< $@
+
+place-compact: build/mseg_compact/3_2_detail_place.odb
+timing-compact: build/mseg_compact/reports/timing_placed.txt
+check-compact: build/mseg_compact/3_2_detail_place.odb
+	LEVEL=mseg_compact $(call pnr_run,scripts/check_floorplan.tcl,build/mseg_compact/logs/check_floorplan.log); \
+	    status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' build/mseg_compact/logs/check_floorplan.log; exit $$status
 
 clean-tile:
 	rm -rf build/mseg_tile

@@ -52,6 +52,8 @@ build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final_func.
 mseg_MACRO_GDS := build/mseg_tile/6_final.gds
 mseg_MACRO_LEFS = $(abspath build/mseg_tile/mseg_tile.lef) $(foreach sram,fakeram7_2048x39 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
 mseg_GDS_ARGS = -rd macro_lefs="$(mseg_MACRO_LEFS)" -rd macro_gds="$(mseg_MACRO_GDS)" -rd black_boxes="fakeram7_*"
+mseg_compact_MACRO_GDS := $(mseg_MACRO_GDS)
+mseg_compact_GDS_ARGS = $(mseg_GDS_ARGS)
 
 build/%/6_final.gds: build/%/6_final.def flow/merge_gds.py flow/platform.tcl flow/$$*.tcl $$($$*_MACRO_GDS)
 	LEVEL=$* $(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ $($*_GDS_ARGS) > build/$*/logs/merge_gds.log 2>&1 \
@@ -62,9 +64,10 @@ build/%/6_final.gds: build/%/6_final.def flow/merge_gds.py flow/platform.tcl flo
 # offscreen display. A palette of 64 colours keeps the files small (at 32 the
 # paler unit colours merged), and leaving out the date chunks lets a redraw of
 # the same layout give the same file.
-layout_pictures := runs/mseg_tile_layout.png runs/mseg_layout.png
+layout_pictures := runs/mseg_tile_layout.png runs/mseg_layout.png runs/mseg_compact_layout.png
 picture_level_mseg_tile := mseg_tile
 picture_level_mseg := mseg
+picture_level_mseg_compact := mseg_compact
 
 $(layout_pictures): runs/%_layout.png: build/%/6_final.def flow/picture.tcl flow/platform.tcl \
     flow/$$(picture_level_$$*).tcl flow/$$(picture_level_$$*)_picture.tcl
@@ -118,3 +121,15 @@ final-top: build/mseg/6_final.odb
 gds-top: build/mseg/6_final.gds
 
 picture-top-routed: runs/mseg_layout.png
+
+# Compact top
+.PHONY: scan-compact cts-compact route-compact final-compact gds-compact picture-compact signoff-compact
+scan-compact: build/mseg_compact/3_3_scan_stitch.odb
+cts-compact: build/mseg_compact/4_1_cts.odb
+route-compact: build/mseg_compact/5_2_route.odb
+final-compact: build/mseg_compact/6_final.odb
+gds-compact: build/mseg_compact/6_final.gds
+picture-compact: runs/mseg_compact_layout.png
+
+signoff-compact: build/mseg_compact/6_final.gds build/mseg_compact/6_final.def
+	$(SIGNOFF) run signoff/mseg_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/compact_full

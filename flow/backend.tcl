@@ -255,6 +255,8 @@ proc balance_tile_trunk {} {
     set change [expr {round($gap / $step)}]
     puts [format "route: tiles' flops %.1f ps before the top's with %d delay cells of %.1f ps, %+d cells" \
         $gap [llength $delays] $step $change]
+    # With no delay cell left the trunk can't come earlier, and its wires stay.
+    if {$change < 0 && ![llength $delays]} { set change 0 }
     if {$change == 0} { return 0 }
 
     set done 0

@@ -229,8 +229,15 @@ if {[info exists hard_blocks]} {
     # the two that it drives, so every tile pin sees the same cells and wires.
     # Its root sits by the clock pin as a branch of its own beside the register
     # tree.
+    # With two rows of tiles the clock pins face each other across the middle
+    # strip: the first level sits midway between a tile and the one above it,
+    # and the rest of the trunk runs along the strip.
     set trunk_y [expr {[[[lindex $tiles 0] getBBox] yMax] + round($trunk_clearance * $dbu)}]
-    set taps [lmap tile $tiles { list [lindex [centre [[$tile findITerm clk] getBBox]] 0] [$tile findITerm clk] }]
+    set taps [lmap tile $tiles {
+        lassign [centre [[$tile findITerm clk] getBBox]] x y
+        list $x $y [$tile findITerm clk]
+    }]
+    set taps [lsort -integer -index 0 $taps]
     set depth 0
     set trunk_nets {}
     while {[llength $taps] > 1} {
@@ -238,14 +245,15 @@ if {[info exists hard_blocks]} {
         set next {}
         foreach {west east} $taps {
             set x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+            set y [expr {$tile_rows > 1 ? ([lindex $west 1] + [lindex $east 1]) / 2 : $trunk_y}]
             set name tile_trunk_${depth}_[llength $next]
-            set buffer [new_cell $trunk_buffer $name $x $trunk_y]
+            set buffer [new_cell $trunk_buffer $name $x $y]
             set net [clock_net $name]
             [$buffer findITerm Y] connect $net
-            [lindex $west 1] connect $net
-            [lindex $east 1] connect $net
+            [lindex $west 2] connect $net
+            [lindex $east 2] connect $net
             lappend trunk_nets $net
-            lappend next [list $x [$buffer findITerm A]]
+            lappend next [list $x $y [$buffer findITerm A]]
         }
         set taps $next
         incr depth
@@ -255,7 +263,7 @@ if {[info exists hard_blocks]} {
     set root [new_cell $trunk_buffer tile_trunk_root $root_x $root_y]
     set net [clock_net tile_trunk_root]
     [$root findITerm Y] connect $net
-    [lindex $taps 0 1] connect $net
+    [lindex $taps 0 2] connect $net
     [$root findITerm A] connect $clock_port_net
     lappend trunk_nets $net
 

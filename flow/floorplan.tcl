@@ -90,18 +90,6 @@ if {![info exists hard_blocks]} {
     # Taps
     tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 } else {
-    # Outline
-    set point_master [$db findMaster [lindex $sram_masters 0]]
-    set sram_width [expr {double([$point_master getWidth]) / $dbu}]
-    set sram_height [expr {double([$point_master getHeight]) / $dbu}]
-    set height [snap_up [expr {$sram_height + 2 * $sram_halo}] $height_step]
-    set width [expr {$width_step * round($width_ratio * $height / $width_step)}]
-    initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
-    source $tracks_tcl
-
-    # Macros
-    # A macro's pins lie on M4 tracks when its y is a multiple of the M4 pitch.
-    set m4_pitch [dict get $track_pitch M4]
     proc instance_of {prefix} {
         set macros [lmap inst [[ord::get_db_block] getInsts] {
             if {![[$inst getMaster] isBlock]} continue
@@ -116,23 +104,22 @@ if {![info exists hard_blocks]} {
         [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     }
 
-    set sram_y [expr {$m4_pitch * round(($height - $sram_height) / 2 / $m4_pitch)}]
+    # Outline
+    set point_master [$db findMaster [lindex $sram_masters 0]]
+    set sram_width [expr {double([$point_master getWidth]) / $dbu}]
+    set sram_height [expr {double([$point_master getHeight]) / $dbu}]
+    set height [snap_up [expr {$sram_height + 2 * $sram_halo}] $height_step]
+
+    # Macro columns from the west edge
     set mem0_x 0.0
     set mem1_x [snap_up [expr {$mem0_x + $sram_width + $sram_channel}] $width_step]
     set mem2_x [snap_up [expr {$mem1_x + $sram_width + $sram_gap}] $width_step]
     set label_x [snap_up [expr {$mem2_x + $sram_width + $sram_channel}] $width_step]
-    lassign $point_macros mem0 mem1 mem2
-    place_at [instance_of $mem0.] $mem0_x $sram_y MY
-    place_at [instance_of $mem1.] $mem1_x $sram_y R0
-    place_at [instance_of $mem2.] $mem2_x $sram_y MY
-
     set label_master [[$block findInst [instance_of $label_macro.]] getMaster]
     set label_width [expr {double([$label_master getWidth]) / $dbu}]
     set label_height [expr {double([$label_master getHeight]) / $dbu}]
-    set label_y [expr {$m4_pitch * round(($height - $label_height) / 2 / $m4_pitch)}]
-    place_at [instance_of $label_macro.] $label_x $label_y R0
 
-    # Tiles
+    # Tile array
     set tiles [lsort -dictionary [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $hard_blocks} continue
         $inst getName
@@ -141,22 +128,88 @@ if {![info exists hard_blocks]} {
     set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
     set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
     set tile_pitch [expr {$tile_width + $tile_channel}]
-    set tile_y [expr {$height_step * round(($height - $tile_height) / 2 / $height_step)}]
+    set row_tiles [expr {[llength $tiles] / $tile_rows}]
     lassign $row_halo halo_x halo_y
     set array_x0 [snap_up [expr {$label_x + $label_width + $halo_x + $west_logic_width}] $width_step]
-    set array_x1 [expr {$array_x0 + [llength $tiles] * $tile_pitch - $tile_channel}]
-    set x $array_x0
+    set array_x1 [expr {$array_x0 + $row_tiles * $tile_pitch - $tile_channel}]
+
+    # The 5:1 top takes its width from the slot, the compact one from what
+    # lies east of the array.
+    if {$tile_rows == 1} {
+        set width [expr {$width_step * round($width_ratio * $height / $width_step)}]
+    } else {
+        set width [snap_up [expr {$array_x1 + $halo_x + $output_bay_width}] $width_step]
+    }
+    initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+    source $tracks_tcl
+
+    # Macros
+    # A macro's pins lie on M4 tracks when its y is a multiple of the M4 pitch.
+    set m4_pitch [dict get $track_pitch M4]
+
+    set sram_y [expr {$m4_pitch * round(($height - $sram_height) / 2 / $m4_pitch)}]
+    lassign $point_macros mem0 mem1 mem2
+    place_at [instance_of $mem0.] $mem0_x $sram_y MY
+    place_at [instance_of $mem1.] $mem1_x $sram_y R0
+    place_at [instance_of $mem2.] $mem2_x $sram_y MY
+
+    set label_y [expr {$m4_pitch * round(($height - $label_height) / 2 / $m4_pitch)}]
+    place_at [instance_of $label_macro.] $label_x $label_y R0
+
+    # Tiles
+    # One row stands at mid-height. Two rows leave a middle strip between
+    # them, and the second row runs back west rotated by 180 degrees, so that
+    # its chain pins face the first row's across the east end and every clock
+    # pin faces the strip. A rotated tile's pins come back on the M4 and M5
+    # tracks when its corner sits half a pitch off them. The router drops onto
+    # the clock pin from an M6 track, whose via overhung the pin's end into the
+    # tile's obstruction until the row moved up to put a track across the
+    # pin's middle.
+    if {$tile_rows == 1} {
+        set tile_y [expr {$height_step * round(($height - $tile_height) / 2 / $height_step)}]
+        set row_ys [list $tile_y]
+    } else {
+        set tile_y [expr {$height_step * round(($height - 2 * $tile_height - $middle_strip) / 2 / $height_step)}]
+        set clock_box [[$tile_master findMTerm clk] getBBox]
+        set clock_middle [expr {($tile_height * $dbu - ([$clock_box yMin] + [$clock_box yMax]) / 2.0) / $dbu}]
+        set m6_pitch [dict get $track_pitch M6]
+        set m6_offset [dict get $track_offset M6]
+        set upper_y ""
+        for {set step 0} {$step < 4} {incr step} {
+            set y [expr {$tile_y + $tile_height + $middle_strip + $m4_pitch / 2 + $step * $m4_pitch}]
+            set off [expr {fmod($y + $clock_middle - $m6_offset + 100 * $m6_pitch, $m6_pitch)}]
+            if {min($off, $m6_pitch - $off) < 0.006} {
+                set upper_y $y
+                break
+            }
+        }
+        if {$upper_y eq ""} { error "no place for the second row puts an M6 track across its clock pins" }
+        set row_ys [list $tile_y $upper_y]
+    }
+    set m5_pitch [dict get $track_pitch M5]
+    set tile_boxes {}
     foreach tile $tiles {
-        place_at $tile $x $tile_y R0
-        set x [expr {$x + $tile_pitch}]
+        set index [lsearch -exact $tiles $tile]
+        set row [expr {$index / $row_tiles}]
+        set column [expr {$index % $row_tiles}]
+        if {$row == 0} {
+            set x [expr {$array_x0 + $column * $tile_pitch}]
+            place_at $tile $x $tile_y R0
+        } else {
+            set x [expr {$array_x0 + ($row_tiles - 1 - $column) * $tile_pitch + $m5_pitch / 2}]
+            place_at $tile $x $upper_y R180
+        }
+        lappend tile_boxes [list $x [lindex $row_ys $row]]
     }
 
     # Tile channels
     # Blockages keep cells out, so each east pin meets its neighbour's west pin
     # by a straight M4 wire.
-    for {set i 1} {$i < [llength $tiles]} {incr i} {
-        set x [expr {$array_x0 + $i * $tile_pitch - $tile_channel}]
-        create_blockage -region [list $x $tile_y [expr {$x + $tile_channel}] [expr {$tile_y + $tile_height}]]
+    foreach row_y $row_ys {
+        for {set i 1} {$i < $row_tiles} {incr i} {
+            set x [expr {$array_x0 + $i * $tile_pitch - $tile_channel}]
+            create_blockage -region [list $x $row_y [expr {$x + $tile_channel}] [expr {$row_y + $tile_height}]]
+        }
     }
 
     # Pins
@@ -261,22 +314,34 @@ if {![info exists hard_blocks]} {
     set groups {}
     set channel_1_x0 [expr {$mem0_x + $sram_width + $halo_x}]
     set channel_2_x0 [expr {$mem2_x + $sram_width + $halo_x}]
-    set east_x0 [expr {$array_x1 + $halo_x}]
+    set west_x0 [expr {$label_x - $halo_x}]
+    set west_x1 [expr {$array_x0 - $halo_x}]
     set output_x0 [expr {$width - $output_bay_width}]
     dict set groups channel_1 [make_region channel_1 [list [list $channel_1_x0 0 [expr {$mem1_x - $halo_x}] $height]]]
     dict set groups channel_2 [make_region channel_2 [list [list $channel_2_x0 0 [expr {$label_x - $halo_x}] $height]]]
-    dict set groups west [make_region west [list [list [expr {$label_x - $halo_x}] 0 [expr {$array_x0 - $halo_x}] $height]]]
-    dict set groups east [make_region east [list [list $east_x0 0 [expr {$east_x0 + $east_bay_width}] $height]]]
+    if {$tile_rows == 1} {
+        set east_x0 [expr {$array_x1 + $halo_x}]
+        dict set groups west [make_region west [list [list $west_x0 0 $west_x1 $height]]]
+        dict set groups east [make_region east [list [list $east_x0 0 [expr {$east_x0 + $east_bay_width}] $height]]]
+    } else {
+        # The array ends beside the west bay, so the collector and the refit
+        # accumulator take the bay's corner by the last tile.
+        set east_x0 [snap_up [expr {$west_x1 - $east_bay_width}] $width_step]
+        set middle_y [expr {$height / 2}]
+        dict set groups west [make_region west [list [list $west_x0 0 $east_x0 $height] [list $east_x0 0 $west_x1 $middle_y]]]
+        dict set groups east [make_region east [list [list $east_x0 $middle_y $west_x1 $height]]]
+    }
     dict set groups output [make_region output [list [list $output_x0 0 $width $height]]]
 
     lassign $pipe_box box_width box_height
-    set north_y [expr {$tile_y + $tile_height + $halo_y}]
+    set north_y [expr {[lindex $row_ys end] + $tile_height + $halo_y}]
     set south_y [expr {$tile_y - $halo_y - $box_height}]
+    set middle_box_y [expr {$height / 2 - $box_height / 2}]
     foreach {name stage} $pipe_stages {
         lassign $stage strip place units
         set centre [expr {$array_x0 + ($width - $array_x0) * $place}]
         set x0 [expr {$width_step * round(($centre - $box_width / 2) / $width_step)}]
-        set y0 [expr {$strip eq "north" ? $north_y : $south_y}]
+        set y0 [dict get [dict create north $north_y south $south_y middle $middle_box_y] $strip]
         set group [make_region $name [list [list $x0 $y0 [expr {$x0 + $box_width}] [expr {$y0 + $box_height}]]]]
         dict set groups $name $group
         foreach unit $units {
@@ -329,7 +394,8 @@ if {![info exists hard_blocks]} {
     puts $report [format "cell_area_um2 %.2f" $cell_area]
     puts $report [format "die_um %.3f x %.3f" $width $height]
     puts $report [format "core_area_um2 %.2f" [expr {$width * $height}]]
-    puts $report [format "array_um %.3f to %.3f, tiles at y %.3f" $array_x0 $array_x1 $tile_y]
+    puts $report [format "array_um %.3f to %.3f, tile rows at y %s" $array_x0 $array_x1 [join [lmap y $row_ys { format %.3f $y }] ", "]]
+    puts $report [format "aspect %.3f:1" [expr {$width / $height}]]
     dict for {name group} $groups {
         set rows [row_area_in [$group getRegion]]
         set area [group_area $group]

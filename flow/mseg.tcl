@@ -32,6 +32,7 @@ set synth_effort medium
 # The die is as tall as a point macro with a halo above and below, rounded up
 # to 2.16 um, and the slot between the two neighbours makes it 5:1.
 set width_ratio 5.0
+set tile_rows 1
 set sram_halo 5.0
 
 # Point macros from the west edge: u_point_mem0 (MY), a channel, u_point_mem1

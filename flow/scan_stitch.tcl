@@ -150,16 +150,21 @@ if {![info exists hard_blocks]} {
         lappend lengths [llength $order]
     }
 } else {
-    # Tiles from west to east. The top's flops west of the array's middle
-    # start the chains and those east of it end them.
+    # Tiles in chain order, which is their names' order. The top's flops west
+    # of the array's middle start the chains and those east of it end them.
     set tiles {}
+    set array_x0 [$die xMax]
+    set array_x1 [$die xMin]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $hard_blocks} { lappend tiles [list [[$inst getBBox] xMin] $inst] }
+        if {[[$inst getMaster] getName] ni $hard_blocks} continue
+        lappend tiles [list [$inst getName] $inst]
+        set array_x0 [expr {min($array_x0, [[$inst getBBox] xMin])}]
+        set array_x1 [expr {max($array_x1, [[$inst getBBox] xMax])}]
     }
-    set tiles [lmap tile [lsort -integer -index 0 $tiles] { lindex $tile 1 }]
+    set tiles [lmap tile [lsort -dictionary -index 0 $tiles] { lindex $tile 1 }]
     set first_tile [lindex $tiles 0]
     set last_tile [lindex $tiles end]
-    set middle [expr {([[$first_tile getBBox] xMin] + [[$last_tile getBBox] xMax]) / 2}]
+    set middle [expr {($array_x0 + $array_x1) / 2}]
     set west_flops {}
     set east_flops {}
     foreach flop [scan_flops] {
