@@ -1371,6 +1371,105 @@ dont_touch would keep a spare from one. Scan stitching and the SRAM clock feed s
 where a kind is missing from an island, a point of the standard-cell area is out of reach, a
 spare input is off a tie net, a spare output drives a net or a spare flop is off the tree.
 
+Compact derivative
+------------------
+
+The compact top ``mseg_compact`` is the same design as the 5:1 top: the module ``mseg``, its
+RTL, its synthesized netlist and its constraints, with the same tile macro, in an outline of at
+most 85,000 um2 for a smaller slot. Only the floorplan differs. Its settings are in
+``flow/mseg_compact.tcl``, which reads the 5:1 top's and changes the floorplan alone, and the
+scripts find every object by query. Both tops are built and signed off from one checkout.
+
+Data flow. The stream enters on the west edge, the macros and the west bay's units feed tile 0,
+and the chain leaves tile 7 into the collector, whose results return to the sequencer. In the
+5:1 top that return runs back the length of the array (the return bus's path through its two
+stages measures 512 um on the 5:1 top's working layout of commit a720d3e). If the array
+folds in two, tile 7 comes back beside the west bay, and the collector and refit accumulator
+sit next to the units that read their results. Only the output beats still cross the die, from
+the sequencer's beat stage to the output formatter on the east edge.
+
+Outline. The height stays 177.12 um, since the 2048x39 macro is 166.6 um tall with a 5 um halo
+above and below, rounded up to 2.16 um. The width then follows from what lies west to east:
+
+=================================================  ========  ====================================
+part                                               width um  contents
+=================================================  ========  ====================================
+point and label macros, channels and halo          130.18    as in the 5:1 top
+west bay logic                                     97.20     west bay 5,968 um2 of cells at 38%,
+                                                             collector box 800 um2 at 28%
+tile array, four tiles and three 5.184 um channels 181.44    two rows
+turn halo                                          5.18      the 113 turn wires, no rows
+output bay                                         34.56     output formatter, 270 um2
+rounded up to the M5 pitch times nine              447.552
+=================================================  ========  ====================================
+
+The die is 447.552 x 177.12 um, 79,270 um2 (50.5% of the 5:1 top's 156,858 um2 and 6.7%
+under the goal of 85,000 um2), and 2.53:1. The west bay is 22.2 um wider than in the 5:1 top
+because it holds the collector box too. The cell areas are those of the floorplan report, with
+every flop at its scan twin's size. The rows hold 8,682 um2 of cells once placed, 52.8% of the
+core's free area.
+
+Rows of tiles. Tiles 0 to 3 stand in the south row at R0, from west to east, 4.32 um above the
+south edge. Tiles 4 to 7 stand in the north row rotated by 180 degrees, from east to west, so
+that tile 4 stands above tile 3 and tile 7 above tile 0. The rotation turns each tile's west
+pins to the east, so tile 4's chain inputs face tile 3's outputs across the east end, and
+within the north row each tile's east pins meet its neighbour's west pins at one y, as in the
+south row. The middle strip between the rows is 34.56 um, plus 0.12 um that puts the north row
+on the tracks (below). Within each row the tiles stand 5.184 um apart (at most 10 um), in
+channels kept free of cells.
+
+The rotation moves a tile's clock pin from the middle of its north edge to the middle of its
+south edge, so every tile's clock pin faces the middle strip. It also mirrors the tile's pins
+and M5 straps about its centre. The tile is 864 M5 pitches wide and 1,395 M4 pitches tall, so a
+rotated tile's pins fall half a pitch off the top's M4 and M5 tracks unless its corner is half a
+pitch off them too. The north row therefore stands 0.024 um east of the south row's columns
+and at 0.024 um off the M4 pitch. The router drops onto the clock pin from an M6 track, and its
+via overhung the pin's far end into the tile's obstruction (four shorts in the first routed
+layout), so the north row moves up two M4 pitches more, to y = 105.96 um, where an M6 track
+crosses the middle of every clock pin. The M5 straps of a rotated tile lie at mirrored places,
+and the top's M6 straps cross all of them in either orientation, so the grid joins both rows
+the same way.
+
+The turn. Each of the 113 chain signals (payload, kind, inlier bits, valid, reset, scan enable
+and the four scan bits) leaves tile 3's east edge on M4, rises through the halo east of the
+array and enters tile 4's east edge on M4. The rotation reverses the pins' order in y, so the
+wires nest: pin k at height p in the tile runs 168.6 - 2p um of vertical wire. Routed, the
+turn nets are 40.0 to 177.2 um long (mean 108.9 um), against 5.2 um for the other abutments.
+The tile's port budgets allow the turn 120 ps between the latest east output (250 ps after the
+tile's mean clock arrival) and the latest west input (370 ps), less any skew between the two
+tiles' clock pins. On the first routed layout, setup across the turn at SS keeps +190.8 ps
+(``east_payload[14]``: 317.1 ps clock to output, 38.3 ps of wire), and hold at FF +165.0 ps
+(``east_kind[0]``), with both tiles' insertion counted through their views. The tiles' clock
+pins lie within 0.8 ps of each other at SS and 0.7 ps at FF, so the turn takes no skew.
+
+Clock. The tiles hang on their own trunk in the middle strip: each first-level buffer stands
+midway between a south tile and the north tile above it, and the next two levels run along the
+strip, so every tile's clock pin sees the same cells and lengths of wire. The trunk's root
+stands by the clock pin at the middle of the north edge, above the west bay's east end, and its
+net runs from there to the strip. The register tree reaches the west bay, the middle strip and the output bay.
+The limits are the top's: root to any flop at most 595 ps, skew at most 100 ps (goal 70 ps), and
+the tiles' clock pins within 10 ps.
+
+Long wires. The label stages stand in the middle strip at 16%, 46% and 76% of the way from the
+array's west end to the east edge. The beats' way from the sequencer through the three stages
+to the output formatter measures 277 um between register centroids (741 um on the 5:1 top),
+and its longest hop is 104 um. The first return and reset stage stands at the array's west end
+in the middle strip, the second one and the forward stages in the west bay. The return bus's
+way from the collector through its two stages to the sequencer measures 192 um (512 um on the
+5:1 top), and from the refit accumulator to the SVD unit 176 um (453 um). The stages stay,
+because both tops share one netlist. What they cost in the compact is recorded with its
+layout.
+
+Power. The grid is the 5:1 top's: M1 and M2 rails, M5 lift straps, the M6 and M7 mesh with the
+M7 straps as supply pins, M5 straps over the macros, and the tiles joined from M6 in both
+orientations. The eight tiles draw their current in half the area, and the top's share of the
+static drop stays 2.0%.
+
+Spares. The islands follow the section Spare cells with a reach of 30 um. The stage finds the
+compact's standard-cell area by query and puts 59 islands in it (90.32 um2, 1.18% of the level's
+cells at global placement).
+
+
 Sizes
 -----
 
