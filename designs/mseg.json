@@ -59,7 +59,7 @@
       "+test=inject +case=inject,single_errors",
       "+test=reset_traffic +case=reset_traffic,tags",
       "+test=reset_alone",
-      "+test=packets",
+      "+test=packets +case=packets,error_flags",
       "+test=settings",
       "+test=thresholds",
       "+test=saturation"
