@@ -10,8 +10,8 @@ say who wins wherever two of them can meet. Packet and beat layouts are given in
 specification (sections Input stream and Output stream) and are not repeated here.
 
 The figures on this page are for the RTL as built at commit 97049a1, and those that release 3.0
-changes are for commit 9e2dc76. The header error flags are release 3.1's, from ECO 2's patch
-(``eco/eco2.patch``), and their figures are for its RTL. Where the specification gives a limit,
+changes are for commit 9e2dc76. The header error flags joined the RTL at commit 7590e6f, and
+their figures are for that RTL. Where the specification gives a limit,
 the limit is named as well, and a bench should check the limit rather than the figure as built.
 
 Counting cycles
@@ -158,12 +158,10 @@ LFSR                           loaded with the seed at the same   not reset     
                                time, then runs on across rounds
                                and objects
 packet error count             one for each dropped packet,       0             status 0, and
-                               saturating at 65,535                             header bit 54 from
-                                                                                release 3.1
+                               saturating at 65,535                             header bit 54
 corrected and detected counts  one for each decoded word with a   0             status 0, and the
                                single or double error,                          detected count in
-                               saturating at 65,535                             header bit 53 from
-                                                                                release 3.1
+                               saturating at 65,535                             header bit 53
 scoring pass figures           when a scoring pass's result       0             status 1
                                returns, cleared in idle
 labels in the label macro      cleared word by word in load,      not reset     label beats
@@ -182,9 +180,8 @@ place of a label word past the last point's word.
 Header error flags
 ------------------
 
-From release 3.1 (ECO 2) the header says whether points of the frame were lost to double errors
-or dropped packets, so the object tracker knows it before the records and labels arrive.
-Release 3.0 sends 0 in all three bits.
+The header says whether points of the frame were lost to double errors or dropped packets, so
+the object tracker knows it before the records and labels arrive.
 
 =====  ========================================================================================
 bit    value in the header
@@ -241,11 +238,14 @@ frames back to back                The clear acts 13 edges before the next frame
                                    the earliest, as above.
 =================================  ================================================================
 
-The edge counts above follow from the RTL, and ``make eco2-flag-margins ECO_PATCH=eco/eco2.patch
-ECO_NAME=eco2`` (commit 0ccfd35) measured them. It runs every run of ECO 2's patched testbench
-with a monitor beside it that fails if a count changes between H and S. Over all twelve runs
-the least margins were 13 edges from the last count to H, 82 edges from the last detected
-word to H, and 13 edges from the clear to the next count.
+The edge counts above follow from the RTL. A monitor (``scripts/error_flag_monitor.sv``) measured
+them in the simulator, as a second top level beside each of the twelve runs of the top-level
+testbench, and it fails if a count changes between H and S. On commit 8611a63 no count
+changed there, and the least margins were 13 edges from the last count to H, 82 edges from the
+last detected word to H, and 13 edges from the clear to the next count. These are the margins
+of the cases, not a proof.
+
+Releases up to 3.0 send 0 in all three bits. Release 3.1 sets them as described here.
 
 Shared macros and resources
 ---------------------------

@@ -889,9 +889,9 @@ When the loop ends the output formatter (``mseg_stream_out``) sends, in this ord
 ==================  ======================  ======================================================
 beat                count                   contents
 ==================  ======================  ======================================================
-header              1                       bits 63:56 = 8'hA5, 52:48 = tag, 43:32 = N, 3:0 = K
-                                            (objects found), and from release 3.1 bit 54 =
-                                            packet errors not 0, bit 53 = detected not 0
+header              1                       63:56 = 8'hA5, 55 = 0, 54 packet error flag,
+                                            53 detected flag, 52:48 tag, 43:32 N, 3:0 K
+                                            (objects found)
 object record       3 for each object       192-bit record V, sent as V[63:0], V[127:64], V[191:128]
 labels              ceil(N / 16)            label of point 16b+m in bits 4m+3:4m of beat b
 status 0            1                       63:56 = 8'h5A, 47:32 packet errors, 31:16 detected,
@@ -908,10 +908,17 @@ registers is about 800 um each way, and ``out_ready`` can fall at any time.
 
 The three error counts saturate at 65,535. They clear when the sequencer issues status 0, so they count
 from the previous status beat (packet errors in idle count toward the next frame).
-From release 3.1 (ECO 2) the header also tells whether the packet error and detected counts
-that the frame's status 0 reports are zero. The sequencer reads the counts as it forms the
-header, and they cannot change between the header and status 0 (Interface, section Header
-error flags). Release 3.0 sends 0 in header bits 55:53.
+
+The two flags in the header tell the object tracker, before the records and labels arrive,
+whether points or packets of the frame were lost. The packet error flag is 1 when the packet error count is not
+zero, and the detected flag is 1 when the detected count is not zero. The corrected count sets
+no flag, because a corrected word loses no point. The sequencer forms both flags from the counts
+in the cycle in which it forms the header, and neither count can change between the header and
+status 0 (Interface, section Header error flags), so the flags match the counts that the same
+frame's status 0 reports.
+
+Releases up to 3.0 send 0 in header bits 55:53. Release 3.1 added the two flags as ECO 2, a
+metal change on the routed top, and from release 4.0 they are part of the RTL.
 
 A scoring pass lasts from the cycle in which the sequencer registers its first load command,
 five cycles before the first load beat is on tile 0's west pins, to the cycle in which its report beat
