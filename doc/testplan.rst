@@ -19,7 +19,9 @@ outliers. It runs the model on the input beats and writes three files into
 file          contents
 ============  ==============================================================================
 in.hex        input beats, 33 hex digits: a flag nibble (1 frame start, 2 last point), then
-              the 128-bit beat
+              the 128-bit beat. A line of 37 digits starts with the number of further
+              copies of its beat, which the generator uses for runs of equal beats without
+              flags.
 out.hex       expected output beats, 17 hex digits: a flag nibble (1 header, 2 labels,
               4 status 1), then the 64-bit beat
 info.hex      the number of segments, then six words for each segment: first input beat,
@@ -102,6 +104,9 @@ reset release                  ``in_ready`` high within 24 cycles after ``rst_n`
                                taking the beat offered since the first cycle
 no unknowns                    ``in_ready`` and ``out_valid`` are 0 or 1 outside the first
                                two edges of a reset
+header flags                   bit 55 is 0, bit 54 is 1 exactly when the same frame's status 0
+                               reports packet errors, and bit 53 exactly when it reports
+                               detected words
 watchdog                       a transfer at least every so many cycles (from the model's
                                pass counts, with a wide margin)
 =============================  ==============================================================
@@ -156,8 +161,11 @@ reset_traffic     resets in load with ``in_valid`` high, and    R11, R4  an inpu
 reset_alone       resets at random points of random traffic,    R4       resets in two phases
                   then two clean segments
 packets           every packet error in idle and load, frames   none     100 cycles of input held
-                  back to back with the next configuration               back
-                  waiting
+                  back to back with the next configuration               back, and with
+                  waiting, then the case ``error_flags``                 ``error_flags`` the flags
+                                                                         in all four combinations,
+                                                                         every count bit alone and
+                                                                         both counts at 65,535
 settings          object limit 0 and 9 to 15, minimum over N,   none
                   thresholds 0 and 2^32 - 1, eight objects,
                   loop end at fewer than three points, seed
@@ -209,26 +217,16 @@ with a result that depends on the exact point drawn. The generator searches a se
 model's output changes when every draw loses that bit, and the ``unsampleable`` run plays the case
 after its own (``+case=unsampleable,draws``).
 
-Header error flags (ECO 2)
---------------------------
+Header error flags
+------------------
 
-Release 3.1's ECO 2 sets header bits 54 and 53 when the frame's packet error and detected
-counts are not zero (Interface, section Header error flags). Main keeps release 3.0's RTL, so
-the model, the cases and the bench of ECO 2 live in its patch (``eco/eco2.patch``), which
-``make eco-sources ECO_PATCH=eco/eco2.patch ECO_NAME=eco2`` applies to a copy in
-``build/eco2/``. The patched model sets the flags from the counts that it puts into status 0,
-and the cases whose headers change are regenerated with it: ``inject``, ``packets``,
-``reset_alone``, ``reset_traffic``, ``tags`` and ``unsampleable``.
-
-The patched bench checks every header against its own frame's status 0, apart from the beat
-comparison with the model. Bit 55 must be 0, bit 54 must be 1 exactly when status 0 reports
-packet errors, and bit 53 exactly when it reports detected words. A status 0 with no header
+Header bits 54 and 53 say whether the frame's status 0 reports packet errors and detected words
+(Interface, section Header error flags). The model sets them from the counts that it puts into
+status 0, so the beat comparison covers them. The bench also checks every header against its
+own frame's status 0 (the check ``header flags`` above), so a header that disagrees with its
+frame's counts fails even where the model and the RTL agree. A status 0 with no header
 before it fails, and a reset drops a header whose status 0 has not come. Every run prints how
 many headers it compared in each of the four combinations, and fails if it compared none.
-
-An input line of a case may now start with four more hex digits, the number of further copies
-of its beat, so that a case can send 65,536 packet errors in one line. ``model/gen_cases.py``
-writes a run of equal beats without flags that way, and every older case reads as before.
 
 The case ``error_flags`` (34 frames in seven segments) has:
 
@@ -244,13 +242,28 @@ The case ``error_flags`` (34 frames in seven segments) has:
   frame with no flag or one.
 
 The sign-off allows twelve runs, so ``error_flags`` is played by the ``packets`` run after that
-run's own case (``+case=packets,error_flags``). A run that plays it fails unless it saw all four
-combinations of the flags, every bit of each count alone, and both counts at 65,535. Two more
-targets run on the patched copy outside sign-off. ``make eco2-flag-bits`` runs that run on 32
-copies of the sequencer, each with one count bit left out of its flag, and fails unless every
-copy fails and the patched sequencer passes. ``make eco2-flag-margins`` runs all twelve runs with
-a monitor that fails if a count changes between the header and status 0. Their results and the
-runs on release 3.0's RTL are in the run record (runs: ECO 2 function).
+run's own case (``+case=packets,error_flags`` in the top's design file). A run that plays it
+fails unless it saw all four combinations of the flags, every bit of each count alone, and both
+counts at 65,535. The tile's design file keeps the ``packets`` run on its own case, since the
+flags are formed outside the tile.
+
+On commit 8611a63, ``signoff run signoff/mseg.toml --only lock,design,bench,coverage,mutants``
+passed all twelve runs, with 100% of lines and 99.51% of branches covered and 27 of 30 and 17 of
+20 mutants caught. The ``packets`` run compared 35 headers with their status 0 (3 with only bit 53,
+7 with only bit 54, 17 with both and 8 with neither), and the twelve runs compared 111. On a
+copy of the RTL whose detected flag leaves out bit 15 of the count, the ``packets`` run failed
+(``header bit 53 is 0, but status 0 reports 32768 detected words``), while the same run without
+``error_flags`` passed, so the case is what reaches the high count bits.
+``scripts/flag_bits.py`` runs the ``packets`` run with ``error_flags`` on 32 copies of the
+sequencer, each with one count bit left out of its flag. On the same commit it gave
+``flag_bits: 32 copies, 0 wrong``: every copy failed, and the sequencer as written passed.
+
+In release 3.1 the flags were ECO 2, and its patch carried the model, the cases and this bench.
+Two more targets ran on the patched copy there: ``make eco2-flag-bits`` (the 32 copies above)
+and ``make eco2-flag-margins`` (every run with a monitor that fails if a count changes between
+the header and status 0), with their results in the run record (runs: ECO 2 function). Both
+targets left with the patch, and commit cf2ae26 has them. No make target runs their scripts
+now, and the margins are given in the interface notes (section Header error flags).
 
 Findings R3, R6, R8, R10 and R14 are answered by timing, floorplan and power runs, not by this
 bench. Gate-level runs from random and all-ones starts, coverage and mutants reuse these runs
@@ -337,12 +350,13 @@ Running
 
 Sign-off builds the bench in Verilator and runs the twelve entries of ``designs/mseg.json``:
 ``signoff run signoff/mseg.toml --only design,bench``, and the same with
-``signoff/mseg_tile.toml`` for the tile. All twelve take 11 to 13 s of simulation, of which
-``thresholds`` and ``saturation`` take 0.2 to 0.3 s each (runs: tile mutants). For a
-four-state run of our own, the simulator takes the RTL files of ``designs/mseg.json``, the
-bench, and the behavioural models of the kit's clock gate and macros in ``tb/unit/``, since
-the kit's own macro model ORs a write into the old word. The simulator is named in
-``tools/tools.mk``.
+``signoff/mseg_tile.toml`` and ``designs/mseg_tile.json`` for the tile. The top's twelve take
+about 15 s of simulation (14.6 s on commit 8611a63, 2.9 s more than without
+``error_flags``), of which ``thresholds`` and ``saturation`` take 0.2 to 0.3 s each (runs: tile
+mutants). For a four-state run of our own, the simulator takes the RTL files of
+``designs/mseg.json``, the bench, and the behavioural models of the kit's clock gate and macros
+in ``tb/unit/``, since the kit's own macro model ORs a write into the old word. The simulator is
+named in ``tools/tools.mk``.
 
 Mutant proofs
 -------------
