@@ -8,16 +8,22 @@ goals). ``make eco ECO_PATCH=eco/NAME.patch ECO_NAME=NAME`` applies the patch to
 sources in ``build/NAME/``, synthesizes it, plans the cells that the routed top in ``ECO_START``
 (default ``build/mseg``) lacks and adds them on that database in ``build/mseg_NAME/``.
 ``make gds-eco``, ``make signoff-eco`` and ``make own-checks-eco`` follow with the same
-variables. Release 1.1's ECO 1 (the frame tag) is the example: its patch and configuration are
-in commit db937fd.
+variables, and ``make eco-sources`` makes the patched copy alone. No ECO is open on this
+release, so the folder holds no patch.
 
-Release 3.1's ECO 2 (``eco/eco2.patch``) sets header bits 54 and 53 when the frame's packet
-error and detected counts are not zero. Its RTL change is the two OR reductions where the
-sequencer forms the header, and its patched bench checks every header against its frame's
-status 0. CI applies it with ``make eco-sources ECO_PATCH=eco/eco2.patch ECO_NAME=eco2`` and
-runs the bench, coverage and mutants of ``signoff/mseg_eco2.toml`` on the copy. With the same
-two variables, ``make eco2-flag-margins`` and ``make eco2-flag-bits`` check that the counts
-stand still between the header and status 0, and that the cases see every count bit.
+Both earlier ECOs are now part of the base RTL, and each is rebuilt from the commit that holds
+its patch and configuration:
+
+=====  =======  ==============================================  =====  =======  ==============
+ECO    release  change                                          stage  commit   in the RTL
+=====  =======  ==============================================  =====  =======  ==============
+ECO 1  1.1      frame tag in header bits 52:48                  cells  db937fd  from 2.0
+ECO 2  3.1      error flags in header bits 54 and 53, from the  metal  cf2ae26  from 4.0
+                packet error and detected counts
+=====  =======  ==============================================  =====  =======  ==============
+
+In commit cf2ae26 the metal stage is the default for ``ECO_NAME=eco2``, and the commit also
+holds ECO 2's join file and its flag checks.
 
 An ECO that connects spare cells lists them in ``build/mseg_NAME/spares_used.txt``, one instance
 name at the start of each line (``#`` starts a comment, and an empty table is allowed). The spare
@@ -28,9 +34,10 @@ table the check fails.
 Metal ECOs
 ----------
 
-From release 3.1 the base layers of both levels carry spare islands, and a change is made from
-them with wires alone (``ECO_STAGE=metal``, the default for ``ECO_NAME=eco2``, or
-``make eco-metal``). The plan's new gates are mapped again onto what the islands can give. An
+From release 3.1 the base layers of both levels carry spare islands, and a change can be made
+from them with wires alone. ``ECO_STAGE`` defaults to ``cells`` for every ``ECO_NAME``, and the
+metal stage is chosen with ``ECO_STAGE=metal`` or ``make eco-metal``. The plan's new gates are
+mapped again onto what the islands can give. An
 unused input stays on the island's tie-low net. No input is tied high, because the tie-high
 cells' outputs are open in the base and sign-off's frozen check counts a cell that gains its
 first connection as added.
@@ -53,8 +60,8 @@ A join file (``eco/NAME.join``) can rewrite the plan first (``flow/eco_join.py``
 patch that sets a register bit where the release loads 0 under a condition that registers give
 early: the new data net is then the old one OR'd with one term, and the late logic before the
 register keeps its loads. The old data net is taken ahead of any buffers that drive the
-register pin alone. ECO 2's file writes header bits 53 and 54 as the old data OR'd with (not
-reset, phase HEADER, a credit left, count not zero).
+register pin alone. ECO 2's file (commit cf2ae26) wrote header bits 53 and 54 as the old data
+OR'd with (not reset, phase HEADER, a credit left, count not zero).
 
 Each mapped gate takes the nearest free spare that gives its function, the latest gates first,
 with late wires, wires from release nets and wires from weak drives weighted. Each drive has a
@@ -72,5 +79,5 @@ gave. The final timing reads parasitics that OpenROAD extracts from the final DE
 sign-off's settings. The stage writes
 the spares that it used, with their island, distance from the cone and slack, to
 ``build/mseg_NAME/spares_used.txt``. A patch that adds registers is refused: the stage does not
-yet take spare flops. ECO 2 of release 3.1 (the header's two error flags) is the first use, and
-its run record, "ECO 2: the header's error flags from spare cells", gives the figures.
+yet take spare flops. ECO 2 of release 3.1 (the header's two error flags) has been its only use,
+and its run record, "ECO 2: the header's error flags from spare cells", gives the figures.
