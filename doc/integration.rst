@@ -161,15 +161,17 @@ scan chain, so the chain lengths are unchanged.
 
 A later fix by metal changes V1, M2, V2 and M3 at either level and holds M1, M4 and every layer
 above, so the tile's M5 straps, the top's M5 to M7 straps, the pins and the abutment stay as
-they are. Release 3.1's ECO 2 is such a change on the top, and its masks against the base's are
-listed in the release notes. A chip-level ECO that wants the top's spares finds every island in
+they are. Release 3.1's ECO 2 (the header's error flags) was such a change on the top, made from
+62 spares in 10 islands with new shapes on those four masks only. Its flags are part of the RTL
+from release 4.0, so this release hands off no ECO top, and ECO 2 is rebuilt from commit
+cf2ae26. A chip-level ECO that wants the top's spares finds every island in
 the routed DEF by name, with its inputs on the island's ``spare_NNN_tie_lo`` net.
 
 Hand-off views
 --------------
 
-The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds release 3.0's
-views of both levels from the RTL and lists every file with its size and checksum in
+The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds the views of both
+levels from the RTL and lists every file with its size and checksum in
 ``build/handoff.txt``.
 
 ==========================  =====  ===================  =========================================
