@@ -240,7 +240,7 @@ frames back to back                The clear acts 13 edges before the next frame
 
 The edge counts above follow from the RTL. A monitor (``scripts/error_flag_monitor.sv``) measured
 them in the simulator, as a second top level beside each of the twelve runs of the top-level
-testbench, and it fails if a count changes between H and S. On commit 8611a63 no count
+testbench, and it fails if a count changes between H and S. On commit 35d9de6 no count
 changed there, and the least margins were 13 edges from the last count to H, 82 edges from the
 last detected word to H, and 13 edges from the clear to the next count. These are the margins
 of the cases, not a proof.

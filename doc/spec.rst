@@ -1398,17 +1398,17 @@ the sequencer's beat stage to the output formatter on the east edge.
 Outline. The height stays 177.12 um, since the 2048x39 macro is 166.6 um tall with a 5 um halo
 above and below, rounded up to 2.16 um. The width then follows from what lies west to east:
 
-=================================================  ========  ====================================
-part                                               width um  contents
-=================================================  ========  ====================================
-point and label macros, channels and halo          130.18    as in the 5:1 top
-west bay logic                                     97.20     west bay 5,968 um2 of cells at 38%,
-                                                             collector box 800 um2 at 28%
-tile array, four tiles and three 5.184 um channels 181.44    two rows
-turn halo                                          5.18      the 113 turn wires, no rows
-output bay                                         34.56     output formatter, 270 um2
-rounded up to the M5 pitch times nine              447.552
-=================================================  ========  ====================================
+=======================================  ========  ==========================================
+part                                     width um  contents
+=======================================  ========  ==========================================
+point and label macros with halo         130.18    as in the 5:1 top
+west bay logic                           97.20     west bay 5,968 um2 of cells at 38%,
+                                                   collector box 800 um2 at 28%
+tile array                               181.44    four tiles and three 5.184 um channels
+turn halo                                5.18      the 113 turn wires, no rows
+output bay                               34.56     output formatter, 270 um2
+die, rounded up to nine M5 pitches       447.552
+=======================================  ========  ==========================================
 
 The die is 447.552 x 177.12 um, 79,270 um2 (50.5% of the 5:1 top's 156,858 um2 and 6.7%
 under the goal of 85,000 um2), and 2.53:1. The west bay is 22.2 um wider than in the 5:1 top

@@ -247,7 +247,7 @@ fails unless it saw all four combinations of the flags, every bit of each count 
 counts at 65,535. The tile's design file keeps the ``packets`` run on its own case, since the
 flags are formed outside the tile.
 
-On commit 8611a63, ``signoff run signoff/mseg.toml --only lock,design,bench,coverage,mutants``
+On commit 35d9de6, ``signoff run signoff/mseg.toml --only lock,design,bench,coverage,mutants``
 passed all twelve runs, with 100% of lines and 99.51% of branches covered and 27 of 30 and 17 of
 20 mutants caught. The ``packets`` run compared 35 headers with their status 0 (3 with only bit 53,
 7 with only bit 54, 17 with both and 8 with neither), and the twelve runs compared 111. On a
@@ -351,7 +351,7 @@ Running
 Sign-off builds the bench in Verilator and runs the twelve entries of ``designs/mseg.json``:
 ``signoff run signoff/mseg.toml --only design,bench``, and the same with
 ``signoff/mseg_tile.toml`` and ``designs/mseg_tile.json`` for the tile. The top's twelve take
-about 15 s of simulation (14.6 s on commit 8611a63, 2.9 s more than without
+about 15 s of simulation (14.6 s on commit 35d9de6, 2.9 s more than without
 ``error_flags``), of which ``thresholds`` and ``saturation`` take 0.2 to 0.3 s each (runs: tile
 mutants). For a four-state run of our own, the simulator takes the RTL files of
 ``designs/mseg.json``, the bench, and the behavioural models of the kit's clock gate and macros
