@@ -858,3 +858,179 @@ net needed V3 or M4. R4-5: the section gives the tree's cost (0.72 mW, skew 48.8
 design's registers, and the trunk balance takes them in its mean, which we accept within the
 70 ps skew goal. R4-6: the sections Floorplan and Spare cells now give the islands inside the
 tile's 2,777 um2 and one base for the 3%, the one that ``make check-spares`` measures.
+
+Review of release 4.0, the compact top
+--------------------------------------
+
+Release 4.0 adds ``mseg_compact``, the 5:1 top's netlist and tile macro in an outline of at most
+85,000 um2, with the tiles in two rows of four and the north row rotated by 180 degrees. The review
+read the specification's sections Compact derivative, Timing budgets, Floorplan and Spare cells,
+the settings of both tops (``flow/mseg_compact.tcl``, ``flow/mseg.tcl``), the floorplan, clock
+tree, route and grid stages, the compact's sign-off configuration and limits, and the top's and the
+tile's constraints. The layout was main's working build of commit 368721a, whose layout stages are
+those of commit a720d3e. That is ``build/mseg_compact/6_final.def`` with its parasitics, netlist,
+logs and reports, and the tile's views in ``build/mseg_tile``. The 5:1 top of the same build and
+release 3.1's routed top served for comparison. The compact's whole sign-off run
+(``build/signoff_runs/compact_w1``) was read, not run. It passes every check of layout, timing,
+electrical rules, IR drop, DRC and LVS, and fails only on levels (the tile's sign-off report is
+older than the change to ``rtl/mseg_sequencer.v``) and on record (no row yet for the compact).
+
+The runs were these, all with the scripts of commit 76ace4d on copies of the build.
+``scripts/compact_flat_review.tcl`` timed the compact flat in OpenSTA, with the tiles' own netlist
+and parasitics and the functional constraints, once at SS and once at FF.
+``scripts/abutment_wires.py`` measured the routed wires of every abutment,
+``scripts/tile_grid_vias.py`` the grid's vias on each tile's straps, and
+``scripts/spare_cone_reach.py`` the islands around ECO 2's registers, on the compact and on the 5:1
+top (the last also on release 3.1's top). ``scripts/check_spares.py`` ran on the compact with the
+arguments of ``make check-spares``. OpenROAD, reading the compact's DEF with the tiles' views, gave
+the slew at each tile's ``west_scan_en`` with the case analysis lifted, and the turn nets'
+capacitance was read from the layout's parasitics. The tile's views were compared with release
+3.1's by checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The tile trunk clocks the tiles late, and the route stage has no way to bring them
+       earlier. The trunk's root stands by the clock pin at (220.1, 175.0) um and drives the
+       second level at (317.0, 89.1) um over about 180 um of wide wire, and three levels of
+       BUFx12f follow. The tiles' clock pins see the edge at 156.7 to 157.5 ps at SS and their
+       flops at 298.0 to 314.2 ps (mean 309.7). The top's own tree, in half the 5:1 top's area,
+       reaches its registers at 248.0 to 280.8 ps (mean 262.7). The tiles therefore sit 47.0 ps
+       after the top's mean at SS and 28.4 ps at FF. The trunk's delay cells can only add delay,
+       and the route stage reads a gap of -41.1 ps, asks for two cells fewer and finds none (the
+       5:1 top of the same build took one out and ended 6.1 ps apart). The skew over the design's
+       registers is 66.2 ps at SS, and 68.4 ps with the spare flops, against the goal of 70 ps,
+       while the top's registers alone spread over 32.8 ps. Sign-off's clock check times the
+       top's registers alone (34.1 ps), the project's insertion check has not run on the
+       compact in main's build, and the flow's clock report gives 76.7 ps because it counts
+       the SRAMs' clock pins as sinks.
+     - moderate
+     - When the tiles are late, the clock tree and route stages put the delay cells between the
+       clock port and the register tree's root, in the same steps (about 25 ps a cell at SS, two
+       here). Insertion then stays under about 380 ps at SS (the SRAMs' clock pins) against 595.
+       The paths between the top and the tiles move by the same amount. Setup from the sequencer
+       into tile 0 keeps +165.7 ps at SS, and hold from tile 7 into the collector keeps +44.4 ps
+       at FF, which would lose about 28 ps, so the route stage's hold report on the tiles'
+       outputs (finding R3-1) covers it. The flow's clock report takes flops and latches alone,
+       as the insertion check does.
+     - insertion check on the compact (``make check-clock-top top_build=build/mseg_compact``
+       after flat timing), ``scripts/compact_flat_review.tcl``, the route log's trunk line
+   * - R5-2
+     - ECO 2's 34 registers (``u_point_store.detected_count``, ``u_stream_in.packet_errors``,
+       ``u_sequencer.beat_data[53]`` and ``[54]``) stand at x 141.0 to 172.6 um and y 82.1 to
+       97.2 um in the compact, and four islands lie within 30 um of them (017, 021, 025 and 020,
+       at 8.9 to 29.3 um) with 28 two-input AND or OR cells. ECO 2 needed about 32 such
+       functions, and the 32nd cell lies 44.7 um away, beyond the 40 um that the ECO stage lets a
+       NOR2xp33 drive without a buffer. The 5:1 top of the same netlist has five islands and 35
+       cells within 30 um (the 32nd at 29.5 um), as release 3.1's top had (28.6 um). Ten islands,
+       as many as ECO 2 used, reach out to 51.7 um here and 58.0 um in the 5:1 top, so the
+       shortfall is in the nearest islands, where the first levels of a cone go. Finding R4-1
+       was closed with islands between the macros and tile 0 planned for the next revision, but
+       the compact keeps one reach of 30 um over the whole level (59 islands, 1.00% of its cells
+       by ``make check-spares``), although its west bay now also holds the collector and the
+       refit accumulator.
+     - moderate
+     - The spare stage seeds the west bay and the collector's box on a lattice for a reach of
+       20 um, and the rest of the level for 30 um. That is about 20 more islands (about 30 um2),
+       which brings the level to about 1.35% of its cells against the limit of 3%. The section
+       Compact derivative gives the bay's reach and this cone as its sizing case.
+     - ``scripts/spare_cone_reach.py`` on the layout (at least five islands and 35 two-input
+       cells within 30 um of the 34 registers), ``make check-spares``
+   * - R5-3
+     - The turn sets the level's worst slew, and no step of the flow can mend it. Its 113 nets
+       run 40.0 to 177.1 um (mean 108.8 um) on M2 to M7 through a halo without rows, against
+       5.2 um on every other abutment, and load tile 3's east drivers with 6.9 to 28.8 fF, where
+       the tile's output budget was set at 5 fF. Sign-off's electrical check reads 282.3 ps at
+       SS at ``u_tile4/west_scan_in[3]`` against 320 ps, and flat timing 260.5 ps on the chain's
+       data pins (15.7 ps behind the other abutments). The tile's outputs leave 188.7 ps after
+       tile 3's mean clock arrival, against 133.3 ps into an ordinary abutment. That leaves 37.7
+       ps of slew. The section Compact derivative gives the turn's lengths but not its slew or
+       load, and every turn wire grows with the middle strip's height, so a taller strip would
+       cross the limit with nothing in the flow to repair it.
+     - minor
+     - The section Compact derivative gives the turn's worst slew and load with their limits
+       (282 of 320 ps, 28.8 of 92.16 fF), and the compact's floorplan check holds the middle
+       strip's height. A floorplan that needs a taller strip puts rows for repeaters in the turn
+       halo.
+     - sign-off electrical check (slew at SS), ``scripts/abutment_wires.py``, compact floorplan
+       check
+   * - R5-4
+     - Three figures of the section Compact derivative don't follow from the layout. The width
+       table's parts add up to 448.56 um, but the die is 447.552 um. The macros, channels and
+       halo end at 128.888 um (the label macro at 115.344 um, 8.36 um wide, with its 5.184 um
+       halo), and the array starts at 226.368 um once the 97.2 um of west-bay logic is rounded
+       up to nine M5 pitches. The sentence on 8,682 um2 of cells at 52.8% mixes two figures. The
+       52.8% is the layout's design area (41,849 um2, with the 32,728 um2 of macros and tiles)
+       over the die, while the final cells take 9,031 um2 of the 34,990 um2 of rows (26%). The
+       spares are given as 1.18% of the cells at global placement, where finding R4-6 settled on
+       the base of ``make check-spares``, which reads 1.00% of 9,030.59 um2 here.
+     - note
+     - The table gives 128.89 um and the rounding, the cells' share is given against the rows,
+       and the spares against the check's base.
+     - document change, floorplan report, ``make check-spares``
+
+The six cases that the compact was asked to survive came out as follows.
+
+1. The area against 85,000 um2 and 3:1. No fault in the outline, text in R5-4. The die is
+   447.552 x 177.12 um, 79,270 um2, which sign-off's goal check reads too, 6.7% under 85,000 um2
+   with 32.35 um of width to spare. It holds 32,728 um2 of macros and tiles and 34,990 um2 of
+   rows, and the rest is halos, tile channels and the turn halo. At this height 85,000 um2
+   allows 479.9 um of width (2.71:1), so the area binds before 3:1 (531.4 um). The compact is
+   2.53:1.
+2. The turn. No fault in its timing, and its slew margin is R5-3. In flat timing at SS the
+   latest output leaves 188.7 ps after tile 3's mean clock arrival (budget 250) and reaches
+   tile 4 235.9 ps after tile 4's mean (budget 370), with 4.0 to 62.7 ps from driver to first
+   load. Setup keeps +192.8 ps at ``u_tile4/stage1_payload[14]``. At FF the earliest input
+   comes 40.7 ps after tile 4's mean (budget -95), and hold keeps +165.0 ps at
+   ``u_tile4/stage1_kind[0]``. The two tiles' clock pins are 0.0 ps apart at both corners, so the
+   turn takes no skew.
+3. The tree. Fault R5-1. Insertion is 314.2 ps at SS at the tiles' latest flops (322.6 ps at
+   the SRAMs' clock pins) against 595, and the skew is 66.2 ps at SS and 40.0 ps at FF against
+   100. The tiles' clock pins lie within 0.8 ps of each other at SS and 0.7 ps at FF. The stream
+   port registers are clocked 13.2 to 1.6 ps before the top's mean arrival at SS and within 3.5
+   ps of it at FF, and sign-off's port skew reads 10.4 ps against 41.65 ps.
+4. The grid and the IR drop. No fault. Every tile, in either orientation, takes six M5 to M6
+   vias on each of its eight VDD and eight VSS straps, as in the 5:1 top. Sign-off's analysis,
+   with 2.906 mW for each tile, reads 0.764% on VDD and 0.713% on VSS (5.35 and 4.99 mV at tile
+   1) against the top's 2.0%. On VDD the south row (R0) drops 4.93 to 5.35 mV and the north row
+   (R180) 3.95 to 4.55 mV, less than the 6.04 to 6.43 mV of the tiles in release 3.1's top.
+5. The output stream. No fault. The register centroids step from the sequencer through the
+   three label stages to the output formatter in hops of 103.9, 68.5, 84.8 and 20.1 um (277.3
+   um), and the requests go back to the point store in hops of 31.3, 81.6, 71.7 and 189.3 um,
+   all within 250 um. Setup into each stage keeps at least +385.2 ps at SS and hold at least
+   +23.2 ps at FF. Sign-off's worst output setup is +142.1 ps (``in_ready``), so every
+   ``out_`` port keeps at least that within its 400 ps budget, and the worst output hold is
+   +48.0 ps at FF (``out_data[22]``). The last stage stands 20 um from the formatter and buys
+   nothing here, but both tops share one netlist.
+6. The spares against ECO 2's cone. Fault R5-2. The reach itself passes. The worst point of the
+   standard-cell area is 27.65 um from island 007 (limit 30), every island holds its 16 kinds,
+   and all 1,829 spare inputs sit on their own island's tie net.
+
+These were found safe as well:
+
+* The tile's views. The LEF, the three Liberty views, the netlist, the SPEF and the GDS that
+  the compact reads have the same checksums as release 3.1's.
+* The chain's ends at the top. Setup from the sequencer into tile 0 keeps +165.7 ps at SS and
+  hold +119.2 ps at FF, and from tile 7 into the collector +78.6 ps and +44.4 ps (flat timing).
+* Scan enable across the turn. With the case analysis lifted, tile 4's ``west_scan_en`` sees a
+  131.3 ps edge at SS, against 68.8 ps behind the other abutments.
+* The compact's whole layout in sign-off. Setup keeps +34.1 ps at SS (``in_data[119]`` into
+  the stream input) and hold +10.7 ps at FF, DRC and LVS pass, and the workload draws 55.92 mW
+  against the goal of 58.9 mW.
+
+No layout, synthesis, simulation, equivalence, scan shift or model-to-flat run was made on the
+compact, and of the project's own checks only the spare check ran on it. Flat timing read the
+flow's own parasitics rather than sign-off's extraction, and only the functional mode. The
+delay cells of R5-1 and the denser lattice of R5-2 were not built, so their delays, counts and
+areas are estimates. Crosstalk between the turn's parallel wires was not analysed. The grid's
+connectivity and the IR drop were read from sign-off's run and not run again. A change on
+``scan_en`` reaches tile 7 about 3.5 ns after the port at SS through the tiles' feed-throughs,
+and no mode times that path, since both hold scan enable constant. This was seen and not
+judged.
