@@ -1401,20 +1401,22 @@ above and below, rounded up to 2.16 um. The width then follows from what lies we
 =======================================  ========  ==========================================
 part                                     width um  contents
 =======================================  ========  ==========================================
-point and label macros with halo         130.18    as in the 5:1 top
-west bay logic                           97.20     west bay 5,968 um2 of cells at 38%,
+point and label macros with channels     123.704   as in the 5:1 top
+halo east of the label macro             5.184
+west bay logic                           97.480    97.2 um rounded up to nine M5 pitches;
+                                                   west bay 5,968 um2 of cells at 38%,
                                                    collector box 800 um2 at 28%
-tile array                               181.44    four tiles and three 5.184 um channels
-turn halo                                5.18      the 113 turn wires, no rows
-output bay                               34.56     output formatter, 270 um2
-die, rounded up to nine M5 pitches       447.552
+tile array                               181.440   four tiles and three 5.184 um channels
+turn halo                                5.184     the 113 turn wires, no rows
+output bay                               34.560    output formatter, 270 um2
+die                                      447.552
 =======================================  ========  ==========================================
 
 The die is 447.552 x 177.12 um, 79,270 um2 (50.5% of the 5:1 top's 156,858 um2 and 6.7%
 under the goal of 85,000 um2), and 2.53:1. The west bay is 22.2 um wider than in the 5:1 top
 because it holds the collector box too. The cell areas are those of the floorplan report, with
-every flop at its scan twin's size. The rows hold 8,682 um2 of cells once placed, 52.8% of the
-core's free area.
+every flop at its scan twin's size. The routed layout's 8,937 um2 of cells, fill left out, take
+25.5% of its 34,990 um2 of rows.
 
 Rows of tiles. Tiles 0 to 3 stand in the south row at R0, from west to east, 4.32 um above the
 south edge. Tiles 4 to 7 stand in the north row rotated by 180 degrees, from east to west, so
@@ -1474,7 +1476,8 @@ static drop stays 2.0%.
 
 Spares. The islands follow the section Spare cells with a reach of 30 um. The stage finds the
 compact's standard-cell area by query and puts 59 islands in it (90.32 um2, 1.18% of the level's
-cells at global placement).
+cells at global placement, and 1.00% of the routed layout's cells that ``make check-spares``
+counts).
 
 
 Sizes
