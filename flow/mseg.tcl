@@ -160,6 +160,18 @@ set place_density 0.70
 
 # Spare islands: no standard cell farther than this from one (Manhattan, um)
 set spare_reach 30
+
+# More islands where the control registers gather, between the macros and
+# tile 0. A small ECO starts from counters, flags and states, so every register
+# of a bus of at most 16 bits in these units should have four islands'
+# two-input functions within the reach (ECO 2 took about 32).
+set spare_control_units {u_stream_in u_sequencer u_point_store u_sampler u_triad_solver}
+set spare_control_width 16
+set spare_control_functions 36
+
+# The memory controller's registers at the macros' pins are left out, so the
+# channels keep their rows for them and their hold buffers.
+set spare_control_skip [dict values $channel_registers]
 set place_timing_driven 0
 
 # Clock tree (ps)

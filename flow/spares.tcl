@@ -21,6 +21,16 @@ foreach line [split [read [open flow/spare_island.txt]] \n] {
 set island_width 0
 foreach {kind master} $kinds { incr island_width [$master getWidth] }
 
+# The level's other cells, against which the spares may take 3%
+set share_limit 0.03
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match spare_* [$inst getName]]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    }
+}
+
 # Keep-outs: blocks with their halos, blockages and fixed cells
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -202,6 +212,144 @@ while {[llength $missed]} {
 set missed [out_of_reach $samples $islands $limit]
 if {[llength $missed]} { error "spares: [llength $missed] points still out of reach" }
 
+# Islands where control registers gather
+# A register of a narrow bus (a counter, flag or state) in the control units
+# should find spare_control_functions two-input functions within the reach.
+# Each added island goes to the point of the standard-cell area that most
+# registers still short of them can reach, and islands are added while the
+# spares stay within their share of the cells.
+if {[info exists spare_control_units]} {
+    set functions 0
+    foreach {kind master} $kinds {
+        set inputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { incr inputs }
+        }
+        if {![$master isSequential] && $inputs >= 2} { incr functions }
+    }
+    if {!$functions} { error "spares: no two-input function in an island" }
+
+    # Registers by bus, the bus named without its bit index
+    if {![info exists spare_control_skip]} { set spare_control_skip {} }
+    set buses {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        regsub {\$.*$} [$inst getName] {} bus
+        regsub {\\\[[0-9]+\\\]$} $bus {} bus
+        if {[lindex [split $bus .] 0] ni $spare_control_units} continue
+        set skip 0
+        foreach pattern $spare_control_skip {
+            if {[regexp $pattern [$inst getName]]} { set skip 1 }
+        }
+        if {$skip} continue
+        set box [$inst getBBox]
+        dict lappend buses $bus [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set registers {}
+    dict for {bus points} $buses {
+        if {[llength $points] <= $spare_control_width} { lappend registers {*}$points }
+    }
+    if {![llength $registers]} { error "spares: no registers of narrow buses in $spare_control_units" }
+
+    set supply {}
+    foreach register $registers {
+        set count 0
+        foreach island $islands {
+            if {[reach {*}$register $island] <= $radius} { incr count $functions }
+        }
+        lappend supply $count
+    }
+
+    # Targets on a 2 um grid. A target counts the short registers within the
+    # reach less 2 um, so that an island a little off its target still serves
+    # them. Between targets that reach as many, the one nearer to them wins,
+    # so that islands go to the middle of a group rather than to its edge.
+    set pitch [expr {2 * $dbu}]
+    set near [expr {($radius - 2 * $dbu) / $pitch}]
+    set stretches {}
+    foreach row $area_rows {
+        dict lappend stretches [lindex $row 0] {*}[lindex $row 6]
+    }
+    proc inside {x y} {
+        global stretches row_height
+        dict for {y0 list} $stretches {
+            if {$y < $y0 || $y >= $y0 + $row_height} continue
+            foreach stretch $list {
+                if {$x >= [lindex $stretch 0] && $x < [lindex $stretch 1]} { return 1 }
+            }
+        }
+        return 0
+    }
+    proc score {register change} {
+        global pitch near reached nearness
+        lassign $register x y
+        set i0 [expr {round(double($x) / $pitch)}]
+        set j0 [expr {round(double($y) / $pitch)}]
+        for {set di -$near} {$di <= $near} {incr di} {
+            set span [expr {$near - abs($di)}]
+            for {set dj -$span} {$dj <= $span} {incr dj} {
+                set key [expr {$i0 + $di}],[expr {$j0 + $dj}]
+                incr reached($key) $change
+                incr nearness($key) [expr {$change * ($near + 1 - abs($di) - abs($dj))}]
+            }
+        }
+    }
+    array set reached {}
+    array set nearness {}
+    foreach register $registers count $supply {
+        if {$count < $spare_control_functions} { score $register 1 }
+    }
+    array set usable {}
+
+    set island_area [expr {$island_width * $row_height}]
+    set added 0
+    while {1} {
+        if {([llength $islands] + 1) * $island_area > $share_limit * $cell_area} break
+        set best ""
+        foreach key [lsort -dictionary [array names reached]] {
+            if {$reached($key) <= 0} continue
+            if {$best ne "" && ($reached($key) < $reached($best)
+                || ($reached($key) == $reached($best) && $nearness($key) <= $nearness($best)))} continue
+            if {![info exists usable($key)]} {
+                lassign [split $key ,] i j
+                set usable($key) [inside [expr {$i * $pitch}] [expr {$j * $pitch}]]
+            }
+            if {$usable($key)} { set best $key }
+        }
+        if {$best eq ""} break
+        lassign [split $best ,] i j
+        if {![place_island [expr {$i * $pitch}] [expr {$j * $pitch}]]} {
+            set usable($best) 0
+            continue
+        }
+        incr added
+        set island [lindex $islands end]
+        set served 0
+        set index 0
+        foreach register $registers {
+            set count [lindex $supply $index]
+            if {$count < $spare_control_functions && [reach {*}$register $island] <= $radius} {
+                incr count $functions
+                incr served
+                lset supply $index $count
+                if {$count >= $spare_control_functions} { score $register -1 }
+            }
+            incr index
+        }
+        if {!$served} { set usable($best) 0 }
+    }
+    set short 0
+    foreach count $supply {
+        if {$count < $spare_control_functions} { incr short }
+    }
+    set control_report [list \
+        [format "control_units %s" $spare_control_units] \
+        [format "control_registers %d in buses of at most %d bits" [llength $registers] $spare_control_width] \
+        [format "control_islands %d" $added] \
+        [format "control_short %d below %d two-input functions within %.1f um" $short $spare_control_functions $spare_reach] \
+        [format "control_fewest %d" [tcl::mathfunc::min {*}$supply]]]
+}
+
 # Cells and ties
 # Every input sits on the island's tie-low net, which an ECO cuts pin by pin.
 # The flop hangs on the clock so that the tree clocks it, and stays out of
@@ -238,26 +386,19 @@ foreach island [lsort -integer -index 0 [lsort -integer -index 1 $islands]] {
 }
 global_connect
 
-# Spare area against the standard-cell area
-set cell_area 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![string match spare_* [$inst getName]]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
-    }
-}
 set report [open $build/reports/spares.txt w]
 puts $report [format "islands %d (%d on the lattice)" $number $seeded]
 puts $report [format "reach %.1f um" $spare_reach]
 puts $report [format "spare_area_um2 %.2f" [expr {$spare_area / double($dbu * $dbu)}]]
 puts $report [format "cell_area_um2 %.2f" [expr {$cell_area / double($dbu * $dbu)}]]
 puts $report [format "spare_share_pct %.2f" [expr {100.0 * $spare_area / $cell_area}]]
+if {[info exists control_report]} { puts $report [join $control_report \n] }
 foreach island $islands {
     lassign $island x0 y0 x1 y1
     puts $report [format "island %.3f %.3f %.3f %.3f" {*}[lmap v [list $x0 $y0 $x1 $y1] { expr {$v / double($dbu)} }]]
 }
 close $report
 puts [read [open $build/reports/spares.txt]]
-if {$spare_area > 0.03 * $cell_area} { error "spares: the islands take more than 3% of the cell area" }
+if {$spare_area > $share_limit * $cell_area} { error "spares: the islands take more than 3% of the cell area" }
 
 save_stage 3_1_spares
