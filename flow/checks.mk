@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 .PHONY: check-periods check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff \
-    check-spares own-checks scan-shift-top own-checks-eco
+    check-spares spare-density own-checks scan-shift-top own-checks-eco
 
 # The routed top that the top's checks read, their output folder and the
 # top's RTL. The ECO twins below set all three, and the spares that the ECO
@@ -137,6 +137,15 @@ check-spares: build/mseg_tile/6_final.def $(top_build)/6_final.def build/mseg_ti
 	    > $(checks_dir)/logs/check_spares_mseg.log 2>&1 || status=1; \
 	grep -hEv '^pass clock' $(checks_dir)/logs/check_spares_mseg_tile.log $(checks_dir)/logs/check_spares_mseg.log; \
 	exit $$status
+
+# Spare two-input functions, buffers and inverters within reach of groups of
+# control registers (scripts/spare_groups.txt), on the routed top or on the DEF
+# given as SPARE_DENSITY_DEF. It counts and fails only on an input that it
+# cannot read or a pattern that matches no register.
+SPARE_DENSITY_DEF ?= $(top_build)/6_final.def
+spare-density: $(SPARE_DENSITY_DEF) build/mseg_tile/mseg_tile.lef scripts/spare_density.py scripts/spare_groups.txt
+	python3 scripts/spare_density.py --def $(SPARE_DENSITY_DEF) --reach $(spare_reach_mseg) \
+	    --lef $(spare_lef_views) build/mseg_tile/mseg_tile.lef
 
 # Scan shift of the routed top through every chain, with the tiles' own
 # netlist and delays, at SS and FF. Each chain is loaded in full and then
