@@ -24,8 +24,10 @@ mseg_RTL := $(filter-out $(mseg_tile_RTL),$(wildcard rtl/*.v)) $(mseg_tile_RTL)
 # Views of the hardened levels that a level places
 mseg_MACRO_VIEWS = $(mseg_tile_views)
 
-# Files that every layout stage of a level reads
-layout_inputs = flow/common.tcl flow/platform.tcl flow/$*.tcl $(wildcard constraints/$*/*.sdc)
+# Files that every layout stage of a level reads. The compact top's settings
+# source the 5:1 top's, so its stages follow both files.
+mseg_compact_SETTINGS := flow/mseg.tcl
+layout_inputs = flow/common.tcl flow/platform.tcl flow/$*.tcl $($*_SETTINGS) $(wildcard constraints/$*/*.sdc)
 
 # A stage runs when its stamp changes, and its stamp changes only with the
 # content of its inputs, the tools' versions and the fixed thread count
