@@ -699,7 +699,8 @@ the patched sequencer, stream input and point store.
        lists the worst edge on its nets. The plan sizes the west bay's islands for a cone of
        this size (ECO 1 took 25 gates, ECO 2 about 35), for example with more islands between
        the macros and tile 0, for which the top has room for about 23 within its 3%.
-     - none yet
+     - ``make spare-density`` on both routed tops (runs: spare density at the control
+       registers)
    * - R4-2
      - The section Spare cells prices a wire at 1.3 ps per um behind a 0.5x gate and 0.22 ps
        behind the BUFx4f, which allows 39 ps for the tile's detour of 2R against its worst setup
@@ -842,22 +843,30 @@ any slew or capacitance violation and maps again. ECO 2 took 62 spares in 10 isl
 sign-off runs on its layout read setup +18.4 ps and hold +13.6 ps with no electrical violation
 (runs: ECO 2). An earlier mapping without the reaches passed slack at +5.1 ps and failed
 electrical on five spare inputs (353 to 555 ps against 320 ps), which is what the finding
-predicted. The base was not changed. The islands of the west bay carried the cone, but only
-with spares up to 69 um away, so the plan's next revision adds islands between the macros and
-tile 0, as the finding proposes. R4-2: the section Spare cells now prices the wire with the
-next input's edge and gives each drive's longest hop (commit d4e9f5c). The stage's reaches are
-shorter than that estimate (a NOR2xp33 failed at 55 um), and the record gives both. R4-3: the
-section lists D, SI and SE to cut and the chain report to write (commit d4e9f5c). The stage
-still refuses a patch that adds registers, so no ECO has used a spare flop, and the scan shift
-check has run only on ECO 2's layout, which has none. This stays open. R4-4: the section names
-the masks of a metal ECO (commit d4e9f5c), ECO 2's configuration holds V3 and M4 to M9 in its
-frozen table, and the frozen check passes. M1 is not in the list, because the check counts the
-M1 enclosure of every new VIA12 at a cell pin as an M1 change, although no M1 wire changes. No
-net needed V3 or M4. R4-5: the section gives the tree's cost (0.72 mW, skew 48.8 ps against
-44.9 ps without the spare flops). The clock checks still count the spare flops with the
-design's registers, and the trunk balance takes them in its mean, which we accept within the
-70 ps skew goal. R4-6: the sections Floorplan and Spare cells now give the islands inside the
-tile's 2,777 um2 and one base for the 3%, the one that ``make check-spares`` measures.
+predicted. The base was not changed. The islands of the west bay carried the cone, but only with
+spares up to 69 um away. Release 4.0 adds islands between the macros and tile 0 at both tops, as
+the finding proposes: the spare stage finds the registers of narrow buses in the west bay's
+control units and places islands where they lack 36 two-input functions within 30 um, within the
+3% (the specification's section Spare cells, commit 70ea06e). ECO 2's registers now reach 13
+islands and 117 two-input functions within 30 um, against 5 and 45, on the 5:1 top (153 islands,
+2.80%) and on the compact top (82, 1.39%), and ``make spare-density`` counts them for each group
+of control registers (runs: spare density at the control registers). On the compact top
+``scripts/spare_cone_reach.py``, the cover of R5-2, reads 10 islands and 70 two-input AND or OR
+cells within 30 um of the cone, the 32nd at 14.0 um, against 4, 28 and 44.7 um. R4-2: the
+section Spare cells now prices the wire with the next input's edge and gives each drive's
+longest hop (commit d4e9f5c). The stage's reaches are shorter than that estimate (a NOR2xp33
+failed at 55 um), and the record gives both. R4-3: the section lists D, SI and SE to cut and the
+chain report to write (commit d4e9f5c). The stage still refuses a patch that adds registers, so
+no ECO has used a spare flop, and the scan shift check has run only on ECO 2's layout, which has
+none. This stays open. R4-4: the section names the masks of a metal ECO (commit d4e9f5c), ECO
+2's configuration holds V3 and M4 to M9 in its frozen table, and the frozen check passes. M1 is
+not in the list, because the check counts the M1 enclosure of every new VIA12 at a cell pin as
+an M1 change, although no M1 wire changes. No net needed V3 or M4. R4-5: the section gives the
+tree's cost (0.72 mW, skew 48.8 ps against 44.9 ps without the spare flops). The clock checks
+still count the spare flops with the design's registers, and the trunk balance takes them in its
+mean, which we accept within the 70 ps skew goal. R4-6: the sections Floorplan and Spare cells
+now give the islands inside the tile's 2,777 um2 and one base for the 3%, the one that ``make
+check-spares`` measures.
 
 Review of release 4.0, the compact top
 --------------------------------------

@@ -1337,6 +1337,35 @@ and the top 130 islands, 199.02 um2 or 2.39% of 8,315.83 um2. The tile's outline
 41.472 x 66.960 um (2,777 um2) with its islands in it, which starts placement at 58.4% rather
 than 58%.
 
+Islands at the control registers. A small ECO starts from counters, flags and states, and at the
+top these gather in the west bay between the macros and tile 0. The lattice alone gave ECO 2
+(release 3.1) five islands within R of its 34 registers, so its trees took spares up to 69 um
+away (design review, R4-1). Since release 4.0 the stage adds islands there at both tops, after
+the reach islands. It finds the control registers in the placed database: every register whose
+bus has at most 16 bits (``spare_control_width``) in the units that ``spare_control_units``
+names (stream input, sequencer, point store, sampler and triad solver), less the memory
+controller's registers at the macros' pins, whose channels keep their rows. Each of them should
+have four islands' two-input functions (36, ``spare_control_functions``) within R. The stage
+scores targets on a 2 um grid by the registers still short within R less 2 um, places an island
+at the best target in the standard-cell area (on a tie, the one nearer to its registers), and
+repeats while a register is short and the spares stay within 3% of the cells by its own measure.
+The tile sets no control units and gets no extra island. The compact top sources the 5:1 top's
+settings, so it follows the same rule. The layouts of commits 70ea06e (``make gds-top``) and
+4dd7c6a (``make gds-compact``) gave:
+
+=======  ===================================  ===========  ===========  ===========================
+top      islands (lattice, reach, control)    stage share  final share  registers short of 36
+=======  ===================================  ===========  ===========  ===========================
+5:1      153 (80, 50, 23)                     3.00%        2.80%        4 of 1,361, with 27 each
+compact  82 (22, 37, 23)                      1.64%        1.39%        none
+=======  ===================================  ===========  ===========  ===========================
+
+At either top ECO 2's registers now reach 13 islands (117 two-input functions) within 30 um,
+against 5 (45) before. ``make spare-density`` counts this for ECO 2's cone and five other groups
+of control registers (the sequencer's beat registers, the stream input's and the point store's
+counts, and the sampler's and triad solver's control), and the 23 added spare flops cost about
+0.14 mW of clock power at each top (runs: spare density at the control registers).
+
 Ties. Every input of a spare logic cell and the flop's D, SI and SE sit on the island's tie-low
 net, driven by its TIELO cell, never on a rail. An ECO cuts a pin off that net with a via or a
 short M2 segment and joins it to its own net. The TIEHI cell's output is left open for an ECO
@@ -1477,7 +1506,10 @@ static drop stays 2.0%.
 Spares. The islands follow the section Spare cells with a reach of 30 um. The stage finds the
 compact's standard-cell area by query and puts 59 islands in it (90.32 um2, 1.18% of the level's
 cells at global placement, and 1.00% of the routed layout's cells that ``make check-spares``
-counts).
+counts). The islands at the control registers (section Spare cells) add 23 in the west bay, where
+the compact has the room to give every control register 36 two-input functions within 30 um. The
+layout of commit 4dd7c6a then holds 82 islands (125.53 um2, 1.64% at global placement and 1.39%
+by ``make check-spares``).
 
 
 Sizes
