@@ -847,7 +847,7 @@ predicted. The base was not changed. The islands of the west bay carried the con
 spares up to 69 um away. Release 4.0 adds islands between the macros and tile 0 at both tops, as
 the finding proposes: the spare stage finds the registers of narrow buses in the west bay's
 control units and places islands where they lack 36 two-input functions within 30 um, within the
-3% (the specification's section Spare cells, commit 70ea06e). ECO 2's registers now reach 13
+3% (the specification's section Spare cells, commit 00d835f). ECO 2's registers now reach 13
 islands and 117 two-input functions within 30 um, against 5 and 45, on the 5:1 top (153 islands,
 2.80%) and on the compact top (82, 1.39%), and ``make spare-density`` counts them for each group
 of control registers (runs: spare density at the control registers). On the compact top

@@ -1350,8 +1350,8 @@ scores targets on a 2 um grid by the registers still short within R less 2 um, p
 at the best target in the standard-cell area (on a tie, the one nearer to its registers), and
 repeats while a register is short and the spares stay within 3% of the cells by its own measure.
 The tile sets no control units and gets no extra island. The compact top sources the 5:1 top's
-settings, so it follows the same rule. The layouts of commits 70ea06e (``make gds-top``) and
-4dd7c6a (``make gds-compact``) gave:
+settings, so it follows the same rule. The layouts of commits 00d835f (``make gds-top``) and
+5346b0b (``make gds-compact``) gave:
 
 =======  ===================================  ===========  ===========  ===========================
 top      islands (lattice, reach, control)    stage share  final share  registers short of 36
@@ -1508,7 +1508,7 @@ compact's standard-cell area by query and puts 59 islands in it (90.32 um2, 1.18
 cells at global placement, and 1.00% of the routed layout's cells that ``make check-spares``
 counts). The islands at the control registers (section Spare cells) add 23 in the west bay, where
 the compact has the room to give every control register 36 two-input functions within 30 um. The
-layout of commit 4dd7c6a then holds 82 islands (125.53 um2, 1.64% at global placement and 1.39%
+layout of commit 5346b0b then holds 82 islands (125.53 um2, 1.64% at global placement and 1.39%
 by ``make check-spares``).
 
 

@@ -72,12 +72,12 @@ signoff,mseg_eco2,shift,433.4,0.0,13.6,,,8180.4,81cf12e
 final,mseg,func,44.4,0.0,12.3,0,0,8240.8,c7e340d
 signoff,mseg,func,53.5,0.0,5.7,,,8240.8,c7e340d
 signoff,mseg,shift,429.6,0.0,5.7,,,8240.8,c7e340d
-final,mseg,func,45.5,0.0,8.8,0,0,8268.2,70ea06e
-signoff,mseg,func,51.8,0.0,11.1,,,8268.2,70ea06e
-signoff,mseg,shift,439.4,0.0,11.1,,,8268.2,70ea06e
+final,mseg,func,45.5,0.0,8.8,0,0,8268.2,00d835f
+signoff,mseg,func,51.8,0.0,11.1,,,8268.2,00d835f
+signoff,mseg,shift,439.4,0.0,11.1,,,8268.2,00d835f
 final,mseg_compact,func,31.5,0.0,9.6,0,0,8937.2,a720d3e
 signoff,mseg_compact,func,34.1,0.0,10.7,,,8937.2,a720d3e
 signoff,mseg_compact,shift,369.7,0.0,10.7,,,8937.2,a720d3e
-final,mseg_compact,func,22.8,0.0,13.6,0,0,8978.6,4dd7c6a
-signoff,mseg_compact,func,22.2,0.0,13.4,,,8978.6,4dd7c6a
-signoff,mseg_compact,shift,355.5,0.0,13.4,,,8978.6,4dd7c6a
+final,mseg_compact,func,22.8,0.0,13.6,0,0,8978.6,5346b0b
+signoff,mseg_compact,func,22.2,0.0,13.4,,,8978.6,5346b0b
+signoff,mseg_compact,shift,355.5,0.0,13.4,,,8978.6,5346b0b

@@ -5,24 +5,24 @@ ECO 2 (release 3.1) built its header flags from the two 16-bit error counts and 
 islands within 30 um of its 34 registers, so its trees took spares up to 69 um away (design
 review, R4-1). The lattice of the spare stage spaces islands evenly over the standard-cell area,
 while a small ECO starts where counters, flags and states gather, in the west bay between the
-macros and tile 0. The spare stage now adds islands there at both tops (commit 70ea06e). It takes
+macros and tile 0. The spare stage now adds islands there at both tops (commit 00d835f). It takes
 every register of a bus of at most 16 bits in the stream input, sequencer, point store, sampler
 and triad solver, less the memory controller's registers at the macros' pins, and adds islands
 where most of those registers still have fewer than 36 two-input functions (four islands) within
 30 um, for as long as the spares stay within 3% of the level's other cells. The settings are in
-``flow/mseg.tcl``, which the compact top's settings source. Commit 4dd7c6a makes the compact
+``flow/mseg.tcl``, which the compact top's settings source. Commit 5346b0b makes the compact
 top's stages follow that file too, since its stamps had only followed ``flow/mseg_compact.tcl``.
 
 The runs
 --------
 
 All layouts were built in one build folder at 8 threads. The 5:1 top was built without the
-change at commit c7e340d and with it at commit 70ea06e (``make gds-top``). The compact top was
-built without it at commit a720d3e and with it at commit 4dd7c6a (``make gds-compact``). The
-layout of the 5:1 top at 70ea06e equals the one made from c7e340d's sources with the same change
+change at commit c7e340d and with it at commit 00d835f (``make gds-top``). The compact top was
+built without it at commit a720d3e and with it at commit 5346b0b (``make gds-compact``). The
+layout of the 5:1 top at 00d835f equals the one made from c7e340d's sources with the same change
 (same DEF checksum), so main's compact commit in between does not move it. Main's later commits,
-under 70ea06e, change documents, review scripts and the bench's runs but no layout input, and
-``make gds-top gds-compact`` at 4dd7c6a ran no layout stage. Each layout had
+under 00d835f, change documents, review scripts and the bench's runs but no layout input, and
+``make gds-top gds-compact`` at 5346b0b ran no layout stage. Each layout had
 ``signoff run signoff/NAME.toml --only placement,timing,power`` with its own ``--out``, and
 ``make check-spares`` (``top_build=build/mseg_compact`` for the compact top). Release 3.1's
 figures come from the base's final DEF of its release run, read by the same two scripts. The
@@ -105,9 +105,9 @@ layout                      islands              spare share         worst reach
 ==========================  ===================  ==================  ==================  ==================
 release 3.1                 130                  2.39%               27.810 um           PASS
 5:1 before (c7e340d)        130                  2.38%               27.810 um           PASS
-5:1 after (70ea06e)         153 (23 control)     2.80%               27.648 um           PASS
+5:1 after (00d835f)         153 (23 control)     2.80%               27.648 um           PASS
 compact before (a720d3e)    59                   1.00%               27.648 um           PASS
-compact after (4dd7c6a)     82 (23 control)      1.39%               27.648 um           PASS
+compact after (5346b0b)     82 (23 control)      1.39%               27.648 um           PASS
 ==========================  ===================  ==================  ==================  ==================
 
 Cost
@@ -163,7 +163,7 @@ The tile
 --------
 
 The spare stage's script is an input of the tile's spare stage, so the first ``make gds-tile
-views-tile`` after commit 70ea06e ran the tile's spare stage again, which wrote a byte-identical
+views-tile`` after commit 00d835f ran the tile's spare stage again, which wrote a byte-identical
 ``3_1_spares.odb`` and report, and nothing after it ran. A second call ran nothing. The tile's
 GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and DEF keep release 3.1's checksums (sha256
 d8f353bf..., 08638a37..., ae925900..., 1a7629d1..., b7dbeb73..., 69568aaa..., bc9e5e9f...,
