@@ -19,25 +19,34 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # Nets between abutting tiles run from pin to pin, with no room for a cell,
 # so repair leaves them alone. The tiles' scan-enable feedthrough was rebuffered
-# between tiles once the tile's own buffers got smaller.
+# between tiles once the tile's own buffers got smaller. Where two rows of
+# tiles turn, the nets climb from one row to the next and repair may buffer
+# them: a net is held only where its pins face each other across a channel.
 if {[info exists hard_blocks]} {
+    set dbu [$block getDbUnitsPerMicron]
     set held 0
+    set turning 0
     foreach net [$block getNets] {
         set iterms [$net getITerms]
         if {[llength $iterms] < 2 || [$net getBTermCount]} continue
         set tiles_only 1
+        set ys {}
         foreach iterm $iterms {
             if {[[[$iterm getInst] getMaster] getName] ni $hard_blocks} {
                 set tiles_only 0
                 break
             }
+            lappend ys [[$iterm getBBox] yMin]
         }
-        if {$tiles_only} {
-            $net setDoNotTouch 1
-            incr held
+        if {!$tiles_only} continue
+        if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $dbu} {
+            incr turning
+            continue
         }
+        $net setDoNotTouch 1
+        incr held
     }
-    puts "global_place: $held nets between tiles held"
+    puts "global_place: $held nets between tiles held, $turning nets between rows left to repair"
 }
 
 estimate_parasitics -placement
