@@ -346,6 +346,14 @@ if {[info exists hard_blocks]} {
     detailed_placement
 }
 
+# Stream port registers
+# They move onto branches of their own that meet the mean clock arrival
+# (backend.tcl), ahead of the constraints with the tree and of repair.
+if {[info exists port_clock_ports]} {
+    place_port_clocks { estimate_parasitics -placement }
+    detailed_placement
+}
+
 # Spare flops stay free until the tree has taken them as sinks.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_*_sdff [$inst getName]]} { $inst setDoNotTouch 1 }
@@ -368,5 +376,6 @@ estimate_parasitics -placement
 report_scenes $build/reports/cts_repaired.txt
 report_clock_skew > $build/reports/cts_skew.txt
 if {[info exists hard_blocks]} { report_tile_clock $build/reports/cts_clock.txt }
+if {[info exists port_clock_ports]} { report_port_clocks $build/reports/cts_port_clock.txt }
 
 save_stage 4_1_cts 1

@@ -44,6 +44,7 @@ foreach mode $modes {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
 if {[info exists hard_blocks]} { report_tile_clock $build/reports/final_clock.txt }
+if {[info exists port_clock_ports]} { report_port_clocks $build/reports/final_port_clock.txt }
 set markers [regexp -all -line {^\s*violation type} [read [open $build/reports/final_drc.rpt]]]
 set report [open $build/reports/final.txt a]
 puts $report "drc_markers $markers"

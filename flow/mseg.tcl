@@ -181,6 +181,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set scene_corners {SS FF}
 
+# Stream port registers more than 8 ps from the mean arrival at SS or FF go
+# onto branches of their own, tapped from their clock net or a net up to two
+# buffers above it, through one or two buffers of one of three drives.
+set port_clock_ports {in_* out_*}
+set port_clock_tolerance 8
+set port_clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set port_clock_levels 2
+set port_clock_depth 2
+
 # Timing repair (ps)
 # Setup is repaired to 40 ps, as the tile's to 50: synthesis builds each path
 # just to its own estimate, and at 833 ps the routed top kept only +13.4 ps with
@@ -189,9 +198,11 @@ set setup_margin 40
 set hold_margin 8
 set hold_buffers {BUFx2_ASAP7_75t_L}
 
-# The west stream's registers get hold to 16 ps in the flow, for 10 ps at
-# sign-off: the routed top read 3.4 ps less than the estimate behind repair.
-set port_hold_ports {in_*}
+# The stream input registers (in_* and out_ready) get hold to 16 ps in the
+# flow, for 10 ps at sign-off: the routed top read 3.4 ps less than the
+# estimate behind repair, and sign-off reads out_ready's paths up to 5 ps
+# less than the route stage's extraction.
+set port_hold_ports {in_* out_ready}
 set port_hold_margin 16
 
 # SRAM macro pins (specification, Timing): sign-off must leave 20 ps of setup

@@ -16,6 +16,16 @@ estimate_parasitics -global_routing
 report_scenes $build/reports/global_route_first.txt
 
 global_route -start_incremental
+
+# Stream port registers on branches chosen again on the routed wires
+if {[info exists port_clock_ports]} {
+    place_port_clocks {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
@@ -26,6 +36,7 @@ global_route -end_incremental -verbose
 
 estimate_parasitics -global_routing
 report_scenes $build/reports/global_route.txt
+if {[info exists port_clock_ports]} { report_port_clocks $build/reports/global_route_port_clock.txt }
 save_stage 5_1_global_route
 
 # Detailed routing only starts from timing near closure, since the router
@@ -77,6 +88,26 @@ if {[info exists hard_blocks]} {
             read_spef $build/trunk.spef
             puts [format "route: hold from the tiles %.1f ps after its repair" [tile_output_hold]]
         }
+    }
+}
+
+# Stream port paths on extracted wires
+# Global routing read the stream input wires up to 12 ps slower than
+# extraction, and the out_ready paths up to 17 ps faster, so hold repair left
+# some input ends short of their margin and padded out_ready's paths for
+# hold that they have. Both are set right on the extracted wires.
+if {[info exists port_clock_ports]} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/port_paths.spef
+    read_spef $build/port_paths.spef
+    global_route -start_incremental
+    set changed [trim_port_hold_cells]
+    incr changed [pad_port_inputs]
+    detailed_placement
+    global_route -end_incremental
+    if {$changed} {
+        detailed_route -output_drc $build/reports/route_drc.rpt \
+            -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
     }
 }
 save_stage 5_2_route
