@@ -168,7 +168,7 @@ include flow/backend.mk
 # with the port reference of the routed layout written in, one file a corner
 handoff_sdc = $(foreach mode,func shift,$(foreach corner,SS FF,build/$(1)/handoff/$(1)_$(mode)_$(corner).sdc))
 handoff_sdc_inputs = build/$(1)/6_final.odb build/$(1)/6_final.spef flow/handoff_sdc.tcl flow/backend.tcl \
-    flow/common.tcl flow/platform.tcl flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc)
+    flow/common.tcl flow/platform.tcl flow/$(1).tcl $($(1)_SETTINGS) $(wildcard constraints/$(1)/*.sdc)
 handoff_sdc_run = mkdir -p build/$(1)/logs && LEVEL=$(1) $(call pnr_run,flow/handoff_sdc.tcl,build/$(1)/logs/handoff_sdc.log) \
     || { tail -20 build/$(1)/logs/handoff_sdc.log; exit 1; }
 
@@ -177,6 +177,9 @@ $(call handoff_sdc,mseg_tile) &: $(call handoff_sdc_inputs,mseg_tile)
 
 $(call handoff_sdc,mseg) &: $(call handoff_sdc_inputs,mseg) $(mseg_MACRO_VIEWS)
 	$(call handoff_sdc_run,mseg)
+
+$(call handoff_sdc,mseg_compact) &: $(call handoff_sdc_inputs,mseg_compact) $(mseg_compact_MACRO_VIEWS)
+	$(call handoff_sdc_run,mseg_compact)
 
 # Sizing: the top's own cells at each refit lane count (specification, Sizes)
 build/lanes/%/1_synth.v: $(mseg_RTL) $(mseg_MACRO_VIEWS) $(SYNTH_SCRIPT) flow/platform.tcl flow/mseg.tcl
@@ -230,8 +233,9 @@ include flow/checks.mk
 # Functional ECOs on the routed top
 include flow/eco.mk
 
-# Whole sign-off: both levels from their RTL to GDS, the sign-off command on
-# each (tile first, since the top's run needs the tile's), and the own checks
+# Whole sign-off: every level from its RTL to GDS, the sign-off command on
+# each (tile first, since the tops' runs need the tile's), and the own checks
+# of each top, one sign-off run at a time
 signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
 	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/top_full
 
@@ -279,4 +283,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact || status=1; \
 	exit $$status

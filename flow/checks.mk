@@ -3,12 +3,13 @@
 include tools/checks.mk
 
 .PHONY: check-periods check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins check-handoff \
-    check-spares spare-density own-checks scan-shift-top own-checks-eco
+    check-spares spare-density own-checks scan-shift-top own-checks-eco own-checks-compact
 
-# The routed top that the top's checks read, their output folder and the
-# top's RTL. The ECO twins below set all three, and the spares that the ECO
-# used.
-top_build = build/mseg
+# The top level that the top's checks read (its settings and constraints),
+# its routed build, their output folder and the top's RTL. The ECO and
+# compact twins below set them, and the ECO the spares that it used.
+top_level = mseg
+top_build = build/$(top_level)
 checks_dir = build/own_checks
 top_rtl = $(mseg_RTL)
 tile_final = build/mseg_tile/6_final.v build/mseg_tile/6_final_shift_SS.sdf build/mseg_tile/6_final_shift_FF.sdf
@@ -20,15 +21,20 @@ TOP_STAGE ?= $(basename $(notdir $(firstword $(wildcard \
 
 # Runs a check script in the layout tool, with the settings given, and prints
 # its result lines.
-own_check = mkdir -p $(checks_dir)/logs && $(2) $(call pnr_run,scripts/$(1).tcl,$(checks_dir)/logs/$(1).log); \
+own_check = mkdir -p $(checks_dir)/logs && LEVEL=$(top_level) $(2) $(call pnr_run,scripts/$(1).tcl,$(checks_dir)/logs/$(1).log); \
     status=$$?; grep -E '^(pass|FAIL|note|$(1)|Error)' $(checks_dir)/logs/$(1).log; exit $$status
 
 # The periods of the design descriptions and limits against constraints/periods.tcl
 check-periods:
 	python3 scripts/check_periods.py
 
+# SLVT share of each level from its latest database: by default every level
+# of the release, and in the own checks the tile and the top under check
+release_levels = mseg_tile mseg mseg_compact
+vt_levels = $(release_levels)
+
 check-vt-share:
-	$(call own_check,check_vt_share)
+	$(call own_check,check_vt_share,VT_LEVELS="$(vt_levels)")
 
 check-latency: $(tile_final)
 	SIM_RUN="$(sim_latency_run)" SIM_MAX_DELAYS="$(sim_max_delays)" SIM_MIN_DELAYS="$(sim_min_delays)" \
@@ -98,17 +104,17 @@ handoff_opensta = for mode in func shift; do \
         done; \
     done
 
-check-handoff: $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
+check-handoff: $(call handoff_sdc,mseg_tile) $(call handoff_sdc,$(top_level))
 	mkdir -p $(checks_dir)/logs
-	for level in mseg_tile mseg; do \
+	for level in mseg_tile $(top_level); do \
 	    HANDOFF_REFERENCE=$$level $(handoff_check_out) \
 	        $(call pnr_run,scripts/check_handoff_sdc.tcl,$(checks_dir)/logs/check_handoff_sdc_$$level.log) \
 	        || { tail -20 $(checks_dir)/logs/check_handoff_sdc_$$level.log; exit 1; }; \
 	done
 	status=0; \
-	( $(call own_check,check_handoff_sdc,$(handoff_check_out)) ) || status=1; \
+	( $(call own_check,check_handoff_sdc,HANDOFF_LEVELS="mseg_tile $(top_level)" $(handoff_check_out)) ) || status=1; \
 	$(call handoff_opensta,mseg_tile,mseg_tile); \
-	$(call handoff_opensta,mseg,mseg); \
+	$(call handoff_opensta,$(top_level),$(top_level)); \
 	exit $$status
 
 # Spare islands of both routed levels: every kind in each island, the
@@ -118,6 +124,7 @@ check-handoff: $(call handoff_sdc,mseg_tile) $(call handoff_sdc,mseg)
 # the layout that it started from (spares_base).
 spare_reach_mseg_tile = 15
 spare_reach_mseg = 30
+spare_reach_mseg_compact = 30
 spares_used =
 spares_base =
 spare_lef_views = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -131,11 +138,11 @@ check-spares: build/mseg_tile/6_final.def $(top_build)/6_final.def build/mseg_ti
 	status=0; \
 	$(check_spares) --def build/mseg_tile/6_final.def --reach $(spare_reach_mseg_tile) --lef $(spare_lef_views) \
 	    > $(checks_dir)/logs/check_spares_mseg_tile.log 2>&1 || status=1; \
-	$(check_spares) --def $(top_build)/6_final.def --reach $(spare_reach_mseg) \
+	$(check_spares) --def $(top_build)/6_final.def --reach $(spare_reach_$(top_level)) \
 	    --lef $(spare_lef_views) build/mseg_tile/mseg_tile.lef \
 	    $(if $(spares_used),--used $(spares_used) --base $(spares_base)) \
-	    > $(checks_dir)/logs/check_spares_mseg.log 2>&1 || status=1; \
-	grep -hEv '^pass clock' $(checks_dir)/logs/check_spares_mseg_tile.log $(checks_dir)/logs/check_spares_mseg.log; \
+	    > $(checks_dir)/logs/check_spares_$(top_level).log 2>&1 || status=1; \
+	grep -hEv '^pass clock' $(checks_dir)/logs/check_spares_mseg_tile.log $(checks_dir)/logs/check_spares_$(top_level).log; \
 	exit $$status
 
 # Spare two-input functions, buffers and inverters within reach of groups of
@@ -158,11 +165,14 @@ scan-shift-top: $(top_build)/6_final.v $(top_build)/6_final_shift_SS.sdf $(top_b
 	$(scan_shift_top_run) $(top_build) build/mseg_tile $(checks_dir)/scan_shift_top $(scan_shift_top_unload)
 
 # Every check runs, and the target fails if any of them failed.
+rtl_checks = check-periods check-latency sim-four-state
+own_checks = check-periods check-spares check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top \
+    check-sram-pins scan-shift-top check-handoff
+
 own-checks:
 	status=0; \
-	for check in check-periods check-spares check-vt-share check-latency sim-four-state flat-timing model-to-flat check-clock-top check-sram-pins \
-	    scan-shift-top check-handoff; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
+	for check in $(own_checks); do \
+	    $(MAKE) --no-print-directory $$check vt_levels="mseg_tile $(top_level)" || status=1; \
 	done; \
 	exit $$status
 
@@ -173,3 +183,10 @@ own-checks-eco:
 	$(MAKE) --no-print-directory own-checks top_build=build/mseg_$(ECO_NAME) checks_dir=build/own_checks_$(ECO_NAME) \
 	    top_rtl="$(patsubst rtl/%,build/$(ECO_NAME)/rtl/%,$(mseg_RTL))" \
 	    spares_used=build/mseg_$(ECO_NAME)/spares_used.txt spares_base=$(ECO_START)/6_final.def
+
+# The compact top: every check of its routed layout, into a folder of its own.
+# The periods, the tile's latency and the four-state runs read the RTL and the
+# tile alone, which both tops share, so own-checks has run them already.
+own-checks-compact:
+	$(MAKE) --no-print-directory own-checks top_level=mseg_compact checks_dir=build/own_checks_compact \
+	    own_checks="$(filter-out $(rtl_checks),$(own_checks))"

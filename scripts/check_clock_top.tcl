@@ -2,10 +2,11 @@
 # register of the top and of the eight tiles, at the slow and the fast corner,
 # and the spread of the tiles' clock pins. Exits 1 on a miss.
 
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mseg"}]
 source flow/platform.tcl
-source flow/mseg.tcl
+source flow/$level.tcl
 
-set top_build [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/mseg"}]
+set top_build [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/$level"}]
 set flat [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/own_checks/flat_timing"}]
 set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/mseg_tile"}]
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
@@ -56,9 +57,9 @@ foreach corner {SS FF} {
     foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
     read_verilog $flat/top.v
     read_verilog $tile_build/6_final.v
-    link_design mseg
+    link_design $design_top
     set ::clock_tree_built 1
-    read_sdc constraints/mseg/func.sdc
+    read_sdc constraints/$level/func.sdc
     read_spef $flat/top.spef
     foreach tile $tiles { read_spef -path $tile $tile_build/6_final.spef }
     set_propagated_clock [all_clocks]

@@ -4,6 +4,7 @@ source flow/platform.tcl
 source scripts/port_slacks.tcl
 
 set level $::env(HANDOFF_LEVEL)
+source flow/$level.tcl
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set build [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/$level"}]
@@ -21,8 +22,8 @@ set sdc $sdc_dir/${level}_${mode}_$corner.sdc
 set check_out [expr {[info exists ::env(HANDOFF_CHECK_OUT)] ? $::env(HANDOFF_CHECK_OUT) : "build/own_checks/handoff_sdc"}]
 set reference $check_out/ports_${level}_${mode}_$corner.txt
 set libs [liberty_files $corner {RVT LVT SLVT}]
-if {$level eq "mseg"} {
-    lappend libs build/mseg_tile/mseg_tile_$corner.lib $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram7_256x32.lib
+if {[llength [info procs macro_liberty_files]]} {
+    lappend libs {*}[macro_liberty_files $corner]
 }
 set missing [lmap file [concat $libs [list $netlist $spef $sdc $reference]] { if {[file exists $file]} continue; set file }]
 if {[llength $missing]} {
@@ -38,12 +39,12 @@ foreach lib $libs { read_liberty $lib }
 if {[llength [info commands read_lef]]} {
     read_lef $tech_lef
     foreach lef [cell_lef_files {RVT LVT SLVT}] { read_lef $lef }
-    if {$level eq "mseg"} {
-        foreach lef [list build/mseg_tile/mseg_tile.lef $lef_dir/fakeram7_2048x39.lef $lef_dir/fakeram7_256x32.lef] { read_lef $lef }
+    if {[llength [info procs macro_lef_files]]} {
+        foreach lef [macro_lef_files] { read_lef $lef }
     }
 }
 read_verilog $netlist
-link_design $level
+link_design $design_top
 sta::redirect_string_begin
 set failed [catch {
     read_sdc $sdc

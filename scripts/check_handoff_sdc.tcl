@@ -179,6 +179,22 @@ proc read_file {file} {
     return $text
 }
 
+# Design name and views of a level at one corner, from its settings, which
+# are read in an interpreter of their own so that nothing of one level stays
+# behind for the next
+proc level_views {level corner} {
+    set settings [interp create]
+    $settings eval [list source flow/platform.tcl]
+    $settings eval [list source flow/$level.tcl]
+    set design [$settings eval { set design_top }]
+    set libs [$settings eval [list liberty_files $corner {RVT LVT SLVT}]]
+    if {[$settings eval { llength [info procs macro_liberty_files] }]} {
+        lappend libs {*}[$settings eval [list macro_liberty_files $corner]]
+    }
+    interp delete $settings
+    list $design $libs
+}
+
 # Constraints as the reader holds them, one command a line, in order. The
 # library of a driving cell is left out, because a session with several
 # corners names one where a session with one corner names none. So are the
@@ -223,11 +239,8 @@ foreach level $levels {
             set name ${level}_${mode}_$corner.sdc
             set sdc [expr {$sdc_dir eq "" ? "$build/handoff/$name" : "$sdc_dir/$name"}]
             set item "$level $mode $corner"
-            # Every flavour in use, and at the top the tile's and the SRAMs' views
-            set libs [liberty_files $corner {RVT LVT SLVT}]
-            if {$level eq "mseg"} {
-                lappend libs build/mseg_tile/mseg_tile_$corner.lib $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram7_256x32.lib
-            }
+            # Every flavour in use, and at a top the tile's and the SRAMs' views
+            lassign [level_views $level $corner] design libs
             set missing [lmap file [concat $libs [list $netlist $spef $sdc]] { if {[file exists $file]} continue; set file }]
             if {[llength $missing]} {
                 judge FAIL $item "missing [join $missing {, }]"
@@ -239,7 +252,7 @@ foreach level $levels {
 
             foreach lib $libs { read_liberty $lib }
             read_verilog $netlist
-            link_design $level
+            link_design $design
             set messages [read_quietly [list read_sdc $sdc]]
             lappend messages {*}[read_quietly [list read_spef $spef]]
             set faults {}

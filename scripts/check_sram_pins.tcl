@@ -2,11 +2,12 @@
 # SS, hold at FF, in both modes. Exits 1 where an input pin misses the margin
 # of the specification (Timing, SRAM macro pins).
 
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mseg"}]
 source flow/platform.tcl
-source flow/mseg.tcl
+source flow/$level.tcl
 
 set corner $::env(SRAM_CORNER)
-set top_build [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/mseg"}]
+set top_build [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/$level"}]
 set stage [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : "6_final"}]
 set out [expr {[info exists ::env(SRAM_OUT)] ? $::env(SRAM_OUT) : "build/own_checks/sram_pins"}]
 file mkdir $out
@@ -41,7 +42,7 @@ foreach mode $modes {
     foreach lib [macro_liberty_files $corner] { read_liberty $lib }
     read_spef $top_build/6_final.spef
     set ::clock_tree_built 1
-    read_sdc constraints/mseg/$mode.sdc
+    read_sdc constraints/$level/$mode.sdc
 
     foreach macro $macros {
         dict for {class patterns} $classes {

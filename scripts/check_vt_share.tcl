@@ -4,7 +4,11 @@
 source flow/platform.tcl
 
 set root [expr {[info exists ::env(VT_BUILD)] ? $::env(VT_BUILD) : "build"}]
-set levels {mseg_tile mseg}
+if {![info exists ::env(VT_LEVELS)] || [string trim $::env(VT_LEVELS)] eq ""} {
+    puts "check_vt_share: no levels given in VT_LEVELS"
+    exit 1
+}
+set levels $::env(VT_LEVELS)
 set stages {6_final 5_2_route 4_1_cts 3_3_scan_stitch 3_2_detail_place}
 set slvt_limit 0.28
 set tile_start_utilization 0.58
@@ -12,7 +16,7 @@ set tile_start_utilization 0.58
 set failures 0
 proc judge {status item detail} {
     global failures
-    puts [format "%-4s %-24s %s" $status $item $detail]
+    puts [format "%-4s %-30s %s" $status $item $detail]
     if {$status eq "FAIL"} { incr failures }
 }
 
@@ -22,6 +26,7 @@ proc um2 {block width height} {
 }
 
 set counts {}
+set tile_counts {}
 foreach level $levels {
     # Latest stage of the level
     set stage ""
@@ -60,6 +65,11 @@ foreach level $levels {
     }
     set cells [tcl::mathop::+ {*}[dict values $flavours]]
     dict set counts $level $flavours
+    set tiles 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mseg_tile"} { incr tiles }
+    }
+    if {$tiles} { dict set tile_counts $level $tiles }
     if {!$cells} {
         judge FAIL slvt_share_$level "no logic cells in $stage"
         ord::clear
@@ -83,12 +93,14 @@ foreach level $levels {
     ord::clear
 }
 
-# The whole block, each tile counted eight times
-if {[dict exists $counts mseg] && [dict exists $counts mseg_tile]} {
-    set slvt [expr {[dict get $counts mseg SL] + 8 * [dict get $counts mseg_tile SL]}]
-    set cells [expr {[tcl::mathop::+ {*}[dict values [dict get $counts mseg]]] + \
-        8 * [tcl::mathop::+ {*}[dict values [dict get $counts mseg_tile]]]}]
-    judge note slvt_share_block [format "%.1f%% of %d cells, the top's own and eight tiles'" [expr {100.0 * $slvt / $cells}] $cells]
+# The whole block of each top, each tile counted as often as the top places it
+dict for {level tiles} $tile_counts {
+    if {![dict exists $counts mseg_tile]} continue
+    set slvt [expr {[dict get $counts $level SL] + $tiles * [dict get $counts mseg_tile SL]}]
+    set cells [expr {[tcl::mathop::+ {*}[dict values [dict get $counts $level]]] + \
+        $tiles * [tcl::mathop::+ {*}[dict values [dict get $counts mseg_tile]]]}]
+    judge note slvt_share_block_$level [format "%.1f%% of %d cells, the top's own and %d tiles'" \
+        [expr {100.0 * $slvt / $cells}] $cells $tiles]
 }
 
 if {$failures} {

@@ -1,11 +1,12 @@
 # Flat timing of the top with each tile's routed netlist and parasitics, on
 # every path across a tile's west or east pins. Exits 1 on negative slack.
 
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mseg"}]
 source flow/platform.tcl
-source flow/mseg.tcl
+source flow/$level.tcl
 source scripts/tile_boundary.tcl
 
-set top_build [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/mseg"}]
+set top_build [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/$level"}]
 set stage [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : "3_2_detail_place"}]
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/own_checks/flat_timing"}]
 set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/mseg_tile"}]
@@ -63,16 +64,16 @@ puts "flat_timing: clock $clock_note"
 # Each mode and corner is loaded afresh, with the libraries of that corner
 # alone.
 proc load_flat {mode corner} {
-    global pnr_vts sram_masters lib_dir out tile_build tiles tree_built
+    global pnr_vts sram_masters lib_dir out tile_build tiles tree_built level design_top
     foreach lib [liberty_files $corner $pnr_vts] { read_liberty $lib }
     foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
     read_verilog $out/top.v
     read_verilog $tile_build/6_final.v
-    link_design mseg
+    link_design $design_top
     # The port budgets follow the tree (the constraints ask for
     # ::clock_tree_built), as in the flow's stages behind it.
     set ::clock_tree_built $tree_built
-    read_sdc constraints/mseg/$mode.sdc
+    read_sdc constraints/$level/$mode.sdc
     read_spef $out/top.spef
     foreach tile $tiles { read_spef -path $tile $tile_build/6_final.spef }
     if {$tree_built} {
@@ -155,6 +156,30 @@ foreach {mode corner min_max} $checks {
         puts "flat_timing: no tile pins found in $mode at $corner"
         exit 1
     }
+
+    # Every boundary of the chain is timed: into the first tile, from each
+    # tile into the next, and out of the last. In two rows the chain turns
+    # between the last tile of one row and the first of the next.
+    set expected [concat [list "top>[lindex $tiles 0]"] \
+        [lmap from [lrange $tiles 0 end-1] to [lrange $tiles 1 end] { string cat $from > $to }] [list "[lindex $tiles end]>top"]]
+    set missing [lmap group $expected {
+        if {[dict exists $groups $group] && [dict exists $groups $group timed]} continue
+        set group
+    }]
+    set turns {}
+    set row_tiles [expr {[llength $tiles] / $tile_rows}]
+    for {set row 1} {$row < $tile_rows} {incr row} {
+        set turn "[lindex $tiles [expr {$row * $row_tiles - 1}]]>[lindex $tiles [expr {$row * $row_tiles}]]"
+        if {[dict exists $groups $turn worst]} {
+            lappend turns [format "%s %.1f ps" $turn [dict get $groups $turn worst]]
+        }
+    }
+    set ok [expr {![llength $missing]}]
+    if {!$ok} { incr failures }
+    puts [format "%-4s %-5s %-5s %-2s boundaries      %d of %d timed%s%s" [expr {$ok ? "pass" : "FAIL"}] $mode $check $corner \
+        [expr {[llength $expected] - [llength $missing]}] [llength $expected] \
+        [expr {[llength $missing] ? ", missing [join $missing {, }]" : ""}] \
+        [expr {[llength $turns] ? ", between the rows [join $turns {, }]" : ""}]]
     ord::clear
 }
 

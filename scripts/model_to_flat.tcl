@@ -1,8 +1,9 @@
 # Slack on the tiles' timing views against flat slack, on every path across a
 # tile's west or east pins. Exits 1 where the two differ by more than 10 ps.
 
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mseg"}]
 source flow/platform.tcl
-source flow/mseg.tcl
+source flow/$level.tcl
 source scripts/tile_boundary.tcl
 
 set flat [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/own_checks/flat_timing"}]
@@ -66,11 +67,11 @@ foreach {mode corner min_max} $checks {
     foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
     read_liberty $views/mseg_tile_$corner.lib
     read_verilog $flat/top.v
-    link_design mseg
+    link_design $design_top
     # The port budgets follow the tree (the constraints ask for
     # ::clock_tree_built), as in the flow's stages behind it.
     set ::clock_tree_built $tree_built
-    read_sdc constraints/mseg/$mode.sdc
+    read_sdc constraints/$level/$mode.sdc
     read_spef $flat/top.spef
     if {$tree_built} {
         set_propagated_clock [all_clocks]
