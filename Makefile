@@ -123,7 +123,7 @@ check-tile: build/mseg_tile/3_2_detail_place.odb
 synth-top: build/mseg/1_synth.v
 place-top: build/mseg/3_2_detail_place.odb
 timing-top: build/mseg/reports/timing_placed.txt
-check-top: build/mseg/3_2_detail_place.odb
+check-top: build/mseg/3_2_detail_place.odb build/mseg/3_3_scan_stitch.odb build/mseg_tile/6_final.v
 	LEVEL=mseg $(call pnr_run,scripts/check_floorplan.tcl,build/mseg/logs/check_floorplan.log); \
 	    status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' build/mseg/logs/check_floorplan.log; exit $$status
 
@@ -152,7 +152,7 @@ build/mseg_compact/1_synth.v: build/mseg/1_synth.v
 
 place-compact: build/mseg_compact/3_2_detail_place.odb
 timing-compact: build/mseg_compact/reports/timing_placed.txt
-check-compact: build/mseg_compact/3_2_detail_place.odb
+check-compact: build/mseg_compact/3_2_detail_place.odb build/mseg_compact/3_3_scan_stitch.odb build/mseg_tile/6_final.v
 	LEVEL=mseg_compact $(call pnr_run,scripts/check_floorplan.tcl,build/mseg_compact/logs/check_floorplan.log); \
 	    status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' build/mseg_compact/logs/check_floorplan.log; exit $$status
 

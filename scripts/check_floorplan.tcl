@@ -1,6 +1,6 @@
 # Holds a placed level to its floorplan targets: utilization, outline, macros
-# and keep-outs, pin sides and partners, routing layers, supply pins and the
-# SLVT share. Exits 1 on a miss.
+# and keep-outs, pin sides and partners, scan chains, routing layers, supply
+# pins and the SLVT share. Exits 1 on a miss.
 
 set level $::env(LEVEL)
 source flow/platform.tcl
@@ -9,11 +9,15 @@ source flow/$level.tcl
 set build [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/$level"}]
 set scan_def [expr {[info exists ::env(SCAN_DEF)] ? $::env(SCAN_DEF) : "$build/2_2_scan.def"}]
 set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$build/3_2_detail_place.def"}]
+set stitched_def [expr {[info exists ::env(STITCHED_DEF)] ? $::env(STITCHED_DEF) : "$build/3_3_scan_stitch.def"}]
+set tile_netlist [expr {[info exists ::env(TILE_NETLIST)] ? $::env(TILE_NETLIST) : "build/mseg_tile/6_final.v"}]
 
 # Layer limits of the specification
 set limits [read [open signoff/$level.limits.toml]]
 regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> top_layer
 regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer
+set area_limit ""
+regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*max\s*=\s*([\d.]+)} $limits -> area_limit
 
 set failures 0
 proc judge {ok item detail} {
@@ -122,8 +126,8 @@ if {![info exists hard_blocks]} {
     set bay_faults {}
     foreach group [$block getGroups] {
         set region [$group getRegion]
-        set box [lindex [$region getBoundaries] 0]
-        dict set bay_boxes [$group getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        dict set bay_boxes [$group getName] $boxes
         set cell_area 0.0
         foreach inst [$group getInsts] {
             set master [$inst getMaster]
@@ -132,9 +136,12 @@ if {![info exists hard_blocks]} {
         set row_area 0.0
         foreach row [$block getRows] {
             set rows [$row getBBox]
-            set dx [expr {min([$rows xMax], [$box xMax]) - max([$rows xMin], [$box xMin])}]
-            set dy [expr {min([$rows yMax], [$box yMax]) - max([$rows yMin], [$box yMin])}]
-            if {$dx > 0 && $dy > 0} { set row_area [expr {$row_area + [um $dx] * [um $dy]}] }
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                set dx [expr {min([$rows xMax], $x1) - max([$rows xMin], $x0)}]
+                set dy [expr {min([$rows yMax], $y1) - max([$rows yMin], $y0)}]
+                if {$dx > 0 && $dy > 0} { set row_area [expr {$row_area + [um $dx] * [um $dy]}] }
+            }
         }
         set share [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
         lappend bay_shares [format "%s %.1f%%" [$group getName] [expr {100 * $share}]]
@@ -149,13 +156,34 @@ if {![info exists hard_blocks]} {
     set die [$block getDieArea]
     set width [um [$die dx]]
     set height [um [$die dy]]
-    judge [expr {abs($width / $height - $width_ratio) <= 0.03 * $width_ratio}] aspect_ratio \
-        [format "%.3f:1 (%.3f x %.3f um)" [expr {$width / $height}] $width $height]
+    set area [expr {$width * $height}]
+    if {$tile_rows == 1} {
+        judge [expr {abs($width / $height - $width_ratio) <= 0.03 * $width_ratio}] aspect_ratio \
+            [format "%.3f:1 (%.3f x %.3f um)" [expr {$width / $height}] $width $height]
+    } else {
+        # A top with its tiles in rows is held to at most 3:1, beside the
+        # outline area of its limits file.
+        set max_width_ratio 3.0
+        judge [expr {$width / $height <= $max_width_ratio}] aspect_ratio \
+            [format "%.3f:1 (%.3f x %.3f um), limit %.0f:1" [expr {$width / $height}] $width $height $max_width_ratio]
+    }
+    judge [expr {$area_limit ne "" && $area <= $area_limit}] die_area \
+        [format "%.1f um2, limit %s um2 (signoff/$level.limits.toml)" $area [expr {$area_limit eq "" ? "missing" : $area_limit}]]
 
-    # Macros: orientation, inside the die, no overlaps
+    # Macros: orientation, inside the die, no overlaps. Tiles stand in rows
+    # of equal length, and every second row is turned by 180 degrees.
     set orientations {}
     foreach name $point_macros orientation {MY R0 MY} { dict set orientations $name $orientation }
     dict set orientations $label_macro R0
+    set tile_names [lsort -dictionary [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $hard_blocks} continue
+        $inst getName
+    }]]
+    set row_tiles [expr {max(1, [llength $tile_names] / $tile_rows)}]
+    foreach name $tile_names {
+        set row [expr {[lsearch -exact $tile_names $name] / $row_tiles}]
+        dict set orientations $name [expr {$row % 2 ? "R180" : "R0"}]
+    }
     set macro_faults {}
     set macros {}
     foreach inst [$block getInsts] {
@@ -193,16 +221,63 @@ if {![info exists hard_blocks]} {
     set open_layers [lmap layer {M1 M2 M3 M4 M5} { if {$layer in $blocked} continue; set layer }]
     judge [expr {![llength $open_layers]}] tile_routing "M1 to M5 blocked over the tile but for {$open_layers}"
 
+    # Tile rows: the tiles in chain order, one y a row, rows from the south,
+    # the first row running east and every second row back west
+    set tiles $tile_names
+    set tile_rows_found {}
+    set order_faults {}
+    if {[llength $tiles] != 8 || [llength $tiles] % $tile_rows} {
+        lappend order_faults "[llength $tiles] tiles in $tile_rows rows"
+    }
+    set row_notes {}
+    for {set row 0} {$row < $tile_rows} {incr row} {
+        set members [lrange $tiles [expr {$row * $row_tiles}] [expr {($row + 1) * $row_tiles - 1}]]
+        if {![llength $members]} continue
+        set ys [lsort -integer -unique [lmap name $members { lindex [dict get $macros $name] 1 }]]
+        if {[llength $ys] != 1} { lappend order_faults "row $row at [llength $ys] heights" }
+        set xs [lmap name $members { lindex [dict get $macros $name] 0 }]
+        set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+        if {$xs ne [lsort -integer $direction $xs]} { lappend order_faults "row $row out of chain order" }
+        if {[llength $tile_rows_found] && [lindex $ys 0] <= [lindex $tile_rows_found end]} {
+            lappend order_faults "row $row not north of row [expr {$row - 1}]"
+        }
+        lappend tile_rows_found $members [lindex $ys 0]
+        lappend row_notes [format "%s to %s %s at y %.3f" [lindex $members 0] [lindex $members end] \
+            [expr {$row % 2 ? "east to west" : "west to east"}] [um [lindex $ys 0]]]
+    }
+    set row_count [expr {[llength $tile_rows_found] / 2}]
+    judge [expr {![llength $order_faults]}] tile_rows \
+        "$row_count [expr {$row_count == 1 ? "row" : "rows"}] of $row_tiles from the south: [join $row_notes {, }]; [llength $order_faults] faults [lrange $order_faults 0 2]"
+
+    # Middle strip: every turn wire grows with the strip's height, and the
+    # flow can't repair the turn's slew, so the rows stand no farther apart
+    # than the settings' strip and the half and three M4 pitches that the
+    # floorplan may add to put the clock pins under an M6 track.
+    if {$tile_rows > 1} {
+        set strip_limit [expr {$middle_strip + 3.5 * [dict get $track_pitch M4]}]
+        set strips {}
+        set strip_faults {}
+        foreach {members row_y} [lrange $tile_rows_found 0 end-2] {next_members next_y} [lrange $tile_rows_found 2 end] {
+            set top_edge [tcl::mathfunc::max {*}[lmap name $members { lindex [dict get $macros $name] 3 }]]
+            set strip [um [expr {$next_y - $top_edge}]]
+            lappend strips [format %.3f $strip]
+            if {$strip <= 0 || $strip > $strip_limit + 1e-6} { lappend strip_faults [format "%.3f um" $strip] }
+        }
+        judge [expr {[llength $strips] && ![llength $strip_faults]}] middle_strip \
+            [format "%s um between the rows, limit %.3f um (%.3f um and 3.5 M4 pitches)" [join $strips {, }] $strip_limit $middle_strip]
+    }
+
     # Tile channels: at most the specification's 10 um wide, and free of cells
-    set tiles [lsort -dictionary [lmap {name box} $macros { if {![string match u_tile* $name]} continue; set name }]]
     set channels {}
     set channel_faults {}
-    foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
-        lassign [dict get $macros $left] x0 y0 x1 y1
-        lassign [dict get $macros $right] next_x0
-        set gap [um [expr {$next_x0 - $x1}]]
-        if {$gap > 10.0 || $gap <= 0} { lappend channel_faults [format "%s to %s %.3f um" $left $right $gap] }
-        lappend channels [list $x1 $y0 $next_x0 $y1]
+    foreach {members row_y} $tile_rows_found {
+        foreach left [lrange $members 0 end-1] right [lrange $members 1 end] {
+            lassign [lsort -integer -index 0 [list [dict get $macros $left] [dict get $macros $right]]] west east
+            set gap [um [expr {[lindex $east 0] - [lindex $west 2]}]]
+            if {$gap > 10.0 || $gap <= 0} { lappend channel_faults [format "%s to %s %.3f um" $left $right $gap] }
+            lappend channels [list [lindex $west 2] [expr {max([lindex $west 1], [lindex $east 1])}] \
+                [lindex $east 0] [expr {min([lindex $west 3], [lindex $east 3])}]]
+        }
     }
     set intruders {}
     foreach inst [$block getInsts] {
@@ -215,9 +290,134 @@ if {![info exists hard_blocks]} {
             }
         }
     }
-    judge [expr {[llength $tiles] == 8 && ![llength $channel_faults]}] tile_channels \
-        "[llength $channels] channels of [format %.3f [um [expr {[lindex $channels 0 2] - [lindex $channels 0 0]}]]] um, limit 10 um; [llength $channel_faults] faults [lrange $channel_faults 0 2]"
+    set widths [lsort -unique [lmap channel $channels { format %.3f [um [expr {[lindex $channel 2] - [lindex $channel 0]}]] }]]
+    judge [expr {[llength $channels] && ![llength $channel_faults]}] tile_channels \
+        "[llength $channels] channels of [join $widths {, }] um, limit 10 um; [llength $channel_faults] faults [lrange $channel_faults 0 2]"
     judge [expr {![llength $intruders]}] channel_cells "[llength $intruders] cells in the tile channels [lrange $intruders 0 4]"
+
+    # Keep-outs: rows are cut the halo's width around every macro and tile, so
+    # no cell stands inside it, and a hard blockage covers every tile channel.
+    lassign $row_halo halo_x halo_y
+    set dbu [$block getDbUnitsPerMicron]
+    set halo_dx [expr {round($halo_x * $dbu)}]
+    set halo_dy [expr {round($halo_y * $dbu)}]
+    set kept_out {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach {name macro_box} $macros {
+            lassign $macro_box x0 y0 x1 y1
+            if {[$box xMin] < $x1 + $halo_dx && $x0 - $halo_dx < [$box xMax] &&
+                [$box yMin] < $y1 + $halo_dy && $y0 - $halo_dy < [$box yMax]} {
+                lappend kept_out "[$inst getName] by $name"
+                break
+            }
+        }
+    }
+    set hard_blockages [lmap blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    # A strip of a channel narrower than a site can hold no cell, so a
+    # blockage may fall short of the channel by less than that.
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set open_channels 0
+    set shortfalls {}
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        set short [expr {$x1 - $x0}]
+        foreach blockage $hard_blockages {
+            lassign $blockage bx0 by0 bx1 by1
+            if {$by0 > $y0 || $by1 < $y1} continue
+            set short [expr {min($short, ($x1 - $x0) - max(0, min($x1, $bx1) - max($x0, $bx0)))}]
+        }
+        if {$short >= $site_width} {
+            incr open_channels
+        } elseif {$short > 0} {
+            lappend shortfalls [format %.3f [um $short]]
+        }
+    }
+    set short_note [expr {[llength $shortfalls] ? " ([llength $shortfalls] short of their channel by [join [lsort -unique $shortfalls] {, }] um, under a site)" : ""}]
+    judge [expr {![llength $kept_out] && !$open_channels}] keep_outs \
+        [format "%d cells within %.3f x %.3f um of a macro or tile%s; %d of %d channels under a hard blockage%s" \
+            [llength $kept_out] $halo_x $halo_y [expr {[llength $kept_out] ? " [lrange $kept_out 0 2]" : ""}] \
+            [expr {[llength $channels] - $open_channels}] [llength $channels] $short_note]
+
+    # Chain pins of neighbouring tiles. In a row each east pin meets its west
+    # partner across the channel at the same y. Where the chain turns into
+    # the next row, the two pins face each other across the array's end, one
+    # above the other, within an M5 pitch in x, since the turned row sits half
+    # a pitch off to keep its pins on the tracks.
+    set pitch_m5 [expr {round([dict get $track_pitch M5] * $dbu)}]
+    set abutment_faults {}
+    set row_pairs 0
+    set row_pins 0
+    set turn_notes {}
+    foreach from [lrange $tiles 0 end-1] to [lrange $tiles 1 end] {
+        set from_inst [$block findInst $from]
+        set to_inst [$block findInst $to]
+        lassign [dict get $macros $from] from_x0 from_y0 from_x1 from_y1
+        lassign [dict get $macros $to] to_x0 to_y0 to_x1 to_y1
+        set from_row [expr {[lsearch -exact $tiles $from] / $row_tiles}]
+        set turn [expr {$from_row != [lsearch -exact $tiles $to] / $row_tiles}]
+        set end_x [expr {$from_row % 2 ? "west" : "east"}]
+        set eastward [expr {$to_x0 > $from_x0}]
+        set pins 0
+        set spread 0
+        set reach {}
+        foreach iterm [$from_inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match east_* $pin]} continue
+            set partner [string map {east_scan_out west_scan_in east_ west_} $pin]
+            set other [$to_inst findITerm $partner]
+            if {$other eq "NULL"} {
+                lappend abutment_faults "$to has no $partner"
+                continue
+            }
+            if {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [$other getNet]} {
+                lappend abutment_faults "$from/$pin and $to/$partner on different nets"
+            }
+            set box [$iterm getBBox]
+            set partner_box [$other getBBox]
+            set layers [lmap term [list $iterm $other] {
+                [[lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName
+            }]
+            if {[lindex $layers 0] ne [lindex $layers 1]} { lappend abutment_faults "$from/$pin on [lindex $layers 0], $to/$partner on [lindex $layers 1]" }
+            incr pins
+            if {$turn} {
+                # Both pins at the end where the row stops
+                set on_end [expr {$end_x eq "east" ? [$box xMax] >= $from_x1 && [$partner_box xMax] >= $to_x1
+                    : [$box xMin] <= $from_x0 && [$partner_box xMin] <= $to_x0}]
+                set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$partner_box xMin] + [$partner_box xMax]) / 2)}]
+                set spread [expr {max($spread, $dx)}]
+                lappend reach [expr {abs(([$box yMin] + [$box yMax]) / 2 - ([$partner_box yMin] + [$partner_box yMax]) / 2)}]
+                if {!$on_end || $dx > $pitch_m5} {
+                    lappend abutment_faults [format "%s/%s and %s/%s %.3f um apart in x, %s" $from $pin $to $partner [um $dx] \
+                        [expr {$on_end ? "at the $end_x end" : "not both at the array's $end_x end"}]]
+                }
+            } else {
+                set facing [expr {$eastward ? [$box xMax] >= $from_x1 && [$partner_box xMin] <= $to_x0
+                    : [$box xMin] <= $from_x0 && [$partner_box xMax] >= $to_x1}]
+                set dy [expr {abs(([$box yMin] + [$box yMax]) - ([$partner_box yMin] + [$partner_box yMax])) / 2.0}]
+                if {!$facing || $dy > 0.0005 * $dbu} {
+                    lappend abutment_faults [format "%s/%s at y %.3f, %s/%s at y %.3f%s" $from $pin [um [$box yMin]] $to $partner \
+                        [um [$partner_box yMin]] [expr {$facing ? "" : ", not facing"}]]
+                }
+            }
+        }
+        if {!$pins} { lappend abutment_faults "$from has no chain pins toward $to" }
+        if {$turn} {
+            set reach [lsort -integer $reach]
+            lappend turn_notes [format "%s to %s across the %s end, %d pins within %.3f um in x, %.1f to %.1f um apart in y" \
+                $from $to $end_x $pins [um $spread] [um [lindex $reach 0]] [um [lindex $reach end]]]
+        } else {
+            incr row_pairs
+            incr row_pins $pins
+        }
+    }
+    judge [expr {![llength $abutment_faults]}] tile_abutment \
+        "$row_pairs pairs of tiles in the rows with $row_pins chain pins[expr {[llength $turn_notes] ? "; [join $turn_notes {; }]" : ""}]; [llength $abutment_faults] faults [lrange $abutment_faults 0 2]"
 
     # Bays: each unit's registers stand in its bay after placement. The
     # regions go before repair, which may slide a cell along a late path, so
@@ -234,16 +434,23 @@ if {![info exists hard_blocks]} {
         if {![regexp {^(u_\w+)\.} $name -> unit] || ![dict exists $bay_of $unit]} continue
         set bay [dict get $bay_of $unit]
         foreach {channel pattern} $channel_registers { if {[regexp $pattern $name]} { set bay $channel } }
-        if {![dict exists $bay_boxes $bay]} continue
-        lassign [dict get $bay_boxes $bay] x0 y0 x1 y1
+        if {![dict exists $bay_boxes $bay]} {
+            lappend strays "$name in $bay, which has no region"
+            continue
+        }
         lassign [$inst getLocation] x y
-        set outside [um [expr {max($x0 - $x, 0, $x - $x1, $y0 - $y, $y - $y1)}]]
+        set outside ""
+        foreach box [dict get $bay_boxes $bay] {
+            lassign $box x0 y0 x1 y1
+            set distance [um [expr {max($x0 - $x, 0, $x - $x1, $y0 - $y, $y - $y1)}]]
+            if {$outside eq "" || $distance < $outside} { set outside $distance }
+        }
         set furthest [expr {max($furthest, $outside)}]
         incr counted
         if {$outside > $bay_margin} { lappend strays "$name [format %.1f $outside] um out of $bay" }
     }
     judge [expr {$counted > 0 && ![llength $strays]}] bays \
-        [format "%d named cells, furthest %.1f um out of its bay, %d beyond %.0f um %s" $counted $furthest \
+        [format "%d named cells, furthest %.1f um out of its bay, %d beyond %.0f um or without a region %s" $counted $furthest \
             [llength $strays] $bay_margin [lrange $strays 0 2]]
 
     # Pins: stream sides, mid-height, clock at the middle of the north edge
@@ -406,6 +613,35 @@ set slvt_share [expr {double([dict get $counts SL]) / $cells}]
 judge [expr {$slvt_share <= $slvt_limit}] slvt_share \
     [format "%.1f%% of %d cells (RVT %d, LVT %d, SLVT %d), limit %.0f%%" [expr {100 * $slvt_share}] $cells \
         [dict get $counts R] [dict get $counts L] [dict get $counts SL] [expr {100 * $slvt_limit}]]
+
+# Scan chains of a top, traced from each scan output back to its input
+# through the stitched layout and the tile's netlist: as many as the settings
+# give, the longest at most 10% over the shortest
+if {[info exists hard_blocks]} {
+    ord::clear
+    set missing [lmap file [list $stitched_def $tile_netlist] { if {[file exists $file]} continue; set file }]
+    if {[llength $missing]} {
+        judge 0 scan_chains "no [join $missing { or }]"
+    } else {
+        load $stitched_def
+        close [file tempfile netlist /tmp/check_floorplan_chains.v]
+        write_verilog $netlist
+        set traced [catch {exec python3 scripts/scan_chain_trace.py $netlist $tile_netlist 2>@1} text]
+        file delete $netlist
+        set lengths [lmap {- chain flops inversions} [regexp -all -inline -line {^chain (\d+) flops (\d+) inversions (\d+)$} $text] {
+            set flops
+        }]
+        if {$traced || [llength $lengths] != $scan_chains} {
+            judge 0 scan_chains "[llength $lengths] of $scan_chains chains traced in [file tail $stitched_def]: [string range [string trim $text] 0 200]"
+        } else {
+            set shortest [tcl::mathfunc::min {*}$lengths]
+            set longest [tcl::mathfunc::max {*}$lengths]
+            judge [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] scan_chains \
+                [format "%d chains of %s flops in %s, the longest %.2f%% over the shortest, limit 10%%" $scan_chains \
+                    [join $lengths {, }] [file tail $stitched_def] [expr {$shortest ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]]
+        }
+    }
+}
 
 if {$failures} {
     puts "check_floorplan: $failures failed"

@@ -151,6 +151,7 @@ Everything is rebuilt from committed files into `build/`.
 | `make signoff-tile` | the tile's whole sign-off and its own checks (clock, pins, scan shift) |
 | `make place-top`, `make timing-top`, `make check-top` | the top through placement, its timing and its floorplan check |
 | `make gds-top`, `make signoff-top` | the top to GDS with the tile merged in, and its whole sign-off |
+| `make place-compact`, `make timing-compact`, `make check-compact` | the compact top through placement from the top's netlist, its timing and its floorplan check (outline, rows and turn of the tiles, channels, keep-outs, pins, chains) |
 | `make own-checks`, `make own-checks-compact`, `make signoff` | the 5:1 top's own checks (with `make check-periods`, the periods of the design descriptions and limits against `constraints/periods.tcl`); the same checks of the compact top's layout in `build/own_checks_compact` (the checks of the RTL and the tile alone run once, in `make own-checks`); every sign-off and all own checks in one command, one sign-off run at a time (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv) |
 | `make handoff`, `make handoff-base` | release 3.1's hand-off views (the tile's, and ECO 2's top, which it makes on the base), listed with sizes and checksums in `build/handoff.txt`; the base's top in `build/handoff_base.txt` |
 | `make eco ECO_PATCH=... [ECO_NAME=...] [ECO_START=...]`, `make gds-eco`, `make signoff-eco`, `make own-checks-eco` | a functional ECO on the routed top (`ECO_STAGE=metal`, the default for `ECO_NAME=eco2`, maps it onto the spares with wires alone), its GDS, its sign-off (`ECO_CONFIG`) and the own checks on its layout; release 3.1 is `ECO_PATCH=eco/eco2.patch ECO_NAME=eco2` |
