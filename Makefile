@@ -240,19 +240,22 @@ signoff-top: build/mseg/6_final.gds build/mseg/6_final.def
 	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_runs/top_full
 
 # Outline, pins, supplies, routing layers, keep-outs and abutment of each
-# routed level, as the integration notes give them
+# routed level, as the integration notes give them, with the tiles' rows and
+# orientations at each top
 build/%/layout_facts.txt: build/%/6_final.odb scripts/layout_facts.tcl
 	mkdir -p build/$*/logs
 	LEVEL=$* $(call pnr_run,scripts/layout_facts.tcl,build/$*/logs/layout_facts.log) \
 	    || { tail -20 build/$*/logs/layout_facts.log; exit 1; }
 
 .PHONY: layout-facts
-layout-facts: build/mseg_tile/layout_facts.txt build/mseg/layout_facts.txt
+layout-facts: build/mseg_tile/layout_facts.txt build/mseg/layout_facts.txt build/mseg_compact/layout_facts.txt
 
 # Hand-off views (doc/integration.rst), listed with their sizes and checksums
 handoff_tile = build/mseg_tile/6_final.gds $(mseg_tile_views) build/mseg_tile/6_final.v build/mseg_tile/6_final.spef \
     $(call handoff_sdc,mseg_tile)
 handoff_base = build/mseg/6_final.gds build/mseg/6_final.v build/mseg/6_final.spef $(call handoff_sdc,mseg)
+handoff_compact = build/mseg_compact/6_final.gds build/mseg_compact/6_final.v build/mseg_compact/6_final.spef \
+    $(call handoff_sdc,mseg_compact)
 
 list_files = for file in $(1); do \
     printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16) $$file; \
@@ -260,7 +263,7 @@ list_files = for file in $(1); do \
 
 # Release 4.0 hands off the tile and both tops, each with its own routed
 # views and constraints.
-handoff_files = $(handoff_tile) $(handoff_base)
+handoff_files = $(handoff_tile) $(handoff_base) $(handoff_compact)
 
 .PHONY: handoff
 handoff: $(handoff_files)

@@ -21,7 +21,9 @@ grade gives the changes unit by unit.
 The layout figures in the next four sections and the supply straps under Power were read from
 the routed databases of both levels by ``make layout-facts``, which writes
 ``build/LEVEL/layout_facts.txt`` (LEVEL is ``mseg_tile`` or ``mseg``), on the working build of
-commit e27c360. Against release 2.0 (commit 0d77a52), the top's outline, pins, supply straps,
+commit e27c360. The same target writes the compact top's figures too, with a line for each row
+of tiles (orientation, direction and members), the channels in each row, the turn between the
+rows and the nets that cross the turn. Against release 2.0 (commit 0d77a52), the top's outline, pins, supply straps,
 SRAM macro places and routing layers are unchanged. The tile's outline, pins, straps and clock
 pin moved with its new outline, and so did the tiles' places in the top, the blockages between
 them and the nets across the channels. Coordinates are in um from the lower left corner of the
@@ -170,37 +172,42 @@ the routed DEF by name, with its inputs on the island's ``spare_NNN_tie_lo`` net
 Hand-off views
 --------------
 
-The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds the views of both
-levels from the RTL and lists every file with its size and checksum in
-``build/handoff.txt``.
+The views are built by ``make`` into ``build/LEVEL/``. ``make handoff`` builds the views of the
+tile and of both tops from the RTL and lists every file with its size and checksum in
+``build/handoff.txt``. The compact top (``mseg_compact``) is the module ``mseg`` with the same
+ports, so its views stand in for the 5:1 top's in a slot of its shape.
 
-==========================  =====  ===================  =========================================
-view                        level  make target          file
-==========================  =====  ===================  =========================================
-GDS                         tile   ``gds-tile``         ``build/mseg_tile/6_final.gds``
-LEF                         tile   ``views-tile``       ``build/mseg_tile/mseg_tile.lef``
-Liberty, SS, TT and FF      tile   ``views-tile``       ``build/mseg_tile/mseg_tile_SS.lib`` and
-                                                        the same with ``TT`` and ``FF``
-routed netlist              tile   ``views-tile``       ``build/mseg_tile/6_final.v``
-parasitics                  tile   ``views-tile``       ``build/mseg_tile/6_final.spef``
-constraints                 tile   ``handoff``          ``build/mseg_tile/handoff/``, see below
-GDS, tiles merged           top    ``gds-top``          ``build/mseg/6_final.gds``
-routed netlist              top    ``handoff``          ``build/mseg/6_final.v``
-parasitics                  top    ``handoff``          ``build/mseg/6_final.spef``
-constraints                 top    ``handoff``          ``build/mseg/handoff/``, see below
-layout figures              both   ``layout-facts``     ``build/LEVEL/layout_facts.txt``
-==========================  =====  ===================  =========================================
+==========================  =======  ===================  =========================================
+view                        level    make target          file
+==========================  =======  ===================  =========================================
+GDS                         tile     ``gds-tile``         ``build/mseg_tile/6_final.gds``
+LEF                         tile     ``views-tile``       ``build/mseg_tile/mseg_tile.lef``
+Liberty, SS, TT and FF      tile     ``views-tile``       ``build/mseg_tile/mseg_tile_SS.lib`` and
+                                                          the same with ``TT`` and ``FF``
+routed netlist              tile     ``views-tile``       ``build/mseg_tile/6_final.v``
+parasitics                  tile     ``views-tile``       ``build/mseg_tile/6_final.spef``
+constraints                 tile     ``handoff``          ``build/mseg_tile/handoff/``, see below
+GDS, tiles merged           top      ``gds-top``          ``build/mseg/6_final.gds``
+routed netlist              top      ``handoff``          ``build/mseg/6_final.v``
+parasitics                  top      ``handoff``          ``build/mseg/6_final.spef``
+constraints                 top      ``handoff``          ``build/mseg/handoff/``, see below
+GDS, tiles merged           compact  ``gds-compact``      ``build/mseg_compact/6_final.gds``
+routed netlist              compact  ``handoff``          ``build/mseg_compact/6_final.v``
+parasitics                  compact  ``handoff``          ``build/mseg_compact/6_final.spef``
+constraints                 compact  ``handoff``          ``build/mseg_compact/handoff/``, see below
+layout figures              each     ``layout-facts``     ``build/LEVEL/layout_facts.txt``
+==========================  =======  ===================  =========================================
 
 The constraints come as one file for each mode and corner (see Constraints):
 
-======================  ======  =====================================  ===========================
-mode                    corner  tile                                   top
-======================  ======  =====================================  ===========================
-functional              SS      ``mseg_tile_func_SS.sdc``              ``mseg_func_SS.sdc``
-functional              FF      ``mseg_tile_func_FF.sdc``              ``mseg_func_FF.sdc``
-scan shift              SS      ``mseg_tile_shift_SS.sdc``             ``mseg_shift_SS.sdc``
-scan shift              FF      ``mseg_tile_shift_FF.sdc``             ``mseg_shift_FF.sdc``
-======================  ======  =====================================  ===========================
+==============  ======  ==============================  ========================  ================================
+mode            corner  tile                            top                       compact top
+==============  ======  ==============================  ========================  ================================
+functional      SS      ``mseg_tile_func_SS.sdc``       ``mseg_func_SS.sdc``      ``mseg_compact_func_SS.sdc``
+functional      FF      ``mseg_tile_func_FF.sdc``       ``mseg_func_FF.sdc``      ``mseg_compact_func_FF.sdc``
+scan shift      SS      ``mseg_tile_shift_SS.sdc``      ``mseg_shift_SS.sdc``     ``mseg_compact_shift_SS.sdc``
+scan shift      FF      ``mseg_tile_shift_FF.sdc``      ``mseg_shift_FF.sdc``     ``mseg_compact_shift_FF.sdc``
+==============  ======  ==============================  ========================  ================================
 
 Timing is signed off at SS and FF alone, so there is no TT file. The TT Liberty view of the tile
 serves power analysis.

@@ -311,15 +311,55 @@ if {![llength $macros]} {
     }
     fact pin_pairs $pairs layers [lsort -unique $layers] largest_y_offset [um $worst]
 } else {
-    set tiles [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} \
-        [lmap inst $macros { if {[[$inst getMaster] getName] ne "mseg_tile"} continue; set inst }]]
-    foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
-        fact channel [$left getName] [$right getName] [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+    # Tiles in chain order, each row with its orientation and direction. A
+    # row's neighbours face each other across a channel. Where the chain
+    # turns into the next row, the gap is the strip between the rows.
+    set tiles [lsort -dictionary -index 0 [lmap inst $macros {
+        if {[[$inst getMaster] getName] ne "mseg_tile"} continue
+        list [$inst getName] $inst
+    }]]
+    set rows {}
+    foreach entry $tiles {
+        lassign $entry name inst
+        dict lappend rows [[$inst getBBox] yMin] $entry
     }
-    set crossing 0
-    set straight 0
-    set worst 0
-    set layers {}
+    set row 0
+    foreach y [lsort -integer [dict keys $rows]] {
+        set members [dict get $rows $y]
+        set first [lindex $members 0 1]
+        set last [lindex $members end 1]
+        set direction [expr {[llength $members] < 2 ? "-" :
+            [lindex [$last getLocation] 0] > [lindex [$first getLocation] 0] ? "west_to_east" : "east_to_west"}]
+        fact tile_row $row [join [lsort -unique [lmap entry $members { [lindex $entry 1] getOrient }]] /] $direction \
+            y [um $y] [lmap entry $members { lindex $entry 0 }]
+        incr row
+    }
+    set pair_kind {}
+    foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+        lassign $left left_name left_inst
+        lassign $right right_name right_inst
+        set left_box [$left_inst getBBox]
+        set right_box [$right_inst getBBox]
+        if {[$left_box yMin] == [$right_box yMin]} {
+            set gap [expr {max([$right_box xMin] - [$left_box xMax], [$left_box xMin] - [$right_box xMax])}]
+            fact channel $left_name $right_name [um $gap]
+            dict set pair_kind $left_name channel
+        } else {
+            set gap [expr {max([$right_box yMin] - [$left_box yMax], [$left_box yMin] - [$right_box yMax])}]
+            set end [expr {[lindex [$left_inst getLocation] 0] > [lindex [[lindex $tiles 0 1] getLocation] 0] ? "east" : "west"}]
+            fact turn $left_name $right_name end $end row_gap [um $gap]
+            dict set pair_kind $left_name turn
+        }
+    }
+
+    # Nets from a tile's east pin to the next tile's west pin: in a row, a
+    # straight M4 wire when they line up; at a turn, a wire along the array's end.
+    foreach kind {channel turn} {
+        set pair_nets($kind) 0
+        set straight_nets($kind) 0
+        set pair_offset($kind) 0
+        set pair_layers($kind) {}
+    }
     foreach net [$block getNets] {
         set east ""
         set west ""
@@ -330,8 +370,10 @@ if {![llength $macros]} {
             if {[string match west_* $pin]} { set west $iterm }
         }
         if {$east eq "" || $west eq ""} continue
-        incr crossing
-        set worst [expr {max($worst, abs([lindex [pin_centre [$east getBBox]] 1] - [lindex [pin_centre [$west getBBox]] 1]))}]
+        set kind [expr {[dict exists $pair_kind [[$east getInst] getName]] ? [dict get $pair_kind [[$east getInst] getName]] : "channel"}]
+        incr pair_nets($kind)
+        set axis [expr {$kind eq "channel" ? 1 : 0}]
+        set pair_offset($kind) [expr {max($pair_offset($kind), abs([lindex [pin_centre [$east getBBox]] $axis] - [lindex [pin_centre [$west getBBox]] $axis]))}]
         set wire [$net getWire]
         set flat 0
         if {$wire ne "NULL"} {
@@ -341,13 +383,18 @@ if {![llength $macros]} {
                     incr flat 2
                     continue
                 }
-                lappend layers [[$shape getTechLayer] getName]
+                lappend pair_layers($kind) [[$shape getTechLayer] getName]
                 incr flat
             }
         }
-        if {$flat == 1} { incr straight }
+        if {$flat == 1} { incr straight_nets($kind) }
     }
-    fact channel_nets $crossing straight $straight layers [lsort -unique $layers] largest_y_offset [um $worst]
+    fact channel_nets $pair_nets(channel) straight $straight_nets(channel) layers [lsort -unique $pair_layers(channel)] \
+        largest_y_offset [um $pair_offset(channel)]
+    if {$pair_nets(turn)} {
+        fact turn_nets $pair_nets(turn) straight $straight_nets(turn) layers [lsort -unique $pair_layers(turn)] \
+            largest_x_offset [um $pair_offset(turn)]
+    }
 }
 
 close $out

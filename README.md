@@ -153,7 +153,7 @@ Everything is rebuilt from committed files into `build/`.
 | `make gds-top`, `make signoff-top` | the top to GDS with the tile merged in, and its whole sign-off |
 | `make place-compact`, `make timing-compact`, `make check-compact` | the compact top through placement from the top's netlist, its timing and its floorplan check (outline, rows and turn of the tiles, channels, keep-outs, pins, chains) |
 | `make own-checks`, `make own-checks-compact`, `make signoff` | the 5:1 top's own checks (with `make check-periods`, the periods of the design descriptions and limits against `constraints/periods.tcl`); the same checks of the compact top's layout in `build/own_checks_compact` (the checks of the RTL and the tile alone run once, in `make own-checks`); every sign-off and all own checks in one command, one sign-off run at a time (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv) |
-| `make handoff`, `make handoff-base` | release 3.1's hand-off views (the tile's, and ECO 2's top, which it makes on the base), listed with sizes and checksums in `build/handoff.txt`; the base's top in `build/handoff_base.txt` |
+| `make handoff` | release 4.0's hand-off views of the tile, the 5:1 top and the compact top (GDS, LEF and Liberty of the tile, netlist, parasitics and stand-alone constraints of each level), listed with sizes and checksums in `build/handoff.txt` |
 | `make eco ECO_PATCH=... [ECO_NAME=...] [ECO_START=...]`, `make gds-eco`, `make signoff-eco`, `make own-checks-eco` | a functional ECO on the routed top (`ECO_STAGE=metal`, the default for `ECO_NAME=eco2`, maps it onto the spares with wires alone), its GDS, its sign-off (`ECO_CONFIG`) and the own checks on its layout; release 3.1 is `ECO_PATCH=eco/eco2.patch ECO_NAME=eco2` |
 | `make eco2-flag-margins`, `make eco2-flag-bits` (with `ECO_PATCH=eco/eco2.patch ECO_NAME=eco2`) | ECO 2's counts held between the header and status 0 in every bench run, and every count bit seen in its flag |
 | `make unit-benches` | the unit benches of the triad solver and its multiply-accumulate unit, SVD unit, refit accumulator, sampler, tile, SRAM wrappers and the top's reset |
@@ -161,7 +161,7 @@ Everything is rebuilt from committed files into `build/`.
 | `make power-record` | the power of a signed-off build by group, unit, clock gate and hold buffer, and the SRAM accesses by frame phase |
 | `make sizes-top`, `make sizes-units` | the top's cell count at each refit lane count, and its cells, registers and area by unit |
 | `make check-sram-pins`, `make check-handoff`, `make scan-shift-top`, `make check-spares` | the SRAM pin margins, the hand-off constraints in the layout tool and OpenSTA, the top's scan shift, and the spare islands of the tile and a top (all part of `make own-checks` and `make own-checks-compact`) |
-| `make path-classes-LEVEL`, `make path-classes-placed-LEVEL`, `make layout-facts`, `make frame-time` | the worst paths of a routed level by class (and of a placed level on estimated wires), the routed outline, pins, supplies and keep-outs of both levels, and the longest frame counted and simulated |
+| `make path-classes-LEVEL`, `make path-classes-placed-LEVEL`, `make layout-facts`, `make frame-time` | the worst paths of a routed level by class (and of a placed level on estimated wires), the routed outline, pins, supplies, keep-outs and tile rows of the tile and both tops, and the longest frame counted and simulated |
 
 The test command of the project is `bash scripts/ci.sh`; `.ci/run` installs what it needs and
 calls it.
