@@ -63,5 +63,11 @@ step top_floorplan make THREADS="$threads" check-top
 step top_early signoff run signoff/mseg.toml -j "$threads" \
     --early build/mseg/3_2_detail_place.def --out "$logs/top_early"
 
+# Compact top through placement, from the same netlist
+step compact_place make THREADS="$threads" timing-compact
+step compact_floorplan make THREADS="$threads" check-compact
+step compact_early signoff run signoff/mseg_compact.toml -j "$threads" \
+    --early build/mseg_compact/3_2_detail_place.def --out "$logs/compact_early"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -146,7 +146,7 @@ Everything is rebuilt from committed files into `build/`.
 
 | command | result |
 |---|---|
-| `bash scripts/ci.sh` | the landing checks: function, coverage and mutants of both levels, the unit benches, the tile and the top through placement, equivalence, early sign-off, floorplan checks |
+| `bash scripts/ci.sh` | the landing checks: function, coverage and mutants of both levels, the unit benches, the tile, the 5:1 top and the compact top through placement, equivalence, early sign-off, floorplan checks |
 | `make place-tile`, `make gds-tile`, `make views-tile` | the tile through placement, to GDS, and its LEF and Liberty at SS, TT and FF |
 | `make signoff-tile` | the tile's whole sign-off and its own checks (clock, pins, scan shift) |
 | `make place-top`, `make timing-top`, `make check-top` | the top through placement, its timing and its floorplan check |
