@@ -17,12 +17,14 @@ set output_bay_width 34.56
 
 # Bays
 # The array ends at tile 7 beside the west bay, so the collector, the refit
-# accumulator and the forward stages sit in the bay's north-east corner, and
-# the second return and reset stage joins the sequencer's bay.
+# accumulator, the forward stages and the second return stage sit in the
+# bay's north-east corner, and the second reset stage joins the sequencer's
+# bay. Global placement held a region of two boxes only to their bounding
+# box, and a second return stage in the west bay ended 26 um inside the
+# corner.
 set bays {
-    west {u_stream_in u_sequencer u_point_store u_sampler u_triad_solver u_svd u_reset_sync
-          u_return_pipe1 u_reset_pipe1}
-    east {u_collector u_refit u_forward_pipe0 u_forward_pipe1}
+    west {u_stream_in u_sequencer u_point_store u_sampler u_triad_solver u_svd u_reset_sync u_reset_pipe1}
+    east {u_collector u_refit u_forward_pipe0 u_forward_pipe1 u_return_pipe1}
     output {u_stream_out}
 }
 

@@ -349,7 +349,21 @@ if {![info exists hard_blocks]} {
     # the next row, the two pins face each other across the array's end, one
     # above the other, within an M5 pitch in x, since the turned row sits half
     # a pitch off to keep its pins on the tracks.
+    proc buffer_hops {net target {depth 0}} {
+        if {$net eq "NULL" || $depth > 8} { return -1 }
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $target} { return $depth }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set hops [buffer_hops [[$inst findITerm Y] getNet] $target [expr {$depth + 1}]]
+            if {$hops >= 0} { return $hops }
+        }
+        return -1
+    }
     set pitch_m5 [expr {round([dict get $track_pitch M5] * $dbu)}]
+    set turn_buffered 0
     set abutment_faults {}
     set row_pairs 0
     set row_pins 0
@@ -375,7 +389,15 @@ if {![info exists hard_blocks]} {
                 lappend abutment_faults "$to has no $partner"
                 continue
             }
-            if {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [$other getNet]} {
+            if {$turn} {
+                # Repair may buffer the climb from one row to the next.
+                set hops [buffer_hops [$iterm getNet] $other]
+                if {$hops < 0} {
+                    lappend abutment_faults "$from/$pin does not reach $to/$partner through buffers alone"
+                } elseif {$hops > 0} {
+                    incr turn_buffered
+                }
+            } elseif {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [$other getNet]} {
                 lappend abutment_faults "$from/$pin and $to/$partner on different nets"
             }
             set box [$iterm getBBox]
@@ -409,8 +431,8 @@ if {![info exists hard_blocks]} {
         if {!$pins} { lappend abutment_faults "$from has no chain pins toward $to" }
         if {$turn} {
             set reach [lsort -integer $reach]
-            lappend turn_notes [format "%s to %s across the %s end, %d pins within %.3f um in x, %.1f to %.1f um apart in y" \
-                $from $to $end_x $pins [um $spread] [um [lindex $reach 0]] [um [lindex $reach end]]]
+            lappend turn_notes [format "%s to %s across the %s end, %d pins within %.3f um in x, %.1f to %.1f um apart in y, %d through buffers" \
+                $from $to $end_x $pins [um $spread] [um [lindex $reach 0]] [um [lindex $reach end]] $turn_buffered]
         } else {
             incr row_pairs
             incr row_pins $pins
