@@ -281,11 +281,13 @@ record: build/mseg_tile/6_final.gds build/mseg/6_final.gds build/mseg_compact/6_
 	$(SIGNOFF) run signoff/mseg_compact.toml -j $(SIGNOFF_JOBS) --record --only $(RECORD_GROUPS) --out build/signoff_runs/compact_record
 	sha256sum build/mseg_tile/6_final.def build/mseg/6_final.def build/mseg_compact/6_final.def > runs/signoff_layouts.sha256
 
+# One sign-off run at a time. The top's own checks run beside the compact
+# top's sign-off, once the compact layout stands.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory gds-compact || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-compact own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-compact || status=1; \
 	exit $$status
