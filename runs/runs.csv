@@ -81,3 +81,7 @@ signoff,mseg_compact,shift,369.7,0.0,10.7,,,8937.2,a720d3e
 final,mseg_compact,func,22.8,0.0,13.6,0,0,8978.6,5346b0b
 signoff,mseg_compact,func,22.2,0.0,13.4,,,8978.6,5346b0b
 signoff,mseg_compact,shift,355.5,0.0,13.4,,,8978.6,5346b0b
+final,mseg,func,44.4,0.0,12.3,0,0,,c7e340d
+final,mseg,shift,428.1,0.0,12.3,0,0,,c7e340d
+final,mseg,func,56.8,0.0,10.4,0,0,,a6c2eb2
+final,mseg,shift,424.2,0.0,10.4,0,0,,a6c2eb2
