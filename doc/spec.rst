@@ -1226,6 +1226,27 @@ Moving the tiles' clock after the repair steps changes the slack of the paths be
 and the tiles by the same amount. Those paths have over 150 ps of setup slack at placement (runs:
 speed-grade baseline), and their hold is judged at sign-off and by flat timing.
 
+The stream port registers are those that capture ``in_valid``, ``in_data`` and ``out_ready`` and
+those that launch ``in_ready``, ``out_valid`` and ``out_data``, 206 in all. The port budgets count
+from the mean clock arrival over the top's registers, so these registers should be clocked at
+that mean at SS and at FF. They sit at the die's west and east edges, at the ends of the tree's
+longest branches, and the tree builder balanced them on placement estimates. Release 4.0's first
+routed top clocked the output formatter's registers up to 38 ps before the mean and the beat
+registers up to 26 ps after it. The flow therefore gives the port registers of each clock net a
+branch of their own. It taps their net or a net up to two buffers above it, through one or two
+buffers (BUFx2, BUFx4 or BUFx8), whichever candidate brings them nearest the mean at both
+corners with no slower clock edge than the tree gives other registers. The clock tree stage
+chooses on placement estimates and the route stage again on the global route's wires, each
+before repair. The routed top has every port register within 9 ps of the mean at SS and 10 ps at
+FF, against the 5% of the period (41.65 ps) that sign-off allows (runs: stream port clocks).
+
+Even on the mean, a stream input's hold at FF carries about 22 ps of derates from the reference
+register's tree and the capture register's, which share no credit, and ``out_ready`` reaches
+``valid`` through 33 ps of logic. The stream inputs, ``out_ready`` included, are padded to 16 ps
+of hold in the flow for 10 ps at sign-off. After detailed routing the route stage takes out hold
+cells on the stream ports' paths that the extracted wires show to be needless and pads input
+ends that fall short.
+
 Scan link into tile 0
 ~~~~~~~~~~~~~~~~~~~~~
 
