@@ -19,9 +19,9 @@ capture ``in_*`` and ``out_ready`` and those that launch ``in_ready``, ``out_val
 
 They sit at the ends of the tree's longest branches, at the die's west and east edges, and those
 branches are mostly wire. The tree builder balances them on placement estimates, which put the
-east branch 27 ps later against the mean than extraction did. Read the same way at each stage, the output
-formatter's ``fill[0]`` was -6.7 ps (SS) and +4.0 ps (FF) from the mean after the tree, -32.5 and
--16.8 on the global route's wires and -33.8 and -16.6 once extracted. Hold repair after the tree
+east branch 27 ps later against the mean than extraction did. Read the same way at each stage,
+the output formatter's ``fill[0]`` was -6.7 ps (SS) and +4.0 ps (FF) from the mean after the
+tree, -32.5 and -16.8 on the global route's wires and -33.8 and -16.6 once extracted. Hold repair after the tree
 padded ``out_ready`` for a capture clock that was later than the reference at FF, and the routed
 top then clocked those registers early, which cost setup at SS as well. The west stream's beat
 registers were late at every stage (+34 ps at both corners on the global route's wires), so
@@ -70,9 +70,9 @@ Results
 Before is commit c7e340d and after is commit a6c2eb2, each with ``make gds-top`` at 8 threads
 from synthesis. Offsets and hold cells come from ``final_port_clock.txt`` (the flow's own
 extraction, both modes and corners in one session), which we also wrote for c7e340d's database
-with the same procedure. The sign-off figures
-come from ``signoff run signoff/mseg.toml --only timing`` with ``--out
-build/signoff_runs/portclk_before`` and ``portclk_timing``, the power from ``--only power``
+with the same procedure. The sign-off figures come from ``signoff run signoff/mseg.toml --only
+timing`` with ``--out build/signoff_runs/portclk_before`` and ``portclk_timing``, the power from
+``--only power``
 (``portclk_before_power`` and ``portclk_power``). The power run reads the tile's whole sign-off
 report, which we took from main's build, since the tile's views are the same files.
 
@@ -119,9 +119,9 @@ new branches load shared tree nets (``clknet_9_21__f_clk`` in the west bay and
 ``clknet_7_1__f_clk`` by the output formatter), so the other registers under them are clocked a
 few picoseconds later, and repair padded paths into the refit accumulator (113 to 252 cells),
 the sequencer (827 to 941) and the collector (81 to 125). With the 32 branch buffers they cost
-0.10 mW of clock power and 0.13 mW in all. The ``in_data`` cells that remain keep
-those ends at the ports' own 16 ps in the flow. A beat register on the mean still has only
-about 17 ps of hold there, because of the two trees' derates.
+0.10 mW of clock power and 0.13 mW in all. The ``in_data`` cells that remain keep those ends at
+the ports' own 16 ps in the flow. The beat registers sit up to 9.4 ps after the mean at FF, and
+with the two trees' derates many of their ends fall under 16 ps without a cell.
 
 What was not checked
 --------------------
@@ -131,8 +131,12 @@ What was not checked
   change adds clock buffers and removes data-path buffers only.
 - The scan shift simulation (``make scan-shift-top``) was not run. Sign-off's shift mode hold
   passed at +7.9 ps at FF.
-- The compact top was not laid out with this change. Its settings source flow/mseg.tcl, so it
-  takes the same steps.
+- The compact top takes the same steps through flow/mseg.tcl. We laid it out once, on main at
+  commit 0f15d5a, which holds this change (``make gds-compact``). The steps ran, and its port
+  registers came out at -17.3 to +13.7 ps of the mean at SS and -9.8 to +7.2 ps at FF, with 2
+  hold cells on ``in_data``, 8 on ``out_ready`` and none on the other stream ports. Its final
+  report gave +48.3 ps of setup at SS (an ``in_data`` path) and +11.6 ps of hold at FF. No
+  sign-off group ran on it, and there is no earlier layout of it at that commit to compare.
 - The global route's wires placed each port register within 7 ps of where extraction put it
   (-6.7 to +3.3 ps at SS, -5.5 to +2.7 ps at FF). The branches are not chosen again after
   detailed routing.
