@@ -342,10 +342,10 @@ proc repair_scan_enable {} {
 # The port budgets count from the mean clock arrival over all registers, but
 # the stream port registers sit at the die's west and east edges, at the ends
 # of the tree's longest branches, whose wires the placement estimates price
-# worst. Release 4.0's routed top clocked the output formatter's registers 34
-# ps before the mean at SS and 17 ps at FF, and the west stream's beat
-# registers 22 and 26 ps after it, and hold repair had padded the ports for
-# arrivals that the routed top no longer had. The port registers of each
+# worst. Release 4.0's routed top clocked the output formatter's registers up
+# to 38 ps before the mean at SS and 18 ps at FF, and the west stream's beat
+# registers up to 22 and 26 ps after it, and hold repair had padded the ports
+# for arrivals that the routed top no longer had. The port registers of each
 # clock net now get a branch of their own that brings them nearest the mean
 # at both corners, chosen after the tree on placement estimates and again
 # after global routing on its wires, each time ahead of repair.

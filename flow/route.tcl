@@ -92,10 +92,10 @@ if {[info exists hard_blocks]} {
 }
 
 # Stream port paths on extracted wires
-# Global routing read the stream input wires up to 12 ps slower than
-# extraction, and the out_ready paths up to 17 ps faster, so hold repair left
-# some input ends short of their margin and padded out_ready's paths for
-# hold that they have. Both are set right on the extracted wires.
+# The global route's wires read some stream input paths slower than
+# extraction and out_ready's paths faster, so its hold repair left input ends
+# short of their margin and padded out_ready for hold that it has. Both are
+# set right here.
 if {[info exists port_clock_ports]} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build/port_paths.spef
