@@ -67,7 +67,7 @@ and SPEF came out byte-identical to release 3.1's.
 Results
 -------
 
-Before is commit c7e340d and after is commit a6c2eb2, each with ``make gds-top`` at 8 threads
+Before is commit c7e340d and after is commit a6c2eb2 (landed as 9a80058), each with ``make gds-top`` at 8 threads
 from synthesis. Offsets and hold cells come from ``final_port_clock.txt`` (the flow's own
 extraction, both modes and corners in one session), which we also wrote for c7e340d's database
 with the same procedure. The sign-off figures come from ``signoff run signoff/mseg.toml --only
