@@ -21,7 +21,8 @@ keep_outs         no cell within the row halo (5.184 x 5.4 um) of a macro or til
                   placement blockage over every channel
 tile_abutment     in a row, each east pin at its partner's y on the facing edge, on the same
                   layer and net. At the turn, tile 3's east pins and tile 4's west pins both at
-                  the array's east end, within one M5 pitch (0.048 um) in x
+                  the array's east end, within one M5 pitch (0.048 um) in x, each pair joined
+                  by one net or through buffers alone, since repair may buffer the turn
 scan_chains       the chains traced from each ``scan_out`` through the stitched DEF and the
                   tile's netlist (``scripts/scan_chain_trace.py``), the longest at most 10%
                   over the shortest
@@ -63,21 +64,36 @@ On the compact's layout of commit a720d3e (``make check-compact``) every item pa
                                       3_3_scan_stitch.def, the longest 0.14% over the shortest
     check_floorplan: 1 failed
 
+On the placement of commit 7c4f8d6, in which global placement leaves the turn's nets to
+repair, the result was the same but for the turn, where 98 of the 113 nets now pass one to
+three buffers::
+
+    pass tile_abutment                6 pairs of tiles in the rows with 678 chain pins; u_tile3 to
+                                      u_tile4 across the east end, 113 pins within 0.024 um in x,
+                                      38.7 to 167.7 um apart in y, 98 nets buffered (at most 3
+                                      buffers); 0 faults
+    FAIL bays                         11890 named cells, furthest 26.4 um out of its bay, 1 beyond
+                                      22 um or without a region {u_return_pipe1.data_out\[55\]$_DFF_P_
+                                      26.4 um out of west}
+
 The failing register of ``u_return_pipe1``, which the compact's settings put in the west bay,
-stands at (214.866, 132.840) um in the middle of the east bay, the collector's corner. It was
-there already after global placement (3_1_global_place, 215.129 um), as were 24 more cells of
-the west group, two of them registers. The west region is the L of the west bay's boxes
-around the exclusive east box, and the global placer let cells of the L into that box. The
-layout is not changed here, so ``make check-compact`` fails on this item until the compact's
+stands at (214.866, 132.840) um in commit a720d3e's layout, in the middle of the east bay, the
+collector's corner. It was there already after global placement (3_1_global_place, 215.129 um), as
+were 24 more cells of the west group, two of them registers. The west region is the L of the west
+bay's boxes around the exclusive east box, and the global placer let cells of the L into that box.
+The layout is not changed here, so ``make check-compact`` fails on this item until the compact's
 placement is mended. The 5:1 top passed every item on the same script (furthest 15.8 um, 7
 channels, 791 chain pins, chains of 7,092 to 7,101 flops).
 
 Bad input
 ---------
 
-Each damaged copy of a DEF of that layout went in through ``PLACED_DEF`` or ``STITCHED_DEF``,
-with the rest of the level as built, and each run exited 1. The bays item failed in every run,
-as on the good input, and is left out of the table.
+Each damaged copy of a placed or stitched DEF went in through ``PLACED_DEF`` or
+``STITCHED_DEF``, with the rest of the level as built, and each run exited 1. The last row damaged
+the placement of commit 7c4f8d6 and the others the layout of commit a720d3e. The row before it
+read that layout unchanged under the 5:1 top's settings, as a settings file with the wrong rows
+and orientations. The bays item failed in every run, as on the good input, and is left out of
+the table.
 
 =====================================  ======================================================
 input                                  items that failed
@@ -103,6 +119,9 @@ the 5:1 top's settings                 aspect_ratio, macros (tiles 4 to 7 at R18
 (``LEVEL=mseg``, with the compact's    tile_rows, tile_channels (-41.448 um from tile 3 to
 DEFs)                                  tile 4), tile_abutment, bays (79 cells of stages that
                                        the 5:1 top has and the compact does not)
+the buffer on the turn net of          tile_abutment (u_tile3/east_inlier[0] and
+``east_inlier[0]`` made an inverter    u_tile4/west_inlier[0] on different nets, 97 nets
+                                       buffered)
 =====================================  ======================================================
 
 Some lines of these runs::

@@ -345,25 +345,31 @@ if {![info exists hard_blocks]} {
             [expr {[llength $channels] - $open_channels}] [llength $channels] $short_note]
 
     # Chain pins of neighbouring tiles. In a row each east pin meets its west
-    # partner across the channel at the same y. Where the chain turns into
-    # the next row, the two pins face each other across the array's end, one
-    # above the other, within an M5 pitch in x, since the turned row sits half
-    # a pitch off to keep its pins on the tracks.
-    proc buffer_hops {net target {depth 0}} {
-        if {$net eq "NULL" || $depth > 8} { return -1 }
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $target} { return $depth }
+    # partner across the channel at the same y, on one net. Where the chain
+    # turns into the next row, the two pins face each other across the
+    # array's end, one above the other, within an M5 pitch in x, since the
+    # turned row sits half a pitch off to keep its pins on the tracks. Repair
+    # may buffer a turn's long nets, so there the west pin's net must lead
+    # back to the east pin's through buffers alone.
+    proc buffers_between {net source} {
+        set count 0
+        while {$net ne "NULL" && $net ne $source && $count < 16} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return -1 }
+            set input [lsearch -inline -all [lmap iterm [[$driver getInst] getITerms] {
+                if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+                set iterm
+            }] *]
+            if {[llength $input] != 1} { return -1 }
+            set net [[lindex $input 0] getNet]
+            incr count
         }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-            set hops [buffer_hops [[$inst findITerm Y] getNet] $target [expr {$depth + 1}]]
-            if {$hops >= 0} { return $hops }
-        }
-        return -1
+        expr {$net eq $source ? $count : -1}
     }
     set pitch_m5 [expr {round([dict get $track_pitch M5] * $dbu)}]
-    set turn_buffered 0
     set abutment_faults {}
     set row_pairs 0
     set row_pins 0
@@ -380,6 +386,8 @@ if {![info exists hard_blocks]} {
         set pins 0
         set spread 0
         set reach {}
+        set buffered 0
+        set most_buffers 0
         foreach iterm [$from_inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {![string match east_* $pin]} continue
@@ -389,16 +397,12 @@ if {![info exists hard_blocks]} {
                 lappend abutment_faults "$to has no $partner"
                 continue
             }
-            if {$turn} {
-                # Repair may buffer the climb from one row to the next.
-                set hops [buffer_hops [$iterm getNet] $other]
-                if {$hops < 0} {
-                    lappend abutment_faults "$from/$pin does not reach $to/$partner through buffers alone"
-                } elseif {$hops > 0} {
-                    incr turn_buffered
-                }
-            } elseif {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [$other getNet]} {
+            set buffers [expr {[$iterm getNet] eq "NULL" ? -1 : [buffers_between [$other getNet] [$iterm getNet]]}]
+            if {$buffers < 0 || ($buffers > 0 && !$turn)} {
                 lappend abutment_faults "$from/$pin and $to/$partner on different nets"
+            } elseif {$buffers > 0} {
+                incr buffered
+                set most_buffers [expr {max($most_buffers, $buffers)}]
             }
             set box [$iterm getBBox]
             set partner_box [$other getBBox]
@@ -431,8 +435,9 @@ if {![info exists hard_blocks]} {
         if {!$pins} { lappend abutment_faults "$from has no chain pins toward $to" }
         if {$turn} {
             set reach [lsort -integer $reach]
-            lappend turn_notes [format "%s to %s across the %s end, %d pins within %.3f um in x, %.1f to %.1f um apart in y, %d through buffers" \
-                $from $to $end_x $pins [um $spread] [um [lindex $reach 0]] [um [lindex $reach end]] $turn_buffered]
+            lappend turn_notes [format "%s to %s across the %s end, %d pins within %.3f um in x, %.1f to %.1f um apart in y, %d nets buffered%s" \
+                $from $to $end_x $pins [um $spread] [um [lindex $reach 0]] [um [lindex $reach end]] $buffered \
+                [expr {$buffered ? " (at most $most_buffers buffers)" : ""}]]
         } else {
             incr row_pairs
             incr row_pins $pins
