@@ -3,13 +3,18 @@
 
 # Leaf pins that a path through a tile pin reaches on the far side of the
 # boundary: the loads inside the tile behind a west pin, and the loads at the
-# top or inside the next tile behind an east pin.
-proc leaf_loads {net skip} {
+# top or inside the next tile behind an east pin. Repair may buffer a long net
+# between two tiles (the compact top's turn), so with through_buffers the
+# top's buffers count as wire.
+proc leaf_loads {net skip {through_buffers 0}} {
     set loads {}
     foreach pin [get_pins -quiet -of_objects $net] {
         if {$pin eq $skip || [get_property $pin direction] ne "input"} continue
         if {[get_property $pin is_hierarchical]} {
-            lappend loads {*}[leaf_loads [get_nets [get_full_name $pin]] $pin]
+            lappend loads {*}[leaf_loads [get_nets [get_full_name $pin]] $pin $through_buffers]
+        } elseif {$through_buffers && [top_buffer $pin]} {
+            set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
+            lappend loads {*}[leaf_loads [get_nets -of_objects $output] $output 1]
         } else {
             lappend loads $pin
         }
@@ -22,6 +27,25 @@ proc owner {pin} {
     return top
 }
 
+proc top_buffer {pin} {
+    if {[owner $pin] ne "top"} { return 0 }
+    set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+    expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}
+}
+
+# The owner of a net's driver, behind any buffers of the top
+proc driver_owner {net} {
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] ne "output"} continue
+        if {[top_buffer $other]} {
+            set input [get_pins -of_objects [get_cells -of_objects $other] -filter "direction==input"]
+            return [driver_owner [get_nets -of_objects $input]]
+        }
+        return [owner $other]
+    }
+    return top
+}
+
 # Boundary items: a west pin driven from the top, or an east pin with its
 # loads in one place. A west pin driven by the tile before it is the far side
 # of that tile's east pin, so it is counted there once.
@@ -31,16 +55,12 @@ proc boundary_items {tiles} {
         foreach pin [get_pins $tile/*] {
             set name [lindex [split [get_full_name $pin] /] end]
             if {[string match west_* $name]} {
-                set driver_owner top
-                foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
-                    if {[get_property $other direction] eq "output"} { set driver_owner [owner $other] }
-                }
-                if {$driver_owner ne "top"} continue
+                if {[driver_owner [get_nets -of_objects $pin]] ne "top"} continue
                 set loads [expr {[get_property $pin is_hierarchical] ?
                     [leaf_loads [get_nets [get_full_name $pin]] $pin] : [list $pin]}]
                 dict lappend items "top>$tile [get_full_name $pin]" {*}$loads
             } elseif {[string match east_* $name]} {
-                foreach load [leaf_loads [get_nets -of_objects $pin] $pin] {
+                foreach load [leaf_loads [get_nets -of_objects $pin] $pin 1] {
                     dict lappend items "$tile>[owner $load] [get_full_name $pin]" $load
                 }
             }
