@@ -353,47 +353,80 @@ if {![llength $macros]} {
     }
 
     # Nets from a tile's east pin to the next tile's west pin: in a row, a
-    # straight M4 wire when they line up; at a turn, a wire along the array's end.
+    # straight M4 wire when they line up; at a turn, a wire along the array's
+    # end, which repair may have buffered. A buffered pair counts the wire of
+    # the net at the east pin.
+    proc buffers_back {net source} {
+        set count 0
+        while {$net ne "NULL" && $net ne $source && $count < 16} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return -1 }
+            set input [lmap iterm [[$driver getInst] getITerms] {
+                if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+                set iterm
+            }]
+            if {[llength $input] != 1} { return -1 }
+            set net [[lindex $input 0] getNet]
+            incr count
+        }
+        expr {$net eq $source ? $count : -1}
+    }
     foreach kind {channel turn} {
         set pair_nets($kind) 0
         set straight_nets($kind) 0
+        set buffered_nets($kind) 0
+        set most_buffers($kind) 0
         set pair_offset($kind) 0
         set pair_layers($kind) {}
     }
-    foreach net [$block getNets] {
-        set east ""
-        set west ""
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] ne "mseg_tile"} continue
-            set pin [[$iterm getMTerm] getName]
-            if {[string match east_* $pin]} { set east $iterm }
-            if {[string match west_* $pin]} { set west $iterm }
-        }
-        if {$east eq "" || $west eq ""} continue
-        set kind [expr {[dict exists $pair_kind [[$east getInst] getName]] ? [dict get $pair_kind [[$east getInst] getName]] : "channel"}]
-        incr pair_nets($kind)
+    foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+        lassign $left left_name left_inst
+        lassign $right right_name right_inst
+        set kind [dict get $pair_kind $left_name]
         set axis [expr {$kind eq "channel" ? 1 : 0}]
-        set pair_offset($kind) [expr {max($pair_offset($kind), abs([lindex [pin_centre [$east getBBox]] $axis] - [lindex [pin_centre [$west getBBox]] $axis]))}]
-        set wire [$net getWire]
-        set flat 0
-        if {$wire ne "NULL"} {
-            $iterator begin $wire
-            while {[$iterator next $shape]} {
-                if {[$shape isVia]} {
-                    incr flat 2
-                    continue
-                }
-                lappend pair_layers($kind) [[$shape getTechLayer] getName]
-                incr flat
+        foreach east [$left_inst getITerms] {
+            if {![string match east_* [[$east getMTerm] getName]]} continue
+            set net [$east getNet]
+            set west [$right_inst findITerm [string map {east_scan_out west_scan_in east_ west_} [[$east getMTerm] getName]]]
+            if {$net eq "NULL" || $west eq "NULL"} {
+                puts "layout_facts: $left_name/[[$east getMTerm] getName] has no partner on a net"
+                exit 1
             }
+            set buffers [buffers_back [$west getNet] $net]
+            if {$buffers < 0} {
+                puts "layout_facts: $right_name/[[$west getMTerm] getName] is not joined to $left_name by wire or buffers"
+                exit 1
+            }
+            incr pair_nets($kind)
+            if {$buffers} {
+                incr buffered_nets($kind)
+                set most_buffers($kind) [expr {max($most_buffers($kind), $buffers)}]
+            }
+            set pair_offset($kind) [expr {max($pair_offset($kind), abs([lindex [pin_centre [$east getBBox]] $axis] - [lindex [pin_centre [$west getBBox]] $axis]))}]
+            set wire [$net getWire]
+            set flat 0
+            if {$wire ne "NULL"} {
+                $iterator begin $wire
+                while {[$iterator next $shape]} {
+                    if {[$shape isVia]} {
+                        incr flat 2
+                        continue
+                    }
+                    lappend pair_layers($kind) [[$shape getTechLayer] getName]
+                    incr flat
+                }
+            }
+            if {$flat == 1 && !$buffers} { incr straight_nets($kind) }
         }
-        if {$flat == 1} { incr straight_nets($kind) }
     }
     fact channel_nets $pair_nets(channel) straight $straight_nets(channel) layers [lsort -unique $pair_layers(channel)] \
         largest_y_offset [um $pair_offset(channel)]
     if {$pair_nets(turn)} {
-        fact turn_nets $pair_nets(turn) straight $straight_nets(turn) layers [lsort -unique $pair_layers(turn)] \
-            largest_x_offset [um $pair_offset(turn)]
+        fact turn_nets $pair_nets(turn) straight $straight_nets(turn) buffered $buffered_nets(turn) \
+            most_buffers $most_buffers(turn) layers [lsort -unique $pair_layers(turn)] largest_x_offset [um $pair_offset(turn)]
     }
 }
 
