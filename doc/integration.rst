@@ -169,6 +169,66 @@ from release 4.0, so this release hands off no ECO top, and ECO 2 is rebuilt fro
 cf2ae26. A chip-level ECO that wants the top's spares finds every island in
 the routed DEF by name, with its inputs on the island's ``spare_NNN_tie_lo`` net.
 
+Compact top
+-----------
+
+Release 4.0 delivers a second top level for a smaller slot. ``mseg_compact`` is the module
+``mseg`` itself, from the same RTL, the same synthesized netlist and the same constraints, with
+the same eight tiles and four SRAM macros. Its ports, their cycle rules, budgets (450 ps west,
+400 ps east) and the clocks are those of the 5:1 top, and a scoring pass takes the same 2,157
+cycles. Only its layout differs. The figures below were read by ``make layout-facts`` from the
+routed compact top of commit 8e0b23d's working build, the layout that runs/signoff.csv records.
+
+=====================  ==================================================================
+item                   compact top (``mseg_compact``)
+=====================  ==================================================================
+outline                447.552 x 177.120 um (79,270 um2), 2.53 times as wide as tall
+signal routing         M2 to M7, over the tiles M6 and M7 only
+supply routing         M1 and M2 rails, M5 to M7 straps, as the 5:1 top
+highest layer used     M7; M8 and M9 are free
+supply pins            VDD and VSS, 42 M7 straps each, 0.544 um wide at a 10.8 um pitch,
+                       over the full height (VDD centres 2.632 to 445.432 um, VSS 1.544
+                       to 444.344 um)
+=====================  ==================================================================
+
+Pins. The pins keep the 5:1 top's edges, layers and pitches. The stream input, ``rst_n``,
+``scan_en`` and ``scan_in`` sit on M6 on the west edge between y = 80.336 and 97.616 um, the
+stream output and ``scan_out`` on M4 on the east edge (x = 447.552 um) between y = 85.452 and
+92.076 um, and ``clk`` on M7 at the middle of the north edge (x = 223.760 um).
+
+Macros. The SRAM macros stand where they stand in the 5:1 top: ``u_point_mem0`` (MY) at x = 0,
+``u_point_mem1`` (R0) at 46.656 um, ``u_point_mem2`` (MY) at 68.688 um, all at y = 5.280 um, and
+``u_label_mem`` (R0) at (115.344, 67.584) um. The tiles stand in two rows of four with 5.184 um
+channels under hard blockages:
+
+=========  ===========  =====================  ===========================================
+row        orientation  tiles, lower left x     y of the lower edge
+=========  ===========  =====================  ===========================================
+south      R0           ``u_tile0`` 226.368 to  4.320 um; west to east
+                        ``u_tile3`` 366.336
+north      R180         ``u_tile4`` 366.360 to  105.960 um; east to west
+                        ``u_tile7`` 226.392
+=========  ===========  =====================  ===========================================
+
+The north row is rotated by 180 degrees, so its clock pins sit at the middle of the tiles'
+south edges, facing the 34.68 um strip between the rows, and its chain pins run east to west.
+It stands 0.024 um east of the south row's columns, which keeps the rotated tiles' pins on the
+M4 and M5 tracks. The chain turns at the east end: the 113 nets from ``u_tile3``'s east pins
+climb east of the array to ``u_tile4``'s pins on the same edge, on M2 to M7, and 112 of them
+pass one to five repair buffers. Every other abutment is a
+straight M4 wire across its channel, as in the 5:1 top. The tiles are the same hard macro in
+both orientations: the same GDS, LEF and Liberty, byte for byte release 3.1's.
+
+Clock and power. The tiles' trunk lies in the middle strip, with each first buffer midway
+between a south tile and the north tile above it. At SS the tiles' clock pins lie within 0.6 ps
+of each other, and insertion and skew are in the release notes. The grid is the 5:1 top's and
+joins the tiles' M5 straps from M6 in either orientation. Static drop at the workload is in the
+release notes, within the top's 2.0%.
+
+Spare cells. The compact top has its own islands, placed by the same stage for the same 30 um
+reach, with the islands at the control registers of the section Spare cells above. A metal ECO
+on the compact top is a change of its own, with its own spare mapping.
+
 Hand-off views
 --------------
 

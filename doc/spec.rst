@@ -1499,7 +1499,12 @@ tile's mean clock arrival) and the latest west input (370 ps), less any skew bet
 tiles' clock pins. On the first routed layout, setup across the turn at SS keeps +190.8 ps
 (``east_payload[14]``: 317.1 ps clock to output, 38.3 ps of wire), and hold at FF +165.0 ps
 (``east_kind[0]``), with both tiles' insertion counted through their views. The tiles' clock
-pins lie within 0.8 ps of each other at SS and 0.7 ps at FF, so the turn takes no skew.
+pins lie within 0.8 ps of each other at SS and 0.7 ps at FF, so the turn takes no skew. The
+scan nets are the longest, and on the layout with the revised spare islands their edge at
+``u_tile4`` reached 330 ps against the library's 320 ps. Global placement therefore holds a net
+between tiles from repair only where its pins face each other across a channel, and repair
+buffers the turn's nets where their length needs it: 112 of the 113 pass one to five buffers on
+the released layout.
 
 Clock. The tiles hang on their own trunk in the middle strip: each first-level buffer stands
 midway between a south tile and the north tile above it, and the next two levels run along the
