@@ -1,19 +1,34 @@
 name,figure,value
 mseg,bench_pass_cycles,2157
 mseg,bench_pass_points,2048
-mseg,cell_area_um2,8180.39
+mseg,cell_area_um2,8216.44
 mseg,core_area_um2,152333
 mseg,die_area_um2,156857
 mseg,excepted_endpoints,12
 mseg,exceptions,5
-mseg,hold_slack_ns,0.011916
+mseg,hold_slack_ns,0.010956
 mseg,max_delays_ns,0.833
 mseg,period_ns,0.833
-mseg,power_mw,56.7825
-mseg,setup_slack_ns,0.042395
-mseg,synth_cells,41008
+mseg,power_mw,56.9432
+mseg,setup_slack_ns,0.063717
+mseg,synth_cells,40793
 mseg,timed_endpoints,49602
-mseg,wire_length_um,462037
+mseg,wire_length_um,471624
+mseg_compact,bench_pass_cycles,2157
+mseg_compact,bench_pass_points,2048
+mseg_compact,cell_area_um2,8990.29
+mseg_compact,core_area_um2,74746.4
+mseg_compact,die_area_um2,79270.4
+mseg_compact,excepted_endpoints,12
+mseg_compact,exceptions,5
+mseg_compact,hold_slack_ns,0.010775
+mseg_compact,max_delays_ns,0.833
+mseg_compact,period_ns,0.833
+mseg_compact,power_mw,56.1977
+mseg_compact,setup_slack_ns,0.026401
+mseg_compact,synth_cells,40793
+mseg_compact,timed_endpoints,49602
+mseg_compact,wire_length_um,419672
 mseg_eco1,bench_pass_cycles,2156
 mseg_eco1,bench_pass_points,2048
 mseg_eco1,cell_area_um2,7663.31
