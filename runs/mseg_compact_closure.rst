@@ -16,8 +16,9 @@ run    commit      change                                            setup / hol
 3      a720d3e     the trunk keeps its wires when it has no delay    +25.0 / +10.6      4
                    cell to drop
 4      a720d3e     north row two M4 pitches higher                   +31.5 / +9.6       0
-5      00d835f     spare islands at the control registers            stopped at global  -
-                   (82 islands)                                      route
+5      00d835f     spare islands at the control registers            +22.2 / +13.4 at   0
+                   (82 islands)                                      sign-off, slew
+                                                                     330 ps at the turn
 6      7cc1943     the turn's nets left to repair                    -52.0 / +12.8 at   -
                                                                      global route
 7      9a80058     stream port registers on branches of their own    +48.3 / +11.6      0
@@ -36,7 +37,8 @@ slew 282 ps at the turn) and clocks. It failed ``levels``, because the tile's re
 ECO 2 RTL in the sequencer, and ``record``, which had no rows yet. Its figures were setup
 +34.1 ps, hold +10.7 ps and 55.92 mW.
 
-Runs 5 and 6. The revised spare islands moved the stream ports' reference 18 ps later and gave
+Runs 5 and 6. Run 5 was timed with ``signoff run signoff/mseg_compact.toml --only
+placement,timing,power`` on its own build. The revised spare islands moved the stream ports' reference 18 ps later and gave
 ``in_data[3]`` three hold cells (setup +22.2 ps at sign-off). On that layout the four scan nets
 of the turn (170 to 177 um) reached 330 ps of slew at ``u_tile4/west_scan_in[0]`` against the
 library's 320 ps, since global placement held every net between tiles from repair. From run 6
