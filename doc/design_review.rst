@@ -1043,3 +1043,18 @@ connectivity and the IR drop were read from sign-off's run and not run again. A 
 ``scan_en`` reaches tile 7 about 3.5 ns after the port at SS through the tiles' feed-throughs,
 and no mode times that path, since both hold scan enable constant. This was seen and not
 judged.
+
+How the findings were closed. R5-1: the delay cells ahead of the register tree's root were
+built at the tree stage and tried on the compact (runs: compact top, closure). One cell brought
+the tiles to 4.9 ps of the top's flops, but setup fell from +48.3 to +35.5 ps and the flow's
+skew did not improve (68.0 against 66.0 ps), so the change was not kept. On the recorded layout
+(commit 8e0b23d) the insertion check ``make check-clock-top`` on the compact reads 307.1 ps and
+56.7 ps of skew at SS, within the goal of 70 ps, and the finding stays open as a margin, not a
+miss. R5-2: closed by the islands at the control registers (commit 00d835f, specification,
+Spare cells). On the recorded layouts ``scripts/spare_cone_reach.py`` with a reach of 30 um
+finds 8 islands and 56 two-input cells around ECO 2's registers in the compact (the 32nd within
+22.4 um) and 12 islands and 84 cells in the 5:1 top (16.1 um). R5-3: closed in the flow rather
+than the document. Global placement now holds only the nets whose pins face each other across a
+channel (commit 7cc1943), so repair buffers the turn, and the worst slew at tile 4's chain pins
+is 58.7 ps at SS on the recorded layout (flow timing on extracted wires). R5-4: the section
+Compact derivative was corrected (commit 642a1df).
