@@ -99,14 +99,44 @@ The new parts failed on bad input:
   database of mseg_compact_missing in build/mseg_compact_missing``. Both exited 1.
 
 Flat timing on the placed compact also failed ``u_tile7>top`` by 2.0 ps at ``east_rst_n`` with the
-clock ideal at the top. That run is not one of the own checks, which read the routed layout, and
-the compact of commit 7c4f8d6 does not route here (global route leaves -52.0 ps of setup, past the
-route stage's guard of 20 ps), so its own checks were not run.
+clock ideal at the top. That run is not one of the own checks, which read the routed layout. The
+compact of commit 7c4f8d6 did not route here (global route left -52.0 ps of setup, past the route
+stage's guard of 20 ps), so its own checks were not run.
+
+The routed compact of commit 0f15d5a
+------------------------------------
+
+From commit 9a80058 the stream port registers have clock branches of their own, and the compact
+routes again: +48.3 ps of setup at SS, +11.6 ps of hold at FF and no DRC marker in the route
+stage's report. Its placement is that of commit 7c4f8d6, and on the routed layout 110 of the 113
+turn nets pass one to six buffers (``make layout-facts``). ``make own-checks-compact`` on it, with
+the scripts of this change, took 34 min 31 s, and every check passed again, with the same lines
+as above. Against the layout of commit a720d3e:
+
+==============================================  ==========================  ==========================
+figure                                          a720d3e                     0f15d5a
+==============================================  ==========================  ==========================
+setup at SS: into tile 0, turn, out of tile 7   +165.5, +192.8, +78.2 ps    +166.9, +81.9, +99.4 ps
+hold at FF: into tile 0, turn, out of tile 7    +119.2, +164.9, +44.2 ps    +131.5, +163.4, +37.3 ps
+views against flat, worst gap                   7.9 ps setup, 0.6 ps hold   7.7 ps setup, 0.5 ps hold
+insertion, skew at SS                           314.1 ps, 68.2 ps           298.5 ps, 50.8 ps
+insertion, skew at FF                           188.9 ps, 39.9 ps           180.6 ps, 31.9 ps
+tile clock pins at SS, FF                       0.8 ps, 0.7 ps              0.6 ps, 0.5 ps
+SRAM inputs, setup at SS, hold at FF            149.6 ps, 38.9 ps           120.0 ps, 34.6 ps
+SLVT share                                      7.9% of 58,898 cells        8.6% of 59,688 cells
+spare islands, share, reach                     59, 1.00%, 27.65 um         82, 1.39%, 27.65 um
+scan shift at SS and FF                         pass                        pass
+OpenSTA's largest gain at an output             0.2 ps                      0.1 ps
+==============================================  ==========================  ==========================
+
+The buffers cost the turn 110.9 ps of setup slack at SS (worst ``u_tile3/east_payload[3]``), so
+the turn is now the tightest boundary of the chain, though still +81.9 ps. The skew goal of 70 ps
+is met by 19.2 ps where it was met by 1.8 ps.
 
 Not run or not checked
 ----------------------
 
-These figures are of commit a720d3e's layouts. Main has since changed the spare islands and the
-global placement of the turn's nets, and the compact has not been laid out again here. The
-periods, latency and four-state checks were not run for the compact, as above. The SRAM
+The 5:1 top's figures are of commit a720d3e's layout, and its own checks were not run again on
+the later layout. The periods, latency and four-state checks were not run for the compact, as
+above. The SRAM
 figures rest on the kit's typical SRAM view, so they are estimates.
