@@ -77,13 +77,14 @@ three buffers::
                                       26.4 um out of west}
 
 The failing register of ``u_return_pipe1``, which the compact's settings put in the west bay,
-stands at (214.866, 132.840) um in commit a720d3e's layout, in the middle of the east bay, the
+stood at (214.866, 132.840) um in commit a720d3e's layout, in the middle of the east bay, the
 collector's corner. It was there already after global placement (3_1_global_place, 215.129 um), as
 were 24 more cells of the west group, two of them registers. The west region is the L of the west
 bay's boxes around the exclusive east box, and the global placer let cells of the L into that box.
-The layout is not changed here, so ``make check-compact`` fails on this item until the compact's
-placement is mended. The 5:1 top passed every item on the same script (furthest 15.8 um, 7
-channels, 791 chain pins, chains of 7,092 to 7,101 flops).
+Commit 8e0b23d then moved that stage into the collector's corner, and the compact passed every
+item, the furthest named cell 5.4 um out of its bay (runs: CI with the compact top). The 5:1 top
+passed every item on the same script (furthest 15.8 um, 7 channels, 791 chain pins, chains of
+7,092 to 7,101 flops).
 
 Bad input
 ---------
