@@ -74,3 +74,12 @@ CI proves the tile's stitched netlist against its RTL but no netlist of either t
 so the compact's placed netlist is not proved equal to the RTL here. The compact's scan chains are
 stitched only for the floorplan check, and its early run reads the unstitched DEF, as the 5:1
 top's does.
+
+Run on the release commit
+-------------------------
+
+``.ci/run`` ran once more in a fresh clone of commit da32d61, the last commit before the release
+documents, with an empty build folder, ``HOME`` set to a new empty folder and the environment
+cleared but for ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``TERM``. It shared the machine with the
+release sign-off run, and took 14 min 54 s (894 s) with ``16 passed, 0 failed``. The compact's
+three steps passed (its floorplan check: ``check_floorplan: all passed``).
