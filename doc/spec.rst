@@ -1381,6 +1381,10 @@ top      islands (lattice, reach, control)    stage share  final share  register
 compact  82 (22, 37, 23)                      1.64%        1.39%        none
 =======  ===================================  ===========  ===========  ===========================
 
+The released compact layout (commit 8e0b23d's bays) holds 81 islands (22, 37 and 22 at the
+control registers), 1.37% of its cells by ``make check-spares``, and the released 5:1 top 153
+(2.82%).
+
 At either top ECO 2's registers now reach 13 islands (117 two-input functions) within 30 um,
 against 5 (45) before. ``make spare-density`` counts this for ECO 2's cone and five other groups
 of control registers (the sequencer's beat registers, the stream input's and the point store's
@@ -1534,8 +1538,8 @@ compact's standard-cell area by query and puts 59 islands in it (90.32 um2, 1.18
 cells at global placement, and 1.00% of the routed layout's cells that ``make check-spares``
 counts). The islands at the control registers (section Spare cells) add 23 in the west bay, where
 the compact has the room to give every control register 36 two-input functions within 30 um. The
-layout of commit 5346b0b then holds 82 islands (125.53 um2, 1.64% at global placement and 1.39%
-by ``make check-spares``).
+layout of commit 5346b0b then held 82 islands (125.53 um2, 1.64% at global placement and 1.39%
+by ``make check-spares``), and the released layout holds 81 (124.00 um2, 1.37%).
 
 
 Sizes
