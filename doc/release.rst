@@ -1,6 +1,114 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 takes ECO 2 into the RTL and adds a compact top level beside the 5:1 top. Header
+bit 53 is 1 when the frame's status 0 reports a detected (double-error) count that is not zero,
+bit 54 when it reports packet errors, and bit 55 is 0, as in release 3.1's ECO top, but now
+from the base layers (interface, Header error flags). Nothing else changes at the ports, and a
+scoring pass of 2,048 points takes 2,157 cycles.
+
+Three levels are delivered from one checkout:
+
+* ``mseg_tile``, release 3.1's tile. Its GDS, LEF, Liberty (SS, TT, FF), netlist and
+  parasitics are release 3.1's, byte for byte, and both tops place it.
+* ``mseg``, the 5:1 top (885.600 x 177.120 um), laid out again from the new RTL with its
+  revised spare islands and its stream port registers on clock branches of their own.
+* ``mseg_compact``, the compact top (447.552 x 177.120 um, 79,270 um2, 2.53:1): the same module
+  ``mseg``, RTL, netlist and constraints in an outline for a slot of at most 85,000 um2, with the
+  tiles in two rows of four (specification, Compact derivative).
+
+For the integrator. The tile keeps its ports, pins, outline and budgets. The 5:1 top keeps
+release 3.1's outline, pins, supply straps and macro places. The compact top has the same ports,
+pin edges, layers and pitches, the clocks (833 ps functional, 10 ns shift) and the stream
+budgets (450 ps west, 400 ps east). Its stream input and ``rst_n``, ``scan_en`` and ``scan_in``
+sit on M6 on the west edge between y = 80.336 and 97.616 um, its stream output and
+``scan_out`` on M4 on the east edge between y = 85.452 and 92.076 um, and ``clk`` on M7 at
+x = 223.760 um on the north edge. VDD and VSS are 42 M7 straps each, 0.544 um wide at a
+10.8 um pitch over the full height. It routes on M2 to M7 and leaves M8 and M9 free. Its SRAM
+macros stand where the 5:1 top's do, and its tiles stand in a south row (R0, tiles 0 to 3) and
+a north row rotated by 180 degrees (tiles 4 to 7), as the integration notes (Compact top) give
+them.
+
+Both tops changed in two ways that an integrator does not see at the pins. Their spare islands
+were revised where the west bay's control registers gather (specification, Spare cells): 153
+islands in the 5:1 top and 82 in the compact, which put 12 and 8 islands within 30 um of
+ECO 2's registers. The stream port registers now sit on clock branches of their own that track
+the ports' reference, the mean clock arrival, at SS and FF (specification, Clock plan), so hold
+repair pads the stream ports far less.
+
+Release 4.0 was signed off from one fresh clone of commit 3226f37 built into an empty folder.
+``make signoff SIGNOFF_FLAGS=--release`` (2 h 14 min 18 s) gave SIGNOFF PASS for the tile (28), the 5:1
+top (30) and the compact top (30), all with ``"release": true``, and every own check of the three
+levels passed. The final DEFs of all three equal the layouts whose figures runs/signoff.csv
+records, and the tile's views equal release 3.1's (runs: release 4.0 sign-off).
+
+Power
+~~~~~
+
+At TT on the workload at 833 ps the 5:1 top draws 56.94 mW and the compact top 56.20 mW with their
+tiles and SRAMs (goal 58.9 mW; release 3.1's ECO 2 top: 56.78 mW), and a tile 2.906 mW. The
+compact draws 0.74 mW less, with 11% less signal wire (419,672 against 471,620 um). The
+long-wire stages take 0.50 mW at either top. The SRAM figures are typical-view estimates, as in
+release 3.0.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 4.0's views from the RTL into ``build/``: the tile's, the 5:1
+top's and the compact top's. It lists each file with its size and the start of its SHA-256
+checksum in ``build/handoff.txt``. The release run's files:
+
+::
+
+        12993282  d8f353bf25033539  build/mseg_tile/6_final.gds
+           37747  08638a3792073e74  build/mseg_tile/mseg_tile.lef
+          717407  ae92590077258510  build/mseg_tile/mseg_tile_SS.lib
+          680662  1a7629d1d3944552  build/mseg_tile/mseg_tile_TT.lib
+          657994  b7dbeb73154d84da  build/mseg_tile/mseg_tile_FF.lib
+         1336533  69568aaa263ad008  build/mseg_tile/6_final.v
+         9103841  bc9e5e9f33a70eb1  build/mseg_tile/6_final.spef
+            3695  d9bcf344e059803b  build/mseg_tile/handoff/mseg_tile_func_SS.sdc
+            3690  92bc3d901a9de5b5  build/mseg_tile/handoff/mseg_tile_func_FF.sdc
+           87388  20fca8e655919a04  build/mseg_tile/handoff/mseg_tile_shift_SS.sdc
+           87380  2a25fd88d67c2a1f  build/mseg_tile/handoff/mseg_tile_shift_FF.sdc
+       150689626  1da3ebc108de0916  build/mseg/6_final.gds
+         6379189  f77923dec1e18c7c  build/mseg/6_final.v
+        61324601  758ed59f015f2ec7  build/mseg/6_final.spef
+            4948  1d18ec136b0f58b8  build/mseg/handoff/mseg_func_SS.sdc
+            4949  f62dc1b304db6eb0  build/mseg/handoff/mseg_func_FF.sdc
+          558621  6105b8d78df3ea90  build/mseg/handoff/mseg_shift_SS.sdc
+          558622  0793da1d655ce737  build/mseg/handoff/mseg_shift_FF.sdc
+       100347432  b93b0177f84358e1  build/mseg_compact/6_final.gds
+         7126556  f0fcfb32b269deba  build/mseg_compact/6_final.v
+        60218690  84ddd526bd3ac67e  build/mseg_compact/6_final.spef
+            4993  599081782adad7af  build/mseg_compact/handoff/mseg_compact_func_SS.sdc
+            4993  778a104ef834336f  build/mseg_compact/handoff/mseg_compact_func_FF.sdc
+          558666  85354a007f9efac0  build/mseg_compact/handoff/mseg_compact_shift_SS.sdc
+          558666  f03483c0c154f83e  build/mseg_compact/handoff/mseg_compact_shift_FF.sdc
+
+The tile's files are release 3.1's, byte for byte. The two tops share the tile's files and their
+netlists' logic, but each has its own GDS, routed netlist, parasitics and constraints.
+
+Known limits
+~~~~~~~~~~~~
+
+- The compact top's tiles are clocked 23 to 28 ps after the middle of its own flops, and its
+  trunk has no delay cell to drop (design review R5-1). A delay ahead of the register tree was
+  tried and cost 12.8 ps of setup, so the skew (56.7 ps on the recorded layout, goal 70 ps)
+  keeps that share.
+- The long-wire stages stay in the compact top, where every hop is short, because both tops
+  share one netlist: 355 registers, 129.4 um2 and 0.50 mW, and a cycle on each way.
+- ``out_ready`` keeps its hold cells (11 at the 5:1 top and 9 at the compact, on one path to
+  the output FIFO). Its input delay refers to one register's clock pin, which shares no common
+  path with the capture register, so about 22 ps of derates stay in its hold at FF whatever the
+  branch (runs/stream_port_clock.rst). Its setup is +78.3 ps at the 5:1 top in the flow's
+  timing, against +42.4 ps at sign-off in release 3.1.
+- The spare flops are sinks of the tree and in no chain, and no ECO has used one yet (R4-3).
+- Mutant survivor 6 stays open, and the SRAM figures are typical-view estimates.
+
 Release 3.1
 -----------
 

@@ -3,142 +3,131 @@
 cutia-mseg is the rigid-motion segmenter of a stereo camera SoC. It takes up to 2,048 tracked 3D
 point pairs of a frame on a 128-bit stream, groups them by RANSAC into at most eight rigidly
 moving objects, and sends each object's motion and inlier count and a 4-bit label for every
-point on a 64-bit stream, with the frame's 5-bit tag in its header. Eight identical scoring
-tiles, hardened once as `mseg_tile`, score eight hypotheses against one point pair a cycle. The
-top level `mseg` holds the stream units, the sampler, the triad solver, the refit accumulator and
-SVD unit, four SRAM macros and the tiles. It is built in ASAP7 at 1.2 GHz (833 ps), the speed
-grade of release 3.0. Release 3.1 adds islands of spare cells to the base layers of both levels
-and, by a metal-only change on the routed top (ECO 2), two error flags in the frame's header.
+point on a 64-bit stream, with the frame's 5-bit tag and two error flags in its header. Eight
+identical scoring tiles, hardened once as `mseg_tile`, score eight hypotheses against one point
+pair a cycle. The top level `mseg` holds the stream units, the sampler, the triad solver, the
+refit accumulator and SVD unit, four SRAM macros and the tiles. It is built in ASAP7 at 1.2 GHz
+(833 ps). Release 4.0 delivers the top in two layouts from one netlist: the 5:1 top `mseg` and
+the compact top `mseg_compact`, which fits the same design into 79,270 um2 (at most 85,000).
 
-![routed top level](runs/mseg_eco2_layout.png)
+![routed compact top level](runs/mseg_compact_layout.png)
 
-The picture shows the routed top of release 3.1 after ECO 2, with its supply grid hidden and its
-signal wires in grey (`make runs/mseg_eco2_layout.png`). The three point macros (P0 to P2) and the
-label macro (L) are teal, and the west bay's logic lies between them and the eight olive tiles,
-which stand in one row at mid-height. The east bay holds the collector and refit accumulator beside
-tile 7 and the stream output at the east edge. The units are coloured as follows: stream input
-cyan, point store magenta, sequencer yellow, sampler orange, triad solver red, SVD unit green,
-collector pink, refit accumulator blue, stream output turquoise and long-wire stages brown.
-Synthesis keeps a unit's name on its registers only, so every other cell is drawn in the unit of
-most of the cells that it connects to. Each white cross is a spare island, and each red ring a
-spare that ECO 2 uses. The base before the ECO is [runs/mseg_layout.png](runs/mseg_layout.png),
-and the routed tile with its 14 islands [runs/mseg_tile_layout.png](runs/mseg_tile_layout.png),
-with the payload delay line purple, the hypothesis shadow cyan, the rotation red, the translation
-blue, the squares yellow and the compare and count green.
+The picture shows the routed compact top of release 4.0, with its supply grid hidden and its
+signal wires in grey (`make runs/mseg_compact_layout.png`). The three point macros (P0 to P2)
+and the label macro (L) are teal at the west edge, and the west bay's logic lies between them and
+the eight olive tiles. Tiles 0 to 3 stand in the south row from west to east, and tiles 4 to 7
+return west in the north row, rotated by 180 degrees, so that the chain turns at the east end
+and tile 7 ends beside the collector and refit accumulator. The strip between the rows carries
+the tiles' clock trunk and the long-wire stages to the stream output at the east edge. The units
+are coloured as follows: stream input cyan, point store magenta, sequencer yellow, sampler
+orange, triad solver red, SVD unit green, collector pink, refit accumulator blue, stream output
+turquoise and long-wire stages brown. Synthesis keeps a unit's name on its registers only, so
+every other cell is drawn in the unit of most of the cells that it connects to. Each white cross
+is a spare island. The 5:1 top of the same release is
+[runs/mseg_layout.png](runs/mseg_layout.png), and the routed tile
+[runs/mseg_tile_layout.png](runs/mseg_tile_layout.png).
 
 ## Status
 
-**Release 3.1: spare cells in the base layers of both levels, and ECO 2 (error flags in the
-header) as a metal-only change on the routed top.** Header bit 53 is 1 when the frame's status 0
-reports detected (double-error) words and bit 54 when it reports packet errors (interface,
-Header error flags). Nothing else changes at the ports.
+**Release 4.0: ECO 2's header flags in the base RTL, and a compact top beside the 5:1 top.**
+Header bit 53 is 1 when the frame's status 0 reports detected (double-error) words, bit 54 when
+it reports packet errors, and bit 55 is 0 (interface, Header error flags), now from the RTL
+rather than a metal ECO. Nothing else changes at the ports.
 
-- **The base** is release 3.0's RTL laid out again with islands of 16 spare cells after global
-  placement (specification, Spare cells): 14 in each tile and 130 at the top, 1.23% and 2.39% of
-  the cell area, with no standard cell farther than 15 um (tile) or 30 um (top) from an island.
-  `make check-spares` checks that on both final layouts. In a fresh clone of commit 56622ac built
-  into an empty folder, `make signoff SIGNOFF_FLAGS=--release` (1 h 42 min 28 s) gave SIGNOFF
-  PASS for the tile (28) and the top (30), both with `"release": true`, and every own check
-  passed. Its final DEFs equal the working build's (runs/spares_base.rst, runs/release_3_1.rst).
-- **ECO 2** was made on the base's routed top by `make eco ECO_PATCH=eco/eco2.patch
-  ECO_NAME=eco2` (the metal stage): 62 spares in 10 islands, 117 nets with new wiring, new shapes
-  on V1, M2, V2 and M3 only, and no cell added, removed, moved or resized. The tile's GDS, LEF and
-  Liberty in the ECO's top are the base's (runs/mseg_eco2.rst). In the same clone, moved to commit cf2ae26 without rebuilding the base, `make
-  signoff-eco ... SIGNOFF_FLAGS=--release` (42 min 20 s) gave SIGNOFF PASS (31) with `"release":
-  true`, the frozen check reading `cells_added`, `cells_removed`, `cells_resized` and
-  `cells_moved` 0 and `nets_rerouted` 117, and `make own-checks-eco` passed, `check-spares` with
-  the used spares included. `make handoff` lists the tile's and ECO 2's views. Later commits change
-  documents and run records only.
-- The base answers the hold finding of release 3.0: the top's hold at FF is +11.9 ps (release
-  3.0: +4.6 ps), and the route stage now pads the west stream inputs to 16 ps in its own estimate.
+- **The tile** is release 3.1's, and its GDS, LEF, Liberty at SS, TT and FF, netlist and
+  parasitics in the release build are byte for byte release 3.1's.
+- **The 5:1 top** (`mseg`, 885.6 x 177.12 um) is laid out again from the new RTL, with more spare
+  islands where the west bay's control registers gather (153 islands, finding R4-1,
+  runs/spare_density.rst) and the stream port registers on clock branches of their own that
+  track the ports' reference at SS and FF (runs/stream_port_clock.rst).
+- **The compact top** (`mseg_compact`, 447.552 x 177.12 um, 79,270 um2, 2.53:1) is the same
+  module, RTL, netlist and constraints with the tiles in two rows of four, the north row
+  rotated by 180 degrees so that the chain turns at the east end (specification, Compact
+  derivative; runs/mseg_compact_floorplan.rst, runs/mseg_compact_place_1.rst,
+  runs/mseg_compact_closure.rst). The refit results travel 139 um back to the SVD unit instead
+  of 453 um.
+- **Sign-off.** In a fresh clone of commit 3226f37 built into an empty folder, `make signoff
+  SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the tile (28), the 5:1 top (30) and the compact
+  top (30), all with `"release": true`, and every own check of each level passed. The three
+  final DEFs equal the layouts that runs/signoff.csv records, by checksum
+  (runs/release_4_0.rst).
 
-Earlier releases are rebuilt from their own commits (doc/release.rst): release 3.0 at 1.2 GHz
-(`make signoff`, `make handoff`) from commit 323c51c, release 2.0 at 1.0 GHz from commit
-0d77a52, release 1.1 (ECO 1 on release 1.0's routed top) from commit db937fd, and release 1.0
-(`make handoff-1.0` there) from commit c296259.
+Earlier releases are rebuilt from their own commits (doc/release.rst): release 3.1 from commit
+6b6f3bf (`make signoff` for the base, then `make eco gds-eco signoff-eco ECO_PATCH=eco/eco2.patch
+ECO_NAME=eco2` for ECO 2, as runs/release_3_1.rst gives), release 3.0 at 1.2 GHz from commit
+323c51c, release 2.0 at 1.0 GHz from commit 0d77a52, release 1.1 (ECO 1 on release 1.0's routed
+top) from commit db937fd, and release 1.0 (`make handoff-1.0` there) from commit c296259.
 
 ## Targets and measured results
 
-Release 3.0's figures come from its release run on commit 323c51c (release_3_0). Release 3.1's
-base figures come from its release run on commit 56622ac and ECO 2's from the release run of its
-sign-off on commit cf2ae26 in the same clone (release_3_1). The ECO changes only wires
-on V1 to M3, so the figures that it leaves alone (the tree, the cells, the tiles) are the base's.
-Figures of the top rest on the SRAM macros' typical views (with a 10% derate) and their stated
-power, so they are estimates there.
+The tile's figures and both tops' come from the release run on commit 3226f37 and its own checks
+(runs/release_4_0.rst). The column of release 3.1 is its shipped top, ECO 2's, from its release
+run on commit cf2ae26 (runs/release_3_1.rst). Figures of the tops rest on the SRAM macros'
+typical views (with a 10% derate) and their stated power, so they are estimates there.
 
-| target | limit | tile 3.0 | tile 3.1 | top 3.0 | top 3.1 base | top 3.1 ECO 2 |
-|---|---|---|---|---|---|---|
-| functional clock | 1.2 GHz (833 ps) | 833 ps | 833 ps | 833 ps | 833 ps | 833 ps |
-| setup at SS, func | slack >= 0 | +52.6 ps | +52.7 ps | +60.2 ps | +42.4 ps | +18.4 ps |
-| hold at FF | slack >= 0; stream inputs 10 ps | +8.0 ps | +7.8 ps | +4.6 ps | +11.9 ps | +13.6 ps |
-| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,188.5 ps | +4,183.7 ps | +463.8 ps | +433.4 ps | +433.4 ps |
-| SRAM macro input pins | 20 ps setup at SS, 10 ps hold at FF | - | - | 340.2 ps, 32.4 ps | 343.3 ps, 36.2 ps (check_sram_pins) | 350.2 ps, 31.0 ps |
-| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included; top skew goal 70 ps | 172.1 / 20.0 ps | 169.1 / 15.2 ps (check_clock) | 354.4 / 35.9 ps | 362.4 / 48.8 ps (check_clock_top) | the base's |
-| tile clock pins at the top | within 10 ps | - | - | 2.0 ps, 1.6 ps | 1.3 ps, 0.9 ps | the base's |
-| tile latency | fixed, at most 10 cycles | 8 cycles | 8 cycles (check_latency) | - | - | - |
-| SLVT share | at most 28% of cells | 20.0% | 20.3% (check_vt_share) | 11.5% | 7.1% | the base's |
-| static IR drop | 1.0% tile, 2.0% top | 0.22% | 0.20% | 0.91% VDD | 0.92% VDD | 0.92% VDD |
-| power at TT on the workload (goal) | tile 3.19, top 58.9 mW | 2.872 mW | 2.906 mW | 55.41 mW | 56.78 mW | 56.78 mW |
-| energy per cycle | at most 15% over 2.0 (2.31 and 48.2 pJ) | 2.39 pJ | 2.42 pJ | 46.2 pJ | 47.3 pJ | 47.3 pJ |
-| spare islands, reach, share of the cells | 15 um tile, 30 um top; at most 3% | - | 14, 12.96 um, 1.23% (check_spares) | - | 130, 27.81 um, 2.39% | 62 spares in 10 islands used (check_spares) |
-| logic cells, synthesized | - | 9,739 | 9,739 | 41,002 | 40,651 | 40,793 (patched RTL) |
-| registers | counted by unit (specification, Sizes) | 2,073 | 2,073 | 11,799 | 11,799 | 11,799 |
-| placed cells | - | 11,203 | 11,460 | 48,417 | 50,451 | 50,451, none added, moved or resized |
-| outline (goal) | tile 2,777 um2; top 156,860 um2 | 2,777.0 um2 | 2,777.0 um2 | 156,857.5 um2 | the same | the same |
-| scoring pass, 2,048 points | at most 2,200 cycles, at least 2,048 points | 2,157, 2,048 | 2,157, 2,048 | 2,157, 2,048 | 2,157, 2,048 | 2,157, 2,048 |
-| model against flat slack | within 10 ps | - | - | setup 7.6 ps, hold 0.4 ps | setup 7.6 ps, hold 0.3 ps (model_to_flat) | setup 7.6 ps, hold 0.3 ps |
-| flat timing across tile boundaries | slack >= 0 | - | - | +180.1 ps into tile 0, tile 7 out +129.3 ps, abutment hold +148.7 ps, tile 7 out hold +30.8 ps | +169.8 ps into tile 0, tile 7 out +71.0 ps, abutment hold +143.3 ps, tile 7 out hold +43.2 ps (flat_timing) | +169.4 ps into tile 0, tile 7 out +71.0 ps, abutment hold +143.3 ps, tile 7 out hold +43.2 ps |
-| hand-off constraints read alone | same constraints and slacks; OpenSTA outputs no more than 1 ps better | 0.000 ps, OpenSTA within 0.4 ps | 0.001 ps, OpenSTA within 0.3 ps | 0.001 ps, within 0.4 ps | 0.000 ps, within 0.3 ps (check_handoff_sdc) | 0.001 ps, within 0.3 ps |
-| scan chains | 4, balanced within 10% | 518 to 519 flops | same | 7,092 to 7,101 flops (0.13%) | the same; shift passes at SS and FF (scan_shift_top) | the base's chains; shift passes at SS and FF |
-| four-state, no control output unknown after reset | none | pass | pass | pass | pass (sim_four_state) | pass (patched RTL) |
-| mutants, by the top-level bench alone | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20; 27 of 30 with the case draws (mutant_survivors) | 26 of 30, 17 of 20 (patched RTL and bench) |
-| coverage, lines / branches | 90% | 100.0% / 100.0% | 100.0% / 100.0% | 100.0% / 99.4% | 100.0% / 99.4% | 100.0% / 99.5% |
+| target | limit | tile 4.0 (release 3.1's views) | top 3.1 (ECO 2) | 5:1 top 4.0 | compact top 4.0 |
+|---|---|---|---|---|---|
+| functional clock | 1.2 GHz (833 ps) | 833 ps | 833 ps | 833 ps | 833 ps |
+| setup at SS, func | slack >= 0 | +52.7 ps | +18.4 ps | +63.7 ps | +26.4 ps |
+| hold at FF | slack >= 0; stream inputs 10 ps | +7.8 ps | +13.6 ps | +11.0 ps | +10.8 ps |
+| shift mode, 100 MHz, setup at SS | slack >= 0 | +4,857.7 ps | +433.4 ps | +452.1 ps | +315.6 ps |
+| SRAM macro input pins, setup at SS / hold at FF | 20 ps / 10 ps | - | 350.2 / 31.0 ps | 323.9 / 34.8 ps | 153.9 / 43.5 ps |
+| clock insertion / skew at SS | tile 350 / 80 ps; top 595 / 100 ps, tiles' flops included; top skew goal 70 ps | 169.1 / 15.2 ps | 362.4 / 48.8 ps | 350.2 / 41.5 ps | 307.1 / 56.7 ps |
+| tile clock pins at the top, SS / FF | within 10 ps | - | 1.3 / 0.9 ps | 0.6 / 0.6 ps | 0.4 / 0.4 ps |
+| SLVT share | at most 28% of cells | 20.3% | 7.1% | 6.6% | 5.7% |
+| static IR drop, VDD | 1.0% tile, 2.0% top | 0.18% | 0.92% | 0.92% | 0.76% |
+| power at TT on the workload | tile 3.19 mW, top 58.9 mW | 2.906 mW | 56.78 mW | 56.94 mW | 56.20 mW |
+| energy per cycle | at most 15% over 2.0 (2.31 and 48.2 pJ) | 2.42 pJ | 47.3 pJ | 47.4 pJ | 46.8 pJ |
+| outline | tile 2,777 um2; 5:1 top 156,860 um2; compact 85,000 um2 and 3:1 | 2,777.0 um2 | 156,857.5 um2 | 156,857.5 um2 | 79,270.4 um2, 2.53:1 |
+| cell area, routed | - | 1,751.5 um2 | 8,180.4 um2 (base) | 8,216.4 um2 | 8,990.3 um2 |
+| logic cells, synthesized | - | 9,745 | 40,793 | 40,793 | 40,793 (the same netlist) |
+| spare islands, worst reach, share | 15 um tile, 30 um top; at most 3% | 14, 12.96 um, 1.23% | 130, 27.81 um, 2.39% | 153, 27.65 um, 2.82% | 81, 27.65 um, 1.37% |
+| scoring pass, 2,048 points | at most 2,200 cycles | 2,157 | 2,157 | 2,157 | 2,157 |
+| model against flat, setup / hold | within 10 ps | - | 7.6 / 0.3 ps | 7.7 / 0.3 ps | 7.7 / 0.5 ps |
+| flat timing across tile boundaries | slack >= 0 | - | into tile 0 +169.4 ps, tile 7 out +71.0 ps | into tile 0 +169.7 ps, tile 7 out +104.8 ps, abutments hold +142.8 ps, tile 7 out hold +29.0 ps | into tile 0 +195.7 ps, turn +94.6 ps, tile 7 out +59.7 ps, turn hold +161.5 ps, tile 7 out hold +46.1 ps |
+| scan chains | 4, within 10%; shift at SS and FF | 518 to 519 | 7,092 to 7,101 | 7,091 to 7,101, shift passes | 7,091 to 7,101, shift passes |
+| mutants, by the top-level bench alone | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 99.5% | 100% / 99.5% | 100% / 99.5% |
 
-Energy per cycle is power over the clock frequency at the same workload. The goals on power stand
+Energy per cycle is power times the 833 ps period at the same workload. The goals on power stand
 in the sign-off configurations with their reasons.
 
 ## What is closed and what is open
 
-Closed in release 3.1: the spare plan (specification, Spare cells) and its stage at both
-levels, `make check-spares` (seen failing on five kinds of bad input, runs/check_spares_bad_input.rst),
-the base signed off with `--release` at every target of release 3.0, the hold finding on the
-west stream inputs (+11.9 ps at FF), ECO 2's function with its patch, cases and bench
-(runs/eco2_function.rst), ECO 2 as a metal-only change on the base's routed top, the review of
-the plan and the ECO (doc/design_review.rst, R4-1 to R4-6), and the mutant survivors, each
-killed by a test or proved on its unit, but survivor 6 (runs/mutant_survivors.rst).
-`tb/pending` holds the locked row `*` alone.
+Closed in release 4.0: ECO 2 in the base RTL, with the packets run now playing the case
+`error_flags`; the compact top from its derivation to its release sign-off, with its own
+floorplan check (seen failing on ten bad inputs, runs/mseg_compact_check_floorplan_bad_input.rst)
+and its own checks; its review (doc/design_review.rst, R5-1 to R5-4, each with how it was
+closed); recorded figures of every level from the released layouts (finding of release 3.1's
+review); the spare islands at the control registers (R4-1, runs/spare_density.rst); the stream
+port registers on clock branches of their own, which took the stream ports' hold cells from 429
+to 50 at the 5:1 top (runs/stream_port_clock.rst); CI with the compact's placement, floorplan
+check and early sign-off (runs/ci_compact.rst). `tb/pending` holds the locked row `*` alone.
 
 Open, none of which fails a check:
 
-- The base's margins moved from release 3.0's. Setup at the top fell from +60.2 to +42.4 ps
-  (`out_ready` into the output FIFO, now through six hold delay cells), and its clock power rose
-  by 0.93 mW, of which about 0.72 mW is the spare flops and the 34 leaf buffers that clock only
-  them (runs/spares_base.rst). The skew, 48.8 ps, is within its 70 ps goal. The west stream
-  inputs' hold came from the new tree, and the padding step added no cell in this build.
-- ECO 2's worst path has +18.4 ps of setup, and it took spares up to 69 um from its cone. No ECO
-  has used a spare flop yet, since the metal stage refuses a patch that adds registers, so their
-  scan stitching is written down but untried (finding R4-3).
-- Synthesis builds every path just to its own estimate, so the margins come from the layout's
-  repair steps (setup repaired to 50 ps in the tile and 40 ps at the top), and one class moves by
-  30 to 100 ps between two syntheses of almost the same RTL (runs/speed_grade_3_0.rst). The triad
-  solver's partial-product stage placed at -40.2 ps on its own run and is closed by repair.
-- Mutants: release 3.0's top-level check caught 26 of 30 (the bar is 26) and 17 of 20 in
-  control. Since then the case `draws` in the `unsampleable` run kills survivor 10 (a bit of the
-  sampler's lowest partial product, which only point counts over 1,092 reach), and the check
-  catches 27 of 30. `make mutant-proofs` proves on the units that survivors 24 and 30 change no
-  output, that 94 changes no beat with `east_valid` high, that 90 acts only on a long-mode
-  dividend of 2^38 or more, and that 103 changes nothing that the SVD unit reads of its divider.
-  Survivor 6 (a gate's reset opening in front of vector slot 10) stays open, since a reset in
-  mid-solve carries the slot's value into the multiply-accumulate unit and no proof closed
-  (runs/mutant_survivors.rst). The sign-off still counts all six as survivors.
-- The SRAM macros have typical views only, so every figure at an SRAM pin is an estimate. Of
-  release 2.0's 7.7 mW saving from the SRAM clock gates, 7.70 mW is the typical view's energy
-  charged inside the macro on every edge, which a production macro with an internal gate would
-  not charge (doc/integration.rst, Power at the workload).
-- The refit accumulator's busy bound of ceil(9 / REFIT_LANES) + 4 cycles is met with no cycle to
-  spare at every lane count.
+- The compact's tiles are clocked 23 to 28 ps after the middle of its own flops, with no trunk
+  delay cell to drop (R5-1). A delay ahead of the register tree was tried and cost 12.8 ps of
+  setup, so it was not kept (runs/mseg_compact_closure.rst). The compact's skew is within its
+  goal.
+- The compact's worst setup is +26.4 ps, in the triad solver's square root, against +63.7 ps at
+  the 5:1 top of the same netlist. Its stream output registers sit up to 35.8 ps from the ports'
+  reference at SS (sign-off's limit 41.65 ps).
+- `out_ready` keeps its hold cells (11 at the 5:1 top, 9 at the compact), since its input delay
+  refers to a register's clock pin that shares no common path with the capture register. Its
+  setup is +78.3 ps at the 5:1 top in the flow's timing (release 3.1: +42.4 ps at sign-off).
+- The long-wire stages stay in the compact, where they buy no timing: 355 registers, 129.4 um2
+  and 0.50 mW, and a cycle on each way (runs/mseg_compact_closure.rst).
+- Global placement holds a bay region of two boxes to their bounding box, so the compact's
+  second return stage moved into the collector's corner; another L-shaped bay would need the
+  same care.
+- No ECO has used a spare flop yet, since the metal stage refuses a patch that adds registers
+  (R4-3). Mutant survivor 6 stays open (runs/mutant_survivors.rst).
+- The SRAM macros have typical views only, so every figure at an SRAM pin is an estimate.
 - The top's scan shift loads each chain in full and checks 256 bits out of it, since a full
   unload takes about 50 minutes a corner (runs/scan_shift_top.rst).
+- The 3:1 bound on the compact's outline stands in the floorplan check, not in its locked
+  limits, which give the area alone.
 
 ## Building
 
@@ -153,9 +142,10 @@ Everything is rebuilt from committed files into `build/`.
 | `make gds-top`, `make signoff-top` | the top to GDS with the tile merged in, and its whole sign-off |
 | `make place-compact`, `make timing-compact`, `make check-compact` | the compact top through placement from the top's netlist, its timing and its floorplan check (outline, rows and turn of the tiles, channels, keep-outs, pins, chains) |
 | `make own-checks`, `make own-checks-compact`, `make signoff` | the 5:1 top's own checks (with `make check-periods`, the periods of the design descriptions and limits against `constraints/periods.tcl`); the same checks of the compact top's layout in `build/own_checks_compact` (the checks of the RTL and the tile alone run once, in `make own-checks`); every sign-off and all own checks in one command, one sign-off run at a time (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write runs/signoff.csv) |
+| `make record` | the recorded figures of each level's routed layout into runs/signoff.csv (one `--record` run a level over the groups that give them) and the layouts' DEF checksums into runs/signoff_layouts.sha256, which a release run's layouts must equal |
+| `make spare-density` | the spare two-input functions within 30 um of each group of control registers (scripts/spare_groups.txt) |
 | `make handoff` | release 4.0's hand-off views of the tile, the 5:1 top and the compact top (GDS, LEF and Liberty of the tile, netlist, parasitics and stand-alone constraints of each level), listed with sizes and checksums in `build/handoff.txt` |
-| `make eco ECO_PATCH=... [ECO_NAME=...] [ECO_START=...]`, `make gds-eco`, `make signoff-eco`, `make own-checks-eco` | a functional ECO on the routed top (`ECO_STAGE=metal`, the default for `ECO_NAME=eco2`, maps it onto the spares with wires alone), its GDS, its sign-off (`ECO_CONFIG`) and the own checks on its layout; release 3.1 is `ECO_PATCH=eco/eco2.patch ECO_NAME=eco2` |
-| `make eco2-flag-margins`, `make eco2-flag-bits` (with `ECO_PATCH=eco/eco2.patch ECO_NAME=eco2`) | ECO 2's counts held between the header and status 0 in every bench run, and every count bit seen in its flag |
+| `make eco ECO_PATCH=... [ECO_NAME=...] [ECO_START=...]`, `make gds-eco`, `make signoff-eco`, `make own-checks-eco` | a functional ECO on the routed top (`ECO_STAGE=metal` maps it onto the spares with wires alone), its GDS, its sign-off (`ECO_CONFIG`) and the own checks on its layout; release 3.1's ECO 2 is rebuilt this way from commit 6b6f3bf |
 | `make unit-benches` | the unit benches of the triad solver and its multiply-accumulate unit, SVD unit, refit accumulator, sampler, tile, SRAM wrappers and the top's reset |
 | `make mutant-proofs` | the proofs of the top's mutant survivors (`MUTANTS="24 30"` for some of them), in Yosys and ABC |
 | `make power-record` | the power of a signed-off build by group, unit, clock gate and hold buffer, and the SRAM accesses by frame phase |
@@ -174,7 +164,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` cou
 
 ## Documents
 
-- [doc/release.rst](doc/release.rst): the release notes of releases 3.1, 3.0, 2.0, 1.1 and 1.0
+- [doc/release.rst](doc/release.rst): the release notes of releases 4.0, 3.1, 3.0, 2.0, 1.1 and 1.0
 - [doc/spec.rst](doc/spec.rst): the specification, with formats, algorithms, budgets, floorplan and sizes
 - [doc/interface.rst](doc/interface.rst): what is seen at the ports, and the order of every shared resource
 - [doc/integration.rst](doc/integration.rst): notes for the chip team
