@@ -138,3 +138,7 @@ equal release 3.1's.
             4993  778a104ef834336f  build/mseg_compact/handoff/mseg_compact_func_FF.sdc
           558666  85354a007f9efac0  build/mseg_compact/handoff/mseg_compact_shift_SS.sdc
           558666  f03483c0c154f83e  build/mseg_compact/handoff/mseg_compact_shift_FF.sdc
+
+The commits after 3226f37 change documents, run records and the layout pictures only (``git
+diff --stat 3226f37`` lists README.md, doc/ and runs/ alone). The pictures were drawn from the
+recorded layouts, which the release run reproduced byte for byte.
