@@ -629,9 +629,9 @@ A frame is loaded at one beat a cycle, and the block then runs its object loop w
 low. Each round of an object is one scoring pass of 16 load beats, the N points, up to 24
 bubbles for the sampler and a report, and while the sampler keeps up the schedule starts a pass
 every N + 41 cycles, as in release 2.0. Each object found then takes a refit pass at nine cycles
-a point, the SVD and a label pass. While the sampler keeps up, a frame of N points with K
-objects found and R rounds takes about N + K (R (N + 41) + 10 N + 4,819) cycles, plus about two
-cycles for each label beat of the output. The constant was 4,276 in release 2.0. It grows by 543
+a point, the SVD and a label pass. As a planning estimate, and not a bound, a frame of N points
+with K objects found and R rounds takes about N + K (R (N + 41) + 10 N + 4,819) cycles, plus
+about two cycles for each label beat of the output. The formula leaves out the sampler's waits. The constant was 4,276 in release 2.0. It grows by 543
 cycles an object, mostly from the SVD unit's 3,118 cycles against 2,611 and the triad solver's
 four more cycles a hypothesis in each object's first round, and with it the formula gives the
 schedule's count of the longest frame below. For example, 2,048 points with four objects of
