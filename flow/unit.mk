@@ -1,7 +1,8 @@
 # Unit benches of the solver and its multiply-accumulate unit, SVD unit, refit
-# accumulator, sampler, tile chain, top, top in reset and SRAM wrappers, on vectors that the
-# model's generators write into the build folder. make unit-benches
-# unit_rtl_dir=DIR runs them on a copy of rtl/.
+# accumulator, sampler, tile chain, top, top in reset (with rst_n on time and
+# skewed) and SRAM wrappers, on vectors that the model's generators write into
+# the build folder. make unit-benches unit_rtl_dir=DIR runs them on a copy of
+# rtl/.
 
 include tools/unit.mk
 
@@ -34,7 +35,7 @@ $(unit_tile) &: tb/unit/tile_vectors.py
 	    || { tail -5 $(unit_dir)/logs/vectors_tile.log; exit 1; }
 
 # Runs: the bench of each and its plusargs
-unit_runs = triad triad_reset multiply svd refit sampler_1 sampler_2 tile smoke reset sram_gate_1 sram_gate_2
+unit_runs = triad triad_reset multiply svd refit sampler_1 sampler_2 tile smoke reset reset_skew sram_gate_1 sram_gate_2
 
 unit_top_triad = mseg_triad_solver_tb
 unit_args_triad = +test=vectors +vectors=$(unit_triad)
@@ -56,6 +57,8 @@ unit_top_smoke = mseg_smoke_tb
 unit_args_smoke = +case=tests/cases/back_to_back
 unit_top_reset = mseg_reset_tb
 unit_args_reset = +case=tests/cases/small_objects
+unit_top_reset_skew = mseg_reset_skew_tb
+unit_args_reset_skew = +case=tests/cases/small_objects
 unit_top_sram_gate_1 = mseg_sram_gate_tb
 unit_args_sram_gate_1 = +seed=1
 unit_top_sram_gate_2 = mseg_sram_gate_tb

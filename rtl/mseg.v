@@ -65,7 +65,7 @@ module mseg #(
         .clk           (clk),
         .reset         (reset),
         .test_enable   (scan_en),
-        .async_rst_n   (rst_n),
+        .port_open     (sync_rst_n),
         .in_valid      (in_valid),
         .in_data       (in_data),
         .in_ready      (in_ready),

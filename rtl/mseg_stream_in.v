@@ -7,7 +7,7 @@ module mseg_stream_in (
     input  wire         clk,
     input  wire         reset,
     input  wire         test_enable,
-    input  wire         async_rst_n,
+    input  wire         port_open,
 
     input  wire         in_valid,
     input  wire [127:0] in_data,
@@ -136,19 +136,14 @@ module mseg_stream_in (
 
     // port side
     reg ready;
-    wire port_open;
     wire ready_stays;
     wire closing_point;
     wire offered_point;
 
-    // The port closes at the first edge at which the logic behind it is in
-    // reset. A synchronizer of its own sits beside the port, because the
-    // reset net of the logic is too slow to reach it within the port budget.
-    mseg_reset_sync u_port_reset_sync (
-        .clk         (clk),
-        .async_rst_n (async_rst_n),
-        .sync_rst_n  (port_open)
-    );
+    // port_open is the central reset synchronizer's output, which also resets
+    // the west bay, so the port is closed at exactly the edges at which the
+    // logic behind it is in reset. A synchronizer beside the port could see
+    // the asynchronous rst_n a cycle later and let a beat in at the first one.
 
     // in_ready falls in the cycle right after the last point of a frame has
     // been taken. The state after the registered beat is known early in the

@@ -38,8 +38,11 @@ module mseg_stream_out (
     assign fill_after_write = fill + {3'd0, beat_valid};
     assign fill_after_pop = fill_after_write - 4'd1;
     assign fifo_empty = fill == 4'd0;
-    // The port closes at the first edge at which the formatter is in reset,
-    // through a synchronizer of its own beside the port.
+
+    // The central reset can't reach the east edge within the port budget, so
+    // a synchronizer beside the port closes it. Skew on rst_n can delay that
+    // by two cycles at most, while the formatter's own reset comes through
+    // tile 7 eight cycles after the west bay's.
     reg valid;
     wire port_open;
 
