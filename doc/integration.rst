@@ -387,22 +387,25 @@ Reset
 
 ``rst_n`` is asynchronous and active low. It must stay low for at least 16 cycles of ``clk``, and
 ``clk`` must run during that time, because every register is reset synchronously. Inside,
-``rst_n`` feeds three two-flop synchronizers: the central one and one beside each stream port,
-the east one at the far edge of the block. Its wire is held to one functional period (833 ps)
-from the pin, so an assertion reaches each synchronizer within one period, and it has no hold
-check.
+``rst_n`` feeds two two-flop synchronizers: the central one in the west bay and one beside the
+east stream port, at the far edge of the block. Its wire is held to one functional period (833
+ps) from the pin, so an assertion reaches each synchronizer within one period, and it has no
+hold check.
 
-The central synchronizer resets the west bay. The reset then passes through the tiles, one
-register in each, and the east bay (collector, refit accumulator and output formatter) takes
-tile 7's ``east_rst_n``, registered beside it. In release 2.0 the central net reached the east
-bay directly, which at 833 ps would have to cross the array within a cycle. The east bay
-therefore enters and leaves reset eight cycles after the west bay. This is internal to the
-block, and the 16-cycle minimum covers it (specification, Clock and reset).
+The central synchronizer resets the west bay and closes ``in_ready``. The reset then passes
+through the tiles, one register in each, and the east bay (collector, refit accumulator and
+output formatter) takes tile 7's ``east_rst_n``, registered beside it. In release 2.0 the central
+net reached the east bay directly, which at 833 ps would have to cross the array within a cycle.
+The east bay therefore enters and leaves reset eight cycles after the west bay. This is internal
+to the block, and the 16-cycle minimum covers it (specification, Clock and reset).
 
-The rules at the ports are those of release 2.0. A transfer can still complete on either stream
-at the first two rising edges after ``rst_n`` falls, and the reset then discards it. After
-``rst_n`` rises, ``in_ready`` rises within the specification's limit of 24 cycles, and a beat
-offered in its first cycle high is taken. The Interface page gives the edges in full.
+A transfer can still complete on either stream at the first two rising edges after ``rst_n``
+falls. An input beat is then discarded by the reset, and ``in_ready`` is low from the edge at
+which the west bay enters reset. ``out_valid`` is closed by the east synchronizer, which can take
+the fall up to two cycles before or after the central one, so ``out_valid`` falls at an edge
+from 1 to 5 of the Interface page's count, always before the east bay enters reset at edge 11.
+After ``rst_n`` rises, ``in_ready`` rises within the specification's limit of 24 cycles, and a
+beat offered in its first cycle high is taken. The Interface page gives the edges in full.
 
 Scan
 ----
@@ -421,7 +424,7 @@ enable              ``scan_en``, high for shift and low in functional mode. It a
 shift clock         ``clk`` at 100 MHz
 lockup latches      negative-level, at the exit of each tile chain and of each west-bay segment
                     before tile 0
-not on a chain      the three reset synchronizers
+not on a chain      the two reset synchronizers
 ==================  ============================================================================
 
 Chains are stitched by location after placement, so the RTL ties ``scan_out`` low. The lengths are
@@ -483,10 +486,11 @@ Port budgets
 ------------
 
 The port budgets are those of release 2.0, so at 833 ps less of the period is left inside: 383
-ps for an input and 433 ps for an output. Each port goes straight to or from a register, and
-``in_ready`` and ``out_valid`` pass one AND gate with their port's reset synchronizer. The
+ps for an input and 433 ps for an output. Each port goes straight to or from a register. The
 exception is ``in_valid`` with the four type bits of ``in_data``, which also reach ``in_ready``'s
 register through a few gates, since ``in_ready`` looks one beat ahead of the frame state.
+``in_ready`` leaves its register through one AND gate with the central reset synchronizer's
+output, and ``out_valid`` through one AND gate with the east port's own reset synchronizer.
 
 ======================================================  ===========  ============
 ports                                                   input delay  output delay

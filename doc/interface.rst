@@ -26,7 +26,7 @@ Ports
 -----
 
 =============  =====  ==========================  ===================================================
-port           dir    value from edge 3 of reset  rule
+port           dir    value in reset              rule
 =============  =====  ==========================  ===================================================
 clk            in                                 1.2 GHz (833 ps) in functional mode, 100 MHz in
                                                   shift. It must run while ``rst_n`` is low,
@@ -56,8 +56,9 @@ The block makes no demand on the sender's side. A beat that is offered need not 
 is taken, and the block looks at ``in_data`` only at a transfer. ``in_ready`` changes only
 through a transfer of the last point, the end of a frame's output, or a reset.
 
-After power-up ``in_ready`` and ``out_valid`` are unknown until the port synchronizers have
-sampled ``rst_n`` low twice. With ``rst_n`` low from power-up, both are 0 from edge 3 on.
+After power-up ``in_ready`` is unknown until the central reset synchronizer has sampled
+``rst_n`` low twice, and ``out_valid`` until the output port's synchronizer has. With ``rst_n``
+low from power-up, both are 0 from edge 3 on.
 
 Input stream
 ------------
@@ -418,9 +419,10 @@ pass kinds (collector)        A two-entry queue. A scoring pass starts only afte
 Reset
 -----
 
-``rst_n`` goes through a two-flop synchronizer to the synchronous reset of the west bay. Each
-stream port has a two-flop synchronizer of its own beside it, which closes the port, because the
-central reset net is too slow to reach the east edge within the port budget. The reset then runs
+``rst_n`` goes through a two-flop synchronizer to the synchronous reset of the west bay, and the
+same synchronizer's output closes the input port. The output port has a two-flop synchronizer of
+its own beside it, which closes ``out_valid``, because the central reset net is too slow to
+reach the east edge within the port budget. The reset then runs
 through the eight tiles, one register in each, and returns from tile 7 to the west bay through
 two wire stages. The east bay (collector, refit accumulator and output formatter) takes tile 7's
 ``east_rst_n``, so it is reset in the same cycles as tile 7. The minimum reset is 16 cycles of
@@ -428,7 +430,8 @@ two wire stages. The east bay (collector, refit accumulator and output formatter
 return beats and credits that the east bay sends before its own reset (specification, section
 Clock and reset).
 
-Entry, counting edge 1 as the first edge that samples ``rst_n`` low:
+Entry, counting edge 1 as the first edge at which the central synchronizer samples ``rst_n``
+low, with ``rst_n`` reaching both synchronizers in the same cycle:
 
 ===========  ============================  ========================================================
 edge         ``in_ready``, ``out_valid``   block
@@ -439,14 +442,21 @@ edge         ``in_ready``, ``out_valid``   block
 11 on        0                             the east bay is in reset as well
 ===========  ============================  ========================================================
 
-From edge 3 to edge 10 the east bay still runs behind its closed port. Any return beat or credit
-that it sends then reaches the west bay by edge 13, while the west bay is in reset, and is
-dropped.
+The output port's first stage can sample ``rst_n`` low at an edge from -1 to 3 instead of edge 1,
+because the wire from the pin to each synchronizer is held within one period and either first
+stage can take a cycle more to resolve. ``out_valid`` is then 0 from the second edge after that
+one, so from an edge from 1 to 5, which is still before the east bay's reset at edge 11.
+``in_ready`` depends on the central synchronizer alone and keeps the edges of the table.
 
-An input beat taken at edge 1 or 2 is discarded with the frame. An output beat taken at edge 1 or
-2 has reached the object tracker, and the rest of that frame's output is lost.
+From edge 3 to edge 10 the east bay still runs, behind a port that is closed from edge 5 at the
+latest. Any return beat or credit that it sends then reaches the west bay by edge 13, while the
+west bay is in reset, and is dropped.
 
-Exit, counting edge 1 as the first edge that samples ``rst_n`` high:
+An input beat taken at edge 1 or 2 is discarded with the frame. An output beat taken before
+``out_valid`` falls has reached the object tracker, and the rest of that frame's output is lost.
+
+Exit, counting edge 1 as the first edge at which the central synchronizer samples ``rst_n``
+high:
 
 ===========  ============================  ========================================================
 edge         ``in_ready``                  block

@@ -55,34 +55,42 @@ reset. Valid bits, counters, state machines and hypothesis enables do. The long-
 stages (``mseg_pipe``) carry valid bits without a reset of their own, and are cleared within
 three cycles by the reset of the units that feed them.
 
-Counting edge 1 as the first edge that samples ``rst_n`` low, the west bay is in reset from edge 3
-and the east bay from edge 11. In the eight cycles between, the east bay keeps working. The
-collector can still send sums beats on the return bus, and the output formatter, whose port is
-already closed, keeps popping its FIFO and returns a credit for every beat it pops. These reach the
-west bay while it is in reset, where they are dropped. The sequencer's phase is held at idle, so
-``svd_load`` is low, and its credit count is held at eight. The west bay takes the last return
-beat at edge 13 at the latest and the last credit at edge 14 (the top's reset unit bench, 41
-resets of 16 cycles).
+Counting edge 1 as the first edge at which the central synchronizer samples ``rst_n`` low, the
+west bay is in reset from edge 3 and the east bay from edge 11. In the eight cycles between, the
+east bay keeps working. The collector can still send sums beats on the return bus, and the
+output formatter, once its port is closed, keeps popping its FIFO and returns a credit for every
+beat it pops. These reach the west bay while it is in reset, where they are dropped. The
+sequencer's phase is held at idle, so ``svd_load`` is low, and its credit count is held at
+eight. The west bay takes the last return beat at edge 13 at the latest and the last credit at
+edge 14 (the top's reset unit bench, 41 resets of 16 cycles).
 
 The minimum reset is 16 cycles of ``clk`` with ``rst_n`` low, which holds the west bay in reset
 through edge 18. That covers the two synchronizer stages, the eight tile registers and the return
 of tile 7's reset to the west bay (13 cycles), and the east bay's last credit is taken four
 edges before the west bay leaves reset, so every pipeline and handshake of the block is cleared.
 In the same bench, resets of 12 and 13 cycles still passed and resets of 11 cycles or fewer let
-a beat or credit through after the west bay's release. No beat
-reaches the east bay before it leaves reset, because ``in_ready`` waits for tile 7's reset to
-return west.
+a beat or credit through after the west bay's release. No beat reaches the east bay before it
+leaves reset, because ``in_ready`` waits for tile 7's reset to return west.
 
-Because of the synchronizer, the logic behind the ports is still running at the first two
-rising edges of ``clk`` after ``rst_n`` falls. A transfer on either stream that completes at
-one of these two edges is discarded by the reset that follows. At the third edge and after it,
-``in_ready`` and ``out_valid`` are low, so no transfer completes while the logic behind a port
-is in reset. Each stream port has a two-flop synchronizer of ``rst_n`` of its own beside it,
-whose second stage closes the port in the cycle after the second edge. The central reset net
-is too slow to reach the east edge in that cycle. After ``rst_n`` rises, ``in_ready`` stays low until
-tile 7's reset has been released and has returned to the west bay. It rises no later than 24
-cycles after ``rst_n`` rises, and a beat offered in the first cycle of ``in_ready`` high is
-accepted.
+Because of the synchronizer, the west bay is still running at edges 1 and 2. ``in_ready`` is
+gated by the central synchronizer's output, which is the west bay's reset itself, so it is low
+from edge 3 on, and an input beat taken at edge 1 or 2 is discarded by the reset that follows.
+
+The central reset net is too slow to reach the east edge within the port budget, so
+``out_valid`` is gated by a two-flop synchronizer of ``rst_n`` of its own beside the east port.
+``out_valid`` is low from the second edge after that synchronizer's first stage samples
+``rst_n`` low. When ``rst_n`` reaches both synchronizers in the same cycle, as in an RTL
+simulation, that is edge 3 as well. The wire from the pin to each first stage is held within one
+period, so the east first stage takes the fall at most one edge before or after the central
+one, and either stage can take one more cycle to resolve. The east first stage therefore samples
+``rst_n`` low at an edge from -1 to 3, and ``out_valid`` is low from an edge from 1 to 5. That
+is at least six edges before the east bay enters reset, so no transfer completes on either
+stream while the logic behind its port is in reset. An output beat taken before ``out_valid``
+falls has reached the object tracker, and the rest of that frame's output is lost.
+
+After ``rst_n`` rises, ``in_ready`` stays low until tile 7's reset has been released and has
+returned to the west bay. It rises no later than 24 cycles after ``rst_n`` rises, and a beat
+offered in the first cycle of ``in_ready`` high is accepted.
 
 ``mseg_clock_gate`` forces its gate open while the synchronous reset is asserted, so a
 register behind a closed gate is still reset. Valid bits stay on the free-running clock. The
@@ -970,9 +978,9 @@ Top ports. The ``in_`` ports have 450 ps of input and output delay and the ``out
 ps, against the mean clock arrival at the port registers, with a BUFx4 driver and a 5 fF load.
 That leaves 383 ps inside for an input and 433 ps for an output. Every port goes straight to or
 from a register, except that ``in_valid`` and the four type bits of ``in_data`` also reach
-``in_ready``'s register through a few gates. ``in_ready`` and
-``out_valid`` leave their registers through one AND gate with the port's own reset synchronizer
-(see Clock and reset).
+``in_ready``'s register through a few gates. ``in_ready`` leaves its register through one AND
+gate with the central reset synchronizer's output, and ``out_valid`` through one AND gate with
+the east port's own reset synchronizer (see Clock and reset).
 
 Tile boundary. Every west input feeds a register and every east output comes from one. An east
 output must leave within 250 ps of the tile's mean clock arrival at SS, so its output delay is the

@@ -321,6 +321,19 @@ reset           ``mseg_reset_tb``                   ``small_objects`` cut by a 1
                                                     of output may reach the west bay. Some of each must have
                                                     arrived during a reset, and a last uncut run must give every
                                                     output beat of the case.
+reset_skew      ``mseg_reset_skew_tb``              16-cycle resets whose ``rst_n`` reaches the central
+                                                    synchronizer -2 to +2 cycles from the port synchronizers
+                                                    (the central first stage is forced to sample an ``rst_n`` of
+                                                    its own), each with a point on offer in load, with a frame in
+                                                    its output phase and ``out_ready`` high, and with the output
+                                                    stalled until the FIFO is full and ``out_ready`` back at edge
+                                                    9. No beat may be taken at an edge at which the west bay
+                                                    (input) or the east bay (output) is in reset, ``in_ready``
+                                                    must be last high at edge 2, ``out_valid`` no later than the
+                                                    second edge after the output port's first stage samples
+                                                    ``rst_n`` low, and ``in_ready`` must rise within 24 cycles.
+                                                    A last whole segment of ``small_objects`` must give every
+                                                    output beat.
 ==============  ==================================  ============================================================
 
 On commit 9e2dc76 ``make unit-benches`` passed all 12 of its checks (the sampler runs checked
@@ -344,6 +357,12 @@ credits reached the west bay while it was in reset. Counting edge 1 as the first
 the west bay is held in reset through edge 18. The same bench with cuts of 4, 8, 10 and 11 cycles
 (``+reset_length``) failed with return beats or credits after the west bay's release, and passed
 with 12 and 13. So a 16-cycle reset has four cycles of margin on the east bay's returns.
+
+On commit 2959de4 the ``reset_skew`` run passed all 15 resets. ``in_ready`` was last high at edge
+2 at every offset, and ``out_valid`` at edges 0 to 4 for offsets -2 to +2. On release 4.0's RTL,
+whose stream input closed its port with a synchronizer of its own, it failed at offsets +1 and +2
+with an input beat taken at edge 3 while the west bay was in reset. It also failed on copies of
+the new RTL with either port's reset gate left out (runs: stream ports in reset).
 
 Running
 -------

@@ -23,7 +23,7 @@ sdc = ["constraints/mseg/shift.sdc"]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous and enters through the two-flop mseg_reset_sync"
+reason = "rst_n is asynchronous and enters through two two-flop mseg_reset_sync, the central one and the stream output's"
 
 [[macro]]
 name = "fakeram7_2048x39"

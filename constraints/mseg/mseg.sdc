@@ -53,11 +53,12 @@ set_output_delay {*}$outside -max 400 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # Reset
-# rst_n is asynchronous to clk and feeds three two-flop synchronizers: the
-# central one (u_reset_sync) and one in each stream port
-# (u_stream_in.u_port_reset_sync, u_stream_out.u_port_reset_sync, about 850 um
-# away). Its wire to each first stage is held within one period, so that an
-# assertion reaches all three in the same cycle or the next.
+# rst_n is asynchronous to clk and feeds two two-flop synchronizers: the
+# central one (u_reset_sync), which resets the west bay and closes in_ready,
+# and the stream output's (u_stream_out.u_port_reset_sync, about 850 um away),
+# which closes out_valid. Its wire to each first stage is held within one
+# period, so that an assertion reaches both in the same cycle or the next, and
+# out_valid falls well before the east bay's reset arrives through the tiles.
 set_max_delay -ignore_clock_latency $func_period_ps -from [get_ports rst_n]
 # No hold check on rst_n: its edges are asynchronous to clk and the
 # synchronizers, not a hold margin, protect the first stages.
