@@ -358,7 +358,7 @@ the west bay is held in reset through edge 18. The same bench with cuts of 4, 8,
 (``+reset_length``) failed with return beats or credits after the west bay's release, and passed
 with 12 and 13. So a 16-cycle reset has four cycles of margin on the east bay's returns.
 
-On commit 2959de4 the ``reset_skew`` run passed all 15 resets. ``in_ready`` was last high at edge
+On commit ec2501a the ``reset_skew`` run passed all 15 resets. ``in_ready`` was last high at edge
 2 at every offset, and ``out_valid`` at edges 0 to 4 for offsets -2 to +2. On release 4.0's RTL,
 whose stream input closed its port with a synchronizer of its own, it failed at offsets +1 and +2
 with an input beat taken at edge 3 while the west bay was in reset. It also failed on copies of

@@ -75,7 +75,7 @@ On release 4.0's RTL (commit 3226f37, taken with ``git archive`` into ``build/rt
     ERROR: input beat taken at edge 3 of reset (offset 2) with the west bay in reset
     ERROR: in_ready last high at edge 3 of reset, not 2 (offset 2)
 
-On commit 2959de4, with ``make unit-benches``::
+On commit ec2501a, with ``make unit-benches``::
 
     offset 1, input port: first stages low at edges 1 and 2, in_ready last high at edge 2, beats taken at edges 1 2
     offset 2, output port: first stages low at edges 1 and 3, out_valid last high at edge 4, beats taken at edges 1 2 3 4
@@ -88,7 +88,7 @@ The edges at which each port was last seen open, from the runs with a point on o
 
 ======================  ==========================  ===================  ======================
 offset of the port's    ``in_ready``, release 4.0   ``in_ready``,        ``out_valid``, both
-first stage                                         commit 2959de4
+first stage                                         commit ec2501a
 ======================  ==========================  ===================  ======================
 -2                      0                           2                    0
 -1                      1                           2                    1
@@ -105,7 +105,7 @@ With ``in_ready = ready`` every offset reported ``input beat taken at edge 3 of 
 with the west bay in reset`` (10 errors), and the smoke run failed as well, on one cycle with an
 unknown handshake.
 
-Other runs on commit 2959de4
+Other runs on commit ec2501a
 ----------------------------
 
 * ``make unit-benches``: all 14 checks passed (the vectors and 13 runs).
