@@ -626,7 +626,8 @@ operation              definition
 ``sw(x)``              signed width, the bits that x needs in two's complement: the bit length
                        of x (x >= 0) or of -1 - x (x < 0), plus one
 ``x >> k``             arithmetic right shift, which rounds toward minus infinity
-``norm_b(x1, ...)``    with k = max(0, max sw(xi) - b), every xi >> k, so each fits b bits
+``norm_b(x1, ...)``    with k = max sw(xi) - b, every xi >> k, or for k < 0 every xi shifted
+                       left by -k, so the widest of them is exactly b bits wide
 ``rsqrt(x)``           the integer nearest to sqrt(x): isqrt(x), plus one when
                        x - isqrt(x)^2 > isqrt(x). There are no ties.
 ``rdiv(a, b)``         a / b for b > 0, rounded to nearest with ties to even, so
@@ -637,12 +638,16 @@ operation              definition
 
 The rotation factors c and s have 16 fraction bits, so 1.0 is 65,536. ``G(a, b)`` is:
 
-1. (a', b') = norm_17(a, b), so abs(a') and abs(b') are at most 2^16.
-2. r = rsqrt(a'^2 + b'^2), at most 92,682.
+1. (a', b') = norm_17(a, b), so abs(a') and abs(b') are at most 2^16, and the larger is at
+   least 2^15 unless a = b = 0.
+2. r = rsqrt(a'^2 + b'^2), from 2^15 to 92,682, or 0.
 3. If r = 0, then c = 65,536 and s = 0. Otherwise c = rdiv(2^16 a', r) and s = rdiv(2^16 b', r).
 
 Since r >= abs(a') and r >= abs(b'), both factors lie in [-65,536, 65,536] and fit 18 bits signed.
-The pair (c, s) is the rotation that takes (a, b) onto the first axis.
+The pair (c, s) is the rotation that takes (a, b) onto the first axis. Because r is never below
+2^15, the length of (c, s) is within 2^-15 of 1.0 for any nonzero (a, b), however small. Note that
+this needs the left shift of norm_17. Taken as they are, G(1, 1) would give r = 1 and
+c = s = 65,536, a factor of length 1.41, and G(2, 2) would give r = 3 and a length of 0.94.
 
 Centred product and scaling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,7 +765,8 @@ stage              work
 =================  ==============================================================================
 read               register file through one-hot row and column selects, source select and tail
                    zero, with the selects of the B path
-operand            shift of A, select of B
+operand            shift of A, select of B. A normalization's shift, left or right, is one right
+                   shift of A placed 17 bits up, by k + 17 (0 to 38).
 partial products   18 rows of an AND array, reduced by four levels of 3:2 compressors into two
                    carry-save pairs
 product            three more 3:2 levels, with the sign correction and a subtraction's inversion
@@ -823,10 +829,13 @@ Degenerate sums
 ~~~~~~~~~~~~~~~
 
 No input needs a special case beyond those written above. All points equal (H = 0) leaves W at
-zero, every Givens and Jacobi step gives (65,536, 0), and R is the identity. Collinear points
-(rank 1) leave column m at zero after the QR, so G3 is the identity and the second axis is chosen
-by G1 and G2 alone. The result is always a proper rotation, within rounding, and depends only on
-the sums.
+zero, every Givens and Jacobi step gives (65,536, 0), and R is the identity. Points on a line,
+within a unit or two of a line, or on two positions give an H of rank 1 (or nearly so). After the
+sweeps and the QR, columns m and l then hold only rounding residue of a unit or two, and the tail
+step and G3 take their factors from it. The normalizations scale that residue up to 18 and 17
+bits first, so these factors have unit length like any other, and the second axis that they
+choose is arbitrary but harmless, since no inlier lies off the line. The result is always a
+proper rotation, within rounding, and depends only on the sums.
 
 Widths
 ~~~~~~

@@ -200,7 +200,8 @@ def case_unsampleable(rng):
     pairs = [(p, (p[0] + 5, p[1] - 3, p[2] + 7)) for p in triple]
     beats += frame_beats(rng, pairs, threshold=300, rounds=1, objects=1, minimum=3, seed=1)
     # A thin object, 18 units off a line 45,000 units long: its two small singular values
-    # leave the tail step's columns within 18 bits, and the tail step swaps them
+    # leave the tail step's columns narrower than 18 bits, so the normalizations shift
+    # them left, and the tail step swaps them
     thin = [(-22470, -1, 0), (22470, 1, 0), (4740, 18, 3)]
     pairs = [(p, (p[0] + 11, p[1] - 7, p[2] + 3)) for p in thin]
     beats += frame_beats(rng, pairs, threshold=300, rounds=2, objects=1, minimum=3, seed=189794879)

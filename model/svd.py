@@ -22,8 +22,14 @@ def signed_width(value):
 
 
 def norm_shift(values, width):
-    """Right shift that fits every value into `width` signed bits."""
-    return max(0, max(signed_width(v) for v in values) - width)
+    """Shift that makes the widest value exactly `width` signed bits wide; below zero it
+    is a left shift."""
+    return max(signed_width(v) for v in values) - width
+
+
+def shift_right(value, shift):
+    """value >> shift, or value << -shift for a negative shift."""
+    return value >> shift if shift >= 0 else value << -shift
 
 
 def rne_shift(value, bits):
@@ -89,8 +95,8 @@ def refit_sums(points):
 def givens(a, b):
     """Rotation factors (c, s), 16 fraction bits, with c = a / r and s = b / r."""
     shift = norm_shift((a, b), 17)
-    a >>= shift
-    b >>= shift
+    a = shift_right(a, shift)
+    b = shift_right(b, shift)
     r = round_sqrt(a * a + b * b)
     if r == 0:
         return ONE_CS, 0
@@ -117,13 +123,13 @@ def scale_matrix(h):
 
 def jacobi_step(w, v, i, j, rows=(0, 1, 2)):
     shift = norm_shift([w[k][i] for k in rows] + [w[k][j] for k in rows], 18)
-    col_i = [w[k][i] >> shift for k in rows]
-    col_j = [w[k][j] >> shift for k in rows]
+    col_i = [shift_right(w[k][i], shift) for k in rows]
+    col_j = [shift_right(w[k][j], shift) for k in rows]
     x = sum(e * e for e in col_j) - sum(e * e for e in col_i)
     y = 2 * sum(a * b for a, b in zip(col_i, col_j))
     shift = norm_shift((x, y), 17)
-    x >>= shift
-    y >>= shift
+    x = shift_right(x, shift)
+    y = shift_right(y, shift)
     rho = round_sqrt(x * x + y * y)
     if x < 0:
         c, s = givens(rho - x, -y)
@@ -137,7 +143,7 @@ def jacobi_step(w, v, i, j, rows=(0, 1, 2)):
 def column_order(w):
     """Columns by falling norm, ties to the lower index."""
     shift = norm_shift([e for row in w for e in row], 18)
-    norms = [sum((w[k][i] >> shift) ** 2 for k in range(3)) for i in range(3)]
+    norms = [sum(shift_right(w[k][i], shift) ** 2 for k in range(3)) for i in range(3)]
     return sorted(range(3), key=lambda i: (-norms[i], i))
 
 
@@ -165,7 +171,8 @@ def refit_motion(n, sp, sq, spq, sweeps=SWEEPS, tail_steps=TAIL_STEPS):
     for _ in range(tail_steps):
         jacobi_step(w, v, mid, small, rows=(1, 2))
     shift = norm_shift([w[k][col] for k in (1, 2) for col in (mid, small)], 18)
-    if sum((w[k][small] >> shift) ** 2 for k in (1, 2)) > sum((w[k][mid] >> shift) ** 2 for k in (1, 2)):
+    if (sum(shift_right(w[k][small], shift) ** 2 for k in (1, 2))
+            > sum(shift_right(w[k][mid], shift) ** 2 for k in (1, 2))):
         mid, small = small, mid
     c3, s3 = givens(w[1][mid], w[2][mid])
 

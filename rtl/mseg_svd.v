@@ -1145,7 +1145,7 @@ module mseg_svd (
     reg signed [17:0] s2;
     reg [37:0]        nrm2;
     reg [57:0]        mask;
-    reg [4:0]         shift;
+    reg [5:0]         shift;
     reg signed [6:0]  scale;
 
     // index resolution
@@ -1281,17 +1281,23 @@ module mseg_svd (
         read_row <= k[1:0];
     end
 
-    // one shifter, its amount from registers alone
-    wire [4:0]        shift_amount;
+    // One shifter, its amount from registers alone. The value sits 17 bits up and
+    // is shifted right by the normalization's k plus 17, so a normalization can
+    // also shift left (k down to -17) without a second shifter.
+    wire [5:0]        shift_amount;
+    wire signed [60:0] a_placed;
+    wire signed [60:0] a_shifted;
     reg signed [43:0] a_moded;
 
-    assign shift_amount = (read_mode == MODE_SHIFT) ? shift : (read_mode == MODE_HIGH) ? 5'd16 : 5'd0;
+    assign shift_amount = (read_mode == MODE_SHIFT) ? shift : (read_mode == MODE_HIGH) ? 6'd33 : 6'd17;
+    assign a_placed = {read_value, 17'd0};
+    assign a_shifted = a_placed >>> shift_amount;
 
     always @(*) begin
         if (read_mode == MODE_LOW)
             a_moded = {28'd0, read_value[15:0]};
         else
-            a_moded = read_value >>> shift_amount;
+            a_moded = a_shifted[43:0];
     end
 
     // B path
@@ -1740,14 +1746,9 @@ module mseg_svd (
     reg [5:0]   mask_length;
     integer     bit_index;
 
-    wire [5:0]  excess17;
-    wire [5:0]  excess18;
-
     // SETE reads the width a cycle late, in its settle cycle
     reg [5:0]   mask_width;
 
-    assign excess17 = mask_width - 6'd16;
-    assign excess18 = mask_width - 6'd17;
     assign scan_bits = {{14{read_value[43]}}, read_value} ^ {58{read_value[43]}};
     assign mask_next = mask | scan_bits;
 
@@ -1928,9 +1929,9 @@ module mseg_svd (
             if (u_imm == IMM_SCALE)
                 scale <= {1'b0, mask_width} - 7'sd29;
             else if (u_imm == IMM_WIDTH17)
-                shift <= (mask_width > 6'd16) ? excess17[4:0] : 5'd0;
+                shift <= mask_width + 6'd1;
             else
-                shift <= (mask_width > 6'd17) ? excess18[4:0] : 5'd0;
+                shift <= mask_width;
         end
 
         if (finish && u_op == OP_NORM)
