@@ -310,8 +310,14 @@ refit           ``mseg_refit_tb``                   13 passes of the model's sum
                                                     random gaps, clears and a reset in mid-pass. ``busy`` must be
                                                     low ceil(9 / REFIT_LANES) + 4 cycles after the latest point
                                                     (13, 9 and 7), counting the point's cycle as 0.
-svd             ``mseg_svd_tb``                     401 cases of the model bit for bit, each run 3,118 cycles,
-                                                    including a case whose translation overflows the divider.
+svd             ``mseg_svd_tb``                     1,201 cases of the model bit for bit, each run 3,118
+                                                    cycles, including a case whose translation overflows the
+                                                    divider and 800 inlier sets of 3 to 40 points (200 each on
+                                                    a line, within one unit and within two units of a line,
+                                                    and on two positions). Every R must be a proper rotation:
+                                                    each entry of 1024^2 (R^T R - I) and 1024^2 (det R - 1)
+                                                    at most 10,485 (1%) in magnitude. The generator stops
+                                                    with an error when the model's R misses this.
 reset           ``mseg_reset_tb``                   ``small_objects`` cut by a 16-cycle reset at every cycle from
                                                     6 before to 16 after its first sums beat, and at 16
                                                     successive cycles from its first output beat with

@@ -3,7 +3,8 @@
 
 module mseg_svd_tb;
 
-    localparam CASES = 401;
+    localparam CASES = 1201;
+    localparam TOLERANCE = (1 << 20) / 100;
     localparam WATCHDOG = 6000;
 
     reg clk = 1'b0;
@@ -42,6 +43,7 @@ module mseg_svd_tb;
     integer cycles;
     integer run_cycles;
     integer gap;
+    integer improper;
     string  path;
 
     // load inputs hold garbage while load is low, so the unit must take only the beats
@@ -95,6 +97,46 @@ module mseg_svd_tb;
         end
     endtask
 
+    // R^T R within 1% of I and det R within 1% of 1, in units of 1024^2
+    task automatic check_rotation(input integer number);
+        longint entry [0:2][0:2];
+        longint product;
+        longint determinant;
+        longint worst;
+        integer row;
+        integer column;
+        integer other;
+        begin
+            for (row = 0; row < 3; row = row + 1)
+                for (column = 0; column < 3; column = column + 1)
+                    entry[row][column] = $signed(rotation[12*(3*row+column) +: 12]);
+            worst = 0;
+            for (column = 0; column < 3; column = column + 1) begin
+                for (other = 0; other < 3; other = other + 1) begin
+                    product = entry[0][column] * entry[0][other] + entry[1][column] * entry[1][other]
+                              + entry[2][column] * entry[2][other];
+                    if (column == other)
+                        product = product - (64'sd1 << 20);
+                    if (product < 0)
+                        product = -product;
+                    if (product > worst)
+                        worst = product;
+                end
+            end
+            determinant = entry[0][0] * (entry[1][1] * entry[2][2] - entry[1][2] * entry[2][1])
+                          - entry[0][1] * (entry[1][0] * entry[2][2] - entry[1][2] * entry[2][0])
+                          + entry[0][2] * (entry[1][0] * entry[2][1] - entry[1][1] * entry[2][0]);
+            determinant = determinant - (64'sd1 << 30);
+            if (determinant < 0)
+                determinant = -determinant;
+            if (worst > TOLERANCE || (determinant >>> 10) > TOLERANCE) begin
+                $display("BENCH FAIL case %0d: R^T R - I up to %0d, det R - 1 %0d, in units of 1024^2",
+                         number, worst, determinant >>> 10);
+                improper = improper + 1;
+            end
+        end
+    endtask
+
     task automatic finish_case(input integer number, input [731:0] word);
         begin
             cycles = 1;
@@ -121,6 +163,7 @@ module mseg_svd_tb;
                          number, rotation, translation, word[155:48], word[47:0]);
                 failures = failures + 1;
             end
+            check_rotation(number);
             @(negedge clk);
             if (done) begin
                 $display("BENCH FAIL case %0d: done longer than one cycle", number);
@@ -131,6 +174,7 @@ module mseg_svd_tb;
 
     initial begin
         failures = 0;
+        improper = 0;
         run_cycles = -1;
         if (!$value$plusargs("vectors=%s", path))
             path = "tests/cases/svd/svd_cases.hex";
@@ -183,10 +227,11 @@ module mseg_svd_tb;
         finish_case(2, vectors[2]);
 
         $display("FIGURE svd_cycles %0d", run_cycles);
-        if (failures == 0)
+        $display("cases with R not a rotation within 1%%: %0d", improper);
+        if (failures == 0 && improper == 0)
             $display("BENCH PASS %0d cases", cases);
         else
-            $error("BENCH FAIL %0d mismatches", failures);
+            $error("BENCH FAIL %0d mismatches, %0d not rotations", failures, improper);
         $finish;
     end
 

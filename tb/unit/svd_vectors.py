@@ -66,11 +66,60 @@ def rigid_points(rng, count, extent, noise, flatten=(1.0, 1.0, 1.0), reflect=Fal
     return points
 
 
+def line_points(rng, kind):
+    """Point pairs of one rigid motion on a line ("line"), within one or two units of a
+    line ("near1", "near2"), or on two positions ("two")."""
+    rotation = random_rotation(rng)
+    count = rng.randint(3, 40)
+    length = rng.choice([2, 20, 200, 2000])
+    direction = [rng.gauss(0, 1) for _ in range(3)]
+    norm = math.sqrt(sum(v * v for v in direction))
+    step_p = [round(length * v / norm) for v in direction]
+    if not any(step_p):
+        step_p[0] = 1
+    step_q = [round(sum(rotation[r][c] * step_p[c] for c in range(3))) for r in range(3)]
+    if kind == "two":
+        places = [0, 1] + [rng.randint(0, 1) for _ in range(count - 2)]
+        rng.shuffle(places)
+    else:
+        places = [rng.randint(-8, 8) for _ in range(count)]
+    noise = {"line": 0, "near1": 1, "near2": 2, "two": 0}[kind]
+    reach = 8 * max(abs(v) for v in step_p + step_q) + noise
+    start_p = [rng.randint(-32767 + reach, 32767 - reach) for _ in range(3)]
+    start_q = [rng.randint(-32767 + reach, 32767 - reach) for _ in range(3)]
+    points = []
+    for place in places:
+        p = [start_p[r] + place * step_p[r] + rng.randint(-noise, noise) for r in range(3)]
+        q = [start_q[r] + place * step_q[r] + rng.randint(-noise, noise) for r in range(3)]
+        points.append(tuple(p) + tuple(q))
+    return points
+
+
+def rotation_error(rotation):
+    """Largest entry of R^T R - I and the error of det R, both in units of 1024^2."""
+    one = 1 << 20
+    error = 0
+    for a in range(3):
+        for b in range(3):
+            product = sum(rotation[k][a] * rotation[k][b] for k in range(3))
+            error = max(error, abs(product - one * (a == b)))
+    r = rotation
+    det = (r[0][0] * (r[1][1] * r[2][2] - r[1][2] * r[2][1])
+           - r[0][1] * (r[1][0] * r[2][2] - r[1][2] * r[2][0])
+           + r[0][2] * (r[1][0] * r[2][1] - r[1][1] * r[2][0]))
+    return error, abs(det - (one << 10)) >> 10
+
+
+# R^T R - I and det R - 1 within 1%, as the SVD bench checks them
+ROTATION_TOLERANCE = (1 << 20) // 100
+LINE_SETS = 200
+
+
 def signed_random(rng, bits):
     return svd.wrap(rng.getrandbits(bits), bits)
 
 
-def svd_cases(rng, count):
+def svd_cases(rng, count, line_rng):
     cases = []
 
     def add_points(points):
@@ -123,17 +172,31 @@ def svd_cases(rng, count):
                 (32767, 31867, 32767, 31766, -190, 710), (32767, 32767, 31867, 31766, 710, -190),
                 (31867, 31867, 32767, 32285, -710, 190), (32267, 32567, 31967, 32112, 300, -300),
                 (32667, 32067, 32467, 31881, 31, 431), (31967, 31967, 31967, 32632, 0, 0)] * 256)
+
+    # Sets on a line, near a line and on two positions, drawn from a source of their own
+    # so that the refit vectors keep their values. Their small singular values are
+    # rounding residue.
+    for kind in ("line", "near1", "near2", "two"):
+        for _ in range(LINE_SETS):
+            add_points(line_points(line_rng, kind))
     return cases
 
 
 def write_svd(path, cases):
+    improper = []
     with open(path, "w") as out:
         out.write(HEADER)
         out.write("// {count, sum_p, sum_q, sum_pq, rotation, translation}, 732 bits\n")
-        for n, sp, sq, spq in cases:
+        for index, (n, sp, sq, spq) in enumerate(cases):
             rotation, translation = svd.refit_motion(n, sp, sq, spq)
+            if max(rotation_error(rotation)) > ROTATION_TOLERANCE:
+                improper.append(index)
             word = pack(sums_fields(n, sp, sq, spq) + motion_fields(rotation, translation))
             out.write("%0183x\n" % word)
+    print("svd cases %d, R not a rotation within 1%%: %d" % (len(cases), len(improper)))
+    if improper:
+        sys.exit("ERROR: the model's R is not a proper rotation within 1%% in %d cases, first %s"
+                 % (len(improper), improper[:10]))
 
 
 def refit_passes(rng):
@@ -192,7 +255,8 @@ def accuracy(rng, count, sweeps, tail_steps):
         error_t = np.abs(np.array(translation) - same_r_translation).max()
         float_translation = np.clip(q_mean - float_rotation @ p_mean, -32768, 32767)
         error_float_t = np.abs(np.array(translation) - float_translation).max()
-        rows.append((error_r, error_rounded, error_t, error_float_t, singular[1] / singular[0]))
+        improper = max(rotation_error(rotation.tolist())) > ROTATION_TOLERANCE
+        rows.append((error_r, error_rounded, error_t, error_float_t, singular[1] / singular[0], improper))
     return rows
 
 
@@ -201,6 +265,7 @@ def report(rows):
     kept = [row for row in rows if row[4] >= 2.0 ** -16]
     count = len(kept)
     print("cases %d, of which %d with s2/s1 >= 2^-16" % (len(rows), count))
+    print("R not a rotation within 1%%, all cases: %d" % sum(row[5] for row in rows))
     for limit in (0, 1, 2):
         share = sum(1 for row in kept if row[1] <= limit) / count
         print("R within %d LSB of rounded float Kabsch: %.4f" % (limit, share))
@@ -241,7 +306,8 @@ def main():
         return
 
     os.makedirs(args.out, exist_ok=True)
-    write_svd(os.path.join(args.out, "svd_cases.hex"), svd_cases(rng, args.cases))
+    write_svd(os.path.join(args.out, "svd_cases.hex"),
+              svd_cases(rng, args.cases, random.Random("lines %d" % args.seed)))
     write_refit(os.path.join(args.out, "refit_points.hex"),
                 os.path.join(args.out, "refit_sums.hex"), refit_passes(rng))
 
