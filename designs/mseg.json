@@ -54,7 +54,7 @@
       "+test=workload",
       "+test=back_to_back",
       "+test=small_objects",
-      "+test=unsampleable +case=unsampleable,draws",
+      "+test=unsampleable +case=unsampleable,draws,collinear",
       "+test=label_stall",
       "+test=inject +case=inject,single_errors",
       "+test=reset_traffic +case=reset_traffic,tags",

@@ -837,6 +837,10 @@ bits first, so these factors have unit length like any other, and the second axi
 choose is arbitrary but harmless, since no inlier lies off the line. The result is always a
 proper rotation, within rounding, and depends only on the sums.
 
+For example, 11 inliers p = (1000 + 3s, -2000 + 4s, 500 + 12s), s = 0 to 10, each moved by
+(300, -200, 100), give R = [-905 282 388; 7 -820 613; 480 544 723] / 1024 with
+det R = 1.000 (the ``collinear`` case of the testbench).
+
 Widths
 ~~~~~~
 

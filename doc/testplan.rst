@@ -139,7 +139,9 @@ unsampleable      N = 1, 2 and 3, seed 0, minimum 0, rounds 0,  R5, R13
                   has a double error, then the case
                   ``draws``: 1,100 points with a seed at which
                   a draw that lost bit 14 of its lowest
-                  partial product changes the object
+                  partial product changes the object, and the
+                  case ``collinear``: an object of 11 points
+                  on a line
 label_stall       frames of 700 and 300 points with             R7       four stalls of 64 to 320
                   ``out_ready`` low 40% of the time and long             cycles in labels
                   stalls in the label beats
@@ -216,6 +218,12 @@ products, and the lowest reaches bit 14 only with counts over 1,092, which no ot
 with a result that depends on the exact point drawn. The generator searches a seed at which the
 model's output changes when every draw loses that bit, and the ``unsampleable`` run plays the case
 after its own (``+case=unsampleable,draws``).
+
+The case ``collinear`` is one frame of 13 points, 11 of them on a line and moved by one
+translation, with a threshold of 64, six rounds and one object. The refit over the 11 inliers
+has an H of rank 1, so the SVD unit's tail step and G3 take their factors from rounding residue,
+which its normalizations must scale up (specification, section SVD arithmetic, Degenerate sums).
+The ``unsampleable`` run plays it last (``+case=unsampleable,draws,collinear``).
 
 Header error flags
 ------------------

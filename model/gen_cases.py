@@ -536,6 +536,21 @@ def case_error_flags(rng):
     return segments
 
 
+def case_collinear(rng):
+    # Eleven inliers on a line, and two points that let the sampler draw a triad off it.
+    # The refit's two small columns hold only rounding residue, which the SVD's
+    # normalization must scale up before it takes rotation factors from them.
+    pairs = []
+    for step in range(11):
+        p = (1000 + 3 * step, -2000 + 4 * step, 500 + 12 * step)
+        pairs.append((p, (p[0] + 300, p[1] - 200, p[2] + 100)))
+    pairs.append(((1020, -2015, 500), (1340, -2230, 600)))
+    pairs.append(((980, -1985, 500), (1260, -2170, 600)))
+    beats = [model.config_beat(len(pairs), threshold=64, rounds=6, objects=1, minimum=0, seed=1)]
+    beats += [model.point_beat(p, q) for p, q in pairs]
+    return [(beats, COMPLETE)]
+
+
 CASES_BY_NAME = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
@@ -555,6 +570,7 @@ CASES_BY_NAME = {
     "single_errors": case_single_errors,
     "draws": case_draws,
     "error_flags": case_error_flags,
+    "collinear": case_collinear,
 }
 
 
