@@ -869,7 +869,7 @@ to 2^-12 of the object size across), and noise of 0 to 30 units, with every coor
 float translation for the same rounded R, both saturated to 16 bits. We count a set as well
 conditioned when its second singular value is at least 2^-16 of the first, which held for 4,773
 of the 5,000. The figures below are those of this run, and of the comparisons above, on
-commit 444134b. Every R of the 5,000 sets, the ill-conditioned ones included, is a proper
+commit 666dec7. Every R of the 5,000 sets, the ill-conditioned ones included, is a proper
 rotation within 1% (each entry of R^T R - I and det R - 1).
 
 ======================================================  ==========

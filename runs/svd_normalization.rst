@@ -32,15 +32,15 @@ In the RTL the operand stage's shifter places A 17 bits up (61 bits) and shifts 
 k + 17, which the SETE step stores straight from the scanned width: the signed width less one
 for norm_18 and the signed width for norm_17. The shifter stays one shifter whose amount comes from registers
 and a mode select, as before, and gains one 2:1 mux level (six stages instead of five). No
-microprogram word changed, and the unit still takes 3,118 cycles. Commits: 8b10da4 (the mend in
-the specification, the model and the RTL), 444134b (unit vectors and checks), 3f740b0 (the
+microprogram word changed, and the unit still takes 3,118 cycles. Commits: 04ead90 (the mend in
+the specification, the model and the RTL), 666dec7 (unit vectors and checks), 9629973 (the
 top-level case ``collinear``).
 
 Runs
 ----
 
 Before means the RTL and model of commit 6953e45 (release 4.0 and its records) with the new
-generators and benches, after means commit 3f740b0.
+generators and benches, after means commit 9629973.
 
 The unit vectors add 200 sets each on a line, within one unit, within two units of a line and on
 two positions. The generator now checks every R of the model (each entry of R^T R - I and
