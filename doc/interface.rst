@@ -117,9 +117,9 @@ G + 14   the credit can be spent again
 
 At one label beat every two cycles at most 7 credits are out, so 8 credits keep the label beats
 at their full rate, except that after the header and records of two objects the first two label
-beats leave three cycles apart. Header, record and status beats skip the label reads and hold a credit for
-10 cycles, so a run of more than 8 of them (the header and records of three or more objects)
-goes at 8 beats in 10 cycles. The specification asks for at least 8 beats. The design review
+beats leave three cycles apart. Header, record and status beats skip the label reads and hold a
+credit for 10 cycles, so a run of more than 8 of them (the header and records of three or more
+objects) goes at 8 beats in 10 cycles. The specification asks for at least 8 beats. The design review
 (finding R7) counted about six beats in flight when ``out_ready`` falls, which a two-beat skid
 buffer would have lost.
 
