@@ -272,11 +272,13 @@ handoff: $(handoff_files)
 # Figures of each level's routed layout into runs/signoff.csv, one run a
 # level. A release records from the layouts that it then signs off, so the
 # release run's layouts must equal these byte for byte.
-# The groups that give the recorded figures are the default.
+# The groups that give the recorded figures are the default. The tops' power
+# takes the tile's from the tile's whole sign-off report, so the tile's run is
+# a whole one.
 RECORD_GROUPS ?= size,bench,placement,routing,power,slack,sdc,constrained,exceptions
 .PHONY: record
 record: build/mseg_tile/6_final.gds build/mseg/6_final.gds build/mseg_compact/6_final.gds
-	$(SIGNOFF) run signoff/mseg_tile.toml -j $(SIGNOFF_JOBS) --record --only $(RECORD_GROUPS) --out build/signoff_runs/tile_record
+	$(SIGNOFF) run signoff/mseg_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff_runs/tile_full
 	$(SIGNOFF) run signoff/mseg.toml -j $(SIGNOFF_JOBS) --record --only $(RECORD_GROUPS) --out build/signoff_runs/top_record
 	$(SIGNOFF) run signoff/mseg_compact.toml -j $(SIGNOFF_JOBS) --record --only $(RECORD_GROUPS) --out build/signoff_runs/compact_record
 	sha256sum build/mseg_tile/6_final.def build/mseg/6_final.def build/mseg_compact/6_final.def > runs/signoff_layouts.sha256
