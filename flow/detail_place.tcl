@@ -26,6 +26,22 @@ if {[info exists pipe_stages]} {
     puts "long-wire stages: $held cells held in place"
 }
 
+# Registers that must stay in their bay, each pattern matching at least one
+if {[info exists held_registers]} {
+    set block [ord::get_db_block]
+    foreach pattern $held_registers {
+        set held 0
+        foreach inst [$block getInsts] {
+            if {[regexp $pattern [$inst getName]]} {
+                $inst setPlacementStatus FIRM
+                incr held
+            }
+        }
+        if {!$held} { error "no register matches $pattern to hold" }
+        puts "held in place: $held cells of $pattern"
+    }
+}
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

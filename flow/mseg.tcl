@@ -66,6 +66,12 @@ set bays {
 set east_bay_width 43.2
 set output_bay_width 34.56
 
+# The output port's reset synchronizer is held by its port through setup
+# repair. On the placement's estimate rst_n's wire from the west edge reads
+# 200 ps too slow, and repair would drag the first stage out of the output bay
+# toward the pin instead of buffering the wire.
+set held_registers {{^u_stream_out\.u_port_reset_sync\.}}
+
 # The memory controller's registers at each macro's pins, by channel
 set channel_registers {
     channel_1 {^u_point_store\.point[01]_(ce|we|addr|wd|rd_data)\y}
