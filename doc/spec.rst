@@ -1404,15 +1404,17 @@ top      islands (lattice, reach, control)    stage share  final share  register
 compact  82 (22, 37, 23)                      1.64%        1.39%        none
 =======  ===================================  ===========  ===========  ===========================
 
-The released compact layout (commit 8e0b23d's bays) holds 81 islands (22, 37 and 22 at the
-control registers), 1.37% of its cells by ``make check-spares``, and the released 5:1 top 153
-(2.82%).
+The layouts of release 4.1 (commit cae01cf) hold 85 islands at the compact (22, 37 and 26 at the
+control registers, 1.45% of its cells by ``make check-spares``, none short) and 153 at the 5:1
+top (80, 50 and 23, 2.80%), where 6 of 1,359 control registers are short of 36 and the fewest
+has 9.
 
-At either top ECO 2's registers now reach 13 islands (117 two-input functions) within 30 um,
-against 5 (45) before. ``make spare-density`` counts this for ECO 2's cone and five other groups
-of control registers (the sequencer's beat registers, the stream input's and the point store's
-counts, and the sampler's and triad solver's control), and the 23 added spare flops cost about
-0.14 mW of clock power at each top (runs: spare density at the control registers).
+On those layouts ECO 2's registers reach 13 islands (117 two-input functions) within 30 um at the
+5:1 top and 11 (99) at the compact, against 5 (45) in release 3.1. ``make spare-density`` counts
+this for ECO 2's cone and five other groups of control registers (the sequencer's beat
+registers, the stream input's and the point store's counts, and the sampler's and triad solver's
+control). On release 4.0's layouts the 23 added spare flops cost about 0.14 mW of clock power at
+each top (runs: spare density at the control registers).
 
 Ties. Every input of a spare logic cell and the flop's D, SI and SE sit on the island's tie-low
 net, driven by its TIELO cell, never on a rail. An ECO cuts a pin off that net with a via or a
@@ -1530,8 +1532,8 @@ pins lie within 0.8 ps of each other at SS and 0.7 ps at FF, so the turn takes n
 scan nets are the longest, and on the layout with the revised spare islands their edge at
 ``u_tile4`` reached 330 ps against the library's 320 ps. Global placement therefore holds a net
 between tiles from repair only where its pins face each other across a channel, and repair
-buffers the turn's nets where their length needs it: 112 of the 113 pass one to five buffers on
-the released layout.
+buffers the turn's nets where their length needs it: 112 of the 113 passed one to five buffers
+on release 4.0's layout (not counted again on release 4.1's).
 
 Clock. The tiles hang on their own trunk in the middle strip: each first-level buffer stands
 midway between a south tile and the north tile above it, and the next two levels run along the
@@ -1562,7 +1564,7 @@ cells at global placement, and 1.00% of the routed layout's cells that ``make ch
 counts). The islands at the control registers (section Spare cells) add 23 in the west bay, where
 the compact has the room to give every control register 36 two-input functions within 30 um. The
 layout of commit 5346b0b then held 82 islands (125.53 um2, 1.64% at global placement and 1.39%
-by ``make check-spares``), and the released layout holds 81 (124.00 um2, 1.37%).
+by ``make check-spares``), and release 4.1's layout holds 85 (130.13 um2, 1.45%).
 
 
 Sizes

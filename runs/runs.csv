@@ -85,3 +85,11 @@ final,mseg,func,44.4,0.0,12.3,0,0,,c7e340d
 final,mseg,shift,428.1,0.0,12.3,0,0,,c7e340d
 final,mseg,func,56.8,0.0,10.4,0,0,,a6c2eb2
 final,mseg,shift,424.2,0.0,10.4,0,0,,a6c2eb2
+final,mseg,func,59.6,0.0,12.4,0,0,,c7d5ace
+final,mseg_compact,func,12.7,0.0,10.4,0,0,,c7d5ace
+signoff,mseg,func,63.8,0.0,12.1,,,,c7d5ace
+signoff,mseg_compact,func,6.8,0.0,10.3,,,,c7d5ace
+final,mseg,func,60.6,0.0,9.6,0,0,,cae01cf
+final,mseg,shift,421.5,0.0,9.6,0,0,,cae01cf
+final,mseg_compact,func,23.2,0.0,10.9,0,0,,cae01cf
+final,mseg_compact,shift,395.8,0.0,10.9,0,0,,cae01cf
