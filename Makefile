@@ -261,7 +261,7 @@ list_files = for file in $(1); do \
     printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16) $$file; \
     done > $(2); cat $(2)
 
-# Release 4.0 hands off the tile and both tops, each with its own routed
+# Release 4.1 hands off the tile and both tops, each with its own routed
 # views and constraints.
 handoff_files = $(handoff_tile) $(handoff_base) $(handoff_compact)
 
