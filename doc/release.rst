@@ -1,6 +1,104 @@
 Release notes
 =============
 
+Release 4.1
+-----------
+
+Release 4.1 mends two faults of release 4.0's RTL, and lays out both tops again from it.
+
+* The SVD unit now returns a proper rotation for any refit sums. Its normalizations (``norm_b``
+  in the specification, SVD arithmetic) shift small values up as well as down, so the rotation
+  factors keep unit length when the inliers lie on a line, within a unit or two of one, or on
+  two positions. Release 4.0 gave such sets an R whose determinant reached 2.0. Only objects
+  close to rank 1 get other records: in the specification's accuracy study every set whose bits
+  changed had s2/s1 below 1.4 x 10^-5, and the study's figures are unchanged. The SVD still
+  takes 3,118 cycles.
+* The stream input is closed by the central reset synchronizer, whose output is the west bay's
+  reset, so no input beat is taken at an edge at which the west bay is in reset, whatever the
+  skew of ``rst_n`` or the way the first stages resolve. Release 4.0 closed it through a
+  synchronizer of its own, which could take ``rst_n`` a cycle later and accept a beat that the
+  reset then dropped. ``out_valid`` keeps its own synchronizer beside the east port and falls at
+  an edge from 1 to 5 of the interface's count (edge 3 with no skew), always before the east bay
+  enters reset at edge 11 (interface, Reset).
+
+Nothing else changes at the ports: the pins, beat formats, cycles, budgets and reset edges with
+no skew are release 4.0's, and a scoring pass of 2,048 points takes 2,157 cycles. The tile is release 4.0's,
+which is release 3.1's, byte for byte. Both tops keep their outlines, pins, supply straps, macro
+places and tile rows, and are laid out again from the new RTL. The output port's reset
+synchronizer is held in its bay through setup repair, since the new reset net pulled it toward
+the west edge. No ECO or metal change was used.
+
+Release 4.1 was signed off from one fresh clone of commit 6d21c73 built into an empty folder.
+``make signoff SIGNOFF_FLAGS=--release`` (3 h 0 min 1 s) gave SIGNOFF PASS for the tile (28), the 5:1
+top (30) and the compact top (30), all with ``"release": true``, and every own check of the three
+levels passed. The final DEFs of all three
+levels equal the layouts whose figures runs/signoff.csv records (runs: release 4.1 sign-off).
+
+=======================================  ===================  ===================  ===================  ===================
+figure                                   5:1 top 4.0          5:1 top 4.1          compact 4.0          compact 4.1
+=======================================  ===================  ===================  ===================  ===================
+setup at SS / hold at FF, func           +63.7 / +11.0 ps     +67.5 / +9.1 ps      +26.4 / +10.8 ps     +26.6 / +10.9 ps
+shift setup at SS                        +452.1 ps            +432.1 ps            +315.6 ps            +392.3 ps
+power at TT (goal 58.9 mW)               56.94 mW             57.42 mW             56.20 mW             56.09 mW
+insertion / skew at SS                   350.2 / 41.5 ps      383.1 / 37.0 ps      307.1 / 56.7 ps      297.6 / 52.8 ps
+routed cell area                         8,216.4 um2          8,266.5 um2          8,990.3 um2          8,943.3 um2
+signal wire                              471,620 um           475,497 um           419,672 um           419,448 um
+spare islands, share                     153, 2.82%           153, 2.80%           81, 1.37%            85, 1.45%
+synthesized cells                        40,793               40,844               40,793               40,844
+=======================================  ===================  ===================  ===================  ===================
+
+The SVD's operand shifter grew by one mux level and the netlist by 51 cells. The 5:1 top's clock
+tree came out deeper than release 4.0's, which costs 0.48 mW, and was not traced further.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make handoff`` builds the same list of views as release 4.0, from the RTL into ``build/``, and
+lists each file with its size and the start of its SHA-256 checksum in ``build/handoff.txt``.
+In the release clone it listed:
+
+::
+
+        12993282  d8f353bf25033539  build/mseg_tile/6_final.gds
+           37747  08638a3792073e74  build/mseg_tile/mseg_tile.lef
+          717407  ae92590077258510  build/mseg_tile/mseg_tile_SS.lib
+          680662  1a7629d1d3944552  build/mseg_tile/mseg_tile_TT.lib
+          657994  b7dbeb73154d84da  build/mseg_tile/mseg_tile_FF.lib
+         1336533  69568aaa263ad008  build/mseg_tile/6_final.v
+         9103841  bc9e5e9f33a70eb1  build/mseg_tile/6_final.spef
+            3695  d9bcf344e059803b  build/mseg_tile/handoff/mseg_tile_func_SS.sdc
+            3690  92bc3d901a9de5b5  build/mseg_tile/handoff/mseg_tile_func_FF.sdc
+           87388  20fca8e655919a04  build/mseg_tile/handoff/mseg_tile_shift_SS.sdc
+           87380  2a25fd88d67c2a1f  build/mseg_tile/handoff/mseg_tile_shift_FF.sdc
+       150291452  7a3b63e79ec5d91a  build/mseg/6_final.gds
+         6398022  b949a7738e22105b  build/mseg/6_final.v
+        61634259  0355311ef548604c  build/mseg/6_final.spef
+            5059  98a172ac74ec483e  build/mseg/handoff/mseg_func_SS.sdc
+            5061  c6fe529216334ae5  build/mseg/handoff/mseg_func_FF.sdc
+          558766  b66f93fc3e616894  build/mseg/handoff/mseg_shift_SS.sdc
+          558768  3353866da120ed0e  build/mseg/handoff/mseg_shift_FF.sdc
+       100648004  b18726a63c2bf468  build/mseg_compact/6_final.gds
+         7066141  fccf4c507d080f65  build/mseg_compact/6_final.v
+        61432298  4d896150854817e8  build/mseg_compact/6_final.spef
+            5085  09cd4a28420834d6  build/mseg_compact/handoff/mseg_compact_func_SS.sdc
+            5085  9c81728d790aecaf  build/mseg_compact/handoff/mseg_compact_func_FF.sdc
+          558792  98ee8944503412e6  build/mseg_compact/handoff/mseg_compact_shift_SS.sdc
+          558792  af53758c55c6369b  build/mseg_compact/handoff/mseg_compact_shift_FF.sdc
+
+The tile's files are release 4.0's, byte for byte.
+
+Known limits
+~~~~~~~~~~~~
+
+- ``out_valid`` closes through the east port's own synchronizer, so with skew on ``rst_n`` it is
+  not tied to the edge at which ``in_ready`` closes (edges 1 to 5). The east bay runs until edge
+  11, so no beat is lost.
+- The compact top's stream input registers stand beyond the point macros, about 90 um from their
+  pins, and keep +26.6 ps of setup on the released layout.
+- Release 4.0's other limits stand: the compact's tiles clocked 23 to 28 ps after its own flops
+  (R5-1), the long-wire stages in the compact, ``out_ready``'s hold cells, no ECO yet on a spare
+  flop (R4-3), mutant survivor 6, and typical-view SRAM figures.
+
 Release 4.0
 -----------
 
